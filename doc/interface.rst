@@ -230,7 +230,7 @@ The write position is the entry count of the queue so far, counted over its bank
 
 EXCL_VALUE and EXCL_MASK are reserved: they read zero, and a write returns OK and has no effect.
 
-Writes to MATCH, FILTER_SEL and QMAP are REFUSED while the slice is capturing, which is from edge S+3 through edge T+9 as the slice sees them. A write that executes within 10 cycles of either end of that window may get either outcome, and the status tells which. A write outside capture takes effect for the next capture. The drain uses the map copied at the start, so a QMAP write after the freeze never changes what is drained.
+A slice register access executes at the ``core_clk`` edge at which the register takes the new value, or at which a read samples it. Writes to MATCH, FILTER_SEL and QMAP are REFUSED while the slice is capturing, which is from edge S+3 through edge T+9 as the slice sees them. A write that executes within 10 cycles of either end of that window may get either outcome, and the status tells which. A write outside capture takes effect for the next capture. The drain uses the map copied at the start, so a QMAP write after the freeze never changes what is drained.
 
 Resets
 ------
@@ -302,4 +302,4 @@ Port                       Dir  Clock       Function
 ``ring_out_*``             out  ring_clk    ring to the next node
 =========================  ===  ==========  ===============================================================
 
-A drain command is answered by an info beat (``[10:0]`` entry count, ``[11]`` wrapped, ``[12]`` the queue owns a bank) followed by the entries, one detailed or two summary entries a beat, with ``drn_last`` on the final beat. The slice sends a beat only against a credit that it holds. Credits count from zero at reset, and the top never grants more than its buffer can take.
+A drain command is answered by an info beat (``[10:0]`` entry count, ``[11]`` wrapped, ``[12]`` the queue owns a bank, ``[127:13]`` zero) followed by the entries, one detailed or two summary entries a beat, with ``drn_last`` on the final beat. A final summary beat with one entry has zero in ``[127:64]``. The slice sends a beat only against a credit that it holds. Credits count from zero at reset, the top never grants more than its buffer can take, and it holds at most 31 credits outstanding at a slice. The top sends a drain command only after the ``drn_last`` beat of the previous one, and the slice ignores a command that comes earlier.

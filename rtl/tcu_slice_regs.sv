@@ -1,0 +1,216 @@
+// Register file of the capture slice, behind its ring node.
+module tcu_slice_regs
+  import tcu_slice_pkg::*;
+(
+  input  logic                                                   clk,
+  input  logic                                                   rst_n,
+
+  input  logic                                                   reg_req,
+  input  logic                                                   reg_write,
+  input  logic [7:0]                                             reg_addr,
+  input  logic [31:0]                                            reg_wdata,
+  output logic                                                   reg_ack,
+  output logic [31:0]                                            reg_rdata,
+  output logic [7:0]                                             reg_status,
+
+  input  logic                                                   capturing,
+
+  output logic [SOURCES-1:0][ID_BITS-1:0]                        match_value,
+  output logic [SOURCES-1:0][ID_BITS-1:0]                        match_mask,
+  output logic [SOURCES-1:0][SUMMARY_BITS-1:0][SELECT_BITS-1:0]  filter_select,
+  output logic [SOURCE_MAP_BITS-1:0]                             detail_source_map,
+  output logic [BANK_MAP_BITS-1:0]                               detail_bank_map,
+  output logic [SOURCE_MAP_BITS-1:0]                             summary_source_map,
+  output logic [BANK_MAP_BITS-1:0]                               summary_bank_map,
+
+  input  logic [SOURCES-1:0][DROP_BITS-1:0]                      detail_drops,
+  input  logic [SOURCES-1:0][DROP_BITS-1:0]                      summary_drops,
+  input  logic [QUEUES-1:0][POSITION_BITS-1:0]                   detail_write_position,
+  input  logic [QUEUES-1:0]                                      detail_wrapped,
+  input  logic [QUEUES-1:0][POSITION_BITS-1:0]                   summary_write_position,
+  input  logic [QUEUES-1:0]                                      summary_wrapped
+);
+
+  // ADDRESS DECODE
+  logic [1:0] low_index;
+  logic [7:0] filter_offset;
+  logic [1:0] filter_source;
+  logic [2:0] filter_word;
+  logic       hit_status;
+  logic       hit_match_value;
+  logic       hit_match_mask;
+  logic       hit_exclude;
+  logic       hit_filter;
+  logic       hit_detail_map;
+  logic       hit_summary_map;
+  logic       hit_read_only;
+  logic       hit_config;
+  logic       mapped;
+
+  assign low_index       = reg_addr[1:0];
+  assign filter_offset   = reg_addr - ADDR_FILTER_SEL;
+  assign filter_source   = filter_offset[4:3];
+  assign filter_word     = filter_offset[2:0];
+
+  assign hit_status      = reg_addr == ADDR_STATUS;
+  assign hit_match_value = reg_addr[7:2] == ADDR_MATCH_VALUE[7:2];
+  assign hit_match_mask  = reg_addr[7:2] == ADDR_MATCH_MASK[7:2];
+  assign hit_exclude     = (reg_addr == ADDR_EXCL_VALUE) || (reg_addr == ADDR_EXCL_MASK);
+  assign hit_filter      = (filter_offset[7:5] == 3'd0) && (filter_word < 3'(FILTER_WORDS));
+  assign hit_detail_map  = reg_addr == ADDR_QMAP_DET;
+  assign hit_summary_map = reg_addr == ADDR_QMAP_SUM;
+  assign hit_read_only   = hit_status ||
+                           (reg_addr[7:2] == ADDR_DROP_DET[7:2]) ||
+                           (reg_addr[7:2] == ADDR_DROP_SUM[7:2]) ||
+                           (reg_addr[7:2] == ADDR_WPTR_DET[7:2]) ||
+                           (reg_addr[7:2] == ADDR_WPTR_SUM[7:2]);
+  assign hit_config      = hit_match_value || hit_match_mask || hit_filter || hit_detail_map || hit_summary_map;
+  assign mapped          = hit_config || hit_exclude || hit_read_only;
+
+  // WRITE CHECK
+  // Configuration is refused while capturing, so a capture never sees a half-written setting.
+  logic write_request;
+  logic write_refused;
+  logic write_enable;
+
+  assign write_request = reg_req & reg_write;
+  assign write_refused = write_request & hit_config & capturing;
+  assign write_enable  = write_request & hit_config & ~capturing;
+
+  // MATCH REGISTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      match_value <= '0;
+      match_mask  <= '0;
+    end else if (write_enable) begin
+      if (hit_match_value) begin
+        match_value[low_index] <= reg_wdata[ID_BITS-1:0];
+      end
+      if (hit_match_mask) begin
+        match_mask[low_index] <= reg_wdata[ID_BITS-1:0];
+      end
+    end
+  end
+
+  // FILTER SELECTS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int s = 0; s < SOURCES; s++) begin
+        for (int i = 0; i < SUMMARY_BITS; i++) begin
+          filter_select[s][i] <= SELECT_BITS'(i);
+        end
+      end
+    end else if (write_enable && hit_filter) begin
+      for (int i = 0; i < SUMMARY_BITS; i++) begin
+        if (i / SELECTS_PER_WORD == int'(filter_word)) begin
+          filter_select[filter_source][i] <= reg_wdata[SELECT_BITS * (i % SELECTS_PER_WORD) +: SELECT_BITS];
+        end
+      end
+    end
+  end
+
+  // QUEUE MAPS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      detail_source_map  <= SOURCE_MAP_RESET;
+      detail_bank_map    <= BANK_MAP_RESET;
+      summary_source_map <= SOURCE_MAP_RESET;
+      summary_bank_map   <= BANK_MAP_RESET;
+    end else if (write_enable) begin
+      if (hit_detail_map) begin
+        detail_source_map <= reg_wdata[SOURCE_MAP_BITS-1:0];
+        detail_bank_map   <= reg_wdata[16 +: BANK_MAP_BITS];
+      end
+      if (hit_summary_map) begin
+        summary_source_map <= reg_wdata[SOURCE_MAP_BITS-1:0];
+        summary_bank_map   <= reg_wdata[16 +: BANK_MAP_BITS];
+      end
+    end
+  end
+
+  // READ DATA
+  // Only the bits that some register can return are built. The widest word is a filter word.
+  localparam int READ_BITS = SELECT_BITS * SELECTS_PER_WORD;
+
+  logic [READ_BITS-1:0] read_word;
+
+  always_comb begin
+    read_word = '0;
+    if (hit_status) begin
+      read_word[0] = capturing;
+    end
+    if (hit_match_value) begin
+      read_word[ID_BITS-1:0] = match_value[low_index];
+    end
+    if (hit_match_mask) begin
+      read_word[ID_BITS-1:0] = match_mask[low_index];
+    end
+    if (hit_filter) begin
+      for (int i = 0; i < SUMMARY_BITS; i++) begin
+        if (i / SELECTS_PER_WORD == int'(filter_word)) begin
+          read_word[SELECT_BITS * (i % SELECTS_PER_WORD) +: SELECT_BITS] = filter_select[filter_source][i];
+        end
+      end
+    end
+    if (hit_detail_map) begin
+      read_word[SOURCE_MAP_BITS-1:0]  = detail_source_map;
+      read_word[16 +: BANK_MAP_BITS]  = detail_bank_map;
+    end
+    if (hit_summary_map) begin
+      read_word[SOURCE_MAP_BITS-1:0]  = summary_source_map;
+      read_word[16 +: BANK_MAP_BITS]  = summary_bank_map;
+    end
+    if (reg_addr[7:2] == ADDR_DROP_DET[7:2]) begin
+      read_word[DROP_BITS-1:0] = detail_drops[low_index];
+    end
+    if (reg_addr[7:2] == ADDR_DROP_SUM[7:2]) begin
+      read_word[DROP_BITS-1:0] = summary_drops[low_index];
+    end
+    if (reg_addr[7:2] == ADDR_WPTR_DET[7:2]) begin
+      read_word[POSITION_BITS-1:0] = detail_write_position[low_index];
+      read_word[POSITION_BITS]     = detail_wrapped[low_index];
+    end
+    if (reg_addr[7:2] == ADDR_WPTR_SUM[7:2]) begin
+      read_word[POSITION_BITS-1:0] = summary_write_position[low_index];
+      read_word[POSITION_BITS]     = summary_wrapped[low_index];
+    end
+  end
+
+  // RESPONSE
+  logic                 response_bad_address;
+  logic                 response_refused;
+  logic [READ_BITS-1:0] response_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reg_ack <= 1'b0;
+    end else begin
+      reg_ack <= reg_req;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reg_req) begin
+      response_bad_address <= !mapped || (reg_write && hit_read_only);
+      response_refused     <= write_refused;
+      if (reg_write || !mapped) begin
+        response_data <= '0;
+      end else begin
+        response_data <= read_word;
+      end
+    end
+  end
+
+  always_comb begin
+    reg_rdata                = '0;
+    reg_rdata[READ_BITS-1:0] = response_data;
+    if (response_bad_address) begin
+      reg_status = STATUS_BAD_ADDRESS;
+    end else if (response_refused) begin
+      reg_status = STATUS_REFUSED;
+    end else begin
+      reg_status = STATUS_OK;
+    end
+  end
+
+endmodule
