@@ -150,17 +150,17 @@ Frames
 
 A frame is 20 bytes, sent in 20 consecutive ring cycles with ``ring_in_valid`` high and ``ring_in_sof`` high on byte 0 alone. Frames may follow each other with no idle cycle between them. The ring passes the top node and then the nodes of slices 0, 1, 2 and 3, each of which forwards every byte after a fixed delay.
 
-=======  ==================  =========================================================================
-Byte     Field               Meaning
-=======  ==================  =========================================================================
-0        node index          0 is the top, 1 to 4 are slices 0 to 3
-1        opcode              0x01 read, 0x02 write
-2        address             register word address
-3 to 6   write data          32 bits, least significant byte first
-7 to 14  gap                room for the access in ``core_clk``, forwarded unchanged
-15 to 18 read data           32 bits, least significant byte first, sent as zero
-19       status              sent as 0x00
-=======  ==================  =========================================================================
+========  ==================  =========================================================================
+Byte      Field               Meaning
+========  ==================  =========================================================================
+0         node index          0 is the top, 1 to 4 are slices 0 to 3
+1         opcode              0x01 read, 0x02 write
+2         address             register word address
+3 to 6    write data          32 bits, least significant byte first
+7 to 14   gap                 room for the access in ``core_clk``, forwarded unchanged
+15 to 18  read data           32 bits, least significant byte first, sent as zero
+19        status              sent as 0x00
+========  ==================  =========================================================================
 
 Every node forwards byte 0 decremented by one, and the node that receives it as zero executes the frame. It replaces bytes 15 to 19 with the read data (zero for a write) and the status. A frame whose index matches no node leaves the ring with status 0x00.
 
@@ -178,26 +178,26 @@ Status  Name             Meaning
 Accesses to ``core_clk`` registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ID register lives in ``ring_clk`` and answers at any time. Every other register lives in ``core_clk``. The node takes such an access across the clock crossing with a four-phase request and acknowledge, raised after byte 6, and returns the result in bytes 15 to 19. With ``core_clk`` running at any rate above 100 MHz the acknowledge arrives within the gap. If it has not arrived when byte 15 leaves the node, the status is NO_RESPONSE, and the access may still take effect later; software reads the register back.
+The ID register lives in ``ring_clk`` and answers at any time. Every other register lives in ``core_clk``. The node takes such an access across the clock crossing with a four-phase request and acknowledge, raised after byte 6, and returns the result in bytes 15 to 19. With ``core_clk`` at 150 MHz or faster the acknowledge arrives within the gap. If it has not arrived when byte 15 leaves the node, the status is NO_RESPONSE, and the access may still take effect later; software reads the register back.
 
 A node answers NO_RESPONSE without raising a request while its ``core_clk`` side is in reset or while the handshake of an earlier access has not returned to idle. The ``core_clk`` side acts only on a request that it has seen rise after its own reset ended.
 
 Top registers (node 0)
 ~~~~~~~~~~~~~~~~~~~~~~
 
-=======  ===============  ====  =====================================================================
-Address  Name             Access Content
-=======  ===============  ====  =====================================================================
-0x00     ID               R     0x54435501
-0x01     CONTROL          W     bit 0 START, bit 1 STOP, bit 2 DRAIN
-0x02     STATUS           R     [2:0] state, [4] stop cause (1 trigger, 0 STOP), [8] start refused
-0x03     TIMESTAMP        R     C at the edge of the read
-0x04     TRIGGER_TIME     R     C(T) of the last stop
-=======  ===============  ====  =====================================================================
+=======  ===============  ======  =====================================================================
+Address  Name             Access  Content
+=======  ===============  ======  =====================================================================
+0x00     ID               R       0x54435501
+0x01     CONTROL          W       bit 0 START, bit 1 STOP, bit 2 DRAIN (reads zero)
+0x02     STATUS           R       [2:0] state, [4] stop cause (1 trigger, 0 STOP), [8] start refused
+0x03     TIMESTAMP        R       C(X-1) for a read that executes at edge X
+0x04     TRIGGER_TIME     R       C(T) of the last stop
+=======  ===============  ======  =====================================================================
 
 State codes: 0 IDLE, 1 RUNNING, 2 STOPPING, 3 FROZEN, 4 DRAINING. After a core reset the state is IDLE and all fields are zero.
 
-A CONTROL write with no bit set does nothing and returns OK. A write with more than one bit set is REFUSED. START is accepted in IDLE and FROZEN, STOP in RUNNING, DRAIN in FROZEN; in any other state the write is REFUSED and changes nothing. A refused START sets STATUS bit 8, and an accepted START clears it.
+A CONTROL write with no bit set does nothing and returns OK. A write with more than one bit set, or with any bit above bit 2, is REFUSED. START is accepted in IDLE and FROZEN, STOP in RUNNING, DRAIN in FROZEN. In any other state the write is REFUSED and changes nothing. A START alone that is refused sets STATUS bit 8, and an accepted START clears it.
 
 Slice registers (nodes 1 to 4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -278,28 +278,28 @@ Slice ports
 
 The slice ports are seen only inside the block and are given for integration and for the port budgets. Every data port is registered inside the slice.
 
-=========================  ===  ==========  ===============================================================
-Port                       Dir  Clock       Function
-=========================  ===  ==========  ===============================================================
-``core_clk``, ``ring_clk`` in               clocks
-``core_rst_n``             in   async       core reset
-``ring_rst_n``             in   async       ring reset
-``scan_en``, ``test_mode`` in               as at the top
-``scan_in[4:0]``           in               chains 0 to 3 in ``core_clk``, chain 4 in ``ring_clk``
-``scan_out[4:0]``          out              chain outputs
-``src_valid[3:0]``         in   core_clk    record valid of local source s
-``src_record[351:0]``      in   core_clk    record of local source s at ``[88s+87:88s]``
-``ts_value[31:0]``         in   core_clk    timestamp from the top, C(E-1) after edge E
-``cap_run``                in   core_clk    high after edge E when the state was RUNNING after edge E-1
-``drn_cmd_valid``          in   core_clk    drain command
-``drn_cmd_buffer``         in   core_clk    0 detailed, 1 summary
-``drn_cmd_queue[1:0]``     in   core_clk    queue index
-``drn_credit``             in   core_clk    one credit for one beat
-``drn_data[127:0]``        out  core_clk    drain beat
-``drn_valid``              out  core_clk    beat valid
-``drn_last``               out  core_clk    last beat of the command
-``ring_in_*``              in   ring_clk    ring from the previous node
-``ring_out_*``             out  ring_clk    ring to the next node
-=========================  ===  ==========  ===============================================================
+============================  ===  ==========  ===============================================================
+Port                          Dir  Clock       Function
+============================  ===  ==========  ===============================================================
+``core_clk``, ``ring_clk``    in               clocks
+``core_rst_n``                in   async       core reset
+``ring_rst_n``                in   async       ring reset
+``scan_en``, ``test_mode``    in               as at the top
+``scan_in[4:0]``              in               chains 0 to 3 in ``core_clk``, chain 4 in ``ring_clk``
+``scan_out[4:0]``             out              chain outputs
+``src_valid[3:0]``            in   core_clk    record valid of local source s
+``src_record[351:0]``         in   core_clk    record of local source s at ``[88s+87:88s]``
+``ts_value[31:0]``            in   core_clk    timestamp from the top, C(E-1) after edge E
+``cap_run``                   in   core_clk    high after edge E when the state was RUNNING after edge E-1
+``drn_cmd_valid``             in   core_clk    drain command
+``drn_cmd_buffer``            in   core_clk    0 detailed, 1 summary
+``drn_cmd_queue[1:0]``        in   core_clk    queue index
+``drn_credit``                in   core_clk    one credit for one beat
+``drn_data[127:0]``           out  core_clk    drain beat
+``drn_valid``                 out  core_clk    beat valid
+``drn_last``                  out  core_clk    last beat of the command
+``ring_in_*``                 in   ring_clk    ring from the previous node
+``ring_out_*``                out  ring_clk    ring to the next node
+============================  ===  ==========  ===============================================================
 
 A drain command is answered by an info beat (``[10:0]`` entry count, ``[11]`` wrapped, ``[12]`` the queue owns a bank, ``[127:13]`` zero) followed by the entries, one detailed or two summary entries a beat, with ``drn_last`` on the final beat. A final summary beat with one entry has zero in ``[127:64]``. The slice sends a beat only against a credit that it holds. Credits count from zero at reset, the top never grants more than its buffer can take, and it holds at most 31 credits outstanding at a slice. The top sends a drain command only after the ``drn_last`` beat of the previous one, and the slice ignores a command that comes earlier.

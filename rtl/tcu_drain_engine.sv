@@ -1,0 +1,240 @@
+// Drain engine: queue commands and credits to the slices, packets onto AXI4-Stream.
+module tcu_drain_engine (
+  input  logic                  core_clk,
+  input  logic                  core_rst_n,
+  input  logic                  drain_start,
+  output logic                  drain_done,
+
+  output logic            [3:0] drn_cmd_valid,
+  output logic                  drn_cmd_buffer,
+  output logic            [1:0] drn_cmd_queue,
+  output logic            [3:0] drn_credit,
+  input  logic [3:0][127:0]     drn_data,
+  input  logic            [3:0] drn_valid,
+  input  logic            [3:0] drn_last,
+
+  output logic          [127:0] axis_tdata,
+  output logic           [15:0] axis_tkeep,
+  output logic                  axis_tlast,
+  output logic                  axis_tvalid,
+  input  logic                  axis_tready
+);
+
+  // A slot stays reserved for 9 cycles from its credit to the pop of its beat, 5 of them in
+  // the slice. Eleven entries keep full rate also with one spine register each way.
+  localparam int DEPTH         = 11;
+  localparam int POINTER_BITS  = 4;
+  localparam int COUNT_BITS    = 4;             // 0 to DEPTH
+  localparam int ENTRY_BITS    = 11;            // entry count of one queue, 0 to 1024
+
+  // SEQUENCE
+  logic       issue_pending;                    // the command at command_slice etc. is next
+  logic       command_open;                     // issued, last beat not yet received
+  logic       sequence_done;
+  logic [1:0] command_slice;
+  logic       room;
+  logic       issue;
+
+  assign issue = issue_pending && room;
+
+  // RECEIVE REGISTER
+  logic         rx_valid;
+  logic         rx_last;
+  logic [127:0] rx_data;
+  logic   [3:0] slice_select;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      slice_select[k] = command_slice == 2'(k);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      rx_valid <= 1'b0;
+    end else begin
+      rx_valid <= (drn_valid & slice_select) != 4'h0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    rx_last <= (drn_last & slice_select) != 4'h0;
+    rx_data <= drn_data[command_slice];
+  end
+
+  // BEAT FORMAT
+  logic                  expect_info;
+  logic                  summary_odd;           // the last summary beat holds one entry
+  logic [ENTRY_BITS-1:0] info_count;
+  logic                  info_wrapped;
+  logic                  info_owned;
+  logic                  beat_info;
+  logic                  beat_entry;
+  logic                  beat_half;
+  logic                  push;
+  logic                  discard;
+  logic                  command_end;
+  logic          [127:0] beat_data;
+  logic [ENTRY_BITS-1:0] entry_beats;
+
+  assign info_count   = rx_data[10:0];
+  assign info_wrapped = rx_data[11];
+  assign info_owned   = rx_data[12];
+
+  assign beat_info   = rx_valid && command_open && expect_info;
+  assign beat_entry  = rx_valid && command_open && !expect_info;
+  assign beat_half   = beat_entry && summary_odd && rx_last;
+  assign discard     = beat_info && !info_owned;
+  assign push        = beat_entry || (beat_info && info_owned);
+  assign command_end = rx_valid && command_open && rx_last;
+  assign entry_beats = drn_cmd_buffer ? (info_count + 11'd1) >> 1 : info_count;
+
+  always_comb begin
+    if (expect_info) begin
+      beat_data = {109'h0, info_count, 2'b00, info_wrapped, drn_cmd_queue, drn_cmd_buffer, command_slice};
+    end else if (beat_half) begin
+      beat_data = {64'h0, rx_data[63:0]};
+    end else begin
+      beat_data = rx_data;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      expect_info <= 1'b0;
+    end else if (issue) begin
+      expect_info <= 1'b1;
+    end else if (beat_info) begin
+      expect_info <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (beat_info) begin
+      summary_odd <= drn_cmd_buffer && info_count[0];
+    end
+  end
+
+  // COMMANDS
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      issue_pending  <= 1'b0;
+      command_open   <= 1'b0;
+      sequence_done  <= 1'b0;
+      command_slice  <= 2'd0;
+      drn_cmd_buffer <= 1'b0;
+      drn_cmd_queue  <= 2'd0;
+    end else if (drain_start) begin
+      issue_pending  <= 1'b1;
+      command_slice  <= 2'd0;
+      drn_cmd_buffer <= 1'b0;
+      drn_cmd_queue  <= 2'd0;
+    end else if (drain_done) begin
+      sequence_done <= 1'b0;
+    end else if (issue) begin
+      issue_pending <= 1'b0;
+      command_open  <= 1'b1;
+    end else if (command_end) begin
+      command_open <= 1'b0;
+      if ({command_slice, drn_cmd_buffer, drn_cmd_queue} == 5'h1F) begin
+        sequence_done <= 1'b1;
+      end else begin
+        issue_pending <= 1'b1;
+        {command_slice, drn_cmd_buffer, drn_cmd_queue} <= {command_slice, drn_cmd_buffer, drn_cmd_queue} + 5'd1;
+      end
+    end
+  end
+
+  // CREDITS
+  // Every credit reserves one FIFO slot until its beat leaves the FIFO or is discarded.
+  // The info beat gets its credit with the command, and the entries once the count is known.
+  logic [ENTRY_BITS-1:0] credits_wanted;
+  logic [COUNT_BITS-1:0] reserved;
+  logic                  grant;
+  logic                  pop;
+
+  assign room  = reserved != COUNT_BITS'(DEPTH);
+  assign grant = room && (issue || credits_wanted != '0);
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      credits_wanted <= '0;
+      reserved       <= '0;
+      drn_cmd_valid  <= 4'h0;
+      drn_credit     <= 4'h0;
+    end else begin
+      if (beat_info) begin
+        credits_wanted <= entry_beats;
+      end else if (grant && !issue) begin
+        credits_wanted <= credits_wanted - 1'b1;
+      end
+      reserved      <= reserved + COUNT_BITS'(grant) - COUNT_BITS'(pop) - COUNT_BITS'(discard);
+      drn_cmd_valid <= issue ? slice_select : 4'h0;
+      drn_credit    <= grant ? slice_select : 4'h0;
+    end
+  end
+
+  // FIFO
+  logic          [129:0] fifo_entry [DEPTH];    // {last, half, data}
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic   [COUNT_BITS-1:0] fifo_count;
+  logic          [129:0] head;
+  logic                  out_valid;
+  logic                  advance;              // the output register may take a new beat
+
+  assign advance = !out_valid || axis_tready;
+  assign pop     = advance && fifo_count != '0;
+  assign head    = fifo_entry[read_pointer];
+
+  always_ff @(posedge core_clk) begin
+    if (push) begin
+      fifo_entry[write_pointer] <= {rx_last, beat_half, beat_data};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      fifo_count    <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : write_pointer + 1'b1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : read_pointer + 1'b1;
+      end
+      fifo_count <= fifo_count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+    end
+  end
+
+  // STREAM OUTPUT
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      out_valid  <= 1'b0;
+      axis_tlast <= 1'b0;
+      axis_tkeep <= 16'h0;
+    end else if (pop) begin
+      out_valid  <= 1'b1;
+      axis_tlast <= head[129];
+      axis_tkeep <= head[128] ? 16'h00FF : 16'hFFFF;
+    end else if (axis_tready) begin
+      out_valid <= 1'b0;
+    end
+  end
+
+  // The data bits load on advance alone, even from an empty FIFO, because axis_tready then
+  // drives only their enable. They matter only while out_valid is high.
+  always_ff @(posedge core_clk) begin
+    if (advance) begin
+      axis_tdata <= head[127:0];
+    end
+  end
+
+  // The synchronized reset asserts at once, so the gate drops tvalid without waiting for an edge.
+  assign axis_tvalid = out_valid && core_rst_n;
+
+  assign drain_done = sequence_done && fifo_count == '0 && (!out_valid || axis_tready);
+
+endmodule
