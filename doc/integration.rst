@@ -1,0 +1,108 @@
+TAMPERE-TCU integration notes
+=============================
+
+TAMPERE-TCU is delivered as one hard block, ``tcu_top``, which holds four placements of the hardened capture slice ``tcu_slice`` on either side of a vertical spine. The chip connects it to the trace sources of the four clusters, the cross-trigger, the trace funnel and the debug register ring. The die is about 271 x 256.5 um (estimate until the first slice synthesis). Port functions, registers and the behaviour on each reset are specified in TAMPERE-TCU interface, and the floorplan and its sizes are derived in TAMPERE-TCU plan.
+
+Ports by interface and edge
+---------------------------
+
+Cluster k feeds slice ``u_slice_k`` and sources 4k to 4k+3. Source pins sit on the die edge beside that slice's outer edge, facing the cluster. Everything else is on the south edge at the spine's foot.
+
+==================  ====================================================  ============  ============================
+Interface           Ports                                                 Clock         Edge
+==================  ====================================================  ============  ============================
+cluster 0           ``src_valid[3:0]``, ``src_record[351:0]``             ``core_clk``  west, south half
+cluster 1           ``src_valid[7:4]``, ``src_record[703:352]``           ``core_clk``  west, north half
+cluster 2           ``src_valid[11:8]``, ``src_record[1055:704]``         ``core_clk``  east, north half
+cluster 3           ``src_valid[15:12]``, ``src_record[1407:1056]``       ``core_clk``  east, south half
+cross-trigger       ``trig_in``                                           ``core_clk``  south, spine foot
+trace funnel        ``axis_tdata[127:0]``, ``axis_tkeep[15:0]``,          ``core_clk``  south, spine foot
+                    ``axis_tlast``, ``axis_tvalid``, ``axis_tready``
+register ring       ``ring_in_data[7:0]``, ``ring_in_valid``,             ``ring_clk``  south, spine foot
+                    ``ring_in_sof``, ``ring_out_data[7:0]``,
+                    ``ring_out_valid``, ``ring_out_sof``
+clocks and resets   ``core_clk``, ``ring_clk``, ``core_rst_n``,                         south, spine foot
+                    ``ring_rst_n``
+scan                ``scan_en``, ``test_mode``, ``scan_in[23:0]``,                      south, spine foot
+                    ``scan_out[23:0]``
+power               ``VDD``, ``VSS``                                                    M9 mesh
+==================  ====================================================  ============  ============================
+
+The block is built for the port delays in TAMPERE-TCU plan, section Targets. Each source record goes straight into the slice's port register, and ``trig_in`` into a register at the foot. The port delays count from the mean clock arrival at the block's registers, and the clusters must be balanced to that arrival. That arrival lies within 595 ps of the ``core_clk`` port, and the Liberty view of the final layout gives the real figure.
+
+Clocks and resets
+-----------------
+
+==============  ===============================  ==================================================
+Signal          Value                            Note
+==============  ===============================  ==================================================
+``core_clk``    943 ps (1.06 GHz), 10 ns in      capture, drain and the trace funnel interface
+                ``shift``
+``ring_clk``    10 ns in both modes              asynchronous to ``core_clk``
+``core_rst_n``  active low, at least 80 ns       8 ``ring_clk`` cycles, with both clocks running
+``ring_rst_n``  active low, at least 80 ns       8 ``ring_clk`` cycles, with both clocks running
+==============  ===============================  ==================================================
+
+Both resets may be asserted asynchronously and are synchronized inside each level. The chip needs no reset synchronizer for the block. A reset shorter than 80 ns, or one held while a clock is stopped, may leave a ring access or a pipeline stage uncleared. The two resets can be asserted alone or together.
+
+- After ``core_rst_n`` rises, accesses to ``core_clk`` registers may answer NO_RESPONSE for up to 6 ring cycles. The configuration is back at its reset values and must be written again.
+- After ``ring_rst_n`` rises, the ring accepts the first frame whose byte 0 arrives 3 or more ring cycles later. Frames on the ring during the reset are lost and must be sent again.
+
+Trace funnel
+------------
+
+The funnel sees one packet for each queue that owns a bank, with a header beat first, and may hold ``axis_tready`` low for any length of time. A core reset drops ``axis_tvalid``, and a packet in progress ends without ``axis_tlast``. The funnel must therefore be reset with the block, by ``core_rst_n`` or by a reset that covers it, and must discard the partial packet. A ring reset alone leaves a drain running.
+
+Scan
+----
+
+The block has 24 chains, all rising edge, each in one clock domain and each running straight from a ``scan_in`` port to the matching ``scan_out`` port.
+
+=========  =============  ============
+Chains     Owner          Clock
+=========  =============  ============
+0 to 3     ``u_slice_0``  ``core_clk``
+4          ``u_slice_0``  ``ring_clk``
+5 to 8     ``u_slice_1``  ``core_clk``
+9          ``u_slice_1``  ``ring_clk``
+10 to 13   ``u_slice_2``  ``core_clk``
+14         ``u_slice_2``  ``ring_clk``
+15 to 18   ``u_slice_3``  ``core_clk``
+19         ``u_slice_3``  ``ring_clk``
+20 to 22   ``tcu_top``    ``core_clk``
+23         ``tcu_top``    ``ring_clk``
+=========  =============  ============
+
+In ``shift`` both clocks run at 10 ns, ``test_mode`` is high and holds the synchronized resets released, and ``scan_en`` is high. In functional mode both are low and the scan outputs carry no meaning. The chain lengths are known once the chains are stitched in the layout.
+
+Power
+-----
+
+The block is fed over its ``VDD`` and ``VSS`` pins on M9, which belong to the top's M8 and M9 mesh. The slices take their supply from the top only. The block is signed off for a static IR drop of 3% per rail from its M9 pins, and the chip grid's drop up to those pins comes on top of it. The estimated currents are in TAMPERE-TCU plan, section Power.
+
+Hand-off views
+--------------
+
+We deliver the same set of views for the frozen database and for the ECO database.
+
+==============  ================================================================
+View            Content
+==============  ================================================================
+GDS             the merged layout of ``tcu_top`` with its four slices
+LEF             the abstract of ``tcu_top``, and of ``tcu_slice`` with its pin order
+Liberty         timing models of ``tcu_top`` at the slow and the fast corner
+netlist         Verilog of ``tcu_top`` and ``tcu_slice``, with the scan chains stitched
+SPEF            extracted parasitics of each level
+SDC             the constraints of the ``func`` and ``shift`` modes, and the slice port budgets
+==============  ================================================================
+
+The run records of each database come with the views. The ECO database keeps the frozen outline, pins and macro placement, and its LEF is the same as the frozen one.
+
+Exclude filter change
+---------------------
+
+After sign-off the slices get an exclude filter as an ECO. Each slice node gains two ring registers, EXCL_VALUE (0x0C) and EXCL_MASK (0x0D), with one 8-bit field per source. A record's summary write is suppressed when its source's mask field is nonzero and the masked context ID (record bits [15:8]) equals the masked value. The detailed write is unchanged.
+
+- A zero mask field turns that source's filter off. The reset value excludes nothing, and software written for the frozen design runs unchanged.
+- An excluded record takes no summary queue slot, counts no summary drop and does not reset the source's delta.
+- The ports, the outline and the macro placement stay as they are. TAMPERE-TCU interface will give the field layout with the change.
