@@ -276,7 +276,7 @@ Two accesses to one node, the second before the first ends   the second answers 
 Slice ports
 -----------
 
-The slice ports are seen only inside the block and are given for integration and for the port budgets. Every data port is registered inside the slice.
+The slice ports are seen only inside the block and are given for integration and for the port budgets, which are derived in TAMPERE-TCU timing plan, section Slice port budgets. Every data port is registered inside the slice.
 
 ============================  ===  ==========  ===============================================================
 Port                          Dir  Clock       Function

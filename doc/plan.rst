@@ -3,7 +3,7 @@ TAMPERE-TCU plan
 
 TAMPERE-TCU is the trace capture unit in the debug subsystem of a 16-core networking SoC. It has one capture slice for each four-core cluster and a top that sits on a vertical spine between the slices. A slice takes the trace of its four cores, filters and summarizes each record, and writes a detailed and a summary message for each accepted record into its own SRAM buffers. Capture runs until a cross-trigger freezes the buffers. The top then drains them onto a 128-bit AXI4-Stream towards the trace funnel. Software configures the unit over an 8-bit register ring at 100 MHz. The kit is ASAP7 and the core clock runs at 1.06 GHz.
 
-What is seen at the ports and registers, cycle by cycle, is specified in TAMPERE-TCU interface. The slice port budgets and the timing exceptions are derived in Timing plan.
+What is seen at the ports and registers, cycle by cycle, is specified in TAMPERE-TCU interface. The slice port budgets and the timing exceptions are derived in TAMPERE-TCU timing plan.
 
 Levels and names
 ----------------
@@ -283,16 +283,7 @@ Clocks
 
 ``core_clk`` must reach every flop and SRAM clock pin within 595 ps of the block port, with at most 100 ps of skew, measured flat across both levels. The same limits hold for ``ring_clk``, whose trees are small. The ``shift`` mode uses the functional trees.
 
-================================================  ==========  ===================================
-Part                                              Budget      Margin against the target
-================================================  ==========  ===================================
-block port to the slice clock pin (top tree)      230 ps
-slice clock pin to a flop or SRAM clock pin       330 ps
-insertion                                         560 ps      35 ps under 595 ps
-skew inside a slice                               60 ps
-skew between slices at their clock pins           30 ps
-skew                                              90 ps       10 ps under 100 ps
-================================================  ==========  ===================================
+The split of the insertion and the skew between the levels, and the SRAM clock offset, are derived in TAMPERE-TCU timing plan, section Clocks. In short, the top tree gets 230 ps to the slice clock pins and the slice 330 ps inside, with 60 ps of skew in a slice and 30 ps between slices.
 
 - The four slices are one layout with the same internal insertion. The 30 ps between slices is therefore spent at the top's four slice clock pins, which the top balances. The lower slices get the delay that the upper ones spend on distance.
 - The top's flops are balanced to the slices' mean sink arrival, inside the same 100 ps.

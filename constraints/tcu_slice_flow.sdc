@@ -1,0 +1,98 @@
+# CLOCKS
+create_clock -name core_clk -period 943 [get_ports core_clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM macros have a typical view only, so their arcs take twice the cells' derate.
+foreach macro {fakeram_256x128 fakeram_256x64} {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+}
+
+# MODE
+# scan_en and test_mode stay free here, unlike in the sign-off modes, so that repair sees
+# the shift paths behind the scan muxes as well as the functional ones. Both only have to
+# settle within one 10 ns shift cycle when the tester switches them, which is their bound,
+# and they need no hold check.
+set static [get_ports {scan_en test_mode}]
+set_max_delay 10000 -ignore_clock_latency -from $static
+set_false_path -hold -from $static
+
+# PORT ENVIRONMENT
+# The clock ports get no driving cell here, because the slice's timing views are written
+# from this file and a driver on the clock pin would be counted into every arc.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set ring [at_mean_arrival ring_clk]
+
+# CORE_CLK: SOURCES
+set sources [get_ports {src_valid[*] src_record[*]}]
+set_input_delay {*}$core -max 400 $sources
+set_input_delay {*}$core -min 0 $sources
+
+# CORE_CLK: TIMESTAMP AND CAPTURE CONTROL
+set control [get_ports {ts_value[*] cap_run}]
+set_input_delay {*}$core -max 400 $control
+set_input_delay {*}$core -min 0 $control
+
+# CORE_CLK: DRAIN
+set drain_in [get_ports {drn_cmd_valid drn_cmd_buffer drn_cmd_queue[*] drn_credit}]
+set_input_delay {*}$core -max 400 $drain_in
+set_input_delay {*}$core -min 0 $drain_in
+
+set drain_out [get_ports {drn_data[*] drn_valid drn_last}]
+set_output_delay {*}$core -max 400 $drain_out
+set_output_delay {*}$core -min 0 $drain_out
+
+# RING_CLK: RING
+set ring_in [get_ports {ring_in_data[*] ring_in_valid ring_in_sof}]
+set_input_delay {*}$ring -max 5000 $ring_in
+set_input_delay {*}$ring -min 0 $ring_in
+
+set ring_out [get_ports {ring_out_data[*] ring_out_valid ring_out_sof}]
+set_output_delay {*}$ring -max 5000 $ring_out
+set_output_delay {*}$ring -min 0 $ring_out
+
+# RESETS
+# Both resets are asserted asynchronously and reach only the clear pins of the reset
+# synchronizers, which retime the release. The bound keeps the slice's share of the
+# reset net within 400 ps, and removal is left to the synchronizers.
+set resets [get_ports {core_rst_n ring_rst_n}]
+set_max_delay 400 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets
+
+# SCAN PORTS
+# The chains get a budget like the spine ports in place of the functional bound, so that
+# their hold at the ports is repaired.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay {*}$core -max 400 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_output_delay {*}$core -max 400 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+
+set_input_delay {*}$ring -max 400 [get_ports {scan_in[4]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[4]}]
+set_output_delay {*}$ring -max 400 [get_ports {scan_out[4]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[4]}]
+
+# CLOCK DOMAIN CROSSINGS
+# core_clk and ring_clk are asynchronous. Every path between them ends on a two-stage
+# synchronizer or carries held data that a synchronized request or acknowledge enables,
+# at least two destination cycles later. One core_clk period bounds the skew between them,
+# and hold across the crossing has no meaning.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay 943 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]

@@ -1,0 +1,85 @@
+# CLOCKS
+create_clock -name core_clk -period 943 [get_ports core_clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM macros have a typical view only, so their arcs take twice the cells' derate.
+foreach macro {fakeram_256x128 fakeram_256x64} {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+}
+
+# MODE
+# Functional mode holds the scan muxes on their functional inputs.
+set_case_analysis 0 [get_ports scan_en]
+# Functional mode keeps the reset synchronizers in control.
+set_case_analysis 0 [get_ports test_mode]
+
+# PORT ENVIRONMENT
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set ring [at_mean_arrival ring_clk]
+
+# CORE_CLK: SOURCES
+set sources [get_ports {src_valid[*] src_record[*]}]
+set_input_delay {*}$core -max 400 $sources
+set_input_delay {*}$core -min 0 $sources
+
+# CORE_CLK: TIMESTAMP AND CAPTURE CONTROL
+set control [get_ports {ts_value[*] cap_run}]
+set_input_delay {*}$core -max 400 $control
+set_input_delay {*}$core -min 0 $control
+
+# CORE_CLK: DRAIN
+set drain_in [get_ports {drn_cmd_valid drn_cmd_buffer drn_cmd_queue[*] drn_credit}]
+set_input_delay {*}$core -max 400 $drain_in
+set_input_delay {*}$core -min 0 $drain_in
+
+set drain_out [get_ports {drn_data[*] drn_valid drn_last}]
+set_output_delay {*}$core -max 400 $drain_out
+set_output_delay {*}$core -min 0 $drain_out
+
+# RING_CLK: RING
+set ring_in [get_ports {ring_in_data[*] ring_in_valid ring_in_sof}]
+set_input_delay {*}$ring -max 5000 $ring_in
+set_input_delay {*}$ring -min 0 $ring_in
+
+set ring_out [get_ports {ring_out_data[*] ring_out_valid ring_out_sof}]
+set_output_delay {*}$ring -max 5000 $ring_out
+set_output_delay {*}$ring -min 0 $ring_out
+
+# RESETS
+# Both resets are asserted asynchronously and reach only the clear pins of the reset
+# synchronizers, which retime the release. The bound keeps the slice's share of the
+# reset net within 400 ps, and removal is left to the synchronizers.
+set resets [get_ports {core_rst_n ring_rst_n}]
+set_max_delay 400 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets
+
+# SCAN PORTS
+# The chains carry no data in functional mode, so the scan ports get a bound of one
+# core_clk period in place of a budget, and no hold check.
+set_max_delay 943 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
+set_max_delay 943 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_false_path -hold -to [get_ports {scan_out[*]}]
+
+# CLOCK DOMAIN CROSSINGS
+# core_clk and ring_clk are asynchronous. Every path between them ends on a two-stage
+# synchronizer or carries held data that a synchronized request or acknowledge enables,
+# at least two destination cycles later. One core_clk period bounds the skew between them,
+# and hold across the crossing has no meaning.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay 943 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]

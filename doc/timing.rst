@@ -1,0 +1,147 @@
+TAMPERE-TCU timing plan
+=======================
+
+TAMPERE-TCU is timed at two levels. The hardened slice ``tcu_slice`` is closed on its own against one set of port budgets, and the top ``tcu_top`` is closed with the four slices as blocks. Both levels have two clocks, ``core_clk`` and ``ring_clk``, which are asynchronous to each other, and two modes, ``func`` and ``shift``. Every boundary path between the levels runs from one register to another, because the slice registers each data port and the top registers its side of every slice port. The exceptions are the clocks, the resets, ``scan_en`` and ``test_mode``, and the source and scan ports, which the top passes from the block edge straight to the slice pins.
+
+We derive the clock budgets, the slice port budgets and the exceptions here. The targets themselves are listed in TAMPERE-TCU plan, section Targets.
+
+Corners and derates
+-------------------
+
+Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with the specification's uncertainty of 28 ps for setup and 8 ps for hold. Cell and net delays carry a 5% OCV derate, early and late.
+
+The SRAM macros (``fakeram_256x128``, ``fakeram_256x64``) have one typical view at 0.7 V, which both corners use. Their arcs therefore get a 10% derate, early and late, and every figure that involves a macro is an estimate. Their setup and hold checks (50 ps) are taken as the view gives them.
+
+Clocks
+------
+
+``core_clk`` must reach every flop and SRAM clock pin within 595 ps of the block port, with at most 100 ps of skew, measured flat across both levels. We split this between the levels as follows.
+
+===========================================  ========  =========================
+Part                                         Budget    Margin against the target
+===========================================  ========  =========================
+block port to a slice clock pin (top tree)   230 ps
+slice clock pin to a flop or SRAM clock pin  330 ps
+insertion                                    560 ps    35 ps under 595 ps
+skew inside a slice                          60 ps
+skew between the four slice clock pins       30 ps
+skew                                         90 ps     10 ps under 100 ps
+===========================================  ========  =========================
+
+- The four slices are one layout, so the 30 ps between slices is spent only at the slice clock pins. The top balances those pins, and the lower slices get the delay that the upper ones spend on distance.
+- The top's own registers are balanced to the middle of the slices' arrivals. Each slice's mean arrival then lies within 15 ps of the top's.
+- Registers at either end of a boundary path stay within 30 ps of their own level's mean arrival, which is inside the spread that sign-off allows for port registers. The port budgets below rely on it.
+- ``ring_clk`` has the same limits and small trees. The ``shift`` mode uses the functional trees at 10 ns.
+
+The macros need 50 ps of hold. A stage 4 scan flop beside the SRAM pins gives about 42 ps of clock to output at FF after derate (OpenSTA on the kit's FF Liberty, LVT, 6 fF load, 25 ps clock slew), against 50 ps plus 8 ps of uncertainty. The SRAM clock pins therefore join the register tree 30 to 40 ps ahead of the stage 4 flops of their bank, which turns a miss of about 16 ps into 14 to 24 ps of slack. This costs 30 to 40 ps of setup on the short paths from stage 4 into the SRAM, and the SRAM read paths gain as much. The register sinks stay within a 40 ps band with the stage 4 flops at its late end, so that the SRAM clock pins fall inside the slice's 60 ps.
+
+Modes
+-----
+
+=========  ============  ============  ==========================================  ==========================
+Mode       ``core_clk``  ``ring_clk``  Case analysis                               Ports timed to a budget
+=========  ============  ============  ==========================================  ==========================
+``func``   943 ps        10 ns         ``scan_en`` and ``test_mode`` held at 0     functional ports
+``shift``  10 ns         10 ns         ``scan_en`` and ``test_mode`` held at 1     scan ports
+=========  ============  ============  ==========================================  ==========================
+
+In each mode the ports of the other mode get a bound instead of a budget (see Exceptions). The two clocks stay asynchronous in ``shift``. Each chain stays in one clock domain, so no shift path crosses, and the functional crossings keep their ``func`` bounds.
+
+Slice port budgets
+------------------
+
+The slice is closed against one set of budgets that holds in all four placed contexts. Each budget is the part of the period that the top takes, counted from the slice's own mean clock arrival, and the slice keeps the rest less the uncertainty. The derivation uses the slice pin farthest from the foot, which lies on an upper slice. MY keeps the pin heights, so ``u_slice_1`` and ``u_slice_2`` see the same spine distances, as do ``u_slice_0`` and ``u_slice_3``. The clock offsets come from the clock plan above and hold for every slice.
+
+The top's wires follow from the floorplan in TAMPERE-TCU plan. An upper slice's spine pins lie between 130 and 160 um above the south die edge and 12.5 um from the spine's centre, so a top wire from the foot is at most about 175 um long. The figures below are estimates from OpenSTA on the kit's SS Liberty with the 5% derate, with 70 um of M6 (12.3 fF) between BUFx4 repeaters.
+
+===================================================  ========  ========
+Spine ports in ``core_clk``                          Inputs    Outputs
+===================================================  ========  ========
+clock to output of the top's register (DFFHQNx2)     57 ps
+top wire from the foot, 175 um with repeaters        150 ps    150 ps
+slice select before the top's register (AO22, OR2)             60 ps
+setup of the top's register                                    23 ps
+top register late on the top's mean                  30 ps     30 ps
+slice mean early on the top's mean                   15 ps     15 ps
+top's need                                           252 ps    278 ps
+budget at the slice pin                              400 ps    400 ps
+top's margin                                         148 ps    122 ps
+slice's part (943 - 28 - 400)                        515 ps    515 ps
+===================================================  ========  ========
+
+We keep the margin at the top, where four 128-bit drain buses converge at the foot and may need a detour or a pipeline register.
+
+- The source ports have no register in the top. Their budget is the specification's 380 ps at the block port, plus 5 ps for the top's wire from the block port to the slice pin beside it, plus the 15 ps between the top's and the slice's mean arrival, which gives 400 ps.
+- The ring is registered in the top between every two nodes, so each ring hop runs from one ``ring_clk`` register to another. Its budget at the slice pin is 5 ns each way, the same split as at the block ports, and the top needs 252 ps of it.
+- The scan ports pass from the block port to the slice pin without a register. Their budget in ``shift`` is the block's 5 ns, plus 150 ps of top wire and 15 ps of clock offset, rounded up to 5.5 ns.
+- The hold side of every budget is zero, as at the block ports. The slice thus meets hold for data that changes at its own mean clock arrival. A top register that is clocked up to 45 ps early against the slice makes a hold path that only the top can see, and the top repairs it from the slice's Liberty view at the fast corner.
+
+=================================================  ============  =========  ========  ========
+Slice ports                                        Clock         Mode       Input     Output
+=================================================  ============  =========  ========  ========
+``src_valid``, ``src_record``                      ``core_clk``  ``func``   400 ps
+``ts_value``, ``cap_run``                          ``core_clk``  ``func``   400 ps
+``drn_cmd_valid``, ``drn_cmd_buffer``,             ``core_clk``  ``func``   400 ps
+``drn_cmd_queue``, ``drn_credit``
+``drn_data``, ``drn_valid``, ``drn_last``          ``core_clk``  ``func``             400 ps
+``ring_in_*``, ``ring_out_*``                      ``ring_clk``  ``func``   5 ns      5 ns
+``scan_in[3:0]``, ``scan_out[3:0]``                ``core_clk``  ``shift``  5.5 ns    5.5 ns
+``scan_in[4]``, ``scan_out[4]``                    ``ring_clk``  ``shift``  5.5 ns    5.5 ns
+=================================================  ============  =========  ========  ========
+
+All slice inputs are driven by a ``BUFx2_ASAP7_75t_L`` and all outputs carry 5 fF, as at the block ports. The budgets also stand in the slice's sign-off configuration as port limits, so sign-off holds the slice's constraints to them. Sign-off judges each level against its own constraints and does not compare the levels, so the flat timing run across both levels is what shows that the budgets add up.
+
+Resets and static inputs
+------------------------
+
+``core_rst_n`` and ``ring_rst_n`` are asserted asynchronously and reach only the clear pins of the two-stage reset synchronizers, one for each clock domain in each level. The synchronizer retimes the release, so the raw reset needs a bound and no removal check. The bound is one ``core_clk`` period (943 ps) from the block port to every synchronizer, of which the slice takes 400 ps from its pin. The top's 543 ps covers the 150 ps of spine wire and the buffer tree to the four slices.
+
+Note that the reset's assertion also reaches ``ring_out_valid`` and ``axis_tvalid`` through a synchronizer's clear pin. The timer does not trace through clear pins, so these paths are not timed, which suits an assertion that is asynchronous by definition.
+
+``scan_en`` and ``test_mode`` are held by case analysis in each sign-off mode and carry no timing there.
+
+Clock domain crossings
+----------------------
+
+Each ring node takes an access to its ``core_clk`` registers across the crossing with a four-phase handshake, and every signal that crosses belongs to it.
+
+===============================================  ========================  ============  ==============================================
+Signal                                           From                      Scheme        Taken by
+===============================================  ========================  ============  ==============================================
+``request``                                      ``ring_clk``              synchronizer  two-stage synchronizer
+``opcode_write``, ``address``, ``write_data``    ``ring_clk``              held data     register enabled by the synchronized request
+``acknowledge``, ``alive``                       ``core_clk``              synchronizer  two-stage synchronizer
+``response_status``, ``response_data``           ``core_clk``              held data     register enabled by the synchronized acknowledge
+===============================================  ========================  ============  ==============================================
+
+A request and its last field leave on the same ``ring_clk`` edge. The first synchronizer stage samples the request at some ``core_clk`` edge, and the fields are taken two ``core_clk`` edges later at the earliest. The fields change only with a later frame, at least 15 ring cycles after the request rises. In the other direction the acknowledge and the response leave on one ``core_clk`` edge, and the ring side takes the response two ``ring_clk`` edges after the acknowledge is first sampled.
+
+A bound of one ``core_clk`` period on every crossing path therefore keeps each field settled at least one destination cycle before it is taken. The bound is set with ``set_max_delay -ignore_clock_latency``, and hold across the crossing is cut with ``set_false_path -hold``. There is no clock group and no full false path between the clocks, so every crossing path keeps a bound.
+
+Exceptions
+----------
+
+Every exception has its reason written above it in the SDC. None is a multicycle path or a false path within one clock.
+
+===============================================  =========  ===============================================================
+Exception                                        Modes      Reason
+===============================================  =========  ===============================================================
+case analysis on ``scan_en`` and ``test_mode``   both       selects the mode (both at 0 in ``func``, both at 1 in ``shift``)
+10% derate on the SRAM macros                    both       typical-only views
+943 ps bound and no hold check between           both       asynchronous clocks, see Clock domain crossings
+``core_clk`` and ``ring_clk``
+bound and no hold check from the resets          both       asynchronous assertion, with the release retimed
+943 ps bound and no hold check on the scan       ``func``   the chains carry no data in functional mode
+ports
+10 ns bound and no hold check on the             ``shift``  the functional ports carry no data in shift
+functional ports
+===============================================  =========  ===============================================================
+
+Flow constraints
+----------------
+
+The flow closes each level with a third set of constraints, which differs from ``func`` in a few points.
+
+- ``scan_en`` and ``test_mode`` are left free, so that repair sees the shift paths behind the scan muxes together with the functional paths. They get a bound of one 10 ns shift cycle, the time they have to settle when the tester switches them, and no hold check.
+- The scan ports get budgets in their chain's clock (400 ps at the slice and 200 ps at the top), so that their hold at the ports is repaired. The top's 200 ps, 150 ps of wire and 15 ps of clock offset fit within the slice's 400 ps.
+- At the slice, the clock ports have no driving cell, because the slice's timing views are written from these constraints and a driver on the clock pin would be counted into every arc.
