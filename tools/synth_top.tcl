@@ -1,0 +1,39 @@
+lassign $argv top sdc sdc_helpers out_dir threads block_lib
+set sources [lrange $argv 6 end]
+
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# LIBRARIES
+# LVT comes first, so it sets the units and gives the flops and clock buffers. The slice's
+# own slow-corner view comes last and stands for every slice instance.
+foreach vt {LVT RVT SLVT} {
+  read_liberty \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+}
+read_liberty $block_lib
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL}
+
+# DESIGN
+read_rtl -top $top -blackbox tcu_slice {*}$sources
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+set_thread_count $threads
+
+# CONSTRAINTS
+read_sdc -read_dir $sdc_helpers $sdc
+
+# BUILD
+synthesize -stages $out_dir/stages -removed $out_dir/removed.txt
+report_results > $out_dir/results.txt
+report_cell_usage > $out_dir/cells.txt
+report_estimate > $out_dir/estimate.txt
+report_checks -path_count 20 > $out_dir/paths.txt
+write_netlist $out_dir/synth.v
+file mkdir $out_dir/ref
+write_reference $out_dir/ref/ref.v
