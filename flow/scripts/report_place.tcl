@@ -1,0 +1,44 @@
+# TIMING AT THE SLOW CORNER
+# Placement parasitics, with the derates and uncertainty of the flow's constraints.
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+  }
+  read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
+}
+read_liberty $lib_dir/fakeram_256x128.lib
+read_liberty $lib_dir/fakeram_256x64.lib
+read_db $::env(IN_ODB)
+read_sdc $::env(SDC)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+estimate_parasitics -placement
+
+report_worst_slack -max -digits 1 > $::env(OUT_DIR)/timing.rpt
+report_tns -digits 1 >> $::env(OUT_DIR)/timing.rpt
+report_worst_slack -min -digits 1 >> $::env(OUT_DIR)/timing.rpt
+
+# CELLS
+set block [ord::get_db_block]
+set counts [dict create cell 0 tap 0 macro 0]
+set vt_counts [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] } {
+    dict incr counts macro
+  } elseif { [$master getType] == "CORE_WELLTAP" } {
+    dict incr counts tap
+  } else {
+    dict incr counts cell
+    dict incr vt_counts [regsub {.*_ASAP7_75t_} [$master getName] ""]
+  }
+}
+set report [open $::env(OUT_DIR)/cells.rpt w]
+puts $report "cells [dict get $counts cell] taps [dict get $counts tap] macros [dict get $counts macro]"
+dict for {vt count} $vt_counts {
+  puts $report [format "threshold %-2s %6d %5.1f%%" $vt $count [expr {100.0 * $count / [dict get $counts cell]}]]
+}
+close $report
+
+report_checks -path_delay max -group_path_count 10 -format end > $::env(OUT_DIR)/setup_ends.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $::env(OUT_DIR)/setup_paths.rpt

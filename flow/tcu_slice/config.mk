@@ -1,0 +1,49 @@
+export PLATFORM            = asap7
+export DESIGN_NAME         = tcu_slice
+export DESIGN_NICKNAME     = tcu_slice
+
+TCU_ROOT                  := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+TCU_SCRIPTS                = $(TCU_ROOT)/flow/scripts
+
+# INPUTS
+export SYNTH_NETLIST_FILES ?= $(TCU_ROOT)/build/tcu_slice/synth/synth.v
+export SDC_FILE            ?= $(TCU_ROOT)/constraints/tcu_slice_flow.sdc
+export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                              $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS      = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                              $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# CORNER AND CELLS
+export CORNER               = WC
+export ASAP7_USE_VT         = LVT RVT SLVT
+
+# FLOORPLAN
+# The outline holds 53% starting utilization for the first synthesis. Rows keep 1 um
+# from the macros, half the platform's default, because the channels are only 12 um wide.
+export DIE_AREA             = 0 0 117.72 126.0
+export CORE_AREA            = 0 0 117.72 126.0
+export MACRO_PLACEMENT_TCL  = $(TCU_SCRIPTS)/macro_place.tcl
+export MACRO_ROWS_HALO_X    = 1
+export MACRO_ROWS_HALO_Y    = 1
+export MACRO_PLACE_HALO     = 1 1
+export TAPCELL_TCL          = $(TCU_SCRIPTS)/tapcell.tcl
+export PDN_TCL              = $(TCU_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL         = $(TCU_SCRIPTS)/spine_pins.tcl
+export POST_FLOORPLAN_TCL   = $(TCU_SCRIPTS)/scan_swap.tcl
+
+# PLACEMENT
+export IO_PLACER_H          = M6
+export IO_PLACER_V          = M5
+export PRE_IO_PLACEMENT_TCL = $(TCU_SCRIPTS)/source_pins.tcl
+export PLACE_PINS_ARGS      = -exclude top:* -exclude bottom:*
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TCU_SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(TCU_SCRIPTS)/report_regions.tcl
+export PLACE_DENSITY        = 0.60
+export BUFFER_PORTS_ARGS    = -buffer_cell BUFx2_ASAP7_75t_L
+
+# ROUTING
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M6
+export MIN_CLK_ROUTING_LAYER = M4
+
+export SKIP_REPORT_METRICS  = 1

@@ -1,0 +1,35 @@
+# LIBRARIES OF ONE CORNER
+# Each corner is written in a session of its own. With two corners loaded, the fast view
+# would take the slow clock to output and hide hold misses at the top.
+set corner $::env(CORNER)
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]
+  }
+  read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
+}
+read_liberty $lib_dir/fakeram_256x128.lib
+read_liberty $lib_dir/fakeram_256x64.lib
+
+# SLICE DATABASE
+read_db $::env(IN_ODB)
+read_sdc $::env(SDC)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+set placed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { ![[$inst getMaster] isBlock] && [$inst isPlaced] } {
+    incr placed
+  }
+}
+if { $placed > 0 } {
+  estimate_parasitics -placement
+}
+utl::info FLW 801 "$corner view of [[ord::get_db_block] getName] from $placed placed cells"
+
+# VIEWS
+write_timing_model -library_name tcu_slice_$corner -cell_name tcu_slice $::env(OUT_LIB)
+if { [info exists ::env(OUT_LEF)] } {
+  write_abstract_lef -bloat_occupied_layers $::env(OUT_LEF)
+}
