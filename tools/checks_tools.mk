@@ -1,0 +1,6 @@
+# SCAN SHIFT SIMULATION
+# $(call scan_simulate,WORK_DIR,FILES) runs the generated testbench in four states from an
+# unknown start, with the cells' specify blocks off. Poppy exits 1 on $error.
+POPPY ?= poppy
+scan_simulate = cd $(1) && $(POPPY) sim $(abspath $(2)) scan_shift_tb.sv --top scan_shift_tb -nospecify \
+  --timescale 1ns/1ps --seed 1 --threads $(NUM_CORES) > sim.log 2>&1 || { tail -20 sim.log; exit 1; }
