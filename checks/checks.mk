@@ -1,0 +1,217 @@
+include tools/checks_tools.mk
+
+CHECKS       := $(BUILD)/checks
+CHECK_STAGES := final route grt cts place
+
+.PHONY: check-all check-bad check-scan-slice check-scan-top check-vt check-clock check-flat-timing \
+        check-budgets check-channel check-ir check-scan-bad check-vt-bad check-clock-bad \
+        check-flat-timing-bad check-budgets-bad check-channel-bad check-ir-bad
+
+OWN_CHECKS := check-scan-slice check-scan-top check-vt check-clock check-flat-timing check-budgets \
+              check-channel check-ir check-floorplan
+BAD_CHECKS := check-scan-bad check-vt-bad check-clock-bad check-flat-timing-bad check-budgets-bad \
+              check-channel-bad check-ir-bad check-floorplan-bad
+
+# ALL CHECKS
+# Every check runs, whatever the ones before it gave, and the summary lists each verdict.
+# Files named in CHECK_KEEP are taken as they are, so that the checks can run on stages
+# that are not remade (make check-all CHECK_KEEP="build/tcu_slice/place/place.odb ...").
+CHECK_KEEP ?=
+CHECK_MAKE  = $(MAKE) --no-print-directory $(foreach file,$(CHECK_KEEP),-o $(file))
+
+check-all:
+	@mkdir -p $(CHECKS)
+	@status=0; for check in $(OWN_CHECKS); do \
+	  if $(CHECK_MAKE) $$check > $(CHECKS)/$$check.log 2>&1; then echo "pass $$check"; \
+	  else echo "FAIL $$check, see $(CHECKS)/$$check.log"; status=1; fi; \
+	done; exit $$status
+
+check-bad:
+	@mkdir -p $(CHECKS)
+	@status=0; for check in $(BAD_CHECKS); do \
+	  if $(CHECK_MAKE) $$check > $(CHECKS)/$$check.log 2>&1; then echo "pass $$check"; \
+	  else echo "FAIL $$check, see $(CHECKS)/$$check.log"; status=1; fi; \
+	done; exit $$status
+
+# STAGE UNDER CHECK
+# Each level is checked at its latest stage that has a database. Extracted parasitics are
+# used once both levels are final, and placement estimates until then.
+latest_stage = $(firstword $(foreach stage,$(CHECK_STAGES),$(if $(wildcard $(1)/$(stage)/$(stage).odb),$(stage))) place)
+
+SLICE_CHECK_STAGE := $(call latest_stage,$(SLICE))
+TOP_CHECK_STAGE   := $(call latest_stage,$(TOP))
+SLICE_CHECK_ODB   := $(SLICE)/$(SLICE_CHECK_STAGE)/$(SLICE_CHECK_STAGE).odb
+TOP_CHECK_ODB     := $(TOP)/$(TOP_CHECK_STAGE)/$(TOP_CHECK_STAGE).odb
+CHECK_EXTRACTED   := $(and $(filter final,$(SLICE_CHECK_STAGE)),$(filter final,$(TOP_CHECK_STAGE)))
+CHECK_PARASITICS  := $(if $(CHECK_EXTRACTED),extracted,placement)
+CHECK_TREE        := $(if $(filter place,$(SLICE_CHECK_STAGE) $(TOP_CHECK_STAGE)),0,1)
+SLICE_CHECK_SPEF  := $(if $(CHECK_EXTRACTED),$(SLICE)/final/final.spef,$(CHECKS)/tcu_slice/estimate.spef)
+TOP_CHECK_SPEF    := $(if $(CHECK_EXTRACTED),$(TOP)/final/final.spef,$(CHECKS)/tcu_top/estimate.spef)
+
+# LEVEL NETLISTS AND ESTIMATES
+$(CHECKS)/tcu_slice/source.sha256: $(SLICE_CHECK_ODB) FORCE
+	$(call stamp,$(SLICE_CHECK_ODB) checks/level_views.tcl,$(SLICE_CHECK_ODB) $(CHECK_PARASITICS))
+
+$(CHECKS)/tcu_top/source.sha256: $(TOP_CHECK_ODB) FORCE
+	$(call stamp,$(TOP_CHECK_ODB) checks/level_views.tcl,$(TOP_CHECK_ODB) $(CHECK_PARASITICS))
+
+$(CHECKS)/tcu_slice/netlist.v: $(CHECKS)/tcu_slice/source.sha256
+	IN_ODB=$(SLICE_CHECK_ODB) OUT_DIR=$(@D) ESTIMATE=$(if $(CHECK_EXTRACTED),0,1) \
+	  $(call pnr_script,checks/level_views.tcl) > $(@D)/views.log 2>&1 || { tail -20 $(@D)/views.log; exit 1; }
+
+$(CHECKS)/tcu_top/netlist.v: $(CHECKS)/tcu_top/source.sha256
+	IN_ODB=$(TOP_CHECK_ODB) OUT_DIR=$(@D) ESTIMATE=$(if $(CHECK_EXTRACTED),0,1) \
+	  $(call pnr_script,checks/level_views.tcl) > $(@D)/views.log 2>&1 || { tail -20 $(@D)/views.log; exit 1; }
+
+$(CHECKS)/%/estimate.spef: $(CHECKS)/%/netlist.v
+	@test -s $@ || { echo "no placement estimate in $@"; exit 1; }
+
+# $(call expect_fail,CHECK,LOG,EXPECT_FILE) follows a command that set status and wrote LOG
+expect_fail = cat $(2); \
+  if [ $$status -eq 0 ]; then echo "$(1) passed a bad input"; exit 1; fi; \
+  while read -r miss; do \
+    grep -qF -- "$$miss" $(2) || { echo "$(1) did not report: $$miss"; exit 1; }; \
+  done < $(3); echo "$(1) rejects the bad input as expected"
+
+# SCAN SHIFT
+# The kit has cell models in RVT only. The LVT and SLVT copies are the same models under
+# their own names, without the primitives, which the RVT copy already defines.
+CHECK_CELLS  := $(CHECKS)/cells/asap7_cells.v
+CELL_MODELS  := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v))
+SRAM_MODELS  := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv
+
+$(CHECK_CELLS): $(CELL_MODELS)
+	@mkdir -p $(@D)
+	cat $(CELL_MODELS) > $@.new
+	for vt in L SL; do sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" -e '/^primitive/,/^endprimitive/d' $(CELL_MODELS) >> $@.new; done
+	mv $@.new $@
+
+# $(call scan_check,TOP,CHAINS,WORK_DIR,NETLISTS,BLOCKS)
+define scan_check
+	@mkdir -p $(3)
+	$(PYTHON) checks/scan_shift.py $(foreach netlist,$(4),--netlist $(netlist)) $(foreach block,$(5),--block $(block)) \
+	  --top $(1) --chains $(2) --testbench $(3)/scan_shift_tb.sv --lengths $(3)/chains.txt > $(3)/trace.log \
+	  || { cat $(3)/trace.log; exit 1; }
+	$(call scan_simulate,$(3),$(CHECK_CELLS) $(SRAM_MODELS) $(4))
+	@grep -E "^(chain|SCAN)" $(3)/sim.log
+	@grep -q "SCAN SHIFT PASS" $(3)/sim.log && ! grep -q "^MISS" $(3)/sim.log
+endef
+
+check-scan-slice: $(CHECKS)/tcu_slice/netlist.v $(CHECK_CELLS)
+	@echo "tcu_slice at $(SLICE_CHECK_STAGE)"
+	$(call scan_check,tcu_slice,5,$(CHECKS)/scan_slice,$(CHECKS)/tcu_slice/netlist.v)
+
+check-scan-top: $(CHECKS)/tcu_slice/netlist.v $(CHECKS)/tcu_top/netlist.v $(CHECK_CELLS)
+	@echo "tcu_top at $(TOP_CHECK_STAGE), tcu_slice at $(SLICE_CHECK_STAGE)"
+	$(call scan_check,tcu_top,24,$(CHECKS)/scan_top,$(CHECKS)/tcu_slice/netlist.v $(CHECKS)/tcu_top/netlist.v,tcu_slice:5)
+
+# One chain has a flop whose scan enable is tied low, and another netlist has a scan
+# flop on no chain.
+check-scan-bad: $(CHECK_CELLS)
+	@mkdir -p $(CHECKS)/bad/scan $(CHECKS)/bad/scan_orphan
+	@status=0; ( $(PYTHON) checks/scan_shift.py --netlist tests/cases/check_scan_bad.v --top scan_bad --chains 2 \
+	    --testbench $(CHECKS)/bad/scan/scan_shift_tb.sv --lengths $(CHECKS)/bad/scan/chains.txt \
+	  && $(call scan_simulate,$(CHECKS)/bad/scan,$(CHECK_CELLS) tests/cases/check_scan_bad.v) ) \
+	  > $(CHECKS)/bad/scan.log 2>&1 || status=$$?; \
+	  cat $(CHECKS)/bad/scan/sim.log >> $(CHECKS)/bad/scan.log; \
+	  $(call expect_fail,the scan shift check,$(CHECKS)/bad/scan.log,tests/cases/check_scan_bad.expect)
+	@status=0; $(PYTHON) checks/scan_shift.py --netlist tests/cases/check_scan_orphan_bad.v --top scan_orphan_bad \
+	    --chains 1 --testbench $(CHECKS)/bad/scan_orphan/scan_shift_tb.sv --lengths $(CHECKS)/bad/scan_orphan/chains.txt \
+	  > $(CHECKS)/bad/scan_orphan.log 2>&1 || status=$$?; \
+	  $(call expect_fail,the scan chain trace,$(CHECKS)/bad/scan_orphan.log,tests/cases/check_scan_orphan_bad.expect)
+
+# THRESHOLD VOLTAGE
+check-vt: $(SLICE_CHECK_ODB) $(TOP_CHECK_ODB)
+	$(PYTHON) checks/vt_share.py --slice $(basename $(SLICE_CHECK_ODB)).def --top $(basename $(TOP_CHECK_ODB)).def
+
+check-vt-bad:
+	@mkdir -p $(CHECKS)/bad
+	@status=0; $(PYTHON) checks/vt_share.py --slice tests/cases/check_vt_bad.def --top tests/cases/check_vt_bad.def \
+	  > $(CHECKS)/bad/vt.log 2>&1 || status=$$?; \
+	  $(call expect_fail,the SLVT check,$(CHECKS)/bad/vt.log,tests/cases/check_vt_bad.expect)
+
+# FLAT TIMING
+# Each mode and corner is timed in a session of its own. The top's constraints drive the
+# flat design, and the other files are searched for a clock-path slew limit.
+FLAT_INPUTS = $(CHECKS)/tcu_slice/netlist.v $(CHECKS)/tcu_top/netlist.v $(SLICE_CHECK_SPEF) $(TOP_CHECK_SPEF)
+FLAT_ENV    = SLICE_NETLIST=$(CHECKS)/tcu_slice/netlist.v TOP_NETLIST=$(CHECKS)/tcu_top/netlist.v \
+  SLICE_SPEF=$(SLICE_CHECK_SPEF) TOP_SPEF=$(TOP_CHECK_SPEF) CLOCK_TREE=$(CHECK_TREE) PARASITICS=$(CHECK_PARASITICS) \
+  LEVEL_SDCS='constraints/tcu_top_shift.sdc constraints/tcu_slice_func.sdc constraints/tcu_slice_shift.sdc'
+BAD_FLAT_ENV = SLICE_NETLIST=tests/cases/check_flat_bad_slice.v TOP_NETLIST=tests/cases/check_flat_bad_top.v \
+  SLICE_SPEF=tests/cases/check_flat_bad_slice.spef TOP_SPEF=tests/cases/check_flat_bad_top.spef CLOCK_TREE=1 \
+  PARASITICS=hand-written SDC=tests/cases/check_flat_bad.sdc LEVEL_SDCS=
+
+# $(call flat_session,SCRIPT,ENV,MODE,CORNER,OUT_DIR,LOG)
+flat_session = $(2) MODE=$(3) CORNER=$(4) OUT_DIR=$(5) $(call pnr_script,checks/$(1)) > $(6) 2>&1
+
+check-clock: $(FLAT_INPUTS)
+	@mkdir -p $(CHECKS)/flat
+	@echo "tcu_top at $(TOP_CHECK_STAGE), tcu_slice at $(SLICE_CHECK_STAGE), parasitics $(CHECK_PARASITICS)"
+	@status=0; for corner in SS FF; do \
+	  $(call flat_session,clock_insertion.tcl,$(FLAT_ENV) SDC=constraints/tcu_top_func.sdc,func,$$corner,$(CHECKS)/flat,$(CHECKS)/flat/clock_$$corner.log) \
+	    || status=1; \
+	  cat $(CHECKS)/flat/clock_$$corner.rpt 2>/dev/null || tail -20 $(CHECKS)/flat/clock_$$corner.log; \
+	done; exit $$status
+
+check-flat-timing: $(FLAT_INPUTS)
+	@mkdir -p $(CHECKS)/flat
+	@echo "tcu_top at $(TOP_CHECK_STAGE), tcu_slice at $(SLICE_CHECK_STAGE), parasitics $(CHECK_PARASITICS)"
+	@status=0; for mode in func shift; do for corner in SS FF; do \
+	  rm -f $(CHECKS)/flat/timing_$${mode}_$$corner.rpt; \
+	  $(call flat_session,flat_timing.tcl,$(FLAT_ENV) SDC=constraints/tcu_top_$$mode.sdc,$$mode,$$corner,$(CHECKS)/flat,$(CHECKS)/flat/timing_$${mode}_$$corner.log) \
+	    || status=1; \
+	  cat $(CHECKS)/flat/timing_$${mode}_$$corner.rpt 2>/dev/null || tail -20 $(CHECKS)/flat/timing_$${mode}_$$corner.log; \
+	done; done; exit $$status
+
+# SLICE PORT BUDGETS
+check-budgets: $(FLAT_INPUTS)
+	@mkdir -p $(CHECKS)/flat
+	@echo "tcu_top at $(TOP_CHECK_STAGE), tcu_slice at $(SLICE_CHECK_STAGE), parasitics $(CHECK_PARASITICS)"
+	@for mode in func shift; do for corner in SS FF; do \
+	  rm -f $(CHECKS)/flat/ports_$${mode}_$$corner.tsv; \
+	  $(call flat_session,port_budgets.tcl,$(FLAT_ENV) SDC=constraints/tcu_top_$$mode.sdc,$$mode,$$corner,$(CHECKS)/flat,$(CHECKS)/flat/ports_$${mode}_$$corner.log) \
+	    || { tail -20 $(CHECKS)/flat/ports_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	$(PYTHON) checks/port_budgets.py --config signoff/tcu_slice.toml \
+	  $(foreach mode,func shift,$(foreach corner,SS FF,$(mode)=$(CHECKS)/flat/ports_$(mode)_$(corner).tsv))
+
+# A slice clock branch of twelve delay cells, and a top path of twenty into every slice.
+check-clock-bad:
+	@mkdir -p $(CHECKS)/bad/flat
+	@status=0; $(call flat_session,clock_insertion.tcl,$(BAD_FLAT_ENV),func,SS,$(CHECKS)/bad/flat,$(CHECKS)/bad/clock.log) \
+	  || status=$$?; $(call expect_fail,the clock insertion check,$(CHECKS)/bad/clock.log,tests/cases/check_clock_bad.expect)
+
+check-flat-timing-bad:
+	@mkdir -p $(CHECKS)/bad/flat
+	@status=0; $(call flat_session,flat_timing.tcl,$(BAD_FLAT_ENV),func,SS,$(CHECKS)/bad/flat,$(CHECKS)/bad/flat_timing.log) \
+	  || status=$$?; $(call expect_fail,the flat timing check,$(CHECKS)/bad/flat_timing.log,tests/cases/check_flat_timing_bad.expect)
+
+check-budgets-bad:
+	@mkdir -p $(CHECKS)/bad/flat
+	@status=0; ( $(call flat_session,port_budgets.tcl,$(BAD_FLAT_ENV),func,SS,$(CHECKS)/bad/flat,$(CHECKS)/bad/flat/ports.log) \
+	  && $(PYTHON) checks/port_budgets.py --config signoff/tcu_slice.toml func=$(CHECKS)/bad/flat/ports_func_SS.tsv ) \
+	  > $(CHECKS)/bad/budgets.log 2>&1 || status=$$?; \
+	  $(call expect_fail,the port budget check,$(CHECKS)/bad/budgets.log,tests/cases/check_budgets_bad.expect)
+
+# STACKED SLICES
+CELL_LEFS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+check-channel: $(TOP_CHECK_ODB) $(SLICE_VIEWS)/tcu_slice.lef
+	$(PYTHON) checks/channel.py --def $(basename $(TOP_CHECK_ODB)).def $(foreach lef,$(CELL_LEFS) $(SLICE_VIEWS)/tcu_slice.lef,--lef $(lef))
+
+check-channel-bad:
+	@mkdir -p $(CHECKS)/bad
+	@status=0; $(PYTHON) checks/channel.py --def tests/cases/check_channel_bad.def \
+	  $(foreach lef,$(CELL_LEFS) tests/cases/check_channel_bad.lef,--lef $(lef)) > $(CHECKS)/bad/channel.log 2>&1 || status=$$?; \
+	  $(call expect_fail,the channel check,$(CHECKS)/bad/channel.log,tests/cases/check_channel_bad.expect)
+
+# IR DROP OF BOTH LEVELS
+# The reports come from whole sign-off runs, which this target does not start.
+check-ir:
+	$(PYTHON) checks/ir_share.py --slice $(BUILD)/signoff/tcu_slice/report.json --top $(BUILD)/signoff/tcu_top/report.json
+
+check-ir-bad:
+	@mkdir -p $(CHECKS)/bad
+	@status=0; $(PYTHON) checks/ir_share.py --slice tests/cases/check_ir_bad_slice.json --top tests/cases/check_ir_bad_top.json \
+	  > $(CHECKS)/bad/ir.log 2>&1 || status=$$?; \
+	  $(call expect_fail,the IR drop check,$(CHECKS)/bad/ir.log,tests/cases/check_ir_bad.expect)

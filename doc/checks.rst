@@ -1,0 +1,123 @@
+TAMPERE-TCU implementation checks
+=================================
+
+TAMPERE-TCU is built as four copies of the hardened slice ``tcu_slice`` (``u_slice_0`` to ``u_slice_3``) inside ``tcu_top``. Sign-off judges each level on its own, and does not trace scan chains, time the two levels flat or compare the slice budgets with the placed contexts. The checks below cover those targets of TAMPERE-TCU plan, section Targets, and the derivations of TAMPERE-TCU timing plan. They live in ``checks/`` and run from ``checks/checks.mk``.
+
+Running them
+------------
+
+``make check-all`` runs every check, the floorplan and scan check of the placed slice included, and lists a verdict for each. A check that misses a limit, or can't run because a file, a tool or a report section is missing, fails. The logs and reports are written to ``build/checks/``.
+
+Each level is checked at its latest stage that has a database (final, route, grt, cts, place, in that order). The netlist of that stage is written without taps, fill and decap. Extracted parasitics are used once both levels have a final stage with SPEF. Until then both levels are given the placement estimate of their own database, and every timing report says so in a note. Clocks are propagated once both levels have a clock tree.
+
+The checks depend on the stage files, so make remakes a stage whose inputs have changed. To check the stages as they are, list them in ``CHECK_KEEP``::
+
+    make check-all CHECK_KEEP="build/tcu_slice/route/route.odb build/tcu_top/cts/cts.odb"
+
+``make check-bad`` runs every check on its bad input and passes only when each check fails with the expected message.
+
+Checks
+------
+
+========================  ===================================  =======================================  ===============================
+Target                    Make target                          Reads                                    Limit
+========================  ===================================  =======================================  ===============================
+scan shift                ``check-scan-slice``,                level netlists, kit cell models,         every chain shifts
+                          ``check-scan-top``                   SRAM pin models
+SLVT share                ``check-vt``                         DEF of each level                        25% of cells
+clock insertion and skew  ``check-clock``                      flat netlist and parasitics              595 ps, 100 ps
+flat timing               ``check-flat-timing``                flat netlist and parasitics              no negative slack
+slice port budgets        ``check-budgets``                    flat netlist, slice sign-off budgets     the budget window
+stacked-slice channel     ``check-channel``                    top DEF, cell and slice LEF              10 um, no cells
+IR drop of both levels    ``check-ir``                         both sign-off reports                    3% together
+floorplan and scan        ``check-floorplan``                  slice floorplan and placed DEF           see the check
+========================  ===================================  =======================================  ===============================
+
+Scan shift
+~~~~~~~~~~
+
+``scan_shift.py`` follows each chain in the netlist from ``scan_in[k]`` to ``scan_out[k]``, through buffers and inverters, and counts its flops and inversions. At the top, a chain that enters a slice continues through that slice's chain of the same index. The trace fails if a chain branches, stops, meets a flop twice, or if a scan flop lies on no chain. It then writes a testbench that holds ``scan_en``, ``test_mode`` and both resets high and clocks ``core_clk`` and ``ring_clk`` together at 10 ns. Each chain gets its own pseudo-random pattern, and after the chain length every bit at ``scan_out`` must equal the bit shifted in, inverted once per inversion (every ASAP7 scan flop has QN only).
+
+The netlist runs in four states from an unknown start, with the kit's cell models and their specify blocks off. The kit ships RVT models only, so the LVT and SLVT names are made from them at run time. The slice takes five chains, and the top 24 with the slice netlist read in.
+
+Note that this is a shift test only. Capture, the functional inputs (left unknown) and cell delays are not simulated.
+
+SLVT share
+~~~~~~~~~~
+
+``vt_share.py`` counts the standard cells of each level's DEF by the flavour at the end of the master name (``_SL``, ``_L``, ``_R``). Taps, fill and decap are left out. The block total is four times the slice plus the top's own cells, and each of the three counts must hold 25% or less SLVT.
+
+Clock insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clock_insertion.tcl`` times the flat design (``flat_design.tcl``): the top netlist with each slice instance linked to the slice netlist, and each slice's parasitics read with ``-path u_slice_N``. It reads the top's functional constraints and times SS and FF in sessions of their own. The sinks are every flop clock pin and every SRAM clock pin of ``core_clk`` and of ``ring_clk``.
+
+- Insertion is the late arrival at each sink, with the 5% OCV derate, and must be 595 ps or less.
+- Skew is the spread of the arrivals midway between early and late, as the port budgets count them, and must be 100 ps or less. The midway arrival keeps the derate on the shared trunk from counting twice.
+- The constraints of both levels set no clock-path slew limit, so no clock-path slew is measured. If a ``set_max_transition -clock_path`` appears in them, the check fails until it measures that limit.
+
+Before both levels have a clock tree the check fails, because insertion and skew can't be measured on ideal clocks.
+
+Flat timing
+~~~~~~~~~~~
+
+``flat_timing.tcl`` times the same flat design in ``func`` and ``shift`` at SS and FF, four sessions, with the top's constraints for the mode. The slices' SRAMs get the slice's 10% derate, which the top's constraints do not name. Setup and hold must show no failing endpoint. Each report lists the worst slack, the number of failing endpoints and the first twenty of them.
+
+Note that the port budgets of the top's constraints (``at_mean_arrival``) count here from the mean arrival over every register of the flat design, the slices' included. The top's own sign-off counts them from the top's registers only, so the two can differ at the top's ports.
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+``port_budgets.tcl`` reads, for each slice instance and each slice pin, the top-side times in the flat design, together with that slice's mean clock arrival (midway, flops only). ``port_budgets.py`` turns them into the external delay that each context puts on the pin, counted from the slice's own mean arrival, and compares it with the ``[[timing.port]]`` budgets of the slice's sign-off configuration (TAMPERE-TCU timing plan, section Slice port budgets).
+
+===========  ================================================  ================================================
+Pin          Setup side (must not exceed the budget's max)     Hold side (must not be under the budget's min)
+===========  ================================================  ================================================
+input        latest arrival at the pin's loads, less the mean  earliest arrival there, less the mean
+output       mean + period - 28 ps - required time (max)       mean + 8 ps - required time (min)
+===========  ================================================  ================================================
+
+- An input is read at its loads inside the slice, because the pin itself carries the arrival of the top's driver and would leave out the top's last wire. The few picoseconds of slice wire up to the slice's input buffer are counted against the top.
+- A pin belongs to ``ring_clk`` when it is a ring pin or ``scan_in[4]``/``scan_out[4]``, and to ``core_clk`` otherwise, as in the timing plan's table.
+- A budgeted pin that no timed path crosses is a miss.
+- All four modes and corners are read, and the worst need of each budget group in each slice is listed.
+
+Stacked-slice channel
+~~~~~~~~~~~~~~~~~~~~~
+
+``channel.py`` takes the places of ``u_slice_0`` and ``u_slice_1``, and of ``u_slice_3`` and ``u_slice_2``, from the top's DEF and their size from the slice LEF that the top was built with. The gap between each stacked pair must lie between 0 and 10 um, and no cell may overlap it.
+
+The top's routing layers are not checked here, because sign-off's routing check holds each level to its top layer (M6 in the slice, M7 at the top).
+
+IR drop of both levels
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off judges the static drop of each level against its own share (2.0% in the slice, 1.0% at the top). A slice cell sees the top's drop at the slice's supply pins on top of its own, so ``ir_share.py`` adds the two ``ir_drop_pct`` figures from the whole sign-off reports (``build/signoff/tcu_slice/report.json`` and ``build/signoff/tcu_top/report.json``) and holds the sum to 3%. An early report, a missing report or a missing figure fails the check. The target does not start sign-off.
+
+Bad inputs
+----------
+
+Each check was seen to fail on the bad input below, with the messages listed in the ``.expect`` file beside it.
+
+==================================  ====================================================================  ======================================
+Make target                         Bad input (``tests/cases/``)                                          Expected miss
+==================================  ====================================================================  ======================================
+``check-scan-bad``                  ``check_scan_bad.v``: a chain flop with its scan enable tied low       ``SCAN SHIFT FAIL``, chain 1 misses
+                                    ``check_scan_orphan_bad.v``: a scan flop on no chain                   one scan flop on no chain
+``check-vt-bad``                    ``check_vt_bad.def``: 3 SLVT cells of 8                                37.5% SLVT at each level
+``check-clock-bad``                 ``check_flat_bad_*``: a slice clock branch of twelve delay cells       insertion and skew of ``core_clk``
+``check-flat-timing-bad``           ``check_flat_bad_*``: a top path of twenty delay cells into a slice    setup and hold in ``func`` at SS
+``check-budgets-bad``               ``check_flat_bad_*``: the same path at ``src_valid``                   ``src_*`` budget of every slice
+``check-channel-bad``               ``check_channel_bad.def``: a 12.6 um channel and a cell in the other   both stacks
+``check-ir-bad``                    ``check_ir_bad_*.json``: 1.9% and 1.3%                                 3.20% against 3%
+==================================  ====================================================================  ======================================
+
+The bad flat design (``check_flat_bad_top.v``, ``check_flat_bad_slice.v``) has four slice instances of a three-flop slice, hand-written parasitics for one net in each level, and constraints of its own (``check_flat_bad.sdc``).
+
+Limits of the checks
+--------------------
+
+- The scan test shifts only, without cell delays, so hold on the shift paths is left to timing.
+- Until both levels are final, clock and flat timing figures rest on placement estimates, and every figure that involves an SRAM rests on its typical-only view. Both are estimates.
+- The clock of each budgeted slice pin is given by its name, not traced.
+- The uncertainties in the budget comparison (28 ps setup, 8 ps hold) are the specification's, typed into ``port_budgets.py``.

@@ -1,0 +1,40 @@
+module tcu_top (core_clk, ring_clk, trig_in, axis_tvalid);
+ input core_clk;
+ input ring_clk;
+ input trig_in;
+ output axis_tvalid;
+ wire trigger_q;
+ wire [19:0] data_delay;
+ wire [3:0] drain;
+ wire [3:0] ring;
+ wire drain_any;
+
+ // A data path of twenty delay cells into every slice, which misses setup and the budget
+ DFFHQNx1_ASAP7_75t_L trigger (.CLK(core_clk), .D(trig_in), .QN(trigger_q));
+ HB4xp67_ASAP7_75t_L data_delay_0 (.A(trigger_q), .Y(data_delay[0]));
+ HB4xp67_ASAP7_75t_L data_delay_1 (.A(data_delay[0]), .Y(data_delay[1]));
+ HB4xp67_ASAP7_75t_L data_delay_2 (.A(data_delay[1]), .Y(data_delay[2]));
+ HB4xp67_ASAP7_75t_L data_delay_3 (.A(data_delay[2]), .Y(data_delay[3]));
+ HB4xp67_ASAP7_75t_L data_delay_4 (.A(data_delay[3]), .Y(data_delay[4]));
+ HB4xp67_ASAP7_75t_L data_delay_5 (.A(data_delay[4]), .Y(data_delay[5]));
+ HB4xp67_ASAP7_75t_L data_delay_6 (.A(data_delay[5]), .Y(data_delay[6]));
+ HB4xp67_ASAP7_75t_L data_delay_7 (.A(data_delay[6]), .Y(data_delay[7]));
+ HB4xp67_ASAP7_75t_L data_delay_8 (.A(data_delay[7]), .Y(data_delay[8]));
+ HB4xp67_ASAP7_75t_L data_delay_9 (.A(data_delay[8]), .Y(data_delay[9]));
+ HB4xp67_ASAP7_75t_L data_delay_10 (.A(data_delay[9]), .Y(data_delay[10]));
+ HB4xp67_ASAP7_75t_L data_delay_11 (.A(data_delay[10]), .Y(data_delay[11]));
+ HB4xp67_ASAP7_75t_L data_delay_12 (.A(data_delay[11]), .Y(data_delay[12]));
+ HB4xp67_ASAP7_75t_L data_delay_13 (.A(data_delay[12]), .Y(data_delay[13]));
+ HB4xp67_ASAP7_75t_L data_delay_14 (.A(data_delay[13]), .Y(data_delay[14]));
+ HB4xp67_ASAP7_75t_L data_delay_15 (.A(data_delay[14]), .Y(data_delay[15]));
+ HB4xp67_ASAP7_75t_L data_delay_16 (.A(data_delay[15]), .Y(data_delay[16]));
+ HB4xp67_ASAP7_75t_L data_delay_17 (.A(data_delay[16]), .Y(data_delay[17]));
+ HB4xp67_ASAP7_75t_L data_delay_18 (.A(data_delay[17]), .Y(data_delay[18]));
+ HB4xp67_ASAP7_75t_L data_delay_19 (.A(data_delay[18]), .Y(data_delay[19]));
+ tcu_slice u_slice_0 (.core_clk(core_clk), .ring_clk(ring_clk), .src_valid(data_delay[19]), .drn_valid(drain[0]), .ring_in_valid(trigger_q), .ring_out_valid(ring[0]));
+ tcu_slice u_slice_1 (.core_clk(core_clk), .ring_clk(ring_clk), .src_valid(data_delay[19]), .drn_valid(drain[1]), .ring_in_valid(trigger_q), .ring_out_valid(ring[1]));
+ tcu_slice u_slice_2 (.core_clk(core_clk), .ring_clk(ring_clk), .src_valid(data_delay[19]), .drn_valid(drain[2]), .ring_in_valid(trigger_q), .ring_out_valid(ring[2]));
+ tcu_slice u_slice_3 (.core_clk(core_clk), .ring_clk(ring_clk), .src_valid(data_delay[19]), .drn_valid(drain[3]), .ring_in_valid(trigger_q), .ring_out_valid(ring[3]));
+ OR4x1_ASAP7_75t_L drain_or (.A(drain[0]), .B(drain[1]), .C(drain[2]), .D(drain[3]), .Y(drain_any));
+ DFFHQNx1_ASAP7_75t_L stream (.CLK(core_clk), .D(drain_any), .QN(axis_tvalid));
+endmodule
