@@ -1,0 +1,13 @@
+# FOUR-STATE CHECK
+# No control output of tcu_top may be unknown once reset has acted.
+POPPY       ?= poppy
+XCHECK      := $(BUILD)/xcheck
+XCHECK_RTL  ?= $(call design_files,tcu_top)
+XCHECK_BENCH = tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/tcu_xcheck_tb.sv
+
+.PHONY: xcheck
+xcheck:
+	@mkdir -p $(XCHECK)
+	$(POPPY) sim $(XCHECK_RTL) $(XCHECK_BENCH) --top tcu_xcheck_tb --timescale 1ns/1ps --seed 1 --threads 4 \
+	  > $(XCHECK)/xcheck.log 2>&1 || { tail -20 $(XCHECK)/xcheck.log; exit 1; }
+	@grep "XCHECK PASS" $(XCHECK)/xcheck.log || { tail -20 $(XCHECK)/xcheck.log; exit 1; }
