@@ -49,14 +49,26 @@
       "tb/models/fakeram_256x128.sv",
       "tb/models/fakeram_256x64.sv",
       "tb/tcu_ref_model.sv",
+      "tb/tcu_agent.sv",
+      "tb/tcu_axis_checker.sv",
       "tb/tcu_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=queues +seed=1",
+      "+test=queues +seed=2",
+      "+test=queues +seed=3",
+      "+test=delta +seed=1",
+      "+test=trigger +seed=1",
+      "+test=drain +seed=1",
+      "+test=drain +seed=2",
+      "+test=ring +seed=1",
+      "+test=resets +seed=1",
+      "+test=handshake +seed=1"
     ],
     "instance": "dut.u_slice_0"
   },

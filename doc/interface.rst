@@ -113,7 +113,7 @@ Start, stop and freeze
 
 A START write that executes at edge S is accepted in IDLE and FROZEN, and the state is RUNNING after S. At the start every slice clears its write positions, wrapped marks, drop counters, round-robin priorities, drop and first marks, and delta history, and copies both bank-to-queue maps (the copy is what the write positions and the drain use). The first records captured are those sampled at edge S+4.
 
-The capture stops at edge T, the first edge after the start at which ``trig_in`` is sampled high or at which a STOP write executes. A trigger and a STOP at the same edge make one stop, recorded as a trigger. TRIGGER_TIME then holds C(T). The state is STOPPING after T and FROZEN after T+8.
+The capture stops at edge T, the first edge after the start at which ``trig_in`` is sampled high or at which a STOP write executes. A trigger and a STOP at the same edge make one stop, recorded as a trigger, and the STOP answers OK. TRIGGER_TIME then holds C(T). STATUS bit 4 and TRIGGER_TIME keep their values until the next stop. The state is STOPPING after T and FROZEN after T+8.
 
 A record sampled at edge E is captured exactly if the state was RUNNING after edge E-4. Every record sampled at or before T is therefore captured, and so are those sampled at T+1, T+2 and T+3. No SRAM write happens after edge T+8. All four slices stop at the same edge.
 
@@ -148,7 +148,7 @@ Register ring
 Frames
 ~~~~~~
 
-A frame is 20 bytes, sent in 20 consecutive ring cycles with ``ring_in_valid`` high and ``ring_in_sof`` high on byte 0 alone. Frames may follow each other with no idle cycle between them. The ring passes the top node and then the nodes of slices 0, 1, 2 and 3, each of which forwards every byte after a fixed delay.
+A frame is 20 bytes, sent in 20 consecutive ring cycles with ``ring_in_valid`` high and ``ring_in_sof`` high on byte 0 alone. Frames may follow each other with no idle cycle between them. ``ring_out_sof`` is high only with ``ring_out_valid``, on byte 0. The ring passes the top node and then the nodes of slices 0, 1, 2 and 3, each of which forwards every byte after a fixed delay.
 
 ========  ==================  =========================================================================
 Byte      Field               Meaning
@@ -162,7 +162,7 @@ Byte      Field               Meaning
 19        status              sent as 0x00
 ========  ==================  =========================================================================
 
-Every node forwards byte 0 decremented by one, and the node that receives it as zero executes the frame. It replaces bytes 15 to 19 with the read data (zero for a write) and the status. A frame whose index matches no node leaves the ring with status 0x00.
+Every node forwards byte 0 decremented by one, and the node that receives it as zero executes the frame. It replaces bytes 15 to 19 with the read data and the status. The read data bytes are zero unless a read answers OK. A frame whose index matches no node leaves the ring with status 0x00.
 
 ======  ===============  ==========================================================================
 Status  Name             Meaning
@@ -228,7 +228,7 @@ QMAP bits [3s+2:3s] map source s: bit 3s+2 enables it, bits [3s+1:3s] name its q
 
 The write position is the entry count of the queue so far, counted over its banks in ascending order (0 to 256 times its bank count minus one). Entry p of a queue lies in its (p / 256)-th bank, at address p mod 256.
 
-EXCL_VALUE and EXCL_MASK are reserved: they read zero, and a write returns OK and has no effect.
+EXCL_VALUE and EXCL_MASK are reserved. They read zero, and a write returns OK at any time, capture included, and has no effect.
 
 A slice register access executes at the ``core_clk`` edge at which the register takes the new value, or at which a read samples it. Writes to MATCH, FILTER_SEL and QMAP are REFUSED while the slice is capturing, which is from edge S+3 through edge T+9 as the slice sees them. A write that executes within 10 cycles of either end of that window may get either outcome, and the status tells which. A write outside capture takes effect for the next capture. The drain uses the map copied at the start, so a QMAP write after the freeze never changes what is drained.
 
@@ -251,7 +251,7 @@ A ``ring_rst_n`` alone:
 - leaves capture and drain running; a ``core_clk`` access in progress completes or not, and its response is lost;
 - gives a ring that accepts the first frame whose byte 0 arrives 3 or more ring cycles after ``ring_rst_n`` rises.
 
-After ``core_rst_n`` rises, accesses to ``core_clk`` registers may answer NO_RESPONSE for up to 6 ring cycles, and answer normally after that. After both resets the block is IDLE with the reset configuration.
+After ``core_rst_n`` rises, an access whose byte 6 reaches its node 6 or more ring cycles after the release answers normally. An earlier one may answer NO_RESPONSE. After both resets the block is IDLE with the reset configuration.
 
 Where requests meet
 -------------------
@@ -270,7 +270,7 @@ A QMAP write after the freeze, before or during a drain      accepted for the ne
 A ring access while the ``core_clk`` side is in reset        NO_RESPONSE; the ID register still answers
 A ring access while ``ring_clk`` is in reset                 frame lost
 A drain read and a capture write on one SRAM                 cannot meet: reads start only after the freeze
-Two accesses to one node, the second before the first ends   the second answers NO_RESPONSE
+A second access to a node whose handshake is not idle        the second answers NO_RESPONSE; frames that follow each other to one node both answer normally with ``core_clk`` at its rated frequency
 ===========================================================  ====================================================================
 
 Slice ports

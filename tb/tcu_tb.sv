@@ -1,0 +1,1675 @@
+`timescale 1ns/1ps
+
+module tcu_tb;
+
+  import tcu_ref_pkg::*;
+  import tcu_agent_pkg::*;
+
+  localparam real RESET_NS = 80.0;          // minimum reset length, 8 ring cycles
+
+  // CLOCKS AND RESETS
+  real  core_period = 0.943;
+  logic core_clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
+  bit   core_pause = 1'b0;
+
+  // DUT PORTS
+  logic [15:0]   src_valid = '0;
+  logic [1407:0] src_record = '0;
+  logic          trig_in = 1'b0;
+  logic [127:0]  axis_tdata;
+  logic [15:0]   axis_tkeep;
+  logic          axis_tlast;
+  logic          axis_tvalid;
+  logic          axis_tready = 1'b0;
+  logic [7:0]    ring_in_data = '0;
+  logic          ring_in_valid = 1'b0;
+  logic          ring_in_sof = 1'b0;
+  logic [7:0]    ring_out_data;
+  logic          ring_out_valid;
+  logic          ring_out_sof;
+  logic          scan_en = 1'b0;
+  logic          test_mode = 1'b0;
+  logic [23:0]   scan_in = '0;
+  logic [23:0]   scan_out;
+
+  tcu_top dut (
+    .core_clk       (core_clk),
+    .ring_clk       (ring_clk),
+    .core_rst_n     (core_rst_n),
+    .ring_rst_n     (ring_rst_n),
+    .src_valid      (src_valid),
+    .src_record     (src_record),
+    .trig_in        (trig_in),
+    .axis_tdata     (axis_tdata),
+    .axis_tkeep     (axis_tkeep),
+    .axis_tlast     (axis_tlast),
+    .axis_tvalid    (axis_tvalid),
+    .axis_tready    (axis_tready),
+    .ring_in_data   (ring_in_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_sof    (ring_in_sof),
+    .ring_out_data  (ring_out_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_sof   (ring_out_sof),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  bit checks_on = 1'b0;
+
+  tcu_axis_checker u_axis_check (
+    .clk    (core_clk),
+    .rst_n  (core_rst_n),
+    .enable (checks_on),
+    .tdata  (axis_tdata),
+    .tkeep  (axis_tkeep),
+    .tlast  (axis_tlast),
+    .tvalid (axis_tvalid),
+    .tready (axis_tready)
+  );
+
+  // BENCH STATE
+  tcu_ref_model model;
+  tcu_agent  agent;
+  string     test_name = "workload";
+  int        seed = 1;
+  realtime   watchdog_ns = 100000.0;
+  bit [63:0] main_rng = 64'h1;
+  bit [63:0] traffic_rng = 64'h2;
+
+  longint    core_edges = 0;
+  longint    ring_edges = 0;
+  longint    core_release_edge = 0;
+  int        round_trip = 0;
+  bit        ring_noise = 1'b0;
+
+  // RANDOM NUMBERS
+  function automatic bit [63:0] xorshift(bit [63:0] x);
+    x ^= x << 13;
+    x ^= x >> 7;
+    x ^= x << 17;
+    return x;
+  endfunction
+
+  function automatic bit [31:0] main_random();
+    main_rng = xorshift(main_rng);
+    return main_rng[63:32];
+  endfunction
+
+  function automatic int main_below(int n);
+    return int'(main_random() % 32'(n));
+  endfunction
+
+  function automatic bit [31:0] traffic_random();
+    traffic_rng = xorshift(traffic_rng);
+    return traffic_rng[63:32];
+  endfunction
+
+  // REPORTING
+  function automatic void fail(string text);
+    tcu_agent::fail(text);
+  endfunction
+
+  function automatic void note(string text);
+    tcu_agent::note(text);
+  endfunction
+
+  // CLOCK GENERATION
+  initial begin : core_clock_gen
+    int period_ps;
+    int high_ps;
+    if (!$value$plusargs("period_ns=%f", core_period)) begin
+      core_period = 0.943;
+    end
+    period_ps = int'(core_period * 1000.0);
+    high_ps = period_ps / 2;
+    core_period = real'(period_ps) / 1000.0;
+    #0.5;
+    forever begin
+      core_clk = 1'b1;
+      #(real'(high_ps) / 1000.0);
+      core_clk = 1'b0;
+      #(real'(period_ps - high_ps) / 1000.0);
+      while (core_pause) begin
+        #(real'(period_ps) / 1000.0);
+      end
+    end
+  end
+
+  initial begin : ring_clock_gen
+    #5.25;
+    forever begin
+      ring_clk = 1'b1;
+      #(RING_PERIOD / 2.0);
+      ring_clk = 1'b0;
+      #(RING_PERIOD / 2.0);
+    end
+  end
+
+  // RING
+
+  always @(posedge ring_clk) begin
+    bit       valid;
+    bit       sof;
+    bit [7:0] data;
+    ring_edges = ring_edges + 1;
+    tcu_agent::stamp = $realtime;
+    agent.ring_edge(ring_rst_n === 1'b1, checks_on, ring_noise, $realtime, ring_out_valid, ring_out_sof,
+                    ring_out_data, valid, sof, data);
+    ring_in_valid <= valid;
+    ring_in_sof <= sof;
+    ring_in_data <= data;
+  end
+
+  function automatic int read_frame(int node, bit [7:0] addr);
+    return agent.post(8'(node), 8'h01, addr, main_random());
+  endfunction
+
+  function automatic int write_frame(int node, bit [7:0] addr, bit [31:0] data);
+    return agent.post(8'(node), 8'h02, addr, data);
+  endfunction
+
+  task automatic wait_frame(int tag);
+    longint limit;
+    limit = ring_edges + 1500;
+    while (!agent.fr_done[tag]) begin
+      @(negedge ring_clk);
+      if (ring_edges > limit) begin
+        fail($sformatf("%s: never answered", agent.frame_name(tag)));
+        agent.fr_done[tag] = 1'b1;
+        agent.fr_lost[tag] = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic ring_flush();
+    longint limit;
+    limit = ring_edges + 20000;
+    while (agent.open_frames()) begin
+      @(negedge ring_clk);
+      if (ring_edges > limit) begin
+        fail("bench: ring frames still open");
+        return;
+      end
+    end
+  endtask
+
+  // SOURCES, TRIGGER AND STREAM
+
+  int          density [16];
+  bit          scripted [16];
+  longint      script [16][$];
+  bit          traffic_gate = 1'b1;        // keeps every source idle
+  longint      window_from = -1;           // traffic only inside [from, to] when from >= 0
+  longint      window_to = -1;
+  int          id_spread = 0;              // percent of records with random source and context bytes
+  longint      trig_edges [$];
+  bit          trig_level = 1'b0;
+  int          ready_pct = 100;
+  longint      stall_from [$];
+  longint      stall_to [$];
+
+  function automatic bit [87:0] make_record(int n);
+    bit [31:0] r0;
+    bit [31:0] r1;
+    bit [31:0] r2;
+    bit [7:0]  source;
+    bit [7:0]  context_id;
+    r0 = traffic_random();
+    r1 = traffic_random();
+    r2 = traffic_random();
+    source = 8'(n);
+    context_id = {5'd0, r2[2:0]};
+    if (id_spread > 0 && int'(r2[31:24]) % 100 < id_spread) begin
+      source = r2[23:16];
+      context_id = r2[7:0];
+    end
+    return {r1, r0, r2[15:8], context_id, source};
+  endfunction
+
+  function automatic void schedule_trigger(longint at);
+    trig_edges.push_back(at);
+    trig_edges.sort();
+  endfunction
+
+  always @(posedge core_clk) begin
+    longint      next;
+    bit [15:0]   valid;
+    bit [1407:0] record;
+    bit          on;
+    bit          trig;
+    bit          ready;
+
+    core_edges = core_edges + 1;
+    agent.core_edges = core_edges;
+    agent.core_edge_time = $realtime;
+    tcu_agent::stamp = $realtime;
+
+    // SAMPLED AT THIS EDGE
+    if (core_rst_n === 1'b1 && checks_on) begin
+      if (trig_in === 1'b1) begin
+        model.trigger(core_edges);
+      end
+      if (axis_tvalid === 1'b1 && axis_tready === 1'b1) begin
+        agent.stream_edge(axis_tdata, axis_tkeep, axis_tlast);
+      end
+      agent.match_beats();
+    end
+
+    // DRIVEN FOR THE NEXT EDGE
+    next = core_edges + 1;
+    on = !traffic_gate && (window_from < 0 || (next >= window_from && next <= window_to));
+    valid = '0;
+    for (int n = 0; n < 16; n++) begin
+      bit v;
+      if (scripted[n]) begin
+        v = 1'b0;
+        while (script[n].size() > 0 && script[n][0] < next) begin
+          void'(script[n].pop_front());
+        end
+        if (script[n].size() > 0 && script[n][0] == next) begin
+          v = !traffic_gate;
+          void'(script[n].pop_front());
+        end
+      end else begin
+        v = on && (density[n] >= 100 || int'(traffic_random() % 100) < density[n]);
+      end
+      valid[n] = v;
+      record[88 * n +: 88] = make_record(n);
+    end
+    src_valid <= valid;
+    src_record <= record;
+    if (core_rst_n === 1'b1) begin
+      model.sample(next, valid, record);
+    end
+
+    trig = trig_level;
+    while (trig_edges.size() > 0 && trig_edges[0] < next) begin
+      void'(trig_edges.pop_front());
+    end
+    if (trig_edges.size() > 0 && trig_edges[0] == next) begin
+      trig = 1'b1;
+      void'(trig_edges.pop_front());
+    end
+    trig_in <= trig;
+
+    ready = (ready_pct >= 100) || int'(traffic_random() % 100) < ready_pct;
+    foreach (stall_from[i]) begin
+      if (next >= stall_from[i] && next <= stall_to[i]) begin
+        ready = 1'b0;
+      end
+    end
+    axis_tready <= ready;
+
+    model.advance();
+    if (model.bench_error != "") begin
+      fail({"bench: ", model.bench_error});
+      model.bench_error = "";
+    end
+  end
+
+  // SEQUENCING
+
+  task automatic core_cycles(int n);
+    repeat (n) @(negedge core_clk);
+  endtask
+
+  task automatic ring_cycles(int n);
+    repeat (n) @(negedge ring_clk);
+  endtask
+
+  task automatic until_edge(longint e);
+    while (core_edges < e) begin
+      @(negedge core_clk);
+    end
+  endtask
+
+  task automatic wait_launch(int tag);
+    longint limit;
+    limit = ring_edges + 2000;
+    while (!agent.fr_launched[tag]) begin
+      @(negedge core_clk);
+      if (ring_edges > limit) begin
+        fail($sformatf("%s: never launched", agent.frame_name(tag)));
+        return;
+      end
+    end
+  endtask
+
+  function automatic void set_density(int percent);
+    for (int n = 0; n < 16; n++) begin
+      density[n] = percent;
+      scripted[n] = 1'b0;
+      script[n].delete();
+    end
+  endfunction
+
+  function automatic void set_window(longint from, longint to);
+    window_from = from;
+    window_to = to;
+  endfunction
+
+  function automatic void core_reset_low();
+    core_rst_n = 1'b0;
+    model.core_reset();
+    agent.clear_stream();
+    agent.coff_known = 1'b0;
+    agent.reset_from.push_back($realtime);
+    agent.reset_to.push_back(1.0e15);
+  endfunction
+
+  function automatic void core_reset_high();
+    core_rst_n = 1'b1;
+    agent.reset_to[agent.reset_to.size() - 1] = $realtime;
+    core_release_edge = core_edges;
+  endfunction
+
+  // Both resets from the start state, at their minimum length
+  task automatic bring_up();
+    int tags [$];
+    #0.1;
+    core_reset_low();
+    ring_rst_n = 1'b0;
+    checks_on = 1'b1;
+    while ($realtime < 0.1 + RESET_NS) begin
+      @(negedge ring_clk);
+    end
+    core_reset_high();
+    ring_rst_n = 1'b1;
+
+    // The first frame goes as early as the ring accepts one
+    for (int node = 0; node < 5; node++) begin
+      tags.push_back(read_frame(node, 8'h00));
+    end
+    tags.push_back(read_frame(0, 8'h02));
+    tags.push_back(read_frame(0, 8'h04));
+    foreach (tags[i]) begin
+      wait_frame(tags[i]);
+    end
+    if (agent.fr_launch_ring[tags[0]] != agent.resume) begin
+      fail("bench: the first frame did not go in the first accepted cycle");
+    end
+    round_trip = int'(agent.fr_out_ring[tags[0]] - agent.fr_launch_ring[tags[0]]);
+    note($sformatf("ring round trip %0d ring cycles", round_trip));
+  endtask
+
+  task automatic start_capture();
+    bit gate;
+    int tag;
+    gate = traffic_gate;
+    traffic_gate = 1'b1;
+    core_cycles(6);
+    tag = write_frame(0, 8'h01, 32'd1);
+    wait_frame(tag);
+    if (agent.fr_status[tag] != 8'(RS_OK)) begin
+      fail("START was not accepted");
+    end
+    core_cycles(6);
+    traffic_gate = gate;
+  endtask
+
+  task automatic stop_capture();
+    int tag;
+    tag = write_frame(0, 8'h01, 32'd2);
+    wait_frame(tag);
+    tag = read_frame(0, 8'h04);
+    wait_frame(tag);
+  endtask
+
+  task automatic wait_frozen();
+    longint limit;
+    limit = core_edges + 2000;
+    while (!model.stopped || model.stop_pending) begin
+      @(negedge core_clk);
+      if (core_edges > limit) begin
+        fail("bench: waiting for a freeze that has no stop");
+        return;
+      end
+    end
+    until_edge(model.stop_at + 10);
+  endtask
+
+  task automatic wait_drained(longint limit_cycles);
+    longint limit;
+    limit = core_edges + limit_cycles;
+    while (agent.drain_expect || agent.drains_in_flight > 0) begin
+      @(negedge core_clk);
+      if (core_edges > limit) begin
+        fail($sformatf("drain not finished after %0d cycles, %0d beats missing", limit_cycles, agent.expected.size()));
+        agent.clear_stream();
+        return;
+      end
+    end
+  endtask
+
+  task automatic drain_all(int ready, longint limit_cycles);
+    int tag;
+    ready_pct = ready;
+    tag = write_frame(0, 8'h01, 32'd4);
+    wait_frame(tag);
+    if (agent.fr_status[tag] == 8'(RS_OK)) begin
+      wait_drained(limit_cycles);
+    end
+    tag = read_frame(0, 8'h02);
+    wait_frame(tag);
+  endtask
+
+  // Timestamp offset from a trigger at a known edge
+  task automatic calibrate_timestamp();
+    longint x;
+    longint offset;
+    int     tag;
+    start_capture();
+    x = core_edges + 20;
+    schedule_trigger(x);
+    until_edge(x + 12);
+    tag = agent.raw(0, 8'h01, 8'h04, main_random(), 8'(1 << RS_OK));
+    wait_frame(tag);
+    offset = longint'(agent.fr_rdata[tag]) - x;
+    model.coff = offset;
+    agent.coff_known = 1'b1;
+    if (offset > -(core_release_edge + 1) || offset < -(core_release_edge + 6)) begin
+      fail($sformatf("timestamp counts from edge %0d, but the core reset was released after edge %0d",
+                     -offset, core_release_edge));
+    end
+  endtask
+
+  // Execution edge of CONTROL writes against the launch phase, from STOPs read back
+  task automatic calibrate_control(int samples);
+    for (int i = 0; i < samples; i++) begin
+      int stop_tag;
+      int read_tag;
+      ring_cycles(main_below(10));
+      start_capture();
+      ring_cycles(main_below(5));
+      stop_tag = write_frame(0, 8'h01, 32'd2);
+      wait_frame(stop_tag);
+      read_tag = read_frame(0, 8'h04);
+      wait_frame(read_tag);
+      if (!model.stopped || agent.fr_status[stop_tag] != 8'(RS_OK)) begin
+        fail("bench: calibration STOP did not stop");
+        continue;
+      end
+      agent.cal_x.push_back(agent.fr_phase[stop_tag]);
+      agent.cal_d.push_back(model.stop_at - agent.fr_launch_core[stop_tag]);
+    end
+    for (int i = 0; i < agent.cal_x.size(); i++) begin
+      for (int j = 0; j < agent.cal_x.size(); j++) begin
+        if (agent.cal_x[i] < agent.cal_x[j] && (agent.cal_d[i] > agent.cal_d[j] || agent.cal_d[j] - agent.cal_d[i] > 1)) begin
+          fail($sformatf("CONTROL writes do not execute at a fixed delay: phase %0.3f gives %0d, phase %0.3f gives %0d",
+                         agent.cal_x[i], agent.cal_d[i], agent.cal_x[j], agent.cal_d[j]));
+        end
+      end
+    end
+    foreach (agent.cal_x[i]) begin
+      note($sformatf("CONTROL write at phase %0.3f executes %0d edges after launch", agent.cal_x[i], agent.cal_d[i]));
+    end
+  endtask
+
+  // Queue map from the queue of each bank and of each source (-1 disables the source)
+  function automatic bit [31:0] make_qmap(int bank_queue [4], int source_queue [4]);
+    bit [31:0] value;
+    value = '0;
+    for (int b = 0; b < 4; b++) begin
+      value[16 + 2 * b +: 2] = 2'(bank_queue[b]);
+    end
+    for (int s = 0; s < 4; s++) begin
+      if (source_queue[s] >= 0) begin
+        value[3 * s +: 3] = {1'b1, 2'(source_queue[s])};
+      end else begin
+        value[3 * s +: 3] = {1'b0, 2'(main_below(4))};
+      end
+    end
+    return value;
+  endfunction
+
+  function automatic void read_counters(int k);
+    for (int i = 0; i < 16; i++) begin
+      void'(read_frame(k + 1, 8'h38 + 8'(i)));
+    end
+  endfunction
+
+  // TESTS
+
+  // SUSTAINED WORKLOAD
+  task automatic test_workload();
+    longint t;
+    longint from;
+    longint count [4];
+    real    lowest;
+    realtime capture_ns;
+    realtime drain_ns;
+    bit [1:0] slice;
+    bit     buffer;
+    int     left;
+
+    watchdog_ns = 100000.0;
+    bring_up();
+    calibrate_timestamp();
+    set_density(100);
+    traffic_gate = 1'b0;
+    start_capture();
+    capture_ns = $realtime;
+    core_cycles(3000);
+    t = core_edges + 4;
+    schedule_trigger(t);
+    wait_frozen();
+
+    agent.keep_log = 1'b1;
+    drain_all(100, 20000);
+    agent.keep_log = 1'b0;
+    drain_ns = $realtime;
+    for (int k = 0; k < 4; k++) begin
+      read_counters(k);
+    end
+    ring_flush();
+
+    // Records written per slice in a steady window just before the trigger
+    from = t - 240;
+    foreach (count[k]) begin
+      count[k] = 0;
+    end
+    left = 0;
+    foreach (agent.beat_log[i]) begin
+      if (left == 0) begin
+        slice = agent.beat_log[i].data[1:0];
+        buffer = agent.beat_log[i].data[2];
+        left = buffer ? (int'(agent.beat_log[i].data[18:8]) + 1) / 2 : int'(agent.beat_log[i].data[18:8]);
+      end else begin
+        if (!buffer) begin
+          longint at;
+          at = longint'(agent.beat_log[i].data[119:88]) - model.coff + 2;
+          if (at >= from && at < t) begin
+            count[slice]++;
+          end
+        end
+        left--;
+      end
+    end
+    lowest = 1.0e9;
+    foreach (count[k]) begin
+      real rate;
+      rate = real'(count[k]) / 240.0;
+      note($sformatf("slice %0d wrote %0d records in 240 cycles", k, count[k]));
+      if (rate < lowest) begin
+        lowest = rate;
+      end
+    end
+    $display("FIGURE slice_records_per_cycle %0.3f", lowest);
+    $display("FIGURE workload_capture_start_ns %0.1f", capture_ns);
+    $display("FIGURE workload_drain_end_ns %0.1f", drain_ns);
+    if (lowest < 4.0) begin
+      fail($sformatf("a slice wrote %0.3f records per cycle", lowest));
+    end
+  endtask
+
+  // SHARED QUEUES
+  task automatic test_queues();
+    bit wrapped_size [5];
+    int parts [4][4] = '{'{4, 0, 0, 0}, '{3, 1, 0, 0}, '{2, 1, 1, 0}, '{1, 1, 1, 1}};
+    int parts_alt [4][4] = '{'{4, 0, 0, 0}, '{2, 2, 0, 0}, '{1, 2, 1, 0}, '{1, 1, 1, 1}};
+
+    watchdog_ns = 300000.0;
+    bring_up();
+    calibrate_timestamp();
+    foreach (wrapped_size[i]) begin
+      wrapped_size[i] = 1'b0;
+    end
+
+    for (int round = 0; round < 3; round++) begin
+      longint t;
+      id_spread = 20;
+      for (int n = 0; n < 16; n++) begin
+        density[n] = (round == 0) ? 80 + main_below(21) : 30 + main_below(71);
+        scripted[n] = 1'b0;
+      end
+
+      // MAPS
+      for (int k = 0; k < 4; k++) begin
+        for (int b = 0; b < 2; b++) begin
+          int nq;
+          int order [4];
+          int bank_queue [4];
+          int source_queue [4];
+          int bank;
+          nq = 1 + (k + round + 3 * b) % 4;
+          foreach (order[i]) begin
+            order[i] = i;
+          end
+          for (int i = 3; i > 0; i--) begin
+            int j;
+            int swap;
+            j = main_below(i + 1);
+            swap = order[i];
+            order[i] = order[j];
+            order[j] = swap;
+          end
+          bank = 0;
+          for (int i = 0; i < nq; i++) begin
+            int size;
+            size = (round == 1) ? parts_alt[nq - 1][i] : parts[nq - 1][i];
+            repeat (size) begin
+              bank_queue[bank] = order[i];
+              bank++;
+            end
+          end
+          if (round == 2) begin
+            // scatter the banks so that queues are not contiguous
+            for (int i = 3; i > 0; i--) begin
+              int j;
+              int swap;
+              j = main_below(i + 1);
+              swap = bank_queue[i];
+              bank_queue[i] = bank_queue[j];
+              bank_queue[j] = swap;
+            end
+          end
+          for (int s = 0; s < 4; s++) begin
+            int pick;
+            pick = main_below(20);
+            if (round == 0 || pick < 16) begin
+              source_queue[s] = order[main_below(nq)];
+            end else if (pick < 18 && nq < 4) begin
+              source_queue[s] = order[nq + main_below(4 - nq)];
+            end else begin
+              source_queue[s] = -1;
+            end
+          end
+          void'(write_frame(k + 1, 8'h30 + 8'(b), make_qmap(bank_queue, source_queue)));
+        end
+        for (int s = 0; s < 4; s++) begin
+          if (main_below(3) == 0) begin
+            void'(write_frame(k + 1, 8'h04 + 8'(s), main_random()));
+            void'(write_frame(k + 1, 8'h08 + 8'(s), 32'(1) << main_below(3)));
+          end else begin
+            void'(write_frame(k + 1, 8'h08 + 8'(s), 32'd0));
+          end
+        end
+        // Each select of a summary bit takes a rotating group of eight secondary bits
+        for (int s = 0; s < 4; s++) begin
+          for (int w = 0; w < 5; w++) begin
+            bit [31:0] word;
+            word = main_random();
+            for (int j = 0; j < 5; j++) begin
+              word[6 * j + 3 +: 3] = 3'(5 * w + j + s + k + round + 3 * seed);
+            end
+            void'(write_frame(k + 1, 8'h10 + 8'(8 * s + w), word));
+          end
+        end
+        void'(read_frame(k + 1, 8'h30));
+        void'(read_frame(k + 1, 8'h31));
+      end
+      ring_flush();
+
+      // CAPTURE
+      traffic_gate = 1'b0;
+      start_capture();
+      core_cycles(1300 + main_below(200));
+      t = core_edges + 3;
+      schedule_trigger(t);
+      wait_frozen();
+      for (int k = 0; k < 4; k++) begin
+        for (int b = 0; b < 2; b++) begin
+          for (int q = 0; q < 4; q++) begin
+            if (model.wrapped[k][b][q]) begin
+              wrapped_size[model.bank_count(k, b, q)] = 1'b1;
+            end
+          end
+        end
+      end
+
+      // COUNTERS AND DRAIN
+      for (int k = 0; k < 4; k++) begin
+        read_counters(k);
+      end
+      drain_all(70, 40000);
+      ring_flush();
+    end
+    for (int size = 1; size <= 4; size++) begin
+      if (!wrapped_size[size]) begin
+        fail($sformatf("bench: no queue of %0d banks wrapped", size));
+      end
+    end
+  endtask
+
+  // SUMMARY DELTAS
+  task automatic rebuild_summary_times();
+    int     left;
+    int     slice;
+    int     buffer;
+    int     queue;
+    int     index;
+    longint last [4];
+    bit     known [4];
+    int     checked;
+    checked = 0;
+    left = 0;
+    foreach (agent.beat_log[i]) begin
+      if (left == 0) begin
+        slice = agent.beat_log[i].data[1:0];
+        buffer = agent.beat_log[i].data[2];
+        queue = agent.beat_log[i].data[4:3];
+        left = buffer ? (int'(agent.beat_log[i].data[18:8]) + 1) / 2 : int'(agent.beat_log[i].data[18:8]);
+        index = 0;
+        foreach (known[s]) begin
+          known[s] = 1'b0;
+        end
+        continue;
+      end
+      left--;
+      if (!buffer) begin
+        continue;
+      end
+      for (int half = 0; half < 2; half++) begin
+        bit [63:0] entry;
+        int        s;
+        longint    at;
+        entry = agent.beat_log[i].data[64 * half +: 64];
+        if (half == 1 && agent.beat_log[i].keep == 16'h00FF) begin
+          continue;
+        end
+        s = int'(entry[7:0]) % 4;
+        at = model.sum_at[slice][queue][model.entry_index(slice, 1, queue, index)];
+        if (known[s] && entry[63:48] != 16'hFFFF) begin
+          checked++;
+          if (last[s] + longint'(entry[63:48]) != at) begin
+            fail($sformatf("slice %0d summary queue %0d entry %0d: time rebuilt from the deltas is edge %0d, sampled at %0d",
+                           slice, queue, index, last[s] + longint'(entry[63:48]), at));
+          end
+        end
+        last[s] = at;
+        known[s] = 1'b1;
+        index++;
+      end
+    end
+    note($sformatf("%0d summary times rebuilt from their deltas", checked));
+  endtask
+
+  task automatic test_delta();
+    longint e0;
+    longint t;
+    int     bank_queue [4];
+    int     source_queue [4];
+    longint gaps [4] = '{65534, 65535, 65536, 88000};
+
+    bring_up();
+    calibrate_timestamp();
+    watchdog_ns = 200000.0;
+
+    // slice 1: one queue of four banks for all sources, so drops saturate
+    bank_queue = '{0, 0, 0, 0};
+    source_queue = '{0, 0, 0, 0};
+    void'(write_frame(2, 8'h30, make_qmap(bank_queue, source_queue)));
+    void'(write_frame(2, 8'h31, make_qmap(bank_queue, source_queue)));
+    // slice 2: pairs of sources share summary queues
+    bank_queue = '{0, 0, 1, 1};
+    source_queue = '{0, 0, 1, 1};
+    void'(write_frame(3, 8'h31, make_qmap(bank_queue, source_queue)));
+    bank_queue = '{2, 3, 1, 0};
+    source_queue = '{3, 3, 2, 0};
+    void'(write_frame(3, 8'h30, make_qmap(bank_queue, source_queue)));
+    for (int s = 0; s < 4; s++) begin
+      void'(write_frame(3, 8'h04 + 8'(s), main_random()));
+      void'(write_frame(3, 8'h08 + 8'(s), 32'h0000_0100 << main_below(2)));
+      void'(write_frame(4, 8'h04 + 8'(s), main_random()));
+      void'(write_frame(4, 8'h08 + 8'(s), 32'h0000_0001 << main_below(3)));
+    end
+    ring_flush();
+
+    for (int n = 0; n < 16; n++) begin
+      density[n] = (n < 4) ? 0 : (n < 8) ? 100 : (n < 12) ? 60 : 5;
+      scripted[n] = n < 4;
+      script[n].delete();
+    end
+    traffic_gate = 1'b0;
+    start_capture();
+    e0 = core_edges + 20;
+    for (int s = 0; s < 4; s++) begin
+      script[s].push_back(e0);
+      script[s].push_back(e0 + 1 + s);
+      script[s].push_back(e0 + 1 + s + gaps[s]);
+      script[s].push_back(e0 + 2 + s + gaps[s]);
+      script[s].push_back(e0 + 9 + gaps[s]);
+    end
+    until_edge(e0 + 88020);
+    t = core_edges + 3;
+    schedule_trigger(t);
+    wait_frozen();
+    for (int k = 0; k < 4; k++) begin
+      read_counters(k);
+    end
+    agent.keep_log = 1'b1;
+    drain_all(90, 20000);
+    agent.keep_log = 1'b0;
+    ring_flush();
+    rebuild_summary_times();
+    for (int b = 0; b < 2; b++) begin
+      for (int s = 0; s < 4; s++) begin
+        if (model.drops[1][b][s] != 65535) begin
+          fail($sformatf("bench: slice 1 drop counter %0d of buffer %0d did not saturate", s, b));
+        end
+      end
+    end
+  endtask
+
+  // TRIGGER AND STOP
+  task automatic test_trigger();
+    int     tag;
+    int     tags [$];
+    longint s;
+    longint e;
+
+    watchdog_ns = 150000.0;
+    bring_up();
+
+    // Triggers in IDLE are ignored
+    schedule_trigger(core_edges + 5);
+    schedule_trigger(core_edges + 6);
+    core_cycles(20);
+    tags.delete();
+    tags.push_back(read_frame(0, 8'h02));
+    tags.push_back(read_frame(0, 8'h04));
+    tags.push_back(write_frame(0, 8'h01, 32'd2));
+    tags.push_back(write_frame(0, 8'h01, 32'd4));
+    tags.push_back(read_frame(0, 8'h02));
+    ring_flush();
+
+    calibrate_timestamp();
+    calibrate_control(8);
+    set_density(100);
+    traffic_gate = 1'b0;
+
+    // Start and trigger edges under traffic in every cycle
+    set_window(core_edges, core_edges + 100000);
+    tag = agent.phased(32'd1);
+    wait_launch(tag);
+    s = agent.fr_pred[tag];
+    schedule_trigger(s + 300);
+    set_window(s - 30, s + 20);
+    wait_frame(tag);
+    until_edge(s + 250);
+    set_window(s + 290, s + 320);
+    wait_frozen();
+    drain_all(60, 20000);
+    if (model.stop_at != s + 300 || model.captured_cycles != 17 + 14) begin
+      fail($sformatf("bench: capture from %0d to %0d took %0d cycles", s, model.stop_at, model.captured_cycles));
+    end
+
+    // A START and a trigger at one edge: the START acts, and a trigger one edge later stops it
+    tag = agent.phased(32'd1);
+    wait_launch(tag);
+    s = agent.fr_pred[tag];
+    schedule_trigger(s);
+    schedule_trigger(s + 1);
+    set_window(s - 10, s + 12);
+    wait_frame(tag);
+    wait_frozen();
+    tags.delete();
+    tags.push_back(read_frame(0, 8'h02));
+    tags.push_back(read_frame(0, 8'h04));
+    ring_flush();
+    drain_all(100, 20000);
+    if (model.stop_at != s + 1 || model.captured_cycles != 1) begin
+      fail($sformatf("bench: the capture started at %0d stopped at %0d", s, model.stop_at));
+    end
+
+    // A trigger and a STOP at one edge, one edge before it and one edge after it
+    for (int shift = 0; shift < 3; shift++) begin
+      start_capture();
+      tag = agent.phased(32'd2);
+      wait_launch(tag);
+      e = agent.fr_pred[tag];
+      schedule_trigger(e + ((shift == 0) ? 0 : (shift == 1) ? -1 : 1));
+      set_window(e - 6, e + 8);
+      wait_frame(tag);
+      tags.delete();
+      tags.push_back(read_frame(0, 8'h04));
+      tags.push_back(read_frame(0, 8'h02));
+      ring_flush();
+      case (shift)
+        0: if (agent.fr_status[tag] != 8'(RS_OK) || !model.cause || model.stop_at != e) fail("trigger and STOP at one edge");
+        1: if (agent.fr_status[tag] != 8'(RS_REFUSED) || !model.cause || model.stop_at != e - 1) fail("trigger before STOP");
+        default: if (agent.fr_status[tag] != 8'(RS_OK) || model.cause || model.stop_at != e) fail("trigger after STOP");
+      endcase
+      drain_all(100, 20000);
+    end
+
+    // A STOP while STOPPING, triggers while STOPPING, FROZEN and DRAINING
+    start_capture();
+    set_window(-1, -1);
+    set_density(50);
+    core_cycles(40);
+    tag = agent.phased(32'd2);
+    wait_launch(tag);
+    e = agent.fr_pred[tag];
+    schedule_trigger(e - 3);
+    schedule_trigger(e + 2);
+    wait_frame(tag);
+    if (agent.fr_status[tag] != 8'(RS_REFUSED)) begin
+      fail("STOP while STOPPING was not refused");
+    end
+    wait_frozen();
+    schedule_trigger(core_edges + 4);
+    core_cycles(10);
+    tags.delete();
+    tags.push_back(read_frame(0, 8'h04));
+    tags.push_back(read_frame(0, 8'h02));
+    tags.push_back(write_frame(0, 8'h01, 32'd2));
+    tags.push_back(write_frame(0, 8'h01, 32'd0));
+    tags.push_back(write_frame(0, 8'h01, 32'd3));
+    tags.push_back(write_frame(0, 8'h01, 32'd6));
+    tags.push_back(write_frame(0, 8'h01, 32'd5));
+    tags.push_back(read_frame(0, 8'h02));
+    ring_flush();
+    stall_from.push_back(core_edges + 1);
+    stall_to.push_back(core_edges + 1000000);
+    tag = write_frame(0, 8'h01, 32'd4);
+    wait_frame(tag);
+    core_cycles(50);
+    schedule_trigger(core_edges + 3);
+    core_cycles(10);
+    tags.delete();
+    tags.push_back(read_frame(0, 8'h04));
+    tags.push_back(read_frame(0, 8'h02));
+    tags.push_back(write_frame(0, 8'h01, 32'd2));
+    ring_flush();
+    stall_from.delete();
+    stall_to.delete();
+    wait_drained(20000);
+
+    // START while RUNNING is refused, and STOP and DRAIN in RUNNING
+    start_capture();
+    tags.delete();
+    tags.push_back(write_frame(0, 8'h01, 32'd1));
+    tags.push_back(read_frame(0, 8'h02));
+    tags.push_back(write_frame(0, 8'h01, 32'd4));
+    tags.push_back(read_frame(0, 8'h03));
+    ring_flush();
+    stop_capture();
+    tags.delete();
+    tags.push_back(read_frame(0, 8'h02));
+    tags.push_back(write_frame(0, 8'h01, 32'd0));
+    tags.push_back(read_frame(0, 8'h02));
+    ring_flush();
+    wait_frozen();
+    start_capture();
+    tag = read_frame(0, 8'h02);
+    wait_frame(tag);
+    traffic_gate = 1'b1;
+    stop_capture();
+    wait_frozen();
+    drain_all(100, 20000);
+  endtask
+
+  // DRAIN
+  task automatic test_drain();
+    longint t;
+    longint d;
+    int     tag;
+    int     tags [$];
+    int     bank_queue [4];
+    int     source_queue [4];
+
+    watchdog_ns = 150000.0;
+    bring_up();
+    calibrate_timestamp();
+    calibrate_control(8);
+
+    // Shared queues, one empty queue and one missing queue per slice
+    for (int k = 0; k < 4; k++) begin
+      bank_queue = '{0, 1, 1, 3};
+      source_queue = '{0, 1, 0, 1};
+      void'(write_frame(k + 1, 8'h30, make_qmap(bank_queue, source_queue)));
+      bank_queue = '{2, 2, 0, 1};
+      source_queue = '{2, 0, 2, -1};
+      void'(write_frame(k + 1, 8'h31, make_qmap(bank_queue, source_queue)));
+    end
+    ring_flush();
+    for (int n = 0; n < 16; n++) begin
+      density[n] = 20 + main_below(60);
+      scripted[n] = 1'b0;
+    end
+    set_window(-1, -1);
+    traffic_gate = 1'b0;
+    start_capture();
+    core_cycles(700 + main_below(100));
+    t = core_edges + 3;
+    schedule_trigger(t);
+    wait_frozen();
+
+    // QMAP after the freeze and before the drain
+    bank_queue = '{3, 2, 1, 0};
+    source_queue = '{3, 2, 1, 0};
+    tags.delete();
+    tags.push_back(write_frame(2, 8'h30, make_qmap(bank_queue, source_queue)));
+    tags.push_back(read_frame(2, 8'h30));
+    ring_flush();
+
+    // A drain under random back-pressure with long stalls
+    ready_pct = 50;
+    stall_from.push_back(core_edges + 400);
+    stall_to.push_back(core_edges + 3400);
+    stall_from.push_back(core_edges + 5000);
+    stall_to.push_back(core_edges + 5400);
+    tag = write_frame(0, 8'h01, 32'd4);
+    wait_frame(tag);
+    until_edge(stall_from[0] + 10);
+    tags.delete();
+    tags.push_back(write_frame(0, 8'h01, 32'd1));
+    tags.push_back(read_frame(0, 8'h02));
+    tags.push_back(write_frame(0, 8'h01, 32'd4));
+    tags.push_back(write_frame(0, 8'h01, 32'd2));
+    tags.push_back(write_frame(3, 8'h31, make_qmap(bank_queue, source_queue)));
+    tags.push_back(write_frame(1, 8'h04, main_random()));
+    tags.push_back(read_frame(3, 8'h31));
+    tags.push_back(read_frame(3, 8'h01));
+    ring_flush();
+    if (core_edges >= stall_to[0]) begin
+      fail("bench: the stall ended before its frames came back");
+    end
+    wait_drained(40000);
+    stall_from.delete();
+    stall_to.delete();
+    tags.delete();
+    tags.push_back(read_frame(0, 8'h02));
+    ring_flush();
+
+    // The same data again, then a restart with the new maps
+    drain_all(100, 20000);
+    start_capture();
+    tag = read_frame(0, 8'h02);
+    wait_frame(tag);
+    core_cycles(300);
+    schedule_trigger(core_edges + 3);
+    wait_frozen();
+    drain_all(30, 60000);
+
+    // DRAIN at the earliest edge: refused at T+8, accepted at T+9 and T+10
+    for (int after = 8; after <= 10; after++) begin
+      set_density(100);
+      set_window(0, 0);
+      traffic_gate = 1'b0;
+      start_capture();
+      tag = agent.phased(32'd4);
+      wait_launch(tag);
+      d = agent.fr_pred[tag];
+      t = d - after;
+      schedule_trigger(t);
+      set_window(t - 3, t + 6);
+      wait_frame(tag);
+      if (agent.fr_status[tag] != 8'(after < 9 ? RS_REFUSED : RS_OK)) begin
+        fail($sformatf("DRAIN at T+%0d: status %0d", after, agent.fr_status[tag]));
+      end
+      wait_drained(20000);
+      set_window(-1, -1);
+      if (after < 9) begin
+        drain_all(100, 20000);
+      end
+    end
+  endtask
+
+  // RING ACCESS
+  task automatic test_ring();
+    int     tags [$];
+    int     tag;
+    int     k;
+    bit [7:0] unmapped_slice [] = '{8'h02, 8'h03, 8'h0E, 8'h0F, 8'h15, 8'h17, 8'h1D, 8'h25, 8'h2D, 8'h2F,
+                                   8'h32, 8'h37, 8'h48, 8'h4F, 8'h80, 8'hFF};
+    bit [7:0] unmapped_top [] = '{8'h05, 8'h06, 8'h10, 8'h80, 8'hFF};
+    bit [31:0] value_a;
+    bit [31:0] value_b;
+
+    watchdog_ns = 150000.0;
+    bring_up();
+    calibrate_timestamp();
+    k = main_below(4);
+
+    // Reset values: every register of one slice, the writable ones of all
+    for (int a = 0; a < 8'h48; a++) begin
+      void'(read_frame(k + 1, 8'(a)));
+    end
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int a = 8'h04; a < 8'h32; a++) begin
+        if (slice != k) begin
+          void'(read_frame(slice + 1, 8'(a)));
+        end
+      end
+    end
+    ring_flush();
+
+    // Every writable register of every slice, back to back, then read back
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int a = 8'h04; a < 8'h0E; a++) begin
+        void'(write_frame(slice + 1, 8'(a), main_random()));
+      end
+      for (int s = 0; s < 4; s++) begin
+        for (int w = 0; w < 5; w++) begin
+          void'(write_frame(slice + 1, 8'h10 + 8'(8 * s + w), main_random()));
+        end
+      end
+      void'(write_frame(slice + 1, 8'h30, main_random()));
+      void'(write_frame(slice + 1, 8'h31, main_random()));
+    end
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int a = 0; a < 8'h34; a++) begin
+        void'(read_frame(slice + 1, 8'(a)));
+      end
+    end
+    ring_flush();
+
+    // BAD_ADDRESS, BAD_OPCODE and NOT_EXECUTED
+    foreach (unmapped_slice[i]) begin
+      void'(read_frame(1 + main_below(4), unmapped_slice[i]));
+      void'(write_frame(1 + main_below(4), unmapped_slice[i], main_random()));
+    end
+    foreach (unmapped_top[i]) begin
+      void'(read_frame(0, unmapped_top[i]));
+      void'(write_frame(0, unmapped_top[i], main_random()));
+    end
+    void'(write_frame(0, 8'h00, main_random()));
+    void'(write_frame(0, 8'h02, main_random()));
+    void'(write_frame(0, 8'h03, main_random()));
+    void'(write_frame(0, 8'h04, main_random()));
+    void'(read_frame(0, 8'h01));
+    for (int a = 0; a < 2; a++) begin
+      void'(write_frame(k + 1, 8'(a), main_random()));
+    end
+    for (int a = 8'h38; a < 8'h48; a += 3) begin
+      void'(write_frame(k + 1, 8'(a), main_random()));
+    end
+    void'(agent.post(8'(k + 1), 8'h00, 8'h30, main_random()));
+    void'(agent.post(8'(k + 1), 8'h03, 8'h31, main_random()));
+    void'(agent.post(8'(k + 1), 8'hFF, 8'h04, main_random()));
+    void'(agent.post(8'(k + 1), 8'h80, 8'h00, main_random()));
+    void'(agent.post(8'h00, 8'h00, 8'h02, main_random()));
+    void'(agent.post(8'h00, 8'h03, 8'h01, 32'd1));
+    void'(agent.post(8'h00, 8'hFE, 8'h00, main_random()));
+    for (int a = 8'h30; a < 8'h48; a++) begin
+      void'(read_frame(k + 1, 8'(a)));
+    end
+    void'(read_frame(0, 8'h02));
+    void'(agent.post(8'h05, 8'h01, 8'h00, main_random()));
+    void'(agent.post(8'h06, 8'h02, 8'h30, main_random()));
+    void'(agent.post(8'h7F, 8'h01, 8'h02, main_random()));
+    void'(agent.post(8'hFF, 8'h02, 8'h01, 32'd1));
+    ring_flush();
+
+    // Configuration writes during capture are refused and change nothing
+    set_density(70);
+    id_spread = 30;
+    traffic_gate = 1'b0;
+    start_capture();
+    core_cycles(30);
+    for (int slice = 0; slice < 4; slice++) begin
+      void'(write_frame(slice + 1, 8'h04 + 8'(main_below(4)), main_random()));
+      void'(write_frame(slice + 1, 8'h08 + 8'(main_below(4)), main_random()));
+      void'(write_frame(slice + 1, 8'h10 + 8'(8 * main_below(4) + main_below(5)), main_random()));
+      void'(write_frame(slice + 1, 8'h30, main_random()));
+      void'(write_frame(slice + 1, 8'h31, main_random()));
+      void'(write_frame(slice + 1, 8'h0C, main_random()));
+      void'(read_frame(slice + 1, 8'h01));
+      void'(read_frame(slice + 1, 8'h30));
+    end
+    void'(read_frame(0, 8'h03));
+    void'(read_frame(0, 8'h02));
+    ring_flush();
+    schedule_trigger(core_edges + 3);
+    wait_frozen();
+    core_cycles(20);
+    tags.delete();
+    for (int slice = 0; slice < 4; slice++) begin
+      void'(read_frame(slice + 1, 8'h01));
+    end
+    void'(read_frame(0, 8'h03));
+    drain_all(80, 40000);
+    ring_flush();
+
+    // A node whose core side cannot answer: late reply, then busy
+    value_a = main_random() & 32'h00FF_FFFF;
+    value_b = main_random() & 32'h00FF_FFFF;
+    ring_cycles(2);
+    tags.delete();
+    tags.push_back(agent.raw(3, 8'h02, 8'h04, value_a, 8'(1 << RS_NO_RESPONSE)));
+    tags.push_back(agent.raw(3, 8'h02, 8'h05, value_b, 8'(1 << RS_NO_RESPONSE)));
+    tags.push_back(agent.raw(0, 8'h01, 8'h00, main_random(), 8'(1 << RS_OK)));
+    agent.fr_check[tags[2]] = 1'b1;
+    agent.fr_expect[tags[2]] = TOP_ID;
+    core_pause = 1'b1;
+    wait_frame(tags[1]);
+    wait_frame(tags[2]);
+    core_pause = 1'b0;
+    ring_cycles(5);
+    tags.push_back(agent.raw(3, 8'h01, 8'h04, main_random(), 8'(1 << RS_OK)));
+    tags.push_back(agent.raw(3, 8'h01, 8'h05, main_random(), 8'(1 << RS_OK)));
+    agent.fr_check[tags[4]] = 1'b1;
+    agent.fr_expect[tags[4]] = {8'd0, model.match_value[2][1]};
+    ring_flush();
+    if (agent.fr_rdata[tags[3]] == value_a) begin
+      model.match_value[2][0] = value_a[23:0];
+      note("the late write took effect after the clock came back");
+    end else if (agent.fr_rdata[tags[3]] != {8'd0, model.match_value[2][0]}) begin
+      fail($sformatf("MATCH_VALUE after a late write reads 0x%08h", agent.fr_rdata[tags[3]]));
+    end
+    tags.delete();
+    tags.push_back(read_frame(3, 8'h04));
+    tags.push_back(read_frame(0, 8'h02));
+    ring_flush();
+  endtask
+
+  // RESETS IN MID-TRAFFIC
+  // Releases at the falling ring edge after hold_ns, with the next access arriving at the first ring edge behind it
+  task automatic release_core_with(int tag, realtime hold_ns);
+    realtime release_at;
+    release_at = $realtime + hold_ns;
+    while ($realtime + RING_PERIOD < release_at) begin
+      @(negedge ring_clk);
+    end
+    agent.fr_not_before[tag] = ring_edges + 1;
+    @(negedge ring_clk);
+    core_reset_high();
+  endtask
+
+  task automatic ring_reset_pulse();
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    ring_cycles(1);
+    ring_noise = 1'b1;
+    ring_cycles(5);
+    ring_noise = 1'b0;
+    ring_cycles(2);
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_sent();
+    while (agent.tx_queue.size() > 0 || agent.tx_tag >= 0) begin
+      @(negedge ring_clk);
+    end
+  endtask
+
+  task automatic test_resets();
+    int tags [$];
+    int tag;
+    int first;
+    int bank_queue [4];
+    int source_queue [4];
+
+    bring_up();
+    watchdog_ns = 200000.0;
+    calibrate_timestamp();
+
+    // CORE RESET DURING A DRAIN
+    // Frames whose requests fall inside the reset answer NO_RESPONSE, the ID registers answer
+    for (int k = 0; k < 4; k++) begin
+      bank_queue = '{0, 0, 1, 1};
+      source_queue = '{0, 1, 0, 1};
+      void'(write_frame(k + 1, 8'h30, make_qmap(bank_queue, source_queue)));
+      void'(write_frame(k + 1, 8'h08 + 8'(k), 32'h0000_0001));
+      void'(write_frame(k + 1, 8'h13 + 8'(8 * k), main_random()));
+    end
+    ring_flush();
+    set_density(60);
+    id_spread = 0;
+    traffic_gate = 1'b0;
+    start_capture();
+    core_cycles(600);
+    schedule_trigger(core_edges + 2);
+    wait_frozen();
+    ready_pct = 30;
+    tag = write_frame(0, 8'h01, 32'd4);
+    wait_frame(tag);
+    core_cycles(200);
+    if (!agent.drain_expect) begin
+      fail("bench: the drain ended before the reset");
+    end
+    @(negedge ring_clk);
+    tags.delete();
+    tags.push_back(agent.raw(0, 8'h01, 8'h02, main_random(), 8'(1 << RS_NO_RESPONSE)));
+    tags.push_back(agent.raw(2, 8'h01, 8'h40, main_random(), 8'(1 << RS_NO_RESPONSE)));
+    tags.push_back(agent.raw(4, 8'h01, 8'h00, main_random(), 8'(1 << RS_OK)));
+    agent.fr_check[tags[2]] = 1'b1;
+    agent.fr_expect[tags[2]] = SLICE_ID;
+    agent.fr_not_before[tags[0]] = ring_edges + 1;
+    @(negedge ring_clk);
+    core_reset_low();
+    trig_level = 1'b1;
+    wait_sent();
+    first = read_frame(0, 8'h02);
+    release_core_with(first, 0.0);
+    trig_level = 1'b0;
+    wait_frame(first);
+    if (agent.fr_launch_ring[first] != agent.fr_not_before[first]) begin
+      fail("bench: the access after the core reset was late");
+    end
+    void'(read_frame(0, 8'h04));
+    void'(read_frame(0, 8'h03));
+    for (int k = 0; k < 4; k++) begin
+      void'(read_frame(k + 1, 8'h30));
+      void'(read_frame(k + 1, 8'h08 + 8'(k)));
+      void'(read_frame(k + 1, 8'h13 + 8'(8 * k)));
+      void'(read_frame(k + 1, 8'h38 + 8'(k)));
+      void'(read_frame(k + 1, 8'h40));
+      void'(read_frame(k + 1, 8'h01));
+    end
+    ring_flush();
+    if (axis_tvalid !== 1'b0) begin
+      fail("the drain went on after the core reset");
+    end
+
+    // CORE RESET DURING CAPTURE, MINIMUM LENGTH
+    calibrate_timestamp();
+    for (int k = 0; k < 4; k++) begin
+      void'(write_frame(k + 1, 8'h04 + 8'(k), main_random()));
+    end
+    ring_flush();
+    set_density(100);
+    traffic_gate = 1'b0;
+    start_capture();
+    core_cycles(300);
+    tags.delete();
+    tags.push_back(read_frame(0, 8'h02));
+    tags.push_back(read_frame(2, 8'h04));
+    wait_launch(tags[1]);
+    ring_cycles(13);
+    core_reset_low();
+    first = read_frame(2, 8'h05);
+    release_core_with(first, RESET_NS);
+    wait_frame(first);
+    if (agent.fr_launch_ring[first] != agent.fr_not_before[first]) begin
+      fail("bench: the access after the core reset was late");
+    end
+    void'(read_frame(0, 8'h02));
+    void'(read_frame(0, 8'h04));
+    void'(read_frame(2, 8'h04));
+    void'(read_frame(3, 8'h06));
+    ring_flush();
+    calibrate_timestamp();
+    set_density(80);
+    traffic_gate = 1'b0;
+    start_capture();
+    core_cycles(400);
+    schedule_trigger(core_edges + 2);
+    wait_frozen();
+    drain_all(90, 20000);
+
+    // RING RESET DURING CAPTURE AND DURING A DRAIN
+    start_capture();
+    core_cycles(100);
+    tags.delete();
+    tags.push_back(read_frame(0, 8'h00));
+    tags.push_back(read_frame(3, 8'h01));
+    wait_launch(tags[1]);
+    ring_cycles(10);
+    ring_reset_pulse();
+    first = read_frame(0, 8'h02);
+    wait_frame(first);
+    if (agent.fr_launch_ring[first] != agent.resume) begin
+      fail("bench: the first frame after the ring reset was late");
+    end
+    for (int k = 0; k < 4; k++) begin
+      void'(read_frame(k + 1, 8'h01));
+    end
+    ring_flush();
+    core_cycles(200);
+    schedule_trigger(core_edges + 2);
+    wait_frozen();
+    ready_pct = 40;
+    tag = write_frame(0, 8'h01, 32'd4);
+    wait_frame(tag);
+    core_cycles(100);
+    tags.delete();
+    tags.push_back(read_frame(1, 8'h40));
+    tags.push_back(read_frame(3, 8'h3C));
+    wait_launch(tags[1]);
+    ring_cycles(4);
+    ring_reset_pulse();
+    first = read_frame(0, 8'h02);
+    wait_frame(first);
+    if (agent.fr_launch_ring[first] != agent.resume) begin
+      fail("bench: the first frame after the ring reset was late");
+    end
+    wait_drained(20000);
+    ring_flush();
+
+    // BOTH RESETS DURING CAPTURE, MINIMUM LENGTH
+    start_capture();
+    core_cycles(150);
+    tags.delete();
+    tags.push_back(read_frame(0, 8'h00));
+    tags.push_back(read_frame(4, 8'h30));
+    wait_launch(tags[1]);
+    ring_cycles(3);
+    @(negedge ring_clk);
+    core_reset_low();
+    ring_rst_n = 1'b0;
+    ring_cycles(8);
+    core_reset_high();
+    ring_rst_n = 1'b1;
+    first = read_frame(0, 8'h02);
+    wait_frame(first);
+    if (agent.fr_launch_ring[first] != agent.resume) begin
+      fail("bench: the first frame after both resets was late");
+    end
+    for (int k = 0; k < 4; k++) begin
+      void'(read_frame(k + 1, 8'h30));
+      void'(read_frame(k + 1, 8'h31));
+      void'(read_frame(k + 1, 8'h38));
+    end
+    ring_flush();
+    calibrate_timestamp();
+    set_density(50);
+    traffic_gate = 1'b0;
+    start_capture();
+    core_cycles(200);
+    schedule_trigger(core_edges + 2);
+    wait_frozen();
+    drain_all(100, 20000);
+
+    // TEST MODE HOLDS BOTH RESETS RELEASED
+    void'(write_frame(3, 8'h30, main_random()));
+    void'(write_frame(1, 8'h09, main_random()));
+    ring_flush();
+    test_mode = 1'b1;
+    @(negedge ring_clk);
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    ring_cycles(8);
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    ring_cycles(2);
+    test_mode = 1'b0;
+    void'(read_frame(0, 8'h02));
+    void'(read_frame(0, 8'h03));
+    void'(read_frame(3, 8'h30));
+    void'(read_frame(1, 8'h09));
+    ring_flush();
+    drain_all(100, 20000);
+  endtask
+
+  // RESETS ACROSS A RING TO CORE TRANSFER
+  // A core reset offset_ns after the launch of an access, then the next access
+  task automatic core_hit(int kind, realtime offset_ns);
+    int      a;
+    int      b;
+    realtime launch;
+    @(negedge ring_clk);
+    case (kind)
+      0: a = write_frame(0, 8'h01, 32'd1);
+      1: a = read_frame(0, 8'h02);
+      default: a = write_frame(1, 8'h30, main_random() | 32'h0000_0200);
+    endcase
+    agent.fr_not_before[a] = ring_edges + 1;
+    wait_launch(a);
+    launch = agent.fr_launch_time[a];
+    #(launch + offset_ns - $realtime);
+    core_reset_low();
+    b = (kind == 2) ? read_frame(1, 8'h30) : read_frame(0, 8'h02);
+    release_core_with(b, RESET_NS);
+    wait_frame(a);
+    wait_frame(b);
+    // Before byte 6 reaches the top node no request can have risen outside the reset
+    if (kind < 2 && offset_ns < 6.5 * RING_PERIOD && agent.fr_status[a] != 8'(RS_NO_RESPONSE)) begin
+      fail($sformatf("%s: status %0d with the core reset %0.3f ns after launch", agent.frame_name(a),
+                     agent.fr_status[a], offset_ns));
+    end
+  endtask
+
+  task automatic ring_hit(int node, realtime offset_ns);
+    int        a;
+    int        b;
+    bit [31:0] previous;
+    bit [31:0] value;
+    realtime   launch;
+    realtime   release_at;
+    @(negedge ring_clk);
+    value = main_random();
+    previous = model.qmap[node - 1][1];
+    a = write_frame(node, 8'h31, value);
+    agent.fr_not_before[a] = ring_edges + 1;
+    wait_launch(a);
+    launch = agent.fr_launch_time[a];
+    #(launch + offset_ns - $realtime);
+    ring_rst_n = 1'b0;
+    release_at = $realtime + RESET_NS;
+    while ($realtime < release_at) begin
+      @(negedge ring_clk);
+    end
+    ring_rst_n = 1'b1;
+    b = agent.raw(node, 8'h01, 8'h31, main_random(), 8'(1 << RS_OK));
+    void'(read_frame(0, 8'h02));
+    wait_frame(b);
+    ring_flush();
+    if (agent.fr_launch_ring[b] != agent.resume) begin
+      fail("bench: the access after the ring reset was late");
+    end
+    if (agent.fr_lost[a]) begin
+      // The write may or may not have reached the core side
+      if (agent.fr_rdata[b] == (value & QMAP_MASK)) begin
+        model.qmap[node - 1][1] = value & QMAP_MASK;
+      end else if (agent.fr_rdata[b] != previous) begin
+        fail($sformatf("QMAP_SUM after a write lost in a ring reset reads 0x%08h, written 0x%08h over 0x%08h",
+                       agent.fr_rdata[b], value & QMAP_MASK, previous));
+      end
+    end else if (agent.fr_rdata[b] != model.qmap[node - 1][1]) begin
+      fail($sformatf("QMAP_SUM reads 0x%08h, expected 0x%08h", agent.fr_rdata[b], model.qmap[node - 1][1]));
+    end
+  endtask
+
+  task automatic both_hit(realtime offset_ns);
+    int      a;
+    realtime launch;
+    realtime release_at;
+    @(negedge ring_clk);
+    a = write_frame(1 + main_below(4), 8'h30, main_random());
+    agent.fr_not_before[a] = ring_edges + 1;
+    wait_launch(a);
+    launch = agent.fr_launch_time[a];
+    #(launch + offset_ns - $realtime);
+    core_reset_low();
+    ring_rst_n = 1'b0;
+    release_at = $realtime + RESET_NS;
+    while ($realtime < release_at) begin
+      @(negedge ring_clk);
+    end
+    core_reset_high();
+    ring_rst_n = 1'b1;
+    for (int node = 0; node < 5; node++) begin
+      void'(read_frame(node, 8'h30 - 8'h2E * 8'(node == 0)));
+    end
+    ring_flush();
+    if (agent.fr_launch_ring[a + 1] != agent.resume) begin
+      fail("bench: the access after both resets was late");
+    end
+  endtask
+
+  task automatic test_handshake();
+    realtime span;
+    int      trials;
+    bring_up();
+    watchdog_ns = 500000.0;
+    span = (round_trip + 22) * RING_PERIOD;
+
+    trials = 0;
+    for (realtime offset = 35.0; offset < span; offset += core_period) begin
+      core_hit(trials % 3, offset);
+      trials++;
+    end
+    note($sformatf("%0d core resets across transfers", trials));
+
+    trials = 0;
+    for (realtime offset = 2.5; offset < span; offset += RING_PERIOD / 2.0) begin
+      ring_hit(1 + trials % 4, offset);
+      trials++;
+    end
+    note($sformatf("%0d ring resets across transfers", trials));
+
+    trials = 0;
+    for (realtime offset = 2.5; offset < span; offset += RING_PERIOD) begin
+      both_hit(offset);
+      trials++;
+    end
+    note($sformatf("%0d double resets across transfers", trials));
+  endtask
+
+  // MAIN
+
+  initial begin : watchdog
+    #1;
+    while ($realtime < watchdog_ns) begin
+      #1000;
+    end
+    fail($sformatf("watchdog at %0.0f ns in test %s", watchdog_ns, test_name));
+    $finish;
+  end
+
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    main_rng = xorshift(64'h9E37_79B9_7F4A_7C15 ^ 64'(seed));
+    traffic_rng = xorshift(64'hD1B5_4A32_D192_ED03 ^ 64'(seed));
+    model = new();
+    agent = new(model, seed);
+    agent.core_period = core_period;
+    for (int n = 0; n < 16; n++) begin
+      density[n] = 0;
+      scripted[n] = 1'b0;
+    end
+    note($sformatf("test %s seed %0d core period %0.3f ns", test_name, seed, core_period));
+
+    case (test_name)
+      "workload":  test_workload();
+      "queues":    test_queues();
+      "delta":     test_delta();
+      "trigger":   test_trigger();
+      "drain":     test_drain();
+      "ring":      test_ring();
+      "resets":    test_resets();
+      "handshake": test_handshake();
+      default:     fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    ring_flush();
+    traffic_gate = 1'b1;
+    core_cycles(20);
+    for (int tag = 0; tag < agent.frame_count; tag++) begin
+      if (!agent.fr_done[tag]) begin
+        fail($sformatf("%s: never answered", agent.frame_name(tag)));
+      end
+    end
+    if (agent.expected.size() > 0 || agent.received.size() > 0) begin
+      fail($sformatf("%0d drain beats still expected, %0d unmatched", agent.expected.size(), agent.received.size()));
+    end
+    note($sformatf("%0d frames, %0d drain beats checked, %0d edges", agent.frame_count, agent.beats_checked, core_edges));
+    if (tcu_agent::errors == 0 && u_axis_check.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", tcu_agent::errors + u_axis_check.errors);
+    end
+    $finish;
+  end
+
+endmodule
