@@ -10,6 +10,13 @@ TOOL_VERSIONS := $(shell $(GATESYN) --version 2>/dev/null | head -1; $(LAYPNR) -
 # The stock flow runs every layout step in the router named here.
 FLOW_TOOL_VARS = OPENROAD_EXE=$(LAYPNR)
 
+# The router's tree builder spends skew on setup unless -max_skew bounds it.
+# $(call tree_args,BUFFERS,SKEW)
+tree_args = -sink_clustering_enable -repair_clock_nets -buf_list {$(1)} -max_skew $(2)
+
+# $(call top_tree_args,SKEW) leaves the choice of the top's tree buffers to the router
+top_tree_args = -max_skew $(1)
+
 # $(call pnr_script,SCRIPT) runs one of our own layout scripts
 pnr_script = $(LAYPNR) -exit -no_init -threads $(NUM_CORES) $(1)
 
