@@ -49,10 +49,20 @@ FLOW_SCRIPTS  := $(sort $(wildcard flow/scripts/*.tcl))
 # that have no scan twin.
 SLICE_FLOW_VARS = DESIGN_CONFIG=$(abspath $(SLICE_CONFIG)) WORK_HOME=$(abspath $(SLICE_WORK)) \
   NUM_CORES=$(NUM_CORES) SDC_FILE=$(abspath $(SLICE_SDC)) \
-  SYNTH_NETLIST_FILES=$(abspath $(SLICE)/synth/synth.v) \
+  SYNTH_NETLIST_FILES=$(abspath $(SLICE)/synth/synth.v) SLICE_FLOW_SDC=$(abspath $(SLICE_SDC)) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL' \
   $(FLOW_TOOL_VARS)
 SLICE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(SLICE_FLOW_VARS)
+
+# The register sinks are held within 20 ps, so that the SRAM clock pins can lead the
+# stage 4 flops by 30 to 40 ps inside the slice's 60 ps of skew.
+SLICE_TREE_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+SLICE_TREE_SKEW    := 20
+SLICE_TREE_VARS     = CTS_ARGS='$(call tree_args,$(SLICE_TREE_BUFFERS),$(SLICE_TREE_SKEW))'
+
+# Scripts of the stages after placement, which the earlier stamps leave out.
+SLICE_LATE_SCRIPTS := $(addprefix flow/scripts/,cts_detach_srams.tcl cts_sram_clocks.tcl report_clock.tcl write_views.tcl)
+SLICE_EARLY_SCRIPTS = $(filter-out $(SLICE_LATE_SCRIPTS),$(FLOW_SCRIPTS))
 
 # $(call save_stage,ODB,SDC,STAGE_DIR,NAME)
 define save_stage
@@ -62,10 +72,14 @@ define save_stage
 	gzip -f -k $(3)/$(4).def
 endef
 
-.PHONY: tcu_slice-synth tcu_slice-floorplan tcu_slice-place
+.PHONY: tcu_slice-synth tcu_slice-floorplan tcu_slice-place tcu_slice-cts tcu_slice-grt tcu_slice-route tcu_slice-final
 tcu_slice-synth: $(SLICE)/synth/synth.v
 tcu_slice-floorplan: $(SLICE)/floorplan/floorplan.odb
 tcu_slice-place: $(SLICE)/place/place.odb
+tcu_slice-cts: $(SLICE)/cts/cts.odb
+tcu_slice-grt: $(SLICE)/grt/grt.odb
+tcu_slice-route: $(SLICE)/route/route.odb
+tcu_slice-final: $(SLICE)/final/final.odb
 
 # SYNTHESIS
 $(SLICE)/synth/inputs.sha256: FORCE
@@ -79,7 +93,7 @@ $(SLICE)/synth/synth.v: $(SLICE)/synth/inputs.sha256
 # FLOORPLAN
 # Outline, macro columns, taps, grid, spine pins, and the swap to scan flops.
 $(SLICE)/floorplan/inputs.sha256: $(SLICE)/synth/synth.v FORCE
-	$(call stamp,$(SLICE)/synth/synth.v $(SLICE_SDC) $(SLICE_CONFIG) $(FLOW_SCRIPTS),$(TOOL_VERSIONS) $(SLICE_FLOW_VARS))
+	$(call stamp,$(SLICE)/synth/synth.v $(SLICE_SDC) $(SLICE_CONFIG) $(SLICE_EARLY_SCRIPTS),$(TOOL_VERSIONS) $(SLICE_FLOW_VARS))
 
 $(SLICE)/floorplan/floorplan.odb: $(SLICE)/floorplan/inputs.sha256
 	rm -rf $(SLICE_WORK)
@@ -90,7 +104,7 @@ $(SLICE)/floorplan/floorplan.odb: $(SLICE)/floorplan/inputs.sha256
 # The first global placement, scan stitching, source pins, global placement with timing,
 # repair and detailed placement.
 $(SLICE)/place/inputs.sha256: $(SLICE)/floorplan/floorplan.odb FORCE
-	$(call stamp,$(SLICE)/floorplan/floorplan.def $(SLICE_SDC) $(SLICE_CONFIG) $(FLOW_SCRIPTS),$(TOOL_VERSIONS) $(SLICE_FLOW_VARS))
+	$(call stamp,$(SLICE)/floorplan/floorplan.def $(SLICE_SDC) $(SLICE_CONFIG) $(SLICE_EARLY_SCRIPTS),$(TOOL_VERSIONS) $(SLICE_FLOW_VARS))
 
 $(SLICE)/place/place.odb: $(SLICE)/place/inputs.sha256
 	mkdir -p $(SLICE_RESULTS)
@@ -104,6 +118,101 @@ $(SLICE)/place/place.odb: $(SLICE)/place/inputs.sha256
 	IN_ODB=$@ SDC=$(@D)/place.sdc OUT_DIR=$(@D) \
 	  $(call pnr_script,flow/scripts/report_place.tcl) > $(@D)/report.log 2>&1 || { tail -20 $(@D)/report.log; exit 1; }
 	@cat $(@D)/regions.rpt $(@D)/timing.rpt $(@D)/cells.rpt
+
+# CLOCK TREE
+# The tree with the SRAM clock pins hung ahead of their stage 4 flops, the constraints
+# read again on the built tree, and repair of setup and hold at both corners.
+$(SLICE)/cts/inputs.sha256: $(SLICE)/place/place.odb FORCE
+	$(call stamp,$(SLICE)/place/place.def $(SLICE_SDC) $(SLICE_CONFIG) $(FLOW_SCRIPTS),$(TOOL_VERSIONS) $(SLICE_FLOW_VARS) $(SLICE_TREE_VARS))
+
+$(SLICE)/cts/cts.odb: $(SLICE)/cts/inputs.sha256
+	mkdir -p $(SLICE_RESULTS)
+	cp $(SLICE)/place/place.odb $(SLICE_RESULTS)/3_place.odb
+	cp $(SLICE)/place/place.sdc $(SLICE_RESULTS)/3_place.sdc
+	$(SLICE_FLOW) $(SLICE_TREE_VARS) do-cts > $(@D)/flow.log 2>&1 || { tail -30 $(@D)/flow.log; exit 1; }
+	$(call save_stage,$(SLICE_RESULTS)/4_cts.odb,$(SLICE_RESULTS)/4_cts.sdc,$(@D),cts)
+	$(call slice_clock_report,$@,placement,$(@D))
+
+# GLOBAL ROUTE
+# Routing is judged here, on overflow, the congestion map and timing, before the
+# detailed route.
+$(SLICE)/grt/inputs.sha256: $(SLICE)/cts/cts.odb FORCE
+	$(call stamp,$(SLICE)/cts/cts.def $(SLICE_CONFIG) $(FLOW_SCRIPTS),$(TOOL_VERSIONS) $(SLICE_FLOW_VARS))
+
+$(SLICE)/grt/grt.odb: $(SLICE)/grt/inputs.sha256
+	mkdir -p $(SLICE_RESULTS) $(SLICE_REPORTS)
+	cp $(SLICE)/cts/cts.odb $(SLICE_RESULTS)/4_cts.odb
+	cp $(SLICE)/cts/cts.sdc $(SLICE_RESULTS)/4_cts.sdc
+	$(SLICE_FLOW) do-grt > $(@D)/flow.log 2>&1 || { tail -30 $(@D)/flow.log; exit 1; }
+	$(call save_stage,$(SLICE_RESULTS)/5_1_grt.odb,$(SLICE_RESULTS)/5_1_grt.sdc,$(@D),grt)
+	cp $(SLICE_RESULTS)/route.guide $(@D)/route.guide
+	cp $(SLICE_REPORTS)/congestion.rpt $(@D)/congestion.rpt
+	$(call slice_clock_report,$@,global_routing,$(@D))
+
+# DETAILED ROUTE
+$(SLICE)/route/inputs.sha256: $(SLICE)/grt/grt.odb FORCE
+	$(call stamp,$(SLICE)/grt/grt.def $(SLICE_CONFIG) $(FLOW_SCRIPTS),$(TOOL_VERSIONS) $(SLICE_FLOW_VARS))
+
+$(SLICE)/route/route.odb: $(SLICE)/route/inputs.sha256
+	mkdir -p $(SLICE_RESULTS)
+	cp $(SLICE)/grt/grt.odb $(SLICE_RESULTS)/5_1_grt.odb
+	cp $(SLICE)/grt/grt.sdc $(SLICE_RESULTS)/5_1_grt.sdc
+	cp $(SLICE)/grt/route.guide $(SLICE_RESULTS)/route.guide
+	$(SLICE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(@D)/flow.log 2>&1 \
+	  || { tail -30 $(@D)/flow.log; exit 1; }
+	$(call save_stage,$(SLICE_RESULTS)/5_route.odb,$(SLICE_RESULTS)/5_route.sdc,$(@D),route)
+	cp $(SLICE_REPORTS)/5_route_drc.rpt $(@D)/route_drc.rpt
+
+# FINAL
+# Metal fill, the final report with extraction, and the GDS with the macros as black
+# boxes, because the kit has no layout for them.
+$(SLICE)/final/inputs.sha256: $(SLICE)/route/route.odb FORCE
+	$(call stamp,$(SLICE)/route/route.def $(SLICE_CONFIG) $(FLOW_SCRIPTS),$(TOOL_VERSIONS) $(SLICE_FLOW_VARS))
+
+$(SLICE)/final/final.odb: $(SLICE)/final/inputs.sha256
+	mkdir -p $(SLICE_RESULTS)
+	cp $(SLICE)/route/route.odb $(SLICE_RESULTS)/5_route.odb
+	cp $(SLICE)/route/route.sdc $(SLICE_RESULTS)/5_route.sdc
+	$(SLICE_FLOW) do-finish do-gds > $(@D)/flow.log 2>&1 || { tail -30 $(@D)/flow.log; exit 1; }
+	$(call save_stage,$(SLICE_RESULTS)/6_final.odb,$(SLICE_RESULTS)/6_final.sdc,$(@D),final)
+	cp $(SLICE_RESULTS)/6_final.def $(@D)/final.def
+	cp $(SLICE_RESULTS)/6_final.gds $(@D)/final.gds
+	cp $(SLICE_RESULTS)/6_final.v $(@D)/final.v
+	cp $(SLICE_RESULTS)/6_final.spef $(@D)/final.spef
+	$(call slice_clock_report,$@,$(@D)/final.spef,$(@D))
+
+# TIMING AND CLOCK REPORTS
+# Each corner is timed in a session of its own, as at sign-off, with the flow
+# constraints read on the built tree.
+# $(call slice_clock_report,ODB,PARASITICS,OUT_DIR)
+define slice_clock_report
+	for corner in SS FF; do \
+	  CORNER=$$corner IN_ODB=$(1) SDC=$(SLICE_SDC) PARASITICS=$(2) OUT_DIR=$(3) \
+	    $(call pnr_script,flow/scripts/report_clock.tcl) > $(3)/report_$$corner.log 2>&1 \
+	    || { tail -20 $(3)/report_$$corner.log; exit 1; }; \
+	done
+	@cat $(3)/timing_SS.rpt $(3)/timing_FF.rpt $(3)/clock_SS.rpt $(3)/clock_FF.rpt
+endef
+
+# SLICE ABSTRACT
+# The LEF and a Liberty view for each corner from the routed slice, each corner in a
+# session of its own, from the flow constraints without their driving cells.
+.PHONY: tcu_slice-abstract
+tcu_slice-abstract: $(SLICE)/abstract/tcu_slice.lef
+
+$(SLICE)/abstract/inputs.sha256: $(SLICE)/final/final.odb FORCE
+	$(call stamp,$(SLICE)/final/final.def $(SLICE)/final/final.spef $(SLICE_SDC) flow/scripts/write_views.tcl,$(TOOL_VERSIONS))
+
+$(SLICE)/abstract/tcu_slice.lef: $(SLICE)/abstract/inputs.sha256
+	grep -v set_driving_cell $(SLICE_SDC) > $(@D)/views.sdc
+	for corner in SS TT FF; do \
+	  CORNER=$$corner IN_ODB=$(SLICE)/final/final.odb SPEF=$(SLICE)/final/final.spef SDC=$(@D)/views.sdc \
+	    OUT_LIB=$(@D)/tcu_slice_$$corner.lib $(call pnr_script,flow/scripts/write_views.tcl) \
+	    > $(@D)/views_$$corner.log 2>&1 || { tail -20 $(@D)/views_$$corner.log; exit 1; }; \
+	done
+	IN_ODB=$(SLICE)/final/final.odb OUT_LEF=$@.new $(call pnr_script,flow/scripts/write_views.tcl) \
+	  > $(@D)/views_lef.log 2>&1 || { tail -20 $(@D)/views_lef.log; exit 1; }
+	mv $@.new $@
 
 # LAYOUT PICTURE
 # The committed picture of the placed slice, drawn without the supply straps.
@@ -161,11 +270,30 @@ SLICE_LIBS = $(SLOW_LIBS) $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x
 early-slice: $(SLICE)/place/place.odb
 	signoff run -j $(NUM_CORES) signoff/tcu_slice.toml --early $(SLICE)/place/place.def --out $(BUILD)/signoff/tcu_slice.early
 
+# The whole sign-off run on the final layout, outside CI.
+.PHONY: signoff-slice
+signoff-slice: $(SLICE)/final/final.odb
+	signoff run -j $(NUM_CORES) signoff/tcu_slice.toml
+
 # TCU_TOP
 # The top level, with the slice as a hardened block.
 include flow/tcu_top/top.mk
 
+# OWN CHECKS
+# The targets that the sign-off command does not measure.
+include checks/checks.mk
+
 # CI
-test: ci-slice
+# The bench, coverage and mutants at both levels, the slice through placement with its
+# checks and equivalence, the top through placement with its early sign-off run, and the
+# bad inputs of the own checks.
+.PHONY: ci-bench-slice ci-bench-top
+test: ci-slice ci-bench-slice ci-bench-top early-top check-bad
+
+ci-bench-slice:
+	signoff run signoff/tcu_slice.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/tcu_slice
+
+ci-bench-top:
+	signoff run signoff/tcu_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/tcu_top
 
 FORCE:

@@ -8,6 +8,9 @@ import sys
 TARGET_UTILIZATION = 53.0
 UTILIZATION_TOLERANCE = 1.0
 CHANNEL_WIDTH = (11.0, 13.0)
+# The macros of a column stand two M4 pitches apart, so that the summary bank's lowest pin
+# keeps its spacing to the detailed bank below.
+COLUMN_GAP_MAX = 0.1
 MACRO_ORIENT = {0: "FN", 1: "N", 2: "FN", 3: "N"}
 CORE_CHAINS = 4
 DETAIL_MACRO = "fakeram_256x128"
@@ -214,8 +217,11 @@ def check_macros(placed, masters, halo):
                 miss("macro_orientation", f"{kind} bank {bank} is {orient}, not {MACRO_ORIENT[bank]}")
         if abs(detail[0] - summary[0]) > 0.001:
             miss("macro_columns", f"bank {bank}: detailed and summary macros are not in one column")
-        if abs(detail[1] - lly) > 0.001 or abs(summary[1] - detail[3]) > 0.001 or abs(summary[3] - ury) > 0.001:
+        gap = summary[1] - detail[3]
+        if abs(detail[1] - lly) > 0.001 or abs(summary[3] - ury) > 0.001:
             miss("macro_columns", f"bank {bank}: column is not flush with the south and north edges")
+        if not -0.001 <= gap <= COLUMN_GAP_MAX:
+            miss("macro_columns", f"bank {bank}: {gap:.3f} um between the detailed and summary macros")
         edges.append((detail[0], detail[2]))
 
     if [e[0] for e in edges] != sorted(e[0] for e in edges):

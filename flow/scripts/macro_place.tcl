@@ -4,8 +4,10 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# The die gives the edges, because the core is cut to whole rows of 0.27 um and 126 um
-# is not a whole number of them. The summary banks overhang the last row by 0.18 um.
+# The die gives the edges. The detailed bank stands on the south edge and the summary
+# bank two M4 pitches (0.096 um) above it. Abutted, the summary bank's lowest pins lie
+# within the 0.072 um that M4 keeps from wide metal, and one pitch leaves the two
+# obstructions too close. The gap must be whole pitches to keep the pins on the tracks.
 set die [$block getDieArea]
 set die_llx [expr {[$die xMin] / double($dbu)}]
 set die_lly [expr {[$die yMin] / double($dbu)}]
@@ -46,8 +48,9 @@ set macro_width [expr {[[[lindex [dict get $detail_banks 0] 0] getMaster] getWid
 set detail_height [expr {[[[lindex [dict get $detail_banks 0] 0] getMaster] getHeight] / double($dbu)}]
 set summary_height [expr {[[[lindex [dict get $summary_banks 0] 0] getMaster] getHeight] / double($dbu)}]
 
-if { abs($detail_height + $summary_height - ($die_ury - $die_lly)) > 0.001 } {
-  utl::error FLW 704 "die height [expr {$die_ury - $die_lly}] does not fit a column of $detail_height + $summary_height"
+set column_gap [expr {2 * [[[ord::get_db_tech] findLayer M4] getPitch] / double($dbu)}]
+if { $detail_height + $column_gap + $summary_height > $die_ury - $die_lly + 0.001 } {
+  utl::error FLW 704 "die height [expr {$die_ury - $die_lly}] does not fit a column of $detail_height + $column_gap + $summary_height"
 }
 
 # COLUMN POSITIONS
@@ -77,6 +80,6 @@ foreach bank {0 1 2 3} {
   set detail [lindex [dict get $detail_banks $bank] 0]
   set summary [lindex [dict get $summary_banks $bank] 0]
   place_column_macro $detail $column_x($bank) $die_lly $column_orient($bank) $dbu
-  place_column_macro $summary $column_x($bank) [expr {$die_lly + $detail_height}] $column_orient($bank) $dbu
+  place_column_macro $summary $column_x($bank) [expr {$die_lly + $detail_height + $column_gap}] $column_orient($bank) $dbu
   utl::info FLW 706 "column $bank at x [format %.3f $column_x($bank)] $column_orient($bank): [$detail getName], [$summary getName]"
 }

@@ -20,8 +20,10 @@ export ASAP7_USE_VT         = LVT RVT SLVT
 # FLOORPLAN
 # The outline holds 53% starting utilization for the first synthesis. Rows keep 1 um
 # from the macros, half the platform's default, because the channels are only 12 um wide.
-export DIE_AREA             = 0 0 117.72 126.0
-export CORE_AREA            = 0 0 117.72 126.0
+# The height holds a column of 84 + 42 um with 0.096 um between its two macros. The rows
+# end at 467 of 0.27 um.
+export DIE_AREA             = 0 0 117.72 126.096
+export CORE_AREA            = 0 0 117.72 126.096
 export MACRO_PLACEMENT_TCL  = $(TCU_SCRIPTS)/macro_place.tcl
 export MACRO_ROWS_HALO_X    = 1
 export MACRO_ROWS_HALO_Y    = 1
@@ -40,6 +42,25 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TCU_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TCU_SCRIPTS)/report_regions.tcl
 export PLACE_DENSITY        = 0.60
 export BUFFER_PORTS_ARGS    = -buffer_cell BUFx2_ASAP7_75t_L
+
+# CORNERS
+# Repair sees the slow and the fast corner together, with the macros' typical views in both.
+export CORNERS              = slow fast
+export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SETUP_SLACK_MARGIN   = 10
+export HOLD_SLACK_MARGIN    = 10
+
+# CLOCK TREE
+# The port budgets follow the tree, so timing repair waits for POST_CTS_TCL, which reads
+# the constraints again once the tree stands. The SRAM clock pins leave the net before the
+# tree is built and join it again afterwards, ahead of their stage 4 flops. The tree's
+# LVT buffers and its skew bound are given with CTS_ARGS on the command line.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL          = $(TCU_SCRIPTS)/cts_detach_srams.tcl
+export POST_CTS_TCL         = $(TCU_SCRIPTS)/cts_sram_clocks.tcl
+export SRAM_CLOCK_LEAD      = 35
+export SRAM_CLOCK_BUFFERS   = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 
 # ROUTING
 export MIN_ROUTING_LAYER    = M2

@@ -1,0 +1,210 @@
+# SRAM CLOCKS ON THE REGISTER TREE
+# Each SRAM clock pin is hung on a net of the register tree above the stage 4 flops of
+# its bank, so that it arrives about SRAM_CLOCK_LEAD ahead of them. The macros need 50 ps
+# of hold, which their input flops alone cannot give at the fast corner.
+set block [ord::get_db_block]
+set lead $::env(SRAM_CLOCK_LEAD)
+
+proc driver_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc pin_name { iterm } {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc rise_arrival { iterm } {
+  return [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
+}
+
+# Flops that drive the macro's inputs, through buffers and inverters.
+proc input_flops { inst } {
+  set flops {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getIoType] != "INPUT" || [$iterm isSpecial] || [[$iterm getMTerm] getName] == "clk" } {
+      continue
+    }
+    set net [$iterm getNet]
+    for { set depth 0 } { $net != "NULL" && $depth < 6 } { incr depth } {
+      set driver [driver_of $net]
+      if { $driver == "" } {
+        break
+      }
+      set source [$driver getInst]
+      set master [$source getMaster]
+      if { [$master isSequential] } {
+        if { [lsearch -exact $flops $source] < 0 } {
+          lappend flops $source
+        }
+        break
+      }
+      if { ![regexp {^(BUF|INV)x} [$master getName]] } {
+        break
+      }
+      set net [[$source findITerm A] getNet]
+    }
+  }
+  return $flops
+}
+
+# Clock nets from each flop up to the clock port.
+proc tree_nets { flops } {
+  set nets {}
+  foreach flop $flops {
+    set net [[$flop findITerm CLK] getNet]
+    for { set depth 0 } { $net != "NULL" && $depth < 16 } { incr depth } {
+      if { [lsearch -exact $nets $net] < 0 } {
+        lappend nets $net
+      }
+      set driver [driver_of $net]
+      if { $driver == "" } {
+        break
+      }
+      set net [[$driver getInst] findITerm A]
+      if { $net == "NULL" } {
+        break
+      }
+      set net [$net getNet]
+    }
+  }
+  return $nets
+}
+
+proc mean_arrival { flops } {
+  set sum 0.0
+  foreach flop $flops {
+    set sum [expr {$sum + [rise_arrival [$flop findITerm CLK]]}]
+  }
+  return [expr {$sum / [llength $flops]}]
+}
+
+proc register_spread { clock_pins } {
+  set earliest 1e9
+  set latest -1e9
+  foreach pin $clock_pins {
+    set time [get_property $pin arrival_max_rise]
+    set earliest [expr {min($earliest, $time)}]
+    set latest [expr {max($latest, $time)}]
+  }
+  return [expr {$latest - $earliest}]
+}
+
+estimate_parasitics -placement
+set register_clock_pins [all_registers -clock core_clk -clock_pins]
+utl::info FLW 805 [format "register spread %.1f ps before the macros join" [register_spread $register_clock_pins]]
+
+# The macro clock pin is a heavy load (25 fF), so it gets a buffer of its own beside it
+# unless it can sit on a tree net directly. Every net above the leaves of its input
+# flops is tried, with each buffer size, and the choice that comes nearest the lead,
+# less twice what it widens the spread of the registers, is kept.
+set index 0
+foreach entry $::sram_clock_pins {
+  lassign $entry name clock_name
+  set inst [$block findInst $name]
+  set clock_pin [$inst findITerm clk]
+  set flops [input_flops $inst]
+  if { [llength $flops] == 0 } {
+    utl::error FLW 803 "no flops found at the inputs of $name"
+  }
+  set leaves {}
+  foreach flop $flops {
+    lappend leaves [[$flop findITerm CLK] getNet]
+  }
+  set spread_before [register_spread $register_clock_pins]
+
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set buffer_net [odb::dbNet_create $block sram_clock_$index]
+  $buffer_net setSigType CLOCK
+
+  set best_score 1e9
+  foreach net [tree_nets $flops] {
+    if { [lsearch -exact $leaves $net] >= 0 } {
+      continue
+    }
+    foreach way [concat direct $::env(SRAM_CLOCK_BUFFERS)] {
+      if { $way == "direct" } {
+        $clock_pin connect $net
+      } else {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $way] sram_clock_buffer_$index]
+        $buffer setLocation $pin_x $pin_y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm Y] connect $buffer_net
+        [$buffer findITerm A] connect $net
+        $clock_pin connect $buffer_net
+      }
+      set offset [expr {[mean_arrival $flops] - [rise_arrival $clock_pin]}]
+      set widening [expr {max(0.0, [register_spread $register_clock_pins] - $spread_before)}]
+      set score [expr {abs($offset - $lead) + 2 * $widening}]
+      if { $score < $best_score } {
+        set best [list $net $way $offset $widening]
+        set best_score $score
+      }
+      $clock_pin disconnect
+      if { $way != "direct" } {
+        odb::dbInst_destroy $buffer
+      }
+    }
+  }
+
+  lassign $best net way offset widening
+  if { $way == "direct" } {
+    $clock_pin connect $net
+    odb::dbNet_destroy $buffer_net
+    set through ""
+  } else {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $way] sram_clock_buffer_$index]
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm Y] connect $buffer_net
+    [$buffer findITerm A] connect $net
+    $clock_pin connect $buffer_net
+    set_dont_touch [get_cells [$buffer getName]]
+    set through " through $way"
+    incr index
+  }
+  utl::info FLW 804 [format "%s on %s%s, %.1f ps ahead of its %d input flops, register spread +%.1f ps" \
+    $name [$net getName] $through $offset [llength $flops] $widening]
+}
+utl::info FLW 806 [format "register spread %.1f ps with the macros" [register_spread $register_clock_pins]]
+global_connect
+
+# CONSTRAINTS AFTER THE TREE
+# The port budgets count from the mean register arrival, which the tree has just set.
+set ::clock_tree_built 1
+read_sdc $::env(SLICE_FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# TREE KEPT
+# Repair may otherwise resize and move tree buffers for setup, which undoes the balance
+# and the macros' lead.
+set tree_nets {}
+set pending [list [[$block findBTerm core_clk] getNet] [[$block findBTerm ring_clk] getNet]]
+while { $pending != {} } {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  lappend tree_nets [$net getName]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && [regexp {^(BUF|INV)x} [[$inst getMaster] getName]] } {
+      set_dont_touch [get_cells [$inst getName]]
+      lappend pending [[$inst findITerm Y] getNet]
+    }
+  }
+}
+set_dont_touch [get_nets $tree_nets]
+utl::info FLW 808 "[llength $tree_nets] clock nets kept through repair"
+
+# REPAIR
+repair_timing_helper
+detailed_placement
+check_placement
+estimate_parasitics -placement
+utl::info FLW 807 [format "register spread %.1f ps after repair" [register_spread $register_clock_pins]]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1

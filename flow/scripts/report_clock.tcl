@@ -1,0 +1,206 @@
+# ONE CORNER
+set corner $::env(CORNER)
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach vt {LVT RVT SLVT} {
+  foreach {group version} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${version}.lib.gz
+  }
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+read_liberty $lib_dir/fakeram_256x128.lib
+read_liberty $lib_dir/fakeram_256x64.lib
+read_db $::env(IN_ODB)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+# PARASITICS
+# They come before the constraints, whose port delays count from the mean register
+# arrival of this corner.
+switch -- $::env(PARASITICS) {
+  placement {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+  }
+  global_routing {
+    estimate_parasitics -global_routing
+  }
+  default {
+    read_spef $::env(PARASITICS)
+  }
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+set out $::env(OUT_DIR)
+set block [ord::get_db_block]
+
+# TIMING
+set report [open $out/timing_$corner.rpt w]
+puts $report [format "%s setup wns %.1f tns %.1f hold wns %.1f tns %.1f" $corner \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+  [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+close $report
+report_checks -path_delay max -group_path_count 20 -format end > $out/setup_ends_$corner.rpt
+report_checks -path_delay min -group_path_count 20 -format end > $out/hold_ends_$corner.rpt
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} > $out/setup_paths_$corner.rpt
+report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} > $out/hold_paths_$corner.rpt
+
+# CLOCK SINKS
+# Latency of the rising edge at each sink, midway between early and late, as the
+# port budgets count it.
+proc latency { pin } {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc driver_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+set report [open $out/clock_$corner.rpt w]
+foreach clock {core_clk ring_clk} {
+  set flops {}
+  set latest 0.0
+  set earliest 1e9
+  set late_max 0.0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if { [string match fakeram* [get_property $cell ref_name]] } {
+      continue
+    }
+    set time [latency $pin]
+    dict set flops [get_full_name $pin] $time
+    set latest [expr {max($latest, $time)}]
+    set earliest [expr {min($earliest, $time)}]
+    set late_max [expr {max($late_max, [get_property $pin arrival_max_rise])}]
+  }
+  set sum 0.0
+  foreach time [dict values $flops] {
+    set sum [expr {$sum + $time}]
+  }
+  set mean [expr {$sum / [dict size $flops]}]
+  set sinks_latest $latest
+  set sinks_earliest $earliest
+
+  # SRAMs and their input flops
+  if { $clock == "core_clk" } {
+    foreach inst [$block getInsts] {
+      if { ![[$inst getMaster] isBlock] } {
+        continue
+      }
+      set clock_pin [get_pins "[$inst getName]/clk"]
+      set sram_time [latency $clock_pin]
+      set late_max [expr {max($late_max, [get_property $clock_pin arrival_max_rise])}]
+      set sinks_latest [expr {max($sinks_latest, $sram_time)}]
+      set sinks_earliest [expr {min($sinks_earliest, $sram_time)}]
+      set inputs {}
+      foreach iterm [$inst getITerms] {
+        if { [$iterm getIoType] != "INPUT" || [$iterm isSpecial] || [[$iterm getMTerm] getName] == "clk" } {
+          continue
+        }
+        set net [$iterm getNet]
+        for { set depth 0 } { $net != "NULL" && $depth < 6 } { incr depth } {
+          set driver [driver_of $net]
+          if { $driver == "" } {
+            break
+          }
+          set source [$driver getInst]
+          if { [[$source getMaster] isSequential] } {
+            dict set inputs [$source getName] 1
+            break
+          }
+          if { ![regexp {^(BUF|INV)x} [[$source getMaster] getName]] } {
+            break
+          }
+          set net [[$source findITerm A] getNet]
+        }
+      }
+      set sum 0.0
+      set count 0
+      foreach name [dict keys $inputs] {
+        set sum [expr {$sum + [latency [get_pins $name/CLK]]}]
+        incr count
+      }
+      set worst_hold 1e9
+      foreach pin [get_pins "[$inst getName]/*" -filter "direction==input"] {
+        set slack [get_property $pin slack_min]
+        if { $slack != "" && $slack != "INF" && abs($slack) < 1e20 } {
+          set worst_hold [expr {min($worst_hold, $slack)}]
+        }
+      }
+      puts $report [format "%s sram %-40s latency %6.1f input flops %4d mean %6.1f lead %5.1f worst input hold %6.1f" \
+        $corner [$inst getName] $sram_time $count [expr {$count ? $sum / $count : 0}] \
+        [expr {$count ? $sum / $count - $sram_time : 0}] $worst_hold]
+    }
+  }
+  puts $report [format "%s %s registers %d latency min %.1f mean %.1f max %.1f skew %.1f" $corner $clock \
+    [dict size $flops] $earliest $mean $latest [expr {$latest - $earliest}]]
+  puts $report [format "%s %s all sinks skew %.1f insertion late %.1f" $corner $clock \
+    [expr {$sinks_latest - $sinks_earliest}] $late_max]
+}
+
+# HOLD BUFFERS
+# Each chain of hold buffers is counted at the kind of pin that it ends on.
+proc hold_sink { inst } {
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    set loads {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    set next ""
+    foreach iterm $loads {
+      if { [string match hold* [[$iterm getInst] getName]] } {
+        set next [$iterm getInst]
+      }
+    }
+    if { $next == "" } {
+      set load [lindex $loads 0]
+      if { $load == "" } {
+        return open
+      }
+      if { [[[$load getInst] getMaster] isBlock] } {
+        return sram_input
+      }
+      if { [[$load getMTerm] getName] == "SI" } {
+        return scan_input
+      }
+      if { [[[$load getInst] getMaster] isSequential] } {
+        return flop_data
+      }
+      return logic
+    }
+    set inst $next
+  }
+  return chain
+}
+
+# CELLS
+set counts [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER} } {
+    continue
+  }
+  dict incr counts cells
+  dict incr counts [regsub {.*_ASAP7_75t_} [$master getName] ""]
+  if { [string match hold* [$inst getName]] } {
+    dict incr counts hold_buffers
+    dict incr counts "hold_buffers_to_[hold_sink $inst]"
+  }
+  if { [string match clkbuf* [$inst getName]] || [string match *clk*buf* [$inst getName]] } {
+    dict incr counts clock_buffers
+  }
+}
+dict for {key count} $counts {
+  puts $report "$corner $key $count"
+}
+close $report

@@ -1,0 +1,17 @@
+name,figure,value
+tcu_slice,bench_slice_records_per_cycle,4
+tcu_slice,bench_workload_capture_start_ns,2745.1
+tcu_slice,bench_workload_drain_end_ns,14210.2
+tcu_slice,cell_area_um2,3810.51
+tcu_slice,core_area_um2,12603.2
+tcu_slice,die_area_um2,14844
+tcu_slice,excepted_endpoints,1452
+tcu_slice,exceptions,24
+tcu_slice,hold_slack_ns,0.007697
+tcu_slice,max_delays_ns,11.343
+tcu_slice,period_ns,0.943
+tcu_slice,power_mw,65.7759
+tcu_slice,setup_slack_ns,0.134349
+tcu_slice,synth_cells,20391
+tcu_slice,timed_endpoints,22622
+tcu_slice,wire_length_um,256025
