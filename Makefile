@@ -288,7 +288,7 @@ include checks/checks.mk
 # checks and equivalence, the top through placement with its early sign-off run, and the
 # bad inputs of the own checks.
 .PHONY: ci-bench-slice ci-bench-top
-test: ci-slice ci-bench-slice ci-bench-top early-top check-bad
+test: ci-slice ci-bench-slice ci-bench-top early-top check-bad xcheck
 
 ci-bench-slice:
 	signoff run signoff/tcu_slice.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/tcu_slice

@@ -12,10 +12,10 @@ The plan was reviewed before design work began. The review worked concrete cases
    3, "``core_rst_n`` is held low while the ring runs. A drop counter read gets no acknowledge and returns stale bytes with nothing to show it. A START write leaves its request raised, and capture starts by itself when the reset ends.", high, "Each frame returns a status. A node answers NO_RESPONSE while its core side is in reset or busy, and the core side acts only on a request raised after its reset ended.", "``+test=resets``, with a read and a write during a core reset and an access in the first cycle after it"
    4, "Sources 0 and 1 share a summary queue. Source 1 is written at 1000, loses arbitration at 1010 and is written at 1013 with a delta of 3, and the reader rebuilds 1003. An excluded record would move the base in the same way.", high, "The delta counts from the source's last written summary message. Stage 3 keeps the count, which only a granted summary write restarts, beside the pointer loop.", "``+test=delta``, a shared queue with each summary time rebuilt from the deltas and compared with the model"
    5, "The match value and mask of a source are two registers, written by two ring frames at least 200 ns apart. Moving a source from one context to one event type accepts the wrong records between the writes, and a filter select changed between stages 1 and 2 picks a bit that neither setting names.", medium, "MATCH, FILTER_SEL and QMAP writes are refused while the slice is capturing and take effect for the next capture.", "``+test=ring``, with configuration writes during capture, checking the refusal and the unchanged capture"
-   6, "A 122 um core, less four 16.72 um columns and two 14 um channels, leaves a 27 um main logic region for about 2,440 um2 of cells (stages 0 to 3, configuration and filter). That is 71% before clock and repair cells, while the channels sit near 10%.", high, "Columns in facing pairs, stage 3 and the crossbar in channel A, channels of about 12 um, and a density budget for each region of at most about 60% at the start within the slice's 53%.", "The first slice placement, which reports each region's density, with its congestion map read before the floorplan is frozen"
-   7, "Rows stop 2 um from each macro, so a 14 um channel has 10 um rows, which the stock tap command skips. Channel cells then lie 37 to 85 um from a tap against a limit of 30 um, and the early tap check fails on the first placed layout.", high, "A tap script of our own places taps in the channel rows, and the channels are about 12 um wide.", "The early sign-off run on the placed slice in CI"
-   8, "A stage 4 flop beside the SRAM pins gives about 42 ps of clock to output at FF after derate, against 50 ps of SRAM hold and 8 ps of uncertainty. Each of the 848 input pins of a slice misses by about 16 ps, which would take 1,700 to 4,200 hold buffers.", medium, "The SRAM clock pins arrive 30 to 40 ps ahead of their stage 4 flops, within the slice's 60 ps of skew. Hold buffers that remain count in the size.", "Hold at FF after the clock tree, with the hold buffer count in the runs table"
+   6, "A 122 um core, less four 16.72 um columns and two 14 um channels, leaves a 27 um main logic region for about 2,440 um2 of cells (stages 0 to 3, configuration and filter). That is 71% before clock and repair cells, while the channels sit near 10%.", high, "Columns in facing pairs, stage 3 and the crossbar in channel A, channels of about 12 um, and a density budget for each region of at most about 60% at the start within the slice's 53%.", "Run ``slice-place-1`` (region densities of 62.6%, 63.2% and 61.1% of their rows) and the global route of ``slice-route-1`` (110 M6 edges over the adjusted capacity by one track, over columns 1 and 2)"
+   7, "Rows stop 2 um from each macro, so a 14 um channel has 10 um rows, which the stock tap command skips. Channel cells then lie 37 to 85 um from a tap against a limit of 30 um, and the early tap check fails on the first placed layout.", high, "A tap script of our own places taps in the channel rows, and the channels are about 12 um wide.", "The early sign-off run on the placed slice in CI (tap rule passed on all 22,738 cells)"
+   8, "A stage 4 flop beside the SRAM pins gives about 42 ps of clock to output at FF after derate, against 50 ps of SRAM hold and 8 ps of uncertainty. Each of the 848 input pins of a slice misses by about 16 ps, which would take 1,700 to 4,200 hold buffers.", medium, "The SRAM clock pins arrive 30 to 40 ps ahead of their stage 4 flops, within the slice's 60 ps of skew. Hold buffers that remain count in the size.", "Run ``slice-route-1``: SRAM clock pins lead by 23 to 37 ps at SS, 38 of the 2,054 hold buffers feed SRAM inputs, worst SRAM input hold +13.5 ps at FF"
    9, "``scan_en`` and ``test_mode`` behind a port register would change a cycle late, and shift would fail.", low, "Clocks, resets, ``scan_en`` and ``test_mode`` are exempt from the rule that slice ports are registered.", "The scan shift simulation through all 24 chains"
    10, "QMAP is rewritten after the freeze, before the drain reaches that slice. The drain then reads the queues through the new map, and the trace still to be drained comes out from the wrong banks or in the wrong order.", high, "The slice copies both bank-to-queue maps at capture start, and the write pointers and the drain use the copy.", "``+test=drain``, with QMAP rewritten after the freeze and the drain checked against the model"
-   11, "``core_rst_n`` asserts while a ring access has its four-phase request high. The request stays high, the core side ignores a request raised before its reset ended, and the node stays busy and answers NO_RESPONSE to all later accesses.", high, "The ring side sees the core reset through a synchronized alive flag, withdraws the request and answers NO_RESPONSE. The core side accepts a request only after seeing it low. The minimum reset length of 8 ring cycles covers the exchange.", "``+test=resets``, with a core reset at each step of the handshake followed by an access that must succeed"
+   11, "``core_rst_n`` asserts while a ring access has its four-phase request high. The request stays high, the core side ignores a request raised before its reset ended, and the node stays busy and answers NO_RESPONSE to all later accesses.", high, "The ring side sees the core reset through a synchronized alive flag, withdraws the request and answers NO_RESPONSE. The core side accepts a request only after seeing it low. The minimum reset length of 8 ring cycles covers the exchange.", "``+test=handshake``, with a core reset at each core cycle of the handshake followed by an access that must succeed"
    12, "A delta formed as a 32-bit timestamp difference wraps after 2^32 cycles (about 4.05 s). A source idle for that long gets a small delta instead of 0xFFFF.", medium, "A saturating count per source, which the slice uses, or a sticky saturation flag. The delta then cannot wrap.", "``+test=delta``, with a delta that saturates after 65,536 idle cycles, and the argument that a count which holds at 0xFFFF cannot wrap"
