@@ -52,7 +52,8 @@ SLICE_FLOW_VARS = DESIGN_CONFIG=$(abspath $(SLICE_CONFIG)) WORK_HOME=$(abspath $
   SYNTH_NETLIST_FILES=$(abspath $(SLICE)/synth/synth.v) SLICE_FLOW_SDC=$(abspath $(SLICE_SDC)) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL' \
   $(FLOW_TOOL_VARS)
-SLICE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(SLICE_FLOW_VARS)
+# The stock flow runs its steps in order, so a parallel make outside must not reach it.
+SLICE_FLOW = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile $(SLICE_FLOW_VARS)
 
 # The register sinks are held within 20 ps, so that the SRAM clock pins can lead the
 # stage 4 flops by 30 to 40 ps inside the slice's 60 ps of skew.

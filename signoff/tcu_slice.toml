@@ -112,3 +112,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# The specification sets the drop limit at the slow corner's 0.63 V, where a macro's fixed
+# power draws the most current.
+[power]
+corner = "SS"
