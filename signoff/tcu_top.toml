@@ -16,6 +16,28 @@ model = ["tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "tcu_slice"
+lef = "build/tcu_top/abstract/tcu_slice.lef"
+gds = "build/tcu_top/abstract/tcu_slice.gds"
+lib = { slow = "build/tcu_top/abstract/tcu_slice_SS.lib", typical = "build/tcu_top/abstract/tcu_slice_TT.lib", fast = "build/tcu_top/abstract/tcu_slice_FF.lib" }
+
+# POWER
+# The block is fed from bumps on a 50 um grid for each rail, the VDD and VSS columns
+# 25 um apart. Each bump feeds the M9 strap of its net nearest to it.
+[power]
+sources.VDD = [
+  ["M9", 29.2, 25.0], ["M9", 29.2, 75.0], ["M9", 29.2, 125.0], ["M9", 29.2, 175.0], ["M9", 29.2, 225.0],
+  ["M9", 72.4, 25.0], ["M9", 72.4, 75.0], ["M9", 72.4, 125.0], ["M9", 72.4, 175.0], ["M9", 72.4, 225.0],
+  ["M9", 126.4, 25.0], ["M9", 126.4, 75.0], ["M9", 126.4, 125.0], ["M9", 126.4, 175.0], ["M9", 126.4, 225.0],
+  ["M9", 169.6, 25.0], ["M9", 169.6, 75.0], ["M9", 169.6, 125.0], ["M9", 169.6, 175.0], ["M9", 169.6, 225.0],
+  ["M9", 223.6, 25.0], ["M9", 223.6, 75.0], ["M9", 223.6, 125.0], ["M9", 223.6, 175.0], ["M9", 223.6, 225.0],
+]
+sources.VSS = [
+  ["M9", 47.2, 25.0], ["M9", 47.2, 75.0], ["M9", 47.2, 125.0], ["M9", 47.2, 175.0], ["M9", 47.2, 225.0],
+  ["M9", 101.2, 25.0], ["M9", 101.2, 75.0], ["M9", 101.2, 125.0], ["M9", 101.2, 175.0], ["M9", 101.2, 225.0],
+  ["M9", 155.2, 25.0], ["M9", 155.2, 75.0], ["M9", 155.2, 125.0], ["M9", 155.2, 175.0], ["M9", 155.2, 225.0],
+  ["M9", 198.4, 25.0], ["M9", 198.4, 75.0], ["M9", 198.4, 125.0], ["M9", 198.4, 175.0], ["M9", 198.4, 225.0],
+  ["M9", 252.4, 25.0], ["M9", 252.4, 75.0], ["M9", 252.4, 125.0], ["M9", 252.4, 175.0], ["M9", 252.4, 225.0],
+]
 
 [[mode]]
 name = "func"
@@ -26,6 +48,23 @@ name = "shift"
 sdc = ["constraints/tcu_top_shift.sdc"]
 
 # CROSSINGS
+
+# The slice pins are those of a hardened block, so this level sees no flip-flop behind
+# them. Each slice takes both resets into its own two-stage synchronizers and holds its
+# scan inputs off its flops with scan_en at 0, and the slice's own run checks both.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+to = ["u_slice_*.core_rst_n", "u_slice_*.ring_rst_n"]
+modes = ["func"]
+reason = "reaches the slice's own two-stage reset synchronizer in each domain, behind the pin of the hardened slice"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_slice_*.scan_in"]
+modes = ["func"]
+reason = "scan data into the slice's chains, which the slice's scan muxes hold off its flops while scan_en is 0 in func"
 
 [[crossing]]
 scheme = "reset"

@@ -26,6 +26,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 if { $placed > 0 } {
   estimate_parasitics -placement
 }
+
+# A slice with its clock tree passes the tree's insertion into the view.
+set_propagated_clock [all_clocks]
 utl::info FLW 801 "$corner view of [[ord::get_db_block] getName] from $placed placed cells"
 
 # VIEWS

@@ -1,0 +1,17 @@
+# PORT DELAYS ON THE TREE
+# The port delays count from the registers' mean clock arrival, which exists only now.
+set scripts [file dirname [info script]]
+set ::clock_tree_built 1
+source $::env(TOP_SDC_FILE)
+estimate_parasitics -placement
+
+source $scripts/clock_report.tcl
+report_clock_arrivals $::env(REPORTS_DIR)/4_clock_tree.rpt
+
+# SETUP AND HOLD REPAIR
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing_helper
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_clock_arrivals $::env(REPORTS_DIR)/4_clock_tree_repaired.rpt
