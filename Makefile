@@ -284,6 +284,34 @@ include flow/tcu_top/top.mk
 # The targets that the sign-off command does not measure.
 include checks/checks.mk
 
+# PICTURES OF THE FINAL LAYOUTS
+.PHONY: pictures
+pictures: runs/tcu_slice_final.png runs/tcu_top_final.png
+
+runs/tcu_slice_final.png: $(SLICE)/final/final.odb
+	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $(SLICE)/final/final.def > $(SLICE)/final/picture.def
+	IN_DEF=$(SLICE)/final/picture.def OUT_IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init flow/scripts/save_image.tcl > $(SLICE)/final/image.log 2>&1
+
+runs/tcu_top_final.png: $(TOP)/final/final.odb
+	IN_DEF=$(TOP)/final/final.def SLICE_LEF=$(TOP)/abstract/tcu_slice.lef OUT_IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init flow/tcu_top/save_image.tcl > $(TOP)/final/image.log 2>&1
+
+# SIGNOFF
+# Both levels from a clean checkout to GDS, the whole sign-off run of each (the slice
+# first, since the top's levels check reads its verdict), and the own checks. The own
+# checks run whatever the verdicts, so that every miss is seen.
+.PHONY: signoff signoff-top
+signoff-top: $(TOP)/final/final.odb
+	signoff run -j $(NUM_CORES) signoff/tcu_top.toml
+
+signoff: $(SLICE)/final/final.odb $(TOP)/final/final.odb
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-slice || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory check-all || status=1; \
+	exit $$status
+
 # CI
 # The bench, coverage and mutants at both levels, the slice through placement with its
 # checks and equivalence, the top through placement with its early sign-off run, and the

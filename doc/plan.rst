@@ -183,6 +183,8 @@ core width                121 um            (8,427 + 6,792) / 126.09 = 120.7 um
 
 The die of the slice is its core, because the slice grid has no core ring. The width follows the first synthesis at 53%, and the height stays at 126.09 um whatever the cell count.
 
+The first synthesis (run ``slice-synth-1``) gave 3,018 um2 of cells at ``SUMMARY_BITS`` = 24, and with scan flops the slice came to 117.72 x 126.096 um at 53.06%. The summary bank of each column stands two M4 pitches (0.096 um) above the detailed bank, because its lowest pin broke M4 spacing when the two macros touched (run ``slice-route-1``). At 16 summary bits synthesis gave 17,741 cells against 20,329, about 330 cells a bit. We keep 24, the top of the accepted range, because the slice stays under 26,000 cells as placed (22,698) and routed (24,764 with hold buffers).
+
 Columns and regions
 ~~~~~~~~~~~~~~~~~~~
 
@@ -244,7 +246,7 @@ spine width                      25 um               wires of the upper slices, 
 die                              271 x 256.5 um      2 x 121 + 25 + 2 x 2 wide, 2 x 126.09 + 4.32 high
 ===============================  ==================  ===================================================
 
-The channel between stacked slices is plain, with no cells. It only keeps the slices apart, and 16 rows leave the upper slice on the top's row grid.
+The channel between stacked slices is plain, with no cells. It only keeps the slices apart, and 16 rows leave the upper slice on the top's row grid. As built (run ``top-route-1``), the slice is 117.72 um wide and 126.096 um tall, the die 264.44 x 255.96 um (948 rows), the channel 3.504 um and the outer margins 2 um, which hold a row of port buffers.
 
 The spine is sized by its wires. The two upper slices send about 390 signals down the spine to the foot (184 each, and the ring between slices 0 and 1 and between slices 2 and 3). If half the M5 and M7 tracks are free for them (18 tracks per um of width), they need about 21 um. The top's cells (about 11,000, estimated at 1,500 um2) would fill a 12 um spine to 50%, and at 25 um the spine averages about 23%. The drain engine, the ring master and the output registers crowd at the foot, which is held to at most 50% in the top's first placement. The top's synthesis sets the final width, which stays at or below 50% utilization and no narrower than the wires need.
 

@@ -2,33 +2,40 @@
 
 TAMPERE-TCU is the trace capture unit of a 16-core networking SoC's debug subsystem. Four hardened capture slices (`tcu_slice`), one for each four-core cluster, take four trace sources each, filter and summarize every record, and write a 128-bit detailed and a 64-bit summary message for each accepted record into eight SRAM banks of their own. The top (`tcu_top`) sits on a vertical spine between two mirrored pairs of slices. It holds the global timestamp, the trigger and capture control, the master of the 8-bit configuration ring, and the drain engine that sends the frozen buffers onto a 128-bit AXI4-Stream. The kit is ASAP7, the core clock runs at 1.06 GHz (943 ps) and the ring clock at 100 MHz.
 
-![Placed top: four slice abstracts around the spine](runs/tcu_top_place.png)
+<img src="runs/tcu_top_final.png" width="420" alt="Routed top with the four slices around the spine">
 
-The picture is the placed top of run `top_place_1`, with the slices as abstracts (R0 on the west, MY on the east) and the drain engine and ring master at the spine's foot. The placed slice is in `runs/tcu_slice_place.png`.
+The picture is the routed top of run `top-route-1`: the four slices (R0 on the west, MY on the east) around the spine, with the drain engine and ring master towards its foot and the block's stream, ring, trigger and clock pins at the south edge. The routed slice is in `runs/tcu_slice_final.png`.
 
 ## Status
 
-The design is **not signed off**. Both levels are placed on the designed floorplan at full size, and the RTL passes its testbench, coverage and mutant checks at both levels. Clock trees, routing, GDS and the first whole sign-off runs are in progress, and every miss known so far stands in `signoff/pending`. The figures below come from the runs named in the table, on commit `fa3a188` of the RTL and testbench unless the run record says otherwise.
+The design is **not signed off**. Both levels are routed to GDS at full size. The slice's whole sign-off run gives SIGNOFF PASS, but that run checked DRC on 36 of its 156 windows, and the top's run found M4 spacing markers inside the slice layout. The top's whole sign-off run fails on its static IR drop, on those markers and on the missing record row. Flat timing across both levels meets setup and hold in both modes at SS and FF. Every open item stands in `signoff/pending`, and the run records in `runs/` give the reports.
+
+The RTL is frozen at commit `dfb01d7` (see `runs/README.rst`). The figures below come from the runs named, all on that RTL. The routed figures are from the layouts that the flow of commit `f3e4060` builds.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Slice throughput, each source owning its queue | 4 records per cycle | 4.000 | bench `test=workload` |
 | Source port to SRAM write | at most 7 cycles | 5 by design; records up to T+3 captured, nothing written after T+8 | bench `test=trigger`, RTL assertion |
-| Core clock at SS, 5% OCV, slice placed | 943 ps | worst slack +136.4 ps | `slice-place-1` |
-| Core clock at SS, top placed (slice abstract) | 943 ps | worst slack +79.4 ps (estimate) | `top_place_1` |
-| Slice size | about 26,000 cells | 22,738 cells and 3,030 taps placed, 8 macros | `slice-place-1` |
-| Top size | about 11,000 cells | 9,563 cells placed | `top_place_1` |
+| Setup at SS, 5% OCV, slice sign-off | 943 ps | +134.4 ps | `slice-route-1` |
+| Hold at FF, slice sign-off | met | +7.7 ps | `slice-route-1` |
+| Setup at SS, top on slice views | 943 ps | +81.1 ps | `top-route-1` |
+| Hold at FF, top on slice views | met | +12.1 ps | `top-route-1` |
+| Flat setup and hold, both levels, extracted | met | +59.0 ps setup at SS, +9.1 ps hold at FF | `checks-final-1` |
+| Clock insertion, flat, block port to any sink | at most 595 ps | 353.6 ps at SS | `checks-final-1` |
+| Clock skew, flat | at most 100 ps | 51.9 ps at SS, 42.9 ps at FF | `checks-final-1` |
+| Slice size | about 26,000 cells | 24,764 cells routed, 8 macros | `slice-route-1` |
+| Block size | about 115,000 cells | 109,654 cells (4 x 24,764 + 10,598), 32 macros | `slice-route-1`, `top-route-1` |
 | `SUMMARY_BITS` | 16 to 24 | 24 | `slice-synth-1` |
 | Slice starting utilization | 53% | 53.06% | `slice-place-1` |
-| Channel between stacked slices | at most 10 um | 3.6 um | `top_place_1`, `make check-channel` |
-| SLVT share | at most 25% of cells | 0.2% (whole block) | `make check-vt` |
-| Clock insertion, flat | at most 595 ps | 458 ps at SS (placement parasitics, estimate) | `make check-clock` |
-| Clock skew, flat | at most 100 ps | 114 ps at SS (miss, estimate) | `make check-clock` |
-| Static IR drop | 2.0% slice, 1.0% top | not yet measured | |
-| Setup and hold with extracted parasitics | met at SS and FF | not yet measured | |
-| DRC, LVS | clean | not yet run | |
+| Channel between stacked slices | at most 10 um | 3.504 um | `checks-final-1` |
+| SLVT share | at most 25% of cells | 0.2% | `checks-final-1` |
+| Static IR drop, slice at SS | 2.0% | 0.78% | sign-off `ir`, slice |
+| Static IR drop, top | 1.0% | 3.22% (miss) | `top-route-1` |
+| One set of slice budgets in all four contexts | met | 10 of 36 port groups miss (sources need 534 ps against 400) | `checks-final-1` |
+| DRC | no class beyond a stock block's | slice passed on 36 of 156 windows; 34 M4.S.2 markers inside the slices seen at the top (miss) | `slice-route-1`, `top-route-1` |
+| LVS | clean | clean at both levels | `slice-route-1`, `top-route-1` |
 
-Coverage reaches 704 of 704 lines and 311 of 311 branches, and the mutant check passes at both levels (28 of 30 drawn, 17 of 20 in control logic, at the top).
+Coverage reaches 704 of 704 lines and 311 of 311 branches, and the mutant check passes at both levels (28 of 30 drawn, 17 of 20 in control logic, at the top). The scan shift simulation passes through all 24 chains. Figures that involve an SRAM rest on its typical-only view and are estimates.
 
 ## Building
 
@@ -38,6 +45,8 @@ Coverage reaches 704 of 704 lines and 311 of 311 branches, and the mutant check 
 |---|---|
 | `make tcu_slice-place`, `make tcu_top-place` | each level through detailed placement, a database, DEF and SDC per stage |
 | `make tcu_slice-final`, `make tcu_top-final` | routed layouts and GDS |
+| `make signoff` | both levels to GDS, the whole sign-off run of each, and the own checks |
+| `make pictures` | the pictures of the final layouts in `runs/` |
 | `make test` | the CI run (below) |
 | `make check-all`, `make check-bad` | the project's own checks, and each on the bad input it must reject |
 | `make xcheck` | the four-state simulation after reset |
