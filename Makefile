@@ -316,8 +316,14 @@ signoff: $(SLICE)/final/final.odb $(TOP)/final/final.odb
 # The bench, coverage and mutants at both levels, the slice through placement with its
 # checks and equivalence, the top through placement with its early sign-off run, and the
 # bad inputs of the own checks.
-.PHONY: ci-bench-slice ci-bench-top
-test: ci-slice ci-bench-slice ci-bench-top early-top check-bad xcheck
+.PHONY: ci-bench-slice ci-bench-top ci-top
+test: ci-slice ci-bench-slice ci-bench-top ci-top check-bad xcheck
+
+# The top is placed on the placed slice's views, in a build folder of its own, so that CI
+# needs no routed slice and leaves the routed top alone.
+ci-top: $(SLICE)/place/place.odb
+	$(MAKE) --no-print-directory -o $(SLICE)/place/place.odb early-top TOP=$(BUILD)/ci/tcu_top SLICE_ROUTED_VIEWS= \
+	  SLICE_ABSTRACT_ODB=$(SLICE)/place/place.odb SLICE_ABSTRACT_DEF=$(SLICE)/place/place.def
 
 ci-bench-slice:
 	signoff run signoff/tcu_slice.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/tcu_slice

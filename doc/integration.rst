@@ -1,7 +1,7 @@
 TAMPERE-TCU integration notes
 =============================
 
-TAMPERE-TCU is delivered as one hard block, ``tcu_top``, which holds four placements of the hardened capture slice ``tcu_slice`` on either side of a vertical spine. The chip connects it to the trace sources of the four clusters, the cross-trigger, the trace funnel and the debug register ring. The die is about 271 x 256.5 um (estimate until the first slice synthesis). Port functions, registers and the behaviour on each reset are specified in TAMPERE-TCU interface, and the floorplan and its sizes are derived in TAMPERE-TCU plan.
+TAMPERE-TCU is delivered as one hard block, ``tcu_top``, which holds four placements of the hardened capture slice ``tcu_slice`` on either side of a vertical spine. The chip connects it to the trace sources of the four clusters, the cross-trigger, the trace funnel and the debug register ring. The die is 264.44 x 255.96 um as routed (run ``top-route-1``). Port functions, registers and the behaviour on each reset are specified in TAMPERE-TCU interface, and the floorplan and its sizes are derived in TAMPERE-TCU plan.
 
 Ports by interface and edge
 ---------------------------
@@ -78,7 +78,7 @@ In ``shift`` both clocks run at 10 ns, ``test_mode`` is high and holds the synch
 Power
 -----
 
-The block is fed over its ``VDD`` and ``VSS`` pins on M9, which belong to the top's M8 and M9 mesh. The slices take their supply from the top only. The block is signed off for a static IR drop of 3% per rail from its M9 pins, and the chip grid's drop up to those pins comes on top of it. The estimated currents are in TAMPERE-TCU plan, section Power.
+The block is fed over its ``VDD`` and ``VSS`` pins on M9, which belong to the top's M8 and M9 mesh. The slices take their supply from the top only. The block's limit for static IR drop is 3% per rail from its M9 pins, shared as 2.0% in the slice and 1.0% at the top, and the chip grid's drop up to those pins comes on top of it. The drop was analysed with 25 feed points a rail on a 50 um bump grid, and the top's share is not met yet (3.22%). The estimated currents are in TAMPERE-TCU plan, section Power.
 
 Hand-off views
 --------------

@@ -1,6 +1,10 @@
 include = "signoff/tcu_top.limits.toml"
 design = "designs/tcu_top.json"
 
+# The slice's views; CI's early run points this at the placed slice's views
+[vars]
+slice_views = "build/tcu_top/abstract"
+
 [files]
 synth = "build/tcu_top/synth/synth.v"
 def = "build/tcu_top/final/final.def"
@@ -16,9 +20,9 @@ model = ["tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "tcu_slice"
-lef = "build/tcu_top/abstract/tcu_slice.lef"
-gds = "build/tcu_top/abstract/tcu_slice.gds"
-lib = { slow = "build/tcu_top/abstract/tcu_slice_SS.lib", typical = "build/tcu_top/abstract/tcu_slice_TT.lib", fast = "build/tcu_top/abstract/tcu_slice_FF.lib" }
+lef = "$slice_views/tcu_slice.lef"
+gds = "$slice_views/tcu_slice.gds"
+lib = { slow = "$slice_views/tcu_slice_SS.lib", typical = "$slice_views/tcu_slice_TT.lib", fast = "$slice_views/tcu_slice_FF.lib" }
 
 # POWER
 # The block is fed from bumps on a 50 um grid for each rail, the VDD and VSS columns

@@ -173,4 +173,4 @@ $(TOP)/place/place.png: $(TOP)/place/place.odb
 
 # EARLY SIGN-OFF
 early-top: $(TOP)/place/place.odb
-	signoff run -j $(NUM_CORES) signoff/tcu_top.toml --early $(TOP)/place/place.def --out $(BUILD)/signoff/tcu_top.early
+	signoff run -j $(NUM_CORES) signoff/tcu_top.toml -D slice_views=$(SLICE_VIEWS) --early $(TOP)/place/place.def --out $(BUILD)/signoff/tcu_top.early
