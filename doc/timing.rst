@@ -91,6 +91,8 @@ Slice ports                                        Clock         Mode       Inpu
 
 All slice inputs are driven by a ``BUFx2_ASAP7_75t_L`` and all outputs carry 5 fF, as at the block ports. The budgets also stand in the slice's sign-off configuration as port limits, so sign-off holds the slice's constraints to them. Sign-off judges each level against its own constraints and does not compare the levels, so the flat timing run across both levels is what shows that the budgets add up.
 
+The routed layouts do not hold these budgets yet (run ``checks-final-1``). The top gives each source port a delay cell in its margin row for hold, and the source paths then take 530 to 534 ps before the slice pin. The spine inputs of the upper slices take 406 to 459 ps, which is more than the 252 ps estimated above. Flat timing still meets setup and hold, because the slice's input paths are short. The next revision widens the budgets to what the top needs, about 560 ps for the sources and 480 ps for the spine inputs, and closes the slice again against them.
+
 Resets and static inputs
 ------------------------
 
