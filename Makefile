@@ -12,7 +12,7 @@ include tools/tools.mk
 -include tools/sim.mk
 
 .PHONY: all test synth floorplan place FORCE
-all: place
+all: handoff pictures
 
 synth: tcu_slice-synth
 floorplan: tcu_slice-floorplan
@@ -283,6 +283,22 @@ include flow/tcu_top/top.mk
 # OWN CHECKS
 # The targets that the sign-off command does not measure.
 include checks/checks.mk
+
+# HAND-OFF VIEWS
+# GDS, netlist, SPEF, DEF and the flow's SDC of each level, the slice's LEF and Liberty
+# views by corner, and the sign-off constraints by mode.
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: $(SLICE)/final/final.odb $(TOP)/final/final.odb $(SLICE)/abstract/tcu_slice.lef
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/tcu_slice $(HANDOFF)/tcu_top $(HANDOFF)/constraints
+	for view in gds v spef def sdc; do cp $(SLICE)/final/final.$$view $(HANDOFF)/tcu_slice/tcu_slice.$$view; done
+	cp $(SLICE)/abstract/tcu_slice.lef $(SLICE)/abstract/tcu_slice_SS.lib $(SLICE)/abstract/tcu_slice_TT.lib \
+	  $(SLICE)/abstract/tcu_slice_FF.lib $(HANDOFF)/tcu_slice/
+	for view in gds v spef def sdc; do cp $(TOP)/final/final.$$view $(HANDOFF)/tcu_top/tcu_top.$$view; done
+	cp constraints/tcu_slice_func.sdc constraints/tcu_slice_shift.sdc constraints/tcu_top_func.sdc \
+	  constraints/tcu_top_shift.sdc $(HANDOFF)/constraints/
 
 # PICTURES OF THE FINAL LAYOUTS
 .PHONY: pictures

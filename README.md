@@ -8,7 +8,7 @@ The picture is the routed top of run `top-route-1`: the four slices (R0 on the w
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS at full size. The slice's whole sign-off run gives SIGNOFF PASS, but that run checked DRC on 36 of its 156 windows, and the top's run found M4 spacing markers inside the slice layout. The top's whole sign-off run fails on its static IR drop, on those markers and on the missing record row. Flat timing across both levels meets setup and hold in both modes at SS and FF. Every open item stands in `signoff/pending`, and the run records in `runs/` give the reports.
+The design is **not signed off**. Both levels are routed to GDS at full size. The slice's whole sign-off run gives SIGNOFF PASS, but that run checked DRC on 36 of its 156 windows, and the top's run found M4 spacing markers inside the slice layout. The top's whole sign-off run fails on its static IR drop, on those markers and on the missing record row. Flat timing across both levels meets setup and hold in both modes at SS and FF. Every open item stands in `signoff/pending`, and the run records in `runs/` give the reports. The hand-off has no LEF or Liberty view of the whole block yet, and the exclude filter change has not been made.
 
 The RTL is frozen at commit `dfb01d7` (see `runs/README.rst`). The figures below come from the runs named, all on that RTL. The routed figures are from the layouts that the flow of commit `f3e4060` builds.
 
@@ -43,6 +43,8 @@ Coverage reaches 704 of 704 lines and 311 of 311 branches, and the mutant check 
 
 | Target | Result |
 |---|---|
+| `make` | every result: both levels to GDS, the hand-off views and the pictures |
+| `make handoff` | GDS, netlist, SPEF, DEF and SDC of both levels, the slice's LEF and Liberty by corner and the constraints by mode, in `build/handoff/` |
 | `make tcu_slice-place`, `make tcu_top-place` | each level through detailed placement, a database, DEF and SDC per stage |
 | `make tcu_slice-final`, `make tcu_top-final` | routed layouts and GDS |
 | `make signoff` | both levels to GDS, the whole sign-off run of each, and the own checks |
@@ -51,7 +53,7 @@ Coverage reaches 704 of 704 lines and 311 of 311 branches, and the mutant check 
 | `make check-all`, `make check-bad` | the project's own checks, and each on the bad input it must reject |
 | `make xcheck` | the four-state simulation after reset |
 
-CI runs `.ci/run`, which calls `make test`. That runs the sign-off command's lock, design, bench, coverage and mutant checks at both levels, the slice through global and detailed placement with the placement gate, the floorplan and scan check, the equivalence of the placed netlist with the RTL and the early sign-off run, the top through placement with its early sign-off run, and the bad inputs of the own checks.
+CI runs `.ci/run`, which calls `make test` (14 minutes on a clean checkout, three targets side by side). That runs the sign-off command's lock, design, bench, coverage and mutant checks at both levels, the slice through global and detailed placement with the placement gate, the floorplan and scan check, the equivalence of the placed netlist with the RTL and the early sign-off run, the top through placement with its early sign-off run, and the bad inputs of the own checks.
 
 ## Tools
 
