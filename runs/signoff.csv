@@ -10,7 +10,7 @@ tcu_slice,exceptions,24
 tcu_slice,hold_slack_ns,0.007697
 tcu_slice,max_delays_ns,11.343
 tcu_slice,period_ns,0.943
-tcu_slice,power_mw,65.7759
+tcu_slice,power_mw,62.8703
 tcu_slice,setup_slack_ns,0.134349
 tcu_slice,synth_cells,20391
 tcu_slice,timed_endpoints,22622
