@@ -78,7 +78,7 @@ In ``shift`` both clocks run at 10 ns, ``test_mode`` is high and holds the synch
 Power
 -----
 
-The block is fed over its ``VDD`` and ``VSS`` pins on M9, which belong to the top's M8 and M9 mesh. The slices take their supply from the top only. The block's limit for static IR drop is 3% per rail from its M9 pins, shared as 2.0% in the slice and 1.0% at the top, and the chip grid's drop up to those pins comes on top of it. The drop was analysed with 25 feed points a rail on a 50 um bump grid, and the top's share is not met yet (3.22%). The estimated currents are in TAMPERE-TCU plan, section Power.
+The block is fed over its ``VDD`` and ``VSS`` pins on M9, which belong to the top's M8 and M9 mesh. The slices take their supply from the top only. The block's limit for static IR drop is 3% per rail from its M9 pins, shared as 2.0% in the slice and 1.0% at the top, and the chip grid's drop up to those pins comes on top of it. The drop was analysed with 25 feed points a rail on a 50 um bump grid, and the top's share is not met yet (3.08%). The estimated currents are in TAMPERE-TCU plan, section Power.
 
 Hand-off views
 --------------

@@ -13,7 +13,7 @@ Check                  Verdict  Figures
 ``check-flat-timing``  pass     func SS setup +59.0 ps, hold +28.8 ps; func FF hold +9.1 ps; shift met
 ``check-budgets``      miss     10 of 36 groups, source inputs at 530 to 534 ps against 400
 ``check-channel``      pass     3.504 um between both stacked pairs
-``check-ir``           miss     9.75%: 0.78% slice (SS) and 8.97% top (layout A); 4.0% with layout B's 3.22%
+``check-ir``           miss     3.86%: 0.78% slice (SS) and 3.08% top (layout B, rerun after the top's second whole run)
 ``check-floorplan``    pass     utilization, keep-outs, pins, macros, chains and layers
 =====================  =======  ==========================================================================
 

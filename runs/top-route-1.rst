@@ -135,3 +135,19 @@ Open and not checked
 - The top's registers are 18.2 ps late on the slices' mean at SS on layout B, against the plan's 15 ps.
 - The flat run gives clock arrivals only. It reads no constraints of the slice, and the SRAM clock pins are left out of its skew.
 - The routed netlist was not proved equal to the RTL at this stage. Sign-off's equiv and rtl checks passed on layout A.
+
+Whole run on layout B
+---------------------
+
+A second whole run, with ``--record``, took layout B (the grid that the repository builds). It passed 27 checks, crossings and lvs included, and left two open and one failed::
+
+  OPEN  ir           0 of 2 items passed, 444 s
+          fail drop/VDD: 3.0797 % (at most 1), 21.6 mV at input442 (264.141, 1.89)
+          fail drop/VSS: 3.0296 % (at most 1), 21.2 mV at u_slice_1 (11.308, 190.992)
+  OPEN  drc          3 of 4 items passed, 1509 s
+          fail rule/M4.S.2: 42 of 'Min. horizontal spacing between M4 : 40nm' at (45.50, 143.48) in tcu_top ...
+  FAIL  record       0 of 1 items passed, 0 s
+          fail pending/*: nothing fails under the pending row tcu_top:record: remove the row
+  SIGNOFF FAIL tcu_top (not signed off): 27 passed; failed: record; open: ir, drc
+
+The record row was written by that run into ``runs/signoff.csv``, so the pending row for it is gone, and the same layout now stands as SIGNOFF OPEN on the drop and the slice's M4 markers. That verdict was not run again. Setup slack was +83.6 ps and hold slack +12.0 ps, and the block drew 256 mW.
