@@ -40,10 +40,11 @@ ring ports                       5 ns input and output delay
 clock insertion                  at most 595 ps from the block port to any flop or SRAM clock pin
 clock skew                       at most 100 ps, flat across both levels
 threshold voltage                SLVT at most 25% of cells, LVT and RVT free
-static IR drop                   at most 3% per rail, each ``fakeram_256x128`` at 4 mW, each ``fakeram_256x64`` at 2.5 mW
+static IR drop                   at most 3% per rail (1.0% in the slice, 2.0% at the top), each ``fakeram_256x128`` at 4 mW, each ``fakeram_256x64`` at 2.5 mW
 source port to SRAM write        at most 7 cycles
 throughput                       four records per slice per cycle, lossless when each source owns its queue
 slice starting utilization       53%
+die area                         at most 14,900 um2 for the slice and 68,000 um2 for the top, the outlines of 53% at the RTL freeze (14,844 and 67,686 um2)
 signal routing                   M1 to M6 in the slice, M1 to M7 at the top, M8 and M9 for power only
 channel between stacked slices   at most 10 um
 exclude filter ECO               at most 3% of slice cells touched, outline, pins and macros unchanged
@@ -255,14 +256,18 @@ The south edge at the foot carries the 222 pins of the AXI4-Stream, the ring, ``
 Power
 -----
 
-The slice grid has M1 and M2 rails under the rows and M5 and M6 straps, and its supply pins are on M6. The top grid has M7 straps and an M8 and M9 mesh, is fed over its M9 pins, and joins each slice at the M6 pins. The static IR drop limit of 3% per rail is divided between the levels, because their drops add.
+The slice grid has M1 and M2 rails under the rows and M5 and M6 straps, and its supply pins are on M6. The top grid has M7 straps and an M8 and M9 mesh, is fed from the bump array above it, and joins each slice at the M6 pins. The static IR drop limit of 3% per rail is divided between the levels, because their drops add.
 
 =======  ======  ========================  ============  =========================================
 Level    Share   Drop per rail at 0.63 V   Current       Path
 =======  ======  ========================  ============  =========================================
-slice    2.0%    12.6 mV                   51 mA         slice M6 pins to a cell rail or macro pin
-top      1.0%    6.3 mV                    206 mA        top M9 pins to the slice M6 pins
+slice    1.0%    6.3 mV                    104 mA        slice M6 pins to a cell rail or macro pin
+top      2.0%    12.6 mV                   425 mA        bumps to the slice M6 pins and the top's own cells
 =======  ======  ========================  ============  =========================================
+
+The first routed layouts set this split. The slice read 0.78% on its own grid (run ``slice-route-1``), which leaves it about a fifth in hand at 1.0%. The top's grid carries the current of all four slices and its own down from the bumps, 268 mW in the top's power run with each slice at 65.78 mW, about 4 W/mm2 on average and 4.4 W/mm2 over the slices. It read 3.08% against an earlier 1.0% share (run ``top-route-1``), with one feed point a bump and an array that left one net's nearest column about 40 um from the east and west edges. The top's 2.0% is budgeted for the bump array below, with one net's outer columns about 32 um from those edges, and for the feed model in which each bump feeds the points of its strap that lie under its pad. Both levels' analyses use the same power, each slice at its own sign-off figure in all four places and the top's own cells where they stand, and ``check-ir`` holds the sum to the specification's 3%.
+
+The currents of the first table are those of the sign-off power runs. The estimate below came before them and is kept for its basis.
 
 ==============================  ============  ===================  ================================
 Load                            Power         Current at 0.63 V    Basis

@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 52000
 
 [limits]
-ir_drop_pct = 2.0
+ir_drop_pct = 1.0
 
 [routing]
 top_layer = "M6"
@@ -33,3 +33,7 @@ uncertainty_ns = [0.008, 0.028]
 [[goal]]
 figure = "bench_slice_records_per_cycle"
 min = 4.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 14900

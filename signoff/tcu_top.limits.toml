@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 22000
 
 [limits]
-ir_drop_pct = 1.0
+ir_drop_pct = 2.0
 
 [routing]
 top_layer = "M7"
@@ -84,3 +84,7 @@ load_ff = 5
 [[goal]]
 figure = "bench_slice_records_per_cycle"
 min = 4.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 68000
