@@ -12,7 +12,7 @@ module tcu_capture_ctrl (
   output logic        stop_cause,        // 1 trigger, 0 STOP
   output logic        start_refused,
   output logic [31:0] trigger_time,
-  output logic        cap_run,
+  output logic  [3:0] cap_run,           // one register per slice
   output logic        drain_start,       // one cycle, after the DRAIN edge
   input  logic        drain_done         // last beat accepted at this edge
 );
@@ -106,10 +106,10 @@ module tcu_capture_ctrl (
   // SLICE CONTROL
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      cap_run     <= 1'b0;
+      cap_run     <= 4'h0;
       drain_start <= 1'b0;
     end else begin
-      cap_run     <= state == RUNNING;
+      cap_run     <= {4{state == RUNNING}};
       drain_start <= drain_accepted;
     end
   end

@@ -6,8 +6,8 @@ module tcu_drain_engine (
   output logic                  drain_done,
 
   output logic            [3:0] drn_cmd_valid,
-  output logic                  drn_cmd_buffer,
-  output logic            [1:0] drn_cmd_queue,
+  output logic            [3:0] drn_cmd_buffer,    // one register per slice
+  output logic       [3:0][1:0] drn_cmd_queue,
   output logic            [3:0] drn_credit,
   input  logic [3:0][127:0]     drn_data,
   input  logic            [3:0] drn_valid,
@@ -87,11 +87,11 @@ module tcu_drain_engine (
   assign discard     = beat_info && !info_owned;
   assign push        = beat_entry || (beat_info && info_owned);
   assign command_end = rx_valid && command_open && rx_last;
-  assign entry_beats = drn_cmd_buffer ? (info_count + 11'd1) >> 1 : info_count;
+  assign entry_beats = command_buffer ? (info_count + 11'd1) >> 1 : info_count;
 
   always_comb begin
     if (expect_info) begin
-      beat_data = {109'h0, info_count, 2'b00, info_wrapped, drn_cmd_queue, drn_cmd_buffer, command_slice};
+      beat_data = {109'h0, info_count, 2'b00, info_wrapped, command_queue, command_buffer, command_slice};
     end else if (beat_half) begin
       beat_data = {64'h0, rx_data[63:0]};
     end else begin
@@ -111,24 +111,31 @@ module tcu_drain_engine (
 
   always_ff @(posedge core_clk) begin
     if (beat_info) begin
-      summary_odd <= drn_cmd_buffer && info_count[0];
+      summary_odd <= command_buffer && info_count[0];
     end
   end
 
   // COMMANDS
+  logic       command_buffer;
+  logic [1:0] command_queue;
+  logic [4:0] command_next;
+
+  always_comb begin
+    command_next = {command_slice, command_buffer, command_queue};
+    if (drain_start) begin
+      command_next = 5'd0;
+    end else if (!drain_done && !issue && command_end && command_next != 5'h1F) begin
+      command_next = command_next + 5'd1;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      issue_pending  <= 1'b0;
-      command_open   <= 1'b0;
-      sequence_done  <= 1'b0;
-      command_slice  <= 2'd0;
-      drn_cmd_buffer <= 1'b0;
-      drn_cmd_queue  <= 2'd0;
+      issue_pending <= 1'b0;
+      command_open  <= 1'b0;
+      sequence_done <= 1'b0;
     end else if (drain_start) begin
-      issue_pending  <= 1'b1;
-      command_slice  <= 2'd0;
-      drn_cmd_buffer <= 1'b0;
-      drn_cmd_queue  <= 2'd0;
+      issue_pending <= 1'b1;
     end else if (drain_done) begin
       sequence_done <= 1'b0;
     end else if (issue) begin
@@ -136,11 +143,33 @@ module tcu_drain_engine (
       command_open  <= 1'b1;
     end else if (command_end) begin
       command_open <= 1'b0;
-      if ({command_slice, drn_cmd_buffer, drn_cmd_queue} == 5'h1F) begin
+      if ({command_slice, command_buffer, command_queue} == 5'h1F) begin
         sequence_done <= 1'b1;
       end else begin
         issue_pending <= 1'b1;
-        {command_slice, drn_cmd_buffer, drn_cmd_queue} <= {command_slice, drn_cmd_buffer, drn_cmd_queue} + 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      {command_slice, command_buffer, command_queue} <= 5'd0;
+    end else begin
+      {command_slice, command_buffer, command_queue} <= command_next;
+    end
+  end
+
+  // SLICE COPIES
+  // Each slice takes the command fields from copies of its own, placed beside its spine
+  // pins, which load the same next value as the command register.
+  for (genvar slice = 0; slice < 4; slice++) begin : g_slice
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        drn_cmd_buffer[slice] <= 1'b0;
+        drn_cmd_queue[slice]  <= 2'd0;
+      end else begin
+        drn_cmd_buffer[slice] <= command_next[2];
+        drn_cmd_queue[slice]  <= command_next[1:0];
       end
     end
   end

@@ -51,7 +51,7 @@ module tcu_top (
 
   // TIMESTAMP
   logic [31:0] timestamp;
-  logic [31:0] ts_value;
+  logic [3:0][31:0] ts_value;
 
   tcu_timestamp u_timestamp (
     .core_clk   (core_clk),
@@ -96,7 +96,7 @@ module tcu_top (
   );
 
   // CAPTURE CONTROL
-  logic cap_run;
+  logic [3:0] cap_run;
   logic drain_start;
   logic drain_done;
 
@@ -120,8 +120,8 @@ module tcu_top (
 
   // DRAIN ENGINE
   logic           [3:0] drn_cmd_valid;
-  logic                 drn_cmd_buffer;
-  logic           [1:0] drn_cmd_queue;
+  logic           [3:0] drn_cmd_buffer;
+  logic      [3:0][1:0] drn_cmd_queue;
   logic           [3:0] drn_credit;
   logic [3:0][127:0]    drn_data;
   logic           [3:0] drn_valid;
@@ -184,11 +184,11 @@ module tcu_top (
     .scan_out       (scan_out[4:0]),
     .src_valid      (src_valid[3:0]),
     .src_record     (src_record[351:0]),
-    .ts_value       (ts_value),
-    .cap_run        (cap_run),
+    .ts_value       (ts_value[0]),
+    .cap_run        (cap_run[0]),
     .drn_cmd_valid  (drn_cmd_valid[0]),
-    .drn_cmd_buffer (drn_cmd_buffer),
-    .drn_cmd_queue  (drn_cmd_queue),
+    .drn_cmd_buffer (drn_cmd_buffer[0]),
+    .drn_cmd_queue  (drn_cmd_queue[0]),
     .drn_credit     (drn_credit[0]),
     .drn_data       (drn_data[0]),
     .drn_valid      (drn_valid[0]),
@@ -212,11 +212,11 @@ module tcu_top (
     .scan_out       (scan_out[9:5]),
     .src_valid      (src_valid[7:4]),
     .src_record     (src_record[703:352]),
-    .ts_value       (ts_value),
-    .cap_run        (cap_run),
+    .ts_value       (ts_value[1]),
+    .cap_run        (cap_run[1]),
     .drn_cmd_valid  (drn_cmd_valid[1]),
-    .drn_cmd_buffer (drn_cmd_buffer),
-    .drn_cmd_queue  (drn_cmd_queue),
+    .drn_cmd_buffer (drn_cmd_buffer[1]),
+    .drn_cmd_queue  (drn_cmd_queue[1]),
     .drn_credit     (drn_credit[1]),
     .drn_data       (drn_data[1]),
     .drn_valid      (drn_valid[1]),
@@ -240,11 +240,11 @@ module tcu_top (
     .scan_out       (scan_out[14:10]),
     .src_valid      (src_valid[11:8]),
     .src_record     (src_record[1055:704]),
-    .ts_value       (ts_value),
-    .cap_run        (cap_run),
+    .ts_value       (ts_value[2]),
+    .cap_run        (cap_run[2]),
     .drn_cmd_valid  (drn_cmd_valid[2]),
-    .drn_cmd_buffer (drn_cmd_buffer),
-    .drn_cmd_queue  (drn_cmd_queue),
+    .drn_cmd_buffer (drn_cmd_buffer[2]),
+    .drn_cmd_queue  (drn_cmd_queue[2]),
     .drn_credit     (drn_credit[2]),
     .drn_data       (drn_data[2]),
     .drn_valid      (drn_valid[2]),
@@ -268,11 +268,11 @@ module tcu_top (
     .scan_out       (scan_out[19:15]),
     .src_valid      (src_valid[15:12]),
     .src_record     (src_record[1407:1056]),
-    .ts_value       (ts_value),
-    .cap_run        (cap_run),
+    .ts_value       (ts_value[3]),
+    .cap_run        (cap_run[3]),
     .drn_cmd_valid  (drn_cmd_valid[3]),
-    .drn_cmd_buffer (drn_cmd_buffer),
-    .drn_cmd_queue  (drn_cmd_queue),
+    .drn_cmd_buffer (drn_cmd_buffer[3]),
+    .drn_cmd_queue  (drn_cmd_queue[3]),
     .drn_credit     (drn_credit[3]),
     .drn_data       (drn_data[3]),
     .drn_valid      (drn_valid[3]),
