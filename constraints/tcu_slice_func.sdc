@@ -31,19 +31,22 @@ set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]
 
 # CORE_CLK: SOURCES
+# The top adds only wire ahead of the core_clk inputs, and its own registers may be
+# clocked up to 40 ps before this slice's mean arrival, so every core_clk input takes a
+# hold side of -40 ps and its hold is repaired here, beside the port registers.
 set sources [get_ports {src_valid[*] src_record[*]}]
-set_input_delay {*}$core -max 400 $sources
-set_input_delay {*}$core -min 0 $sources
+set_input_delay {*}$core -max 480 $sources
+set_input_delay {*}$core -min -40 $sources
 
 # CORE_CLK: TIMESTAMP AND CAPTURE CONTROL
 set control [get_ports {ts_value[*] cap_run}]
 set_input_delay {*}$core -max 400 $control
-set_input_delay {*}$core -min 0 $control
+set_input_delay {*}$core -min -40 $control
 
 # CORE_CLK: DRAIN
 set drain_in [get_ports {drn_cmd_valid drn_cmd_buffer drn_cmd_queue[*] drn_credit}]
 set_input_delay {*}$core -max 400 $drain_in
-set_input_delay {*}$core -min 0 $drain_in
+set_input_delay {*}$core -min -40 $drain_in
 
 set drain_out [get_ports {drn_data[*] drn_valid drn_last}]
 set_output_delay {*}$core -max 400 $drain_out

@@ -1,7 +1,7 @@
 TAMPERE-TCU design review
 =========================
 
-The plan was reviewed before design work began. The review worked concrete cases through it step by step and recomputed its budgets, and each row below is a fault that it could show with a failing case. Rows 10 to 12 come from a second reading of the plan. TAMPERE-TCU plan carries all twelve fixes. The last column names the bench run (``+test=NAME``) or the layout run that must show the fix, and the results are kept with the runs.
+The plan was reviewed before design work began. The review worked concrete cases through it step by step and recomputed its budgets, and each row below is a fault that it could show with a failing case. Rows 10 to 12 come from a second reading of the plan, and rows 13 to 17 from a reading of its revised sections Power, Timing and The exclude filter after the first routed layouts. TAMPERE-TCU plan carries all seventeen fixes. The last column names the bench run (``+test=NAME``) or the layout run that must show the fix, and the results are kept with the runs.
 
 .. csv-table::
    :header: "No.", "Failing case", "Severity", "Fix, or the reason for none", "Covered by"
@@ -19,3 +19,8 @@ The plan was reviewed before design work began. The review worked concrete cases
    10, "QMAP is rewritten after the freeze, before the drain reaches that slice. The drain then reads the queues through the new map, and the trace still to be drained comes out from the wrong banks or in the wrong order.", high, "The slice copies both bank-to-queue maps at capture start, and the write pointers and the drain use the copy.", "``+test=drain``, with QMAP rewritten after the freeze and the drain checked against the model"
    11, "``core_rst_n`` asserts while a ring access has its four-phase request high. The request stays high, the core side ignores a request raised before its reset ended, and the node stays busy and answers NO_RESPONSE to all later accesses.", high, "The ring side sees the core reset through a synchronized alive flag, withdraws the request and answers NO_RESPONSE. The core side accepts a request only after seeing it low. The minimum reset length of 8 ring cycles covers the exchange.", "``+test=handshake``, with a core reset at each core cycle of the handshake followed by an access that must succeed"
    12, "A delta formed as a 32-bit timestamp difference wraps after 2^32 cycles (about 4.05 s). A source idle for that long gets a small delta instead of 0xFFFF.", medium, "A saturating count per source, which the slice uses, or a sticky saturation flag. The delta then cannot wrap.", "``+test=delta``, with a delta that saturates after 65,536 idle cycles, and the argument that a count which holds at 0xFFFF cannot wrap"
+   13, "Each net's bump columns are 50 um apart and the two nets alternate 25 um apart. On a die 264.4 um wide, both nets within 25 um of both edges would need a column off the die, and the best symmetric array leaves one net 32.2 um from the east and west edges. M8 alone carries that net sideways there, about 1.25% of drop against 0.75% at 25 um. A 50 um column pitch on a 10.8 um strap pitch also lands columns at varying distances from their own straps.", medium, "The grid is budgeted for the real 32 um. The M9 straps follow the array, so that every bump column lands on a strap of its own net, and the M8 straps in the outer strips are widened where needed.", "The top's ``ir`` item on the new array, with the drop under the one-point and the pad feed model in the run record"
+   14, "The power behind the top's drop was quoted as 256 mW, four times the average slice. The worst slice draws 65.8 mW, so the slices alone draw 263 mW, and the top's own cells add to it at the foot. A 2.0% reading at the lower power would be over the share at the real one.", medium, "The top's power run already took each slice at 65.78 mW and the top's own cells, 268 mW in all, so the figures stand. Both levels use the same power, each slice at its own sign-off figure in all four places.", "The top's ``ir`` item in the closing run, and ``check-ir`` on the sum of both levels from the same power"
+   15, "In the frozen design the two reserved words read zero, and in the ECO they read back, which changes every bit of the read data register. Copying that register's cone takes the whole register read mux out and back (450 to 500 cells), and with about 400 new cells the ECO touches 900 or more against the 3% (743 of 24,764).", high, "The ECO adds only the logic difference: 64 flops with enables from the existing decode, one new level of logic ahead of the read data register, and one gate per source on the summary valid. Touched cells are counted before routing.", "The ECO's frozen check with its touched-cell goal, and equivalence of the ECO database with the patched RTL"
+   16, "Placed beside the ring node, whose 115 ``ring_clk`` sinks sit there, the new flops would find a ``ring_clk`` leaf and chain nearest. The compare in the ``core_clk`` summary path would then read 64 unsynchronized flops, a chain would mix domains, and 64 sinks on one leaf would about triple its load.", medium, "The new registers are ``core_clk`` registers written through the existing handshake, placed near the summarizers, clocked from several ``core_clk`` leaves and stitched into a ``core_clk`` chain. Slew and skew are checked again.", "The ECO's ``crossings`` and ``clocks`` items, the own clock checks and the scan shift simulation on the ECO database"
+   17, "After the freeze, software rewrites the detailed map so that queue 0 owns all four banks. The drain then walks queue 0 over banks that it did not own, and the other queues' packets vanish.", medium, "Already handled by the fix of row 10: both maps are copied at capture start and the drain reads the copy.", "``+test=drain``, which rewrites the map after the freeze and during the drain"

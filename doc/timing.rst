@@ -29,7 +29,7 @@ skew                                         90 ps     10 ps under 100 ps
 ===========================================  ========  =========================
 
 - The four slices are one layout, so the 30 ps between slices is spent only at the slice clock pins. The top balances those pins, and the lower slices get the delay that the upper ones spend on distance.
-- The top's own registers are balanced to the middle of the slices' arrivals. Each slice's mean arrival then lies within 15 ps of the top's.
+- The top's own registers are balanced to the middle of the slices' arrivals, and the top's register ahead of each slice input on the spine stands beside that slice's pins. Each slice's mean arrival then lies within 15 ps of the top's.
 - Registers at either end of a boundary path stay within 30 ps of their own level's mean arrival, which is inside the spread that sign-off allows for port registers. The port budgets below rely on it.
 - ``ring_clk`` has the same limits and small trees. The ``shift`` mode uses the functional trees at 10 ns.
 
@@ -52,34 +52,36 @@ Slice port budgets
 
 The slice is closed against one set of budgets that holds in all four placed contexts. Each budget is the part of the period that the top takes, counted from the slice's own mean clock arrival, and the slice keeps the rest less the uncertainty. The derivation uses the slice pin farthest from the foot, which lies on an upper slice. MY keeps the pin heights, so ``u_slice_1`` and ``u_slice_2`` see the same spine distances, as do ``u_slice_0`` and ``u_slice_3``. The clock offsets come from the clock plan above and hold for every slice.
 
-The top's wires follow from the floorplan in TAMPERE-TCU plan. An upper slice's spine pins lie between 130 and 160 um above the south die edge and 12.5 um from the spine's centre, so a top wire from the foot is at most about 175 um long. The figures below are estimates from OpenSTA on the kit's SS Liberty with the 5% derate, with 70 um of M6 (12.3 fF) between BUFx4 repeaters.
+The top's wires follow from the floorplan in TAMPERE-TCU plan. An upper slice's spine pins lie between 130 and 160 um above the south die edge and 12.5 um from the spine's centre, so a top wire from the foot is at most about 175 um long. The top's register ahead of each slice input stands beside that slice's spine pins, and the distance from the foot is covered register to register inside the top, where it has the whole period. The slice outputs go to the drain engine's receive register at the foot. The figures below are estimates from OpenSTA on the kit's SS Liberty with the 5% derate, with 70 um of M6 (12.3 fF) between BUFx4 repeaters.
 
 ===================================================  ========  ========
 Spine ports in ``core_clk``                          Inputs    Outputs
 ===================================================  ========  ========
 clock to output of the top's register (DFFHQNx2)     57 ps
-top wire from the foot, 175 um with repeaters        150 ps    150 ps
+top wire, beside the pins or from the foot           10 ps     150 ps
 slice select before the top's register (AO22, OR2)             60 ps
 setup of the top's register                                    23 ps
 top register late on the top's mean                  30 ps     30 ps
 slice mean early on the top's mean                   15 ps     15 ps
-top's need                                           252 ps    278 ps
+top's need                                           112 ps    278 ps
 budget at the slice pin                              400 ps    400 ps
-top's margin                                         148 ps    122 ps
+top's margin                                         288 ps    122 ps
 slice's part (943 - 28 - 400)                        515 ps    515 ps
 ===================================================  ========  ========
 
+In the first routed top these registers sat at the foot, and the spine inputs of the upper slices took 406 to 459 ps (run ``checks-final-1``).
+
 We keep the margin at the top, where four 128-bit drain buses converge at the foot and may need a detour or a pipeline register.
 
-- The source ports have no register in the top. Their budget is the specification's 380 ps at the block port, plus 5 ps for the top's wire from the block port to the slice pin beside it, plus the 15 ps between the top's and the slice's mean arrival, which gives 400 ps.
+- The source ports have no register in the top. The top's need is the specification's 380 ps at the block port, about 30 ps for the port's ``BUFx2`` at SS, 5 ps of wire to the slice pin beside it, and up to 30 ps by which the top's reference, the mean of its own registers, may lie after the slice's mean. That makes 445 ps, and the first routed layouts read 26 ps of such offset (run ``checks-final-1``). The budget is therefore 480 ps. It leaves the slice 943 - 28 - 480 = 435 ps for its port buffer, the hold buffers and the port register's setup, which take about 150 ps at SS.
 - The ring is registered in the top between every two nodes, so each ring hop runs from one ``ring_clk`` register to another. Its budget at the slice pin is 5 ns each way, the same split as at the block ports, and the top needs 252 ps of it.
 - The scan ports pass from the block port to the slice pin without a register. Their budget in ``shift`` is the block's 5 ns, plus 150 ps of top wire and 15 ps of clock offset, rounded up to 5.5 ns.
-- The hold side of every budget is zero, as at the block ports. The slice thus meets hold for data that changes at its own mean clock arrival. A top register that is clocked up to 45 ps early against the slice makes a hold path that only the top can see, and the top repairs it from the slice's Liberty view at the fast corner.
+- The hold side of every ``core_clk`` input budget is -40 ps, and that of the outputs is zero. The top's registers may be clocked up to 40 ps before the slice's mean at FF, and the top adds no delay cell ahead of a slice input, so the slice repairs hold at its inputs, beside its port registers, for data that changes 40 ps before its own mean arrival. With a zero hold side the source pins kept only 9 ps of hold in the slice, and the first routed top put a delay cell on each of its 1,424 source ports, which broke the source budgets (run ``checks-final-1``).
 
 =================================================  ============  =========  ========  ========
 Slice ports                                        Clock         Mode       Input     Output
 =================================================  ============  =========  ========  ========
-``src_valid``, ``src_record``                      ``core_clk``  ``func``   400 ps
+``src_valid``, ``src_record``                      ``core_clk``  ``func``   480 ps
 ``ts_value``, ``cap_run``                          ``core_clk``  ``func``   400 ps
 ``drn_cmd_valid``, ``drn_cmd_buffer``,             ``core_clk``  ``func``   400 ps
 ``drn_cmd_queue``, ``drn_credit``

@@ -47,7 +47,7 @@ export BUFFER_PORTS_ARGS    = -buffer_cell BUFx2_ASAP7_75t_L
 export IO_PLACER_H          = M6
 export IO_PLACER_V          = M5
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_SCRIPTS)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/source_buffers.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/place_ports.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/place_repair.tcl
 export PLACE_DENSITY        = 0.50
 

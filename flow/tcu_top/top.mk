@@ -8,7 +8,7 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/tcu_top/base
 TOP_REPORTS := $(TOP_WORK)/reports/asap7/tcu_top/base
 TOP_FLOORPLAN_SCRIPTS := $(addprefix flow/tcu_top/,slice_place.tcl tapcell.tcl pdn.tcl pins.tcl) \
                          flow/scripts/scan_swap.tcl
-TOP_PLACE_SCRIPTS     := $(addprefix flow/tcu_top/,scan_stitch.tcl source_buffers.tcl place_repair.tcl report_place.tcl)
+TOP_PLACE_SCRIPTS     := $(addprefix flow/tcu_top/,scan_stitch.tcl place_ports.tcl place_repair.tcl report_place.tcl)
 
 # The slice views are copied from the routed slice's LEF and Liberty views. With
 # SLICE_ROUTED_VIEWS empty they are written here from the slice's database after its
