@@ -274,7 +274,7 @@ early-slice: $(SLICE)/place/place.odb
 # The whole sign-off run on the final layout, outside CI.
 .PHONY: signoff-slice
 signoff-slice: $(SLICE)/final/final.odb
-	signoff run -j $(NUM_CORES) signoff/tcu_slice.toml
+	signoff run -j $(NUM_CORES) $(SIGNOFF_ARGS) signoff/tcu_slice.toml
 
 # TCU_TOP
 # The top level, with the slice as a hardened block.
@@ -285,20 +285,7 @@ include flow/tcu_top/top.mk
 include checks/checks.mk
 
 # HAND-OFF VIEWS
-# GDS, netlist, SPEF, DEF and the flow's SDC of each level, the slice's LEF and Liberty
-# views by corner, and the sign-off constraints by mode.
-HANDOFF := $(BUILD)/handoff
-
-.PHONY: handoff
-handoff: $(SLICE)/final/final.odb $(TOP)/final/final.odb $(SLICE)/abstract/tcu_slice.lef
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/tcu_slice $(HANDOFF)/tcu_top $(HANDOFF)/constraints
-	for view in gds v spef def sdc; do cp $(SLICE)/final/final.$$view $(HANDOFF)/tcu_slice/tcu_slice.$$view; done
-	cp $(SLICE)/abstract/tcu_slice.lef $(SLICE)/abstract/tcu_slice_SS.lib $(SLICE)/abstract/tcu_slice_TT.lib \
-	  $(SLICE)/abstract/tcu_slice_FF.lib $(HANDOFF)/tcu_slice/
-	for view in gds v spef def sdc; do cp $(TOP)/final/final.$$view $(HANDOFF)/tcu_top/tcu_top.$$view; done
-	cp constraints/tcu_slice_func.sdc constraints/tcu_slice_shift.sdc constraints/tcu_top_func.sdc \
-	  constraints/tcu_top_shift.sdc $(HANDOFF)/constraints/
+include flow/handoff.mk
 
 # PICTURES OF THE FINAL LAYOUTS
 .PHONY: pictures
@@ -316,10 +303,13 @@ runs/tcu_top_final.png: $(TOP)/final/final.odb
 # SIGNOFF
 # Both levels from a clean checkout to GDS, the whole sign-off run of each (the slice
 # first, since the top's levels check reads its verdict), and the own checks. The own
-# checks run whatever the verdicts, so that every miss is seen.
+# checks run whatever the verdicts, so that every miss is seen. SIGNOFF_ARGS=--record
+# renews the runs' record (runs/signoff.csv) with each level's figures.
+SIGNOFF_ARGS ?=
+
 .PHONY: signoff signoff-top
 signoff-top: $(TOP)/final/final.odb
-	signoff run -j $(NUM_CORES) signoff/tcu_top.toml
+	signoff run -j $(NUM_CORES) $(SIGNOFF_ARGS) signoff/tcu_top.toml
 
 signoff: $(SLICE)/final/final.odb $(TOP)/final/final.odb
 	@status=0; \

@@ -1,0 +1,151 @@
+# HAND-OFF VIEWS
+# Each set of databases gets a folder with one folder a level. An ECO level is handed off
+# once eco/layout.mk names its database folder (SLICE_ECO, TOP_ECO). The list is read
+# after every makefile, so the includes may come in any order.
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_WORK    := $(BUILD)/handoff-work
+HANDOFF_LEVELS   = frozen/tcu_slice frozen/tcu_top $(if $(SLICE_ECO),eco/tcu_slice) $(if $(TOP_ECO),eco/tcu_top)
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_SDC     ?= $(TOP_SDC)
+
+# FROZEN DATABASES
+# A level's final folder, the slice views beside it (for the top, the slice views that it
+# was built on), and the stage targets that make them.
+frozen_slice_final   ?= $(SLICE)/final
+frozen_slice_views   ?= $(SLICE)/abstract
+frozen_slice_stages  ?= $(SLICE)/final/final.odb $(SLICE)/abstract/tcu_slice.lef
+frozen_slice_budgets ?= signoff/tcu_slice.toml
+frozen_top_final     ?= $(TOP)/final
+frozen_top_views     ?= $(SLICE_VIEWS)
+frozen_top_stages    ?= $(TOP)/final/final.gds $(SLICE_VIEWS)/tcu_slice.lef
+
+# ECO DATABASES
+eco_slice_final   ?= $(BUILD)/tcu_slice-eco/final
+eco_slice_views   ?= $(BUILD)/tcu_slice-eco/abstract
+eco_slice_stages  ?= $(eco_slice_final)/final.odb $(eco_slice_views)/tcu_slice.lef
+eco_slice_budgets ?= signoff/tcu_slice-eco.toml
+eco_top_final     ?= $(BUILD)/tcu_top-eco/final
+eco_top_views     ?= $(eco_slice_views)
+eco_top_stages    ?= $(eco_top_final)/final.odb
+
+HANDOFF_CHECKS := flow/handoff/pin_order.py flow/handoff/check_views.tcl
+
+# $(call check_level_views,CELL,OUT_DIR,LEF,WORK_DIR) reads the LEF and Liberty views back
+check_level_views = CELL=$(1) LEF=$(3) PINS=$(2)/$(1)_pins.txt LIBS='$(HANDOFF_CORNERS:%=$(2)/$(1)_%.lib)' \
+  $(call pnr_script,flow/handoff/check_views.tcl) > $(4)/check_views.log 2>&1 || { tail -5 $(4)/check_views.log; exit 1; }
+
+# SLICE
+# $(call handoff_slice,SET)
+define handoff_slice
+$(HANDOFF_WORK)/$(1)/tcu_slice/inputs.sha256: $($(1)_slice_stages) FORCE
+	$$(call stamp,$(addprefix $($(1)_slice_final)/final.,gds v def spef) \
+	  $(addprefix $($(1)_slice_views)/,tcu_slice.lef $(HANDOFF_CORNERS:%=tcu_slice_%.lib)) \
+	  constraints/tcu_slice_func.sdc constraints/tcu_slice_shift.sdc $($(1)_slice_budgets) \
+	  flow/handoff/budgets.py $(HANDOFF_CHECKS),$$(TOOL_VERSIONS))
+
+$(HANDOFF)/$(1)/tcu_slice/tcu_slice.lef: $(HANDOFF_WORK)/$(1)/tcu_slice/inputs.sha256
+	rm -rf $$(@D)
+	mkdir -p $$(@D)
+	for view in gds v def spef; do cp $($(1)_slice_final)/final.$$$$view $$(@D)/tcu_slice.$$$$view; done
+	cp constraints/tcu_slice_func.sdc constraints/tcu_slice_shift.sdc $$(@D)/
+	cp $(HANDOFF_CORNERS:%=$($(1)_slice_views)/tcu_slice_%.lib) $$(@D)/
+	$$(PYTHON) flow/handoff/budgets.py --config $($(1)_slice_budgets) --out $$(@D)/tcu_slice_budgets.txt
+	$$(PYTHON) flow/handoff/pin_order.py --def $($(1)_slice_final)/final.def --netlist $($(1)_slice_final)/final.v \
+	  --out $$(@D)/tcu_slice_pins.txt
+	$$(call check_level_views,tcu_slice,$$(@D),$($(1)_slice_views)/tcu_slice.lef,$$(<D))
+	cp $($(1)_slice_views)/tcu_slice.lef $$@
+endef
+
+# TOP
+# The top's LEF and one Liberty view a corner, each corner in a session of its own, from
+# the flow constraints without their driving cells, with the slice views of that corner.
+# The top must have been built on the same slice views that go out with the slice.
+# $(call handoff_top,SET)
+define handoff_top
+$(HANDOFF_WORK)/$(1)/tcu_top/inputs.sha256: $($(1)_top_stages) $($(1)_slice_stages) FORCE
+	$$(call stamp,$(addprefix $($(1)_top_final)/final.,odb gds v def spef) \
+	  $(foreach views,$($(1)_top_views) $($(1)_slice_views),$(addprefix $(views)/,tcu_slice.lef $(HANDOFF_CORNERS:%=tcu_slice_%.lib))) \
+	  $(HANDOFF_SDC) constraints/tcu_top_func.sdc constraints/tcu_top_shift.sdc \
+	  flow/handoff/top_views.tcl $(HANDOFF_CHECKS),$$(TOOL_VERSIONS))
+
+$(HANDOFF)/$(1)/tcu_top/tcu_top.lef: $(HANDOFF_WORK)/$(1)/tcu_top/inputs.sha256
+	for view in tcu_slice.lef $(HANDOFF_CORNERS:%=tcu_slice_%.lib); do \
+	  cmp -s $($(1)_top_views)/$$$$view $($(1)_slice_views)/$$$$view \
+	    || { echo "the top was built on another $$$$view than $($(1)_slice_views) holds"; exit 1; }; \
+	done
+	rm -rf $$(@D)
+	mkdir -p $$(@D)
+	for view in gds v def spef; do cp $($(1)_top_final)/final.$$$$view $$(@D)/tcu_top.$$$$view; done
+	cp constraints/tcu_top_func.sdc constraints/tcu_top_shift.sdc $$(@D)/
+	grep -v set_driving_cell $(HANDOFF_SDC) > $$(<D)/views.sdc
+	for corner in $(HANDOFF_CORNERS); do \
+	  CORNER=$$$$corner IN_ODB=$($(1)_top_final)/final.odb SPEF=$($(1)_top_final)/final.spef SDC=$$(<D)/views.sdc \
+	    SLICE_VIEWS=$($(1)_top_views) OUT_LIB=$$(@D)/tcu_top_$$$$corner.lib $$(call pnr_script,flow/handoff/top_views.tcl) \
+	    > $$(<D)/views_$$$$corner.log 2>&1 || { tail -20 $$(<D)/views_$$$$corner.log; exit 1; }; \
+	done
+	IN_ODB=$($(1)_top_final)/final.odb OUT_LEF=$$(<D)/tcu_top.lef $$(call pnr_script,flow/handoff/top_views.tcl) \
+	  > $$(<D)/views_lef.log 2>&1 || { tail -20 $$(<D)/views_lef.log; exit 1; }
+	$$(PYTHON) flow/handoff/pin_order.py --def $($(1)_top_final)/final.def --netlist $($(1)_top_final)/final.v \
+	  --out $$(@D)/tcu_top_pins.txt
+	$$(call check_level_views,tcu_top,$$(@D),$$(<D)/tcu_top.lef,$$(<D))
+	mv $$(<D)/tcu_top.lef $$@
+endef
+
+$(foreach set,frozen eco,$(eval $(call handoff_slice,$(set)))$(eval $(call handoff_top,$(set))))
+
+# README AND CHECKSUMS
+# An ECO level keeps the frozen pins, so its pin order must match the frozen one line for
+# line after the first. Folders of levels no longer handed off are removed.
+.PHONY: handoff
+handoff: $(HANDOFF)/SHA256SUMS
+
+.SECONDEXPANSION:
+$(HANDOFF)/SHA256SUMS: $$(foreach level,$$(HANDOFF_LEVELS),$(HANDOFF)/$$(level)/$$(notdir $$(level)).lef) flow/handoff/README.rst
+	@for level in $(filter eco/%,$(HANDOFF_LEVELS)); do \
+	  name=$$(basename $$level); \
+	  diff -q <(tail -n +2 $(HANDOFF)/frozen/$$name/$${name}_pins.txt) <(tail -n +2 $(HANDOFF)/$$level/$${name}_pins.txt) \
+	    > /dev/null || { echo "the ECO $$name has other pins than the frozen one"; exit 1; }; \
+	done
+	@keep=" $(HANDOFF_LEVELS:%=$(HANDOFF)/%) $(sort $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(firstword $(subst /, ,$(level))))) "; \
+	for path in $(HANDOFF)/* $(HANDOFF)/*/*; do \
+	  [ -e "$$path" ] || continue; \
+	  case "$$keep" in *" $$path "*) ;; *) rm -rf "$$path";; esac; \
+	done
+	cp flow/handoff/README.rst $(HANDOFF)/README.rst
+	cd $(HANDOFF) && find . -type f -not -name 'SHA256SUMS*' | sort | xargs sha256sum > SHA256SUMS.new
+	mv $@.new $@
+	@echo "handed off: $(HANDOFF_LEVELS)"
+
+# BAD INPUTS
+# Each hand-off check must stop a copy of a good slice input with one known fault, and
+# name that fault.
+HANDOFF_BAD := $(HANDOFF_WORK)/bad
+
+.PHONY: handoff-bad
+handoff-bad: $(HANDOFF)/frozen/tcu_slice/tcu_slice.lef
+	@rm -rf $(HANDOFF_BAD)
+	@mkdir -p $(HANDOFF_BAD)
+	@good=$(HANDOFF)/frozen/tcu_slice; bad=$(HANDOFF_BAD); \
+	expect() { \
+	  name=$$1; pattern=$$2; shift 2; status=0; "$$@" > $$bad/$$name.log 2>&1 || status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "$$name: the check passed a bad input"; exit 1; fi; \
+	  grep -q -F -- "$$pattern" $$bad/$$name.log || { tail -5 $$bad/$$name.log; echo "$$name: the check did not report $$pattern"; exit 1; }; \
+	  echo "$$name: stopped as expected"; \
+	}; \
+	sed 's/^ input core_clk;/&\n input spare_in;/' $(frozen_slice_final)/final.v > $$bad/extra_port.v; \
+	expect extra_port "1 ports without a pin: spare_in" \
+	  $(PYTHON) flow/handoff/pin_order.py --def $(frozen_slice_final)/final.def --netlist $$bad/extra_port.v --out $$bad/pins.txt; \
+	sed 's/^ input core_clk;/ output core_clk;/' $(frozen_slice_final)/final.v > $$bad/turned_port.v; \
+	expect turned_port "1 pins of the wrong direction: core_clk" \
+	  $(PYTHON) flow/handoff/pin_order.py --def $(frozen_slice_final)/final.def --netlist $$bad/turned_port.v --out $$bad/pins.txt; \
+	sed '0,/^name = "src_\*"/s//&\nclock = "core_clk"/' $(frozen_slice_budgets) > $$bad/budgets.toml; \
+	expect unknown_key "keys this file cannot show: clock" \
+	  $(PYTHON) flow/handoff/budgets.py --config $$bad/budgets.toml --out $$bad/budgets.txt; \
+	head -n -1 $$good/tcu_slice_pins.txt > $$bad/short_pins.txt; \
+	expect short_pins "FLW-0962" env CELL=tcu_slice LEF=$$good/tcu_slice.lef PINS=$$bad/short_pins.txt \
+	  LIBS=$$good/tcu_slice_SS.lib $(call pnr_script,flow/handoff/check_views.tcl); \
+	sed 's/pin("src_record\[0\]")/pin("src_record_0")/' $$good/tcu_slice_SS.lib > $$bad/tcu_slice_SS.lib; \
+	expect renamed_pin "FLW-0967" env CELL=tcu_slice LEF=$$good/tcu_slice.lef PINS=$$good/tcu_slice_pins.txt \
+	  LIBS=$$bad/tcu_slice_SS.lib $(call pnr_script,flow/handoff/check_views.tcl); \
+	expect other_cell "FLW-0961" env CELL=tcu_top LEF=$$good/tcu_slice.lef PINS=$$good/tcu_slice_pins.txt \
+	  LIBS=$$good/tcu_slice_SS.lib $(call pnr_script,flow/handoff/check_views.tcl)
