@@ -78,7 +78,34 @@ In ``shift`` both clocks run at 10 ns, ``test_mode`` is high and holds the synch
 Power
 -----
 
-The block is fed over its ``VDD`` and ``VSS`` pins on M9, which belong to the top's M8 and M9 mesh. The slices take their supply from the top only. The block's limit for static IR drop is 3% per rail from its M9 pins, shared as 2.0% in the slice and 1.0% at the top, and the chip grid's drop up to those pins comes on top of it. The drop was analysed with 25 feed points a rail on a 50 um bump grid, and the top's share is not met yet (3.08%). The estimated currents are in TAMPERE-TCU plan, section Power.
+The block is fed over its ``VDD`` and ``VSS`` pins on M9, which belong to the top's M8 and M9 mesh. The slices take their supply from the top only. The block's limit for static IR drop is 3% per rail at the slow corner (0.63 V), shared as 1.0% in the slice and 2.0% at the top, and the chip grid's drop up to the bumps comes on top of it. Each level's analysis takes every slice at its own sign-off power in all four places and the top's own cells where they stand. The derivation of the split is in TAMPERE-TCU plan, section Power, and the measured drops are in the README's table of results.
+
+Bump array and power feed
+-------------------------
+
+The block is fed from a bump array above it, one net per bump column. The VDD and VSS columns alternate 25 um apart, and the bumps of each net lie 50 um apart along and across the columns, so both nets share the same rows. The array is symmetric over the die, with a VDD column on the die's vertical centre line and a row on its horizontal centre line. The outer VSS columns then lie 7.22 um from the east and west edges and the outer VDD columns 32.22 um, and the top grid is sized for that 32.22 um side run.
+
+==========================  =================================================================
+Item                        Value
+==========================  =================================================================
+bump pitch of one net       50 um, along and across the columns
+VDD to VSS column offset    25 um
+pad                         16 um square, centred on the bump
+array origin                VSS bump at (7.22, 27.98) um from the die's lower left corner
+VDD columns                 x = 32.22 + 50k um, k = 0 to 4, 25 bumps
+VSS columns                 x = 7.22 + 50k um, k = 0 to 5, 30 bumps
+rows                        y = 27.98 + 50k um, k = 0 to 4
+==========================  =================================================================
+
+The top grid follows the array.
+
+- Each net has a 2 um M9 strap every 10 um, and the other net's straps lie 5 um off, so every bump column lands on the centre of a strap of its own net. These straps are the block's supply pins.
+- The M8 straps carry the current sideways. They are 2 um wide and alternate between the nets every 3 um, the kit's widest strap at the spacing that it asks for.
+- M7 straps of 0.544 um repeat every 5.4 um for each net over the whole die, the spine and its foot included, and join the slices' M6 straps. Each margin row also has a 0.288 um strap of each net between its end caps.
+
+Sign-off's drop analysis feeds each bump on the M9 strap of its own net under its pad, at eight 2 x 2 um squares along the strap that together cover the 16 um of the pad. That gives 200 feed points for VDD and 240 for VSS. A pad also lies over two straps of the other net, which it does not feed. The analysis is static and takes every bump as an ideal supply, so the drop in the bumps and the package comes on top of it.
+
+The grid script and the feed point list both derive the array from the die's centre. A new die size therefore moves the array with it, while a package that needs another origin needs both changed.
 
 Hand-off views
 --------------
