@@ -49,7 +49,7 @@ set_input_delay {*}$core -max 400 $drain_in
 set_input_delay {*}$core -min -40 $drain_in
 
 set drain_out [get_ports {drn_data[*] drn_valid drn_last}]
-set_output_delay {*}$core -max 400 $drain_out
+set_output_delay {*}$core -max 440 $drain_out
 set_output_delay {*}$core -min 0 $drain_out
 
 # RING_CLK: RING

@@ -64,12 +64,14 @@ setup of the top's register                                    23 ps
 top register late on the top's mean                  30 ps     30 ps
 slice mean early on the top's mean                   15 ps     15 ps
 top's need                                           112 ps    278 ps
-budget at the slice pin                              400 ps    400 ps
-top's margin                                         288 ps    122 ps
-slice's part (943 - 28 - 400)                        515 ps    515 ps
+budget at the slice pin                              400 ps    440 ps
+top's margin                                         288 ps    162 ps
+slice's part (943 - 28 - budget)                     515 ps    475 ps
 ===================================================  ========  ========
 
 In the first routed top these registers sat at the foot, and the spine inputs of the upper slices took 406 to 459 ps (run ``checks-final-1``).
+
+The drain outputs first had 400 ps. On the top's grid for the bump array, the drain bus of ``u_slice_0`` took 404 ps to the receive register at the foot, with four BUFx2 on the wire and 131 ps in the slice select (run ``top-route-2``), where the estimate above gives 278 ps. The slice's own output path takes about 150 ps at SS. The output budget is therefore 440 ps, which leaves the slice 475 ps.
 
 We keep the margin at the top, where four 128-bit drain buses converge at the foot and may need a detour or a pipeline register.
 
@@ -85,7 +87,7 @@ Slice ports                                        Clock         Mode       Inpu
 ``ts_value``, ``cap_run``                          ``core_clk``  ``func``   400 ps
 ``drn_cmd_valid``, ``drn_cmd_buffer``,             ``core_clk``  ``func``   400 ps
 ``drn_cmd_queue``, ``drn_credit``
-``drn_data``, ``drn_valid``, ``drn_last``          ``core_clk``  ``func``             400 ps
+``drn_data``, ``drn_valid``, ``drn_last``          ``core_clk``  ``func``             440 ps
 ``ring_in_*``, ``ring_out_*``                      ``ring_clk``  ``func``   5 ns      5 ns
 ``scan_in[3:0]``, ``scan_out[3:0]``                ``core_clk``  ``shift``  5.5 ns    5.5 ns
 ``scan_in[4]``, ``scan_out[4]``                    ``ring_clk``  ``shift``  5.5 ns    5.5 ns
