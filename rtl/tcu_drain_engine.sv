@@ -266,4 +266,9 @@ module tcu_drain_engine (
 
   assign drain_done = sequence_done && fifo_count == '0 && (!out_valid || axis_tready);
 
+  // The pointers wrap at DEPTH, so no read or write index passes the last entry.
+  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    read_pointer < POINTER_BITS'(DEPTH) && write_pointer < POINTER_BITS'(DEPTH)
+    && fifo_count <= COUNT_BITS'(DEPTH));
+
 endmodule

@@ -29,6 +29,7 @@ package tcu_agent_pkg;
     bit        fr_check       [FRAMES];
     bit [31:0] fr_expect      [FRAMES];
     bit        fr_phased      [FRAMES];     // waits for a launch phase whose execution edge is known
+    int        fr_gap         [FRAMES];     // byte sent after one idle ring cycle, 0 for none
     longint    fr_not_before  [FRAMES];
     bit        fr_launched    [FRAMES];
     bit        fr_done        [FRAMES];
@@ -51,10 +52,12 @@ package tcu_agent_pkg;
     int        tx_queue [$];
     int        tx_tag;
     int        tx_index;
+    bit        tx_gap_done;
     int        rx_queue [$];
     bit [7:0]  rx_bytes [20];
     int        rx_count;
     bit        rx_active;
+    bit        rx_gap_seen;
     int        reset_edges;
     longint    resume;
     int        phase_wait;
@@ -146,6 +149,7 @@ package tcu_agent_pkg;
       fr_check[tag] = 1'b0;
       fr_expect[tag] = '0;
       fr_phased[tag] = 1'b0;
+      fr_gap[tag] = 0;
       fr_not_before[tag] = 0;
       fr_launched[tag] = 1'b0;
       fr_done[tag] = 1'b0;
@@ -490,6 +494,8 @@ package tcu_agent_pkg;
       end
       if (fr_byte[tag][1] == 8'h02 && fr_rdata[tag] != '0) begin
         fail($sformatf("%s: a write returned read data 0x%08h", frame_name(tag), fr_rdata[tag]));
+      end else if (fr_status[tag] != 8'(RS_OK) && fr_rdata[tag] != '0) begin
+        fail($sformatf("%s: status %0d with read data 0x%08h", frame_name(tag), fr_status[tag], fr_rdata[tag]));
       end
       evaluate(tag);
     endfunction
@@ -547,11 +553,17 @@ package tcu_agent_pkg;
             end
             rx_active = 1'b1;
             rx_count = 0;
+            rx_gap_seen = 1'b0;
             if (rx_queue.size() > 0) begin
               fr_out_ring[rx_queue[0]] = ring_edges;
             end
           end else if (!rx_active) begin
             fail("ring byte outside a frame");
+          end
+          if (rx_active && rx_queue.size() > 0 && rx_count > 0 && fr_gap[rx_queue[0]] == rx_count
+              && !rx_gap_seen) begin
+            fail($sformatf("%s: the idle cycle before byte %0d did not reach the ring output",
+                           frame_name(rx_queue[0]), rx_count));
           end
           if (rx_active) begin
             rx_bytes[rx_count] = out_data;
@@ -575,7 +587,9 @@ package tcu_agent_pkg;
           if (out_sof !== 1'b0) begin
             fail("ring_out_sof high without ring_out_valid");
           end
-          if (rx_active) begin
+          if (rx_active && rx_queue.size() > 0 && fr_gap[rx_queue[0]] == rx_count && !rx_gap_seen) begin
+            rx_gap_seen = 1'b1;
+          end else if (rx_active) begin
             fail("gap inside a ring frame");
             rx_active = 1'b0;
           end
@@ -612,6 +626,7 @@ package tcu_agent_pkg;
           void'(tx_queue.pop_front());
           tx_tag = tag;
           tx_index = 0;
+          tx_gap_done = 1'b0;
           fr_launched[tag] = 1'b1;
           fr_launch_ring[tag] = ring_edges;
           fr_launch_core[tag] = core_edges;
@@ -627,7 +642,9 @@ package tcu_agent_pkg;
           end
         end
       end
-      if (tx_tag >= 0) begin
+      if (tx_tag >= 0 && tx_index > 0 && tx_index == fr_gap[tx_tag] && !tx_gap_done) begin
+        tx_gap_done = 1'b1;
+      end else if (tx_tag >= 0) begin
         in_valid = 1'b1;
         in_sof = (tx_index == 0);
         in_data = fr_byte[tx_tag][tx_index];

@@ -14,6 +14,7 @@ module tcu_tb;
   logic core_rst_n = 1'b1;
   logic ring_rst_n = 1'b1;
   bit   core_pause = 1'b0;
+  int   core_steps = 0;                     // edges let through while core_pause is set
 
   // DUT PORTS
   logic [15:0]   src_valid = '0;
@@ -77,6 +78,7 @@ module tcu_tb;
   tcu_ref_model model;
   tcu_agent  agent;
   string     test_name = "workload";
+  string     tests [$];
   int        seed = 1;
   realtime   watchdog_ns = 100000.0;
   bit [63:0] main_rng = 64'h1;
@@ -135,8 +137,11 @@ module tcu_tb;
       #(real'(high_ps) / 1000.0);
       core_clk = 1'b0;
       #(real'(period_ps - high_ps) / 1000.0);
-      while (core_pause) begin
+      while (core_pause && core_steps == 0) begin
         #(real'(period_ps) / 1000.0);
+      end
+      if (core_pause) begin
+        core_steps--;
       end
     end
   end
@@ -213,6 +218,7 @@ module tcu_tb;
   int          ready_pct = 100;
   longint      stall_from [$];
   longint      stall_to [$];
+  longint      packet_ends [$];            // edges at which a beat with axis_tlast was accepted
 
   function automatic bit [87:0] make_record(int n);
     bit [31:0] r0;
@@ -257,6 +263,9 @@ module tcu_tb;
       end
       if (axis_tvalid === 1'b1 && axis_tready === 1'b1) begin
         agent.stream_edge(axis_tdata, axis_tkeep, axis_tlast);
+        if (axis_tlast === 1'b1) begin
+          packet_ends.push_back(core_edges);
+        end
       end
       agent.match_beats();
     end
@@ -371,12 +380,14 @@ module tcu_tb;
 
   // Both resets from the start state, at their minimum length
   task automatic bring_up();
-    int tags [$];
+    int      tags [$];
+    realtime release_at;
     #0.1;
     core_reset_low();
     ring_rst_n = 1'b0;
     checks_on = 1'b1;
-    while ($realtime < 0.1 + RESET_NS) begin
+    release_at = $realtime + RESET_NS;
+    while ($realtime < release_at) begin
       @(negedge ring_clk);
     end
     core_reset_high();
@@ -1615,6 +1626,244 @@ module tcu_tb;
     note($sformatf("%0d double resets across transfers", trials));
   endtask
 
+  // RING FRAMES WITH AN IDLE CYCLE
+  // A frame is sent in 20 consecutive ring cycles, and an idle cycle inside one is not defined.
+  // The bench requires a frame with one idle cycle to get the answer of the whole frame, with the
+  // idle cycle forwarded in its place.
+  task automatic test_gaps();
+    watchdog_ns = $realtime + 60000.0;
+    bring_up();
+    for (int gap = 1; gap < 20; gap++) begin
+      int       node;
+      bit [7:0] addr;
+      node = 1 + gap % 4;
+      addr = 8'h04 + 8'(main_below(8));
+      agent.fr_gap[write_frame(node, addr, main_random())] = gap;
+      agent.fr_gap[read_frame(node, addr)] = gap;
+      agent.fr_gap[read_frame(0, 8'h02)] = gap;
+      void'(read_frame(node, addr));
+    end
+    ring_flush();
+  endtask
+
+  // WRITES AROUND THE END OF THE REFUSAL WINDOW
+  localparam bit [31:0] QMAP_SOURCE_0 = 32'h0000_0004;     // every bank to queue 0, source 0 alone
+  localparam bit [31:0] QMAP_NO_SOURCE = 32'h0000_0000;    // the same banks, no source
+
+  // One capture of slice k with traffic on its source 0 alone, and a QMAP_DET write near the stop
+  // that removes the source. A WPTR_DET read shortly before counts the records written by its own
+  // execution edge, and the write executes the same number of edges after its launch, which
+  // places it against the records to within one edge. The trigger lands offset edges before that
+  // point. Whatever the write answers, every record up to T+3 must be written, and the map must
+  // read back as the status says.
+  task automatic window_trial(int k, int offset, bit first);
+    int     start_tag;
+    int     probe_tag;
+    int     write_tag;
+    longint from;
+    longint written;
+    longint aim;
+
+    traffic_gate = 1'b1;
+    if (first) begin
+      void'(write_frame(k + 1, 8'h30, QMAP_SOURCE_0));
+    end
+    start_tag = write_frame(0, 8'h01, 32'd1);
+    wait_frame(start_tag);
+    from = core_edges + 4;
+    set_density(0);
+    density[4 * k] = 100;
+    set_window(from, from + 100000);
+    traffic_gate = 1'b0;
+    until_edge(from + 20);
+
+    probe_tag = read_frame(k + 1, 8'h40);
+    wait_frame(probe_tag);
+    written = longint'(agent.fr_rdata[probe_tag][9:0]);
+    write_tag = write_frame(k + 1, 8'h30, QMAP_NO_SOURCE);
+    wait_launch(write_tag);
+    aim = from + written + agent.fr_launch_core[write_tag] - agent.fr_launch_core[probe_tag];
+    schedule_trigger(aim - offset);
+    wait_frame(write_tag);
+    wait_frozen();
+    traffic_gate = 1'b1;
+
+    void'(read_frame(k + 1, 8'h40));
+    void'(read_frame(k + 1, 8'h30));
+    if (agent.fr_status[write_tag] == 8'(RS_OK)) begin
+      void'(write_frame(k + 1, 8'h30, QMAP_SOURCE_0));
+    end
+    ring_flush();
+    note($sformatf("slice %0d: QMAP_DET write with the trigger %0d edges before the aim, status %0d", k, offset,
+                   agent.fr_status[write_tag]));
+  endtask
+
+  // A START and a slice write are separate frames of 20 ring cycles on one ring, so at the rated
+  // clocks no slice write executes near a capture start, and the start end of the window cannot
+  // be reached. The trigger places the stop end at any edge.
+  task automatic test_window();
+    int offsets [] = '{0, 1, 2, 5, 6, 7, 8};
+    watchdog_ns = $realtime + 150000.0;
+    bring_up();
+    for (int k = 0; k < 4; k++) begin
+      foreach (offsets[i]) begin
+        window_trial(k, offsets[i], i == 0);
+      end
+    end
+    set_window(-1, -1);
+  endtask
+
+  // ACKNOWLEDGE AT EVERY RING CYCLE AROUND BYTE 15
+  // The core clock is held from the launch of the first frame for hold_ns, which moves the
+  // acknowledge to a chosen ring cycle at the node. Frames must be posted just before the call.
+  task automatic held_frames(int tags [$], realtime hold_ns, realtime burst_ns = 0.0, int burst = 0);
+    realtime release_at;
+    core_pause = 1'b1;
+    while (!agent.fr_launched[tags[0]]) begin
+      @(negedge ring_clk);
+    end
+    if (burst > 0) begin
+      release_at = agent.fr_launch_time[tags[0]] + burst_ns;
+      if (release_at > $realtime) begin
+        #(release_at - $realtime);
+      end
+      core_steps = burst;
+    end
+    release_at = agent.fr_launch_time[tags[0]] + hold_ns;
+    if (release_at > $realtime) begin
+      #(release_at - $realtime);
+    end
+    core_pause = 1'b0;
+    foreach (tags[i]) begin
+      wait_frame(tags[i]);
+    end
+    ring_cycles(4);
+  endtask
+
+  // A read that may answer OK with the register's value, or NO_RESPONSE
+  function automatic int late_read(int node, bit [7:0] addr, bit [31:0] value);
+    int tag;
+    tag = agent.raw(node, 8'h01, addr, main_random(),
+                    8'(1 << RS_OK) | 8'(1 << RS_NO_RESPONSE) | 8'((node == 0 && addr == 8'h01) << RS_BAD_ADDRESS));
+    agent.fr_check[tag] = 1'b1;
+    agent.fr_expect[tag] = value;
+    return tag;
+  endfunction
+
+  task automatic acknowledge_node(int node, bit [7:0] addr_a, bit [31:0] value_a, bit [7:0] addr_b,
+                                  bit [31:0] value_b);
+    int      tag;
+    int      busy;
+    realtime lo;
+    realtime hi;
+
+    // No hold answers normally, a hold past the frame cannot
+    tag = late_read(node, addr_a, value_a);
+    held_frames('{tag}, 0.0);
+    if (agent.fr_status[tag] != 8'(RS_OK)) begin
+      fail($sformatf("%s: status %0d with the core clock running", agent.frame_name(tag), agent.fr_status[tag]));
+    end
+    lo = 0.0;
+    hi = 40.0 * RING_PERIOD;
+    tag = late_read(node, addr_a, value_a);
+    held_frames('{tag}, hi);
+    if (agent.fr_status[tag] != 8'(RS_NO_RESPONSE)) begin
+      fail($sformatf("%s: status %0d with the core clock held past the frame", agent.frame_name(tag),
+                     agent.fr_status[tag]));
+    end
+
+    // Shortest hold that misses byte 15
+    while (hi - lo > RING_PERIOD / 2.0) begin
+      realtime mid;
+      mid = (lo + hi) / 2.0;
+      tag = late_read(node, addr_a, value_a);
+      held_frames('{tag}, mid);
+      if (agent.fr_status[tag] == 8'(RS_NO_RESPONSE)) begin
+        hi = mid;
+      end else begin
+        lo = mid;
+      end
+    end
+
+    // Every half ring cycle from byte 14 to byte 19
+    for (realtime hold = hi - RING_PERIOD; hold < hi + 4.75 * RING_PERIOD; hold += RING_PERIOD / 2.0) begin
+      tag = late_read(node, addr_a, value_a);
+      held_frames('{tag}, hold);
+    end
+
+    // The acknowledge of a late first frame within bytes 6 to 15 of a second frame to the node.
+    // A burst of core edges near byte 13 of the first frame lets the core side take that access
+    // before the second frame arrives, and the rest of the handshake waits for the release.
+    busy = 0;
+    for (int burst = 0; burst <= 6; burst++) begin
+      int tags [$];
+      tags.push_back(late_read(node, addr_a, value_a));
+      tags.push_back(late_read(node, addr_b, value_b));
+      held_frames(tags, hi + (burst == 0 ? 12.0 : 14.0) * RING_PERIOD, hi, burst);
+      busy += int'(agent.fr_status[tags[1]] == 8'(RS_NO_RESPONSE));
+    end
+    note($sformatf("node %0d: reads from a hold of %0.1f ns answer NO_RESPONSE, %0d of 7 second frames too",
+                   node, hi, busy));
+  endtask
+
+  task automatic test_acknowledge();
+    bit [31:0] frozen;
+    watchdog_ns = $realtime + 150000.0;
+    bring_up();
+    calibrate_timestamp();
+    wait_frozen();
+    frozen = {23'd0, model.refused, 3'd0, model.cause, 1'b0, 3'(ST_FROZEN)};
+    acknowledge_node(0, 8'h02, frozen, 8'h01, 32'd0);
+    for (int k = 0; k < 4; k++) begin
+      acknowledge_node(k + 1, 8'h30, model.qmap[k][0], 8'h01, 32'd0);
+    end
+  endtask
+
+  // CORE RESET IN EVERY CYCLE OF A DRAIN COMMAND
+  // With every queue empty, each command of slice 0 is one header packet. The packet ends give the
+  // command period, and one reset per trial falls a cycle later into it. The stream must drop at
+  // once and the block must come back IDLE.
+  task automatic test_drain_reset();
+    int     period;
+    int     tag;
+    longint limit;
+    watchdog_ns = $realtime + 100000.0;
+    bring_up();
+    period = 1;
+    ready_pct = 100;
+    for (int shift = 0; shift < period; shift++) begin
+      start_capture();
+      schedule_trigger(core_edges + 3);
+      wait_frozen();
+      packet_ends.delete();
+      tag = write_frame(0, 8'h01, 32'd4);
+      limit = core_edges + 2000;
+      while (packet_ends.size() < 3 && core_edges < limit) begin
+        @(negedge core_clk);
+      end
+      if (packet_ends.size() < 3) begin
+        fail("bench: the drain sent no packets");
+        return;
+      end
+      period = int'(packet_ends[1] - packet_ends[0]);
+      if (packet_ends[2] - packet_ends[1] != longint'(period)) begin
+        fail("bench: empty packets do not follow at a fixed period");
+      end
+      until_edge(packet_ends[2] + shift);
+      core_reset_low();
+      #0.1;
+      if (axis_tvalid !== 1'b0) begin
+        fail("axis_tvalid did not drop with the core reset");
+      end
+      ring_cycles(int'(RESET_NS / RING_PERIOD) + 1);
+      core_reset_high();
+      ring_flush();
+      tag = read_frame(0, 8'h02);
+      wait_frame(tag);
+    end
+    note($sformatf("%0d core resets across a drain command period", period));
+  endtask
+
   // MAIN
 
   initial begin : watchdog
@@ -1640,17 +1889,35 @@ module tcu_tb;
     end
     note($sformatf("test %s seed %0d core period %0.3f ns", test_name, seed, core_period));
 
-    case (test_name)
-      "workload":  test_workload();
-      "queues":    test_queues();
-      "delta":     test_delta();
-      "trigger":   test_trigger();
-      "drain":     test_drain();
-      "ring":      test_ring();
-      "resets":    test_resets();
-      "handshake": test_handshake();
-      default:     fail($sformatf("unknown test %s", test_name));
-    endcase
+    // A list separated by commas runs its tests in order in one run
+    tests.delete();
+    begin
+      int first;
+      first = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == ",") begin
+          tests.push_back(test_name.substr(first, i - 1));
+          first = i + 1;
+        end
+      end
+    end
+    foreach (tests[i]) begin
+      case (tests[i])
+        "workload":    test_workload();
+        "queues":      test_queues();
+        "delta":       test_delta();
+        "trigger":     test_trigger();
+        "drain":       test_drain();
+        "ring":        test_ring();
+        "resets":      test_resets();
+        "handshake":   test_handshake();
+        "gaps":        test_gaps();
+        "window":      test_window();
+        "acknowledge": test_acknowledge();
+        "drain_reset": test_drain_reset();
+        default:       fail($sformatf("unknown test %s", tests[i]));
+      endcase
+    end
 
     ring_flush();
     traffic_gate = 1'b1;
