@@ -32,6 +32,8 @@ module tcu_drain_engine (
   logic       command_open;                     // issued, last beat not yet received
   logic       sequence_done;
   logic [1:0] command_slice;
+  logic       command_buffer;
+  logic [1:0] command_queue;
   logic       room;
   logic       issue;
 
@@ -116,8 +118,6 @@ module tcu_drain_engine (
   end
 
   // COMMANDS
-  logic       command_buffer;
-  logic [1:0] command_queue;
   logic [4:0] command_next;
 
   always_comb begin
