@@ -1,7 +1,7 @@
 TAMPERE-TCU design review
 =========================
 
-The plan was reviewed before design work began. The review worked concrete cases through it step by step and recomputed its budgets, and each row below is a fault that it could show with a failing case. Rows 10 to 12 come from a second reading of the plan, and rows 13 to 17 from a reading of its revised sections Power, Timing and The exclude filter after the first routed layouts. TAMPERE-TCU plan carries all seventeen fixes. The last column names the bench run (``+test=NAME``) or the layout run that must show the fix, and the results are kept with the runs.
+The plan was reviewed before design work began. The review worked concrete cases through it step by step and recomputed its budgets, and each row below is a fault that it could show with a failing case. Rows 10 to 12 come from a second reading of the plan, and rows 13 to 17 from a reading of its revised sections Power, Timing and The exclude filter after the first routed layouts. TAMPERE-TCU plan carries those seventeen fixes. Rows 18 to 21 list the logic that the surviving mutants touch, and row 22 a weakness that is still open. The last column names the bench run (``+test=NAME``) or the layout run that must show the fix, and the results are kept with the runs.
 
 .. csv-table::
    :header: "No.", "Failing case", "Severity", "Fix, or the reason for none", "Covered by"
@@ -24,3 +24,8 @@ The plan was reviewed before design work began. The review worked concrete cases
    15, "In the frozen design the two reserved words read zero, and in the ECO they read back, which changes every bit of the read data register. Copying that register's cone takes the whole register read mux out and back (450 to 500 cells), and with about 400 new cells the ECO touches 900 or more against the 3% (743 of 24,764).", high, "The ECO adds only the logic difference: 64 flops with enables from the existing decode, one new level of logic ahead of the read data register, and one gate per source on the summary valid. Touched cells are counted before routing.", "The ECO's frozen check with its touched-cell goal, and equivalence of the ECO database with the patched RTL"
    16, "Placed beside the ring node, whose 115 ``ring_clk`` sinks sit there, the new flops would find a ``ring_clk`` leaf and chain nearest. The compare in the ``core_clk`` summary path would then read 64 unsynchronized flops, a chain would mix domains, and 64 sinks on one leaf would about triple its load.", medium, "The new registers are ``core_clk`` registers written through the existing handshake, placed near the summarizers, clocked from several ``core_clk`` leaves and stitched into a ``core_clk`` chain. Slew and skew are checked again.", "The ECO's ``crossings`` and ``clocks`` items, the own clock checks and the scan shift simulation on the ECO database"
    17, "After the freeze, software rewrites the detailed map so that queue 0 owns all four banks. The drain then walks queue 0 over banks that it did not own, and the other queues' packets vanish.", medium, "Already handled by the fix of row 10: both maps are copied at capture start and the drain reads the copy.", "``+test=drain``, which rewrites the map after the freeze and during the drain"
+   18, "The slice's ring reset synchronizer (``tcu_reset_sync``, ring domain) is made inactive. What a node sends during a ring reset enters the top's hop registers, which are held in reset, and the next frame reloads the node's position, selection and result.", low, "None needed. No port of the block can differ, and whether an access in flight completes is left open by the specification.", "Argument in run ``mutants-2``"
+   19, "``drn_last`` of ``tcu_slice_drain`` loses its reset. It differs only at the first reset edge, and the top reads it only with ``rx_valid`` and ``command_open``, which a reset holds low.", low, "None needed.", "Argument in run ``mutants-2``"
+   20, "A byte position test of ``tcu_ring_node`` changes at bytes 3 to 6. It can differ only on an idle cycle at those bytes, which no legal frame has.", low, "None needed.", "Proof ``tests/proofs/ring_node_gap`` (run ``mutants-2``)"
+   21, "A condition of ``tcu_capture_ctrl`` that acts when ``drain_done`` rises outside DRAINING is changed. ``drain_done`` implies DRAINING in every reachable state.", low, "None needed.", "Proof ``tests/proofs/drain_done`` (run ``mutants-2``)"
+   22, "``core_clk`` is stopped for 600 ns while two writes go to one slice node. Both answer NO_RESPONSE, but the register takes the second write's data, because each passing frame rewrites the node's field registers and the ``core_clk`` side copies them only when it starts.", medium, "Open. A copy of the fields taken at the request, on the ring side, would fix it. At the rated clocks the ``core_clk`` side copies the fields long before the next frame.", "Probe in run ``mutants-2``, not in the bench because it fails"
