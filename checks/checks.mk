@@ -33,6 +33,12 @@ check-bad:
 	  else echo "FAIL $$check, see $(CHECKS)/$$check.log"; status=1; fi; \
 	done; exit $$status
 
+# CONFIGURATIONS
+# The sign-off configuration of each level whose budgets and drop the checks read. The
+# ECO databases are checked with their own (make check-all-eco).
+CHECK_SLICE_NAME ?= tcu_slice
+CHECK_TOP_NAME   ?= tcu_top
+
 # STAGE UNDER CHECK
 # Each level is checked at its latest stage that has a database. Extracted parasitics are
 # used once both levels are final, and placement estimates until then.
@@ -172,7 +178,7 @@ check-budgets: $(FLAT_INPUTS)
 	  $(call flat_session,port_budgets.tcl,$(FLAT_ENV) SDC=constraints/tcu_top_$$mode.sdc,$$mode,$$corner,$(CHECKS)/flat,$(CHECKS)/flat/ports_$${mode}_$$corner.log) \
 	    || { tail -20 $(CHECKS)/flat/ports_$${mode}_$$corner.log; exit 1; }; \
 	done; done
-	$(PYTHON) checks/port_budgets.py --config signoff/tcu_slice.toml \
+	$(PYTHON) checks/port_budgets.py --config signoff/$(CHECK_SLICE_NAME).toml \
 	  $(foreach mode,func shift,$(foreach corner,SS FF,$(mode)=$(CHECKS)/flat/ports_$(mode)_$(corner).tsv))
 
 # A slice clock branch of twelve delay cells, and a top path of twenty into every slice.
@@ -208,7 +214,8 @@ check-channel-bad:
 # IR DROP OF BOTH LEVELS
 # The reports come from whole sign-off runs, which this target does not start.
 check-ir:
-	$(PYTHON) checks/ir_share.py --slice $(BUILD)/signoff/tcu_slice/report.json --top $(BUILD)/signoff/tcu_top/report.json
+	$(PYTHON) checks/ir_share.py --slice $(BUILD)/signoff/$(CHECK_SLICE_NAME)/report.json \
+	  --top $(BUILD)/signoff/$(CHECK_TOP_NAME)/report.json
 
 check-ir-bad:
 	@mkdir -p $(CHECKS)/bad
