@@ -50,7 +50,7 @@ set_input_delay {*}$core -min -40 $drain_in
 
 set drain_out [get_ports {drn_data[*] drn_valid drn_last}]
 set_output_delay {*}$core -max 440 $drain_out
-set_output_delay {*}$core -min 0 $drain_out
+set_output_delay {*}$core -min -20 $drain_out
 
 # RING_CLK: RING
 set ring_in [get_ports {ring_in_data[*] ring_in_valid ring_in_sof}]

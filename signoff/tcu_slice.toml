@@ -45,7 +45,7 @@ input_ns = [-0.040, 0.400]
 name = "drn_*"
 modes = ["func"]
 input_ns = [-0.040, 0.400]
-output_ns = [0.0, 0.440]
+output_ns = [-0.020, 0.440]
 
 [[timing.port]]
 name = "ring_in_*"
