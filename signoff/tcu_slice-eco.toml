@@ -1,0 +1,138 @@
+# Made by eco/eco_configs.py from signoff/tcu_slice.toml, which is the one to edit.
+include = "signoff/tcu_slice.limits.toml"
+name = "tcu_slice-eco"
+design = "designs/tcu_slice-eco.json"
+
+[files]
+synth = "build/tcu_slice-eco/synth/synth.v"
+def = "build/tcu_slice-eco/final/final.def"
+gds = "build/tcu_slice-eco/final/final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tcu_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tcu_slice_shift.sdc"]
+
+# PORT BUDGETS
+# One set for all four placed slices, counted from the slice's mean clock arrival. The
+# top adds only wire ahead of the core_clk inputs and its registers may run 40 ps early.
+
+[[timing.port]]
+name = "src_*"
+modes = ["func"]
+input_ns = [-0.040, 0.480]
+
+[[timing.port]]
+name = "ts_value*"
+modes = ["func"]
+input_ns = [-0.040, 0.400]
+
+[[timing.port]]
+name = "cap_run"
+modes = ["func"]
+input_ns = [-0.040, 0.400]
+
+[[timing.port]]
+name = "drn_*"
+modes = ["func"]
+input_ns = [-0.040, 0.400]
+output_ns = [-0.020, 0.440]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["func"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through the slice's own two-stage reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode holds both synchronized resets released in shift, so the raw resets reach only the clear pins of the synchronizers and no scan flop"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request"]
+reason = "ring node request to core_clk, a level of the four-phase handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.acknowledge", "u_ring_node.alive"]
+reason = "acknowledge of the four-phase handshake, and the flag that the core_clk side is out of reset, back to ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.opcode_write", "u_ring_node.address", "u_ring_node.write_data"]
+reason = "request fields, which change only with bytes 1 to 6 of a later frame, at least 15 ring cycles after the request rises, and are taken in core_clk on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.response_status", "u_ring_node.response_data"]
+reason = "response fields, loaded with the acknowledge's rise and held until the next request, which waits for the acknowledge to fall; taken in ring_clk on the synchronized acknowledge"
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# The specification sets the drop limit at the slow corner's 0.63 V, where a macro's fixed
+# power draws the most current.
+[power]
+corner = "SS"
+
+# FROZEN
+[frozen]
+start = "build/tcu_slice/final/final.def"
+keep = ["outline", "pins", "pin_order", "placement"]
+# The frozen slice held bits 31 and 30 of the ring node's response data at zero with two
+# gates, because no register used those bits. The exclude words use them, so the ECO
+# takes the two gates out and drives the bits from the read data.
+except = ["_22597_", "_22598_"]
+reason = "the two gates that held response data bits 31 and 30 at zero give way to the read data"
+
+# The specification's share of the frozen slice's cells that the change may touch.
+[[goal]]
+figure = "eco_touched_cells"
+value = "cells_added + cells_removed + cells_resized + cells_moved"
+max = 794
