@@ -1,0 +1,407 @@
+# MASTERS
+set inv   INVx1_ASAP7_75t_R
+set and2  AND2x2_ASAP7_75t_R
+set and4  AND4x1_ASAP7_75t_R
+set and5  AND5x1_ASAP7_75t_R
+set nand2 NAND2x1_ASAP7_75t_R
+set nand3 NAND3x1_ASAP7_75t_R
+set nor2  NOR2x1_ASAP7_75t_R
+set nor3  NOR3x1_ASAP7_75t_R
+set or2   OR2x2_ASAP7_75t_R
+set oai22 OAI22x1_ASAP7_75t_R
+set ao31  AO31x2_ASAP7_75t_R
+
+# The compare has little time, so its path takes the fast threshold.
+set inv_fast   INVx2_ASAP7_75t_SL
+set aoi22_fast AOI22x1_ASAP7_75t_SL
+set nand2_fast NAND2x1_ASAP7_75t_SL
+set nor2_fast  NOR2x1_ASAP7_75t_SL
+set ao31_fast  AO31x2_ASAP7_75t_SL
+
+set flop_clock [dict create]
+
+proc flop { key domain reason } {
+  set inst [new_flop $key $reason]
+  dict set ::flop_clock [$inst getName] $domain
+  return $inst
+}
+
+proc own_qn { inst } {
+  return [[$inst findITerm QN] getNet]
+}
+
+# Gates that drove only a pin taken over by the edit are removed, back to live logic.
+proc sweep { net reason } {
+  if { [llength [$net getBTerms]] > 0 } {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      return
+    }
+  }
+  set source [driver $net]
+  if { $source == "" } {
+    odb::dbNet_destroy $net
+    return
+  }
+  set inst [$source getInst]
+  if { [[$inst getMaster] isSequential] } {
+    return
+  }
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+      lappend inputs [$iterm getNet]
+      mark [$iterm getNet]
+    }
+  }
+  note removed [$inst getName] [[$inst getMaster] getName] $reason
+  mark $net
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    sweep $input $reason
+  }
+}
+
+# FROZEN REGISTERS
+set request_n [qn u_ring_node.reg_req]
+set write_n [qn u_ring_node.reg_write]
+for { set bit 0 } { $bit < 8 } { incr bit } {
+  set address_n($bit) [qn "u_ring_node.reg_addr\[$bit\]"]
+}
+set run_port_n [qn run_port]
+for { set bit 0 } { $bit < 3 } { incr bit } {
+  set stop_hold_n($bit) [qn "stop_hold\[$bit\]"]
+}
+
+# RESET
+# The registers take core_reset_n, which is test_mode or the second stage of the reset
+# synchronizer. Its tree is found by simulating that gate and the buffers after it, and
+# the nets of both polarities nearest the register decode are used.
+set stage_net [qn u_core_reset_sync.second_stage]
+set mode_net [[$block findBTerm test_mode] getNet]
+set in_reset [simulate [dict create [$mode_net getName] 0 [$stage_net getName] 1] 24]
+set released [simulate [dict create [$mode_net getName] 0 [$stage_net getName] 0] 24]
+set test [simulate [dict create [$mode_net getName] 1 [$stage_net getName] 1] 24]
+set reset_nets(high) {}
+set reset_nets(low) {}
+dict for {name value} $in_reset {
+  if { ![dict exists $released $name] || ![dict exists $test $name] } {
+    continue
+  }
+  set pattern "$value[dict get $released $name][dict get $test $name]"
+  if { $pattern == "100" } {
+    lappend reset_nets(high) $name
+  } elseif { $pattern == "011" } {
+    lappend reset_nets(low) $name
+  }
+}
+
+set decode_point [mean_point [list [centre [register u_ring_node.reg_req]] [centre [register u_ring_node.reg_write]] \
+  [centre [register "u_ring_node.reg_addr\[0\]"]]]]
+foreach polarity {high low} {
+  set best ""
+  set best_distance 1e12
+  foreach name $reset_nets($polarity) {
+    set source [driver [$block findNet $name]]
+    if { $source == "" } {
+      continue
+    }
+    set gap [distance $decode_point [centre [$source getInst]]]
+    if { $gap < $best_distance } {
+      set best $name
+      set best_distance $gap
+    }
+  }
+  if { $best == "" } {
+    utl::error ECO 101 "no reset net of polarity $polarity"
+  }
+  set reset($polarity) [$block findNet $best]
+  utl::info ECO 102 "reset active $polarity from $best, [llength $reset_nets($polarity)] such nets"
+}
+
+# DECODE
+set idle [cell $and4 eco_capture_idle "capture stopped" \
+  [list A $run_port_n B $stop_hold_n(0) C $stop_hold_n(1) D $stop_hold_n(2)]]
+set busy [cell $inv eco_capture_busy "capture running" [list A $idle]]
+set exclude_high [cell $and5 eco_hit_exclude_high "address bits 7 to 4 and 1 low" \
+  [list A $address_n(7) B $address_n(6) C $address_n(5) D $address_n(4) E $address_n(1)]]
+set exclude_low [cell $nor2 eco_hit_exclude_low "address bits 3 and 2 high" \
+  [list A $address_n(3) B $address_n(2)]]
+set hit_exclude [cell $and2 eco_hit_exclude "address 0x0C or 0x0D" [list A $exclude_high B $exclude_low]]
+set address_0 [cell $inv eco_address_0 "address bit 0" [list A $address_n(0)]]
+set write_request [cell $nor2 eco_write_request "write request" [list A $request_n B $write_n]]
+set reg_write [cell $inv eco_reg_write "write opcode" [list A $write_n]]
+set read_request [cell $nor2 eco_read_request "read request" [list A $request_n B $reg_write]]
+set reg_req [cell $inv eco_reg_req "request" [list A $request_n]]
+
+# RING NODE WRITE DATA
+# Bits 30 and 31 of the write data had no load before the exclude registers and were
+# never built. They take byte 6 of the frame on ring_clk and cross with the other bits.
+for { set bit 0 } { $bit < 5 } { incr bit } {
+  set position_n($bit) [qn "u_ring_node.next_position\[$bit\]"]
+}
+set position_6 [cell $nor3 eco_byte_6_valid "frame byte 6, valid and position bits 2 and 1" \
+  [list A [qn u_ring_node.in_valid] B $position_n(2) C $position_n(1)]]
+set byte_6 [cell $and5 eco_byte_6 "frame byte 6" \
+  [list A $position_6 B [qn u_ring_node.in_sof] C $position_n(4) D $position_n(3) E $position_n(0)]]
+set byte_6_n [cell $inv eco_byte_6_n "frame byte 6" [list A $byte_6]]
+
+set request_alive [cell $nor2 eco_start_request "alive and request" \
+  [list A [qn u_ring_node.alive] B [qn u_ring_node.u_request_sync.q]]]
+set start_n [cell $nand3 eco_start_n "handshake start" \
+  [list A $request_alive B [qn u_ring_node.awaiting] C [qn u_ring_node.acknowledge]]]
+set start [cell $inv eco_start "handshake start" [list A $start_n]]
+
+foreach bit {30 31} {
+  set frame_flop [flop "u_ring_node.write_data\[$bit\]" ring_clk "write data bit $bit, ring side"]
+  dict set anchors [$frame_flop getName] [register "u_ring_node.write_data\[29\]"]
+  set in_data_n [qn "u_ring_node.in_data\[[expr {$bit - 24}]\]"]
+  set next [cell $oai22 eco_write_data_d_$bit "write data bit $bit, ring side" \
+    [list A1 $byte_6_n A2 $in_data_n B1 $byte_6 B2 [own_qn $frame_flop]]]
+  connect [$frame_flop findITerm D] $next
+
+  set word_flop [flop "u_ring_node.reg_wdata\[$bit\]" core_clk "write data bit $bit, core side"]
+  dict set anchors [$word_flop getName] [register "u_ring_node.reg_wdata\[29\]"]
+  set next [cell $oai22 eco_reg_wdata_d_$bit "write data bit $bit, core side" \
+    [list A1 $start_n A2 [own_qn $frame_flop] B1 $start B2 [own_qn $word_flop]]]
+  connect [$word_flop findITerm D] $next
+  set write_data_n($bit) [own_qn $word_flop]
+}
+for { set bit 0 } { $bit < 30 } { incr bit } {
+  set write_data_n($bit) [qn "u_ring_node.reg_wdata\[$bit\]"]
+}
+
+# EXCLUDE REGISTERS
+# Each bit loads the write data or holds, and reset clears it: D = load & data | hold & Q.
+# Both bits of a field go beside the context register that they are compared with,
+# because the compare has to reach the summary valid gate within the cycle.
+set write_select_n [cell $nand3 eco_write_exclude_n "write to an exclude register, capture stopped" \
+  [list A $write_request B $idle C $hit_exclude]]
+set write_value_n [cell $or2 eco_write_value_n "write EXCL_VALUE" [list A $write_select_n B $address_0]]
+set write_mask_n [cell $or2 eco_write_mask_n "write EXCL_MASK" [list A $write_select_n B $address_n(0)]]
+
+proc context_n { field_bit } {
+  set source [expr {$field_bit / 8}]
+  set bit [expr {8 + $field_bit % 8}]
+  return [qn "g_source\[$source\].u_summarizer.detail_payload\[$bit\]"]
+}
+
+foreach field {value mask} enable_n [list $write_value_n $write_mask_n] {
+  set load_n [cell $or2 eco_${field}_load_n "EXCL_[string toupper $field] load" [list A $reset(high) B $enable_n]]
+  set hold_n [cell $nand2 eco_${field}_hold_n "EXCL_[string toupper $field] hold" [list A $reset(low) B $enable_n]]
+  for { set bit 0 } { $bit < 32 } { incr bit } {
+    set field_flop [flop "u_regs.exclude_${field}\[$bit\]" core_clk "EXCL_[string toupper $field] bit $bit"]
+    set next [cell $oai22 eco_${field}_d_$bit "EXCL_[string toupper $field] bit $bit" \
+      [list A1 $load_n A2 $write_data_n($bit) B1 $hold_n B2 [own_qn $field_flop]]]
+    connect [$field_flop findITerm D] $next
+    set ${field}_n($bit) [own_qn $field_flop]
+    set beside [[driver [context_n $bit]] getInst]
+    dict set anchors [$field_flop getName] $beside
+    dict set anchors eco_${field}_d_$bit $beside
+  }
+}
+
+# READ DATA
+# The exclude word joins the frozen read data by one gate ahead of each response bit.
+set read_select_n [cell $nand2 eco_read_exclude_n "read of an exclude register" \
+  [list A $read_request B $hit_exclude]]
+set read_value_n [cell $or2 eco_read_value_n "read EXCL_VALUE" [list A $read_select_n B $address_0]]
+set read_mask_n [cell $or2 eco_read_mask_n "read EXCL_MASK" [list A $read_select_n B $address_n(0)]]
+
+for { set bit 0 } { $bit < 32 } { incr bit } {
+  set word [cell $oai22 eco_read_word_$bit "exclude word bit $bit" \
+    [list A1 $read_value_n A2 $value_n($bit) B1 $read_mask_n B2 $mask_n($bit)]]
+  if { $bit < 30 } {
+    set pin [d_pin "u_regs.response_data\[$bit\]"]
+    set frozen_data [$pin getNet]
+    set next [cell $or2 eco_response_d_$bit "response data bit $bit" [list A $frozen_data B $word]]
+    connect $pin $next
+  } else {
+    set response_flop [flop "u_regs.response_data\[$bit\]" core_clk "response data bit $bit"]
+    dict set anchors [$response_flop getName] [register "u_regs.response_data\[29\]"]
+    set hold [cell $nor2 eco_response_hold_$bit "response data bit $bit" \
+      [list A $reg_req B [own_qn $response_flop]]]
+    set next [cell $or2 eco_response_d_$bit "response data bit $bit" [list A $word B $hold]]
+    connect [$response_flop findITerm D] $next
+    set response_n($bit) [own_qn $response_flop]
+  }
+}
+
+# REFUSAL
+set pin [d_pin u_regs.response_refused]
+set next [cell $ao31 eco_refused_d "write to an exclude register refused during capture" \
+  [list A1 $write_request A2 $hit_exclude A3 $busy B [$pin getNet]]]
+connect $pin $next
+
+# RING NODE RESPONSE DATA
+# Bits 30 and 31 took a constant zero from the register file. They now load its read
+# data at finish, as the other bits do, and their old input gates are swept.
+set finish [cell $nor2 eco_finish "handshake finish" \
+  [list A [qn u_ring_node.awaiting] B [qn u_regs.reg_ack]]]
+set finish_load_n [cell $nand2 eco_finish_read_n "finish of a read" [list A $finish B $write_n]]
+foreach bit {30 31} {
+  set response_flop [register "u_ring_node.response_data\[$bit\]"]
+  set pin [$response_flop findITerm D]
+  set frozen_data [$pin getNet]
+  set next [cell $oai22 eco_ring_response_d_$bit "ring node response bit $bit" \
+    [list A1 $finish_load_n A2 $response_n($bit) B1 $finish B2 [own_qn $response_flop]]]
+  connect $pin $next
+  sweep $frozen_data "ring node response bit $bit, constant before"
+}
+
+# SUMMARY VALID GATES
+# The summary valid leaves each message register by exactly one pin whose fanout reaches
+# only the summary allocator. The gate goes on that pin, and the detailed side keeps the
+# frozen net. The register gives the inverted valid, so the gate passes an inverted
+# valid that an excluded record forces high.
+proc fanout_side { inst } {
+  set sides [dict create]
+  set seen [dict create]
+  set front [list $inst]
+  for { set depth 0 } { $depth < 16 && $front != {} } { incr depth } {
+    set next {}
+    foreach cell $front {
+      foreach iterm [$cell getITerms] {
+        if { ![$iterm isOutputSignal] || [$iterm getNet] == "NULL" } {
+          continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          if { ![$load isInputSignal] } {
+            continue
+          }
+          set target [$load getInst]
+          if { [dict exists $seen [$target getName]] } {
+            continue
+          }
+          dict set seen [$target getName] 1
+          if { [[$target getMaster] isSequential] || [[$target getMaster] isBlock] } {
+            if { [[$load getMTerm] getName] == "SI" } {
+              continue
+            }
+            set name [register_key [$target getName]]
+            if { [string match u_summary_alloc.* $name] } {
+              dict set sides summary 1
+            } elseif { [string match u_detail_alloc.* $name] } {
+              dict set sides detail 1
+            } else {
+              dict set sides other 1
+            }
+          } else {
+            lappend next $target
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return [lsort [dict keys $sides]]
+}
+
+# The nearest two of a set of {name point} are joined first, and so on.
+proc nearest_pairs { points } {
+  set pairs {}
+  while { [llength $points] > 1 } {
+    set best {}
+    set best_distance 1e12
+    for { set i 0 } { $i < [llength $points] } { incr i } {
+      for { set j [expr {$i + 1}] } { $j < [llength $points] } { incr j } {
+        set gap [distance [lindex $points $i 1] [lindex $points $j 1]]
+        if { $gap < $best_distance } {
+          set best [list $i $j]
+          set best_distance $gap
+        }
+      }
+    }
+    lassign $best i j
+    set first [lindex $points $i]
+    set second [lindex $points $j]
+    lappend pairs [list [lindex $first 0] [lindex $second 0] \
+      [mean_point [list [lindex $first 1] [lindex $second 1]]]]
+    set points [lreplace [lreplace $points $j $j] $i $i]
+  }
+  return $pairs
+}
+
+for { set source 0 } { $source < 4 } { incr source } {
+  set valid_n [qn "g_source\[$source\].u_summarizer.message_valid"]
+  set gate_pin ""
+  foreach iterm [$valid_n getITerms] {
+    if { ![$iterm isInputSignal] || [[$iterm getMTerm] getName] == "SI" } {
+      continue
+    }
+    # A hold buffer on the scan path reaches only scan inputs, and so no side.
+    set side [fanout_side [$iterm getInst]]
+    if { $side == "" } {
+      continue
+    }
+    if { $side == "summary" } {
+      if { $gate_pin != "" } {
+        utl::error ECO 103 "source $source: more than one summary load on [$valid_n getName]"
+      }
+      set gate_pin $iterm
+    } elseif { $side != "detail" } {
+      utl::error ECO 104 "source $source: [pin_label $iterm] reaches $side"
+    }
+  }
+  if { $gate_pin == "" } {
+    utl::error ECO 105 "source $source: no summary load on [$valid_n getName]"
+  }
+
+  # Bit b mismatches when its mask bit is set and the context bit differs from the value
+  # bit. The gates of each bit stand beside its context register, and the bits are joined
+  # in pairs and quads of near neighbours, so that each long wire carries one signal.
+  set field_points {}
+  for { set bit 0 } { $bit < 8 } { incr bit } {
+    set field_bit [expr {8 * $source + $bit}]
+    set context_n [context_n $field_bit]
+    set context_flop [[driver $context_n] getInst]
+    set tag ${source}_$bit
+    set context [cell $inv_fast eco_context_$tag "source $source context bit $bit" [list A $context_n]]
+    set value [cell $inv eco_value_$tag "source $source value bit $bit" [list A $value_n($field_bit)]]
+    set when_high [cell $nor2 eco_mismatch_high_$tag "source $source bit $bit mismatches a high context bit" \
+      [list A $mask_n($field_bit) B $value]]
+    set when_low [cell $nor2 eco_mismatch_low_$tag "source $source bit $bit mismatches a low context bit" \
+      [list A $mask_n($field_bit) B $value_n($field_bit)]]
+    set match($bit) [cell $aoi22_fast eco_match_$tag "source $source context bit $bit matches" \
+      [list A1 $context A2 $when_high B1 $context_n B2 $when_low]]
+    set mask_clear($bit) $mask_n($field_bit)
+    foreach name [list eco_context_$tag eco_value_$tag eco_mismatch_high_$tag eco_mismatch_low_$tag eco_match_$tag] {
+      dict set anchors $name $context_flop
+    }
+    lappend field_points [list $bit [centre $context_flop]]
+  }
+
+  set pair_points {}
+  set index 0
+  foreach pair [nearest_pairs $field_points] {
+    lassign $pair a b point
+    set tag ${source}_$index
+    set pair_mismatch($index) [cell $nand2_fast eco_pair_mismatch_$tag "source $source bits $a and $b, a mismatch" \
+      [list A $match($a) B $match($b)]]
+    set pair_clear($index) [cell $and2 eco_pair_clear_$tag "source $source mask bits $a and $b clear" \
+      [list A $mask_clear($a) B $mask_clear($b)]]
+    lappend pair_points [list $index $point]
+    incr index
+  }
+  set quads {}
+  set quad_clear {}
+  set index 0
+  foreach quad [nearest_pairs $pair_points] {
+    lassign $quad a b point
+    set tag ${source}_$index
+    lappend quads [cell $nor2_fast eco_quad_match_$tag "source $source pairs $a and $b match" \
+      [list A $pair_mismatch($a) B $pair_mismatch($b)]]
+    lappend quad_clear [cell $and2 eco_quad_clear_$tag "source $source pairs $a and $b masks clear" \
+      [list A $pair_clear($a) B $pair_clear($b)]]
+    incr index
+  }
+  set mask_on [cell $nand2 eco_mask_on_$source "source $source mask nonzero" \
+    [list A [lindex $quad_clear end-1] B [lindex $quad_clear end]]]
+  set gated [cell $ao31_fast eco_summary_gate_$source "source $source summary valid gate at [pin_label $gate_pin]" \
+    [list A1 [lindex $quads 0] A2 [lindex $quads 1] A3 $mask_on B $valid_n]]
+  dict set anchors eco_summary_gate_$source [$gate_pin getInst]
+  connect $gate_pin $gated
+}
