@@ -301,21 +301,56 @@ runs/tcu_top_final.png: $(TOP)/final/final.odb
 	  openroad -exit -no_init flow/tcu_top/save_image.tcl > $(TOP)/final/image.log 2>&1
 
 # SIGNOFF
-# Both levels from a clean checkout to GDS, the whole sign-off run of each (the slice
-# first, since the top's levels check reads its verdict), and the own checks. The own
-# checks run whatever the verdicts, so that every miss is seen. SIGNOFF_ARGS=--record
-# renews the runs' record (runs/signoff.csv) with each level's figures.
+# Both levels from a clean checkout to GDS, frozen and with the ECO, the whole sign-off
+# run of all four configurations, and the own checks on both pairs of databases. Each
+# slice is judged before its top, since the top's levels and power checks read the
+# slice's verdict and power. The two pairs run side by side, with the databases held as
+# built. The own checks run whatever the verdicts, so that every miss is seen.
+# SIGNOFF_ARGS=--record renews the runs' record (runs/signoff.csv), and --release applies
+# the release bars.
 SIGNOFF_ARGS ?=
+SIGNOFF_DATABASES = $(SLICE)/final/final.odb $(SLICE)/abstract/tcu_slice.lef $(TOP)/final/final.odb \
+  $(TOP)/final/final.gds $(SLICE_ECO)/final/final.odb $(SLICE_ECO)/abstract/tcu_slice.lef $(TOP_ECO)/final/final.odb
+SIGNOFF_HELD      = $(foreach file,$(SIGNOFF_DATABASES),-o $(file))
 
-.PHONY: signoff signoff-top
+.PHONY: signoff signoff-top signoff-slice-eco signoff-top-eco signoff-frozen signoff-eco check-all-eco xcheck-eco
 signoff-top: $(TOP)/final/final.odb
 	signoff run -j $(NUM_CORES) $(SIGNOFF_ARGS) signoff/tcu_top.toml
 
-signoff: $(SLICE)/final/final.odb $(TOP)/final/final.odb
+signoff-slice-eco: $(SLICE_ECO)/final/final.odb
+	signoff run -j $(NUM_CORES) $(SIGNOFF_ARGS) signoff/tcu_slice-eco.toml
+
+signoff-top-eco: $(TOP_ECO)/final/final.odb
+	signoff run -j $(NUM_CORES) $(SIGNOFF_ARGS) signoff/tcu_top-eco.toml
+
+signoff-frozen:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-slice || status=1; \
-	$(MAKE) --no-print-directory signoff-top || status=1; \
-	$(MAKE) --no-print-directory check-all || status=1; \
+	$(MAKE) --no-print-directory $(SIGNOFF_HELD) signoff-slice || status=1; \
+	$(MAKE) --no-print-directory $(SIGNOFF_HELD) signoff-top || status=1; \
+	exit $$status
+
+signoff-eco:
+	@status=0; \
+	$(MAKE) --no-print-directory $(SIGNOFF_HELD) signoff-slice-eco || status=1; \
+	$(MAKE) --no-print-directory $(SIGNOFF_HELD) signoff-top-eco || status=1; \
+	exit $$status
+
+# The own checks on the ECO databases, with the ECO configurations' budgets and drops.
+check-all-eco:
+	$(MAKE) --no-print-directory check-all SLICE=$(SLICE_ECO) TOP=$(TOP_ECO) CHECKS=$(BUILD)/checks-eco \
+	  CHECK_SLICE_NAME=tcu_slice-eco CHECK_TOP_NAME=tcu_top-eco \
+	  CHECK_KEEP="$(SLICE_ECO)/final/final.odb $(TOP_ECO)/final/final.odb"
+
+# The four-state check on the patched RTL.
+xcheck-eco: $(ECO)/sources.done
+	$(MAKE) --no-print-directory xcheck XCHECK=$(BUILD)/xcheck-eco XCHECK_RTL="$(call design_files,tcu_top-eco)"
+
+signoff: $(SIGNOFF_DATABASES)
+	@status=0; \
+	$(MAKE) --no-print-directory -j 2 -k signoff-frozen signoff-eco || status=1; \
+	$(MAKE) --no-print-directory $(SIGNOFF_HELD) check-all || status=1; \
+	$(MAKE) --no-print-directory $(SIGNOFF_HELD) check-all-eco || status=1; \
+	$(MAKE) --no-print-directory $(SIGNOFF_HELD) xcheck xcheck-eco || status=1; \
 	exit $$status
 
 # CI
@@ -323,7 +358,7 @@ signoff: $(SLICE)/final/final.odb $(TOP)/final/final.odb
 # checks and equivalence, the top through placement with its early sign-off run, and the
 # bad inputs of the own checks.
 .PHONY: ci-bench-slice ci-bench-top ci-top
-test: ci-slice ci-bench-slice ci-bench-top ci-top check-bad xcheck
+test: ci-slice ci-bench-slice ci-bench-top ci-top check-bad xcheck eco-bench-slice eco-bench-top
 
 # The top is placed on the placed slice's views, in a build folder of its own, so that CI
 # needs no routed slice and leaves the routed top alone.
@@ -338,3 +373,7 @@ ci-bench-top:
 	signoff run signoff/tcu_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/tcu_top
 
 FORCE:
+
+# EXCLUDE FILTER ECO
+include eco/eco.mk
+include eco/layout.mk
