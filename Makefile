@@ -296,7 +296,7 @@ runs/tcu_slice_final.png: $(SLICE)/final/final.odb
 	IN_DEF=$(SLICE)/final/picture.def OUT_IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init flow/scripts/save_image.tcl > $(SLICE)/final/image.log 2>&1
 
-runs/tcu_top_final.png: $(TOP)/final/final.odb
+runs/tcu_top_final.png: $(TOP)/final/final.gds
 	IN_DEF=$(TOP)/final/final.def SLICE_LEF=$(TOP)/abstract/tcu_slice.lef OUT_IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init flow/tcu_top/save_image.tcl > $(TOP)/final/image.log 2>&1
 
@@ -309,12 +309,12 @@ runs/tcu_top_final.png: $(TOP)/final/final.odb
 # SIGNOFF_ARGS=--record renews the runs' record (runs/signoff.csv), and --release applies
 # the release bars.
 SIGNOFF_ARGS ?=
-SIGNOFF_DATABASES = $(SLICE)/final/final.odb $(SLICE)/abstract/tcu_slice.lef $(TOP)/final/final.odb \
-  $(TOP)/final/final.gds $(SLICE_ECO)/final/final.odb $(SLICE_ECO)/abstract/tcu_slice.lef $(TOP_ECO)/final/final.odb
+SIGNOFF_DATABASES = $(SLICE)/final/final.odb $(SLICE)/abstract/tcu_slice.lef $(TOP)/final/final.gds \
+  $(SLICE_ECO)/final/final.odb $(SLICE_ECO)/abstract/tcu_slice.lef $(TOP_ECO)/final/final.odb
 SIGNOFF_HELD      = $(foreach file,$(SIGNOFF_DATABASES),-o $(file))
 
 .PHONY: signoff signoff-top signoff-slice-eco signoff-top-eco signoff-frozen signoff-eco check-all-eco xcheck-eco
-signoff-top: $(TOP)/final/final.odb
+signoff-top: $(TOP)/final/final.gds
 	signoff run -j $(NUM_CORES) $(SIGNOFF_ARGS) signoff/tcu_top.toml
 
 signoff-slice-eco: $(SLICE_ECO)/final/final.odb
