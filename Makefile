@@ -280,6 +280,11 @@ signoff-slice: $(SLICE)/final/final.odb
 # The top level, with the slice as a hardened block.
 include flow/tcu_top/top.mk
 
+# EXCLUDE FILTER ECO
+# The patched sources, the ECO of the routed slice and the top's ECO database.
+include eco/eco.mk
+include eco/layout.mk
+
 # OWN CHECKS
 # The targets that the sign-off command does not measure.
 include checks/checks.mk
@@ -374,6 +379,3 @@ ci-bench-top:
 
 FORCE:
 
-# EXCLUDE FILTER ECO
-include eco/eco.mk
-include eco/layout.mk
