@@ -28,7 +28,7 @@ scan                ``scan_en``, ``test_mode``, ``scan_in[23:0]``,              
 power               ``VDD``, ``VSS``                                                    M9 mesh
 ==================  ====================================================  ============  ============================
 
-The block is built for the port delays in TAMPERE-TCU plan, section Targets. Each source record goes straight into the slice's port register, and ``trig_in`` into a register at the foot. The port delays count from the mean clock arrival at the block's registers, and the clusters must be balanced to that arrival. That arrival lies within 595 ps of the ``core_clk`` port, and the Liberty view of the final layout gives the real figure.
+The block is built for the port delays in TAMPERE-TCU plan, section Targets. Each source record goes straight into the slice's port register, and ``trig_in`` into a register at the foot. The port delays count from the mean clock arrival at the block's registers, and the clusters must be balanced to that arrival. In flat timing of the final layouts the slices' registers arrive on average 303 to 305 ps after the ``core_clk`` port at SS and 187 to 190 ps at FF, and the top's own registers about 29 ps later at SS. The top's Liberty view carries the same tree, so a timer that reads it with propagated clocks sees the real arrival.
 
 Clocks and resets
 -----------------
@@ -73,7 +73,16 @@ Chains     Owner          Clock
 23         ``tcu_top``    ``ring_clk``
 =========  =============  ============
 
-In ``shift`` both clocks run at 10 ns, ``test_mode`` is high and holds the synchronized resets released, and ``scan_en`` is high. In functional mode both are low and the scan outputs carry no meaning. The chain lengths are known once the chains are stitched in the layout.
+In ``shift`` both clocks run at 10 ns, ``test_mode`` is high and holds the synchronized resets released, and ``scan_en`` is high. In functional mode both are low and the scan outputs carry no meaning. The chains are stitched by location in the layout, and their lengths in the frozen databases are as follows. The slice's ``core_clk`` chains end on an inverting scan flop, so each inverts the data an odd or even number of times as the scan shift simulation traces it.
+
+==============================  ================  ============================
+Chains                          Frozen            With the exclude filter
+==============================  ================  ============================
+slice ``core_clk`` (4 a slice)  1,262 to 1,263    see the ECO's run record
+slice ``ring_clk`` (1 a slice)  113               see the ECO's run record
+top ``core_clk`` (20 to 22)     699               699
+top ``ring_clk`` (23)           155               155
+==============================  ================  ============================
 
 Power
 -----
@@ -110,26 +119,37 @@ The grid script and the feed point list both derive the array from the die's cen
 Hand-off views
 --------------
 
-We deliver the same set of views for the frozen database and for the ECO database.
+``make handoff`` writes the views of the frozen databases to ``frozen/`` and those of the databases with the exclude filter to ``eco/``, a folder for each level, with a README of its own and a checksum for every file.
 
-==============  ================================================================
-View            Content
-==============  ================================================================
-GDS             the merged layout of ``tcu_top`` with its four slices
-LEF             the abstract of ``tcu_top``, and of ``tcu_slice`` with its pin order
-Liberty         timing models of ``tcu_top`` at the slow and the fast corner
-netlist         Verilog of ``tcu_top`` and ``tcu_slice``, with the scan chains stitched
-SPEF            extracted parasitics of each level
-SDC             the constraints of the ``func`` and ``shift`` modes, and the slice port budgets
-==============  ================================================================
+==============================  ==================================================================
+View                            Content
+==============================  ==================================================================
+GDS                             the merged layout of each level, the SRAMs as black boxes
+netlist                         Verilog of each level, with the scan chains stitched
+DEF                             the placed and routed design of each level
+SPEF                            extracted parasitics of each level, one file for every corner
+LEF                             the abstract of ``tcu_top`` and of ``tcu_slice``
+Liberty                         timing models of ``tcu_top`` and ``tcu_slice`` at SS, TT and FF
+SDC                             the sign-off constraints of each level in ``func`` and ``shift``
+pin order                       every pin of each level with its edge, layer and place
+slice port budgets              the budgets of TAMPERE-TCU timing plan as a table
+==============================  ==================================================================
 
-The run records of each database come with the views. The ECO database keeps the frozen outline, pins and macro placement, and its LEF is the same as the frozen one.
+- The extraction rules of the kit have one corner, so one SPEF serves SS, TT and FF.
+- The Liberty views were written one corner a session from the final layouts, with the clock trees propagated. They leave out exceptions given with ``-through`` or ``-to``, so they can be a little tighter than the SDC.
+- The SRAMs have a typical view only, and both levels take it at every corner with a 10% derate. Every timing figure that passes an SRAM, and the SRAMs' share of the power and of the drop, rests on that view.
+- The ECO databases keep the frozen outline, pins, pin order and macro placement, and their LEFs are the same as the frozen ones.
 
 Exclude filter change
 ---------------------
 
-After sign-off the slices get an exclude filter as an ECO. Each slice node gains two ring registers, EXCL_VALUE (0x0C) and EXCL_MASK (0x0D), with one 8-bit field per source. A record's summary write is suppressed when its source's mask field is nonzero and the masked context ID (record bits [15:8]) equals the masked value. The detailed write is unchanged.
+The databases in ``eco/`` carry the exclude filter. Each slice node gains two ``core_clk`` registers with one 8-bit field per source (source i in bits 8i+7 to 8i). They are written only while capture is stopped, like the other configuration registers, and read back as written.
 
-- A zero mask field turns that source's filter off. The reset value excludes nothing, and software written for the frozen design runs unchanged.
-- An excluded record takes no summary queue slot, counts no summary drop and does not reset the source's delta.
-- The ports, the outline and the macro placement stay as they are. TAMPERE-TCU interface will give the field layout with the change.
+==========  ==============  ===========  ===============================================================
+Index       Name            Reset        Function
+==========  ==============  ===========  ===============================================================
+0x0C        EXCL_VALUE      0x00000000   context ID that a source's records are compared with
+0x0D        EXCL_MASK       0x00000000   bits of the context ID that take part, a zero field is off
+==========  ==============  ===========  ===============================================================
+
+A record of source i is excluded when mask field i is nonzero and its context ID (record bits 15 to 8) equals value field i in every bit that the mask sets. An excluded record writes no summary message, takes no summary queue slot, counts no summary drop and does not move the source's delta. Its detailed message is written as before. In the frozen databases both indices read zero and a write to them returns OK and has no effect, so software written for the frozen design runs unchanged on either. The ports, the outline, the pins and the macro placement are the same in both.

@@ -1,5 +1,5 @@
 mutants-2: directed runs for the surviving mutants, and the drain FIFO assertion
-=============================================================================
+================================================================================
 
 The mutant runs of ``slice-route-1`` left five survivors at each level. This record covers the directed runs written for them from TAMPERE-TCU interface, the proofs for those that remain, and the drain FIFO index assertion. The figures come from ``signoff run signoff/tcu_slice.toml --only lock,design,bench,coverage,mutants`` and the same for ``tcu_top``, on commit 947458b.
 
