@@ -207,3 +207,11 @@ $(TOP_ECO)/final/final.odb: $(TOP_ECO)/final/inputs.sha256
 	$(call save_stage,$(TOP_ECO_RESULTS)/6_final.odb,$(TOP_ECO_RESULTS)/6_final.sdc,$(@D),final)
 	for view in def gds v spef; do cp $(TOP_ECO_RESULTS)/6_final.$$view $(@D)/final.$$view; done
 	$(call top_eco_timing,$@,$(@D)/final.spef,$(@D))
+
+# ROOM FOR THE CHANGE
+# The free sites of the frozen slice within 15 um of each source's summary gating point.
+.PHONY: eco-room
+eco-room: $(SLICE)/final/final.odb
+	IN_ODB=$< ECO_ROOM_UM=15 OUT_REPORT=$(SLICE)/final/eco_room.rpt $(call pnr_script,flow/eco/eco_room.tcl) \
+	  > $(SLICE)/final/eco_room.log 2>&1 || { tail -5 $(SLICE)/final/eco_room.log; exit 1; }
+	@cat $(SLICE)/final/eco_room.rpt
