@@ -14,6 +14,8 @@ The checks depend on the stage files, so make remakes a stage whose inputs have 
 
     make check-all CHECK_KEEP="build/tcu_slice/route/route.odb build/tcu_top/cts/cts.odb"
 
+``make check-all-eco`` runs the same checks on the ECO databases (``build/tcu_slice-eco``, ``build/tcu_top-eco``), with the budgets and drops of the ECO's sign-off configurations, into ``build/checks-eco``.
+
 ``make check-bad`` runs every check on its bad input and passes only when each check fails with the expected message.
 
 Checks
@@ -92,7 +94,7 @@ The top's routing layers are not checked here, because sign-off's routing check 
 IR drop of both levels
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off judges the static drop of each level against its own share (2.0% in the slice, 1.0% at the top). A slice cell sees the top's drop at the slice's supply pins on top of its own, so ``ir_share.py`` adds the two ``ir_drop_pct`` figures from the whole sign-off reports (``build/signoff/tcu_slice/report.json`` and ``build/signoff/tcu_top/report.json``) and holds the sum to 3%. An early report, a missing report or a missing figure fails the check. The target does not start sign-off.
+Sign-off judges the static drop of each level against its own share (1.0% in the slice, 2.0% at the top). A slice cell sees the top's drop at the slice's supply pins on top of its own, so ``ir_share.py`` adds the two ``ir_drop_pct`` figures from the whole sign-off reports (``build/signoff/tcu_slice/report.json`` and ``build/signoff/tcu_top/report.json``) and holds the sum to 3%. An early report, a missing report or a missing figure fails the check. The target does not start sign-off.
 
 Bad inputs
 ----------
