@@ -58,7 +58,7 @@ The DRC of each slice ran on 36 of its 156 windows and that of each top on 141 o
 Release runs
 ------------
 
-After the record was written, ``signoff run --release`` was started on each of the four configurations, each with a folder of its own. Their verdict lines are in ``release-1``.
+After the record was written, ``signoff run --release`` ran on each of the four configurations, each with a folder of its own, and all four gave SIGNOFF PASS (``release-1``).
 
 Open and not checked
 --------------------

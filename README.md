@@ -8,7 +8,7 @@ The picture is the routed top of the closing run (`signoff-2`): the four slices 
 
 ## Status
 
-Release 1.0 is **signed off** at the specification's targets. The closing run `signoff-2` built the frozen and the ECO databases of both levels from a clean checkout and gave SIGNOFF PASS for `tcu_slice`, `tcu_top`, `tcu_slice-eco` and `tcu_top-eco`, with every own check passing on both pairs of databases and the four-state check passing on the frozen and the patched RTL. `signoff/pending` is empty. The release runs (`signoff run --release`) of the four configurations, started after the record was written, are in `runs/release-1.rst`.
+Release 1.0 is **signed off** at the specification's targets. The closing run `signoff-2` built the frozen and the ECO databases of both levels from a clean checkout and gave SIGNOFF PASS for `tcu_slice`, `tcu_top`, `tcu_slice-eco` and `tcu_top-eco`, with every own check passing on both pairs of databases and the four-state check passing on the frozen and the patched RTL. `signoff/pending` is empty. The release runs (`signoff run --release`) of all four configurations, made after the record on the same build, also gave SIGNOFF PASS (`runs/release-1.rst`).
 
 What is closed since the first full pass: the top's static drop (the grid now follows the bump array and sign-off feeds each bump under its pad), the M4 spacing markers at the SRAM pin edge of column 0 (the slice's M5 straps keep clear of the pin edges), the slice port budgets in all four contexts (the slice repairs its inputs' hold, the top's spine registers stand by the slice pins, and the source and drain output budgets were rederived), the surviving mutants (directed runs, and proofs for the four left), and the exclude filter ECO with its hand-off views.
 
