@@ -182,6 +182,14 @@ The ID register lives in ``ring_clk`` and answers at any time. Every other regis
 
 A node answers NO_RESPONSE without raising a request while its ``core_clk`` side is in reset or while the handshake of an earlier access has not returned to idle. The ``core_clk`` side acts only on a request that it has seen rise after its own reset ended.
 
+The status NO_RESPONSE therefore has two causes, and the outcome follows the cause:
+
+- An access whose acknowledge came late (``core_clk`` stopped, or slower than 150 MHz) executes once, later, exactly as it was sent: the same operation, address and write data, whatever frames pass the node in the meantime. It executes when ``core_clk`` runs again, and a read's data is lost.
+- An access that found its node busy with an earlier access, or its ``core_clk`` side in reset, has no effect.
+- Frames for other nodes, and frames for the same node that answer NO_RESPONSE, never change a pending access. A node decodes every frame from that frame's own bytes, so with an access pending the ID register still answers OK with the ID, a bad opcode answers BAD_OPCODE, and an access to address zero other than a read answers BAD_ADDRESS.
+
+Software that sees NO_RESPONSE cannot tell the two causes apart. It waits until ``core_clk`` runs and reads the register back.
+
 Top registers (node 0)
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -235,7 +243,7 @@ A slice register access executes at the ``core_clk`` edge at which the register 
 Resets
 ------
 
-Each level takes ``core_rst_n`` and ``ring_rst_n`` through its own reset synchronizers: assertion acts at once, and release takes effect two to three cycles of that clock later. Both resets must be held low for at least 8 ``ring_clk`` cycles (80 ns), with both clocks running. In ``shift`` mode ``test_mode`` holds both released.
+Each level takes ``core_rst_n`` and ``ring_rst_n`` through its own reset synchronizers: assertion acts at once, and release takes effect two to three cycles of that clock later. Both resets must be held low for at least 8 ``ring_clk`` cycles (80 ns) and at least 8 ``core_clk`` cycles, with both clocks running, so that with a slow ``core_clk`` the ``core_clk`` side finishes a handshake in flight before the ring side can start a new one. In ``shift`` mode ``test_mode`` holds both released.
 
 A ``core_rst_n`` alone:
 
@@ -248,7 +256,7 @@ A ``core_rst_n`` alone:
 A ``ring_rst_n`` alone:
 
 - clears every ring node; ``ring_out_valid`` is low and ``ring_in_*`` is ignored while it lasts, and frames on the ring are lost;
-- leaves capture and drain running; a ``core_clk`` access in progress completes or not, and its response is lost;
+- leaves capture and drain running; an access in flight at the reset takes effect once, exactly as it was sent, or not at all, and its response is lost;
 - gives a ring that accepts the first frame whose byte 0 arrives 3 or more ring cycles after ``ring_rst_n`` rises.
 
 After ``core_rst_n`` rises, an access whose byte 6 reaches its node 6 or more ring cycles after the release answers normally. An earlier one may answer NO_RESPONSE. After both resets the block is IDLE with the reset configuration.
