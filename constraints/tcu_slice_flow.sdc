@@ -26,9 +26,11 @@ set_max_delay 10000 -ignore_clock_latency -from $static
 set_false_path -hold -from $static
 
 # PORT ENVIRONMENT
-# The clock ports get no driving cell here, because the slice's timing views are written
-# from this file and a driver on the clock pin would be counted into every arc.
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+# The clock ports take the driving cell too, as in the sign-off modes. Its delay is derated
+# early on the port delays' reference and late on the capture clock, which cost the ring
+# inputs 2 ps of hold that repair did not see. The timing views are written from a copy
+# of this file without driving cells.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl

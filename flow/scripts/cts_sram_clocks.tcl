@@ -126,6 +126,11 @@ foreach entry $::sram_clock_pins {
     if { [lsearch -exact $leaves $net] >= 0 } {
       continue
     }
+    # The port net is left to the root buffer. With the port's driving cell the timer
+    # counts a macro on it as early as a tree net, and its slew then fails at the port.
+    if { [llength [$net getBTerms]] > 0 } {
+      continue
+    }
     foreach way [concat direct $::env(SRAM_CLOCK_BUFFERS)] {
       if { $way == "direct" } {
         $clock_pin connect $net
@@ -205,6 +210,12 @@ repair_timing_helper
 detailed_placement
 check_placement
 estimate_parasitics -placement
+
+# Repair resizes and moves the flops, which shifts their clock arrivals, so the register
+# that the port delays' reference was taken from may no longer be at the mean. The
+# constraints are read once more, so that the saved SDC counts from the repaired tree.
+read_sdc $::env(SLICE_FLOW_SDC)
+set_propagated_clock [all_clocks]
 utl::info FLW 807 [format "register spread %.1f ps after repair" [register_spread $register_clock_pins]]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -62,6 +62,9 @@ export POST_CTS_TCL         = $(TCU_SCRIPTS)/cts_sram_clocks.tcl
 export SRAM_CLOCK_LEAD      = 35
 export SRAM_CLOCK_BUFFERS   = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 
+# GLOBAL ROUTE
+export POST_GLOBAL_ROUTE_TCL = $(TCU_SCRIPTS)/grt_repair.tcl
+
 # ROUTING
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M6
