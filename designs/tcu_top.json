@@ -69,7 +69,7 @@
       "+test=ring +seed=1",
       "+test=resets +seed=1",
       "+test=handshake +seed=1",
-      "+test=gaps,window,acknowledge,drain_reset +seed=1"
+      "+test=gaps,window,acknowledge,drain_reset,ring_fields +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

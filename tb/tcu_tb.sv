@@ -15,6 +15,10 @@ module tcu_tb;
   logic ring_rst_n = 1'b1;
   bit   core_pause = 1'b0;
   int   core_steps = 0;                     // edges let through while core_pause is set
+  bit   core_stop = 1'b0;                   // holds core_clk low from the end of its cycle
+  int   core_rate_ps = 0;                   // run-time period, 0 for the one of +period_ns
+  int   core_shift_ps = 0;                  // extra low time before the next edge, taken once
+  int   rated_ps = 0;
 
   // DUT PORTS
   logic [15:0]   src_valid = '0;
@@ -107,6 +111,17 @@ module tcu_tb;
     return int'(main_random() % 32'(n));
   endfunction
 
+  function automatic void shuffle(ref int items [$]);
+    for (int i = items.size() - 1; i > 0; i--) begin
+      int j;
+      int swap;
+      j = main_below(i + 1);
+      swap = items[i];
+      items[i] = items[j];
+      items[j] = swap;
+    end
+  endfunction
+
   function automatic bit [31:0] traffic_random();
     traffic_rng = xorshift(traffic_rng);
     return traffic_rng[63:32];
@@ -130,6 +145,7 @@ module tcu_tb;
     end
     period_ps = int'(core_period * 1000.0);
     high_ps = period_ps / 2;
+    rated_ps = period_ps;
     core_period = real'(period_ps) / 1000.0;
     #0.5;
     forever begin
@@ -142,6 +158,17 @@ module tcu_tb;
       end
       if (core_pause) begin
         core_steps--;
+      end
+      if (core_stop) begin
+        wait (!core_stop);
+      end
+      if (core_shift_ps > 0) begin
+        #(real'(core_shift_ps) / 1000.0);
+        core_shift_ps = 0;
+      end
+      if (period_ps != (core_rate_ps > 0 ? core_rate_ps : rated_ps)) begin
+        period_ps = (core_rate_ps > 0) ? core_rate_ps : rated_ps;
+        high_ps = period_ps / 2;
       end
     end
   end
@@ -644,22 +671,13 @@ module tcu_tb;
       for (int k = 0; k < 4; k++) begin
         for (int b = 0; b < 2; b++) begin
           int nq;
-          int order [4];
+          int order [$];
           int bank_queue [4];
           int source_queue [4];
           int bank;
           nq = 1 + (k + round + 3 * b) % 4;
-          foreach (order[i]) begin
-            order[i] = i;
-          end
-          for (int i = 3; i > 0; i--) begin
-            int j;
-            int swap;
-            j = main_below(i + 1);
-            swap = order[i];
-            order[i] = order[j];
-            order[j] = swap;
-          end
+          order = '{0, 1, 2, 3};
+          shuffle(order);
           bank = 0;
           for (int i = 0; i < nq; i++) begin
             int size;
@@ -670,14 +688,15 @@ module tcu_tb;
             end
           end
           if (round == 2) begin
+            int scattered [$];
+
             // scatter the banks so that queues are not contiguous
-            for (int i = 3; i > 0; i--) begin
-              int j;
-              int swap;
-              j = main_below(i + 1);
-              swap = bank_queue[i];
-              bank_queue[i] = bank_queue[j];
-              bank_queue[j] = swap;
+            foreach (bank_queue[i]) begin
+              scattered.push_back(bank_queue[i]);
+            end
+            shuffle(scattered);
+            foreach (bank_queue[i]) begin
+              bank_queue[i] = scattered[i];
             end
           end
           for (int s = 0; s < 4; s++) begin
@@ -1864,6 +1883,8 @@ module tcu_tb;
     note($sformatf("%0d core resets across a drain command period", period));
   endtask
 
+`include "tcu_ring_fields_tests.sv"
+
   // MAIN
 
   initial begin : watchdog
@@ -1873,6 +1894,13 @@ module tcu_tb;
     end
     fail($sformatf("watchdog at %0.0f ns in test %s", watchdog_ns, test_name));
     $finish;
+  end
+
+  // A failing run also ends in $error, so that its exit code shows it, even after the stop at 20 errors
+  final begin
+    if (tcu_agent::errors + u_axis_check.errors > 0) begin
+      $error("%0d bench errors", tcu_agent::errors + u_axis_check.errors);
+    end
   end
 
   initial begin : main
@@ -1915,6 +1943,7 @@ module tcu_tb;
         "window":      test_window();
         "acknowledge": test_acknowledge();
         "drain_reset": test_drain_reset();
+        "ring_fields": test_ring_fields();
         default:       fail($sformatf("unknown test %s", tests[i]));
       endcase
     end
