@@ -111,16 +111,20 @@ Clock domain crossings
 
 Each ring node takes an access to its ``core_clk`` registers across the crossing with a four-phase handshake, and every signal that crosses belongs to it.
 
-===============================================  ========================  ============  ==============================================
-Signal                                           From                      Scheme        Taken by
-===============================================  ========================  ============  ==============================================
-``request``                                      ``ring_clk``              synchronizer  two-stage synchronizer
-``opcode_write``, ``address``, ``write_data``    ``ring_clk``              held data     register enabled by the synchronized request
-``acknowledge``, ``alive``                       ``core_clk``              synchronizer  two-stage synchronizer
-``response_status``, ``response_data``           ``core_clk``              held data     register enabled by the synchronized acknowledge
-===============================================  ========================  ============  ==============================================
+=============================================================  ============  ============  ================================================
+Signal                                                         From          Scheme        Taken by
+=============================================================  ============  ============  ================================================
+``request``                                                    ``ring_clk``  synchronizer  two-stage synchronizer
+``access_write``, ``access_address``, ``access_write_data``    ``ring_clk``  held data     register enabled by the synchronized request
+``acknowledge``, ``alive``                                     ``core_clk``  synchronizer  two-stage synchronizer
+``response_status``, ``response_data``                         ``core_clk``  held data     register enabled by the synchronized acknowledge
+=============================================================  ============  ============  ================================================
 
-A request and its last field leave on the same ``ring_clk`` edge. The first synchronizer stage samples the request at some ``core_clk`` edge, and the fields are taken two ``core_clk`` edges later at the earliest. The fields change only with a later frame, at least 15 ring cycles after the request rises. In the other direction the acknowledge and the response leave on one ``core_clk`` edge, and the ring side takes the response two ``ring_clk`` edges after the acknowledge is first sampled.
+The node decodes every frame into its frame registers, and at the edge that raises the request it copies the write flag, the address and the write data into the access copy, with byte 6 taken from the input register as it arrives. The ``core_clk`` side reads only the copy. The first synchronizer stage samples the request at some ``core_clk`` edge, and the copy is taken two ``core_clk`` edges later at the earliest. The copy is loaded again only by the next request, and the ring side raises that only when the handshake is idle, after the acknowledge has returned and fallen. The copy is therefore held from the request's rise until the acknowledge has returned, which makes the fields' crossing reason true by construction, and frames that pass in the meantime change only the frame registers. A ring reset drops the request without waiting for the acknowledge. It lasts at least 8 ``core_clk`` cycles, and the register blocks acknowledge at the edge after the request, so the ``core_clk`` side has finished the access in flight before a new request can rise. The proof ``tests/proofs/ring_node_fields`` shows that at every start of an access the ``core_clk`` side's fields equal those of the frame that raised the request, with both clocks free, any ring input, resets of the specified length and that acknowledge.
+
+In release 1.0 the ``core_clk`` side took the frame registers themselves, and a later frame could change them before they were taken when ``core_clk`` was stopped or slow (TAMPERE-TCU design review, row 22).
+
+In the other direction the acknowledge and the response leave on one ``core_clk`` edge, and the ring side takes the response two ``ring_clk`` edges after the acknowledge is first sampled.
 
 A bound of one ``core_clk`` period on every crossing path therefore keeps each field settled at least one destination cycle before it is taken. The bound is set with ``set_max_delay -ignore_clock_latency``, and hold across the crossing is cut with ``set_false_path -hold``. There is no clock group and no full false path between the clocks, so every crossing path keeps a bound.
 

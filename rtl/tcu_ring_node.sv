@@ -131,6 +131,21 @@ module tcu_ring_node #(
     end
   end
 
+  // ACCESS COPY
+  // Loaded as the request rises and held until the next launch, which waits for the
+  // handshake to return to idle, so later frames never reach a pending access.
+  logic        access_write;
+  logic  [7:0] access_address;
+  logic [31:0] access_write_data;
+
+  always_ff @(posedge ring_clk) begin
+    if (launch) begin
+      access_write      <= opcode_write;
+      access_address    <= address;
+      access_write_data <= {in_data, write_data[23:0]};
+    end
+  end
+
   // FRAME RESULT
   logic        waiting;             // the frame still expects the core_clk answer
   logic  [7:0] result_status;
@@ -271,13 +286,11 @@ module tcu_ring_node #(
     end
   end
 
-  // The frame registers are taken without a copy behind the request. The next frame changes
-  // them at its byte 1, at least 15 ring cycles after the request rose and long after start.
   always_ff @(posedge core_clk) begin
     if (start) begin
-      reg_write <= opcode_write;
-      reg_addr  <= address;
-      reg_wdata <= write_data;
+      reg_write <= access_write;
+      reg_addr  <= access_address;
+      reg_wdata <= access_write_data;
     end
     if (finish) begin
       response_status <= reg_status;

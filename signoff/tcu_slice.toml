@@ -98,8 +98,8 @@ reason = "acknowledge of the four-phase handshake, and the flag that the core_cl
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.opcode_write", "u_ring_node.address", "u_ring_node.write_data"]
-reason = "request fields, which change only with bytes 1 to 6 of a later frame, at least 15 ring cycles after the request rises, and are taken in core_clk on the synchronized request"
+from = ["u_ring_node.access_write", "u_ring_node.access_address", "u_ring_node.access_write_data"]
+reason = "copy of the request fields, loaded as the request rises and held until the acknowledge has returned, because the next launch waits for the handshake to return to idle, and taken in core_clk on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
