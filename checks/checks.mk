@@ -222,3 +222,36 @@ check-ir-bad:
 	@status=0; $(PYTHON) checks/ir_share.py --slice tests/cases/check_ir_bad_slice.json --top tests/cases/check_ir_bad_top.json \
 	  > $(CHECKS)/bad/ir.log 2>&1 || status=$$?; \
 	  $(call expect_fail,the IR drop check,$(CHECKS)/bad/ir.log,tests/cases/check_ir_bad.expect)
+
+# PROOFS
+# Every task runs, and each must end as listed: PASS for the design, and FAIL with a
+# counterexample for a bad input. An error, an unknown verdict, a time-out or a missing
+# sby fails the target. Each proof runs in its own folder, as its file paths are relative.
+PROOFS        := $(BUILD)/proofs
+PROOF_TIMEOUT ?= 3600
+PROOF_TASKS   := ring_node_gap/p.sby:good:PASS ring_node_gap/p.sby:bad:FAIL \
+                 drain_done/inv.sby:pdr:PASS drain_done/inv_bad.sby:pdr:FAIL \
+                 ring_node_fields/p.sby:good:PASS ring_node_fields/p.sby:bad:FAIL \
+                 ring_node_fields/p.sby:reach:PASS
+
+.PHONY: proofs
+test: proofs
+proofs:
+	@command -v sby > /dev/null || { echo "FAIL proofs: sby is not on the PATH"; exit 1; }
+	@mkdir -p $(PROOFS)
+	@status=0; for entry in $(PROOF_TASKS); do \
+	  IFS=: read -r file task expect <<< "$$entry"; \
+	  work=$(abspath $(PROOFS))/$$(dirname $$file)-$$(basename $$file .sby)-$$task; \
+	  rm -rf $$work $$work.log; begin=$$(date +%s); code=0; \
+	  ( cd tests/proofs/$$(dirname $$file) && timeout $(PROOF_TIMEOUT) sby -f -d $$work $$(basename $$file) $$task ) \
+	    > $$work.log 2>&1 || code=$$?; \
+	  seconds=$$(( $$(date +%s) - begin )); \
+	  verdict=$$(sed -n 's/.* DONE (\([A-Z]*\), rc=[0-9]*)$$/\1/p' $$work/logfile.txt 2>/dev/null | tail -1); \
+	  case "$$expect:$$code:$$verdict" in \
+	    PASS:0:PASS) result=pass ;; \
+	    FAIL:2:FAIL) if grep -q "counterexample trace" $$work/logfile.txt; then result=pass; else result=FAIL; fi ;; \
+	    *) result=FAIL ;; \
+	  esac; \
+	  echo "$$result $$file $$task: expected $$expect, got $${verdict:-no verdict} (exit $$code) in $$seconds s"; \
+	  if [ $$result = FAIL ]; then echo "  see $$work.log"; status=1; fi; \
+	done; exit $$status

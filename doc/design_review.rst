@@ -1,7 +1,7 @@
 TAMPERE-TCU design review
 =========================
 
-The plan was reviewed before design work began. The review worked concrete cases through it step by step and recomputed its budgets, and each row below is a fault that it could show with a failing case. Rows 10 to 12 come from a second reading of the plan, and rows 13 to 17 from a reading of its revised sections Power, Timing and The exclude filter after the first routed layouts. TAMPERE-TCU plan carries those seventeen fixes. Rows 18 to 21 list the logic that the surviving mutants touch, and row 22 a weakness that is still open. The last column names the bench run (``+test=NAME``) or the layout run that must show the fix, and the results are kept with the runs.
+The plan was reviewed before design work began. The review worked concrete cases through it step by step and recomputed its budgets, and each row below is a fault that it could show with a failing case. Rows 10 to 12 come from a second reading of the plan, and rows 13 to 17 from a reading of its revised sections Power, Timing and The exclude filter after the first routed layouts. TAMPERE-TCU plan carries those seventeen fixes. Rows 18 to 21 list the logic that the surviving mutants touch, and row 22 a fault of the release 1.0 ring node, which release 1.1 fixes. Rows 23 to 29 come from a reading of the plan for release 1.1 (the source pin plan, the ring node's frame fields and the exclude filter ECO on the new frozen database), and row 30 gives what the proof of the ring node's fields shows outside the specification's conditions. The last column names the bench run (``+test=NAME``) or the layout run that must show the fix, and the results are kept with the runs.
 
 .. csv-table::
    :header: "No.", "Failing case", "Severity", "Fix, or the reason for none", "Covered by"
@@ -26,6 +26,14 @@ The plan was reviewed before design work began. The review worked concrete cases
    17, "After the freeze, software rewrites the detailed map so that queue 0 owns all four banks. The drain then walks queue 0 over banks that it did not own, and the other queues' packets vanish.", medium, "Already handled by the fix of row 10: both maps are copied at capture start and the drain reads the copy.", "``+test=drain``, which rewrites the map after the freeze and during the drain"
    18, "The slice's ring reset synchronizer (``tcu_reset_sync``, ring domain) is made inactive. What a node sends during a ring reset enters the top's hop registers, which are held in reset, and the next frame reloads the node's position, selection and result.", low, "None needed. No port of the block can differ, and whether an access in flight completes is left open by the specification.", "Argument in run ``mutants-2``"
    19, "``drn_last`` of ``tcu_slice_drain`` loses its reset. It differs only at the first reset edge, and the top reads it only with ``rx_valid`` and ``command_open``, which a reset holds low.", low, "None needed.", "Argument in run ``mutants-2``"
-   20, "A byte position test of ``tcu_ring_node`` changes at bytes 3 to 6. It can differ only on an idle cycle at those bytes, which no legal frame has.", low, "None needed.", "Proof ``tests/proofs/ring_node_gap`` (run ``mutants-2``)"
+   20, "A byte position test of ``tcu_ring_node`` changes at bytes 3 to 6. It can differ only on an idle cycle at those bytes, which a stretched frame can have (TAMPERE-TCU interface, section Frames).", low, "None needed. The position holds through an idle cycle, so the valid byte that follows reloads the same field before the node copies the access at byte 6, and byte 6 enters the copy from the input register. The release 1.0 node read the fields only as the ``core_clk`` side started, so there this held only while the start came before the next frame (row 22).", "Proof ``tests/proofs/ring_node_gap`` on stretched frames. Task ``good`` shows that loads at bytes 3 to 5 that also take idle cycles give the same access copy, and task ``bad`` shows that the claim of no idle cycle at bytes 3 to 6 fails. The mutant is top mutant 98 of run ``mutants-2``."
    21, "A condition of ``tcu_capture_ctrl`` that acts when ``drain_done`` rises outside DRAINING is changed. ``drain_done`` implies DRAINING in every reachable state.", low, "None needed.", "Proof ``tests/proofs/drain_done`` (run ``mutants-2``)"
-   22, "``core_clk`` is stopped for 600 ns while two writes go to one slice node. Both answer NO_RESPONSE, but the register takes the second write's data, because each passing frame rewrites the node's field registers and the ``core_clk`` side copies them only when it starts.", medium, "Open. A copy of the fields taken at the request, on the ring side, would fix it. At the rated clocks the ``core_clk`` side copies the fields long before the next frame.", "Probe in run ``mutants-2``, not in the bench because it fails"
+   22, "``core_clk`` is stopped for 600 ns while two writes go to one slice node. Both answer NO_RESPONSE, but the register takes the second write's data, because each passing frame rewrites the node's field registers and the ``core_clk`` side copies them only when it starts.", medium, "Fixed in release 1.1. At the edge that raises the request the node copies the write flag, the address and the write data (41 ``ring_clk`` flops, byte 6 taken as it arrives), and the ``core_clk`` side takes the access from the copy. The copy changes only at the next request, which waits for the handshake to return to idle. Closed with the closing run of release 1.1, ``signoff-3``.", "``+test=ring_fields`` (``core_clk`` stopped, and at 150 down to 20 MHz with random phase, with back-to-back frames to one node and frames to every other node), and the proof ``tests/proofs/ring_node_fields``, which fails on the release 1.0 node"
+   23, "With the field loads gated by the busy state instead of a copy, ``core_clk`` runs at 50 MHz and writes A (0x04, 0x00ABCDEF) and B (0x05, 0x00123456) go to one slice node back to back. A answers NO_RESPONSE, and its handshake returns to idle while B is at byte 5. B's bytes 1 to 4 are ignored and bytes 5 and 6 load, the node is idle at byte 6 and launches, register 0x04 becomes 0x0012CDEF, and 0x05 is never written. The window opens for some phase at any ``core_clk`` from about 35 to 80 MHz, and when a stopped clock restarts during a frame.", high, "Gating the loads is rejected. The node decodes every frame whole and copies the access's fields when it raises the request, and the ``core_clk`` side reads only the copy (row 22).", "``+test=ring_fields`` at 150 down to 20 MHz with random phase and back-to-back frames to one node, and with a stopped ``core_clk`` restarted at each byte of a frame for the same node; the proof ``tests/proofs/ring_node_fields``"
+   24, "With the fields held while an access is pending, ``core_clk`` is stopped and a write to 0x31 is pending at node 2. An ID read of node 2 then answers NO_RESPONSE from the pending write's opcode and address, although the ID register answers at any time, and a bad opcode or a write to address zero answers NO_RESPONSE instead of BAD_OPCODE or BAD_ADDRESS.", medium, "The same as row 23. Every frame is decoded from its own bytes, and only the copy handed to ``core_clk`` is held.", "``+test=ring_fields``, with an ID read, a bad opcode and a write to address zero at a node with an access pending, which must answer OK with the ID, BAD_OPCODE and BAD_ADDRESS while the pending access still lands as sent"
+   25, "The fields' crossing reason in the sign-off configurations says that they change only with a later frame, at least 15 ring cycles after the request rises, which row 22 shows to be false. A second ECO for the node, made like the exclude filter's, would also have run the top's bench and equivalence on the old node, because the ECO configurations take the top's netlist from the frozen synthesis.", medium, "The node is fixed in the RTL of a new frozen layout and not by a second ECO, so the ECO configurations keep their form. The crossing now starts at the copy (``access_write``, ``access_address``, ``access_write_data``), whose reason is true by construction, in all four configurations, and TAMPERE-TCU timing plan, section Clock domain crossings, gives the argument.", "The ``crossings`` item of all four configurations in the closing run of release 1.1, which needs the final layouts"
+   26, "``core_clk`` runs at about 16 MHz. The ``core_clk`` side's first synchronizer stage samples a request, a ring reset of 8 ring cycles clears it, and the ring side's next accepted frame launches while the ``core_clk`` side is still starting the old access. The old access runs, its acknowledge is taken as the new frame's, and the new frame answers OK without executing. Release 1.0 behaves the same way.", low to medium, "The specification gives the ring reset a minimum length in both clocks, 8 ring cycles and 8 ``core_clk`` cycles, and states that an access in flight at a ring reset takes effect once, exactly as sent, or not at all (TAMPERE-TCU interface, section Resets). The register blocks acknowledge at the edge after the request, so the old access has finished before the ring side can launch again.", "``+test=ring_fields``, with a ring reset of the minimum length at 20 MHz at each ring cycle of a pending write and a write in the first accepted frame that is then read back; the proof ``tests/proofs/ring_node_fields``, whose resets have the minimum length in both clocks"
+   27, "No frozen register uses write data bits 31 and 30, so synthesis drops them, and the release 1.0 ECO script rebuilt them as a frame register loaded at byte 6 of every frame. On the fixed node that register no longer exists and the edit stops. An edit that was only renamed would bring the fault of row 22 back in the ECO's own bits. With ``core_clk`` stopped, a write of EXCL_MASK = 0xFF000000 answers NO_RESPONSE, a frame for another node passes with byte 6 = 0x00, and after the restart EXCL_MASK reads 0x3F000000, so source 3 excludes contexts 0x05, 0x45 and 0x85 as well as 0xC5.", high, "The ECO restores bits 31 and 30 of the node's copy as two ``ring_clk`` scan flops in the ring chain, loaded from the arriving byte 6 when the request rises, and the ``core_clk`` side's write data takes its bits 31 and 30 from them. The exceptions of the [frozen] table and the 3% goal are derived from the new frozen netlist.", "Equivalence of the ECO database with the patched RTL, and the ECO bench run ``+test=exclude_pending`` (a pending EXCL write that sets bits 31 and 30, followed by frames to other nodes with byte 6 = 0) on the RTL and the ECO netlists"
+   28, "In release 1.0 every source's ID pins lay at 107 to 124 um, all 32 context registers at 117 to 126 um and the four summary gates at 87 to 94 um. The worst ECO path (source 2, context bit 9) had +0.5 ps at SS before three threshold swaps took it to +11.5 ps. With the sources in order, the context pins lie near 3, 35, 66 and 98 um, and the registers can no longer share one spot beside the gates, while the ECO may not move a cell.", medium, "The ECO takes each source's exclude decision beside its ID match, from the port register's context bits, and carries the one-bit decision with the valid to the gating point, one flop per stage. Behaviour is unchanged, because EXCL_VALUE and EXCL_MASK change only while capture is stopped.", "The ECO of release 1.1 meets setup with at least 10 ps at SS before any swap, ``make eco-room`` reports the room at the new gating points, and ``+test=exclude`` and the equivalence of the ECO database pass"
+   29, "The fallback pin order puts the four sources' bit j side by side, so record bit j lies at about 1.4j um over the whole edge, while its detailed bank pins lie between 39 and 76 um and the ID pins of the summary bank between 103 and 121 um. The vertical transport stays (about 316 signals across the worst cut against 272 for source groups, by estimate), each source's 64 filter inputs spread over 89 um, and each core's bus covers the whole cluster edge again.", medium, "The fallback is dropped and the source order stays (TAMPERE-TCU plan, section Pins). Overflow or setup loss at the first placement is met by a register stage for the transposition or a new split of the region widths.", "The first placement of release 1.1, with its region densities, congestion map, vertical M3 and M5 use at four horizontal cuts and setup beside the release 1.0 figures"
+   30, "Outside the specification's conditions the proof of the node's fields fails in two ways. A core reset that begins while ``core_clk`` is stopped leaves the ring side seeing the core side alive, and a request that it raises then may be taken by the ``core_clk`` side after its reset, although the frame answered NO_RESPONSE. An acknowledge that came later than a ring reset lasts would be taken by the next frame as its own. Either leaves the two sides one request apart, and a ring reset that begins at byte 6 of a later frame then loads the copy without raising a request, which the ``core_clk`` side can still take.", low, "None needed. The specification asks for both clocks running through a reset, and the register blocks of both levels acknowledge at the edge after the request. The proof assumes both, and fails when either is dropped.", "The argument, and the proof ``tests/proofs/ring_node_fields`` run once with each condition dropped, which is not kept as a task"

@@ -148,7 +148,7 @@ Register ring
 Frames
 ~~~~~~
 
-A frame is 20 bytes, sent in 20 consecutive ring cycles with ``ring_in_valid`` high and ``ring_in_sof`` high on byte 0 alone. Frames may follow each other with no idle cycle between them. A cycle with ``ring_in_valid`` low inside a frame is forwarded as an idle cycle in place, and the next valid byte is taken as the frame's next byte, so a frame that a repeater has stretched is answered as the whole frame would be. ``ring_out_sof`` is high only with ``ring_out_valid``, on byte 0. The ring passes the top node and then the nodes of slices 0, 1, 2 and 3, each of which forwards every byte after a fixed delay.
+A frame is 20 bytes, each with ``ring_in_valid`` high and ``ring_in_sof`` high on byte 0 alone, which the ring's source sends in 20 consecutive ring cycles and which a repeater on the way to the block may stretch with idle cycles between its bytes. Frames may follow each other with no idle cycle between them. A cycle with ``ring_in_valid`` low inside a frame is forwarded as an idle cycle in place, and the next valid byte is taken as the frame's next byte, so a frame that a repeater has stretched is answered as the whole frame would be. ``ring_out_sof`` is high only with ``ring_out_valid``, on byte 0. The ring passes the top node and then the nodes of slices 0, 1, 2 and 3, each of which forwards every byte after a fixed delay.
 
 ========  ==================  =========================================================================
 Byte      Field               Meaning

@@ -1,4 +1,4 @@
-// Register ring node with the ID register and the request handshake to core_clk.
+// Release 1.0 ring node, kept as the bad input of the fields proof.
 module tcu_ring_node #(
   parameter logic [31:0] ID_VALUE = 32'h0
 ) (
@@ -283,16 +283,6 @@ module tcu_ring_node #(
       response_status <= reg_status;
       response_data   <= reg_write ? 32'h0 : reg_rdata;
     end
-  end
-
-  // PROOF: with legal frames, no idle cycle sits at byte positions 3 to 6
-  logic proof_started = 1'b0;
-  always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n) proof_started <= 1'b1;
-  end
-  always_comb begin
-    if (proof_started && ring_rst_n)
-      assert (in_valid || !(position == 5'd3 || position == 5'd4 || position == 5'd5 || position == 5'd6));
   end
 
 endmodule
