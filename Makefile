@@ -103,7 +103,8 @@ $(SLICE)/floorplan/floorplan.odb: $(SLICE)/floorplan/inputs.sha256
 
 # PLACEMENT
 # The first global placement, scan stitching, source pins, global placement with timing,
-# repair and detailed placement.
+# repair and detailed placement, then the reports with a global route and the vertical
+# use at four cuts.
 $(SLICE)/place/inputs.sha256: $(SLICE)/floorplan/floorplan.odb FORCE
 	$(call stamp,$(SLICE)/floorplan/floorplan.def $(SLICE_SDC) $(SLICE_CONFIG) $(SLICE_EARLY_SCRIPTS),$(TOOL_VERSIONS) $(SLICE_FLOW_VARS))
 
@@ -116,9 +117,10 @@ $(SLICE)/place/place.odb: $(SLICE)/place/inputs.sha256
 	cp $(SLICE_REPORTS)/3_regions.rpt $(@D)/regions.rpt
 	IN_ODB=$@ SDC=$(SLICE_SDC) OUT_DIR=$(@D) \
 	  $(call pnr_script,flow/scripts/check_place.tcl) > $(@D)/gate.log 2>&1 || { cat $(@D)/gate.rpt; exit 1; }
-	IN_ODB=$@ SDC=$(@D)/place.sdc OUT_DIR=$(@D) \
-	  $(call pnr_script,flow/scripts/report_place.tcl) > $(@D)/report.log 2>&1 || { tail -20 $(@D)/report.log; exit 1; }
+	IN_ODB=$@ SDC=$(@D)/place.sdc OUT_DIR=$(@D) OUT_REPORT=$(@D)/cuts.rpt \
+	  $(call pnr_script,flow/scripts/report_cuts.tcl) > $(@D)/report.log 2>&1 || { tail -20 $(@D)/report.log; exit 1; }
 	@cat $(@D)/regions.rpt $(@D)/timing.rpt $(@D)/cells.rpt
+	@sed -n '/^GLOBAL ROUTE USAGE/,/^overflow/p;/^VERTICAL USE/,/^$$/p' $(@D)/cuts.rpt
 
 # CLOCK TREE
 # The tree with the SRAM clock pins hung ahead of their stage 4 flops, the constraints

@@ -30,6 +30,27 @@ power               ``VDD``, ``VSS``                                            
 
 The block is built for the port delays in TAMPERE-TCU plan, section Targets. Each source record goes straight into the slice's port register, and ``trig_in`` into a register at the foot. The port delays count from the mean clock arrival at the block's registers, and the clusters must be balanced to that arrival. In flat timing of the final layouts the slices' registers arrive on average 303 to 305 ps after the ``core_clk`` port at SS and 187 to 190 ps at FF, and the top's own registers about 29 ps later at SS. The top's Liberty view carries the same tree, so a timer that reads it with propagated clocks sees the real arrival.
 
+Source pins
+-----------
+
+A cluster must present its sources in the order of the block's source ports, which stand on M6 at the heights of the slice pins, 2 um outside the slice. Each source is then a straight wire on one M6 track.
+
+- Each source is one group, with ``src_valid[i]`` lowest and ``src_record[88i]`` to ``src_record[88i+87]`` above it in ascending order.
+- The four groups of cluster k follow its sources 4k to 4k+3 from south to north, one group in each quarter of its slice's edge (31.52 um).
+- Within a group the pins step 0.256 or 0.32 um, and about 1.2 um where a strap pair of the slice passes. The mean pitch is 0.343 to 0.355 um, and a group spans about 31 um.
+- The east slices are mirrored (MY), which keeps the heights. Their groups run from south to north as on the west edge.
+
+============  ====================  ====================  ======================
+Local source  Block sources         Clusters 0 and 3      Clusters 1 and 2
+============  ====================  ====================  ======================
+0             4k                    1.232 to 31.376 um    130.832 to 160.976 um
+1             4k+1                  31.696 to 62.864 um   161.296 to 192.464 um
+2             4k+2                  63.184 to 94.416 um   192.784 to 224.016 um
+3             4k+3                  94.736 to 125.776 um  224.336 to 255.376 um
+============  ====================  ====================  ======================
+
+The heights are pin centres from the die's south edge. Clusters 0 and 1 face the west edge and clusters 3 and 2 the east edge, so the east edge carries sources 12 to 15 and then 8 to 11 from south to north. The hand-off pin order file gives every pin's place, and a line for each group with its span and mean pitch.
+
 Clocks and resets
 -----------------
 

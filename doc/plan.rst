@@ -63,7 +63,7 @@ Pipeline
 =====  ========  ===============  ==========================================================================
 Edge   Stage     Region           Work
 =====  ========  ===============  ==========================================================================
-0      port      main             record and valid registered at the outer edge, timestamp attached
+0      port      main             record and valid registered, timestamp attached
 1      match     main             masked ID match, first half of the bit filter (64 to 8 per summary bit)
 2      message   main             second half of the bit filter, both messages formed
 3      allocate  channel A        round robin per queue, write pointer increment and wrap, crossbar select, drop counting, summary delta
@@ -228,7 +228,23 @@ The platform cuts rows 2 um from a macro edge. A 12 um channel therefore has row
 Pins
 ~~~~
 
-- The source pins (``src_valid``, ``src_record``, 356 pins) are on the outer edge, in source order from south to north, at a pitch of about 0.35 um.
+The 356 source pins are on the outer edge on M6, one group for each source. The groups follow the source order from south to north, and each takes one quarter of the edge (31.52 um). Inside a group ``src_valid[s]`` is the lowest pin, and the record bits follow in ascending order from ``src_record[88s]`` to ``src_record[88s+87]``. The pins are placed by name before the pin placer runs and are fixed, so the order does not follow the placement.
+
+=========  ================  ===================  ======================
+Group      Lowest pin        Highest pin          Pin centres
+=========  ================  ===================  ======================
+source 0   ``src_valid[0]``  ``src_record[87]``   1.232 to 31.376 um
+source 1   ``src_valid[1]``  ``src_record[175]``  31.696 to 62.864 um
+source 2   ``src_valid[2]``  ``src_record[263]``  63.184 to 94.416 um
+source 3   ``src_valid[3]``  ``src_record[351]``  94.736 to 125.776 um
+=========  ================  ===================  ======================
+
+- Each pin stands on an M6 track (0.064 um pitch) whose centre is at least two tracks from the nearest M6 strap, because the pin placer moves a pin off a track one pitch from a strap. The two tracks nearest each corner stay empty.
+- A quarter has 404 to 406 free tracks, and its 89 pins are spread evenly over them. The step is 0.256 or 0.32 um, and about 1.2 um where a strap pair passes, which gives a mean pitch of 0.343 to 0.355 um and a span of about 31 um for each group.
+- The transposition from the four source groups to the bit order of the bank pins is made inside the slice. Every source's messages reach the detailed banks' write data pins (39 to 76 um) and the summary banks' (103 to 121 um), whichever quarter its pins take.
+- We keep the groups rather than interleave the sources bit by bit. An interleaved order would not keep a record bit at the height of its bank pins either, would spread each source's 64 filter inputs over about 89 um and would hand every core's bus the whole cluster edge. If placement shows overflow or setup loss, a register stage for the transposition (from the two spare cycles) or a new split of the region widths is used. The order stays, and the outline does not grow.
+- MY keeps the pin heights, so ``u_slice_2`` and ``u_slice_3`` present the same order from south to north as ``u_slice_0`` and ``u_slice_1``.
+- Each source pin's port buffer stands beside its pin, and the wire to the port register in the main region (up to about 80 um) starts behind it. The cluster's driver and the top's port buffer then see one buffer input (under 1 fF) instead of that wire (15 fF).
 - The other 204 signal pins are on the spine edge on M6 above column 3, grouped towards the south end. On alternate M6 tracks, with gaps for the M6 straps, they take about 29 um. The south end is nearer the foot for the upper and the lower slices alike, and MY keeps the pin heights.
 - The supply pins are the slice's M6 straps.
 

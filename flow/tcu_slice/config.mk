@@ -39,6 +39,7 @@ export IO_PLACER_V          = M5
 export PRE_IO_PLACEMENT_TCL = $(TCU_SCRIPTS)/source_pins.tcl
 export PLACE_PINS_ARGS      = -exclude top:* -exclude bottom:*
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TCU_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TCU_SCRIPTS)/source_buffers.tcl
 export POST_DETAIL_PLACE_TCL = $(TCU_SCRIPTS)/report_regions.tcl
 export PLACE_DENSITY        = 0.60
 export BUFFER_PORTS_ARGS    = -buffer_cell BUFx2_ASAP7_75t_L
