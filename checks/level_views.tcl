@@ -1,15 +1,9 @@
 # NETLIST AND PARASITICS OF ONE LEVEL
 # The netlist leaves out taps, fill and decap. A level that has no extracted parasitics
 # yet gets the placement estimate, with clock wires on M5 as the flow estimates them.
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {LVT RVT SLVT} {
-  foreach {group version} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_${version}.lib.gz
-  }
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-}
-read_liberty $lib_dir/fakeram_256x128.lib
-read_liberty $lib_dir/fakeram_256x64.lib
+set ::liberty_corners SS
+set ::liberty_macros srams
+source [file dirname [info script]]/../flow/scripts/read_libraries.tcl
 read_db $::env(IN_ODB)
 
 set physical {}

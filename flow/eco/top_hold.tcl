@@ -1,17 +1,9 @@
 # SESSION
 # Both corners, each with the slice view of its own corner and the extraction read for
 # each, as the top is timed.
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-define_corners slow fast
-foreach {corner tag} {slow SS fast FF} {
-  foreach vt {LVT RVT SLVT} {
-    foreach {group version} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-      read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_${version}.lib.gz
-    }
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
-  }
-  read_liberty -corner $corner $::env(SLICE_VIEWS)/tcu_slice_$tag.lib
-}
+set ::liberty_corners {slow SS fast FF}
+set ::liberty_macros [list $::env(SLICE_VIEWS)/tcu_slice_CORNER.lib]
+source [file dirname [info script]]/../scripts/read_libraries.tcl
 read_db $::env(IN_ODB)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 read_spef -corner slow $::env(SPEF)

@@ -1,14 +1,9 @@
 # ONE CORNER
 # The top with the slice view of the same corner, in a session of its own.
 set corner $::env(CORNER)
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {LVT RVT SLVT} {
-  foreach {group version} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${version}.lib.gz
-  }
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
-read_liberty $::env(SLICE_VIEWS)/tcu_slice_$corner.lib
+set ::liberty_corners $corner
+set ::liberty_macros [list $::env(SLICE_VIEWS)/tcu_slice_CORNER.lib]
+source [file dirname [info script]]/../scripts/read_libraries.tcl
 read_db $::env(IN_ODB)
 read_spef $::env(SPEF)
 set ::clock_tree_built 1

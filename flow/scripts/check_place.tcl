@@ -1,15 +1,9 @@
 # PLACEMENT GATE
 # The flow stops here on a constraint that matches nothing, an unconstrained endpoint,
 # an illegal macro or an unconnected supply pin.
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
-  }
-  read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
-}
-read_liberty $lib_dir/fakeram_256x128.lib
-read_liberty $lib_dir/fakeram_256x64.lib
+set ::liberty_corners SS
+set ::liberty_macros srams
+source [file dirname [info script]]/read_libraries.tcl
 read_db $::env(IN_ODB)
 
 # A test case may damage the database first, to show that the gate stops it.

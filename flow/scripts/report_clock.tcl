@@ -1,14 +1,8 @@
 # ONE CORNER
 set corner $::env(CORNER)
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {LVT RVT SLVT} {
-  foreach {group version} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${version}.lib.gz
-  }
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
-read_liberty $lib_dir/fakeram_256x128.lib
-read_liberty $lib_dir/fakeram_256x64.lib
+set ::liberty_corners $corner
+set ::liberty_macros srams
+source [file dirname [info script]]/read_libraries.tcl
 read_db $::env(IN_ODB)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 

@@ -1,14 +1,9 @@
 # TIMING AT THE SLOW CORNER
 # Placement parasitics, the derates and uncertainty of the flow's constraints, and the
 # slices by their slow-corner view. Paths through a slice pin rest on that view.
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
-  }
-  read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
-}
-read_liberty $::env(SLICE_LIB)
+set ::liberty_corners SS
+set ::liberty_macros [list $::env(SLICE_LIB)]
+source [file dirname [info script]]/../scripts/read_libraries.tcl
 read_db $::env(IN_ODB)
 read_sdc $::env(SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl

@@ -1,16 +1,8 @@
 # LIBRARIES BY CORNER
 # Each corner has the kit's libraries of its own and the slice view of that corner.
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-define_corners slow fast
-foreach {corner kit_corner view} {slow SS SS fast FF FF} {
-  foreach vt {LVT RVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE} {
-      read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_*.lib.gz]
-    }
-    read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${kit_corner}_nldm_*.lib]
-  }
-  read_liberty -corner $corner $::env(SLICE_VIEWS)/tcu_slice_${view}.lib
-}
+set ::liberty_corners {slow SS fast FF}
+set ::liberty_macros [list $::env(SLICE_VIEWS)/tcu_slice_CORNER.lib]
+source [file dirname [info script]]/../scripts/read_libraries.tcl
 
 # DESIGN AND PARASITICS
 read_db $::env(IN_ODB)

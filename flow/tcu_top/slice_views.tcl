@@ -2,15 +2,9 @@
 # Each corner is written in a session of its own. With two corners loaded, the fast view
 # would take the slow clock to output and hide hold misses at the top.
 set corner $::env(CORNER)
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]
-  }
-  read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
-}
-read_liberty $lib_dir/fakeram_256x128.lib
-read_liberty $lib_dir/fakeram_256x64.lib
+set ::liberty_corners $corner
+set ::liberty_macros srams
+source [file dirname [info script]]/../scripts/read_libraries.tcl
 
 # SLICE DATABASE
 read_db $::env(IN_ODB)
