@@ -4,13 +4,14 @@ CHECKS       := $(BUILD)/checks
 CHECK_STAGES := final route grt cts place
 
 .PHONY: check-all check-bad check-scan-slice check-scan-top check-vt check-clock check-flat-timing \
-        check-budgets check-channel check-ir check-scan-bad check-vt-bad check-clock-bad \
-        check-flat-timing-bad check-budgets-bad check-channel-bad check-ir-bad
+        check-budgets check-channel check-ir check-bump check-scan-bad check-vt-bad check-clock-bad \
+        check-flat-timing-bad check-budgets-bad check-channel-bad check-ir-bad check-bump-bad \
+        check-handoff-sdc-bad
 
 OWN_CHECKS := check-scan-slice check-scan-top check-vt check-clock check-flat-timing check-budgets \
-              check-channel check-ir check-floorplan
+              check-channel check-ir check-bump check-floorplan
 BAD_CHECKS := check-scan-bad check-vt-bad check-clock-bad check-flat-timing-bad check-budgets-bad \
-              check-channel-bad check-ir-bad check-floorplan-bad
+              check-channel-bad check-ir-bad check-bump-bad check-handoff-sdc-bad check-floorplan-bad
 
 # ALL CHECKS
 # Every check runs, whatever the ones before it gave, and the summary lists each verdict.
@@ -222,6 +223,60 @@ check-ir-bad:
 	@status=0; $(PYTHON) checks/ir_share.py --slice tests/cases/check_ir_bad_slice.json --top tests/cases/check_ir_bad_top.json \
 	  > $(CHECKS)/bad/ir.log 2>&1 || status=$$?; \
 	  $(call expect_fail,the IR drop check,$(CHECKS)/bad/ir.log,tests/cases/check_ir_bad.expect)
+
+# BUMP FEED POINTS
+# The power sources of the top's sign-off configurations must be the points that
+# bump_sources.py derives from the die of the flow configuration, and each of them must
+# lie on an M9 strap of its own net in the top's layout. In CI the layout is the placed
+# top of ci-top.
+BUMP_CONFIG := flow/tcu_top/config.mk
+BUMP_TOMLS  := signoff/tcu_top.toml signoff/tcu_top-eco.toml
+
+# $(call bump_check,CONFIG,DEF,WORK_DIR)
+bump_check = mkdir -p $(3); status=0; \
+  $(PYTHON) flow/tcu_top/bump_sources.py --config $(1) --check $(2) || status=1; \
+  $(PYTHON) flow/tcu_top/bump_sources.py --config $(1) > $(3)/sources.toml; \
+  for toml in $(BUMP_TOMLS); do \
+    awk '/^sources\.VDD = \[/ { on = 1 } on { print } on && /^\]$$/ { if (++closed == 2) exit }' $$toml \
+      | cmp -s - $(3)/sources.toml || { echo "$$toml: the power sources differ from the die of $(1)"; status=1; }; \
+  done
+
+check-bump: $(TOP_CHECK_ODB)
+	@$(call bump_check,$(BUMP_CONFIG),$(basename $(TOP_CHECK_ODB)).def,$(CHECKS)/bump); exit $$status
+
+.PHONY: check-bump-ci
+test: check-bump-ci
+check-bump-ci: ci-top
+	@$(call bump_check,$(BUMP_CONFIG),$(BUILD)/ci/tcu_top/place/place.def,$(BUILD)/ci/bump); exit $$status
+
+# The die of the bad configuration is 10 um wider than the one whose M9 straps the DEF holds.
+check-bump-bad:
+	@mkdir -p $(CHECKS)/bad
+	@status=0; ( $(call bump_check,tests/cases/check_bump_bad.mk,tests/cases/check_bump_bad.def,$(CHECKS)/bad/bump); \
+	  exit $$status ) > $(CHECKS)/bad/bump.log 2>&1 || status=$$?; \
+	  $(call expect_fail,the bump feed check,$(CHECKS)/bad/bump.log,tests/cases/check_bump_bad.expect)
+
+# HAND-OFF SDC
+# The SDC of a small design of both clocks is resolved and must pass. Three copies of the
+# resolved SDC then carry one fault each: a line that sources the sign-off procedures, a
+# reference pin that matches nothing, and one input delay 10 ps longer.
+SDC_BAD     := $(CHECKS)/bad/handoff_sdc
+SDC_BAD_ENV  = $(call sdc_env,tcu_slice,tests/cases/check_handoff_sdc.v,,)
+
+# $(call sdc_bad_case,CASE,SED_SCRIPT)
+sdc_bad_case = mkdir -p $(SDC_BAD)/$(1); sed $(2) $(SDC_BAD)/good.sdc > $(SDC_BAD)/$(1)/resolved.sdc; \
+  $(call read_back_resolved,$(SDC_BAD_ENV),$(SDC_BAD)/$(1)/resolved.sdc,$(SDC_BAD)/$(1)); \
+  status=0; $(call check_sdc,$(SDC_BAD)/$(1)/resolved.sdc,$(SDC_BAD)/good,$(SDC_BAD)/$(1)) \
+    > $(SDC_BAD)/$(1).log 2>&1 || status=$$?; \
+  $(call expect_fail,the hand-off SDC check ($(1)),$(SDC_BAD)/$(1).log,tests/cases/check_handoff_sdc_$(1).expect)
+
+check-handoff-sdc-bad:
+	@rm -rf $(SDC_BAD)
+	@mkdir -p $(SDC_BAD)
+	@$(call handoff_sdc,tcu_slice,tests/cases/check_handoff_sdc.sdc,tests/cases/check_handoff_sdc.v,,,$(SDC_BAD)/good.sdc,$(SDC_BAD)/good)
+	@$(call sdc_bad_case,sourced,'/^set_propagated_clock/a source $(SIGNOFF_HOME)/sdc.tcl')
+	@$(call sdc_bad_case,renamed_pin,'s/capture_reg\[1\]/capture_reg[7]/')
+	@$(call sdc_bad_case,longer_delay,'s/-max 480 /-max 490 /')
 
 # PROOFS
 # Every task runs, and each must end as listed: PASS for the design, and FAIL with a

@@ -32,6 +32,7 @@ flat timing               ``check-flat-timing``                flat netlist and 
 slice port budgets        ``check-budgets``                    flat netlist, slice sign-off budgets     the budget window
 stacked-slice channel     ``check-channel``                    top DEF, cell and slice LEF              10 um, no cells
 IR drop of both levels    ``check-ir``                         both sign-off reports                    3% together
+bump feed points          ``check-bump``                       top DEF, top configurations              on a strap of their net
 floorplan and scan        ``check-floorplan``                  slice floorplan and placed DEF           see the check
 ========================  ===================================  =======================================  ===============================
 
@@ -96,6 +97,16 @@ IR drop of both levels
 
 Sign-off judges the static drop of each level against its own share (1.0% in the slice, 2.0% at the top). A slice cell sees the top's drop at the slice's supply pins on top of its own, so ``ir_share.py`` adds the two ``ir_drop_pct`` figures from the whole sign-off reports (``build/signoff/tcu_slice/report.json`` and ``build/signoff/tcu_top/report.json``) and holds the sum to 3%. An early report, a missing report or a missing figure fails the check. The target does not start sign-off.
 
+Bump feed points
+~~~~~~~~~~~~~~~~
+
+``flow/tcu_top/bump_sources.py`` derives the feed points of the bump array from the die in the top's flow configuration. Each point must lie on an M9 strap of its own net in the top's DEF, and the ``sources`` lists of ``signoff/tcu_top.toml`` and ``signoff/tcu_top-eco.toml`` must equal the derived lists line for line, so a new die size fails the check until the lists are written again with ``--update``. ``make test`` runs the check on the placed top of CI (``check-bump-ci``).
+
+Hand-off SDC
+~~~~~~~~~~~~
+
+``make handoff`` writes each mode's SDC with the reference pin of every port delay resolved on the level's netlist, so that the SDC sources no file. ``check_sdc.py`` then requires that the router and OpenROAD each hold the same constraints and the same slack (overall, and from or to the first and last bit of every port) after reading the resolved SDC as after reading the original, and that OpenSTA reads it without a message and holds the same constraints as OpenROAD. ``make handoff-sdc SDC_NETLIST=...`` runs the same on any netlist of one level.
+
 Bad inputs
 ----------
 
@@ -112,9 +123,14 @@ Make target                         Bad input (``tests/cases/``)                
 ``check-budgets-bad``               ``check_flat_bad_*``: the same path at ``src_valid``                   ``src_*`` budget of every slice
 ``check-channel-bad``               ``check_channel_bad.def``: a 12.6 um channel and a cell in the other   both stacks
 ``check-ir-bad``                    ``check_ir_bad_*.json``: 1.9% and 1.3%                                 3.20% against 3%
+``check-bump-bad``                  ``check_bump_bad.mk``: a die 10 um wider than the M9 straps of         0 of 440 points, both configurations
+                                    ``check_bump_bad.def``
+``check-handoff-sdc-bad``           ``check_handoff_sdc.*``: the resolved SDC with a ``source`` line,      each fault
+                                    with a reference pin that matches nothing, with an input delay
+                                    10 ps longer
 ==================================  ====================================================================  ======================================
 
-The bad flat design (``check_flat_bad_top.v``, ``check_flat_bad_slice.v``) has four slice instances of a three-flop slice, hand-written parasitics for one net in each level, and constraints of its own (``check_flat_bad.sdc``).
+The bad flat design (``check_flat_bad_top.v``, ``check_flat_bad_slice.v``) has four slice instances of a three-flop slice, hand-written parasitics for one net in each level, and constraints of its own (``check_flat_bad.sdc``). The hand-off SDC case first resolves ``check_handoff_sdc.sdc`` on a five-flop netlist and must pass on it, then puts one fault into each of three copies.
 
 Limits of the checks
 --------------------
@@ -123,3 +139,5 @@ Limits of the checks
 - Until both levels are final, clock and flat timing figures rest on placement estimates, and every figure that involves an SRAM rests on its typical-only view. Both are estimates.
 - The clock of each budgeted slice pin is given by its name, not traced.
 - The uncertainties in the budget comparison (28 ps setup, 8 ps hold) are the specification's, typed into ``port_budgets.py``.
+- The hand-off SDC check compares slack at the first and last bit of each bus only. The other bits are compared through the constraints that each timer holds after reading.
+- OpenSTA is not given the original SDC. Without a layout database the sign-off procedures count the macros' clock pins among the registers there, and pick other reference pins.

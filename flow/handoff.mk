@@ -28,11 +28,73 @@ eco_top_final     ?= $(BUILD)/tcu_top-eco/final
 eco_top_views     ?= $(eco_slice_views)
 eco_top_stages    ?= $(eco_top_final)/final.odb
 
-HANDOFF_CHECKS := flow/handoff/pin_order.py flow/handoff/check_views.tcl
+HANDOFF_CHECKS  = flow/handoff/pin_order.py flow/handoff/check_views.tcl $(HANDOFF_SDC_SCRIPTS)
 
 # $(call check_level_views,CELL,OUT_DIR,LEF,WORK_DIR) reads the LEF and Liberty views back
 check_level_views = CELL=$(1) LEF=$(3) PINS=$(2)/$(1)_pins.txt LIBS='$(HANDOFF_CORNERS:%=$(2)/$(1)_%.lib)' \
   $(call pnr_script,flow/handoff/check_views.tcl) > $(4)/check_views.log 2>&1 || { tail -5 $(4)/check_views.log; exit 1; }
+
+# HAND-OFF SDC
+# Each mode's SDC goes out with the reference pins of its port delays resolved by the
+# router on the level's netlist, so that it reads without the sign-off procedures. The
+# router and the open timer that sign-off runs must each take the same constraints and
+# slack from the resolved SDC as from the original. The stand-alone timer must read the
+# resolved SDC without a message and hold the same constraints. It is not given the
+# original, because without a layout database the procedures count the macros' clock
+# pins among the registers there and pick other reference pins.
+OPENROAD ?= openroad
+STA      ?= sta
+openroad_script = $(OPENROAD) -no_init -exit -threads 1 $(1)
+sta_script      = $(STA) -no_init -exit $(1)
+HANDOFF_SDC_SCRIPTS := $(addprefix flow/handoff/,resolve_sdc.tcl level_timing.tcl read_back_sdc.tcl check_sdc.py) \
+  flow/scripts/read_libraries.tcl $(SIGNOFF_HOME)/sdc.tcl
+
+# $(call sdc_env,CELL,NETLIST,SPEF,SLICE_VIEWS)
+sdc_env = CORNERS='$(HANDOFF_CORNERS)' CELL=$(1) NETLIST=$(2) SPEF=$(3) SLICE_VIEWS=$(4)
+
+# $(call read_back,TIMER,ENV,SDC,PREFIX,FIGURES) records the session's exit in its log for the checker
+read_back = { status=0; $(2) SDC=$(3) OUT_WRITTEN=$(4).written.sdc OUT_FIGURES=$(5) \
+  $(1) > $(4).log 2>&1 || status=$$?; echo "exit $$status" >> $(4).log; }
+
+open_session   = $(call read_back,$(call openroad_script,flow/handoff/read_back_sdc.tcl),$(1),$(2),$(3)/open_$(4),$(3)/open_$(4).figures)
+router_session = $(call read_back,$(call pnr_script,flow/handoff/read_back_sdc.tcl),$(1),$(2),$(3)/router_$(4),$(3)/router_$(4).figures)
+sta_session    = $(call read_back,$(call sta_script,flow/handoff/read_back_sdc.tcl),$(1),$(2),$(3)/sta_$(4),)
+
+# $(call read_back_resolved,ENV,SDC,WORK_DIR) runs the open timers side by side, with
+# any session started before, and the router after them
+read_back_resolved = $(call open_session,$(1),$(2),$(3),resolved) & $(call sta_session,$(1),$(2),$(3),resolved) & \
+  wait; $(call router_session,$(1),$(2),$(3),resolved)
+
+# $(call check_sdc,RESOLVED_SDC,ORIGINAL_DIR,RESOLVED_DIR)
+check_sdc = $(PYTHON) flow/handoff/check_sdc.py --sdc $(1) \
+  $(foreach timer,open router,--finished $(2)/$(timer)_original.log --clean $(3)/$(timer)_resolved.log \
+    --same $(2)/$(timer)_original.written.sdc $(3)/$(timer)_resolved.written.sdc \
+    --figures $(2)/$(timer)_original.figures $(3)/$(timer)_resolved.figures) \
+  --clean $(3)/sta_resolved.log --same $(3)/open_resolved.written.sdc $(3)/sta_resolved.written.sdc
+
+# $(call handoff_sdc,CELL,SDC,NETLIST,SPEF,SLICE_VIEWS,OUT_SDC,WORK_DIR)
+handoff_sdc = rm -rf $(7); mkdir -p $(7); \
+  $(call sdc_env,$(1),$(3),$(4),$(5)) SDC=$(2) OUT_SDC=$(7)/resolved.sdc $(call pnr_script,flow/handoff/resolve_sdc.tcl) \
+    > $(7)/resolve.log 2>&1 || { tail -5 $(7)/resolve.log; exit 1; }; \
+  $(call open_session,$(call sdc_env,$(1),$(3),$(4),$(5)),$(2),$(7),original) & \
+  $(call read_back_resolved,$(call sdc_env,$(1),$(3),$(4),$(5)),$(7)/resolved.sdc,$(7)); \
+  $(call router_session,$(call sdc_env,$(1),$(3),$(4),$(5)),$(2),$(7),original); \
+  $(call check_sdc,$(7)/resolved.sdc,$(7),$(7)) > $(7)/check.log || { cat $(7)/check.log; exit 1; }; \
+  tail -1 $(7)/check.log; cp $(7)/resolved.sdc $(6)
+
+# One level's SDC of both modes on any netlist, such as the synthesized slice before the
+# databases are routed (make handoff-sdc SDC_NETLIST=...).
+SDC_CELL    ?= tcu_slice
+SDC_NETLIST ?= $(SLICE)/synth/synth.v
+SDC_SPEF    ?=
+SDC_VIEWS   ?= $(SLICE_VIEWS)
+
+.PHONY: handoff-sdc
+handoff-sdc: $(SDC_NETLIST)
+	@mkdir -p $(HANDOFF_WORK)/sdc
+	@for mode in func shift; do \
+	  $(call handoff_sdc,$(SDC_CELL),constraints/$(SDC_CELL)_$$mode.sdc,$(SDC_NETLIST),$(SDC_SPEF),$(SDC_VIEWS),$(HANDOFF_WORK)/sdc/$(SDC_CELL)_$$mode.sdc,$(HANDOFF_WORK)/sdc/$(SDC_CELL)_$$mode); \
+	done
 
 # SLICE
 # $(call handoff_slice,SET)
@@ -47,7 +109,9 @@ $(HANDOFF)/$(1)/tcu_slice/tcu_slice.lef: $(HANDOFF_WORK)/$(1)/tcu_slice/inputs.s
 	rm -rf $$(@D)
 	mkdir -p $$(@D)
 	for view in gds v def spef; do cp $($(1)_slice_final)/final.$$$$view $$(@D)/tcu_slice.$$$$view; done
-	cp constraints/tcu_slice_func.sdc constraints/tcu_slice_shift.sdc $$(@D)/
+	for mode in func shift; do \
+	  $$(call handoff_sdc,tcu_slice,constraints/tcu_slice_$$$$mode.sdc,$($(1)_slice_final)/final.v,$($(1)_slice_final)/final.spef,,$$(@D)/tcu_slice_$$$$mode.sdc,$$(<D)/sdc_$$$$mode); \
+	done
 	cp $(HANDOFF_CORNERS:%=$($(1)_slice_views)/tcu_slice_%.lib) $$(@D)/
 	$$(PYTHON) flow/handoff/budgets.py --config $($(1)_slice_budgets) --out $$(@D)/tcu_slice_budgets.txt
 	$$(PYTHON) flow/handoff/pin_order.py --def $($(1)_slice_final)/final.def --netlist $($(1)_slice_final)/final.v \
@@ -76,7 +140,9 @@ $(HANDOFF)/$(1)/tcu_top/tcu_top.lef: $(HANDOFF_WORK)/$(1)/tcu_top/inputs.sha256
 	rm -rf $$(@D)
 	mkdir -p $$(@D)
 	for view in gds v def spef; do cp $($(1)_top_final)/final.$$$$view $$(@D)/tcu_top.$$$$view; done
-	cp constraints/tcu_top_func.sdc constraints/tcu_top_shift.sdc $$(@D)/
+	for mode in func shift; do \
+	  $$(call handoff_sdc,tcu_top,constraints/tcu_top_$$$$mode.sdc,$($(1)_top_final)/final.v,$($(1)_top_final)/final.spef,$($(1)_top_views),$$(@D)/tcu_top_$$$$mode.sdc,$$(<D)/sdc_$$$$mode); \
+	done
 	grep -v set_driving_cell $(HANDOFF_SDC) > $$(<D)/views.sdc
 	for corner in $(HANDOFF_CORNERS); do \
 	  CORNER=$$$$corner IN_ODB=$($(1)_top_final)/final.odb SPEF=$($(1)_top_final)/final.spef SDC=$$(<D)/views.sdc \

@@ -1,0 +1,168 @@
+import argparse
+import re
+import sys
+from pathlib import Path
+
+SOURCE = re.compile(r"(^|[;\[{]\s*)source\s")
+PROCEDURES = ("at_mean_arrival", "mean_clock_arrival")
+BEGIN = "SDC READ BEGIN"
+END = "SDC READ END"
+COMPLAINT = re.compile(r"warning|error", re.IGNORECASE)
+DELAYS = ("set_input_delay", "set_output_delay")
+
+
+def read(path, misses):
+    try:
+        return Path(path).read_text().split("\n")
+    except OSError as error:
+        misses.append(f"{path} cannot be read: {error.strerror}")
+        return None
+
+
+def check_text(path, misses):
+    lines = read(path, misses)
+    if lines is None:
+        return
+    for number, line in enumerate(lines, 1):
+        if line.lstrip().startswith("#"):
+            continue
+        if SOURCE.search(line):
+            misses.append(f"{path} line {number} sources a file: {line.strip()}")
+        for word in PROCEDURES:
+            if re.search(rf"\b{word}\b", line):
+                misses.append(f"{path} line {number} calls {word}")
+
+
+def check_session(path, clean, misses):
+    """The session must reach both marks and exit 0, and with clean, say nothing between them."""
+    lines = read(path, misses)
+    if lines is None:
+        return
+    begin = next((i for i, line in enumerate(lines) if line.startswith(BEGIN)), None)
+    end = next((i for i, line in enumerate(lines) if line.startswith(END)), None)
+    if begin is None or end is None or end < begin:
+        last = [line for line in lines if line.strip()][-3:]
+        when = "before" if begin is None else "while"
+        misses.append(f"{path}: the session stopped {when} reading the SDC: {' | '.join(last)}")
+        return
+    for line in lines[begin + 1:end] if clean else []:
+        if COMPLAINT.search(line):
+            misses.append(f"{path}: the timer complained about the SDC: {line.strip()}")
+    status = [line for line in lines if line.startswith("exit ")]
+    if status != ["exit 0"]:
+        misses.append(f"{path}: the session ended with {status[-1] if status else 'no exit status'}")
+
+
+def constraints(path, misses):
+    """The commands of a written SDC, each on one line, in order."""
+    lines = read(path, misses)
+    if lines is None:
+        return None
+    commands = []
+    joined = ""
+    for line in lines:
+        if line.startswith("#"):
+            continue
+        joined += line.strip()
+        if joined.endswith("\\"):
+            joined = joined[:-1] + " "
+        elif joined:
+            commands.append(joined)
+            joined = ""
+    return commands
+
+
+def compare_written(original, resolved, delays_only, misses):
+    """Both timers must hold the same constraints after reading, as their write_sdc gives them.
+
+    A timer writes some commands in an order of its own, such as the derates of library
+    cells, so the commands are compared as a set.
+    """
+    first = constraints(original, misses)
+    second = constraints(resolved, misses)
+    if first is None or second is None:
+        return
+    if delays_only:
+        first = [line for line in first if line.startswith(DELAYS)]
+        second = [line for line in second if line.startswith(DELAYS)]
+    if not any(line.startswith(DELAYS) for line in first):
+        misses.append(f"{original} holds no port delay")
+    if sorted(first) != sorted(second):
+        only_first = [line for line in first if line not in second]
+        only_second = [line for line in second if line not in first]
+        misses.append(f"the constraints as read differ, {len(only_first)} lines of {original} against "
+                      f"{len(only_second)} of {resolved}, first {(only_first or ['none'])[0]} against "
+                      f"{(only_second or ['none'])[0]}")
+
+
+def figures(path, misses):
+    lines = read(path, misses)
+    if lines is None:
+        return None
+    found = {}
+    for line in lines:
+        if not line.strip():
+            continue
+        words = line.split()
+        if len(words) != 4:
+            misses.append(f"{path}: cannot parse '{line}'")
+            continue
+        found[tuple(words[:3])] = words[3]
+    return found
+
+
+def compare_figures(original, resolved, misses):
+    first = figures(original, misses)
+    second = figures(resolved, misses)
+    if first is None or second is None:
+        return
+    timed = [key for key, value in first.items() if key[2] != "worst" and value != "none"]
+    if not timed:
+        misses.append(f"{original} has no timed port")
+    if first.keys() != second.keys():
+        misses.append(f"{original} and {resolved} list other ports")
+    differ = [key for key in first if key in second and first[key] != second[key]]
+    for key in differ[:5]:
+        misses.append(f"slack differs at {' '.join(key)}: {first[key]} against {second[key]}")
+    if len(differ) > 5:
+        misses.append(f"slack differs at {len(differ) - 5} more figures")
+    return len(timed)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Check a hand-off SDC against the one it was resolved from.")
+    parser.add_argument("--sdc", required=True, help="the resolved SDC")
+    parser.add_argument("--finished", action="append", default=[], help="log of a session that must finish")
+    parser.add_argument("--clean", action="append", default=[],
+                        help="log of a session that must finish and say nothing while it reads the SDC")
+    parser.add_argument("--same", nargs=2, action="append", default=[], metavar=("FIRST", "SECOND"),
+                        help="two SDCs written back by timers, which must hold the same commands")
+    parser.add_argument("--same-delays", nargs=2, action="append", default=[], metavar=("FIRST", "SECOND"),
+                        help="two SDCs written back by timers, which must hold the same port delays")
+    parser.add_argument("--figures", nargs=2, action="append", default=[], metavar=("ORIGINAL", "RESOLVED"),
+                        help="slack figures of one timer with each SDC")
+    args = parser.parse_args()
+
+    misses = []
+    check_text(args.sdc, misses)
+    for path in args.finished:
+        check_session(path, False, misses)
+    for path in args.clean:
+        check_session(path, True, misses)
+    for first, second in args.same:
+        compare_written(first, second, False, misses)
+    for first, second in args.same_delays:
+        compare_written(first, second, True, misses)
+    ports = [compare_figures(original, resolved, misses) for original, resolved in args.figures]
+
+    for miss in misses:
+        print(f"MISS {miss}")
+    if misses:
+        sys.exit(f"SDC CHECK FAIL: {args.sdc}, {len(misses)} misses")
+    print(f"SDC CHECK PASS: {args.sdc}, {len(args.finished) + len(args.clean)} sessions, "
+          f"{len(args.same) + len(args.same_delays)} pairs of constraints, "
+          f"port figures {', '.join(str(count) for count in ports)}")
+
+
+if __name__ == "__main__":
+    main()
