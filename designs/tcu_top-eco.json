@@ -69,7 +69,7 @@
       "+test=ring +seed=1",
       "+test=resets +seed=1",
       "+test=handshake +seed=1",
-      "+test=gaps,window,acknowledge,drain_reset,exclude +seed=1"
+      "+test=gaps,window,acknowledge,drain_reset,ring_fields,exclude,exclude_pending +seed=1"
     ]
   },
   "spec": "build/eco/src/doc/interface.rst",

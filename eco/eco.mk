@@ -30,7 +30,8 @@ eco-bench-slice: $(ECO)/sources.done
 eco-bench-top: $(ECO)/sources.done
 	signoff run signoff/tcu_top-eco.toml --only lock,design,bench,coverage,mutants --out $(ECO)/ci/tcu_top
 
-# The ECO's design and sign-off files follow the frozen ones.
+# The ECO's design and sign-off files follow the frozen ones, and the slice's [frozen]
+# exceptions and touched-cell goal follow its frozen final database.
 .PHONY: eco-configs
-eco-configs:
-	$(PYTHON) eco/eco_configs.py
+eco-configs: $(SLICE)/final/final.odb
+	$(PYTHON) eco/eco_configs.py $(BUILD) $(ECO_TOUCH_SHARE)

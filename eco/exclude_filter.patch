@@ -172,26 +172,79 @@ diff -ruN a/rtl/tcu_summarizer.sv b/rtl/tcu_summarizer.sv
  
    output logic                                     detail_valid,
    output logic [RECORD_BITS-1:0]                   detail_payload,
-@@ -106,10 +108,12 @@
+@@ -47,6 +49,15 @@
+   assign port_secondary = port_record[RECORD_BITS-1:ID_BITS];
+   assign id_match       = ((port_ids ^ match_value) & match_mask) == '0;
+ 
++  // EXCLUDE DECISION
++  // The decision is taken from the port register, two edges ahead of the gate, and carried
++  // with the valid. That is safe because the exclude words change only while capture is stopped.
++  logic [CONTEXT_BITS-1:0] port_context;
++  logic                    port_excluded;
++
++  assign port_context  = port_record[CONTEXT_LSB +: CONTEXT_BITS];
++  assign port_excluded = (exclude_mask != '0) && (((port_context ^ exclude_value) & exclude_mask) == '0);
++
+   // FILTER PRESELECT
+   // Select bits [2:0] pick one bit of each group of eight, so stage 2 only chooses among eight flops.
+   logic [SUMMARY_BITS-1:0][GROUPS-1:0] preselect_next;
+@@ -61,6 +72,7 @@
+ 
+   // MATCH STAGE
+   logic                                match_valid;
++  logic                                match_excluded;
+   logic [RECORD_BITS-1:0]              match_record;
+   logic [SUMMARY_BITS-1:0][GROUPS-1:0] preselect;
+ 
+@@ -73,8 +85,9 @@
+   end
+ 
+   always_ff @(posedge clk) begin
+-    match_record <= port_record;
+-    preselect    <= preselect_next;
++    match_record   <= port_record;
++    match_excluded <= port_excluded;
++    preselect      <= preselect_next;
+   end
+ 
+   // FILTER FINAL SELECT
+@@ -88,6 +101,7 @@
+ 
+   // MESSAGE STAGE
+   logic                    message_valid;
++  logic                    message_excluded;
+   logic [SUMMARY_BITS-1:0] summary_bits;
+ 
+   always_ff @(posedge clk) begin
+@@ -99,18 +113,16 @@
+   end
+ 
+   always_ff @(posedge clk) begin
+-    detail_payload <= match_record;
+-    summary_bits   <= summary_bits_next;
++    detail_payload   <= match_record;
++    message_excluded <= match_excluded;
++    summary_bits     <= summary_bits_next;
+   end
+ 
    assign summary_payload = {summary_bits, detail_payload[ID_BITS-1:0]};
  
    // EXCLUDE FILTER GATE
 -  // The exclude filter acts on the summary valid here and nowhere else. It never excludes in this design.
 -  logic summary_excluded;
-+  // The exclude filter acts on the summary valid here and nowhere else. A zero mask turns it off.
-+  logic [CONTEXT_BITS-1:0] message_context;
-+  logic                    summary_excluded;
- 
+-
 -  assign summary_excluded = 1'b0;
-+  assign message_context  = detail_payload[CONTEXT_LSB +: CONTEXT_BITS];
-+  assign summary_excluded = (exclude_mask != '0) && (((message_context ^ exclude_value) & exclude_mask) == '0);
-   assign detail_valid     = message_valid;
-   assign summary_valid    = message_valid & ~summary_excluded;
+-  assign detail_valid     = message_valid;
+-  assign summary_valid    = message_valid & ~summary_excluded;
++  // The exclude filter acts on the summary valid here and nowhere else. A zero mask turns it off.
++  assign detail_valid  = message_valid;
++  assign summary_valid = message_valid & ~message_excluded;
  
+ endmodule
 diff -ruN a/tb/tcu_exclude_tests.sv b/tb/tcu_exclude_tests.sv
 --- a/tb/tcu_exclude_tests.sv
 +++ b/tb/tcu_exclude_tests.sv
-@@ -0,0 +1,493 @@
+@@ -0,0 +1,580 @@
 +  // EXCLUDE FILTER
 +
 +  // RECORD MONITOR
@@ -514,58 +567,20 @@ diff -ruN a/tb/tcu_exclude_tests.sv b/tb/tcu_exclude_tests.sv
 +    wait_frozen();
 +  endtask
 +
-+  task automatic test_exclude();
-+    int        bank_queue [4];
-+    int        source_queue [4];
-+    int        tag;
-+    int        mask_tag;
-+    longint    delay;
-+    longint    last;
-+    longint    from;
-+    bit [31:0] value;
-+    int        answered;
++  // DIRECTED CAPTURE
++  // Slice 0 keeps the reset maps and gives each source a case of its own, which a second
++  // capture moves by two sources. Slice 1 shares summary queues in pairs, slice 2 sends every
++  // source to one summary queue and slice 3 shares detailed queues, so that exclusions meet
++  // arbitration, drops and marks.
++  task automatic directed_capture(bit [31:0] value, bit [31:0] mask);
++    int     tag;
++    int     mask_tag;
++    longint from;
 +
-+    watchdog_ns = $realtime + 100000.0;
-+    bring_up();
-+    calibrate_timestamp();
-+
-+    // RESET VALUES AND READBACK
-+    for (int k = 0; k < 4; k++) begin
-+      expect_word(k, 8'h0C, 32'd0);
-+      expect_word(k, 8'h0D, 32'd0);
-+    end
-+    check_words();
-+    for (int k = 0; k < 4; k++) begin
-+      write_exclude(k, main_random(), main_random());
-+      expect_word(k, 8'h0C, excl_value_set[k]);
-+      expect_word(k, 8'h0D, excl_mask_set[k]);
-+    end
-+    check_words();
-+
-+    // DIRECTED CAPTURE
-+    // Slice 0 keeps the reset maps and gives each source a case of its own: a full mask, a
-+    // partial mask, a zero mask over a nonzero value, and a mask that sets field bits 7 and 6.
-+    // Slice 1 shares summary queues in pairs, slice 2 sends every source to one summary queue
-+    // and slice 3 shares detailed queues, so that exclusions meet arbitration, drops and marks.
-+    write_exclude(0, 32'h01_03_02_05, 32'hC1_00_06_FF);
++    write_exclude(0, value, mask);
 +    write_exclude(1, 32'h00_00_7A_00, 32'h00_00_00_F8);
 +    write_exclude(2, 32'h00_04_01_00, 32'h00_04_01_01);
 +    write_exclude(3, 32'h02_06_80_03, 32'h07_FF_80_03);
-+    for (int k = 0; k < 4; k++) begin
-+      qmap_set[k][0] = QMAP_RESET;
-+      qmap_set[k][1] = QMAP_RESET;
-+    end
-+    bank_queue = '{0, 0, 1, 1};
-+    source_queue = '{0, 0, 1, 1};
-+    qmap_set[1][1] = make_qmap(bank_queue, source_queue);
-+    qmap_set[3][0] = qmap_set[1][1];
-+    bank_queue = '{0, 0, 0, 0};
-+    source_queue = '{0, 0, 0, 0};
-+    qmap_set[2][1] = make_qmap(bank_queue, source_queue);
-+    for (int k = 1; k < 4; k++) begin
-+      void'(write_frame(k + 1, 8'h30, qmap_set[k][0]));
-+      void'(write_frame(k + 1, 8'h31, qmap_set[k][1]));
-+    end
 +    ring_flush();
 +
 +    set_density(100);
@@ -599,6 +614,55 @@ diff -ruN a/tb/tcu_exclude_tests.sv b/tb/tcu_exclude_tests.sv
 +    check_queues();
 +    check_deltas(0);
 +    id_spread = 0;
++  endtask
++
++  task automatic test_exclude();
++    int        bank_queue [4];
++    int        source_queue [4];
++    int        tag;
++    int        mask_tag;
++    longint    delay;
++    longint    last;
++    bit [31:0] value;
++    int        answered;
++
++    watchdog_ns = $realtime + 100000.0;
++    bring_up();
++    calibrate_timestamp();
++
++    // RESET VALUES AND READBACK
++    for (int k = 0; k < 4; k++) begin
++      expect_word(k, 8'h0C, 32'd0);
++      expect_word(k, 8'h0D, 32'd0);
++    end
++    check_words();
++    for (int k = 0; k < 4; k++) begin
++      write_exclude(k, main_random(), main_random());
++      expect_word(k, 8'h0C, excl_value_set[k]);
++      expect_word(k, 8'h0D, excl_mask_set[k]);
++    end
++    check_words();
++
++    // DIRECTED CAPTURES
++    // Slice 0's cases: a full mask, a partial mask, a zero mask over a nonzero value, and a
++    // mask that sets field bits 7 and 6.
++    for (int k = 0; k < 4; k++) begin
++      qmap_set[k][0] = QMAP_RESET;
++      qmap_set[k][1] = QMAP_RESET;
++    end
++    bank_queue = '{0, 0, 1, 1};
++    source_queue = '{0, 0, 1, 1};
++    qmap_set[1][1] = make_qmap(bank_queue, source_queue);
++    qmap_set[3][0] = qmap_set[1][1];
++    bank_queue = '{0, 0, 0, 0};
++    source_queue = '{0, 0, 0, 0};
++    qmap_set[2][1] = make_qmap(bank_queue, source_queue);
++    for (int k = 1; k < 4; k++) begin
++      void'(write_frame(k + 1, 8'h30, qmap_set[k][0]));
++      void'(write_frame(k + 1, 8'h31, qmap_set[k][1]));
++    end
++    directed_capture(32'h01_03_02_05, 32'hC1_00_06_FF);
++    directed_capture(32'h02_05_01_03, 32'h06_FF_C1_00);
 +
 +    // WRITES AT THE END OF THE REFUSAL WINDOW
 +    // In every slice the held write executes at T+9, the last edge of the window, and then
@@ -684,6 +748,82 @@ diff -ruN a/tb/tcu_exclude_tests.sv b/tb/tcu_exclude_tests.sv
 +      expect_word(k, 8'h0D, 32'd0);
 +    end
 +    check_words();
++  endtask
++
++  // PENDING EXCLUDE WRITES
++  // A write that sets bits 31 and 30 of an EXCL word is left pending at its node with core_clk
++  // stopped or slow, while frames for the other nodes, and with core_clk stopped a second frame
++  // for the same node, pass it with byte 6 = 0. Bits 31 and 30 travel in byte 6, so the word
++  // must still read back as the first write sent it.
++  task automatic pending_exclude(int k, bit [7:0] addr, int rate_ps);
++    int        tags [$];
++    int        tag;
++    bit [31:0] value;
++    bit [31:0] other_value [4];
++    bit [7:0]  pending;
++
++    write_exclude(k, 32'h0000_0000, 32'h0000_0000);
++    ring_flush();
++    core_cycles(4);
++    value = main_random() | 32'hC000_0000;
++    for (int m = 0; m < 4; m++) begin
++      other_value[m] = main_random() & 32'h00FF_FFFF;
++    end
++
++    if (rate_ps == 0) begin
++      core_stop = 1'b1;
++      pending = 8'(1 << RS_NO_RESPONSE);
++    end else begin
++      core_rate_ps = rate_ps;
++      core_shift_ps = int'(main_random() % 32'(rate_ps));
++      pending = 8'((1 << RS_OK) | (1 << RS_NO_RESPONSE));
++    end
++    ring_cycles(1);
++    tags.push_back(agent.raw(k + 1, 8'h02, addr, value, pending));
++    for (int m = 0; m < 4; m++) begin
++      if (m != k) begin
++        tags.push_back(agent.raw(m + 1, 8'h02, addr, other_value[m], pending));
++      end
++    end
++    tags.push_back(agent.raw(0, 8'h01, 8'h02, main_random() & 32'h00FF_FFFF, pending));
++    tags.push_back(agent.raw(6, 8'h02, addr, main_random() & 32'h00FF_FFFF, 8'(1 << RS_NOT_EXECUTED)));
++    if (rate_ps == 0) begin
++      tags.push_back(agent.raw(k + 1, 8'h02, addr, main_random() & 32'h00FF_FFFF, pending));
++    end
++    foreach (tags[i]) begin
++      wait_frame(tags[i]);
++    end
++    if (rate_ps == 0) begin
++      ring_cycles(20);
++      core_stop = 1'b0;
++    end
++    core_rate_ps = 0;
++    ring_cycles(12);
++
++    // Each node's first access executes once, as sent
++    for (int m = 0; m < 4; m++) begin
++      bit [31:0] want;
++      want = (m == k) ? value : other_value[m];
++      void'(model.slice_write(m, addr, want, 1'b0, 1'b1));
++      if (addr == 8'h0C) begin
++        excl_value_set[m] = want;
++      end else begin
++        excl_mask_set[m] = want;
++      end
++      expect_word(m, addr, want);
++    end
++    check_words();
++  endtask
++
++  task automatic test_exclude_pending();
++    watchdog_ns = $realtime + 200000.0;
++    bring_up();
++    for (int k = 0; k < 4; k++) begin
++      pending_exclude(k, 8'h0C, 0);
++      pending_exclude(k, 8'h0D, 0);
++    end
++    pending_exclude(0, 8'h0D, 50000);
++    pending_exclude(main_below(4), 8'h0C, 28571);
 +  endtask
 diff -ruN a/tb/tcu_ref_model.sv b/tb/tcu_ref_model.sv
 --- a/tb/tcu_ref_model.sv
@@ -783,15 +923,16 @@ diff -ruN a/tb/tcu_ref_model.sv b/tb/tcu_ref_model.sv
 diff -ruN a/tb/tcu_tb.sv b/tb/tcu_tb.sv
 --- a/tb/tcu_tb.sv
 +++ b/tb/tcu_tb.sv
-@@ -1903,6 +1903,7 @@
+@@ -1931,6 +1931,8 @@
      end
      foreach (tests[i]) begin
        case (tests[i])
 +        "exclude":     test_exclude();
++        "exclude_pending": test_exclude_pending();
          "workload":    test_workload();
          "queues":      test_queues();
          "delta":       test_delta();
-@@ -1939,4 +1940,6 @@
+@@ -1968,4 +1970,6 @@
      $finish;
    end
  
@@ -835,7 +976,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  Timestamp
  ~~~~~~~~~
-@@ -211,8 +218,8 @@
+@@ -219,8 +226,8 @@
  0x01               STATUS             R       0              [0] the slice is capturing (see below)
  0x04 + s           MATCH_VALUE[s]     RW      0              [23:0] ID value
  0x08 + s           MATCH_MASK[s]      RW      0              [23:0] ID bits that must match
@@ -846,7 +987,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  0x10 + 8s + k      FILTER_SEL[s][k]   RW      see below      k = 0 to 4, selects 5k to 5k+4
  0x30               QMAP_DET           RW      0x00E40FAC     detailed buffer map
  0x31               QMAP_SUM           RW      0x00E40FAC     summary buffer map
-@@ -228,9 +235,9 @@
+@@ -236,9 +243,9 @@
  
  The write position is the entry count of the queue so far, counted over its banks in ascending order (0 to 256 times its bank count minus one). Entry p of a queue lies in its (p / 256)-th bank, at address p mod 256.
  
@@ -854,11 +995,11 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 +EXCL_VALUE and EXCL_MASK read back as written, all 32 bits. The filter compares against these registers directly, and a capture start makes no copy of them.
  
 -A slice register access executes at the ``core_clk`` edge at which the register takes the new value, or at which a read samples it. Writes to MATCH, FILTER_SEL and QMAP are REFUSED while the slice is capturing, which is from edge S+3 through edge T+9 as the slice sees them. A write that executes within 10 cycles of either end of that window may get either outcome, and the status tells which. A write outside capture takes effect for the next capture. The drain uses the map copied at the start, so a QMAP write after the freeze never changes what is drained.
-+A slice register access executes at the ``core_clk`` edge at which the register takes the new value, or at which a read samples it. Writes to MATCH, EXCL, FILTER_SEL and QMAP are REFUSED while the slice is capturing, which is from edge S+3 through edge T+9 as the slice sees them. A write that executes within 10 cycles of either end of that window may get either outcome, and the status tells which. A write outside capture takes effect for the next capture. An EXCL write therefore never lands within a capture. The first record of a capture (sampled at S+4) is judged by the filter at edge S+7 and the last (sampled at T+3) at edge T+6, so an EXCL write accepted up to edge S+2 applies to every record of that capture, and one accepted at T+10 or later applies to none of them. The drain uses the map copied at the start, so a QMAP write after the freeze never changes what is drained.
++A slice register access executes at the ``core_clk`` edge at which the register takes the new value, or at which a read samples it. Writes to MATCH, EXCL, FILTER_SEL and QMAP are REFUSED while the slice is capturing, which is from edge S+3 through edge T+9 as the slice sees them. A write that executes within 10 cycles of either end of that window may get either outcome, and the status tells which. A write outside capture takes effect for the next capture. An EXCL write therefore never lands within a capture. The first record of a capture (sampled at S+4) is judged by the filter at edge S+5 and the last (sampled at T+3) at edge T+4, so an EXCL write accepted up to edge S+2 applies to every record of that capture, and one accepted at T+10 or later applies to none of them. The drain uses the map copied at the start, so a QMAP write after the freeze never changes what is drained.
  
  Resets
  ------
-@@ -265,7 +272,9 @@
+@@ -273,7 +280,9 @@
  A START and a trigger at the same edge                       the START acts (the trigger is ignored because the state is not RUNNING)
  A START during DRAINING, RUNNING or STOPPING                 REFUSED, STATUS bit 8 set, nothing changes
  A DRAIN before FROZEN or during DRAINING                     REFUSED

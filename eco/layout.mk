@@ -9,9 +9,10 @@ ECO_SCRIPTS       := $(sort $(wildcard flow/eco/*.tcl))
 # The barred cells are the slice flow's own. New registers join at most six per clock
 # leaf, new loads farther than 15 um from a frozen driver get a buffer of their own, and
 # the ECO may touch 3% of the frozen cells.
+ECO_TOUCH_SHARE := 0.03
 ECO_DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
 SLICE_ECO_VARS   = ECO_LOGIC=$(abspath flow/eco/exclude_filter.tcl) DONT_USE_CELLS='$(ECO_DONT_USE)' \
-  ECO_MAX_DISPLACEMENT=30 ECO_LEAF_SINKS=6 ECO_TAP_DISTANCE=15 ECO_SWAP_ROUNDS=200 ECO_TOUCH_SHARE=0.03 \
+  ECO_MAX_DISPLACEMENT=30 ECO_LEAF_SINKS=6 ECO_TAP_DISTANCE=15 ECO_SWAP_ROUNDS=200 ECO_TOUCH_SHARE=$(ECO_TOUCH_SHARE) \
   SETUP_SLACK_MARGIN=10 HOLD_SLACK_MARGIN=10
 
 SLICE_ECO_FLOW = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile $(SLICE_FLOW_VARS) \
@@ -34,9 +35,10 @@ $(SLICE_ECO)/synth/synth.v: $(SLICE_ECO)/synth/inputs.sha256
 	@grep -E '^(cells|registers|area)' $(@D)/results.txt
 
 # EDIT
-# New registers, their write enables and read words, the compare and the summary valid
-# gates, placed with the frozen cells locked, on clock leaves and in scan chains, and
-# the new nets repaired. The touched cells are counted here, before routing.
+# New registers, their write enables and read words, the compare beside the ID match, its
+# two decision stages and the summary valid gates, placed with the frozen cells locked, on
+# clock leaves and in scan chains, and the new nets repaired. The touched cells are counted
+# here, before routing.
 $(SLICE_ECO)/inputs.sha256: $(SLICE)/final/final.odb $(SLICE_ECO)/synth/synth.v FORCE
 	$(call stamp,$(SLICE)/final/final.def $(SLICE_ECO)/synth/synth.v $(SLICE_SDC) $(ECO_SCRIPTS),$(TOOL_VERSIONS) $(SLICE_ECO_VARS))
 
@@ -138,7 +140,7 @@ TOP_ECO_VIEWS   := $(TOP_ECO)/abstract
 TOP_ECO_REPORTS := $(TOP_ECO)/reports
 TOP_ECO_WORK    := $(TOP_ECO)/flow
 TOP_ECO_RESULTS := $(TOP_ECO_WORK)/results/asap7/tcu_top/base
-TOP_ECO_VARS     = TOP_HOLD_TARGET=0 TOP_HOLD_STEPS=4 TOP_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_TOUCH_SHARE=0.03 \
+TOP_ECO_VARS     = TOP_HOLD_TARGET=0 TOP_HOLD_STEPS=4 TOP_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_TOUCH_SHARE=$(ECO_TOUCH_SHARE) \
   ECO_MAX_DISPLACEMENT=30
 TOP_ECO_FLOW     = $(TOP_FLOW) WORK_HOME=$(abspath $(TOP_ECO_WORK)) SLICE_VIEWS=$(abspath $(TOP_ECO_VIEWS)) \
   ADDITIONAL_GDS=$(abspath $(TOP_ECO_VIEWS)/tcu_slice.gds)
@@ -209,7 +211,8 @@ $(TOP_ECO)/final/final.odb: $(TOP_ECO)/final/inputs.sha256
 	$(call top_eco_timing,$@,$(@D)/final.spef,$(@D))
 
 # ROOM FOR THE CHANGE
-# The free sites of the frozen slice within 15 um of each source's summary gating point.
+# The free sites of the frozen slice within 15 um of each source's context port registers,
+# its decision register and its summary gating point.
 .PHONY: eco-room
 eco-room: $(SLICE)/final/final.odb
 	IN_ODB=$< ECO_ROOM_UM=15 OUT_REPORT=$(SLICE)/final/eco_room.rpt $(call pnr_script,flow/eco/eco_room.tcl) \

@@ -1,4 +1,5 @@
 # Made by eco/eco_configs.py from signoff/tcu_slice.toml, which is the one to edit.
+# The [frozen] table is derived from the frozen slice's final DEF.
 include = "signoff/tcu_slice.limits.toml"
 name = "tcu_slice-eco"
 design = "designs/tcu_slice-eco.json"
@@ -125,14 +126,15 @@ corner = "SS"
 [frozen]
 start = "build/tcu_slice/final/final.def"
 keep = ["outline", "pins", "pin_order", "placement"]
-# The frozen slice held bits 31 and 30 of the ring node's response data at zero with two
-# gates, because no register used those bits. The exclude words use them, so the ECO
-# takes the two gates out and drives the bits from the read data.
-except = ["_22597_", "_22598_"]
-reason = "the two gates that held response data bits 31 and 30 at zero give way to the read data"
+# The frozen slice holds bits 31 and 30 of the ring node's response data at zero, because
+# no register uses those bits. The exclude words use them, so the ECO takes out the cells
+# that held them, found in the frozen netlist, and drives the bits from the read data.
+except = ["_22501_", "_22502_"]
+reason = "the cells that held response data bits 31 and 30 at zero give way to the read data"
 
-# The specification's share of the frozen slice's cells that the change may touch.
+# The specification's share of the frozen slice's 26461 cells without taps and fill that
+# the change may touch.
 [[goal]]
 figure = "eco_touched_cells"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 794
+max = 793

@@ -1,22 +1,16 @@
 # MASTERS
 set inv   INVx1_ASAP7_75t_R
 set and2  AND2x2_ASAP7_75t_R
+set and3  AND3x1_ASAP7_75t_R
 set and4  AND4x1_ASAP7_75t_R
 set and5  AND5x1_ASAP7_75t_R
 set nand2 NAND2x1_ASAP7_75t_R
 set nand3 NAND3x1_ASAP7_75t_R
 set nor2  NOR2x1_ASAP7_75t_R
-set nor3  NOR3x1_ASAP7_75t_R
 set or2   OR2x2_ASAP7_75t_R
+set xnor2 XNOR2x1_ASAP7_75t_R
 set oai22 OAI22x1_ASAP7_75t_R
 set ao31  AO31x2_ASAP7_75t_R
-
-# The compare has little time, so its path takes the fast threshold.
-set inv_fast   INVx2_ASAP7_75t_SL
-set aoi22_fast AOI22x1_ASAP7_75t_SL
-set nand2_fast NAND2x1_ASAP7_75t_SL
-set nor2_fast  NOR2x1_ASAP7_75t_SL
-set ao31_fast  AO31x2_ASAP7_75t_SL
 
 set flop_clock [dict create]
 
@@ -137,18 +131,114 @@ set reg_write [cell $inv eco_reg_write "write opcode" [list A $write_n]]
 set read_request [cell $nor2 eco_read_request "read request" [list A $request_n B $reg_write]]
 set reg_req [cell $inv eco_reg_req "request" [list A $request_n]]
 
-# RING NODE WRITE DATA
-# Bits 30 and 31 of the write data had no load before the exclude registers and were
-# never built. They take byte 6 of the frame on ring_clk and cross with the other bits.
-for { set bit 0 } { $bit < 5 } { incr bit } {
-  set position_n($bit) [qn "u_ring_node.next_position\[$bit\]"]
+# COPY ENABLE
+# The ring node copies the access at launch, and the enable of its copy registers is
+# found in their D cones: the net nearest to them that, set alone with a register's
+# data and its own output, decides the next state of every one of them.
+proc fanin_levels { net depth } {
+  set levels [dict create [$net getName] 0]
+  set front [list $net]
+  for { set level 1 } { $level <= $depth && $front != {} } { incr level } {
+    set next {}
+    foreach item $front {
+      set source [driver $item]
+      if { $source == "" } {
+        continue
+      }
+      set master [[$source getInst] getMaster]
+      if { [$master isSequential] || [$master isBlock] } {
+        continue
+      }
+      foreach iterm [[$source getInst] getITerms] {
+        if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" && ![dict exists $levels [[$iterm getNet] getName]] } {
+          dict set levels [[$iterm getNet] getName] $level
+          lappend next [$iterm getNet]
+        }
+      }
+    }
+    set front $next
+  }
+  return $levels
 }
-set position_6 [cell $nor3 eco_byte_6_valid "frame byte 6, valid and position bits 2 and 1" \
-  [list A [qn u_ring_node.in_valid] B $position_n(2) C $position_n(1)]]
-set byte_6 [cell $and5 eco_byte_6 "frame byte 6" \
-  [list A $position_6 B [qn u_ring_node.in_sof] C $position_n(4) D $position_n(3) E $position_n(0)]]
-set byte_6_n [cell $inv eco_byte_6_n "frame byte 6" [list A $byte_6]]
 
+# The mode of a register under a candidate level: load, hold or neither.
+proc copy_mode { candidate level bit } {
+  set next_name [[[d_pin "u_ring_node.access_write_data\[$bit\]"] getNet] getName]
+  set data_name [[qn "u_ring_node.in_data\[[expr {$bit - 24}]\]"] getName]
+  set hold_name [[qn "u_ring_node.access_write_data\[$bit\]"] getName]
+  set loads 1
+  set holds 1
+  foreach data {0 1} {
+    foreach hold {0 1} {
+      set values [simulate [dict create $candidate $level $data_name $data $hold_name $hold] 8]
+      if { ![dict exists $values $next_name] } {
+        return none
+      }
+      set next [dict get $values $next_name]
+      # Both nets are QN outputs, so a load takes the complement of the data net.
+      set loads [expr {$loads && $next != $data}]
+      set holds [expr {$holds && $next != $hold}]
+    }
+  }
+  return [expr {$loads ? "load" : ($holds ? "hold" : "none")}]
+}
+
+set copy_bits {24 25 26 27 28 29}
+set reach [dict create]
+foreach bit $copy_bits {
+  dict for {name level} [fanin_levels [[d_pin "u_ring_node.access_write_data\[$bit\]"] getNet] 8] {
+    dict lappend reach $name $level
+  }
+}
+set candidates {}
+dict for {name levels} $reach {
+  if { [llength $levels] == [llength $copy_bits] } {
+    lappend candidates [list $name [tcl::mathfunc::max {*}$levels]]
+  }
+}
+set copy_enable ""
+foreach item [lsort -integer -index 1 $candidates] {
+  set name [lindex $item 0]
+  foreach level {0 1} {
+    set loads 1
+    foreach bit $copy_bits {
+      if { [copy_mode $name $level $bit] != "load" } {
+        set loads 0
+        break
+      }
+    }
+    if { $loads } {
+      set copy_enable [$block findNet $name]
+      set load_level $level
+      break
+    }
+  }
+  if { $copy_enable != "" } {
+    set other [expr {1 - $load_level}]
+    foreach bit $copy_bits {
+      if { [copy_mode $name $other $bit] != "hold" } {
+        utl::error ECO 106 "$name loads access_write_data\[$bit\] at $load_level but does not hold it at $other"
+      }
+    }
+    break
+  }
+}
+if { $copy_enable == "" } {
+  utl::error ECO 107 "no common enable of the access copy among [llength $candidates] nets"
+}
+utl::info ECO 108 "access copy loads with [$copy_enable getName] at $load_level"
+if { $load_level } {
+  set launch $copy_enable
+  set launch_n [cell $inv eco_launch_n "access copy enable" [list A $copy_enable]]
+} else {
+  set launch_n $copy_enable
+  set launch [cell $inv eco_launch "access copy enable" [list A $copy_enable]]
+}
+
+# RING NODE WRITE DATA
+# Bits 30 and 31 of the access copy and of the write data had no load before the exclude
+# registers and were never built. The copy bits load at launch from the arriving byte 6,
+# as the other copy bits do, so later frames never reach them, and cross with the others.
 set request_alive [cell $nor2 eco_start_request "alive and request" \
   [list A [qn u_ring_node.alive] B [qn u_ring_node.u_request_sync.q]]]
 set start_n [cell $nand3 eco_start_n "handshake start" \
@@ -156,17 +246,17 @@ set start_n [cell $nand3 eco_start_n "handshake start" \
 set start [cell $inv eco_start "handshake start" [list A $start_n]]
 
 foreach bit {30 31} {
-  set frame_flop [flop "u_ring_node.write_data\[$bit\]" ring_clk "write data bit $bit, ring side"]
-  dict set anchors [$frame_flop getName] [register "u_ring_node.write_data\[29\]"]
+  set copy_flop [flop "u_ring_node.access_write_data\[$bit\]" ring_clk "access copy bit $bit, ring side"]
+  dict set anchors [$copy_flop getName] [register "u_ring_node.access_write_data\[29\]"]
   set in_data_n [qn "u_ring_node.in_data\[[expr {$bit - 24}]\]"]
-  set next [cell $oai22 eco_write_data_d_$bit "write data bit $bit, ring side" \
-    [list A1 $byte_6_n A2 $in_data_n B1 $byte_6 B2 [own_qn $frame_flop]]]
-  connect [$frame_flop findITerm D] $next
+  set next [cell $oai22 eco_access_data_d_$bit "access copy bit $bit, ring side" \
+    [list A1 $launch_n A2 $in_data_n B1 $launch B2 [own_qn $copy_flop]]]
+  connect [$copy_flop findITerm D] $next
 
   set word_flop [flop "u_ring_node.reg_wdata\[$bit\]" core_clk "write data bit $bit, core side"]
   dict set anchors [$word_flop getName] [register "u_ring_node.reg_wdata\[29\]"]
   set next [cell $oai22 eco_reg_wdata_d_$bit "write data bit $bit, core side" \
-    [list A1 $start_n A2 [own_qn $frame_flop] B1 $start B2 [own_qn $word_flop]]]
+    [list A1 $start_n A2 [own_qn $copy_flop] B1 $start B2 [own_qn $word_flop]]]
   connect [$word_flop findITerm D] $next
   set write_data_n($bit) [own_qn $word_flop]
 }
@@ -176,8 +266,8 @@ for { set bit 0 } { $bit < 30 } { incr bit } {
 
 # EXCLUDE REGISTERS
 # Each bit loads the write data or holds, and reset clears it: D = load & data | hold & Q.
-# Both bits of a field go beside the context register that they are compared with,
-# because the compare has to reach the summary valid gate within the cycle.
+# Both bits of a field go beside the port register of the context bit that they are
+# compared with, where the decision is taken.
 set write_select_n [cell $nand3 eco_write_exclude_n "write to an exclude register, capture stopped" \
   [list A $write_request B $idle C $hit_exclude]]
 set write_value_n [cell $or2 eco_write_value_n "write EXCL_VALUE" [list A $write_select_n B $address_0]]
@@ -186,7 +276,7 @@ set write_mask_n [cell $or2 eco_write_mask_n "write EXCL_MASK" [list A $write_se
 proc context_n { field_bit } {
   set source [expr {$field_bit / 8}]
   set bit [expr {8 + $field_bit % 8}]
-  return [qn "g_source\[$source\].u_summarizer.detail_payload\[$bit\]"]
+  return [qn "g_source\[$source\].u_summarizer.port_record\[$bit\]"]
 }
 
 foreach field {value mask} enable_n [list $write_value_n $write_mask_n] {
@@ -350,27 +440,17 @@ for { set source 0 } { $source < 4 } { incr source } {
     utl::error ECO 105 "source $source: no summary load on [$valid_n getName]"
   }
 
+  # DECISION
   # Bit b mismatches when its mask bit is set and the context bit differs from the value
-  # bit. The gates of each bit stand beside its context register, and the bits are joined
-  # in pairs and quads of near neighbours, so that each long wire carries one signal.
+  # bit. Each bit's compare stands beside its port register, and the bits are joined in
+  # pairs and quads of near neighbours, so that each long wire carries one signal.
   set field_points {}
   for { set bit 0 } { $bit < 8 } { incr bit } {
     set field_bit [expr {8 * $source + $bit}]
-    set context_n [context_n $field_bit]
-    set context_flop [[driver $context_n] getInst]
-    set tag ${source}_$bit
-    set context [cell $inv_fast eco_context_$tag "source $source context bit $bit" [list A $context_n]]
-    set value [cell $inv eco_value_$tag "source $source value bit $bit" [list A $value_n($field_bit)]]
-    set when_high [cell $nor2 eco_mismatch_high_$tag "source $source bit $bit mismatches a high context bit" \
-      [list A $mask_n($field_bit) B $value]]
-    set when_low [cell $nor2 eco_mismatch_low_$tag "source $source bit $bit mismatches a low context bit" \
-      [list A $mask_n($field_bit) B $value_n($field_bit)]]
-    set match($bit) [cell $aoi22_fast eco_match_$tag "source $source context bit $bit matches" \
-      [list A1 $context A2 $when_high B1 $context_n B2 $when_low]]
-    set mask_clear($bit) $mask_n($field_bit)
-    foreach name [list eco_context_$tag eco_value_$tag eco_mismatch_high_$tag eco_mismatch_low_$tag eco_match_$tag] {
-      dict set anchors $name $context_flop
-    }
+    set context_flop [[driver [context_n $field_bit]] getInst]
+    set same($bit) [cell $xnor2 eco_same_${source}_$bit "source $source context bit $bit equals the value bit" \
+      [list A [context_n $field_bit] B $value_n($field_bit)]]
+    dict set anchors eco_same_${source}_$bit $context_flop
     lappend field_points [list $bit [centre $context_flop]]
   }
 
@@ -378,11 +458,12 @@ for { set source 0 } { $source < 4 } { incr source } {
   set index 0
   foreach pair [nearest_pairs $field_points] {
     lassign $pair a b point
-    set tag ${source}_$index
-    set pair_mismatch($index) [cell $nand2_fast eco_pair_mismatch_$tag "source $source bits $a and $b, a mismatch" \
-      [list A $match($a) B $match($b)]]
-    set pair_clear($index) [cell $and2 eco_pair_clear_$tag "source $source mask bits $a and $b clear" \
-      [list A $mask_clear($a) B $mask_clear($b)]]
+    set first [expr {8 * $source + $a}]
+    set second [expr {8 * $source + $b}]
+    set pair_mismatch($index) [cell $oai22 eco_pair_mismatch_${source}_$index \
+      "source $source bits $a and $b, a mismatch" \
+      [list A1 $mask_n($first) A2 $same($a) B1 $mask_n($second) B2 $same($b)]]
+    set pair_masks($index) [list $mask_n($first) $mask_n($second)]
     lappend pair_points [list $index $point]
     incr index
   }
@@ -391,17 +472,33 @@ for { set source 0 } { $source < 4 } { incr source } {
   set index 0
   foreach quad [nearest_pairs $pair_points] {
     lassign $quad a b point
-    set tag ${source}_$index
-    lappend quads [cell $nor2_fast eco_quad_match_$tag "source $source pairs $a and $b match" \
+    lappend quads [cell $nor2 eco_quad_match_${source}_$index "source $source pairs $a and $b match" \
       [list A $pair_mismatch($a) B $pair_mismatch($b)]]
-    lappend quad_clear [cell $and2 eco_quad_clear_$tag "source $source pairs $a and $b masks clear" \
-      [list A $pair_clear($a) B $pair_clear($b)]]
+    lassign [concat $pair_masks($a) $pair_masks($b)] m0 m1 m2 m3
+    lappend quad_clear [cell $and4 eco_quad_clear_${source}_$index "source $source pairs $a and $b masks clear" \
+      [list A $m0 B $m1 C $m2 D $m3]]
     incr index
   }
   set mask_on [cell $nand2 eco_mask_on_$source "source $source mask nonzero" \
-    [list A [lindex $quad_clear end-1] B [lindex $quad_clear end]]]
-  set gated [cell $ao31_fast eco_summary_gate_$source "source $source summary valid gate at [pin_label $gate_pin]" \
-    [list A1 [lindex $quads 0] A2 [lindex $quads 1] A3 $mask_on B $valid_n]]
+    [list A [lindex $quad_clear 0] B [lindex $quad_clear 1]]]
+  set decision [cell $and3 eco_excluded_$source "source $source record excluded" \
+    [list A [lindex $quads 0] B [lindex $quads 1] C $mask_on]]
+
+  # The decision goes with the valid through the match and message stages, a flop each.
+  set match_flop [flop "g_source\[$source\].u_summarizer.match_excluded" core_clk "source $source decision, match stage"]
+  connect [$match_flop findITerm D] $decision
+  dict set anchors [$match_flop getName] [register "g_source\[$source\].u_summarizer.match_valid"]
+  set carried [cell $inv eco_carry_$source "source $source decision into the message stage" [list A [own_qn $match_flop]]]
+  set message_flop [flop "g_source\[$source\].u_summarizer.message_excluded" core_clk \
+    "source $source decision, message stage"]
+  connect [$message_flop findITerm D] $carried
+  dict set anchors [$message_flop getName] [register "g_source\[$source\].u_summarizer.message_valid"]
+
+  set excluded [cell $inv eco_message_excluded_$source "source $source decision at the gate" \
+    [list A [own_qn $message_flop]]]
+  set gated [cell $or2 eco_summary_gate_$source "source $source summary valid gate at [pin_label $gate_pin]" \
+    [list A $valid_n B $excluded]]
+  dict set anchors eco_message_excluded_$source [$gate_pin getInst]
   dict set anchors eco_summary_gate_$source [$gate_pin getInst]
   connect $gate_pin $gated
 }
