@@ -126,7 +126,7 @@ $(SLICE)/place/place.odb: $(SLICE)/place/inputs.sha256
 # The tree with the SRAM clock pins hung ahead of their stage 4 flops, the constraints
 # read again on the built tree, and repair of setup and hold at both corners.
 $(SLICE)/cts/inputs.sha256: $(SLICE)/place/place.odb FORCE
-	$(call stamp,$(SLICE)/place/place.def $(SLICE_SDC) $(SLICE_CONFIG) $(FLOW_SCRIPTS),$(TOOL_VERSIONS) $(SLICE_FLOW_VARS) $(SLICE_TREE_VARS))
+	$(call stamp,$(SLICE)/place/place.def $(SLICE)/place/place.sdc $(SLICE_SDC) $(SLICE_CONFIG) $(FLOW_SCRIPTS),$(TOOL_VERSIONS) $(SLICE_FLOW_VARS) $(SLICE_TREE_VARS))
 
 $(SLICE)/cts/cts.odb: $(SLICE)/cts/inputs.sha256
 	mkdir -p $(SLICE_RESULTS)
@@ -140,7 +140,7 @@ $(SLICE)/cts/cts.odb: $(SLICE)/cts/inputs.sha256
 # Routing is judged here, on overflow, the congestion map and timing, before the
 # detailed route.
 $(SLICE)/grt/inputs.sha256: $(SLICE)/cts/cts.odb FORCE
-	$(call stamp,$(SLICE)/cts/cts.def $(SLICE_CONFIG) $(FLOW_SCRIPTS),$(TOOL_VERSIONS) $(SLICE_FLOW_VARS))
+	$(call stamp,$(SLICE)/cts/cts.def $(SLICE)/cts/cts.sdc $(SLICE_CONFIG) $(FLOW_SCRIPTS),$(TOOL_VERSIONS) $(SLICE_FLOW_VARS))
 
 $(SLICE)/grt/grt.odb: $(SLICE)/grt/inputs.sha256
 	mkdir -p $(SLICE_RESULTS) $(SLICE_REPORTS)
@@ -154,7 +154,7 @@ $(SLICE)/grt/grt.odb: $(SLICE)/grt/inputs.sha256
 
 # DETAILED ROUTE
 $(SLICE)/route/inputs.sha256: $(SLICE)/grt/grt.odb FORCE
-	$(call stamp,$(SLICE)/grt/grt.def $(SLICE_CONFIG) $(FLOW_SCRIPTS),$(TOOL_VERSIONS) $(SLICE_FLOW_VARS))
+	$(call stamp,$(SLICE)/grt/grt.def $(SLICE)/grt/grt.sdc $(SLICE_CONFIG) $(FLOW_SCRIPTS),$(TOOL_VERSIONS) $(SLICE_FLOW_VARS))
 
 $(SLICE)/route/route.odb: $(SLICE)/route/inputs.sha256
 	mkdir -p $(SLICE_RESULTS)
@@ -170,7 +170,7 @@ $(SLICE)/route/route.odb: $(SLICE)/route/inputs.sha256
 # Metal fill, the final report with extraction, and the GDS with the macros as black
 # boxes, because the kit has no layout for them.
 $(SLICE)/final/inputs.sha256: $(SLICE)/route/route.odb FORCE
-	$(call stamp,$(SLICE)/route/route.def $(SLICE_CONFIG) $(FLOW_SCRIPTS),$(TOOL_VERSIONS) $(SLICE_FLOW_VARS))
+	$(call stamp,$(SLICE)/route/route.def $(SLICE)/route/route.sdc $(SLICE_CONFIG) $(FLOW_SCRIPTS),$(TOOL_VERSIONS) $(SLICE_FLOW_VARS))
 
 $(SLICE)/final/final.odb: $(SLICE)/final/inputs.sha256
 	mkdir -p $(SLICE_RESULTS)

@@ -30,6 +30,7 @@ skew                                         90 ps     10 ps under 100 ps
 
 - The four slices are one layout, so the 30 ps between slices is spent only at the slice clock pins. The top balances those pins, and the lower slices get the delay that the upper ones spend on distance.
 - The top's own registers are balanced to the middle of the slices' arrivals, and the top's register ahead of each slice input on the spine stands beside that slice's pins. Each slice's mean arrival then lies within 15 ps of the top's.
+- The tree builder balances the top's registers to the latest sink that the slice's timing view gives (its ``max_clock_tree_path``), not to the slices' mean. That sink lies about 35 ps after the slice's mean register arrival at SS, so the top's registers came 29 ps (release 1.0) to 46 ps after the slices' mean. The top therefore puts buffers ahead of each slice's ``core_clk`` pin after the tree is built, one at a time on all four and LVT or RVT, as long as each brings the offset at SS nearer zero. It counts the slice's mean from its register mean, which the slice writes beside its view, because the middle of the view's clock tree paths lies about 17 ps early. In run ``top-route-3`` one LVT ``BUFx2`` moved the slices by 25 ps, and in flat timing the top's registers then lie 6 ps before the slices' mean at SS and 21 ps before it at FF.
 - Registers at either end of a boundary path stay within 30 ps of their own level's mean arrival, which is inside the spread that sign-off allows for port registers. The port budgets below rely on it.
 - ``ring_clk`` has the same limits and small trees. The ``shift`` mode uses the functional trees at 10 ns.
 
@@ -95,7 +96,7 @@ Slice ports                                        Clock         Mode       Inpu
 
 All slice inputs are driven by a ``BUFx2_ASAP7_75t_L`` and all outputs carry 5 fF, as at the block ports. The budgets also stand in the slice's sign-off configuration as port limits, so sign-off holds the slice's constraints to them. Sign-off judges each level against its own constraints and does not compare the levels, so the flat timing run across both levels is what shows that the budgets add up.
 
-The routed layouts do not hold these budgets yet (run ``checks-final-1``). The top gives each source port a delay cell in its margin row for hold, and the source paths then take 530 to 534 ps before the slice pin. The spine inputs of the upper slices take 406 to 459 ps, which is more than the 252 ps estimated above. Flat timing still meets setup and hold, because the slice's input paths are short. The next revision widens the budgets to what the top needs, about 560 ps for the sources and 480 ps for the spine inputs, and closes the slice again against them.
+The routed layouts of release 1.1 hold these budgets in all four contexts (run ``top-route-3``, ``check-budgets``). The source paths take 436 to 438 ps before the slice pin, the spine inputs 153 to 186 ps, the ring inputs up to 441 ps of their 5 ns, and the drain outputs 299 to 411 ps of their 440 ps. Release 1.0 first read 530 ps on the source paths, when the top still gave each source port a delay cell for hold, and widened the source budget to 480 ps once the slice repaired its inputs' hold itself (run ``slice-route-2``).
 
 Resets and static inputs
 ------------------------

@@ -21,3 +21,18 @@ set_propagated_clock [all_clocks]
 
 write_timing_model -library_name tcu_slice_$corner -cell_name tcu_slice $::env(OUT_LIB)
 
+# MEAN REGISTER INSERTION
+# The view gives only the earliest and latest sink, and the earliest is an SRAM clock pin
+# that leads by design. The top balances the slices to their register mean, so it is
+# written beside the view, midway between early and late as in the constraints.
+set mean_file [open [file rootname $::env(OUT_LIB)].mean w]
+foreach clock {core_clk ring_clk} {
+  set times {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if { ![get_property [$pin instance] is_macro] } {
+      lappend times [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+    }
+  }
+  puts $mean_file [format "%s %.2f" $clock [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+}
+close $mean_file

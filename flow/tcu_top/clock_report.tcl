@@ -22,6 +22,19 @@ proc slice_insertion { lib_file pin } {
   return $found
 }
 
+# The slice's mean register insertion from its clock pin, written beside its view.
+proc slice_mean { mean_file clock } {
+  set channel [open $mean_file]
+  set lines [split [string trim [read $channel]] "\n"]
+  close $channel
+  foreach line $lines {
+    if { [lindex $line 0] eq $clock } {
+      return [lindex $line 1]
+    }
+  }
+  utl::error FLW 874 "no $clock mean in $mean_file"
+}
+
 proc clock_arrival { pin clock scene } {
   with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
   set head "($clock ^) r "
@@ -32,10 +45,29 @@ proc clock_arrival { pin clock scene } {
   return [list $early $late]
 }
 
+# The top's register mean less the slices' mean sink, for one clock and scene.
+proc clock_offset { clock scene } {
+  set inside [slice_mean $::env(SLICE_VIEWS)/tcu_slice_[dict get {slow SS fast FF} $scene].mean $clock]
+  set slice_means {}
+  foreach slice [get_cells u_slice_?] {
+    lassign [clock_arrival [get_pins [get_full_name $slice]/$clock] $clock $scene] early late
+    lappend slice_means [expr {($early + $late) / 2.0 + $inside}]
+  }
+  set arrivals {}
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    if { ![get_property [$pin instance] is_macro] } {
+      lassign [clock_arrival $pin $clock $scene] early late
+      lappend arrivals [expr {($early + $late) / 2.0}]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] \
+    - [tcl::mathop::+ {*}$slice_means] / [llength $slice_means]}]
+}
+
 proc report_clock_arrivals { out_file } {
   set report [open $out_file w]
   set libs [dict create slow $::env(SLICE_VIEWS)/tcu_slice_SS.lib fast $::env(SLICE_VIEWS)/tcu_slice_FF.lib]
-  set slices [lsort [lmap inst [get_cells u_slice_*] { get_full_name $inst }]]
+  set slices [lsort [lmap inst [get_cells u_slice_?] { get_full_name $inst }]]
   foreach scene [lmap scene [sta::scenes] { $scene name }] {
     foreach clock {core_clk ring_clk} {
       puts $report "$clock at $scene, ps (early:late at the pin, insertion inside the slice, mean sink)"
@@ -44,7 +76,8 @@ proc report_clock_arrivals { out_file } {
       foreach slice $slices {
         lassign [clock_arrival [get_pins $slice/$clock] $clock $scene] early late
         lassign [slice_insertion [dict get $libs $scene] $clock] inside_min inside_max
-        set mean [expr {($early + $late) / 2.0 + ($inside_min + $inside_max) / 2.0}]
+        set inside [slice_mean [file rootname [dict get $libs $scene]].mean $clock]
+        set mean [expr {($early + $late) / 2.0 + $inside}]
         lappend slice_means $mean
         lappend slice_lates [expr {$late + $inside_max}]
         puts $report [format "  %-10s %7.1f:%-7.1f inside %5.1f:%-5.1f mean sink %7.1f" \

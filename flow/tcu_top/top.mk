@@ -62,7 +62,8 @@ $(SLICE_VIEWS)/tcu_slice.lef: $(SLICE_VIEWS)/inputs.sha256
 	done
 	mv $@.new $@
 else
-SLICE_ROUTED_FILES := $(addprefix $(SLICE_ROUTED_VIEWS)/,tcu_slice.lef tcu_slice_SS.lib tcu_slice_TT.lib tcu_slice_FF.lib)
+SLICE_ROUTED_FILES := $(addprefix $(SLICE_ROUTED_VIEWS)/,tcu_slice.lef tcu_slice_SS.lib tcu_slice_TT.lib tcu_slice_FF.lib \
+                        tcu_slice_SS.mean tcu_slice_FF.mean)
 
 $(SLICE_VIEWS)/inputs.sha256: $(SLICE_ROUTED_VIEWS)/tcu_slice.lef FORCE
 	$(call stamp,$(SLICE_ROUTED_FILES) $(SLICE_ROUTED_GDS),)
@@ -111,10 +112,10 @@ $(TOP)/place/place.odb: $(TOP)/place/inputs.sha256
 # CLOCK TREE
 # The tree, the constraints read again on it, setup and hold repair at both corners, and
 # the clock arrivals at the slice pins and the top's registers.
-TOP_CTS_SCRIPTS := $(addprefix flow/tcu_top/,cts_repair.tcl clock_report.tcl report_stage.tcl)
+TOP_CTS_SCRIPTS := $(addprefix flow/tcu_top/,cts_repair.tcl clock_report.tcl slice_clock_delay.tcl report_stage.tcl)
 
 $(TOP)/cts/inputs.sha256: $(TOP)/place/place.odb FORCE
-	$(call stamp,$(TOP)/place/place.def $(TOP_SDC) $(TOP_CONFIG) $(TOP_CTS_SCRIPTS) $(SLICE_VIEWS)/tcu_slice_SS.lib $(SLICE_VIEWS)/tcu_slice_FF.lib,$(TOOL_VERSIONS) $(NUM_CORES) $(TOP_TREE_ARGS))
+	$(call stamp,$(TOP)/place/place.def $(TOP)/place/place.sdc $(TOP_SDC) $(TOP_CONFIG) $(TOP_CTS_SCRIPTS) $(SLICE_VIEWS)/tcu_slice_SS.lib $(SLICE_VIEWS)/tcu_slice_FF.lib,$(TOOL_VERSIONS) $(NUM_CORES) $(TOP_TREE_ARGS))
 
 $(TOP)/cts/cts.odb: $(TOP)/cts/inputs.sha256
 	mkdir -p $(TOP_RESULTS)
@@ -131,7 +132,7 @@ $(TOP)/cts/cts.odb: $(TOP)/cts/inputs.sha256
 TOP_ROUTE_SCRIPTS := flow/tcu_top/report_global_route.tcl
 
 $(TOP)/route/inputs.sha256: $(TOP)/cts/cts.odb FORCE
-	$(call stamp,$(TOP)/cts/cts.def $(TOP_SDC) $(TOP_CONFIG) $(TOP_ROUTE_SCRIPTS),$(TOOL_VERSIONS) $(NUM_CORES))
+	$(call stamp,$(TOP)/cts/cts.def $(TOP)/cts/cts.sdc $(TOP_SDC) $(TOP_CONFIG) $(TOP_ROUTE_SCRIPTS),$(TOOL_VERSIONS) $(NUM_CORES))
 
 $(TOP)/route/route.odb: $(TOP)/route/inputs.sha256
 	mkdir -p $(TOP_RESULTS)
@@ -149,7 +150,7 @@ $(TOP)/route/route.odb: $(TOP)/route/inputs.sha256
 # The final database, DEF, netlist and parasitics, and the GDS with the slice's own GDS
 # merged in.
 $(TOP)/final/inputs.sha256: $(TOP)/route/route.odb FORCE
-	$(call stamp,$(TOP)/route/route.def $(TOP_CONFIG) flow/tcu_top/layer_rc.tcl $(SLICE_GDS),$(TOOL_VERSIONS))
+	$(call stamp,$(TOP)/route/route.def $(TOP)/route/route.sdc $(TOP_CONFIG) flow/tcu_top/layer_rc.tcl $(SLICE_GDS),$(TOOL_VERSIONS))
 
 $(TOP)/final/final.gds: $(TOP)/final/inputs.sha256
 	mkdir -p $(TOP_RESULTS)
