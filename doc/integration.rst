@@ -28,7 +28,7 @@ scan                ``scan_en``, ``test_mode``, ``scan_in[23:0]``,              
 power               ``VDD``, ``VSS``                                                    M9 mesh
 ==================  ====================================================  ============  ============================
 
-The block is built for the port delays in TAMPERE-TCU plan, section Targets. Each source record goes straight into the slice's port register, and ``trig_in`` into a register at the foot. The port delays count from the mean clock arrival at the block's registers, and the clusters must be balanced to that arrival. In flat timing of the final layouts the slices' registers arrive on average 303 to 305 ps after the ``core_clk`` port at SS and 187 to 190 ps at FF, and the top's own registers about 29 ps later at SS. The top's Liberty view carries the same tree, so a timer that reads it with propagated clocks sees the real arrival.
+The block is built for the port delays in TAMPERE-TCU plan, section Targets. Each source record goes straight into the slice's port register, and ``trig_in`` into a register at the foot. The port delays count from the mean clock arrival at the block's registers, and the clusters must be balanced to that arrival. In flat timing of the final layouts of release 1.1 the slices' registers arrive on average 347 to 349 ps after the ``core_clk`` port at SS and 204 to 205 ps at FF, and the top's own registers 6 ps earlier at SS and 21 ps earlier at FF (run ``top-route-3``). The top's Liberty view carries the same tree, so a timer that reads it with propagated clocks sees the real arrival.
 
 Source pins
 -----------
