@@ -246,9 +246,13 @@ check-place-gate-bad: $(SLICE)/place/place.odb
 	    grep -q "$$miss" $(SLICE)/gate_bad/gate.rpt || { echo "the placement gate did not report: $$miss"; exit 1; }; \
 	  done < tests/cases/place_gate_bad.expect; echo "the placement gate stops the bad slice as expected"
 
-check-floorplan: $(SLICE)/place/place.odb
+# The ECO pair is checked on its final layout against the frozen floorplan, because the
+# ECO keeps the frozen outline and placement and has no placement of its own.
+CHECK_FLOORPLAN ?= $(SLICE)/floorplan/floorplan.def
+CHECK_PLACED    ?= $(SLICE)/place/place
+check-floorplan: $(CHECK_PLACED).odb
 	$(PYTHON) .ci/check_floorplan.py --config $(SLICE_CONFIG) \
-	  --floorplan $(SLICE)/floorplan/floorplan.def --placed $(SLICE)/place/place.def
+	  --floorplan $(CHECK_FLOORPLAN) --placed $(CHECK_PLACED).def
 
 # The check must reject a layout with a known fault, and name that fault.
 check-floorplan-bad:
@@ -346,6 +350,7 @@ signoff-eco:
 check-all-eco:
 	$(MAKE) --no-print-directory check-all SLICE=$(SLICE_ECO) TOP=$(TOP_ECO) CHECKS=$(BUILD)/checks-eco \
 	  CHECK_SLICE_NAME=tcu_slice-eco CHECK_TOP_NAME=tcu_top-eco \
+	  CHECK_FLOORPLAN=$(BUILD)/tcu_slice/floorplan/floorplan.def CHECK_PLACED=$(SLICE_ECO)/final/final \
 	  CHECK_KEEP="$(SLICE_ECO)/final/final.odb $(TOP_ECO)/final/final.odb"
 
 # The four-state check on the patched RTL.

@@ -6,7 +6,7 @@ TAMPERE-TCU is built as four copies of the hardened slice ``tcu_slice`` (``u_sli
 Running them
 ------------
 
-``make check-all`` runs every check, the floorplan and scan check of the placed slice included, and lists a verdict for each. A check that misses a limit, or can't run because a file, a tool or a report section is missing, fails. The logs and reports are written to ``build/checks/``.
+``make check-all`` runs every check, the floorplan and scan check of the placed slice included, and lists a verdict for each. ``make check-all-eco`` runs them on the ECO databases, where the floorplan and scan check takes the ECO slice's final layout against the frozen floorplan, since the ECO keeps the frozen outline and placement. A check that misses a limit, or can't run because a file, a tool or a report section is missing, fails. The logs and reports are written to ``build/checks/``.
 
 Each level is checked at its latest stage that has a database (final, route, grt, cts, place, in that order). The netlist of that stage is written without taps, fill and decap. Extracted parasitics are used once both levels have a final stage with SPEF. Until then both levels are given the placement estimate of their own database, and every timing report says so in a note. Clocks are propagated once both levels have a clock tree.
 
