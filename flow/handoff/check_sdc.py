@@ -9,6 +9,7 @@ BEGIN = "SDC READ BEGIN"
 END = "SDC READ END"
 COMPLAINT = re.compile(r"warning|error", re.IGNORECASE)
 DELAYS = ("set_input_delay", "set_output_delay")
+REFERENCE = re.compile(r"-reference_pin \[get_pins \{[^}]*\}\]")
 
 
 def read(path, misses):
@@ -72,7 +73,7 @@ def constraints(path, misses):
     return commands
 
 
-def compare_written(original, resolved, delays_only, misses):
+def compare_written(original, resolved, delays_only, misses, any_reference=False):
     """Both timers must hold the same constraints after reading, as their write_sdc gives them.
 
     A timer writes some commands in an order of its own, such as the derates of library
@@ -85,6 +86,9 @@ def compare_written(original, resolved, delays_only, misses):
     if delays_only:
         first = [line for line in first if line.startswith(DELAYS)]
         second = [line for line in second if line.startswith(DELAYS)]
+    if any_reference:
+        first = [REFERENCE.sub("-reference_pin REFERENCE", line) for line in first]
+        second = [REFERENCE.sub("-reference_pin REFERENCE", line) for line in second]
     if not any(line.startswith(DELAYS) for line in first):
         misses.append(f"{original} holds no port delay")
     if sorted(first) != sorted(second):
@@ -111,7 +115,16 @@ def figures(path, misses):
     return found
 
 
-def compare_figures(original, resolved, misses):
+def differs(first, second, tolerance):
+    if tolerance is None or "none" in (first, second):
+        return first != second
+    try:
+        return abs(float(first) - float(second)) > tolerance
+    except ValueError:
+        return True
+
+
+def compare_figures(original, resolved, misses, tolerance=None):
     first = figures(original, misses)
     second = figures(resolved, misses)
     if first is None or second is None:
@@ -121,7 +134,7 @@ def compare_figures(original, resolved, misses):
         misses.append(f"{original} has no timed port")
     if first.keys() != second.keys():
         misses.append(f"{original} and {resolved} list other ports")
-    differ = [key for key in first if key in second and first[key] != second[key]]
+    differ = [key for key in first if key in second and differs(first[key], second[key], tolerance)]
     for key in differ[:5]:
         misses.append(f"slack differs at {' '.join(key)}: {first[key]} against {second[key]}")
     if len(differ) > 5:
@@ -141,6 +154,11 @@ def main():
                         help="two SDCs written back by timers, which must hold the same port delays")
     parser.add_argument("--figures", nargs=2, action="append", default=[], metavar=("ORIGINAL", "RESOLVED"),
                         help="slack figures of one timer with each SDC")
+    parser.add_argument("--same-but-reference", nargs=2, action="append", default=[], metavar=("FIRST", "SECOND"),
+                        help="two SDCs written back by another timer, which must hold the same commands "
+                             "but may count from another reference register")
+    parser.add_argument("--figures-within", nargs=3, action="append", default=[],
+                        metavar=("ORIGINAL", "RESOLVED", "PS"), help="slack figures that must agree within PS")
     args = parser.parse_args()
 
     misses = []
@@ -153,14 +171,18 @@ def main():
         compare_written(first, second, False, misses)
     for first, second in args.same_delays:
         compare_written(first, second, True, misses)
+    for first, second in args.same_but_reference:
+        compare_written(first, second, False, misses, any_reference=True)
     ports = [compare_figures(original, resolved, misses) for original, resolved in args.figures]
+    ports += [compare_figures(original, resolved, misses, float(tolerance))
+              for original, resolved, tolerance in args.figures_within]
 
     for miss in misses:
         print(f"MISS {miss}")
     if misses:
         sys.exit(f"SDC CHECK FAIL: {args.sdc}, {len(misses)} misses")
     print(f"SDC CHECK PASS: {args.sdc}, {len(args.finished) + len(args.clean)} sessions, "
-          f"{len(args.same) + len(args.same_delays)} pairs of constraints, "
+          f"{len(args.same) + len(args.same_delays) + len(args.same_but_reference)} pairs of constraints, "
           f"port figures {', '.join(str(count) for count in ports)}")
 
 
