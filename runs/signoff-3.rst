@@ -47,6 +47,8 @@ slice cells, block cells                           26,470, 117,128        26,461
 ECO touched cells                                  668 of 794                                    383 of 793
 =================================================  =====================  =====================  =====================
 
+Sign-off's gate-level check ran every bench run, ``ring_fields`` and ``exclude_pending`` included, on the synthesized and the final netlists of all four configurations, each from four start states, and all passed. Its equivalence check proved the final netlist of each of the four equal to its synthesized netlist.
+
 DRC ran on 36 of the slice's 156 windows and 141 of the top's 702, as sign-off draws them, with no marker outside the rules that stock blocks break too. LVS traced the GDS's metal and vias to the cells' pins, as sign-off does for this kit. Figures that involve an SRAM rest on its typical-only view and are estimates.
 
 What this closes: the ring node fault (design review row 22), with the directed run ``ring_fields`` in the bench of both levels and the proof ``tests/proofs/ring_node_fields``; the source pin order; the slice's hold at sign-off (+9.1 ps against +2.1 ps); the top's register offset against the slices (``top-route-3``); and the ECO made again on the new frozen slice.
