@@ -8,7 +8,7 @@ The picture is the routed top of the closing run of release 1.1 (`signoff-3`): t
 
 ## Status
 
-Release 1.1 is **signed off** at the specification's targets. The closing run `signoff-3` built the frozen and the ECO databases of both levels from a clean checkout of commit `711019c` and gave SIGNOFF PASS for `tcu_slice`, `tcu_top`, `tcu_slice-eco` and `tcu_top-eco`, with the four-state check passing on the frozen and the patched RTL. Every own check passed on both pairs of databases, the ECO pair's floorplan check at commit `770acb1` on the same build (`runs/signoff-3.rst`). `signoff/pending` is empty. The release runs (`signoff run --release`) of all four configurations, made after the record on the same build, are in `runs/release-2.rst`.
+Release 1.1 is **signed off** at the specification's targets. The closing run `signoff-3` built the frozen and the ECO databases of both levels from a clean checkout of commit `711019c` and gave SIGNOFF PASS for `tcu_slice`, `tcu_top`, `tcu_slice-eco` and `tcu_top-eco`, with the four-state check passing on the frozen and the patched RTL. Every own check passed on both pairs of databases, the ECO pair's floorplan check at commit `770acb1` on the same build (`runs/signoff-3.rst`). `signoff/pending` is empty. The release runs (`signoff run --release`) of all four configurations, made after the record on the same build and beside the locked limits, also gave SIGNOFF PASS (`runs/release-2.rst`).
 
 Release 1.1 fixes two faults of release 1.0, and both needed a new frozen layout:
 
