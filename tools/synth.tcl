@@ -16,9 +16,9 @@ foreach vt {LVT RVT SLVT} {
 }
 read_liberty $lib_dir/fakeram_256x128.lib $lib_dir/fakeram_256x64.lib
 
-# The platform's own bars, the flops that have no scan twin, and flops in any threshold
-# but LVT.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL}
+# The platform's own bars except the clock gate of tcu_clock_gate, the flops that have
+# no scan twin, and flops in any threshold but LVT.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx1_* ICGx2_ASAP7_75t_R ICGx2_ASAP7_75t_SL ICGx2p67DC_* ICGx3_* ICGx4* ICGx5* ICGx6p67DC_* ICGx8DC_* DFFHQx4_* DFFLQx4_* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL}
 
 # DESIGN
 read_rtl -top $top {*}$sources

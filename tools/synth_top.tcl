@@ -16,7 +16,8 @@ foreach vt {LVT RVT SLVT} {
 }
 read_liberty $block_lib
 
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL}
+# The platform's own bars except the clock gate of tcu_clock_gate
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx1_* ICGx2_ASAP7_75t_R ICGx2_ASAP7_75t_SL ICGx2p67DC_* ICGx3_* ICGx4* ICGx5* ICGx6p67DC_* ICGx8DC_* DFFHQx4_* DFFLQx4_* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL}
 
 # DESIGN
 read_rtl -top $top -blackbox tcu_slice {*}$sources
