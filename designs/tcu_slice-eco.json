@@ -4,6 +4,7 @@
     "build/eco/src/rtl/tcu_slice_pkg.sv",
     "build/eco/src/rtl/tcu_sync.sv",
     "build/eco/src/rtl/tcu_reset_sync.sv",
+    "build/eco/src/rtl/tcu_clock_gate.sv",
     "build/eco/src/rtl/tcu_ring_node.sv",
     "build/eco/src/rtl/tcu_sram_256x128.sv",
     "build/eco/src/rtl/tcu_sram_256x64.sv",

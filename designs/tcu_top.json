@@ -4,6 +4,7 @@
     "rtl/tcu_slice_pkg.sv",
     "rtl/tcu_sync.sv",
     "rtl/tcu_reset_sync.sv",
+    "rtl/tcu_clock_gate.sv",
     "rtl/tcu_ring_node.sv",
     "rtl/tcu_sram_256x128.sv",
     "rtl/tcu_sram_256x64.sv",
