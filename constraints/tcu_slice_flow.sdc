@@ -39,25 +39,27 @@ set ring [at_mean_arrival ring_clk]
 
 # CORE_CLK: SOURCES
 # The top adds only wire ahead of the core_clk inputs, and its own registers may be
-# clocked up to 40 ps before this slice's mean arrival, so every core_clk input takes a
-# hold side of -40 ps and its hold is repaired here, beside the port registers.
+# clocked up to 25 ps before this slice's mean arrival, so every core_clk input takes a
+# hold side of -25 ps and its hold is repaired here, beside the port registers.
 set sources [get_ports {src_valid[*] src_record[*]}]
 set_input_delay {*}$core -max 480 $sources
-set_input_delay {*}$core -min -40 $sources
+set_input_delay {*}$core -min -25 $sources
 
 # CORE_CLK: TIMESTAMP AND CAPTURE CONTROL
 set control [get_ports {ts_value[*] cap_run}]
 set_input_delay {*}$core -max 400 $control
-set_input_delay {*}$core -min -40 $control
+set_input_delay {*}$core -min -25 $control
 
 # CORE_CLK: DRAIN
 set drain_in [get_ports {drn_cmd_valid drn_cmd_buffer drn_cmd_queue[*] drn_credit}]
 set_input_delay {*}$core -max 400 $drain_in
-set_input_delay {*}$core -min -40 $drain_in
+set_input_delay {*}$core -min -25 $drain_in
 
 set drain_out [get_ports {drn_data[*] drn_valid drn_last}]
 set_output_delay {*}$core -max 440 $drain_out
-set_output_delay {*}$core -min -20 $drain_out
+# The top's receive registers are balanced to the slices' mean, so the drain outputs
+# need to hold only until this slice's own mean arrival.
+set_output_delay {*}$core -min 0 $drain_out
 
 # RING_CLK: RING
 set ring_in [get_ports {ring_in_data[*] ring_in_valid ring_in_sof}]
