@@ -45,12 +45,15 @@ SLICE_REPORTS := $(SLICE_WORK)/reports/asap7/tcu_slice/base
 FLOW_SCRIPTS  := $(sort $(wildcard flow/scripts/*.tcl))
 
 # The platform's list of barred cells is replaced on the command line, because its
-# config.mk sets it after ours. It no longer bars the scan flops, and it bars the flops
-# that have no scan twin.
+# config.mk sets it after ours. It no longer bars the scan flops or the clock gate of
+# tcu_clock_gate, and it bars the flops that have no scan twin. The delay cells stay
+# barred, and the repair scripts allow them while they repair hold.
+BARRED_CLOCK_GATES := ICGx1_* ICGx2_ASAP7_75t_R ICGx2_ASAP7_75t_SL ICGx2p67DC_* ICGx3_* ICGx4* ICGx5* \
+  ICGx6p67DC_* ICGx8DC_*
 SLICE_FLOW_VARS = DESIGN_CONFIG=$(abspath $(SLICE_CONFIG)) WORK_HOME=$(abspath $(SLICE_WORK)) \
   NUM_CORES=$(NUM_CORES) SDC_FILE=$(abspath $(SLICE_SDC)) \
   SYNTH_NETLIST_FILES=$(abspath $(SLICE)/synth/synth.v) SLICE_FLOW_SDC=$(abspath $(SLICE_SDC)) \
-  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL' \
+  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* $(BARRED_CLOCK_GATES) DFFHQx4_* DFFLQx4_* SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL' \
   $(FLOW_TOOL_VARS)
 # The stock flow runs its steps in order, so a parallel make outside must not reach it.
 SLICE_FLOW = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile $(SLICE_FLOW_VARS)
@@ -62,7 +65,8 @@ SLICE_TREE_SKEW    := 20
 SLICE_TREE_VARS     = CTS_ARGS='$(call tree_args,$(SLICE_TREE_BUFFERS),$(SLICE_TREE_SKEW))'
 
 # Scripts of the stages after placement, which the earlier stamps leave out.
-SLICE_LATE_SCRIPTS := $(addprefix flow/scripts/,cts_detach_srams.tcl cts_sram_clocks.tcl report_clock.tcl write_views.tcl)
+SLICE_LATE_SCRIPTS := $(addprefix flow/scripts/,cts_detach_srams.tcl cts_sram_clocks.tcl delay_cells.tcl grt_repair.tcl \
+  report_clock.tcl write_views.tcl)
 SLICE_EARLY_SCRIPTS = $(filter-out $(SLICE_LATE_SCRIPTS),$(FLOW_SCRIPTS))
 
 # $(call save_stage,ODB,SDC,STAGE_DIR,NAME)

@@ -10,7 +10,7 @@ ECO_SCRIPTS       := $(sort $(wildcard flow/eco/*.tcl))
 # leaf, new loads farther than 15 um from a frozen driver get a buffer of their own, and
 # the ECO may touch 3% of the frozen cells.
 ECO_TOUCH_SHARE := 0.03
-ECO_DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
+ECO_DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* $(BARRED_CLOCK_GATES) DFFHQx4_* DFFLQx4_* SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
 SLICE_ECO_VARS   = ECO_LOGIC=$(abspath flow/eco/exclude_filter.tcl) DONT_USE_CELLS='$(ECO_DONT_USE)' \
   ECO_MAX_DISPLACEMENT=30 ECO_LEAF_SINKS=6 ECO_TAP_DISTANCE=15 ECO_SWAP_ROUNDS=200 ECO_TOUCH_SHARE=$(ECO_TOUCH_SHARE) \
   SETUP_SLACK_MARGIN=10 HOLD_SLACK_MARGIN=10

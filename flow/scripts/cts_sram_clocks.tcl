@@ -52,7 +52,7 @@ proc input_flops { inst } {
   return $flops
 }
 
-# Clock nets from each flop up to the clock port.
+# Clock nets from each flop up to the clock port, through buffers, inverters and gates.
 proc tree_nets { flops } {
   set nets {}
   foreach flop $flops {
@@ -65,7 +65,11 @@ proc tree_nets { flops } {
       if { $driver == "" } {
         break
       }
-      set net [[$driver getInst] findITerm A]
+      set driver_inst [$driver getInst]
+      set net [$driver_inst findITerm A]
+      if { $net == "NULL" } {
+        set net [$driver_inst findITerm CLK]
+      }
       if { $net == "NULL" } {
         break
       }
@@ -187,7 +191,7 @@ estimate_parasitics -placement
 
 # TREE KEPT
 # Repair may otherwise resize and move tree buffers for setup, which undoes the balance
-# and the macros' lead.
+# and the macros' lead. The walk goes on below each clock gate.
 set tree_nets {}
 set pending [list [[$block findBTerm core_clk] getNet] [[$block findBTerm ring_clk] getNet]]
 while { $pending != {} } {
@@ -196,9 +200,13 @@ while { $pending != {} } {
   lappend tree_nets [$net getName]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if { [$iterm isInputSignal] && [regexp {^(BUF|INV)x} [[$inst getMaster] getName]] } {
+    set master [[$inst getMaster] getName]
+    if { [$iterm isInputSignal] && [regexp {^(BUF|INV)x} $master] } {
       set_dont_touch [get_cells [$inst getName]]
       lappend pending [[$inst findITerm Y] getNet]
+    } elseif { [regexp {^ICG} $master] && [[$iterm getMTerm] getName] == "CLK" } {
+      set_dont_touch [get_cells [$inst getName]]
+      lappend pending [[$inst findITerm GCLK] getNet]
     }
   }
 }
@@ -206,7 +214,9 @@ set_dont_touch [get_nets $tree_nets]
 utl::info FLW 808 "[llength $tree_nets] clock nets kept through repair"
 
 # REPAIR
-repair_timing_helper
+source [file dirname [info script]]/delay_cells.tcl
+repair_timing_helper -setup
+with_delay_cells { repair_timing_helper -hold }
 detailed_placement
 check_placement
 estimate_parasitics -placement

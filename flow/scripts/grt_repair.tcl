@@ -1,18 +1,32 @@
-# REFERENCE ON THE REPAIRED TREE
-# The global route repair counts the port delays from a register chosen at the mean
-# arrival before it, and its own hold buffers and sizes move that mean. In a first build
-# the chosen register ended 35 ps late, so the input hold looked 35 ps better than it was.
-# The constraints are read again and repair runs once more against them.
-set ::clock_tree_built 1
-read_sdc $::env(SLICE_FLOW_SDC)
-set_propagated_clock [all_clocks]
+# REPAIR ON THE GLOBAL ROUTES
+# The flow's own repair at this step is skipped (SKIP_INCREMENTAL_REPAIR), so that hold is
+# repaired here with the delay cells and setup without them.
+source [file dirname [info script]]/delay_cells.tcl
+global_route -start_incremental
+repair_design_helper
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 estimate_parasitics -global_routing
+
+# REFERENCE ON THE REPAIRED TREE
+# In the slice the port delays count from a register chosen at the mean arrival, and the
+# repair's own hold buffers and sizes move that mean. In a first build the chosen register
+# ended 35 ps late, so the input hold looked 35 ps better than it was. The constraints
+# named in GRT_REFERENCE_SDC are read again before setup and hold are repaired.
+if { [info exists ::env(GRT_REFERENCE_SDC)] } {
+  set ::clock_tree_built 1
+  read_sdc $::env(GRT_REFERENCE_SDC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
+}
 report_worst_slack -min -digits 1
 
+# SETUP, THEN HOLD
 global_route -start_incremental
-repair_timing_helper
+repair_timing_helper -setup
+with_delay_cells { repair_timing_helper -hold }
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_reference.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

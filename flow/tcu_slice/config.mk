@@ -64,7 +64,11 @@ export SRAM_CLOCK_LEAD      = 35
 export SRAM_CLOCK_BUFFERS   = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 
 # GLOBAL ROUTE
+# The repair at this step runs in POST_GLOBAL_ROUTE_TCL, which keeps the delay cells to hold
+# and reads the constraints again on the repaired tree first.
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TCU_SCRIPTS)/grt_repair.tcl
+export GRT_REFERENCE_SDC    = $(SLICE_FLOW_SDC)
 
 # ROUTING
 export MIN_ROUTING_LAYER    = M2

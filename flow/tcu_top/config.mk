@@ -63,6 +63,7 @@ export HOLD_SLACK_MARGIN    = 10
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
 export MIN_CLK_ROUTING_LAYER = M4
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/report_global_route.tcl
 
 # FINISH

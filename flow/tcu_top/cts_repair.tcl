@@ -13,7 +13,9 @@ report_clock_arrivals $::env(REPORTS_DIR)/4_clock_tree.rpt
 
 # SETUP AND HOLD REPAIR
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing_helper
+source $scripts/../scripts/delay_cells.tcl
+repair_timing_helper -setup
+with_delay_cells { repair_timing_helper -hold }
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -1,3 +1,7 @@
+# REPAIR
+# The flow's own repair at this step is skipped, and the slice's repair script runs here.
+source [file dirname [info script]]/../scripts/grt_repair.tcl
+
 # TIMING AT GLOBAL ROUTE
 # Worst setup and hold over both corners on the global routes, before detailed routing.
 estimate_parasitics -global_routing

@@ -29,7 +29,7 @@ TOP_FLOW = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) SDC_FILE=$(abspath $(TOP_SDC)) \
   SYNTH_NETLIST_FILES=$(abspath $(TOP)/synth/synth.v) SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) \
   TOP_SDC_FILE=$(abspath $(TOP_SDC)) CTS_ARGS='$(TOP_TREE_ARGS)' \
-  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_*' \
+  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* $(BARRED_CLOCK_GATES) DFFHQx4_* DFFLQx4_*' \
   $(if $(SLICE_GDS),ADDITIONAL_GDS=$(abspath $(SLICE_GDS)),GDS_ALLOW_EMPTY='tcu_slice|fakeram.*') \
   $(FLOW_TOOL_VARS)
 
@@ -112,7 +112,8 @@ $(TOP)/place/place.odb: $(TOP)/place/inputs.sha256
 # CLOCK TREE
 # The tree, the constraints read again on it, setup and hold repair at both corners, and
 # the clock arrivals at the slice pins and the top's registers.
-TOP_CTS_SCRIPTS := $(addprefix flow/tcu_top/,cts_repair.tcl clock_report.tcl slice_clock_delay.tcl report_stage.tcl)
+TOP_CTS_SCRIPTS := $(addprefix flow/tcu_top/,cts_repair.tcl clock_report.tcl slice_clock_delay.tcl report_stage.tcl) \
+  flow/scripts/delay_cells.tcl
 
 $(TOP)/cts/inputs.sha256: $(TOP)/place/place.odb FORCE
 	$(call stamp,$(TOP)/place/place.def $(TOP)/place/place.sdc $(TOP_SDC) $(TOP_CONFIG) $(TOP_CTS_SCRIPTS) $(SLICE_VIEWS)/tcu_slice_SS.lib $(SLICE_VIEWS)/tcu_slice_FF.lib,$(TOOL_VERSIONS) $(NUM_CORES) $(TOP_TREE_ARGS))
@@ -129,7 +130,7 @@ $(TOP)/cts/cts.odb: $(TOP)/cts/inputs.sha256
 # ROUTING
 # Global routing with repair, judged on its own report before detailed routing, then
 # detailed routing and the filler cells.
-TOP_ROUTE_SCRIPTS := flow/tcu_top/report_global_route.tcl
+TOP_ROUTE_SCRIPTS := flow/tcu_top/report_global_route.tcl flow/scripts/grt_repair.tcl flow/scripts/delay_cells.tcl
 
 $(TOP)/route/inputs.sha256: $(TOP)/cts/cts.odb FORCE
 	$(call stamp,$(TOP)/cts/cts.def $(TOP)/cts/cts.sdc $(TOP_SDC) $(TOP_CONFIG) $(TOP_ROUTE_SCRIPTS),$(TOOL_VERSIONS) $(NUM_CORES))
