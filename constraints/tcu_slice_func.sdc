@@ -31,22 +31,23 @@ set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]
 
 # CORE_CLK: SOURCES
-# The top adds only wire ahead of the core_clk inputs, and its own registers may be
-# clocked up to 25 ps before this slice's mean arrival, so every core_clk input takes a
-# hold side of -25 ps and its hold is repaired here, beside the port registers.
+# The top adds only its port buffers and wire ahead of the core_clk inputs. The earliest
+# change that release 1.1 saw at a slice pin came 5.6 ps before this slice's mean arrival,
+# so every core_clk input takes a hold side of -15 ps and its hold is repaired here,
+# beside the port registers.
 set sources [get_ports {src_valid[*] src_record[*]}]
 set_input_delay {*}$core -max 480 $sources
-set_input_delay {*}$core -min -25 $sources
+set_input_delay {*}$core -min -15 $sources
 
 # CORE_CLK: TIMESTAMP AND CAPTURE CONTROL
 set control [get_ports {ts_value[*] cap_run}]
 set_input_delay {*}$core -max 400 $control
-set_input_delay {*}$core -min -25 $control
+set_input_delay {*}$core -min -15 $control
 
 # CORE_CLK: DRAIN
 set drain_in [get_ports {drn_cmd_valid drn_cmd_buffer drn_cmd_queue[*] drn_credit}]
 set_input_delay {*}$core -max 400 $drain_in
-set_input_delay {*}$core -min -25 $drain_in
+set_input_delay {*}$core -min -15 $drain_in
 
 set drain_out [get_ports {drn_data[*] drn_valid drn_last}]
 set_output_delay {*}$core -max 440 $drain_out

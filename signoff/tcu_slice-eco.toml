@@ -27,27 +27,27 @@ sdc = ["constraints/tcu_slice_shift.sdc"]
 
 # PORT BUDGETS
 # One set for all four placed slices, counted from the slice's mean clock arrival. The
-# top adds only wire ahead of the core_clk inputs and its registers may run 25 ps early.
+# top adds only its port buffers and wire ahead of the core_clk inputs.
 
 [[timing.port]]
 name = "src_*"
 modes = ["func"]
-input_ns = [-0.025, 0.480]
+input_ns = [-0.015, 0.480]
 
 [[timing.port]]
 name = "ts_value*"
 modes = ["func"]
-input_ns = [-0.025, 0.400]
+input_ns = [-0.015, 0.400]
 
 [[timing.port]]
 name = "cap_run"
 modes = ["func"]
-input_ns = [-0.025, 0.400]
+input_ns = [-0.015, 0.400]
 
 [[timing.port]]
 name = "drn_*"
 modes = ["func"]
-input_ns = [-0.025, 0.400]
+input_ns = [-0.015, 0.400]
 output_ns = [0.0, 0.440]
 
 [[timing.port]]
