@@ -118,3 +118,10 @@ reason = "the scan flops are swapped in after the floorplan and the chains stitc
 # power draws the most current.
 [power]
 corner = "SS"
+
+# GOALS
+# Release 1.2 gates the clocks and repairs hold with the delay cells, to bring the power at
+# the workload from release 1.1's 63.4 mW to 58 mW.
+[[goal]]
+figure = "power_mw"
+max = 58.0
