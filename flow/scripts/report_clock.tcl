@@ -140,6 +140,68 @@ foreach clock {core_clk ring_clk} {
     [expr {$sinks_latest - $sinks_earliest}] $late_max]
 }
 
+# CLOCK GATES
+# Each gate's enable is timed against the gate's own clock, which arrives ahead of its
+# flops. The slew at the gate's clock input and gated output is held to the 60 ps clock
+# slew limit, and the flops below each gate are counted through the buffers of its subtree.
+proc gated_flops { net } {
+  set count 0
+  set pending [list $net]
+  while { $pending != {} } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if { [$master isSequential] } {
+        incr count
+      } elseif { [regexp {^(BUF|INV)x} [$master getName]] } {
+        lappend pending [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  return $count
+}
+
+set gate_count 0
+set gated 0
+set gate_setup 1e9
+set gate_hold 1e9
+set gate_slew 0.0
+set gate_slew_pin ""
+foreach inst [$block getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  incr gate_count
+  incr gated [gated_flops [[$inst findITerm GCLK] getNet]]
+  set enable [get_pins "[$inst getName]/ENA"]
+  set gate_setup [expr {min($gate_setup, [get_property $enable slack_max])}]
+  set gate_hold [expr {min($gate_hold, [get_property $enable slack_min])}]
+  foreach pin_name {CLK GCLK} {
+    set slew [get_property [get_pins "[$inst getName]/$pin_name"] slew_max]
+    if { $slew > $gate_slew } {
+      set gate_slew $slew
+      set gate_slew_pin "[$inst getName]/$pin_name"
+    }
+  }
+}
+set flop_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isSequential] && ![$master isBlock] } {
+    incr flop_count
+  }
+}
+if { $gate_count > 0 } {
+  puts $report [format "%s clock_gates %d gated_flops %d of %d (%.1f%%) enable setup %.1f hold %.1f worst slew %.1f at %s" \
+    $corner $gate_count $gated $flop_count [expr {100.0 * $gated / $flop_count}] $gate_setup $gate_hold $gate_slew $gate_slew_pin]
+} else {
+  puts $report "$corner clock_gates 0"
+}
+
 # HOLD BUFFERS
 # Each chain of hold buffers is counted at the kind of pin that it ends on.
 proc hold_sink { inst } {
@@ -186,6 +248,9 @@ foreach inst [$block getInsts] {
   }
   dict incr counts cells
   dict incr counts [regsub {.*_ASAP7_75t_} [$master getName] ""]
+  if { [string match HB* [$master getName]] } {
+    dict incr counts delay_cells
+  }
   if { [string match hold* [$inst getName]] } {
     dict incr counts hold_buffers
     dict incr counts "hold_buffers_to_[hold_sink $inst]"
