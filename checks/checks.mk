@@ -154,11 +154,12 @@ flat_session = $(2) MODE=$(3) CORNER=$(4) OUT_DIR=$(5) $(call pnr_script,checks/
 check-clock: $(FLAT_INPUTS)
 	@mkdir -p $(CHECKS)/flat
 	@echo "tcu_top at $(TOP_CHECK_STAGE), tcu_slice at $(SLICE_CHECK_STAGE), parasitics $(CHECK_PARASITICS)"
-	@status=0; for corner in SS FF; do \
-	  $(call flat_session,clock_insertion.tcl,$(FLAT_ENV) SDC=constraints/tcu_top_func.sdc,func,$$corner,$(CHECKS)/flat,$(CHECKS)/flat/clock_$$corner.log) \
+	@status=0; for mode in func shift; do for corner in SS FF; do \
+	  rm -f $(CHECKS)/flat/clock_$${mode}_$$corner.rpt; \
+	  $(call flat_session,clock_insertion.tcl,$(FLAT_ENV) SDC=constraints/tcu_top_$$mode.sdc,$$mode,$$corner,$(CHECKS)/flat,$(CHECKS)/flat/clock_$${mode}_$$corner.log) \
 	    || status=1; \
-	  cat $(CHECKS)/flat/clock_$$corner.rpt 2>/dev/null || tail -20 $(CHECKS)/flat/clock_$$corner.log; \
-	done; exit $$status
+	  cat $(CHECKS)/flat/clock_$${mode}_$$corner.rpt 2>/dev/null || tail -20 $(CHECKS)/flat/clock_$${mode}_$$corner.log; \
+	done; done; exit $$status
 
 check-flat-timing: $(FLAT_INPUTS)
 	@mkdir -p $(CHECKS)/flat
@@ -182,7 +183,8 @@ check-budgets: $(FLAT_INPUTS)
 	$(PYTHON) checks/port_budgets.py --config signoff/$(CHECK_SLICE_NAME).toml \
 	  $(foreach mode,func shift,$(foreach corner,SS FF,$(mode)=$(CHECKS)/flat/ports_$(mode)_$(corner).tsv))
 
-# A slice clock branch of twelve delay cells, and a top path of twenty into every slice.
+# A slice clock branch of twelve delay cells, a top path of twenty into every slice, and a
+# clock gate that drives a heavy net.
 check-clock-bad:
 	@mkdir -p $(CHECKS)/bad/flat
 	@status=0; $(call flat_session,clock_insertion.tcl,$(BAD_FLAT_ENV),func,SS,$(CHECKS)/bad/flat,$(CHECKS)/bad/clock.log) \

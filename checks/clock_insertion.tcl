@@ -2,7 +2,9 @@ source [file dirname [info script]]/flat_design.tcl
 
 set max_insertion 595.0
 set max_skew 100.0
-set report [open $::env(OUT_DIR)/clock_$corner.rpt w]
+set max_gate_slew 60.0
+set mode $::env(MODE)
+set report [open $::env(OUT_DIR)/clock_${mode}_$corner.rpt w]
 set misses 0
 
 proc note { report text } {
@@ -29,6 +31,40 @@ foreach sdc [concat $::env(SDC) $::env(LEVEL_SDCS)] {
     incr misses
   }
   close $file
+}
+
+# CLOCK GATES
+# The slew at every gate's clock input and gated output, in the four slices and the top,
+# is held to the kit's clock slew limit in each mode and corner.
+set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+set worst_slew 0.0
+set worst_pin ""
+foreach gate $gates {
+  foreach pin_name {CLK GCLK} {
+    set pin [get_pins [get_full_name $gate]/$pin_name]
+    set slew [get_property $pin slew_max]
+    if { $slew == "" || $slew > 1e9 } {
+      note $report "MISS no slew at [get_full_name $pin] in $mode"
+      incr misses
+      continue
+    }
+    if { $slew > $max_gate_slew } {
+      note $report [format "MISS clock gate slew %.1f ps (limit %.0f) at %s in %s" $slew $max_gate_slew [get_full_name $pin] $mode]
+      incr misses
+    }
+    if { $slew > $worst_slew } {
+      set worst_slew $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+}
+note $report [format "%s clock gates %s %s %d, worst slew %.1f ps (limit %.0f) at %s" \
+  [expr {$worst_slew <= $max_gate_slew ? "pass" : "MISS"}] $mode $corner [llength $gates] $worst_slew $max_gate_slew $worst_pin]
+
+# Insertion and skew are the specification's targets for the functional clocks.
+if { $mode != "func" } {
+  close $report
+  exit [expr {$misses > 0}]
 }
 
 # SINKS

@@ -31,6 +31,34 @@ foreach {check kind} {max setup min hold} {
       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }
 }
+# CLOCK GATING CHECKS
+# Each gate's enable is timed against the gate's own clock. These checks are part of the
+# paths above and are listed apart, with the worst slack of each.
+set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+if { [llength $gates] > 0 } {
+  foreach {check kind} {max setup min hold} {
+    set worst 1e30
+    set worst_pin ""
+    foreach gate $gates {
+      set pin [get_pins [get_full_name $gate]/ENA]
+      set slack [get_property $pin slack_$check]
+      if { $slack == "" || $slack > 1e20 } {
+        puts $report "MISS clock gating $kind: no timed path to [get_full_name $pin]"
+        incr misses
+        continue
+      }
+      if { $slack < $worst } {
+        set worst $slack
+        set worst_pin [get_full_name $pin]
+      }
+    }
+    if { $worst < 0 } {
+      incr misses
+    }
+    puts $report [format "%-4s %s %s clock gating %s: %d gates, worst slack %.1f ps at %s" \
+      [expr {$worst >= 0 ? "pass" : "MISS"}] $mode $corner $kind [llength $gates] $worst $worst_pin]
+  }
+}
 close $report
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} > $::env(OUT_DIR)/setup_paths_${mode}_$corner.rpt
 report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} > $::env(OUT_DIR)/hold_paths_${mode}_$corner.rpt
