@@ -3,19 +3,11 @@
 # inverters alone. A frozen clock gate opens only for its own group, so a new register
 # behind it would lose a write while that group is idle, and neither the clock checks nor
 # the scan shift simulation would show it.
+source [file dirname [info script]]/../scripts/scan_procs.tcl
 read_db $::env(IN_ODB)
 set block [ord::get_db_block]
 if { [info exists ::env(CLOCK_EDITS)] } {
   source $::env(CLOCK_EDITS)
-}
-
-proc driver_of { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return $iterm
-    }
-  }
-  return ""
 }
 
 # The clock port of a register pin, or a sentence that says what stood in the way.
@@ -29,7 +21,7 @@ proc clock_path { iterm } {
     if { [llength $ports] > 0 } {
       return [list port [[lindex $ports 0] getName]]
     }
-    set driver [driver_of $net]
+    set driver [::scan::driver_iterm $net]
     if { $driver == "" } {
       return [list miss "net [$net getName] without a driver"]
     }
