@@ -99,7 +99,14 @@ foreach name $span_names {
 }
 set map_total 0
 set entry_congestion ""
-foreach line [read_lines $congestion_file] {
+
+# The router writes no congestion report for a route without overflow. A missing report
+# then reads as no entries, and the totals below stop one that the table says is due.
+set congestion_lines {}
+if { [file exists $congestion_file] } {
+  set congestion_lines [read_lines $congestion_file]
+}
+foreach line $congestion_lines {
   if { [regexp {^violation type: (Horizontal|Vertical) congestion$} $line] || [regexp {^\tsrcs: } $line] } {
     continue
   } elseif { [regexp {^\tcomment: capacity:\d+ usage:\d+ congestion:(\d+)$} $line -> entry_congestion] } {
