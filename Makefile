@@ -230,8 +230,8 @@ runs/tcu_slice_place.png: $(SLICE)/place/place.odb
 # CHECKS
 # ci-slice runs the slice through placement, the floorplan and scan check, the
 # equivalence of the placed netlist with the RTL, and the early sign-off run.
-.PHONY: ci-slice check-floorplan check-floorplan-bad check-place-gate-bad equivalence-slice early-slice
-ci-slice: tcu_slice-place check-place-gate-bad check-floorplan check-floorplan-bad equivalence-slice early-slice
+.PHONY: ci-slice check-floorplan check-floorplan-bad check-place-gate-bad check-cuts-bad equivalence-slice early-slice
+ci-slice: tcu_slice-place check-place-gate-bad check-cuts-bad check-floorplan check-floorplan-bad equivalence-slice early-slice
 
 # The placement gate must stop a placed slice with a constraint that matches nothing, an
 # unconstrained endpoint, overlapping macros and an open supply pin.
@@ -245,6 +245,28 @@ check-place-gate-bad: $(SLICE)/place/place.odb
 	  while read -r miss; do \
 	    grep -q "$$miss" $(SLICE)/gate_bad/gate.rpt || { echo "the placement gate did not report: $$miss"; exit 1; }; \
 	  done < tests/cases/place_gate_bad.expect; echo "the placement gate stops the bad slice as expected"
+
+# The cut report must stop on a macro turned a quarter, on a route log without the final
+# congestion table or with a row it cannot read, and on a congestion report with an entry
+# that lacks its comment line, a line that it cannot read, or an entry too few.
+CUTS_BAD := $(SLICE)/cuts_bad
+
+# $(call cuts_bad_case,CASE,EDITS,FAULT)
+cuts_bad_case = rm -rf $(CUTS_BAD)/$(1); mkdir -p $(CUTS_BAD)/$(1); status=0; \
+  CUT_EDITS=tests/cases/cuts_bad_$(2).tcl CUT_REPORT_FAULT=$(3) IN_ODB=$(SLICE)/place/place.odb \
+    SDC=$(SLICE)/place/place.sdc OUT_DIR=$(CUTS_BAD)/$(1) OUT_REPORT=$(CUTS_BAD)/$(1)/cuts.rpt \
+    $(call pnr_script,flow/scripts/report_cuts.tcl) > $(CUTS_BAD)/$(1)/report.log 2>&1 || status=$$?; \
+  { echo "errors in $(CUTS_BAD)/$(1)/report.log:"; grep -E '^(\[ERROR|Error)' $(CUTS_BAD)/$(1)/report.log; } \
+    > $(CUTS_BAD)/$(1).log || true; \
+  $(call expect_fail,the cut report ($(1)),$(CUTS_BAD)/$(1).log,tests/cases/cuts_bad_$(1).expect)
+
+check-cuts-bad: $(SLICE)/place/place.odb
+	@$(call cuts_bad_case,orientation,orientation,)
+	@$(call cuts_bad_case,no_table,no_table,)
+	@$(call cuts_bad_case,table_row,table_row,)
+	@$(call cuts_bad_case,comment,report,comment)
+	@$(call cuts_bad_case,coordinate,report,coordinate)
+	@$(call cuts_bad_case,entry,report,entry)
 
 # The ECO pair is checked on its final layout against the frozen floorplan, because the
 # ECO keeps the frozen outline and placement and has no placement of its own.

@@ -130,6 +130,22 @@ Make target                         Bad input (``tests/cases/``)                
                                     10 ps longer
 ==================================  ====================================================================  ======================================
 
+The cut report of the placed slice (``flow/scripts/report_cuts.tcl``) stops on six conditions. ``make check-cuts-bad``, which CI runs with the slice, runs it on the placed slice six times with an edit from ``tests/cases/`` sourced after the database is read, and passes only when each run fails with its message. Four of them guard the reading of the router's reports, and no edit of the layout that we tried brought them on (other layer adjustments, M1 opened for signals, a turned macro), so those edits damage the router's output instead.
+
+========  ==============================================================  ===================================================
+Message   Bad input (``tests/cases/``)                                    Condition
+========  ==============================================================  ===================================================
+FLW-0787  ``cuts_bad_orientation.tcl``: a summary bank turned R90, and    a macro orientation that the blockages do not turn
+          the route allowed to end with overflow
+FLW-0782  ``cuts_bad_no_table.tcl``: the table header silenced            no final congestion table in the route log
+FLW-0781  ``cuts_bad_table_row.tcl``: the M3 row with a space before %    a table row that is not read
+FLW-0784  ``cuts_bad_report.tcl``, fault ``comment``: the first entry's   an entry without its comment line
+          comment line removed
+FLW-0785  ``cuts_bad_report.tcl``, fault ``coordinate``: a negative x     a line of the congestion report that is not read
+FLW-0786  ``cuts_bad_report.tcl``, fault ``entry``: the first entry       a report that sums to other overflow than the table
+          removed
+========  ==============================================================  ===================================================
+
 The bad flat design (``check_flat_bad_top.v``, ``check_flat_bad_slice.v``) has four slice instances of a three-flop slice, hand-written parasitics for one net in each level, and constraints of its own (``check_flat_bad.sdc``). The hand-off SDC case first resolves ``check_handoff_sdc.sdc`` on a five-flop netlist and must pass on it, then puts one fault into each of three copies.
 
 Limits of the checks

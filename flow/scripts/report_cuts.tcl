@@ -4,6 +4,13 @@
 set out_dir $::env(OUT_DIR)
 file mkdir $out_dir
 source [file dirname [info script]]/report_place.tcl
+
+# A test case may damage the database, or the router's reports, to show that the checks
+# below stop it.
+if { [info exists ::env(CUT_EDITS)] } {
+  source $::env(CUT_EDITS)
+}
+
 set ::env(REPORTS_DIR) $out_dir
 source [file dirname [info script]]/report_regions.tcl
 
