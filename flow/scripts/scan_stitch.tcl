@@ -10,7 +10,7 @@ set dbu [$block getDbUnitsPerMicron]
 set flops [::scan::flops_by_domain $block {core_clk ring_clk}]
 dict for {root insts} $flops {
   if { $root ni {core_clk ring_clk} } {
-    utl::error FLW 721 "scan flop [[lindex $insts 0] getName] is clocked from '$root'"
+    utl::error FLW 726 "scan flop [[lindex $insts 0] getName] is clocked from '$root'"
   }
 }
 set first_stages [::scan::first_stages $flops]
