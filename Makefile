@@ -370,7 +370,8 @@ signoff-eco:
 
 # The own checks on the ECO databases, with the ECO configurations' budgets and drops.
 check-all-eco:
-	$(MAKE) --no-print-directory check-all SLICE=$(SLICE_ECO) TOP=$(TOP_ECO) CHECKS=$(BUILD)/checks-eco \
+	$(MAKE) --no-print-directory check-all CHECK_SLICE=$(SLICE_ECO) CHECK_TOP=$(TOP_ECO) CHECK_SLICE_VIEWS=$(TOP_ECO_VIEWS) \
+	  CHECKS=$(BUILD)/checks-eco \
 	  CHECK_SLICE_NAME=tcu_slice-eco CHECK_TOP_NAME=tcu_top-eco \
 	  CHECK_FLOORPLAN=$(BUILD)/tcu_slice/floorplan/floorplan.def CHECK_PLACED=$(SLICE_ECO)/final/final \
 	  CHECK_KEEP="$(SLICE_ECO)/final/final.odb $(TOP_ECO)/final/final.odb"

@@ -40,20 +40,28 @@ check-bad:
 CHECK_SLICE_NAME ?= tcu_slice
 CHECK_TOP_NAME   ?= tcu_top
 
+# LEVELS UNDER CHECK
+# The build folders of both levels and the slice views that the top was built on. They
+# are named apart from SLICE and TOP, because the stage rules are written with those, and
+# setting them to the ECO folders would give the ECO databases a second set of rules.
+CHECK_SLICE       ?= $(SLICE)
+CHECK_TOP         ?= $(TOP)
+CHECK_SLICE_VIEWS ?= $(SLICE_VIEWS)
+
 # STAGE UNDER CHECK
 # Each level is checked at its latest stage that has a database. Extracted parasitics are
 # used once both levels are final, and placement estimates until then.
 latest_stage = $(firstword $(foreach stage,$(CHECK_STAGES),$(if $(wildcard $(1)/$(stage)/$(stage).odb),$(stage))) place)
 
-SLICE_CHECK_STAGE := $(call latest_stage,$(SLICE))
-TOP_CHECK_STAGE   := $(call latest_stage,$(TOP))
-SLICE_CHECK_ODB   := $(SLICE)/$(SLICE_CHECK_STAGE)/$(SLICE_CHECK_STAGE).odb
-TOP_CHECK_ODB     := $(TOP)/$(TOP_CHECK_STAGE)/$(TOP_CHECK_STAGE).odb
+SLICE_CHECK_STAGE := $(call latest_stage,$(CHECK_SLICE))
+TOP_CHECK_STAGE   := $(call latest_stage,$(CHECK_TOP))
+SLICE_CHECK_ODB   := $(CHECK_SLICE)/$(SLICE_CHECK_STAGE)/$(SLICE_CHECK_STAGE).odb
+TOP_CHECK_ODB     := $(CHECK_TOP)/$(TOP_CHECK_STAGE)/$(TOP_CHECK_STAGE).odb
 CHECK_EXTRACTED   := $(and $(filter final,$(SLICE_CHECK_STAGE)),$(filter final,$(TOP_CHECK_STAGE)))
 CHECK_PARASITICS  := $(if $(CHECK_EXTRACTED),extracted,placement)
 CHECK_TREE        := $(if $(filter place,$(SLICE_CHECK_STAGE) $(TOP_CHECK_STAGE)),0,1)
-SLICE_CHECK_SPEF  := $(if $(CHECK_EXTRACTED),$(SLICE)/final/final.spef,$(CHECKS)/tcu_slice/estimate.spef)
-TOP_CHECK_SPEF    := $(if $(CHECK_EXTRACTED),$(TOP)/final/final.spef,$(CHECKS)/tcu_top/estimate.spef)
+SLICE_CHECK_SPEF  := $(if $(CHECK_EXTRACTED),$(CHECK_SLICE)/final/final.spef,$(CHECKS)/tcu_slice/estimate.spef)
+TOP_CHECK_SPEF    := $(if $(CHECK_EXTRACTED),$(CHECK_TOP)/final/final.spef,$(CHECKS)/tcu_top/estimate.spef)
 
 # LEVEL NETLISTS AND ESTIMATES
 $(CHECKS)/tcu_slice/source.sha256: $(SLICE_CHECK_ODB) FORCE
@@ -203,8 +211,8 @@ check-budgets-bad:
 # STACKED SLICES
 CELL_LEFS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-check-channel: $(TOP_CHECK_ODB) $(SLICE_VIEWS)/tcu_slice.lef
-	$(PYTHON) checks/channel.py --def $(basename $(TOP_CHECK_ODB)).def $(foreach lef,$(CELL_LEFS) $(SLICE_VIEWS)/tcu_slice.lef,--lef $(lef))
+check-channel: $(TOP_CHECK_ODB) $(CHECK_SLICE_VIEWS)/tcu_slice.lef
+	$(PYTHON) checks/channel.py --def $(basename $(TOP_CHECK_ODB)).def $(foreach lef,$(CELL_LEFS) $(CHECK_SLICE_VIEWS)/tcu_slice.lef,--lef $(lef))
 
 check-channel-bad:
 	@mkdir -p $(CHECKS)/bad
