@@ -31,7 +31,7 @@ foreach corner {slow fast} {
     set paths [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1000 -slack_max 1e9]
     set slacks [lmap path $paths { get_property $path slack }]
     if { $slacks == {} } {
-      utl::error FLW 881 "no $label paths at $corner"
+      utl::error FLW 883 "no $label paths at $corner"
     }
     set negative [lmap slack $slacks { expr {$slack < 0 ? $slack : 0} }]
     set failing [llength [lsearch -all -exact -not $negative 0]]

@@ -23,7 +23,7 @@ if { $placed > 0 } {
 
 # A slice with its clock tree passes the tree's insertion into the view.
 set_propagated_clock [all_clocks]
-utl::info FLW 801 "$corner view of [[ord::get_db_block] getName] from $placed placed cells"
+utl::info FLW 809 "$corner view of [[ord::get_db_block] getName] from $placed placed cells"
 
 # VIEWS
 write_timing_model -library_name tcu_slice_$corner -cell_name tcu_slice $::env(OUT_LIB)
