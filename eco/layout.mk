@@ -38,9 +38,10 @@ $(SLICE_ECO)/synth/synth.v: $(SLICE_ECO)/synth/inputs.sha256
 # New registers, their write enables and read words, the compare beside the ID match, its
 # two decision stages and the summary valid gates, placed with the frozen cells locked, on
 # clock leaves and in scan chains, and the new nets repaired. The touched cells are counted
-# here, before routing.
+# here, before routing. Every new register must be clocked through buffers alone, and the
+# query that holds this must reject a new register moved behind a clock gate.
 $(SLICE_ECO)/inputs.sha256: $(SLICE)/final/final.odb $(SLICE_ECO)/synth/synth.v FORCE
-	$(call stamp,$(SLICE)/final/final.def $(SLICE_ECO)/synth/synth.v $(SLICE_SDC) $(ECO_SCRIPTS),$(TOOL_VERSIONS) $(SLICE_ECO_VARS))
+	$(call stamp,$(SLICE)/final/final.def $(SLICE_ECO)/synth/synth.v $(SLICE_SDC) $(ECO_SCRIPTS) tests/cases/eco_clock_gate_bad.tcl tests/cases/eco_clock_gate_bad.expect,$(TOOL_VERSIONS) $(SLICE_ECO_VARS))
 
 $(SLICE_ECO)/eco.odb: $(SLICE_ECO)/inputs.sha256
 	mkdir -p $(SLICE_ECO_REPORTS)
@@ -52,6 +53,14 @@ $(SLICE_ECO)/eco.odb: $(SLICE_ECO)/inputs.sha256
 	IN_ODB=$(SLICE_ECO)/edit.odb FROZEN_CELLS=$(SLICE_ECO_REPORTS)/frozen_cells.txt CHANGES=$(SLICE_ECO_REPORTS)/changes.txt \
 	  OUT_REPORT=$(SLICE_ECO_REPORTS)/touched_cells_edit.rpt $(SLICE_ECO_VARS) $(call pnr_script,flow/eco/touched_cells.tcl) \
 	  > $(SLICE_ECO_REPORTS)/touched_edit.log 2>&1 || { tail -5 $(SLICE_ECO_REPORTS)/touched_edit.log; exit 1; }
+	IN_ODB=$(SLICE_ECO)/edit.odb CHANGES=$(SLICE_ECO_REPORTS)/changes.txt OUT_REPORT=$(SLICE_ECO_REPORTS)/clock_gates.rpt \
+	  $(call pnr_script,flow/eco/clock_gates.tcl) > $(SLICE_ECO_REPORTS)/clock_gates.log 2>&1 \
+	  || { grep MISS $(SLICE_ECO_REPORTS)/clock_gates.rpt; tail -5 $(SLICE_ECO_REPORTS)/clock_gates.log; exit 1; }
+	@tail -1 $(SLICE_ECO_REPORTS)/clock_gates.rpt
+	@status=0; IN_ODB=$(SLICE_ECO)/edit.odb CHANGES=$(SLICE_ECO_REPORTS)/changes.txt CLOCK_EDITS=tests/cases/eco_clock_gate_bad.tcl \
+	  OUT_REPORT=$(SLICE_ECO_REPORTS)/clock_gates_bad.rpt $(call pnr_script,flow/eco/clock_gates.tcl) \
+	  > $(SLICE_ECO_REPORTS)/clock_gates_bad.log 2>&1 || status=$$?; \
+	  $(call expect_fail,the ECO clock query,$(SLICE_ECO_REPORTS)/clock_gates_bad.rpt,tests/cases/eco_clock_gate_bad.expect) | tail -2
 	IN_ODB=$(SLICE_ECO)/edit.odb OUT_DEF=$(SLICE_ECO)/eco.def $(call pnr_script,flow/scripts/write_def.tcl) > $(SLICE_ECO_REPORTS)/write_def.log 2>&1
 	mv $(SLICE_ECO)/edit.odb $@
 	@head -7 $(SLICE_ECO_REPORTS)/touched_cells_edit.rpt
