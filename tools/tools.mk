@@ -11,8 +11,8 @@ TOOL_VERSIONS := $(shell $(GATESYN) --version 2>/dev/null | head -1; $(LAYPNR) -
 FLOW_TOOL_VARS = OPENROAD_EXE=$(LAYPNR)
 
 # The router's tree builder spends skew on setup unless -max_skew bounds it.
-# $(call tree_args,BUFFERS,SKEW)
-tree_args = -sink_clustering_enable -repair_clock_nets -buf_list {$(1)} -max_skew $(2)
+# $(call tree_args,BUFFERS,SKEW,ROOT)
+tree_args = -sink_clustering_enable -repair_clock_nets -buf_list {$(1)} -max_skew $(2) $(if $(3),-root_buf $(3))
 
 # $(call top_tree_args,SKEW) leaves the choice of the top's tree buffers to the router
 top_tree_args = -max_skew $(1)
