@@ -62,7 +62,8 @@ SLICE_FLOW = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile $(SLICE_
 # stage 4 flops by 30 to 40 ps inside the slice's 60 ps of skew.
 SLICE_TREE_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 SLICE_TREE_SKEW    := 20
-SLICE_TREE_VARS     = CTS_ARGS='$(call tree_args,$(SLICE_TREE_BUFFERS),$(SLICE_TREE_SKEW))'
+SLICE_TREE_ROOT    := BUFx12f_ASAP7_75t_L
+SLICE_TREE_VARS     = CTS_ARGS='$(call tree_args,$(SLICE_TREE_BUFFERS),$(SLICE_TREE_SKEW),$(SLICE_TREE_ROOT))'
 
 # Scripts of the stages after placement, which the earlier stamps leave out.
 SLICE_LATE_SCRIPTS := $(addprefix flow/scripts/,cts_detach_srams.tcl cts_sram_clocks.tcl delay_cells.tcl grt_repair.tcl \

@@ -22,7 +22,7 @@ proc rise_arrival { iterm } {
   return [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
 }
 
-# Flops that drive the macro's inputs, through buffers and inverters.
+# Flops that drive the macro's inputs, through buffers, inverters and delay cells.
 proc input_flops { inst } {
   set flops {}
   foreach iterm [$inst getITerms] {
@@ -30,7 +30,7 @@ proc input_flops { inst } {
       continue
     }
     set net [$iterm getNet]
-    for { set depth 0 } { $net != "NULL" && $depth < 6 } { incr depth } {
+    for { set depth 0 } { $net != "NULL" && $depth < 12 } { incr depth } {
       set driver [driver_of $net]
       if { $driver == "" } {
         break
@@ -43,7 +43,7 @@ proc input_flops { inst } {
         }
         break
       }
-      if { ![regexp {^(BUF|INV)x} [$master getName]] } {
+      if { ![regexp {^(BUF|INV|HB)} [$master getName]] } {
         break
       }
       set net [[$source findITerm A] getNet]

@@ -100,7 +100,7 @@ foreach clock {core_clk ring_clk} {
           continue
         }
         set net [$iterm getNet]
-        for { set depth 0 } { $net != "NULL" && $depth < 6 } { incr depth } {
+        for { set depth 0 } { $net != "NULL" && $depth < 12 } { incr depth } {
           set driver [driver_of $net]
           if { $driver == "" } {
             break
@@ -110,7 +110,7 @@ foreach clock {core_clk ring_clk} {
             dict set inputs [$source getName] 1
             break
           }
-          if { ![regexp {^(BUF|INV)x} [[$source getMaster] getName]] } {
+          if { ![regexp {^(BUF|INV|HB)} [[$source getMaster] getName]] } {
             break
           }
           set net [[$source findITerm A] getNet]
