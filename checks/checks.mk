@@ -11,7 +11,8 @@ CHECK_STAGES := final route grt cts place
 OWN_CHECKS := check-scan-slice check-scan-top check-vt check-clock check-flat-timing check-budgets \
               check-channel check-ir check-bump check-floorplan
 BAD_CHECKS := check-scan-bad check-vt-bad check-clock-bad check-flat-timing-bad check-budgets-bad \
-              check-channel-bad check-ir-bad check-bump-bad check-handoff-sdc-bad check-floorplan-bad
+              check-channel-bad check-ir-bad check-bump-bad check-handoff-sdc-bad check-floorplan-bad \
+              power-groups-bad
 
 # ALL CHECKS
 # Every check runs, whatever the ones before it gave, and the summary lists each verdict.
@@ -310,3 +311,6 @@ proofs:
 	  echo "$$result $$file $$task: expected $$expect, got $${verdict:-no verdict} (exit $$code) in $$seconds s"; \
 	  if [ $$result = FAIL ]; then echo "  see $$work.log"; status=1; fi; \
 	done; exit $$status
+
+# POWER
+include checks/power.mk
