@@ -1,11 +1,11 @@
 # POWER MEASUREMENTS
-# Power by group from sign-off's per-instance reports. It reads the build named by
-# POWER_BUILD, so that another release's build can be measured in place
-# (make power-groups POWER_BUILD=/var/cache/rel-build).
+# Power by group from sign-off's per-instance reports, and the slice's logic power in two
+# windows of activity. Both read the build named by POWER_BUILD, so that another
+# release's build can be measured in place (make power-windows POWER_BUILD=/var/cache/rel-build).
 POWER_BUILD ?= $(BUILD)
 POWER       ?= $(BUILD)/power/$(notdir $(abspath $(POWER_BUILD)))
 
-.PHONY: power-groups power-groups-bad
+.PHONY: power-groups power-windows power-groups-bad power-windows-bad
 
 # GROUPS
 POWER_SLICE_REPORT = $(POWER_BUILD)/signoff/$(CHECK_SLICE_NAME)
@@ -13,15 +13,78 @@ POWER_TOP_REPORT   = $(POWER_BUILD)/signoff/$(CHECK_TOP_NAME)
 
 power-groups:
 	@mkdir -p $(POWER)
-	$(PYTHON) checks/power_groups.py --level tcu_slice --instances $(POWER_SLICE_REPORT)/power/instances.tsv \
+	$(PYTHON) -B checks/power_groups.py --level tcu_slice --instances $(POWER_SLICE_REPORT)/power/instances.tsv \
 	  --report $(POWER_SLICE_REPORT)/report.json --out $(POWER)/groups_tcu_slice.tsv | tee $(POWER)/groups_tcu_slice.txt
-	$(PYTHON) checks/power_groups.py --level tcu_top --instances $(POWER_TOP_REPORT)/power/instances.tsv \
+	$(PYTHON) -B checks/power_groups.py --level tcu_top --instances $(POWER_TOP_REPORT)/power/instances.tsv \
 	  --report $(POWER_TOP_REPORT)/report.json --block tcu_slice=$(POWER_SLICE_REPORT)/report.json \
 	  --out $(POWER)/groups_tcu_top.tsv | tee $(POWER)/groups_tcu_top.txt
 
 # A table with one line cut short, as an interrupted report would leave it.
 power-groups-bad:
 	@mkdir -p $(CHECKS)/bad
-	@status=0; $(PYTHON) checks/power_groups.py --level tcu_slice --instances tests/cases/power_groups_bad.tsv \
+	@status=0; $(PYTHON) -B checks/power_groups.py --level tcu_slice --instances tests/cases/power_groups_bad.tsv \
 	  > $(CHECKS)/bad/power_groups.log 2>&1 || status=$$?; \
 	  $(call expect_fail,the power group table,$(CHECKS)/bad/power_groups.log,tests/cases/power_groups_bad.expect)
+
+# WINDOWS
+# Each window is 240 core_clk cycles of the slice's final netlist at SS. The workload
+# window starts at the capture start that the bench's workload run prints, and the idle
+# window at the start that our own stimulus of the slice prints. The macros are left out
+# of the logic figure.
+# Every net of the netlist is in the activity, so a pin without activity points at a net
+# left unknown or a name that did not match. Such pins may be at most 1% of the logic's.
+POWER_CYCLES    := 240
+POWER_BOUND_PCT := 1
+POWER_PERIOD_NS := $(shell $(PYTHON) -c "import json; print(json.load(open('designs/tcu_slice.json'))['clocks'][0]['period_ns'])")
+POWER_NETLIST    = $(POWER_BUILD)/tcu_slice/final/final.v
+POWER_SPEF       = $(POWER_BUILD)/tcu_slice/final/final.spef
+POWER_SDC       := constraints/tcu_slice_func.sdc
+POWER_GATES      = $(CHECK_CELLS) $(SRAM_MODELS) $(POWER_NETLIST)
+
+bench_files = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['bench']['files']))")
+
+POWER_BENCH_FILES = $(POWER_GATES) $(filter-out rtl/tcu_slice.sv $(SRAM_MODELS),$(SLICE_SOURCES) $(call bench_files,tcu_slice))
+POWER_IDLE_FILES  = $(POWER_GATES) tests/power/tcu_slice_idle_tb.sv
+
+# $(call measure_window,DIR,TOP,FILES,PLUSARGS,SCOPE,FIGURE,PASSED,NAME)
+define measure_window
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	$(call power_run,$(1),$(3),$(2),$(4))
+	$(PYTHON) -B checks/power_windows.py window --log $(1)/run.log --end $(1)/run.end --figure $(6) --passed "$(7)" \
+	  --cycles $(POWER_CYCLES) --period-ns $(POWER_PERIOD_NS) --out $(1)/window.txt
+	$(call power_window_run,$(1),$(3),$(2),$(4),$(5),tcu_slice)
+	$(PYTHON) -B checks/power_windows.py activity --saif $(1)/window.saif --end $(1)/window.end --window $(1)/window.txt \
+	  --scope $(subst .,/,$(5)) --clock core_clk --cycles $(POWER_CYCLES) --out $(1)/activity.tsv
+	NETLIST=$(POWER_NETLIST) DESIGN=tcu_slice SPEF=$(POWER_SPEF) SDC=$(POWER_SDC) ACTIVITY=$(1)/activity.tsv \
+	  OUT_DIR=$(1) $(call pnr_script,checks/power_window.tcl) > $(1)/power.log 2>&1 || { tail -20 $(1)/power.log; exit 1; }
+	$(PYTHON) -B checks/power_windows.py report --level tcu_slice --name $(8) --window $(1)/window.txt --end $(1)/window.end \
+	  --instances $(1)/instances.tsv --annotation $(1)/annotation.txt --power-report $(1)/power.rpt \
+	  --bound-pct $(POWER_BOUND_PCT) --out $(1)/table.tsv | tee $(1)/table.txt
+endef
+
+POWER_INPUTS = $(POWER_NETLIST) $(POWER_SPEF) $(POWER_SDC) $(CHECK_CELLS) checks/power_windows.py checks/power_groups.py \
+  checks/power_window.tcl
+
+$(POWER)/workload/table.tsv: $(POWER_INPUTS) $(POWER_BENCH_FILES)
+	$(call measure_window,$(@D),tcu_tb,$(POWER_BENCH_FILES),+test=workload +period_ns=$(POWER_PERIOD_NS),tcu_tb.dut.u_slice_0,workload_capture_start_ns,BENCH PASS,workload)
+
+$(POWER)/idle/table.tsv: $(POWER_INPUTS) $(POWER_IDLE_FILES)
+	$(call measure_window,$(@D),tcu_slice_idle_tb,$(POWER_IDLE_FILES),,tcu_slice_idle_tb.dut,idle_window_start_ns,IDLE PASS,idle)
+
+power-windows: $(POWER)/workload/table.tsv $(POWER)/idle/table.tsv
+	@cat $(POWER)/workload/table.txt $(POWER)/idle/table.txt
+
+# A run whose capture starts too late for a window of 240 cycles, and a window run whose
+# clock stopped halfway.
+power-windows-bad:
+	@mkdir -p $(CHECKS)/bad/power
+	@status=0; $(PYTHON) -B checks/power_windows.py window --log tests/cases/power_window_bad.log \
+	    --end tests/cases/power_window_bad.end --figure workload_capture_start_ns --passed "BENCH PASS" \
+	    --cycles $(POWER_CYCLES) --period-ns $(POWER_PERIOD_NS) --out $(CHECKS)/bad/power/window.txt \
+	  > $(CHECKS)/bad/power_windows.log 2>&1 || status=$$?; \
+	  $(PYTHON) -B checks/power_windows.py activity --saif tests/cases/power_window_bad.saif \
+	    --end tests/cases/power_window_bad_stop.end --window tests/cases/power_window_bad.window \
+	    --scope tcu_tb/dut/u_slice_0 --clock core_clk --cycles $(POWER_CYCLES) --out $(CHECKS)/bad/power/activity.tsv \
+	  >> $(CHECKS)/bad/power_windows.log 2>&1 || status=$$?; \
+	  $(call expect_fail,the power window script,$(CHECKS)/bad/power_windows.log,tests/cases/power_window_bad.expect)
