@@ -107,6 +107,66 @@ Hand-off SDC
 
 ``make handoff`` writes each mode's SDC with the reference pin of every port delay resolved on the level's netlist, so that the SDC sources no file. ``check_sdc.py`` then requires that the router, which resolved the SDC, holds the same constraints and the same slack (overall, and from or to the first and last bit of every port) after reading the resolved SDC as after reading the original, and that OpenSTA reads it without a message and holds the same constraints as OpenROAD. OpenROAD's delay calculation differs a little from the router's, and reading the original it can take a neighbouring register at the mean as its reference, so in OpenROAD the constraints must agree apart from the reference pin and the slack within 1 ps. The frozen slice of release 1.1 showed such a neighbour, 0.05 ps away. ``make handoff-sdc SDC_NETLIST=...`` runs the same on any netlist of one level.
 
+Power measurements
+------------------
+
+Two scripts measure what sign-off's power check does not report, the power of each group of cells and the slice's logic power in short windows of activity. They hold no limit of their own. The power targets of TAMPERE-TCU plan, section Release 1.2, compare their figures between releases. Both read the build named by ``POWER_BUILD`` (``build`` by default) and write to ``build/power/NAME/``, where NAME is the last part of that path, so an older release's build is measured with the same command::
+
+    make power-groups power-windows POWER_BUILD=/var/cache/rel-build
+
+Power by group
+~~~~~~~~~~~~~~
+
+``make power-groups`` runs ``power_groups.py`` on sign-off's per-instance power report of each level (``build/signoff/NAME/power/instances.tsv``, at SS with the workload's activity). Each instance falls in one group by its cell, and the flops and clock buffers also by their instance names.
+
+=====================  ==================================================================
+Group                  Cells
+=====================  ==================================================================
+flops                  every ``DFF``, ``SDF``, ``ASYNC_DFF``, ``DHL`` and ``DLL`` cell
+clock gates            every ``ICG`` cell
+clock tree buffers     the tree builder's ``clkbuf_*`` and ``clkload_*``, and the flow's own
+                       ``sram_clock_buffer_*`` (slice) and ``clock_delay_*`` (top)
+hold buffers           ``hold*``, the hold repair's buffers
+other logic            every other kit cell
+macros                 the SRAMs at their Liberty power, and at the top each slice at the
+                       ``power_mw`` of the slice's own sign-off report
+fill, tap and decap    counted apart, and left out of the logic
+=====================  ==================================================================
+
+The flops are split by unit, the first pattern that matches the instance path deciding:
+
+=========  ======================================================================================
+Level      Units
+=========  ======================================================================================
+slice      source pipeline (``g_source[*].u_summarizer``), queue allocation and bank registers
+           (``u_detail_alloc``, ``u_summary_alloc``), configuration registers (``u_regs``), drain
+           (``u_drain``), ring node (``u_ring_node``), timestamp and capture control
+           (``timestamp_*``, ``run_port``, ``run_delay``, ``capture_enable``, ``stop_hold``)
+top        drain engine, timestamp and capture control, ring node (``u_regs.u_ring_node``),
+           configuration registers (the rest of ``u_regs``), ring hops (``hop_*``)
+=========  ======================================================================================
+
+Flops outside these units are listed as other flops. The script fails on a missing file, a header or line that it can't parse, an instance listed twice, a cell that is neither a kit cell nor a macro, and a group that every layout has (flops of each unit, the tree builder's buffers, hold buffers, other logic, macros) holding no cell. Clock gates, other flops and the flow's own clock buffers may be empty and then read ``none``. With the level's ``report.json`` it also prints sign-off's ``power_mw`` and how much it exceeds the table, which at the slice is the specification's macro figures that sign-off adds.
+
+Logic power in a window
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make power-windows`` measures the slice's logic power, the macros left out, in two windows of 240 ``core_clk`` cycles on the slice's final netlist:
+
+=========  ====================================================================  ======================================
+Window     Run                                                                   Start
+=========  ====================================================================  ======================================
+workload   the bench's ``+test=workload`` run, with the slice's netlist in       ``FIGURE workload_capture_start_ns``
+           place of its RTL in all four slices, activity of ``dut.u_slice_0``
+idle       ``tests/power/tcu_slice_idle_tb.sv`` on the slice's netlist: clocks   ``FIGURE idle_window_start_ns``
+           running, ``cap_run`` low, no drain command, every source valid with
+           a random record in every cycle, the timestamp counting
+=========  ====================================================================  ======================================
+
+For each window the whole run goes first in four states, from the kit's cell models and the SRAM models of the bench. It must print its pass line (``BENCH PASS``, ``IDLE PASS``) and the start figure once, with no error, and the window must end before the run does. The run is then repeated from a random two-state start of the slice, which leaves no net unknown, and stops at the window's end with the activity of the window as SAIF. ``power_windows.py activity`` checks that the SAIF covers the run from the window's start to its stop, that the run stopped within one period of the window's end with no error, and that ``core_clk`` toggled 480 times, give or take one. It writes each net's toggle density and duty.
+
+``power_window.tcl`` reads the SS Liberty of all three threshold voltages and the SRAM views, the final netlist, its SPEF and the functional constraints, and then removes the clocks, because the timer would otherwise give every clock pin the clock's own activity and a gated clock would count as running. Every pin takes its net's activity. The power of each instance is grouped as above. The report fails when a net of the activity is not in the netlist, when more than 1% of the logic's pins have no activity from the window, and when the instances do not add up to the timer's own total and macro rows within 1%. Every net is in the activity, so a pin without it points at a net left unknown or a name that did not match, and the bound is a fifth of the share that sign-off allows.
+
 Bad inputs
 ----------
 
@@ -128,6 +188,10 @@ Make target                         Bad input (``tests/cases/``)                
 ``check-handoff-sdc-bad``           ``check_handoff_sdc.*``: the resolved SDC with a ``source`` line,      each fault
                                     with a reference pin that matches nothing, with an input delay
                                     10 ps longer
+``power-groups-bad``                ``power_groups_bad.tsv``: a power table with one line cut short       the unparsed line
+``power-windows-bad``               ``power_window_bad.log``: a capture start 78 ns before the run's      the window past the end, and
+                                    end, and ``power_window_bad.saif``: a window whose clock toggled      240 toggles of 480
+                                    240 times
 ==================================  ====================================================================  ======================================
 
 The bad flat design (``check_flat_bad_top.v``, ``check_flat_bad_slice.v``) has four slice instances of a three-flop slice, hand-written parasitics for one net in each level, and constraints of its own (``check_flat_bad.sdc``). The hand-off SDC case first resolves ``check_handoff_sdc.sdc`` on a five-flop netlist and must pass on it, then puts one fault into each of three copies.
@@ -140,4 +204,5 @@ Limits of the checks
 - The clock of each budgeted slice pin is given by its name, not traced.
 - The uncertainties in the budget comparison (28 ps setup, 8 ps hold) are the specification's, typed into ``port_budgets.py``.
 - The hand-off SDC check compares slack at the first and last bit of each bus only. The other bits are compared through the constraints that each timer holds after reading.
+- The power windows use the slow corner only and a simulation without delays, so glitches are not counted. The workload run stops at its last event before the window's end, half a period early, and its figures average over the 239.5 periods that it covered, which puts them about 0.2% high.
 - OpenSTA is not given the original SDC. Without a layout database the sign-off procedures count the macros' clock pins among the registers there, and pick other reference pins.
