@@ -8,6 +8,9 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON    ?= python3
 export FLOW_HOME
 
+# The included files hold rules of their own, so the default goal is named here.
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
 -include tools/sim.mk
 
