@@ -10,8 +10,31 @@ if { $scan_enable == "NULL" } {
   utl::error FLW 711 "no scan_en net"
 }
 
+# The flops that drive the SRAM pins take the RVT scan flop, whose clock to output is 6 to
+# 8 ps longer at FF, so that more of the macros' pins meet their 50 ps of hold beside the
+# clock pins' lead. On a first gated slice the delay cells at those pins fell from 722 to
+# 547 at global route. Their paths into the macros keep over 400 ps of setup slack.
+proc drives_macro { net depth } {
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if { [$master isBlock] } {
+      return 1
+    }
+    if { $depth < 3 && [regexp {^(BUF|INV)x} [$master getName]] } {
+      if { [drives_macro [[[$iterm getInst] findITerm Y] getNet] [expr {$depth + 1}]] } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 set swapped 0
 set kept 0
+set slower 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if { ![regexp {^DFF([HL])QNx([123])_ASAP7_75t_(L|R|SL)$} $master_name -> edge drive vt] } {
@@ -20,6 +43,11 @@ foreach inst [$block getInsts] {
       utl::info FLW 712 "not swapped: [$inst getName] ($master_name)"
     }
     continue
+  }
+  set output [$inst findITerm QN]
+  if { [$output getNet] != "NULL" && [drives_macro [$output getNet] 0] } {
+    set vt R
+    incr slower
   }
   set scan_master [$db findMaster SDF${edge}x${drive}_ASAP7_75t_${vt}]
   if { $scan_master == "NULL" } {
@@ -41,4 +69,4 @@ foreach inst [$block getInsts] {
   [$scan_flop findITerm SE] connect $scan_enable
   incr swapped
 }
-utl::info FLW 715 "$swapped flops swapped for scan flops, $kept sequential cells kept"
+utl::info FLW 715 "$swapped flops swapped for scan flops, $slower of them RVT at the SRAM pins, $kept sequential cells kept"
