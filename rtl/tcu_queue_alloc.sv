@@ -8,7 +8,9 @@ module tcu_queue_alloc
 ) (
   input  logic                                      clk,
   input  logic                                      rst_n,
+  input  logic                                      scan_en,
   input  logic                                      capture_start,
+  input  logic                                      capturing,          // writes may still be in the pipeline
 
   input  logic [SOURCE_MAP_BITS-1:0]                source_map,         // live register
   input  logic [BANK_MAP_BITS-1:0]                  bank_map,           // copied at capture start
@@ -20,6 +22,7 @@ module tcu_queue_alloc
   /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic [BANKS-1:0]                          read_enable,
+  input  logic [BANKS-1:0]                          bank_drain,         // the drain reads the bank's queue
   input  logic [ADDRESS_BITS-1:0]                   read_address,
 
   output logic [BANKS-1:0][1:0]                     bank_queue,
@@ -307,6 +310,7 @@ module tcu_queue_alloc
   end
 
   // BANK REGISTERS
+  // The chip and write enables take the free clock, so that they fall after the last write or read.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bank_ce <= '0;
@@ -317,8 +321,25 @@ module tcu_queue_alloc
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++) begin
+  // BANK CLOCK GATES
+  // A bank's address and data registers load during capture and during a drain of its queue.
+  logic [BANKS-1:0] bank_enable;
+  logic [BANKS-1:0] bank_clock;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank_gate
+    assign bank_enable[b] = capturing | bank_drain[b];
+
+    tcu_clock_gate u_bank_gate (
+      .clock       (clk),
+      .enable      (bank_enable[b]),
+      .test_enable (scan_en),
+      .gated_clock (bank_clock[b])
+    );
+
+    assert property (@(posedge clk) disable iff (!rst_n) !bank_enable[b] || capturing || bank_drain[b]);
+    assert property (@(posedge clk) disable iff (!rst_n) bank_enable[b] || !(alloc_write[b] || read_enable[b]));
+
+    always_ff @(posedge bank_clock[b]) begin
       if (alloc_write[b]) begin
         bank_address[b] <= alloc_address[b];
       end else begin
@@ -332,8 +353,8 @@ module tcu_queue_alloc
     logic [BANKS-1:0][PAYLOAD_BITS-1:0] bank_payload;
     logic [BANKS-1:0][DELTA_BITS-1:0]   bank_delta;
 
-    always_ff @(posedge clk) begin
-      for (int b = 0; b < BANKS; b++) begin
+    for (genvar b = 0; b < BANKS; b++) begin : g_word
+      always_ff @(posedge bank_clock[b]) begin
         bank_payload[b] <= crossbar[b][PAYLOAD_BITS-1:0];
         bank_delta[b]   <= crossbar[b][SUMMARY_DELTA_LSB +: DELTA_BITS];
       end
@@ -349,8 +370,8 @@ module tcu_queue_alloc
   end else begin : g_detail_bank
     logic [BANKS-1:0][DETAIL_FIRST_BIT:0] bank_word;
 
-    always_ff @(posedge clk) begin
-      for (int b = 0; b < BANKS; b++) begin
+    for (genvar b = 0; b < BANKS; b++) begin : g_word
+      always_ff @(posedge bank_clock[b]) begin
         bank_word[b] <= crossbar[b][DETAIL_FIRST_BIT:0];
       end
     end

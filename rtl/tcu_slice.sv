@@ -6,9 +6,9 @@ module tcu_slice
   input  logic                              ring_clk,
   input  logic                              core_rst_n,
   input  logic                              ring_rst_n,
+  input  logic                              scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic                              scan_en,       // used once the chains are stitched
-  input  logic [4:0]                        scan_in,
+  input  logic [4:0]                        scan_in,       // used once the chains are stitched
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic                              test_mode,
   output logic [4:0]                        scan_out,
@@ -69,7 +69,8 @@ module tcu_slice
 
   // CAPTURE CONTROL
   // run_port after edge E tells whether the top was running after edge E-2. Two more stages give
-  // the state after E-4, which decides whether the record sampled at E is captured.
+  // the state after E-4, which decides whether the record sampled at E is captured. That flag is
+  // run_delay just before E and capture_enable after E, and it opens the source stage gates.
   logic       run_port;
   logic       run_delay;
   logic       capture_enable;
@@ -121,18 +122,20 @@ module tcu_slice
 
   for (genvar s = 0; s < SOURCES; s++) begin : g_source
     tcu_summarizer u_summarizer (
-      .clk             (core_clk),
-      .rst_n           (core_reset_n),
-      .src_valid       (src_valid[s]),
-      .src_record      (src_record[RECORD_BITS * s +: RECORD_BITS]),
-      .capture_enable  (capture_enable),
-      .match_value     (match_value[s]),
-      .match_mask      (match_mask[s]),
-      .filter_select   (filter_select[s]),
-      .detail_valid    (detail_valid[s]),
-      .detail_payload  (detail_payload[s]),
-      .summary_valid   (summary_valid[s]),
-      .summary_payload (summary_payload[s])
+      .clk              (core_clk),
+      .rst_n            (core_reset_n),
+      .scan_en          (scan_en),
+      .src_valid        (src_valid[s]),
+      .src_record       (src_record[RECORD_BITS * s +: RECORD_BITS]),
+      .capture_incoming (run_delay),
+      .capture_enable   (capture_enable),
+      .match_value      (match_value[s]),
+      .match_mask       (match_mask[s]),
+      .filter_select    (filter_select[s]),
+      .detail_valid     (detail_valid[s]),
+      .detail_payload   (detail_payload[s]),
+      .summary_valid    (summary_valid[s]),
+      .summary_payload  (summary_payload[s])
     );
   end
 
@@ -144,6 +147,7 @@ module tcu_slice
   logic [QUEUES-1:0]                    detail_wrapped;
   logic [SOURCES-1:0][DROP_BITS-1:0]    detail_drops;
   logic [BANKS-1:0]                     detail_read_enable;
+  logic [BANKS-1:0]                     detail_bank_drain;
   logic [BANKS-1:0]                     detail_ce;
   logic [BANKS-1:0]                     detail_we;
   logic [BANKS-1:0][ADDRESS_BITS-1:0]   detail_address;
@@ -157,6 +161,7 @@ module tcu_slice
   logic [QUEUES-1:0]                    summary_wrapped;
   logic [SOURCES-1:0][DROP_BITS-1:0]    summary_drops;
   logic [BANKS-1:0]                     summary_read_enable;
+  logic [BANKS-1:0]                     summary_bank_drain;
   logic [BANKS-1:0]                     summary_ce;
   logic [BANKS-1:0]                     summary_we;
   logic [BANKS-1:0][ADDRESS_BITS-1:0]   summary_address;
@@ -170,13 +175,16 @@ module tcu_slice
   ) u_detail_alloc (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
+    .scan_en           (scan_en),
     .capture_start     (capture_start),
+    .capturing         (capturing),
     .source_map        (detail_source_map),
     .bank_map          (detail_bank_map),
     .message_valid     (detail_valid),
     .message_payload   (detail_payload),
     .message_timestamp (timestamp_message),
     .read_enable       (detail_read_enable),
+    .bank_drain        (detail_bank_drain),
     .read_address      (read_address),
     .bank_queue        (detail_bank_queue),
     .bank_rank         (detail_bank_rank),
@@ -195,13 +203,16 @@ module tcu_slice
   ) u_summary_alloc (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
+    .scan_en           (scan_en),
     .capture_start     (capture_start),
+    .capturing         (capturing),
     .source_map        (summary_source_map),
     .bank_map          (summary_bank_map),
     .message_valid     (summary_valid),
     .message_payload   (summary_payload),
     .message_timestamp (timestamp_message),
     .read_enable       (summary_read_enable),
+    .bank_drain        (summary_bank_drain),
     .read_address      (read_address),
     .bank_queue        (summary_bank_queue),
     .bank_rank         (summary_bank_rank),
@@ -240,6 +251,7 @@ module tcu_slice
   tcu_slice_drain u_drain (
     .clk                    (core_clk),
     .rst_n                  (core_reset_n),
+    .scan_en                (scan_en),
     .drn_cmd_valid          (drn_cmd_valid),
     .drn_cmd_buffer         (drn_cmd_buffer),
     .drn_cmd_queue          (drn_cmd_queue),
@@ -259,6 +271,8 @@ module tcu_slice
     .summary_wrapped        (summary_wrapped),
     .detail_read_enable     (detail_read_enable),
     .summary_read_enable    (summary_read_enable),
+    .detail_bank_drain      (detail_bank_drain),
+    .summary_bank_drain     (summary_bank_drain),
     .read_address           (read_address),
     .detail_read_data       (detail_read_data),
     .summary_read_data      (summary_read_data)
@@ -298,6 +312,7 @@ module tcu_slice
   tcu_slice_regs u_regs (
     .clk                    (core_clk),
     .rst_n                  (core_reset_n),
+    .scan_en                (scan_en),
     .reg_req                (reg_req),
     .reg_write              (reg_write),
     .reg_addr               (reg_addr),

@@ -4,6 +4,7 @@ module tcu_slice_drain
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  scan_en,
 
   input  logic                                  drn_cmd_valid,
   input  logic                                  drn_cmd_buffer,
@@ -26,6 +27,8 @@ module tcu_slice_drain
 
   output logic [BANKS-1:0]                      detail_read_enable,
   output logic [BANKS-1:0]                      summary_read_enable,
+  output logic [BANKS-1:0]                      detail_bank_drain,
+  output logic [BANKS-1:0]                      summary_bank_drain,
   output logic [ADDRESS_BITS-1:0]               read_address,
   input  logic [BANKS-1:0][DETAIL_BITS-1:0]     detail_read_data,
   input  logic [BANKS-1:0][SUMMARY_MSG_BITS-1:0] summary_read_data
@@ -146,6 +149,14 @@ module tcu_slice_drain
   assign summary_read_enable = (issue_read & buffer) ? bank_hit : '0;
   assign read_address        = position[ADDRESS_BITS-1:0];
 
+  // BANKS OF THE DRAINED QUEUE
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      detail_bank_drain[b]  = active & ~buffer & (detail_bank_queue[b] == queue);
+      summary_bank_drain[b] = active & buffer & (summary_bank_queue[b] == queue);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active       <= 1'b0;
@@ -216,6 +227,21 @@ module tcu_slice_drain
   end
 
   // DRAIN BUS REGISTERS
+  logic data_enable;
+  logic data_clock;
+
+  assign data_enable = busy;
+
+  tcu_clock_gate u_data_gate (
+    .clock       (clk),
+    .enable      (data_enable),
+    .test_enable (scan_en),
+    .gated_clock (data_clock)
+  );
+
+  assert property (@(posedge clk) disable iff (!rst_n) !data_enable || busy);
+  assert property (@(posedge clk) disable iff (!rst_n) data_enable || !data_tag.valid);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drn_valid <= 1'b0;
@@ -226,7 +252,7 @@ module tcu_slice_drain
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clock) begin
     if (data_tag.valid) begin
       case (data_tag.kind)
         BEAT_INFO: begin

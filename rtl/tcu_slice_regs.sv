@@ -4,6 +4,7 @@ module tcu_slice_regs
 (
   input  logic                                                   clk,
   input  logic                                                   rst_n,
+  input  logic                                                   scan_en,
 
   input  logic                                                   reg_req,
   input  logic                                                   reg_write,
@@ -78,55 +79,135 @@ module tcu_slice_regs
   assign write_enable  = write_request & hit_config & ~capturing;
 
   // MATCH REGISTERS
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      match_value <= '0;
-      match_mask  <= '0;
-    end else if (write_enable) begin
-      if (hit_match_value) begin
-        match_value[low_index] <= reg_wdata[ID_BITS-1:0];
+  // Each configuration word has its own clock gate, open for the word's write and while
+  // reset is asserted, so that it takes its reset value on the same edges as ungated flops.
+  // The gate assertions sample the reset with the enable and take no disable iff, which
+  // would read the released reset against an enable sampled before the release.
+  for (genvar s = 0; s < SOURCES; s++) begin : g_match
+    logic value_strobe;
+    logic mask_strobe;
+    logic value_enable;
+    logic mask_enable;
+    logic value_clock;
+    logic mask_clock;
+
+    assign value_strobe = write_enable && hit_match_value && low_index == 2'(s);
+    assign mask_strobe  = write_enable && hit_match_mask && low_index == 2'(s);
+    assign value_enable = value_strobe | ~rst_n;
+    assign mask_enable  = mask_strobe | ~rst_n;
+
+    tcu_clock_gate u_value_gate (
+      .clock       (clk),
+      .enable      (value_enable),
+      .test_enable (scan_en),
+      .gated_clock (value_clock)
+    );
+
+    tcu_clock_gate u_mask_gate (
+      .clock       (clk),
+      .enable      (mask_enable),
+      .test_enable (scan_en),
+      .gated_clock (mask_clock)
+    );
+
+    assert property (@(posedge clk) !value_enable || value_strobe || !rst_n);
+    assert property (@(posedge clk) !mask_enable || mask_strobe || !rst_n);
+    assert property (@(posedge clk) rst_n || (value_enable && mask_enable));
+
+    always_ff @(posedge value_clock) begin
+      if (!rst_n) begin
+        match_value[s] <= '0;
+      end else if (value_strobe) begin
+        match_value[s] <= reg_wdata[ID_BITS-1:0];
       end
-      if (hit_match_mask) begin
-        match_mask[low_index] <= reg_wdata[ID_BITS-1:0];
+    end
+
+    always_ff @(posedge mask_clock) begin
+      if (!rst_n) begin
+        match_mask[s] <= '0;
+      end else if (mask_strobe) begin
+        match_mask[s] <= reg_wdata[ID_BITS-1:0];
       end
     end
   end
 
   // FILTER SELECTS
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int s = 0; s < SOURCES; s++) begin
-        for (int i = 0; i < SUMMARY_BITS; i++) begin
-          filter_select[s][i] <= SELECT_BITS'(i);
-        end
-      end
-    end else if (write_enable && hit_filter) begin
-      for (int i = 0; i < SUMMARY_BITS; i++) begin
-        if (i / SELECTS_PER_WORD == int'(filter_word)) begin
-          filter_select[filter_source][i] <= reg_wdata[SELECT_BITS * (i % SELECTS_PER_WORD) +: SELECT_BITS];
+  for (genvar s = 0; s < SOURCES; s++) begin : g_filter
+    for (genvar w = 0; w < FILTER_WORDS; w++) begin : g_word
+      logic word_strobe;
+      logic word_enable;
+      logic word_clock;
+
+      assign word_strobe = write_enable && hit_filter && filter_source == 2'(s) && filter_word == 3'(w);
+      assign word_enable = word_strobe | ~rst_n;
+
+      tcu_clock_gate u_word_gate (
+        .clock       (clk),
+        .enable      (word_enable),
+        .test_enable (scan_en),
+        .gated_clock (word_clock)
+      );
+
+      assert property (@(posedge clk) !word_enable || word_strobe || !rst_n);
+      assert property (@(posedge clk) rst_n || word_enable);
+
+      for (genvar k = 0; k < SELECTS_PER_WORD; k++) begin : g_select
+        localparam int SELECT = SELECTS_PER_WORD * w + k;
+
+        if (SELECT < SUMMARY_BITS) begin : g_used
+          always_ff @(posedge word_clock) begin
+            if (!rst_n) begin
+              filter_select[s][SELECT] <= SELECT_BITS'(SELECT);
+            end else if (word_strobe) begin
+              filter_select[s][SELECT] <= reg_wdata[SELECT_BITS * k +: SELECT_BITS];
+            end
+          end
         end
       end
     end
   end
 
   // QUEUE MAPS
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      detail_source_map  <= SOURCE_MAP_RESET;
-      detail_bank_map    <= BANK_MAP_RESET;
-      summary_source_map <= SOURCE_MAP_RESET;
-      summary_bank_map   <= BANK_MAP_RESET;
-    end else if (write_enable) begin
-      if (hit_detail_map) begin
-        detail_source_map <= reg_wdata[SOURCE_MAP_BITS-1:0];
-        detail_bank_map   <= reg_wdata[16 +: BANK_MAP_BITS];
-      end
-      if (hit_summary_map) begin
-        summary_source_map <= reg_wdata[SOURCE_MAP_BITS-1:0];
-        summary_bank_map   <= reg_wdata[16 +: BANK_MAP_BITS];
+  // Index 0 is the detailed buffer's word, index 1 the summary buffer's.
+  logic [1:0]                      map_hit;
+  logic [1:0][SOURCE_MAP_BITS-1:0] source_map;
+  logic [1:0][BANK_MAP_BITS-1:0]   bank_map;
+
+  assign map_hit = {hit_summary_map, hit_detail_map};
+
+  for (genvar m = 0; m < 2; m++) begin : g_map
+    logic map_strobe;
+    logic map_enable;
+    logic map_clock;
+
+    assign map_strobe = write_enable && map_hit[m];
+    assign map_enable = map_strobe | ~rst_n;
+
+    tcu_clock_gate u_map_gate (
+      .clock       (clk),
+      .enable      (map_enable),
+      .test_enable (scan_en),
+      .gated_clock (map_clock)
+    );
+
+    assert property (@(posedge clk) !map_enable || map_strobe || !rst_n);
+    assert property (@(posedge clk) rst_n || map_enable);
+
+    always_ff @(posedge map_clock) begin
+      if (!rst_n) begin
+        source_map[m] <= SOURCE_MAP_RESET;
+        bank_map[m]   <= BANK_MAP_RESET;
+      end else if (map_strobe) begin
+        source_map[m] <= reg_wdata[SOURCE_MAP_BITS-1:0];
+        bank_map[m]   <= reg_wdata[16 +: BANK_MAP_BITS];
       end
     end
   end
+
+  assign detail_source_map  = source_map[0];
+  assign detail_bank_map    = bank_map[0];
+  assign summary_source_map = source_map[1];
+  assign summary_bank_map   = bank_map[1];
 
   // READ DATA
   // Only the bits that some register can return are built. The widest word is a filter word.

@@ -4,9 +4,11 @@ module tcu_summarizer
 (
   input  logic                                     clk,
   input  logic                                     rst_n,
+  input  logic                                     scan_en,
 
   input  logic                                     src_valid,
   input  logic [RECORD_BITS-1:0]                   src_record,
+  input  logic                                     capture_incoming, // the record sampled at the next edge is captured
   input  logic                                     capture_enable,   // the record now in the port register is captured
 
   input  logic [ID_BITS-1:0]                       match_value,
@@ -34,7 +36,24 @@ module tcu_summarizer
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Each gate asserts when it must stay closed. A gate held open changes no port, so only
+  // these assertions show it. The stage 0 enable comes straight from the src_valid pin, so
+  // the source input budget is timed against the gate's early clock as well.
+  logic port_enable;
+  logic port_clock;
+
+  assign port_enable = src_valid & capture_incoming;
+
+  tcu_clock_gate u_stage0_gate (
+    .clock       (clk),
+    .enable      (port_enable),
+    .test_enable (scan_en),
+    .gated_clock (port_clock)
+  );
+
+  assert property (@(posedge clk) disable iff (!rst_n) !port_enable || (src_valid && capture_incoming));
+
+  always_ff @(posedge port_clock) begin
     port_record <= src_record;
   end
 
@@ -72,7 +91,21 @@ module tcu_summarizer
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic match_enable;
+  logic match_clock;
+
+  assign match_enable = port_valid & capture_enable;
+
+  tcu_clock_gate u_stage1_gate (
+    .clock       (clk),
+    .enable      (match_enable),
+    .test_enable (scan_en),
+    .gated_clock (match_clock)
+  );
+
+  assert property (@(posedge clk) disable iff (!rst_n) !match_enable || (port_valid && capture_enable));
+
+  always_ff @(posedge match_clock) begin
     match_record <= port_record;
     preselect    <= preselect_next;
   end
@@ -98,7 +131,21 @@ module tcu_summarizer
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic message_enable;
+  logic message_clock;
+
+  assign message_enable = match_valid;
+
+  tcu_clock_gate u_stage2_gate (
+    .clock       (clk),
+    .enable      (message_enable),
+    .test_enable (scan_en),
+    .gated_clock (message_clock)
+  );
+
+  assert property (@(posedge clk) disable iff (!rst_n) !message_enable || match_valid);
+
+  always_ff @(posedge message_clock) begin
     detail_payload <= match_record;
     summary_bits   <= summary_bits_next;
   end
