@@ -3,7 +3,8 @@
 POPPY       ?= poppy
 XCHECK      := $(BUILD)/xcheck
 XCHECK_RTL  ?= $(call design_files,tcu_top)
-XCHECK_BENCH = tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/tcu_xcheck_tb.sv
+# The simulator reads no cell library, so the clock gate's cell comes from its model.
+XCHECK_BENCH = rtl/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/tcu_xcheck_tb.sv
 
 .PHONY: xcheck
 xcheck:
