@@ -2,6 +2,7 @@
 module tcu_drain_engine (
   input  logic                  core_clk,
   input  logic                  core_rst_n,
+  input  logic                  scan_en,
   input  logic                  drain_start,
   output logic                  drain_done,
 
@@ -44,6 +45,8 @@ module tcu_drain_engine (
   logic         rx_last;
   logic [127:0] rx_data;
   logic   [3:0] slice_select;
+  logic         rx_enable;
+  logic         rx_clock;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -61,8 +64,31 @@ module tcu_drain_engine (
 
   always_ff @(posedge core_clk) begin
     rx_last <= (drn_last & slice_select) != 4'h0;
+  end
+
+  // The beat valid comes late from the slice pins, so the data gate follows the command
+  // instead. A beat is read only while command_open is high, and command_open rises only
+  // at an issue, so every beat read was loaded at the edge before.
+  assign rx_enable = issue_pending || command_open;
+
+  tcu_clock_gate u_receive_gate (
+    .clock       (core_clk),
+    .enable      (rx_enable),
+    .test_enable (scan_en),
+    .gated_clock (rx_clock)
+  );
+
+  always_ff @(posedge rx_clock) begin
     rx_data <= drn_data[command_slice];
   end
+
+  // Receive gate closed between drains
+  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    issue_pending || command_open || !rx_enable);
+
+  // Every beat read is the slice's beat of the edge before
+  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    !(rx_valid && command_open) || rx_data == $past(drn_data[command_slice]));
 
   // BEAT FORMAT
   logic                  expect_info;

@@ -46,7 +46,7 @@ module tcu_top (
   // The top chains 20 to 23 are stitched in the layout.
   logic unused_scan;
 
-  assign unused_scan     = scan_en ^ (^scan_in[23:20]);
+  assign unused_scan     = ^scan_in[23:20];
   assign scan_out[23:20] = 4'h0;
 
   // TIMESTAMP
@@ -130,6 +130,7 @@ module tcu_top (
   tcu_drain_engine u_drain_engine (
     .core_clk       (core_clk),
     .core_rst_n     (core_reset_n),
+    .scan_en        (scan_en),
     .drain_start    (drain_start),
     .drain_done     (drain_done),
     .drn_cmd_valid  (drn_cmd_valid),
