@@ -231,6 +231,7 @@ module tcu_drain_engine (
 
   // FIFO
   logic          [129:0] fifo_entry [DEPTH];    // {last, half, data}
+  logic        [DEPTH-1:0] entry_load;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic   [COUNT_BITS-1:0] fifo_count;
@@ -242,11 +243,29 @@ module tcu_drain_engine (
   assign pop     = advance && fifo_count != '0;
   assign head    = fifo_entry[read_pointer];
 
-  always_ff @(posedge core_clk) begin
-    if (push) begin
-      fifo_entry[write_pointer] <= {rx_last, beat_half, beat_data};
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic         entry_clock;
+    logic [129:0] entry_data;
+
+    assign entry_load[entry] = push && write_pointer == POINTER_BITS'(entry);
+
+    tcu_clock_gate u_entry_gate (
+      .clock       (core_clk),
+      .enable      (entry_load[entry]),
+      .test_enable (scan_en),
+      .gated_clock (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_data <= {rx_last, beat_half, beat_data};
     end
+
+    assign fifo_entry[entry] = entry_data;
   end
+
+  // Only the entry at the write pointer is clocked, and only for a push
+  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    entry_load == (push ? DEPTH'(1) << write_pointer : DEPTH'(0)));
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
