@@ -284,29 +284,62 @@ module tcu_drain_engine (
   end
 
   // STREAM OUTPUT
+  logic stream_enable;
+  logic stream_clock;
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      out_valid  <= 1'b0;
-      axis_tlast <= 1'b0;
-      axis_tkeep <= 16'h0;
+      out_valid <= 1'b0;
     end else if (pop) begin
-      out_valid  <= 1'b1;
-      axis_tlast <= head[129];
-      axis_tkeep <= head[128] ? 16'h00FF : 16'hFFFF;
+      out_valid <= 1'b1;
     end else if (axis_tready) begin
       out_valid <= 1'b0;
     end
   end
 
-  // The data bits load on advance alone, even from an empty FIFO, because axis_tready then
-  // drives only their enable. They matter only while out_valid is high.
-  always_ff @(posedge core_clk) begin
+  // The output registers load only from a FIFO that holds a beat. The gate also opens in
+  // reset, because tlast and tkeep take their reset through it.
+  assign stream_enable = fifo_count != '0 || !core_rst_n;
+
+  tcu_clock_gate u_stream_gate (
+    .clock       (core_clk),
+    .enable      (stream_enable),
+    .test_enable (scan_en),
+    .gated_clock (stream_clock)
+  );
+
+  always_ff @(posedge stream_clock) begin
+    if (!core_rst_n) begin
+      axis_tlast <= 1'b0;
+      axis_tkeep <= 16'h0;
+    end else if (pop) begin
+      axis_tlast <= head[129];
+      axis_tkeep <= head[128] ? 16'h00FF : 16'hFFFF;
+    end
+  end
+
+  // The data bits load on advance, which is a pop while the gate is open, so that
+  // axis_tready drives only their enable. They matter only while out_valid is high.
+  always_ff @(posedge stream_clock) begin
     if (advance) begin
       axis_tdata <= head[127:0];
     end
   end
 
-  // The synchronized reset asserts at once, so the gate drops tvalid without waiting for an edge.
+  // Stream gate closed on an empty FIFO, and open for every pop and in reset. The release
+  // edge samples the reset still asserted, so the first check names it too.
+  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    fifo_count != '0 || !core_rst_n || !stream_enable);
+
+  assert property (@(posedge core_clk) disable iff (!core_rst_n) !pop || stream_enable);
+
+  assert property (@(posedge core_clk) core_rst_n || stream_enable);
+
+  // A valid beat holds the head taken at its pop
+  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    !(out_valid && $past(pop)) || axis_tdata == $past(head[127:0]));
+
+  // The synchronized reset asserts at once, so tvalid drops without waiting for an edge.
   assign axis_tvalid = out_valid && core_rst_n;
 
   assign drain_done = sequence_done && fifo_count == '0 && (!out_valid || axis_tready);
