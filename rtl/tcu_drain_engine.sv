@@ -2,6 +2,7 @@
 module tcu_drain_engine (
   input  logic                  core_clk,
   input  logic                  core_rst_n,
+  input  logic                  scan_en,
   input  logic                  drain_start,
   output logic                  drain_done,
 
@@ -44,6 +45,8 @@ module tcu_drain_engine (
   logic         rx_last;
   logic [127:0] rx_data;
   logic   [3:0] slice_select;
+  logic         rx_enable;
+  logic         rx_clock;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -61,8 +64,31 @@ module tcu_drain_engine (
 
   always_ff @(posedge core_clk) begin
     rx_last <= (drn_last & slice_select) != 4'h0;
+  end
+
+  // The beat valid comes late from the slice pins, so the data gate follows the command
+  // instead. A beat is read only while command_open is high, and command_open rises only
+  // at an issue, so every beat read was loaded at the edge before.
+  assign rx_enable = issue_pending || command_open;
+
+  tcu_clock_gate u_receive_gate (
+    .clock       (core_clk),
+    .enable      (rx_enable),
+    .test_enable (scan_en),
+    .gated_clock (rx_clock)
+  );
+
+  always_ff @(posedge rx_clock) begin
     rx_data <= drn_data[command_slice];
   end
+
+  // Receive gate closed between drains
+  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    issue_pending || command_open || !rx_enable);
+
+  // Every beat read is the slice's beat of the edge before
+  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    !(rx_valid && command_open) || rx_data == $past(drn_data[command_slice]));
 
   // BEAT FORMAT
   logic                  expect_info;
@@ -205,6 +231,7 @@ module tcu_drain_engine (
 
   // FIFO
   logic          [129:0] fifo_entry [DEPTH];    // {last, half, data}
+  logic        [DEPTH-1:0] entry_load;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic   [COUNT_BITS-1:0] fifo_count;
@@ -216,11 +243,29 @@ module tcu_drain_engine (
   assign pop     = advance && fifo_count != '0;
   assign head    = fifo_entry[read_pointer];
 
-  always_ff @(posedge core_clk) begin
-    if (push) begin
-      fifo_entry[write_pointer] <= {rx_last, beat_half, beat_data};
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic         entry_clock;
+    logic [129:0] entry_data;
+
+    assign entry_load[entry] = push && write_pointer == POINTER_BITS'(entry);
+
+    tcu_clock_gate u_entry_gate (
+      .clock       (core_clk),
+      .enable      (entry_load[entry]),
+      .test_enable (scan_en),
+      .gated_clock (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_data <= {rx_last, beat_half, beat_data};
     end
+
+    assign fifo_entry[entry] = entry_data;
   end
+
+  // Only the entry at the write pointer is clocked, and only for a push
+  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    entry_load == (push ? DEPTH'(1) << write_pointer : DEPTH'(0)));
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -239,29 +284,62 @@ module tcu_drain_engine (
   end
 
   // STREAM OUTPUT
+  logic stream_enable;
+  logic stream_clock;
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      out_valid  <= 1'b0;
-      axis_tlast <= 1'b0;
-      axis_tkeep <= 16'h0;
+      out_valid <= 1'b0;
     end else if (pop) begin
-      out_valid  <= 1'b1;
-      axis_tlast <= head[129];
-      axis_tkeep <= head[128] ? 16'h00FF : 16'hFFFF;
+      out_valid <= 1'b1;
     end else if (axis_tready) begin
       out_valid <= 1'b0;
     end
   end
 
-  // The data bits load on advance alone, even from an empty FIFO, because axis_tready then
-  // drives only their enable. They matter only while out_valid is high.
-  always_ff @(posedge core_clk) begin
+  // The output registers load only from a FIFO that holds a beat. The gate also opens in
+  // reset, because tlast and tkeep take their reset through it.
+  assign stream_enable = fifo_count != '0 || !core_rst_n;
+
+  tcu_clock_gate u_stream_gate (
+    .clock       (core_clk),
+    .enable      (stream_enable),
+    .test_enable (scan_en),
+    .gated_clock (stream_clock)
+  );
+
+  always_ff @(posedge stream_clock) begin
+    if (!core_rst_n) begin
+      axis_tlast <= 1'b0;
+      axis_tkeep <= 16'h0;
+    end else if (pop) begin
+      axis_tlast <= head[129];
+      axis_tkeep <= head[128] ? 16'h00FF : 16'hFFFF;
+    end
+  end
+
+  // The data bits load on advance, which is a pop while the gate is open, so that
+  // axis_tready drives only their enable. They matter only while out_valid is high.
+  always_ff @(posedge stream_clock) begin
     if (advance) begin
       axis_tdata <= head[127:0];
     end
   end
 
-  // The synchronized reset asserts at once, so the gate drops tvalid without waiting for an edge.
+  // Stream gate closed on an empty FIFO, and open for every pop and in reset. The release
+  // edge samples the reset still asserted, so the first check names it too.
+  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    fifo_count != '0 || !core_rst_n || !stream_enable);
+
+  assert property (@(posedge core_clk) disable iff (!core_rst_n) !pop || stream_enable);
+
+  assert property (@(posedge core_clk) core_rst_n || stream_enable);
+
+  // A valid beat holds the head taken at its pop
+  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    !(out_valid && $past(pop)) || axis_tdata == $past(head[127:0]));
+
+  // The synchronized reset asserts at once, so tvalid drops without waiting for an edge.
   assign axis_tvalid = out_valid && core_rst_n;
 
   assign drain_done = sequence_done && fifo_count == '0 && (!out_valid || axis_tready);
