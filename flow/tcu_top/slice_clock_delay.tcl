@@ -3,9 +3,12 @@
 # which lies about 35 ps after the slice's mean register arrival at SS, so the top's
 # registers came 25 to 45 ps after the slices' mean and the source paths overran their
 # budget. Each slice's core_clk pin gets buffers ahead of it, one at a time on all four,
-# as long as each brings the offset at SS nearer zero. Each step takes the LVT or the RVT
+# as long as each brings the offset nearer zero. Each step takes the LVT or the RVT
 # buffer, whichever comes nearer. The slice's mean comes from the file beside its view,
 # since the middle of the view's clock tree paths lay 17 ps early.
+# The offset is the mean of SS and FF. With the clock gates the slices' trees scale
+# otherwise between the corners than the top's: balanced at SS alone, the top's registers
+# ran 27 ps early at FF, and the source pins saw data change before the slices' hold side.
 set block [ord::get_db_block]
 set delay_masters {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 
@@ -49,15 +52,21 @@ proc remove_delay { added } {
   estimate_parasitics -placement
 }
 
-set offset [clock_offset core_clk slow]
-utl::info FLW 881 [format "core_clk: top registers %+.1f ps on the slices' mean at SS after the tree" $offset]
+proc corner_offset { } {
+  set slow [clock_offset core_clk slow]
+  set fast [clock_offset core_clk fast]
+  return [list [expr {($slow + $fast) / 2.0}] $slow $fast]
+}
+
+lassign [corner_offset] offset slow fast
+utl::info FLW 881 [format "core_clk: top registers %+.1f ps at SS and %+.1f ps at FF on the slices' mean after the tree" $slow $fast]
 
 set chosen {}
 for { set step 0 } { $step < 6 } { incr step } {
   set best ""
   foreach master $delay_masters {
     set added [add_delay $master $step]
-    set next [clock_offset core_clk slow]
+    set next [lindex [corner_offset] 0]
     remove_delay $added
     if { abs($next) < abs($offset) && ($best eq "" || abs($next) < abs([lindex $best 1])) } {
       set best [list $master $next]
@@ -76,5 +85,6 @@ foreach inst [$block getInsts] {
     set_dont_touch [get_cells [$inst getName]]
   }
 }
-utl::info FLW 882 [format "core_clk: %s ahead of each slice clock pin, top registers %+.1f ps on the slices' mean at SS" \
-  [expr {$chosen eq {} ? "no buffer" : [join $chosen ", "]}] $offset]
+lassign [corner_offset] offset slow fast
+utl::info FLW 882 [format "core_clk: %s ahead of each slice clock pin, top registers %+.1f ps at SS and %+.1f ps at FF on the slices' mean" \
+  [expr {$chosen eq {} ? "no buffer" : [join $chosen ", "]}] $slow $fast]
