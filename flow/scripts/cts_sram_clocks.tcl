@@ -105,7 +105,10 @@ utl::info FLW 805 [format "register spread %.1f ps before the macros join" [regi
 # The macro clock pin is a heavy load (25 fF), so it gets a buffer of its own beside it
 # unless it can sit on a tree net directly. Every net above the leaves of its input
 # flops is tried, with each buffer size, and the choice that comes nearest the lead,
-# less twice what it widens the spread of the registers, is kept.
+# less four times what it widens the spread of the registers, is kept. With the clock
+# gates, four macros share the net ahead of the summary banks' gates, and at twice the
+# widening they took the register spread from 16.3 to 31.4 ps and the slice's skew over
+# all sinks to 60.2 ps after extraction. At four times it was 28.2 and 44.5 ps.
 set index 0
 foreach entry $::sram_clock_pins {
   lassign $entry name clock_name
@@ -148,7 +151,7 @@ foreach entry $::sram_clock_pins {
       }
       set offset [expr {[mean_arrival $flops] - [rise_arrival $clock_pin]}]
       set widening [expr {max(0.0, [register_spread $register_clock_pins] - $spread_before)}]
-      set score [expr {abs($offset - $lead) + 2 * $widening}]
+      set score [expr {abs($offset - $lead) + 4 * $widening}]
       if { $score < $best_score } {
         set best [list $net $way $offset $widening]
         set best_score $score
