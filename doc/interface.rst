@@ -29,8 +29,8 @@ Port                          Dir  Clock       Function
 ``ring_out_data[7:0]``        out  ring_clk    ring byte after the last node
 ``ring_out_valid``            out  ring_clk    ring byte valid
 ``ring_out_sof``              out  ring_clk    first byte of a frame
-``scan_en``                   in               scan shift enable
-``test_mode``                 in               holds resets released and clock gates open
+``scan_en``                   in               scan shift enable, holds every clock gate open
+``test_mode``                 in               holds the synchronized resets released
 ``scan_in[23:0]``             in               chain inputs
 ``scan_out[23:0]``            out              chain outputs
 ============================  ===  ==========  ===========================================================
