@@ -58,9 +58,9 @@ set_input_delay {*}$core -min -15 $drain_in
 
 set drain_out [get_ports {drn_data[*] drn_valid drn_last}]
 set_output_delay {*}$core -max 440 $drain_out
-# The top's receive registers are balanced to the slices' mean, so the drain outputs
-# need to hold only until this slice's own mean arrival.
-set_output_delay {*}$core -min 0 $drain_out
+# The top's receive registers may be clocked up to about 20 ps after the slices' mean at
+# SS, so the drain outputs hold until 15 ps after this slice's mean arrival.
+set_output_delay {*}$core -min -15 $drain_out
 
 # RING_CLK: RING
 set ring_in [get_ports {ring_in_data[*] ring_in_valid ring_in_sof}]
@@ -84,14 +84,14 @@ set_false_path -hold -from $resets
 # their hold at the ports is repaired.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_input_delay {*}$core -max 400 $core_scan_in
-set_input_delay {*}$core -min 0 $core_scan_in
+set_input_delay {*}$core -min -10 $core_scan_in
 
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_output_delay {*}$core -max 400 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 
 set_input_delay {*}$ring -max 400 [get_ports {scan_in[4]}]
-set_input_delay {*}$ring -min 0 [get_ports {scan_in[4]}]
+set_input_delay {*}$ring -min -10 [get_ports {scan_in[4]}]
 set_output_delay {*}$ring -max 400 [get_ports {scan_out[4]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[4]}]
 

@@ -51,9 +51,9 @@ set_input_delay {*}$core -min -15 $drain_in
 
 set drain_out [get_ports {drn_data[*] drn_valid drn_last}]
 set_output_delay {*}$core -max 440 $drain_out
-# The top's receive registers are balanced to the slices' mean, so the drain outputs
-# need to hold only until this slice's own mean arrival.
-set_output_delay {*}$core -min 0 $drain_out
+# The top's receive registers may be clocked up to about 20 ps after the slices' mean at
+# SS, so the drain outputs hold until 15 ps after this slice's mean arrival.
+set_output_delay {*}$core -min -15 $drain_out
 
 # RING_CLK: RING
 set ring_in [get_ports {ring_in_data[*] ring_in_valid ring_in_sof}]

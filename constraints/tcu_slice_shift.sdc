@@ -31,9 +31,11 @@ set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]
 
 # CORE_CLK: SCAN CHAINS 0 TO 3
+# The top's scan flops may be clocked up to 12 ps before this slice's mean at FF, so the
+# scan inputs take a hold side of -10 ps.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_input_delay {*}$core -max 5500 $core_scan_in
-set_input_delay {*}$core -min 0 $core_scan_in
+set_input_delay {*}$core -min -10 $core_scan_in
 
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_output_delay {*}$core -max 5500 $core_scan_out
@@ -41,7 +43,7 @@ set_output_delay {*}$core -min 0 $core_scan_out
 
 # RING_CLK: SCAN CHAIN 4
 set_input_delay {*}$ring -max 5500 [get_ports {scan_in[4]}]
-set_input_delay {*}$ring -min 0 [get_ports {scan_in[4]}]
+set_input_delay {*}$ring -min -10 [get_ports {scan_in[4]}]
 set_output_delay {*}$ring -max 5500 [get_ports {scan_out[4]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[4]}]
 

@@ -48,7 +48,7 @@ input_ns = [-0.015, 0.400]
 name = "drn_*"
 modes = ["func"]
 input_ns = [-0.015, 0.400]
-output_ns = [0.0, 0.440]
+output_ns = [-0.015, 0.440]
 
 [[timing.port]]
 name = "ring_in_*"
@@ -63,7 +63,7 @@ output_ns = [0.0, 5.0]
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [0.0, 5.5]
+input_ns = [-0.010, 5.5]
 
 [[timing.port]]
 name = "scan_out*"
