@@ -4,7 +4,7 @@ import re
 import sys
 
 SCAN_FLOP = re.compile(r"^SDF")
-PASS_CELL = re.compile(r"^(BUF|HB\d|INV)")
+PASS_CELL = re.compile(r"^(BUF|HB\d|INV|CKINV)")
 MAX_DEPTH = 16
 PATTERN_BITS = 96
 
@@ -131,7 +131,7 @@ def trace_chains(module, chain_count, blocks):
                         elif PASS_CELL.match(master) and pin == "A":
                             output = insts[inst_name]["pins"].get("Y")
                             if output is not None:
-                                following.append((find(strip_name(output)), parity ^ master.startswith("INV")))
+                                following.append((find(strip_name(output)), parity ^ master.startswith(("INV", "CKINV"))))
                 frontier = following
                 if targets or not frontier:
                     break
