@@ -81,6 +81,8 @@ module tcu_slice_regs
   // MATCH REGISTERS
   // Each configuration word has its own clock gate, open for the word's write and while
   // reset is asserted, so that it takes its reset value on the same edges as ungated flops.
+  // The gate alone holds the word between writes, so its flops take the write data at every
+  // edge that passes and need no hold multiplexer.
   // The gate assertions sample the reset with the enable and take no disable iff, which
   // would read the released reset against an enable sampled before the release.
   for (genvar s = 0; s < SOURCES; s++) begin : g_match
@@ -117,7 +119,7 @@ module tcu_slice_regs
     always_ff @(posedge value_clock) begin
       if (!rst_n) begin
         match_value[s] <= '0;
-      end else if (value_strobe) begin
+      end else begin
         match_value[s] <= reg_wdata[ID_BITS-1:0];
       end
     end
@@ -125,7 +127,7 @@ module tcu_slice_regs
     always_ff @(posedge mask_clock) begin
       if (!rst_n) begin
         match_mask[s] <= '0;
-      end else if (mask_strobe) begin
+      end else begin
         match_mask[s] <= reg_wdata[ID_BITS-1:0];
       end
     end
@@ -158,7 +160,7 @@ module tcu_slice_regs
           always_ff @(posedge word_clock) begin
             if (!rst_n) begin
               filter_select[s][SELECT] <= SELECT_BITS'(SELECT);
-            end else if (word_strobe) begin
+            end else begin
               filter_select[s][SELECT] <= reg_wdata[SELECT_BITS * k +: SELECT_BITS];
             end
           end
@@ -197,7 +199,7 @@ module tcu_slice_regs
       if (!rst_n) begin
         source_map[m] <= SOURCE_MAP_RESET;
         bank_map[m]   <= BANK_MAP_RESET;
-      end else if (map_strobe) begin
+      end else begin
         source_map[m] <= reg_wdata[SOURCE_MAP_BITS-1:0];
         bank_map[m]   <= reg_wdata[16 +: BANK_MAP_BITS];
       end
