@@ -191,7 +191,7 @@ foreach inst [$block getInsts] {
 set flop_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if { [$master isSequential] && ![$master isBlock] } {
+  if { [$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]] } {
     incr flop_count
   }
 }
