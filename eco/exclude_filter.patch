@@ -1,7 +1,7 @@
 diff -ruN a/rtl/tcu_slice.sv b/rtl/tcu_slice.sv
 --- a/rtl/tcu_slice.sv
 +++ b/rtl/tcu_slice.sv
-@@ -112,6 +112,8 @@
+@@ -113,6 +113,8 @@
    logic [BANK_MAP_BITS-1:0]                              detail_bank_map;
    logic [SOURCE_MAP_BITS-1:0]                            summary_source_map;
    logic [BANK_MAP_BITS-1:0]                              summary_bank_map;
@@ -10,16 +10,16 @@ diff -ruN a/rtl/tcu_slice.sv b/rtl/tcu_slice.sv
  
    // SUMMARIZERS
    logic [SOURCES-1:0]                           detail_valid;
-@@ -129,6 +131,8 @@
-       .match_value     (match_value[s]),
-       .match_mask      (match_mask[s]),
-       .filter_select   (filter_select[s]),
-+      .exclude_value   (exclude_value[s]),
-+      .exclude_mask    (exclude_mask[s]),
-       .detail_valid    (detail_valid[s]),
-       .detail_payload  (detail_payload[s]),
-       .summary_valid   (summary_valid[s]),
-@@ -313,6 +317,8 @@
+@@ -132,6 +134,8 @@
+       .match_value      (match_value[s]),
+       .match_mask       (match_mask[s]),
+       .filter_select    (filter_select[s]),
++      .exclude_value    (exclude_value[s]),
++      .exclude_mask     (exclude_mask[s]),
+       .detail_valid     (detail_valid[s]),
+       .detail_payload   (detail_payload[s]),
+       .summary_valid    (summary_valid[s]),
+@@ -328,6 +332,8 @@
      .detail_bank_map        (detail_bank_map),
      .summary_source_map     (summary_source_map),
      .summary_bank_map       (summary_bank_map),
@@ -43,7 +43,7 @@ diff -ruN a/rtl/tcu_slice_pkg.sv b/rtl/tcu_slice_pkg.sv
 diff -ruN a/rtl/tcu_slice_regs.sv b/rtl/tcu_slice_regs.sv
 --- a/rtl/tcu_slice_regs.sv
 +++ b/rtl/tcu_slice_regs.sv
-@@ -22,6 +22,8 @@
+@@ -23,6 +23,8 @@
    output logic [BANK_MAP_BITS-1:0]                               detail_bank_map,
    output logic [SOURCE_MAP_BITS-1:0]                             summary_source_map,
    output logic [BANK_MAP_BITS-1:0]                               summary_bank_map,
@@ -52,7 +52,7 @@ diff -ruN a/rtl/tcu_slice_regs.sv b/rtl/tcu_slice_regs.sv
  
    input  logic [SOURCES-1:0][DROP_BITS-1:0]                      detail_drops,
    input  logic [SOURCES-1:0][DROP_BITS-1:0]                      summary_drops,
-@@ -39,6 +41,8 @@
+@@ -40,6 +42,8 @@
    logic       hit_status;
    logic       hit_match_value;
    logic       hit_match_mask;
@@ -61,7 +61,7 @@ diff -ruN a/rtl/tcu_slice_regs.sv b/rtl/tcu_slice_regs.sv
    logic       hit_exclude;
    logic       hit_filter;
    logic       hit_detail_map;
-@@ -55,7 +59,9 @@
+@@ -56,7 +60,9 @@
    assign hit_status      = reg_addr == ADDR_STATUS;
    assign hit_match_value = reg_addr[7:2] == ADDR_MATCH_VALUE[7:2];
    assign hit_match_mask  = reg_addr[7:2] == ADDR_MATCH_MASK[7:2];
@@ -72,7 +72,7 @@ diff -ruN a/rtl/tcu_slice_regs.sv b/rtl/tcu_slice_regs.sv
    assign hit_filter      = (filter_offset[7:5] == 3'd0) && (filter_word < 3'(FILTER_WORDS));
    assign hit_detail_map  = reg_addr == ADDR_QMAP_DET;
    assign hit_summary_map = reg_addr == ADDR_QMAP_SUM;
-@@ -64,7 +70,8 @@
+@@ -65,7 +71,8 @@
                             (reg_addr[7:2] == ADDR_DROP_SUM[7:2]) ||
                             (reg_addr[7:2] == ADDR_WPTR_DET[7:2]) ||
                             (reg_addr[7:2] == ADDR_WPTR_SUM[7:2]);
@@ -82,37 +82,32 @@ diff -ruN a/rtl/tcu_slice_regs.sv b/rtl/tcu_slice_regs.sv
    assign mapped          = hit_config || hit_exclude || hit_read_only;
  
    // WRITE CHECK
-@@ -77,11 +84,13 @@
-   assign write_refused = write_request & hit_config & capturing;
-   assign write_enable  = write_request & hit_config & ~capturing;
+@@ -131,6 +138,24 @@
+     end
+   end
  
--  // MATCH REGISTERS
-+  // MATCH AND EXCLUDE REGISTERS
-   always_ff @(posedge clk) begin
-     if (!rst_n) begin
--      match_value <= '0;
--      match_mask  <= '0;
-+      match_value   <= '0;
-+      match_mask    <= '0;
++  // EXCLUDE REGISTERS
++  // The exclude words take the ungated clock. The layout ECO can only join their flops to
++  // leaves of the frozen tree, and a leaf behind another group's gate would lose a write
++  // while that group is idle.
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
 +      exclude_value <= '0;
 +      exclude_mask  <= '0;
-     end else if (write_enable) begin
-       if (hit_match_value) begin
-         match_value[low_index] <= reg_wdata[ID_BITS-1:0];
-@@ -89,6 +98,12 @@
-       if (hit_match_mask) begin
-         match_mask[low_index] <= reg_wdata[ID_BITS-1:0];
-       end
++    end else if (write_enable) begin
 +      if (hit_excl_value) begin
 +        exclude_value <= reg_wdata;
 +      end
 +      if (hit_excl_mask) begin
 +        exclude_mask <= reg_wdata;
 +      end
-     end
-   end
- 
-@@ -176,10 +191,26 @@
++    end
++  end
++
+   // FILTER SELECTS
+   for (genvar s = 0; s < SOURCES; s++) begin : g_filter
+     for (genvar w = 0; w < FILTER_WORDS; w++) begin : g_word
+@@ -257,10 +282,26 @@
      end
    end
  
@@ -142,7 +137,7 @@ diff -ruN a/rtl/tcu_slice_regs.sv b/rtl/tcu_slice_regs.sv
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -196,14 +227,14 @@
+@@ -277,14 +318,14 @@
        if (reg_write || !mapped) begin
          response_data <= '0;
        end else begin
@@ -163,7 +158,7 @@ diff -ruN a/rtl/tcu_slice_regs.sv b/rtl/tcu_slice_regs.sv
 diff -ruN a/rtl/tcu_summarizer.sv b/rtl/tcu_summarizer.sv
 --- a/rtl/tcu_summarizer.sv
 +++ b/rtl/tcu_summarizer.sv
-@@ -12,6 +12,8 @@
+@@ -14,6 +14,8 @@
    input  logic [ID_BITS-1:0]                       match_value,
    input  logic [ID_BITS-1:0]                       match_mask,
    input  logic [SUMMARY_BITS-1:0][SELECT_BITS-1:0] filter_select,
@@ -172,7 +167,7 @@ diff -ruN a/rtl/tcu_summarizer.sv b/rtl/tcu_summarizer.sv
  
    output logic                                     detail_valid,
    output logic [RECORD_BITS-1:0]                   detail_payload,
-@@ -47,6 +49,15 @@
+@@ -66,6 +68,15 @@
    assign port_secondary = port_record[RECORD_BITS-1:ID_BITS];
    assign id_match       = ((port_ids ^ match_value) & match_mask) == '0;
  
@@ -188,7 +183,7 @@ diff -ruN a/rtl/tcu_summarizer.sv b/rtl/tcu_summarizer.sv
    // FILTER PRESELECT
    // Select bits [2:0] pick one bit of each group of eight, so stage 2 only chooses among eight flops.
    logic [SUMMARY_BITS-1:0][GROUPS-1:0] preselect_next;
-@@ -61,6 +72,7 @@
+@@ -80,6 +91,7 @@
  
    // MATCH STAGE
    logic                                match_valid;
@@ -196,19 +191,20 @@ diff -ruN a/rtl/tcu_summarizer.sv b/rtl/tcu_summarizer.sv
    logic [RECORD_BITS-1:0]              match_record;
    logic [SUMMARY_BITS-1:0][GROUPS-1:0] preselect;
  
-@@ -73,8 +85,9 @@
+@@ -110,6 +122,12 @@
+     preselect    <= preselect_next;
    end
  
-   always_ff @(posedge clk) begin
--    match_record <= port_record;
--    preselect    <= preselect_next;
-+    match_record   <= port_record;
++  // The decision flops take the ungated clock, so that they load in every cycle as the valid
++  // flops do and never wait on this source's stage gates.
++  always_ff @(posedge clk) begin
 +    match_excluded <= port_excluded;
-+    preselect      <= preselect_next;
-   end
- 
++  end
++
    // FILTER FINAL SELECT
-@@ -88,6 +101,7 @@
+   logic [SUMMARY_BITS-1:0] summary_bits_next;
+ 
+@@ -121,6 +139,7 @@
  
    // MESSAGE STAGE
    logic                    message_valid;
@@ -216,17 +212,14 @@ diff -ruN a/rtl/tcu_summarizer.sv b/rtl/tcu_summarizer.sv
    logic [SUMMARY_BITS-1:0] summary_bits;
  
    always_ff @(posedge clk) begin
-@@ -99,18 +113,16 @@
+@@ -150,14 +169,15 @@
+     summary_bits   <= summary_bits_next;
    end
  
-   always_ff @(posedge clk) begin
--    detail_payload <= match_record;
--    summary_bits   <= summary_bits_next;
-+    detail_payload   <= match_record;
++  always_ff @(posedge clk) begin
 +    message_excluded <= match_excluded;
-+    summary_bits     <= summary_bits_next;
-   end
- 
++  end
++
    assign summary_payload = {summary_bits, detail_payload[ID_BITS-1:0]};
  
    // EXCLUDE FILTER GATE
