@@ -25,10 +25,10 @@ $(ECO)/sources.done: $(ECO)/inputs.sha256
 	touch $@
 
 eco-bench-slice: $(ECO)/sources.done
-	signoff run signoff/tcu_slice-eco.toml --only lock,design,bench,coverage,mutants --out $(ECO)/ci/tcu_slice
+	signoff run -j $(NUM_CORES) signoff/tcu_slice-eco.toml --only lock,design,bench,coverage,mutants --out $(ECO)/ci/tcu_slice
 
 eco-bench-top: $(ECO)/sources.done
-	signoff run signoff/tcu_top-eco.toml --only lock,design,bench,coverage,mutants --out $(ECO)/ci/tcu_top
+	signoff run -j $(NUM_CORES) signoff/tcu_top-eco.toml --only lock,design,bench,coverage,mutants --out $(ECO)/ci/tcu_top
 
 # The ECO's design and sign-off files follow the frozen ones, and the slice's [frozen]
 # exceptions and touched-cell goal follow its frozen final database.
