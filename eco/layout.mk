@@ -6,13 +6,15 @@ SLICE_ECO_WORK    := $(SLICE_ECO)/flow
 SLICE_ECO_RESULTS := $(SLICE_ECO_WORK)/results/asap7/tcu_slice/base
 ECO_SCRIPTS       := $(sort $(wildcard flow/eco/*.tcl))
 
-# The barred cells are the slice flow's own. New registers join at most six per clock
-# leaf, new loads farther than 15 um from a frozen driver get a buffer of their own, and
-# the ECO may touch 3% of the frozen cells.
+# The barred cells are the slice flow's own. A frozen clock leaf clocks at most two new
+# registers itself, and more hang at most six on a sibling buffer of it. New registers
+# move beside their leaf when they lie more than 10 um from its sinks, new loads farther
+# than 15 um from a frozen driver get a buffer of their own, and the ECO may touch 3% of
+# the frozen cells.
 ECO_TOUCH_SHARE := 0.03
 ECO_DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* $(BARRED_CLOCK_GATES) DFFHQx4_* DFFLQx4_* SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
 SLICE_ECO_VARS   = ECO_LOGIC=$(abspath flow/eco/exclude_filter.tcl) DONT_USE_CELLS='$(ECO_DONT_USE)' \
-  ECO_MAX_DISPLACEMENT=30 ECO_LEAF_SINKS=6 ECO_TAP_DISTANCE=15 ECO_SWAP_ROUNDS=200 ECO_TOUCH_SHARE=$(ECO_TOUCH_SHARE) \
+  ECO_MAX_DISPLACEMENT=30 ECO_LEAF_SINKS=6 ECO_SIBLING_SINKS=3 ECO_LEAF_REACH=10 ECO_TAP_DISTANCE=15 ECO_SWAP_ROUNDS=200 ECO_TOUCH_SHARE=$(ECO_TOUCH_SHARE) \
   SETUP_SLACK_MARGIN=10 HOLD_SLACK_MARGIN=10
 
 SLICE_ECO_FLOW = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile $(SLICE_FLOW_VARS) \
@@ -94,7 +96,8 @@ $(SLICE_ECO)/route/route.odb: $(SLICE_ECO)/route/inputs.sha256
 # FINAL
 # The flow's own finish on the routed edit: the final report with extraction, the
 # netlist, the SPEF and the GDS. Each corner is then timed in a session of its own, and
-# the clock leaves that took new registers are compared with the frozen slice.
+# the clock leaves of the new registers and the frozen leaves beside them are compared
+# with the frozen slice.
 $(SLICE_ECO)/final/inputs.sha256: $(SLICE_ECO)/route/route.odb FORCE
 	$(call stamp,$(SLICE_ECO)/route/route.def $(SLICE_CONFIG) $(FLOW_SCRIPTS) flow/eco/clock_leaves.tcl,$(TOOL_VERSIONS) $(SLICE_FLOW_VARS))
 

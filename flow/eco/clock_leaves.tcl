@@ -10,19 +10,10 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# LEAVES THAT TOOK NEW REGISTERS
-# The slowest transition at any sink of each leaf, and its latest and earliest arrival.
-set report [open $::env(OUT_REPORT) w]
-set leaves [open $::env(LEAVES)]
-foreach line [split [read $leaves] "\n"] {
-  if { $line == "" } {
-    continue
-  }
-  set name [lindex $line 0]
-  set net [$block findNet $name]
-  if { $net == "NULL" } {
-    utl::error ECO 501 "no leaf net $name"
-  }
+# LEAVES OF THE NEW REGISTERS
+# The slowest transition at any sink of each new leaf and of the frozen leaf beside it,
+# and its latest and earliest arrival. The frozen slice holds only the frozen one.
+proc report_leaf { report net } {
   set sinks 0
   set slew 0.0
   set latest 0.0
@@ -38,9 +29,30 @@ foreach line [split [read $leaves] "\n"] {
     set earliest [expr {min($earliest, [get_property $pin arrival_min_rise])}]
   }
   if { $sinks == 0 } {
-    utl::error ECO 502 "leaf $name has no sinks"
+    utl::error ECO 502 "leaf [$net getName] has no sinks"
   }
-  puts $report [format "%s %-28s sinks %3d slew %5.1f arrival %6.1f to %6.1f" $corner $name $sinks $slew $earliest $latest]
+  puts $report [format "%s %-28s sinks %3d slew %5.1f arrival %6.1f to %6.1f" $::corner [$net getName] $sinks $slew \
+    $earliest $latest]
+}
+
+set report [open $::env(OUT_REPORT) w]
+set leaves [open $::env(LEAVES)]
+foreach line [split [read $leaves] "\n"] {
+  if { $line == "" } {
+    continue
+  }
+  set nets {}
+  foreach name [lrange $line 0 1] {
+    if { [$block findNet $name] != "NULL" } {
+      lappend nets [$block findNet $name]
+    }
+  }
+  if { $nets == {} } {
+    utl::error ECO 501 "no leaf net of '$line'"
+  }
+  foreach net $nets {
+    report_leaf $report $net
+  }
 }
 close $leaves
 close $report

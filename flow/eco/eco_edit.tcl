@@ -63,7 +63,12 @@ proc pin_label { iterm } {
 
 # REGISTERS BY NAME
 # Registers keep the names that synthesis gave them, so both the frozen database and the
-# reference netlist are keyed by the register name without its cell suffix.
+# reference netlist are keyed by the register name without its cell suffix. The clock
+# gates are keyed the same way, so that the set check below holds them too.
+proc clock_gate { master } {
+  return [string match ICG* [$master getName]]
+}
+
 proc register_key { name } {
   return [string map {\\ ""} [regsub {\$.*$} $name ""]]
 }
@@ -89,12 +94,12 @@ proc qn { key } {
 set reference [dict create]
 set netlist [open $::env(REF_NETLIST)]
 foreach line [split [read $netlist] "\n"] {
-  if { [regexp {^\s*(DFF\S+|SDF\S+)\s+\\?(\S+)\s+\($} $line -> master name] } {
+  if { [regexp {^\s*(DFF\S+|SDF\S+|ICG\S+)\s+\\?(\S+)\s+\($} $line -> master name] } {
     dict set reference [register_key $name] [list $name $master]
   }
 }
 close $netlist
-utl::info ECO 2 "[dict size $reference] registers in the reference netlist, [dict size $registers] in the database"
+utl::info ECO 2 "[dict size $reference] registers and clock gates in the reference netlist, [dict size $registers] in the database"
 
 # CELLS AND NETS
 proc new_net { name } {
@@ -259,8 +264,32 @@ proc driver { net } {
   return ""
 }
 
+# The clock port that a register's clock pin reaches back through the tree's buffers, or
+# nothing for a register behind a clock gate, whose clock input is no A pin.
+proc flop_domain { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  for { set depth 0 } { $net != "NULL" && $depth < 32 } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] == "INPUT" } {
+        return [$bterm getName]
+      }
+    }
+    set source [driver $net]
+    if { $source == "" } {
+      return ""
+    }
+    set input [[$source getInst] findITerm A]
+    if { $input == "NULL" } {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
 # FILLERS OUT
 set tap_buffer BUFx2_ASAP7_75t_R
+set clock_buffer BUFx4_ASAP7_75t_L
 remove_fillers
 global_route -start_incremental
 
@@ -268,7 +297,7 @@ global_route -start_incremental
 source $::env(ECO_LOGIC)
 
 # REGISTER SET
-# The database must now hold exactly the registers of the reference.
+# The database must now hold exactly the registers and clock gates of the reference.
 foreach key [dict keys $reference] {
   if { ![dict exists $registers $key] } {
     utl::error ECO 11 "register $key of the reference is missing"
@@ -439,9 +468,15 @@ foreach inst $new_insts {
 utl::info ECO 15 [format "new cells legalized, the farthest %.1f um from its start" [expr {$moved / $dbu}]]
 
 # CLOCK LEAVES
-# A new register joins the leaf net of the nearest frozen register of its own clock,
-# so that it takes about the same latency. Leaves that clock a macro are left alone,
-# to keep the macros' lead, and each leaf takes at most ECO_LEAF_SINKS new registers.
+# Each new register takes the level of the frozen leaf of its own clock whose register
+# lies nearest, so that it gets about the same latency. A frozen leaf that ECO_SIBLING_SINKS
+# or more new registers chose does not clock them itself, because a few ps more on a leaf
+# cost the frozen scan paths into it their hold margin. It gets a sibling instead, a
+# BUFx4 on its driver's input net beside that driver, and the sibling clocks at most
+# ECO_LEAF_SINKS new registers. Leaves that clock a macro are left alone, to keep the
+# macros' lead. The search never passes a clock gate, so every leaf is ungated. A net
+# that feeds clock gates alone is no leaf, because its edge comes a gate and a subtree
+# early.
 proc clock_leaves { port } {
   set leaves {}
   set pending [list [[$::block findBTerm $port] getNet]]
@@ -458,20 +493,22 @@ proc clock_leaves { port } {
       set master [$inst getMaster]
       if { [$master isBlock] } {
         incr blocks
-      } elseif { [$master isSequential] } {
+      } elseif { [$master isSequential] && ![clock_gate $master] } {
         incr sinks
       } elseif { [regexp {^(BUF|INV)x} [$master getName]] } {
         lappend pending [[$inst findITerm Y] getNet]
       }
     }
-    if { $sinks > 0 && $blocks == 0 } {
+    set source [driver $net]
+    if { $sinks > 0 && $blocks == 0 && $source != "" && [regexp {^BUFx} [[[$source getInst] getMaster] getName]] } {
       lappend leaves $net
     }
   }
   return $leaves
 }
 
-set leaf_load [dict create]
+# Each register's nearest sink on every leaf of its clock
+set choices [dict create]
 foreach inst $new_flops {
   set domain [dict get $flop_clock [$inst getName]]
   if { ![info exists sinks_of($domain)] } {
@@ -479,66 +516,135 @@ foreach inst $new_flops {
     foreach leaf [clock_leaves $domain] {
       foreach iterm [$leaf getITerms] {
         set sink [$iterm getInst]
-        if { [$iterm isInputSignal] && [[$sink getMaster] isSequential] } {
+        if { [$iterm isInputSignal] && [[$sink getMaster] isSequential] && ![clock_gate [$sink getMaster]] } {
           lappend sinks_of($domain) [list [centre $sink] $leaf]
         }
       }
     }
   }
   set here [centre $inst]
-  set ranked {}
+  set nearest [dict create]
   foreach sink $sinks_of($domain) {
-    lappend ranked [list [distance $here [lindex $sink 0]] [lindex $sink 1]]
-  }
-  set best ""
-  foreach item [lsort -integer -index 0 $ranked] {
-    set leaf [lindex $item 1]
-    if { ![dict exists $leaf_load [$leaf getName]] || [dict get $leaf_load [$leaf getName]] < $::env(ECO_LEAF_SINKS) } {
-      set best $leaf
-      break
+    lassign $sink point leaf
+    set gap [distance $here $point]
+    if { ![dict exists $nearest $leaf] || $gap < [dict get $nearest $leaf] } {
+      dict set nearest $leaf $gap
     }
   }
-  if { $best == "" } {
-    utl::error ECO 16 "no $domain leaf left for [$inst getName]"
+  set ranked {}
+  dict for {leaf gap} $nearest {
+    lappend ranked [list $leaf $gap]
   }
-  connect [$inst findITerm CLK] $best
-  dict incr leaf_load [$best getName]
-  dict set flop_leaf [$inst getName] $best
-  note clock [$inst getName] [$best getName] $domain
+  dict set choices [$inst getName] [lsort -real -index 1 $ranked]
 }
-dict for {leaf count} $leaf_load {
-  utl::info ECO 17 "$leaf takes $count new registers"
+
+# The register that its second choice would cost most takes its leaf first, so that a
+# register with one near leaf is not pushed off it by one with several.
+set leaf_load [dict create]
+set leaf_flops [dict create]
+while { [dict size $choices] > 0 } {
+  set pick ""
+  set pick_regret -1.0
+  dict for {name ranked} $choices {
+    set open {}
+    foreach item $ranked {
+      set leaf [[lindex $item 0] getName]
+      if { ![dict exists $leaf_load $leaf] || [dict get $leaf_load $leaf] < $::env(ECO_LEAF_SINKS) } {
+        lappend open $item
+        if { [llength $open] == 2 } {
+          break
+        }
+      }
+    }
+    if { $open == {} } {
+      utl::error ECO 16 "no [dict get $flop_clock $name] leaf left for $name"
+    }
+    set regret [expr {[llength $open] == 1 ? 1e12 : [lindex $open 1 1] - [lindex $open 0 1]}]
+    if { $regret > $pick_regret } {
+      set pick $name
+      set pick_regret $regret
+      set pick_leaf [lindex $open 0 0]
+    }
+  }
+  dict incr leaf_load [$pick_leaf getName]
+  dict lappend leaf_flops [$pick_leaf getName] [$block findInst $pick]
+  dict unset choices $pick
 }
+
+# A register that lies farther than ECO_LEAF_REACH from every sink of its leaf moves
+# beside the nearest one, so that the long wire is a data wire and not the clock's.
+# A new gate that drives its D pin goes with it.
+set moved_cells {}
+dict for {leaf members} $leaf_flops {
+  foreach inst $members {
+    set here [centre $inst]
+    set best ""
+    set best_distance 1e12
+    foreach sink $sinks_of([dict get $flop_clock [$inst getName]]) {
+      lassign $sink point sink_leaf
+      if { [$sink_leaf getName] == $leaf && [distance $here $point] < $best_distance } {
+        set best $point
+        set best_distance [distance $here $point]
+      }
+    }
+    if { $best_distance <= $::env(ECO_LEAF_REACH) * $dbu } {
+      continue
+    }
+    set moving [list $inst]
+    set next_state [driver [[$inst findITerm D] getNet]]
+    if { $next_state != "" && [dict exists $is_new [[$next_state getInst] getName]] } {
+      lappend moving [$next_state getInst]
+    }
+    lassign $best x y
+    foreach cell $moving {
+      $cell setLocation [expr {$x - [[$cell getMaster] getWidth] / 2}] [expr {$y - [[$cell getMaster] getHeight] / 2}]
+      lappend moved_cells $cell
+    }
+    utl::info ECO 26 [format "[$inst getName] moves %.1f um to $leaf" [expr {double($best_distance) / $dbu}]]
+  }
+}
+
+# SIBLING LEAVES
+set siblings 0
 set report [open $out/leaves.txt w]
-dict for {leaf count} $leaf_load {
-  puts $report "$leaf $count"
+dict for {leaf members} $leaf_flops {
+  if { [llength $members] < $::env(ECO_SIBLING_SINKS) } {
+    foreach inst $members {
+      connect [$inst findITerm CLK] [$block findNet $leaf]
+      dict set flop_leaf [$inst getName] [$block findNet $leaf]
+      note clock [$inst getName] $leaf [dict get $flop_clock [$inst getName]]
+    }
+    utl::info ECO 17 "$leaf takes [llength $members] new registers itself"
+    puts $report "$leaf [llength $members]"
+    continue
+  }
+  set frozen_driver [[driver [$block findNet $leaf]] getInst]
+  set parent [[$frozen_driver findITerm A] getNet]
+  set name eco_clock_$siblings
+  set sibling [cell $clock_buffer $name "sibling of frozen leaf $leaf" [list A $parent]]
+  $sibling setSigType CLOCK
+  set buffer [$block findInst $name]
+  dict set is_new $name 1
+  lassign [centre $frozen_driver] x y
+  $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] [expr {$y - [[$buffer getMaster] getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  lappend moved_cells $buffer
+  foreach inst $members {
+    connect [$inst findITerm CLK] $sibling
+    dict set flop_leaf [$inst getName] $sibling
+    note clock [$inst getName] [$sibling getName] [dict get $flop_clock [$inst getName]]
+  }
+  utl::info ECO 17 "[$sibling getName] beside $leaf takes [llength $members] new registers"
+  puts $report "[$sibling getName] $leaf [llength $members]"
+  incr siblings
 }
 close $report
+legalize $moved_cells
+utl::info ECO 27 "$siblings sibling leaves for the new registers"
 
 # SCAN CHAINS
 # The new registers of each leaf are stitched in ahead of the nearest frozen scan flop
 # of their clock, which keeps every chain inside one clock.
-proc flop_domain { inst } {
-  set net [[$inst findITerm CLK] getNet]
-  for { set depth 0 } { $net != "NULL" && $depth < 32 } { incr depth } {
-    foreach bterm [$net getBTerms] {
-      if { [$bterm getIoType] == "INPUT" } {
-        return [$bterm getName]
-      }
-    }
-    set source [driver $net]
-    if { $source == "" } {
-      return ""
-    }
-    set input [[$source getInst] findITerm A]
-    if { $input == "NULL" } {
-      return ""
-    }
-    set net [$input getNet]
-  }
-  return ""
-}
-
 set frozen_scan(core_clk) {}
 set frozen_scan(ring_clk) {}
 foreach inst [$block getInsts] {
@@ -551,7 +657,8 @@ foreach inst [$block getInsts] {
 }
 
 # The chain a flop belongs to, by the scan output that its shift path reaches through
-# buffers and the inverter pairs of repair.
+# buffers and the inverter pairs of repair. Repair takes the clock inverters (CKINVDC)
+# for some of those pairs.
 proc shift_next { inst } {
   set pending [list [[$inst findITerm QN] getNet]]
   for { set hop 0 } { $hop < 256 && $pending != {} } { incr hop } {
@@ -570,7 +677,7 @@ proc shift_next { inst } {
       if { [[$iterm getMTerm] getName] == "SI" } {
         return [list flop $load]
       }
-      if { [regexp {^(BUF|HB|INV)} [[$load getMaster] getName]] } {
+      if { [regexp {^(BUF|HB|INV|CKINV)} [[$load getMaster] getName]] } {
         lappend pending [[$load findITerm Y] getNet]
       }
     }

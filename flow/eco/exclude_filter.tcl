@@ -266,8 +266,32 @@ for { set bit 0 } { $bit < 30 } { incr bit } {
 
 # EXCLUDE REGISTERS
 # Each bit loads the write data or holds, and reset clears it: D = load & data | hold & Q.
-# Both bits of a field go beside the port register of the context bit that they are
-# compared with, where the decision is taken.
+# The port registers of the context bits sit behind their stage gates, and a new register
+# may take only an ungated leaf. Both bits of a field therefore go beside the ungated
+# core_clk register nearest to the port register of their context bit, and the long wire
+# runs to the compare, which changes only while capture is stopped.
+set ungated {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isSequential] && ![$master isBlock] && ![clock_gate $master] && [flop_domain $inst] == "core_clk" } {
+    lappend ungated [list [centre $inst] $inst]
+  }
+}
+
+proc nearest_ungated { inst } {
+  set here [centre $inst]
+  set best ""
+  set best_distance 1e12
+  foreach item $::ungated {
+    set gap [distance $here [lindex $item 0]]
+    if { $gap < $best_distance } {
+      set best [lindex $item 1]
+      set best_distance $gap
+    }
+  }
+  return $best
+}
+
 set write_select_n [cell $nand3 eco_write_exclude_n "write to an exclude register, capture stopped" \
   [list A $write_request B $idle C $hit_exclude]]
 set write_value_n [cell $or2 eco_write_value_n "write EXCL_VALUE" [list A $write_select_n B $address_0]]
@@ -288,7 +312,7 @@ foreach field {value mask} enable_n [list $write_value_n $write_mask_n] {
       [list A1 $load_n A2 $write_data_n($bit) B1 $hold_n B2 [own_qn $field_flop]]]
     connect [$field_flop findITerm D] $next
     set ${field}_n($bit) [own_qn $field_flop]
-    set beside [[driver [context_n $bit]] getInst]
+    set beside [nearest_ungated [[driver [context_n $bit]] getInst]]
     dict set anchors [$field_flop getName] $beside
     dict set anchors eco_${field}_d_$bit $beside
   }
@@ -296,6 +320,8 @@ foreach field {value mask} enable_n [list $write_value_n $write_mask_n] {
 
 # READ DATA
 # The exclude word joins the frozen read data by one gate ahead of each response bit.
+# That gate stands beside the response register, so that the frozen read path keeps its
+# wire and the long one from the exclude registers is new.
 set read_select_n [cell $nand2 eco_read_exclude_n "read of an exclude register" \
   [list A $read_request B $hit_exclude]]
 set read_value_n [cell $or2 eco_read_value_n "read EXCL_VALUE" [list A $read_select_n B $address_0]]
@@ -309,6 +335,7 @@ for { set bit 0 } { $bit < 32 } { incr bit } {
     set frozen_data [$pin getNet]
     set next [cell $or2 eco_response_d_$bit "response data bit $bit" [list A $frozen_data B $word]]
     connect $pin $next
+    dict set anchors eco_response_d_$bit [$pin getInst]
   } else {
     set response_flop [flop "u_regs.response_data\[$bit\]" core_clk "response data bit $bit"]
     dict set anchors [$response_flop getName] [register "u_regs.response_data\[29\]"]
@@ -316,6 +343,7 @@ for { set bit 0 } { $bit < 32 } { incr bit } {
       [list A $reg_req B [own_qn $response_flop]]]
     set next [cell $or2 eco_response_d_$bit "response data bit $bit" [list A $word B $hold]]
     connect [$response_flop findITerm D] $next
+    dict set anchors eco_response_d_$bit [register "u_regs.response_data\[29\]"]
     set response_n($bit) [own_qn $response_flop]
   }
 }
@@ -325,6 +353,7 @@ set pin [d_pin u_regs.response_refused]
 set next [cell $ao31 eco_refused_d "write to an exclude register refused during capture" \
   [list A1 $write_request A2 $hit_exclude A3 $busy B [$pin getNet]]]
 connect $pin $next
+dict set anchors eco_refused_d [$pin getInst]
 
 # RING NODE RESPONSE DATA
 # Bits 30 and 31 took a constant zero from the register file. They now load its read
@@ -343,10 +372,11 @@ foreach bit {30 31} {
 }
 
 # SUMMARY VALID GATES
-# The summary valid leaves each message register by exactly one pin whose fanout reaches
-# only the summary allocator. The gate goes on that pin, and the detailed side keeps the
-# frozen net. The register gives the inverted valid, so the gate passes an inverted
-# valid that an excluded record forces high.
+# The summary valid leaves each message register by the pins whose fanout reaches only the
+# summary allocator. Some of them sit behind a buffer that feeds the detailed side as well,
+# so the search goes through such buffers. Each net that holds summary pins gets one gate
+# for all of them, and the detailed side keeps the frozen nets. The register gives the
+# inverted valid, so the gate passes an inverted valid that an excluded record forces high.
 proc fanout_side { inst } {
   set sides [dict create]
   set seen [dict create]
@@ -415,29 +445,35 @@ proc nearest_pairs { points } {
   return $pairs
 }
 
-for { set source 0 } { $source < 4 } { incr source } {
-  set valid_n [qn "g_source\[$source\].u_summarizer.message_valid"]
-  set gate_pin ""
-  foreach iterm [$valid_n getITerms] {
+# The summary pins below a net, by the net that holds them
+proc summary_pins { source net depth } {
+  set found [dict create]
+  foreach iterm [$net getITerms] {
     if { ![$iterm isInputSignal] || [[$iterm getMTerm] getName] == "SI" } {
       continue
     }
     # A hold buffer on the scan path reaches only scan inputs, and so no side.
-    set side [fanout_side [$iterm getInst]]
-    if { $side == "" } {
+    set inst [$iterm getInst]
+    set side [fanout_side $inst]
+    if { $side == "" || $side == "detail" } {
       continue
     }
     if { $side == "summary" } {
-      if { $gate_pin != "" } {
-        utl::error ECO 103 "source $source: more than one summary load on [$valid_n getName]"
-      }
-      set gate_pin $iterm
-    } elseif { $side != "detail" } {
+      dict lappend found [$net getName] $iterm
+    } elseif { $side == {detail summary} && [regexp {^BUFx} [[$inst getMaster] getName]] && $depth < 4 } {
+      set found [dict merge $found [summary_pins $source [[$inst findITerm Y] getNet] [expr {$depth + 1}]]]
+    } else {
       utl::error ECO 104 "source $source: [pin_label $iterm] reaches $side"
     }
   }
-  if { $gate_pin == "" } {
-    utl::error ECO 105 "source $source: no summary load on [$valid_n getName]"
+  return $found
+}
+
+for { set source 0 } { $source < 4 } { incr source } {
+  set valid_n [qn "g_source\[$source\].u_summarizer.message_valid"]
+  set gate_nets [summary_pins $source $valid_n 0]
+  if { [dict size $gate_nets] == 0 } {
+    utl::error ECO 105 "source $source: no summary load below [$valid_n getName]"
   }
 
   # DECISION
@@ -494,11 +530,18 @@ for { set source 0 } { $source < 4 } { incr source } {
   connect [$message_flop findITerm D] $carried
   dict set anchors [$message_flop getName] [register "g_source\[$source\].u_summarizer.message_valid"]
 
-  set excluded [cell $inv eco_message_excluded_$source "source $source decision at the gate" \
+  set excluded [cell $inv eco_message_excluded_$source "source $source decision at the gates" \
     [list A [own_qn $message_flop]]]
-  set gated [cell $or2 eco_summary_gate_$source "source $source summary valid gate at [pin_label $gate_pin]" \
-    [list A $valid_n B $excluded]]
-  dict set anchors eco_message_excluded_$source [$gate_pin getInst]
-  dict set anchors eco_summary_gate_$source [$gate_pin getInst]
-  connect $gate_pin $gated
+  dict set anchors eco_message_excluded_$source [[lindex [dict values $gate_nets] 0 0] getInst]
+  set index 0
+  dict for {name pins} $gate_nets {
+    set gate eco_summary_gate_${source}_$index
+    set gated [cell $or2 $gate "source $source summary valid gate on $name" [list A [$block findNet $name] B $excluded]]
+    dict set anchors $gate [[lindex $pins 0] getInst]
+    foreach pin $pins {
+      connect $pin $gated
+    }
+    utl::info ECO 109 "source $source: $gate takes [join [lmap pin $pins {pin_label $pin}] {, }]"
+    incr index
+  }
 }
