@@ -82,7 +82,7 @@ diff -ruN a/rtl/tcu_slice_regs.sv b/rtl/tcu_slice_regs.sv
    assign mapped          = hit_config || hit_exclude || hit_read_only;
  
    // WRITE CHECK
-@@ -131,6 +138,24 @@
+@@ -133,6 +140,24 @@
      end
    end
  
@@ -107,7 +107,7 @@ diff -ruN a/rtl/tcu_slice_regs.sv b/rtl/tcu_slice_regs.sv
    // FILTER SELECTS
    for (genvar s = 0; s < SOURCES; s++) begin : g_filter
      for (genvar w = 0; w < FILTER_WORDS; w++) begin : g_word
-@@ -257,10 +282,26 @@
+@@ -259,10 +284,26 @@
      end
    end
  
@@ -137,7 +137,7 @@ diff -ruN a/rtl/tcu_slice_regs.sv b/rtl/tcu_slice_regs.sv
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -277,14 +318,14 @@
+@@ -279,14 +320,14 @@
        if (reg_write || !mapped) begin
          response_data <= '0;
        end else begin
