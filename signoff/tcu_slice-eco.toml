@@ -122,6 +122,13 @@ reason = "the scan flops are swapped in after the floorplan and the chains stitc
 [power]
 corner = "SS"
 
+# GOALS
+# Release 1.2 gates the clocks and repairs hold with the delay cells, to bring the power at
+# the workload from release 1.1's 63.4 mW to 58 mW.
+[[goal]]
+figure = "power_mw"
+max = 58.0
+
 # FROZEN
 [frozen]
 start = "build/tcu_slice/final/final.def"
@@ -129,12 +136,12 @@ keep = ["outline", "pins", "pin_order", "placement"]
 # The frozen slice holds bits 31 and 30 of the ring node's response data at zero, because
 # no register uses those bits. The exclude words use them, so the ECO takes out the cells
 # that held them, found in the frozen netlist, and drives the bits from the read data.
-except = ["_22501_", "_22502_"]
+except = ["_22381_", "_22382_"]
 reason = "the cells that held response data bits 31 and 30 at zero give way to the read data"
 
-# The specification's share of the frozen slice's 26461 cells without taps and fill that
+# The specification's share of the frozen slice's 24874 cells without taps and fill that
 # the change may touch.
 [[goal]]
 figure = "eco_touched_cells"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 793
+max = 746
