@@ -39,7 +39,7 @@ The plan was reviewed before design work began. The review worked concrete cases
    30, "Outside the specification's conditions the proof of the node's fields fails in two ways. A core reset that begins while ``core_clk`` is stopped leaves the ring side seeing the core side alive, and a request that it raises then may be taken by the ``core_clk`` side after its reset, although the frame answered NO_RESPONSE. An acknowledge that came later than a ring reset lasts would be taken by the next frame as its own. Either leaves the two sides one request apart, and a ring reset that begins at byte 6 of a later frame then loads the copy without raising a request, which the ``core_clk`` side can still take.", low, "None needed. The specification asks for both clocks running through a reset, and the register blocks of both levels acknowledge at the edge after the request. The proof assumes both, and fails when either is dropped.", "The argument, and the proof ``tests/proofs/ring_node_fields`` run once with each condition dropped, which is not kept as a task"
    31, "A configuration word's gate is enabled by its write strobe, which is low while ``core_rst_n`` is asserted. The word's flops then never sample their synchronous reset. After power-up they hold X, after a core reset alone they keep the old settings, and after a scan test the last shifted pattern, and a ring read in the first access after the reset returns that value.", high, "Each of the 30 configuration word gates also opens while the slice's synchronized core reset is asserted, and each word keeps its own reset and write logic, so it takes its reset value on the same edges as an ungated flop. The other gated groups hold no flops with a reset value. Beside each word gate an assertion requires it open during reset and closed without a write or a reset.", "``+test=resets`` (core reset alone in mid-traffic, an access in the first cycle after it) and the four-state check ``make xcheck`` on the gated RTL, run ``gates-1``; a probe with the reset term removed from the filter words' enables fails ``+test=workload`` on that assertion. The gate-level runs wait for the new netlists."
    32, "The stage 4 flops beside the macro pins also carry the drain's read address. With their gate enabled by a capture-running flag only, they keep the last write's address and data after the freeze, and every drain beat returns the wrong entry. A gate enabled by the write enable would hold it at 1 between writes, and one enabled a stage early would come from the stage 3 pointer loop.", high, "Each bank's gate opens while the slice is capturing (``capturing``, which holds through edge T+8) or while the drain command reads the queue that owns the bank (the drain's active flag, buffer and queue against the copied bank map), all from flops. The chip-enable and write-enable flops stay ungated, and no enable comes from stage 3. An assertion beside each gate requires it open at every allocate write and drain read of its bank.", "``+test=drain`` (seeds 1 and 2), ``+test=queues`` (seeds 1 to 3) and ``+test=workload`` on the gated RTL, run ``gates-1``; a probe that opens the gates for capture only fails ``+test=drain`` on that assertion. The gate-level runs wait for the new netlists."
-   33, "The ECO takes the new flops' clock from nearby ``core_clk`` leaves, and with the gates every leaf in the main region below the valid flops belongs to a gate. EXCL_MASK on source 1's stage 1 leaf loads only when source 1 is valid, so a write with capture stopped and source 1 idle is lost. The clock checks do not see it, and the scan shift simulation passes because ``scan_en`` opens every gate.", high, "The new flops take ungated leaves, or each new word gets its own gate from an ungated leaf, enabled by its write strobe and by reset, and each source's exclude decision flops sit on an ungated leaf or on that source's own stage gate. The ECO script checks by query that no new flop is clocked through a gate other than its own, and the new gates and buffers count in the 3%.", "Open. The exclude bench runs on the ECO netlist (a write with capture stopped and the sources idle, then read back) and the ECO's clock query, seen failing once on a flop moved to a gated leaf. The ECO patch does not yet apply to the gated RTL."
+   33, "The ECO takes the new flops' clock from nearby ``core_clk`` leaves, and with the gates every leaf in the main region below the valid flops belongs to a gate. EXCL_MASK on source 1's stage 1 leaf loads only when source 1 is valid, so a write with capture stopped and source 1 idle is lost. The clock checks do not see it, and the scan shift simulation passes because ``scan_en`` opens every gate.", high, "The new flops take ungated leaves, or each new word gets its own gate from an ungated leaf, enabled by its write strobe and by reset, and each source's exclude decision flops sit on an ungated leaf or on that source's own stage gate. The ECO script checks by query that no new flop is clocked through a gate other than its own, and the new gates and buffers count in the 3%.", "The exclude bench runs on the ECO netlist (a write with capture stopped and the sources idle, then read back), which pass in the gate-level simulation of the ECO database, and the ECO's clock query, which passes on the edit and fails on a flop moved to a gated leaf (run ``eco-3``)."
    34, "With the source stage gates enabled by the valid alone, a cluster that traces while the unit waits or drains keeps all twelve source-stage gates of a slice open. The idle logic power with the sources valid then stays above half of release 1.1's.", medium, "Stage 0 opens for ``src_valid`` with the capture flag of the record sampled at that edge (``run_delay``, the state after edge E-4), stage 1 for ``port_valid`` with ``capture_enable``, which carries that flag with the record, and stage 2 for ``match_valid``. A record that cannot be written clocks nothing.", "``+test=trigger`` and ``+test=workload`` on the gated RTL, with the first and last captured records checked against the model, run ``gates-1``; a probe that drops the capture flag from stage 1 fails ``+test=trigger`` on the gate's assertion. The power figures of the idle and capture windows are not yet measured."
    35, "A mutant that ties a gate's enable to 1 loads those registers at every edge, as release 1.1 does. Nothing at the ports changes, so the locked bench passes it.", medium, "Each of the 51 gates has an assertion beside it that states when its enable must be low, and the bank, drain and configuration gates one for when it must be high. The bench runs them in every run. The mutant runs simulate the RTL without its assertions, so there a gate held open is proved equivalent or set aside by the sign-off command's own rules and not caught.", "Probes that hold a stage 0, stage 2, configuration, bank or drain gate open fail ``+test=workload`` on that gate's assertion. The mutant runs of ``gates-1``: slice 28 of 30 and 19 of 20 caught, top 30 of 30 and 20 of 20, with the survivors in rows 18, 19 and 36."
    36, "The clock of one configuration word's gate is inverted (slice mutant 7 of run ``gates-1``, the gate of source 1's match mask). The word then loads at the falling edge in the middle of its write cycle, and of each reset cycle, instead of at the next rising edge.", low, "None needed. The strobe and the write data come from flops and hold through the whole cycle, so the word takes the same value half a cycle early. Nothing reads it in that half cycle. A write is accepted only while the slice is not capturing, and ``capturing`` holds until every captured record is written, so no stage that reads a configuration word takes a record at the next edge. The response register takes read data only for a request, and a write's own response is zero. While the reset is asserted, the match valid and the ring request are held low, so nothing reads the word then either. The same holds for every configuration word.", "Argument in run ``gates-1``"
