@@ -66,6 +66,8 @@ four-state check      pass, the top with its four slices
 
 The slice's survivors are those of ``gates-1`` on the frozen RTL: the ring reset synchronizer stuck released (row 18), ``drn_last`` without its reset (row 19) and the inverted clock of a configuration word's gate (row 36). No mutant of the patched logic survived. The draws took four mutants of the patched logic at the top (the compare stuck at 0 twice, ``port_excluded`` stuck at 1, ``message_excluded`` stuck at 0) and one at the slice (``message_excluded`` stuck at 0), and the bench caught each.
 
+Two more draws of the slice for a review (``--only mutants --seed 2`` and ``--seed 3``) took four mutants of the patched logic, and the bench caught them too. Their survivors all lie in frozen logic and are not argued here: ``u_core_reset_sync.first_stage`` stuck at 1, bit 0 of the start value of ``since_written`` inverted, ``test_mode`` stuck at 0 at the output of the core reset synchronizer, and ``u_drain.accept`` stuck at 1.
+
 The bench run ``exclude`` already writes both words in every slice with capture stopped and the sources idle, reads them back, and in each directed capture writes them again, captures and checks the queues and deltas that they give. A copy of the patched RTL whose exclude words took source 1's stage 1 gate clock failed that run at its first read-back (``read 0x00000000, expected 0x0a31df5c``), so the bench part of the patch needed no new case.
 
 Sign-off items on the ECO database
