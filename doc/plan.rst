@@ -157,10 +157,12 @@ Size
 =============  ==============================  ==============================================
 Part           Cells as placed                 Basis
 =============  ==============================  ==============================================
-``tcu_slice``  about 26,000 and 8 macros       estimate, about 5,500 scan flops
-``tcu_top``    about 11,000                    estimate
-block          about 115,000 and 32 macros     four slices and the top
+``tcu_slice``  about 25,000 and 8 macros       release 1.2 as routed, 5,201 scan flops
+``tcu_top``    about 9,000                     release 1.2 as routed
+block          about 109,000 and 32 macros     four slices and the top
 =============  ==============================  ==============================================
+
+Release 1.1 placed 26,461 cells in each slice and 11,323 in the top, 117,167 in the block. The clock gates of release 1.2 took out the hold multiplexers of the configuration words and of the drain FIFO entries, and the delay cells replaced the chains of hold buffers, so the slice came to 24,874 cells and the top to 9,076, 108,572 in the block (run ``signoff-4``). Nothing was added to reach the earlier count.
 
 The bit filter moves the size most. At 24 summary bits its 96 selections are about a fifth of the slice. Each summary bit costs about 230 cells per slice (68 flops and 36 eight-to-one selections), so the accepted range of 16 to 24 bits spans about 1,800 cells (estimate). ``SUMMARY_BITS`` is set after the first synthesis to come nearest 26,000 placed cells. Throughput does not depend on it. Hold buffers that remain after the clock tree count in the totals.
 
