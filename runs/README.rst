@@ -30,7 +30,10 @@ and macros.
    ``release-2``, "release runs of the four configurations on the build of signoff-3, all SIGNOFF PASS", "as signoff-3", 0, "as signoff-3", none, "as signoff-3", "as signoff-3"
    ``power-1``, "power of release 1.1 by group at both levels, and the slice's logic power in the capture window (15.364 mW) and an idle window (14.102 mW)", not run, not run, not run, not run, not run, "26,461 cells, 11,323 at the top"
    ``gates-1``, "clock gates in the slice RTL: synthesis, bench, coverage and mutants at both levels, four-state check", "+40.1 (synthesis)", 0, not run, not run, not run, "3101 (21,179 cells, synthesis)"
+   ``slice-route-4``, "gated slice of release 1.2 with the delay cells for hold: tree and hold trials, frozen build", +109.0, 0, "+9.0 (FF)", not read, "0 router markers", "24,874 cells, 2,061 hold cells"
+   ``top-route-4``, "top of release 1.2 on the gated slice, balanced over both corners", +96.6, 0, "+10.9 (FF)", not read, "0 router markers", "9,076 cells (108,572 in the block)"
    ``eco-3``, "exclude filter ECO on the gated frozen slice of release 1.2, top ECO database", +109.0, 0, "+9.4 (FF)", not read, "0 router markers", "401 of 24,874 cells touched"
+   ``power-2``, "power of release 1.2 by group at both levels, and the slice's logic power in the capture window (14.299 mW) and the idle window (3.373 mW)", not run, not run, not run, not run, not run, "24,874 cells, 9,076 at the top"
 
 The synthesis slack is the synthesis tool's own, with ideal clocks and wires by fan-out.
 Placement slack comes from placement parasitics, and routed slack from the flow's own

@@ -44,22 +44,27 @@ only HB4 allowed, on the RVT build (GRT)                        1,818       +48.
 - The flops that drive the SRAM pins take the RVT scan flop, whose clock to output is 6 to 8 ps longer at FF. The cells at the SRAM pins fell from 722 to 547 at global route.
 - With HB1 and HB2 barred, repair took BUFx2 and BUFx4 for the small repairs instead, 1,322 of the 1,830 cells, and with HB4 alone setup fell to +48.6 ps. Neither was kept, since the delay cells are to replace the buffer chains.
 
-The frozen build at seven threads then read 2,267 cells and 60.2 ps of skew over all sinks after extraction, over the slice's 60 ps. The SRAM clock pins had joined the net ahead of the summary banks' gates four times over, which widened the register spread from 16.3 to 31.4 ps. With the widening weighed four times instead of twice, the spread reached 28.2 ps and the frozen build of release 1.2 reads as follows:
+The frozen build at seven threads then read 2,267 cells and 60.2 ps of skew over all sinks after extraction, over the slice's 60 ps. The SRAM clock pins had joined the net ahead of the summary banks' gates four times over, which widened the register spread from 16.3 to 31.4 ps. With the widening weighed four times instead of twice, the spread reached 28.2 ps, the skew over all sinks 44.5 ps and the hold cells 2,010.
+
+The floorplan check then found the starting utilization at 54.24%, outside 53% +- 1. The configuration words had kept their hold multiplexers behind their gates, so synthesis gave 21,179 cells against release 1.1's 20,567. Without them it gave 19,985, the utilization came to 52.52% in the same outline, and the frozen build of release 1.2 reads as follows:
 
 =========================================  ===============  ===============
 Final slice, flow report, extracted        release 1.1      release 1.2
 =========================================  ===============  ===============
-setup at SS                                +112.3 ps        +98.5 ps
-hold at FF                                 +9.7 ps          +10.4 ps
-insertion at SS, latest sink               229.7 ps         269.4 ps
-skew over all sinks at SS                  46.4 ps          44.5 ps
-register skew at SS                        21.9 ps          21.9 ps
+setup at SS                                +112.3 ps        +109.0 ps
+hold at FF                                 +9.7 ps          +9.0 ps
+insertion at SS, latest sink               229.7 ps         304.8 ps
+skew over all sinks at SS                  46.4 ps          56.4 ps
+register skew at SS                        21.9 ps          26.6 ps
 clock gates, flops behind them             none             51, 3,672 of 5,201
-worst slew at a gate pin, SS               none             53.2 ps
-hold-repair cells                          3,245            2,010
-delay cells                                none             2,310
+worst slew at a gate pin, SS               none             47.8 ps
+hold-repair cells                          3,245            2,061
+delay cells                                none             2,272
+starting utilization                       53.30%           52.52%
 =========================================  ===============  ===============
 
-The 2,010 hold cells miss the job's target of 1,600. At global route 830 of them sit ahead of the 356 source port registers, about two each, and 531 at the SRAM pins. A source pin's hold end needs about 55 ps of delay at FF: 15 ps of hold side, 15 ps of derate between the port delays' reference register and the port register, whose clock paths share only the root, 8 ps of uncertainty, 6.5 ps of library hold and the flow's 10 ps margin, against 15 ps in the port buffer. The delay cells give 15 to 40 ps each.
+The detailed route left no marker with the 2,272 delay cells in place, and its pin access found every pin, so the cells are kept.
+
+The 2,061 hold cells miss the job's target of 1,600. In the frozen build 776 of them sit ahead of the 356 source port registers, about two each, 567 at the SRAM pins and 318 ahead of the detailed allocator's stage 3 payload registers, which take the stage 2 payload of a gated subtree without logic between. A source pin's hold end needs about 55 ps of delay at FF: 15 ps of hold side, 15 ps of derate between the port delays' reference register and the port register, whose clock paths share only the root, 8 ps of uncertainty, 6.5 ps of library hold and the flow's 10 ps margin, against 15 ps in the port buffer. The delay cells give 15 to 40 ps each.
 
 What was not run here: the sign-off command, the ECO and the own checks, which follow on the frozen build.
