@@ -53,9 +53,11 @@ SLVT share
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``clock_insertion.tcl`` times the flat design (``flat_design.tcl``): the top netlist with each slice instance linked to the slice netlist, and each slice's parasitics read with ``-path u_slice_N``. It reads the top's functional constraints and times SS and FF in sessions of their own. The sinks are every flop clock pin and every SRAM clock pin of ``core_clk`` and of ``ring_clk``.
+``clock_insertion.tcl`` times the flat design (``flat_design.tcl``): the top netlist with each slice instance linked to the slice netlist, and each slice's parasitics read with ``-path u_slice_N``. It reads the top's constraints for ``func`` and ``shift`` and times SS and FF, four sessions. The sinks are every flop clock pin and every SRAM clock pin of ``core_clk`` and of ``ring_clk``, behind clock gates as behind buffers.
 
-- Insertion is the late arrival at each sink, with the 5% OCV derate, and must be 595 ps or less.
+- In each mode and corner the slew at the clock input and the gated output of every clock gate, 217 in the block, must be 60 ps or less, the kit's clock slew limit. A gate pin without a slew fails.
+
+- In ``func``, insertion is the late arrival at each sink, with the 5% OCV derate, and must be 595 ps or less.
 - Skew is the spread of the arrivals midway between early and late, as the port budgets count them, and must be 100 ps or less. The midway arrival keeps the derate on the shared trunk from counting twice.
 - The constraints of both levels set no clock-path slew limit, so no clock-path slew is measured. If a ``set_max_transition -clock_path`` appears in them, the check fails until it measures that limit.
 
@@ -64,7 +66,7 @@ Before both levels have a clock tree the check fails, because insertion and skew
 Flat timing
 ~~~~~~~~~~~
 
-``flat_timing.tcl`` times the same flat design in ``func`` and ``shift`` at SS and FF, four sessions, with the top's constraints for the mode. The slices' SRAMs get the slice's 10% derate, which the top's constraints do not name. Setup and hold must show no failing endpoint. Each report lists the worst slack, the number of failing endpoints and the first twenty of them.
+``flat_timing.tcl`` times the same flat design in ``func`` and ``shift`` at SS and FF, four sessions, with the top's constraints for the mode. The slices' SRAMs get the slice's 10% derate, which the top's constraints do not name. Setup and hold must show no failing endpoint. Each report lists the worst slack, the number of failing endpoints and the first twenty of them. The timer's clock gating checks, each gate's enable against the gate's own clock, are part of these paths and are listed apart with the worst setup and hold slack over all gates.
 
 Note that the port budgets of the top's constraints (``at_mean_arrival``) count here from the mean arrival over every register of the flat design, the slices' included. The top's own sign-off counts them from the top's registers only, so the two can differ at the top's ports.
 
@@ -179,6 +181,7 @@ Make target                         Bad input (``tests/cases/``)                
                                     ``check_scan_orphan_bad.v``: a scan flop on no chain                   one scan flop on no chain
 ``check-vt-bad``                    ``check_vt_bad.def``: 3 SLVT cells of 8                                37.5% SLVT at each level
 ``check-clock-bad``                 ``check_flat_bad_*``: a slice clock branch of twelve delay cells       insertion and skew of ``core_clk``
+                                    ``check_flat_bad_*``: a clock gate on a 0.2 pF net                     the gate's output slew
 ``check-flat-timing-bad``           ``check_flat_bad_*``: a top path of twenty delay cells into a slice    setup and hold in ``func`` at SS
 ``check-budgets-bad``               ``check_flat_bad_*``: the same path at ``src_valid``                   ``src_*`` budget of every slice
 ``check-channel-bad``               ``check_channel_bad.def``: a 12.6 um channel and a cell in the other   both stacks
@@ -222,3 +225,8 @@ Limits of the checks
 - The hand-off SDC check compares slack at the first and last bit of each bus only. The other bits are compared through the constraints that each timer holds after reading.
 - The power windows use the slow corner only and a simulation without delays, so glitches are not counted. The workload run stops at its last event before the window's end, half a period early, and its figures average over the 239.5 periods that it covered, which puts them about 0.2% high.
 - OpenSTA is not given the original SDC. Without a layout database the sign-off procedures count the macros' clock pins among the registers there, and pick other reference pins.
+
+ECO clocks
+~~~~~~~~~~
+
+``flow/eco/clock_gates.tcl`` runs in the ECO's edit stage, not from ``checks/checks.mk``. For each register that the ECO adds (the ``clock`` lines of the edit's changes) it walks from the clock pin to a clock port and fails on a clock gate or any cell but a buffer or an inverter on the way, on a port of the wrong clock and on a change list without a new register. A new register behind a frozen gate would lose a write while that gate's group is idle, and neither the clock checks nor the scan shift simulation would show it. The stage then runs the query again with ``tests/cases/eco_clock_gate_bad.tcl``, which moves the first new ``core_clk`` register onto a gated leaf, and requires it to fail with the message in ``tests/cases/eco_clock_gate_bad.expect``.

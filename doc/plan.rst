@@ -313,9 +313,30 @@ The split of the insertion and the skew between the levels, and the SRAM clock o
 - The four slices are one layout with the same internal insertion. The 30 ps between slices is therefore spent at the top's four slice clock pins, which the top balances. The lower slices get the delay that the upper ones spend on distance.
 - The top's flops are balanced to the slices' mean sink arrival, inside the same 100 ps.
 - Inside the slice the SRAM clock pins join the register tree and are not left on a separate macro tree.
-- Flops and clock buffers are LVT.
+- Flops and clock buffers are LVT, except the stage 4 flops that drive the SRAM pins, which are RVT for their longer clock to output at FF.
+- The top's flops are balanced to the slices' mean over SS and FF together, since the slices' gated trees scale otherwise between the corners than the top's.
 
 The macros need 50 ps of hold at all corners. A stage 4 flop beside the pins gives about 42 ps of clock to output at FF after derate, against 50 ps plus 8 ps of hold uncertainty. Each of the 848 SRAM input pins of a slice would miss by about 16 ps, which would take 1,700 to 4,200 hold buffers. The SRAM clock pins therefore arrive 30 to 40 ps ahead of the stage 4 flops of their bank, which turns the miss into 14 to 24 ps of slack (estimate, typical-only SRAM model). To keep the slice within its 60 ps, the register sinks stay within 40 ps and the stage 4 flops of each bank sit at the late end of that band. Hold at FF after the clock tree, with the count of hold buffers, is recorded in the runs.
+
+Clock gates
+-----------
+
+Each gate is one ``tcu_clock_gate``, a wrapper around the kit's LVT integrated clock gate (``ICGx2_ASAP7_75t_L``), with ``scan_en`` as its test enable, so every gate is open in shift and the functional enable acts in a capture cycle. Synthesis keeps each instance and infers no gate of its own, and no other clock gate cell leaves the dont-use list.
+
+=======================================  =====  =============================================================
+Group                                    Gates  Enable
+=======================================  =====  =============================================================
+each configuration word of a slice       30     the word's write strobe, or the synchronized core reset
+each source's stage 0, 1 and 2           12     the valid that enters the stage and the capture flag that travels with the record from stage 0
+each bank's stage 4 data and address     8      capture running, or a drain of that bank
+the slice's drain data                   1      a drain command active
+the top's drain receive, FIFO entries    13     the command, each entry's write, and a FIFO entry to send or the reset
+and stream output
+=======================================  =====  =============================================================
+
+Valid flops, the chip and write enables of the SRAMs, counters, pointer loops, the stage 3 registers, the timestamp pipeline, the synchronizers and the ``ring_clk`` domain stay on the free clocks. Enables come from flops, at most through a small decode, never from the stage 3 pointer loop. Every gate whose group holds flops with a reset value opens while its level's synchronized reset is asserted. Each gate has an assertion beside it that says when its enable must be low. The gates hold 3,672 of a slice's 5,201 flops and 1,703 of the top's 2,289.
+
+Each gate sits beside its group and drives that group's subtree, inside the slice's 330 ps of insertion and 60 ps of skew. Hold is repaired with the kit's delay cells (HB1xp67 to HB4xp67, LVT and RVT), which the repair may use for hold alone. The scan chains keep the flops of one gate together, because a shift path between two gated subtrees sees both branches in its hold check.
 
 Exclude filter
 --------------

@@ -4,50 +4,61 @@ TAMPERE-TCU is the trace capture unit of a 16-core networking SoC's debug subsys
 
 <img src="runs/tcu_top_final.png" width="420" alt="Routed top with the four slices around the spine">
 
-The picture is the routed top of the closing run of release 1.1 (`signoff-3`): the four slices (R0 on the west, MY on the east) around the spine, the source port buffers in the margin rows, and the block's stream, ring, trigger and clock pins at the south edge. The routed slice is in `runs/tcu_slice_final.png`.
+The picture is the routed top of the closing run of release 1.2 (`signoff-4`): the four slices (R0 on the west, MY on the east) around the spine, the source port buffers in the margin rows, and the block's stream, ring, trigger and clock pins at the south edge. The routed slice is in `runs/tcu_slice_final.png`.
 
 ## Status
 
-Release 1.1 is **signed off** at the specification's targets. The closing run `signoff-3` built the frozen and the ECO databases of both levels from a clean checkout of commit `711019c` and gave SIGNOFF PASS for `tcu_slice`, `tcu_top`, `tcu_slice-eco` and `tcu_top-eco`, with the four-state check passing on the frozen and the patched RTL. Every own check passed on both pairs of databases, the ECO pair's floorplan check at commit `770acb1` on the same build (`runs/signoff-3.rst`). `signoff/pending` is empty. The release runs (`signoff run --release`) of all four configurations, made after the record on the same build and beside the locked limits, also gave SIGNOFF PASS (`runs/release-2.rst`).
+Release 1.2 is a power and area release on the frozen design. Both levels gain clock gates, and hold is repaired with the kit's delay cells. The function is that of release 1.1, checked by the locked bench of release 1.1. The closing run `signoff-4` built the frozen and the ECO databases of both levels from a clean checkout of commit `f132495` and gave SIGNOFF PASS for `tcu_slice`, `tcu_top`, `tcu_slice-eco` and `tcu_top-eco`, with every own check passing on both pairs and the four-state check passing on the frozen and the patched RTL (`runs/signoff-4.rst`). The release runs (`signoff run --release`) of all four configurations, beside the locked limits and the locked bench, also gave SIGNOFF PASS (`runs/release-3.rst`). Later commits change only records and documents.
 
-Release 1.1 fixes two faults of release 1.0, and both needed a new frozen layout:
+- Each slice has 51 clock gates (`tcu_clock_gate`, around the kit's LVT integrated clock gate, test enable `scan_en`): one for each configuration word, one for each source's stages 0 to 2, with a capture flag that travels with the record, one for each bank's stage 4 registers, open for capture or a drain of that bank, and one for the drain data. The top's drain engine has 13. 3,672 of the slice's 5,201 flops and 1,703 of the top's 2,289 sit behind a gate, 71.0% of the block's. Every gate opens while its level's synchronized reset is asserted and has an assertion beside it that says when its enable must be low (design review rows 31 to 36).
+- The delay cells HB1xp67 to HB4xp67 are allowed for hold repair alone. With them, the hold sides of the slice's ports derived again (TAMPERE-TCU timing, section Slice port budgets), the scan chains kept together by clock gate and RVT flops at the SRAM pins, the slice takes 2,061 hold-repair cells against 3,245 (`runs/slice-route-4.rst`).
+- The top balances its registers to the slices' mean over both corners, since the gated slices' trees scale otherwise between SS and FF (`runs/top-route-4.rst`).
+- The exclude filter ECO was made again on the new frozen slice, with its new registers on ungated clock leaves, which a query in the ECO stage holds (`runs/eco-3.rst`).
+- Power was measured before the change (`runs/power-1.rst`) and after it (`runs/power-2.rst`).
+- The stream's `axis_tdata` no longer follows the drain FIFO's head while `axis_tvalid` is low, which the stream protocol leaves free. Every other port behaves as in release 1.1.
 
-- The ring node now copies an access's write flag, address and write data as it raises the request, so a later frame can no longer change a pending access when `core_clk` is stopped or slow (design review row 22). The directed run `ring_fields` is in the bench of both levels and failed on the release 1.0 node (`runs/ring-fields-1.rst`), and the proof `tests/proofs/ring_node_fields` holds the copy to the frame that raised the request.
-- The slice's 356 source pins stand in source order, one group per source from south to north with the record bits ascending, and the block's source ports follow them (TAMPERE-TCU integration notes, section Source pins).
+What is open or weak, listed in `signoff/pending`: the slice's 2,061 hold-repair cells miss the job's goal of 1,600, since each of the 356 source pins needs about 55 ps of delay at FF and takes two delay cells, and four of the eight SRAM clock pins lie outside the planned 30 to 40 ps lead at SS (19.8 to 40.9 ps), while every SRAM pin meets hold. The slice's sign-off hold is +8.3 ps, just over the job's +8 ps. The source paths keep 9 ps of their 480 ps budget at SS, where the balanced top runs 23.5 ps late. DRC ran on a sample of each die's windows, as sign-off draws them. The locked bench cannot run the gates' assertions in sign-off's mutant check, which simulates without them (design review row 35).
 
-The exclude filter ECO was made again on the new frozen slice (`runs/eco-2.rst`). The slice's sign-off hold rose from +2.1 to +9.1 ps once the flow's constraints matched the sign-off modes and the port delays counted from the repaired tree (`runs/slice-route-3.rst`), and the top now puts a buffer ahead of each slice clock pin so that its registers meet the slices' mean arrival (`runs/top-route-3.rst`). The databases of release 1.0 still carry the ring node fault and the pin placer's source order.
+The figures below come from `signoff-4`, recorded in `runs/signoff.csv`, its own checks and `power-2`. Release 1.1's figures come from `signoff-3` and `power-1`.
 
-What is open or weak: the top's sign-off setup fell from +99.9 to +56.2 ps on its AXI ready input, because its port delays now count from a reference that lies with the slices. DRC ran on a sample of each die's windows, as sign-off draws them. The three surviving mutants are argued or proved in design review rows 18, 19 and 21.
+| Target | Limit | Release 1.2 frozen | Release 1.2 with the exclude filter | Release 1.1 frozen | Run |
+|---|---|---|---|---|---|
+| Slice throughput, each source owning its queue | 4 records per cycle | 4.000 | 4.000 | 4.000 | bench `test=workload` |
+| Source port to SRAM write | at most 7 cycles | 5 by design | the same | the same | bench `test=trigger`, RTL assertion |
+| Setup at SS, 5% OCV, slice sign-off | 943 ps | +116.5 ps | +116.5 ps | +112.9 ps | `signoff-4`, `signoff-3` |
+| Hold, slice sign-off | at least +8 ps (job) | +8.3 ps | +8.5 ps | +9.1 ps | `signoff-4`, `signoff-3` |
+| Setup at SS, top on slice views, sign-off | 943 ps | +73.8 ps | +73.8 ps | +56.2 ps | `signoff-4`, `signoff-3` |
+| Hold, top on slice views, sign-off | at least +8 ps (job) | +13.0 ps | +13.0 ps | +9.5 ps | `signoff-4`, `signoff-3` |
+| Flat setup at SS and hold at FF, both levels, extracted | met, hold at least +8 ps | +82.8 ps, +9.0 ps | +82.8 ps, +9.4 ps | +50.7 ps, +9.7 ps | `signoff-4`, `signoff-3` |
+| Timer's clock gating checks, flat, worst setup at SS and hold at FF | met | +198.4 ps, +53.5 ps | +180.4 ps, +55.3 ps | no gates | `signoff-4` |
+| Clock insertion inside the slice at SS, latest sink | at most 330 ps | 304.8 ps | 305.2 ps | 229.7 ps | flow report, `signoff-4` |
+| Clock skew inside the slice at SS, all sinks | at most 60 ps | 56.4 ps | 56.5 ps | 46.4 ps | flow report, `signoff-4` |
+| Clock insertion, flat, block port to any sink | at most 595 ps | 431.5 ps at SS | 431.5 ps at SS | 390.8 ps at SS | `signoff-4`, `signoff-3` |
+| Clock skew, flat | at most 100 ps | 60.2 ps at SS, 38.1 ps at FF | 59.9 ps at SS, 38.3 ps at FF | 48.0 ps at SS, 37.3 ps at FF | `signoff-4`, `signoff-3` |
+| Slew at every clock gate's input and output, flat, both modes and corners | 60 ps | 47.8 ps at SS, 32.9 ps at FF | 48.7 ps at SS, 33.5 ps at FF | no gates | `signoff-4` |
+| SRAM clock lead over the bank's stage 4 flops at SS | 30 to 40 ps (plan) | 19.8 to 40.9 ps (listed miss) | 20.0 to 40.9 ps | 23 to 37 ps | flow report, `signoff-4` |
+| Static IR drop per rail, slice and top at SS (1.0% and 2.0%) | 3% in all | 0.60% and 1.27%, 1.87% in all | 0.60% and 1.28%, 1.87% in all | 0.58% and 1.49%, 2.07% in all | `signoff-4`, `signoff-3` |
+| One set of slice port budgets in all four contexts | met | 0 of 36 groups miss | 0 of 36 groups miss | 0 of 36 groups miss | `signoff-4`, `signoff-3` |
+| Slice sign-off power at the workload | at most 58 mW (job) | 54.4 mW | 54.6 mW | 63.4 mW | `signoff-4`, `signoff-3` |
+| Block sign-off power at the workload | at most 236 mW (job) | 219.3 mW | 219.9 mW | 257.4 mW | `signoff-4`, `signoff-3` |
+| Slice logic power without macros, first 240 capture cycles of the workload | at most 15.82 mW (3% above 1.1) | 14.299 mW | not measured | 15.364 mW | `power-2`, `power-1` |
+| Slice logic power without macros, idle with the sources valid | at most 7.05 mW (half of 1.1) | 3.373 mW | not measured | 14.102 mW | `power-2`, `power-1` |
+| Hold-repair cells per slice | at most 1,600 (job) | 2,061 (listed miss) | 2,067 | 3,245 | `slice-route-4`, `eco-3` |
+| Flops behind a clock gate, slice and top | | 70.6% and 74.4% | the same, and 72 new ungated | none | `gates-1`, `top-route-4` |
+| Slice size | about 25,000 cells (plan, corrected) | 24,874 placed, 8 macros | 25,271 placed | 26,461 placed | `signoff-4` |
+| Block size | about 109,000 cells (plan, corrected) | 108,572 cells, 32 macros | 110,160 cells | 117,167 cells | `signoff-4` |
+| Die area, slice and top | 14,900 and 68,000 um2 | 14,844 and 67,686 um2 | the same | the same | `signoff-4` |
+| Slice starting utilization | 53% +- 1 | 52.52% | the same outline | 53.30% | `signoff-4` |
+| Channel between stacked slices | at most 10 um | 3.504 um | 3.504 um | 3.504 um | `signoff-4` |
+| SLVT share | at most 25% of cells | 1.2% of the block | 1.3% of the block | 1.4% | `signoff-4` |
+| Exclude filter ECO, slice cells touched | at most 3% (746 of 24,874) |  | 401 | 383 of 793 | `eco-3`, `signoff-4` |
+| Exclude filter ECO, setup at SS before any threshold swap | at least +10 ps (job) |  | +109.0 ps, no swap | +85.7 ps | `eco-3` |
+| Exclude filter ECO, outline, pins, pin order, macros | unchanged |  | unchanged (frozen check) | unchanged | `signoff-4` |
+| DRC | no class beyond a stock block's | clean on 36 of 156 (slice) and 141 of 702 (top) windows | the same | the same | `signoff-4` |
+| LVS | clean | clean at both levels | clean at both levels | clean | `signoff-4` |
+| Mutants killed, slice and top | sign-off's bars | 28 and 30 of 30 | 28 and 30 of 30 | 29 and 30 of 30 | `signoff-4` |
 
-The figures below come from `signoff-3`, recorded in `runs/signoff.csv`, and its own checks.
-
-| Target (specification) | Limit | Frozen | With the exclude filter | Run |
-|---|---|---|---|---|
-| Slice throughput, each source owning its queue | 4 records per cycle | 4.000 | 4.000 | bench `test=workload` |
-| Source port to SRAM write | at most 7 cycles | 5 by design; records up to T+3 captured, nothing written after T+8 | the same | bench `test=trigger`, RTL assertion |
-| Setup at SS, 5% OCV, slice sign-off | 943 ps | +112.9 ps | +101.2 ps | `signoff-3` |
-| Hold, slice sign-off | met | +9.1 ps | +9.0 ps | `signoff-3` |
-| Setup at SS, top on slice views, sign-off | 943 ps | +56.2 ps | +56.2 ps | `signoff-3` |
-| Hold, top on slice views, sign-off | met | +9.5 ps | +9.5 ps | `signoff-3` |
-| Flat setup at SS and hold at FF, both levels, extracted | met | +50.7 ps, +9.7 ps | +49.9 ps, +9.2 ps | `signoff-3` |
-| Clock insertion, flat, block port to any sink | at most 595 ps | 390.8 ps at SS | 391.0 ps at SS | `signoff-3` |
-| Clock skew, flat | at most 100 ps | 48.0 ps at SS, 37.3 ps at FF | 48.1 ps at SS, 37.3 ps at FF | `signoff-3` |
-| Static IR drop per rail, slice and top at SS (1.0% and 2.0%) | 3% in all | 0.58% and 1.49%, 2.07% in all | 0.58% and 1.49%, 2.07% in all | `signoff-3` |
-| One set of slice port budgets in all four contexts | met | 0 of 36 groups miss | 0 of 36 groups miss | `signoff-3` |
-| Slice size | about 26,000 cells | 26,461 placed, 8 macros | 26,840 placed | `signoff-3` |
-| Block size | about 115,000 cells | 117,167 cells, 32 macros | 118,683 cells | `signoff-3` |
-| Die area, slice and top | 14,900 and 68,000 um2 | 14,844 and 67,686 um2 | the same | `signoff-3` |
-| `SUMMARY_BITS` | 16 to 24 | 24 | 24 | `slice-synth-1` |
-| Slice starting utilization | 53% | 53.30% | the same outline | `signoff-3` |
-| Channel between stacked slices | at most 10 um | 3.504 um | 3.504 um | `signoff-3` |
-| SLVT share | at most 25% of cells | 1.4% | 1.5% | `signoff-3` |
-| Exclude filter ECO, slice cells touched | at most 3% (793 of 26,461) |  | 383 | `eco-2`, `signoff-3` |
-| Exclude filter ECO, outline, pins, pin order, macros | unchanged |  | unchanged (frozen check) | `signoff-3` |
-| DRC | no class beyond a stock block's | clean on 36 of 156 (slice) and 141 of 702 (top) windows | the same | `signoff-3` |
-| LVS | clean | clean at both levels | clean at both levels | `signoff-3` |
-| Mutants killed, slice and top | sign-off's bars | 29 and 30 of 30 | 29 and 30 of 30 | `signoff-3` |
-
-Figures that involve an SRAM rest on its typical-only view and are estimates. The open items and the known weaknesses are listed in `runs/signoff-3.rst`. Release 1.0 is commit `d46e372`, and its records (`signoff-2`, `release-1`) stay in `runs/`.
+Figures that involve an SRAM rest on its typical-only view and are estimates. The flow report's figures are those of the routed slice's own extraction, and the window figures are the project's own script's (`make power-windows`). Release 1.1 is commit `229d87f` and release 1.0 commit `d46e372`, and their records stay in `runs/`.
 
 ## Building
 
@@ -63,10 +74,10 @@ Figures that involve an SRAM rest on its typical-only view and are estimates. Th
 | `make pictures` | the pictures of the final layouts in `runs/` |
 | `make test` | the CI run (below) |
 | `make check-all`, `make check-all-eco`, `make check-bad` | the project's own checks on each pair of databases, and each on the bad input it must reject |
-| `make power-groups`, `make power-windows` | power by group from the sign-off reports of both levels, and the slice's logic power in the capture window and an idle window, in `build/power/`; `POWER_BUILD=DIR` measures another build (`runs/power-1.rst`) |
+| `make power-groups`, `make power-windows` | power by group from the sign-off reports of both levels, and the slice's logic power in the capture window and an idle window, in `build/power/`; `POWER_BUILD=DIR` measures another build (`runs/power-1.rst`, `runs/power-2.rst`) |
 | `make eco-sources`, `make eco-bench-slice`, `make eco-bench-top` | the patched sources, and the bench, coverage and mutants on them |
 
-CI runs `.ci/run`, which calls `make test` (18 minutes on a clean checkout, three targets side by side). That runs the sign-off command's lock, design, bench, coverage and mutant checks at both levels on the frozen and on the patched sources, the slice through placement with the placement gate, the bad inputs of the gate and of the cut report, the floorplan and scan check, the equivalence of the placed netlist with the RTL and the early sign-off run, the top through placement with its early sign-off run and the bump feed check, the bad inputs of the own checks, the proofs and the four-state simulation.
+CI runs `.ci/run`, which calls `make test` (22 minutes on a clean checkout beside the closing run, three targets side by side). That runs the sign-off command's lock, design, bench, coverage and mutant checks at both levels on the frozen and on the patched sources, the slice through placement with the placement gate, the bad inputs of the gate and of the cut report, the floorplan and scan check, the equivalence of the placed netlist with the RTL and the early sign-off run, the top through placement with its early sign-off run and the bump feed check, the bad inputs of the own checks, the proofs and the four-state simulation.
 
 ## Tools
 
