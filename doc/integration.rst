@@ -72,7 +72,7 @@ Both resets may be asserted asynchronously and are synchronized inside each leve
 Trace funnel
 ------------
 
-The funnel sees one packet for each queue that owns a bank, with a header beat first, and may hold ``axis_tready`` low for any length of time. A core reset drops ``axis_tvalid``, and a packet in progress ends without ``axis_tlast``. The funnel must therefore be reset with the block, by ``core_rst_n`` or by a reset that covers it, and must discard the partial packet. A ring reset alone leaves a drain running.
+The funnel sees one packet for each queue that owns a bank, with a header beat first, and may hold ``axis_tready`` low for any length of time. ``axis_tdata``, ``axis_tkeep`` and ``axis_tlast`` carry meaning only while ``axis_tvalid`` is high. From release 1.2 they hold their last beat while the drain FIFO is empty, where release 1.1 showed the FIFO's head. A core reset drops ``axis_tvalid``, and a packet in progress ends without ``axis_tlast``. The funnel must therefore be reset with the block, by ``core_rst_n`` or by a reset that covers it, and must discard the partial packet. A ring reset alone leaves a drain running.
 
 Scan
 ----
@@ -94,7 +94,7 @@ Chains     Owner          Clock
 23         ``tcu_top``    ``ring_clk``
 =========  =============  ============
 
-In ``shift`` both clocks run at 10 ns, ``test_mode`` is high and holds the synchronized resets released, and ``scan_en`` is high. In functional mode both are low and the scan outputs carry no meaning. The chains are stitched by location in the layout, and their lengths in the frozen databases are as follows. The slice's ``core_clk`` chains end on an inverting scan flop, so each inverts the data an odd or even number of times as the scan shift simulation traces it.
+In ``shift`` both clocks run at 10 ns, ``test_mode`` is high and holds the synchronized resets released, and ``scan_en`` is high, which also holds every clock gate open. In a capture cycle ``scan_en`` is low and the gates' functional enables act. In functional mode both are low and the scan outputs carry no meaning. The chains are stitched by location in the layout, and their lengths in the frozen databases are as follows. The slice's ``core_clk`` chains end on an inverting scan flop, so each inverts the data an odd or even number of times as the scan shift simulation traces it.
 
 ==============================  ================  ============================
 Chains                          Frozen            With the exclude filter
