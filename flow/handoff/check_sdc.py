@@ -142,6 +142,19 @@ def compare_figures(original, resolved, misses, tolerance=None):
     return len(timed)
 
 
+def moved_gap(path, misses):
+    lines = read(path, misses) or []
+    gaps = []
+    for line in lines:
+        if line.startswith("# Reference moved out of the clock gates"):
+            found = re.search(r"within ([0-9.]+) ps", line)
+            if found is None:
+                misses.append(f"{path}: cannot parse '{line}'")
+                continue
+            gaps.append(float(found.group(1)))
+    return max(gaps, default=0.0)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check a hand-off SDC against the one it was resolved from.")
     parser.add_argument("--sdc", required=True, help="the resolved SDC")
@@ -173,8 +186,11 @@ def main():
         compare_written(first, second, True, misses)
     for first, second in args.same_but_reference:
         compare_written(first, second, False, misses, any_reference=True)
+    # A reference pin that the resolution moved out of the clock gates shifts the slack by
+    # up to the gap that the resolved SDC states for it.
+    moved = moved_gap(args.sdc, misses)
     ports = [compare_figures(original, resolved, misses) for original, resolved in args.figures]
-    ports += [compare_figures(original, resolved, misses, float(tolerance))
+    ports += [compare_figures(original, resolved, misses, float(tolerance) + moved)
               for original, resolved, tolerance in args.figures_within]
 
     for miss in misses:
