@@ -107,7 +107,7 @@ Bump feed points
 Hand-off SDC
 ~~~~~~~~~~~~
 
-``make handoff`` writes each mode's SDC with the reference pin of every port delay resolved on the level's netlist, so that the SDC sources no file. ``check_sdc.py`` then requires that the router, which resolved the SDC, holds the same constraints and the same slack (overall, and from or to the first and last bit of every port) after reading the resolved SDC as after reading the original, and that OpenSTA reads it without a message and holds the same constraints as OpenROAD. OpenROAD's delay calculation differs a little from the router's, and reading the original it can take a neighbouring register at the mean as its reference, so in OpenROAD the constraints must agree apart from the reference pin and the slack within 1 ps. The frozen slice of release 1.1 showed such a neighbour, 0.05 ps away. ``make handoff-sdc SDC_NETLIST=...`` runs the same on any netlist of one level.
+``make handoff`` writes each mode's SDC with the reference pin of every port delay resolved on the level's netlist, so that the SDC sources no file. ``check_sdc.py`` then requires that the router, which resolved the SDC, holds the same constraints and the same slack (overall, and from or to the first and last bit of every port) after reading the resolved SDC as after reading the original, and that OpenSTA reads it without a message and holds the same constraints as OpenROAD. OpenROAD's delay calculation differs a little from the router's, and reading the original it can take a neighbouring register at the mean as its reference, so in OpenROAD the constraints must agree apart from the reference pin and the slack within 1 ps. The frozen slice of release 1.1 showed such a neighbour, 0.05 ps away. Where the constraints hold ``scan_en`` at 1, OpenROAD and OpenSTA pass no clock edge through a clock gate, so the resolution moves a reference pin behind a gate to the ungated register whose early and late arrivals lie nearest at every corner, and states the move with its gap in a comment of the SDC. There the router too may read another reference, and the slack of both timers may differ by 1 ps and that gap (2.609 ps at the top in release 1.2, ``release-3``). ``make handoff-sdc SDC_NETLIST=...`` runs the same on any netlist of one level.
 
 Power measurements
 ------------------

@@ -157,7 +157,7 @@ pin order                       every pin of each level with its edge, layer and
 slice port budgets              the budgets of TAMPERE-TCU timing plan as a table
 ==============================  ==================================================================
 
-- Each port delay of the SDC counts from the clock pin of one register (``-reference_pin``), the one nearest the mean clock arrival at SS, TT and FF together, so the SDC reads in any timer without the sign-off procedures. Sign-off picks that register again at each corner, so it can count from another register near the mean.
+- Each port delay of the SDC counts from the clock pin of one register (``-reference_pin``), the one nearest the mean clock arrival at SS, TT and FF together, so the SDC reads in any timer without the sign-off procedures. Sign-off picks that register again at each corner, so it can count from another register near the mean. In ``shift``, where ``scan_en`` holds every clock gate open, OpenSTA passes no clock edge through a gate, so there the reference is a register outside the gates, and a comment in the SDC names it and its gap to the register at the mean (up to 2.6 ps at the top).
 - The extraction rules of the kit have one corner, so one SPEF serves SS, TT and FF.
 - The Liberty views were written one corner a session from the final layouts, with the clock trees propagated. They leave out exceptions given with ``-through`` or ``-to``, so they can be a little tighter than the SDC.
 - The SRAMs have a typical view only, and both levels take it at every corner with a 10% derate. Every timing figure that passes an SRAM, and the SRAMs' share of the power and of the drop, rests on that view.

@@ -8,7 +8,7 @@ The picture is the routed top of the closing run of release 1.2 (`signoff-4`): t
 
 ## Status
 
-Release 1.2 is a power and area release on the frozen design. Both levels gain clock gates, and hold is repaired with the kit's delay cells. The function is that of release 1.1, checked by the locked bench of release 1.1. The closing run `signoff-4` built the frozen and the ECO databases of both levels from a clean checkout of commit `f132495` and gave SIGNOFF PASS for `tcu_slice`, `tcu_top`, `tcu_slice-eco` and `tcu_top-eco`, with every own check passing on both pairs and the four-state check passing on the frozen and the patched RTL (`runs/signoff-4.rst`). The release runs (`signoff run --release`) of all four configurations, beside the locked limits and the locked bench, also gave SIGNOFF PASS (`runs/release-3.rst`). Later commits change only records and documents.
+Release 1.2 is a power and area release on the frozen design. Both levels gain clock gates, and hold is repaired with the kit's delay cells. The function is that of release 1.1, checked by the locked bench of release 1.1. The closing run `signoff-4` built the frozen and the ECO databases of both levels from a clean checkout of commit `f132495` and gave SIGNOFF PASS for `tcu_slice`, `tcu_top`, `tcu_slice-eco` and `tcu_top-eco`, with every own check passing on both pairs and the four-state check passing on the frozen and the patched RTL (`runs/signoff-4.rst`). The release runs (`signoff run --release`) of all four configurations, beside the locked limits and the locked bench, also gave SIGNOFF PASS (`runs/release-3.rst`). `make handoff` wrote both pairs' views on that build at commit `8867ae9`, which moves the shift SDC's reference pins out of the clock gates for OpenSTA. Other later commits change only records and documents.
 
 - Each slice has 51 clock gates (`tcu_clock_gate`, around the kit's LVT integrated clock gate, test enable `scan_en`): one for each configuration word, one for each source's stages 0 to 2, with a capture flag that travels with the record, one for each bank's stage 4 registers, open for capture or a drain of that bank, and one for the drain data. The top's drain engine has 13. 3,672 of the slice's 5,201 flops and 1,703 of the top's 2,289 sit behind a gate, 71.0% of the block's. Every gate opens while its level's synchronized reset is asserted and has an assertion beside it that says when its enable must be low (design review rows 31 to 36).
 - The delay cells HB1xp67 to HB4xp67 are allowed for hold repair alone. With them, the hold sides of the slice's ports derived again (TAMPERE-TCU timing, section Slice port budgets), the scan chains kept together by clock gate and RVT flops at the SRAM pins, the slice takes 2,061 hold-repair cells against 3,245 (`runs/slice-route-4.rst`).
