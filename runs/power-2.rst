@@ -68,7 +68,7 @@ other logic                                3.556       3.511       2.601       0
 logic                                      15.364      14.299      14.102      3.373
 =========================================  ==========  ==========  ==========  ==========
 
-The capture window reads 14.299 mW, 6.9% below release 1.1 and inside the job's bound of 3% above it (15.82 mW). The idle window reads 3.373 mW, 24% of release 1.1's and inside the bound of half (7.05 mW). In capture the source stages and the bank registers load at nearly every edge, so the gates save little there, and the tree's extra levels cost 0.5 mW. With capture stopped and the sources valid, the source stages' gates stay closed, because their capture flag travels with the record (TAMPERE-TCU plan, section Release 1.2).
+The capture window reads 14.299 mW, 6.9% below release 1.1 and inside release 1.2's bound of 3% above it (15.82 mW). The idle window reads 3.373 mW, 24% of release 1.1's and inside the bound of half (7.05 mW). In capture the source stages and the bank registers load at nearly every edge, so the gates save little there, and the tree's extra levels cost 0.5 mW. With capture stopped and the sources valid, the source stages' gates stay closed, because their capture flag travels with the record (TAMPERE-TCU plan, section Release 1.2).
 
 Not measured
 ------------

@@ -58,7 +58,7 @@ DRC ran on 36 of the slice's 156 windows and 141 of the top's 702, as sign-off d
 
 What this closes: the clock gates of both levels with their assertions (design review rows 31 to 36), the power goals (54.4 mW against 58 and 219.3 mW against 236), both power windows (``power-2``), the delay cells for hold, the hold sides derived again, the top's balance over both corners, and the ECO made again on the gated frozen slice with its new registers on ungated leaves (``eco-3``).
 
-What stays open or weak: the slice's 2,061 hold-repair cells miss the goal of 1,600, and four of the eight SRAM clock pins lie outside the planned lead, both in ``signoff/pending`` (``slice-route-4``). The slice's sign-off hold of +8.3 ps is 0.3 ps over the job's bar. The source paths keep 9 ps of their 480 ps budget at SS. DRC ran on a sample of windows. Sign-off's mutant check simulates without the gates' assertions, so a mutant that holds a gate open is caught there only by the bench's outputs or by a proof (design review row 35).
+What stays open or weak: the slice's 2,061 hold-repair cells miss the goal of 1,600, and four of the eight SRAM clock pins lie outside the planned lead, both in ``signoff/pending`` (``slice-route-4``). The slice's sign-off hold of +8.3 ps is 0.3 ps over release 1.2's bar of +8 ps. The source paths keep 9 ps of their 480 ps budget at SS. DRC ran on a sample of windows. Sign-off's mutant check simulates without the gates' assertions, so a mutant that holds a gate open is caught there only by the bench's outputs or by a proof (design review row 35).
 
 For the next bench change
 -------------------------

@@ -65,6 +65,6 @@ starting utilization                       53.30%           52.52%
 
 The detailed route left no marker with the 2,272 delay cells in place, and its pin access found every pin, so the cells are kept.
 
-The 2,061 hold cells miss the job's target of 1,600. In the frozen build 776 of them sit ahead of the 356 source port registers, about two each, 567 at the SRAM pins and 318 ahead of the detailed allocator's stage 3 payload registers, which take the stage 2 payload of a gated subtree without logic between. A source pin's hold end needs about 55 ps of delay at FF: 15 ps of hold side, 15 ps of derate between the port delays' reference register and the port register, whose clock paths share only the root, 8 ps of uncertainty, 6.5 ps of library hold and the flow's 10 ps margin, against 15 ps in the port buffer. The delay cells give 15 to 40 ps each.
+The 2,061 hold cells miss release 1.2's target of 1,600. In the frozen build 776 of them sit ahead of the 356 source port registers, about two each, 567 at the SRAM pins and 318 ahead of the detailed allocator's stage 3 payload registers, which take the stage 2 payload of a gated subtree without logic between. A source pin's hold end needs about 55 ps of delay at FF: 15 ps of hold side, 15 ps of derate between the port delays' reference register and the port register, whose clock paths share only the root, 8 ps of uncertainty, 6.5 ps of library hold and the flow's 10 ps margin, against 15 ps in the port buffer. The delay cells give 15 to 40 ps each.
 
 What was not run here: the sign-off command, the ECO and the own checks, which follow on the frozen build.

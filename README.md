@@ -17,7 +17,7 @@ Release 1.2 is a power and area release on the frozen design. Both levels gain c
 - Power was measured before the change (`runs/power-1.rst`) and after it (`runs/power-2.rst`).
 - The stream's `axis_tdata` no longer follows the drain FIFO's head while `axis_tvalid` is low, which the stream protocol leaves free. Every other port behaves as in release 1.1.
 
-What is open or weak, listed in `signoff/pending`: the slice's 2,061 hold-repair cells miss the job's goal of 1,600, since each of the 356 source pins needs about 55 ps of delay at FF and takes two delay cells, and four of the eight SRAM clock pins lie outside the planned 30 to 40 ps lead at SS (19.8 to 40.9 ps), while every SRAM pin meets hold. The slice's sign-off hold is +8.3 ps, just over the job's +8 ps. The source paths keep 9 ps of their 480 ps budget at SS, where the balanced top runs 23.5 ps late. DRC ran on a sample of each die's windows, as sign-off draws them. The locked bench cannot run the gates' assertions in sign-off's mutant check, which simulates without them (design review row 35).
+What is open or weak, listed in `signoff/pending`: the slice's 2,061 hold-repair cells miss release 1.2's goal of 1,600, since each of the 356 source pins needs about 55 ps of delay at FF and takes two delay cells, and four of the eight SRAM clock pins lie outside the planned 30 to 40 ps lead at SS (19.8 to 40.9 ps), while every SRAM pin meets hold. The slice's sign-off hold is +8.3 ps, just over release 1.2's +8 ps. The source paths keep 9 ps of their 480 ps budget at SS, where the balanced top runs 23.5 ps late. DRC ran on a sample of each die's windows, as sign-off draws them. The locked bench cannot run the gates' assertions in sign-off's mutant check, which simulates without them (design review row 35).
 
 The figures below come from `signoff-4`, recorded in `runs/signoff.csv`, its own checks and `power-2`. Release 1.1's figures come from `signoff-3` and `power-1`.
 
@@ -26,9 +26,9 @@ The figures below come from `signoff-4`, recorded in `runs/signoff.csv`, its own
 | Slice throughput, each source owning its queue | 4 records per cycle | 4.000 | 4.000 | 4.000 | bench `test=workload` |
 | Source port to SRAM write | at most 7 cycles | 5 by design | the same | the same | bench `test=trigger`, RTL assertion |
 | Setup at SS, 5% OCV, slice sign-off | 943 ps | +116.5 ps | +116.5 ps | +112.9 ps | `signoff-4`, `signoff-3` |
-| Hold, slice sign-off | at least +8 ps (job) | +8.3 ps | +8.5 ps | +9.1 ps | `signoff-4`, `signoff-3` |
+| Hold, slice sign-off | at least +8 ps (release 1.2) | +8.3 ps | +8.5 ps | +9.1 ps | `signoff-4`, `signoff-3` |
 | Setup at SS, top on slice views, sign-off | 943 ps | +73.8 ps | +73.8 ps | +56.2 ps | `signoff-4`, `signoff-3` |
-| Hold, top on slice views, sign-off | at least +8 ps (job) | +13.0 ps | +13.0 ps | +9.5 ps | `signoff-4`, `signoff-3` |
+| Hold, top on slice views, sign-off | at least +8 ps (release 1.2) | +13.0 ps | +13.0 ps | +9.5 ps | `signoff-4`, `signoff-3` |
 | Flat setup at SS and hold at FF, both levels, extracted | met, hold at least +8 ps | +82.8 ps, +9.0 ps | +82.8 ps, +9.4 ps | +50.7 ps, +9.7 ps | `signoff-4`, `signoff-3` |
 | Timer's clock gating checks, flat, worst setup at SS and hold at FF | met | +198.4 ps, +53.5 ps | +180.4 ps, +55.3 ps | no gates | `signoff-4` |
 | Clock insertion inside the slice at SS, latest sink | at most 330 ps | 304.8 ps | 305.2 ps | 229.7 ps | flow report, `signoff-4` |
@@ -39,11 +39,11 @@ The figures below come from `signoff-4`, recorded in `runs/signoff.csv`, its own
 | SRAM clock lead over the bank's stage 4 flops at SS | 30 to 40 ps (plan) | 19.8 to 40.9 ps (listed miss) | 20.0 to 40.9 ps | 23 to 37 ps | flow report, `signoff-4` |
 | Static IR drop per rail, slice and top at SS (1.0% and 2.0%) | 3% in all | 0.60% and 1.27%, 1.87% in all | 0.60% and 1.28%, 1.87% in all | 0.58% and 1.49%, 2.07% in all | `signoff-4`, `signoff-3` |
 | One set of slice port budgets in all four contexts | met | 0 of 36 groups miss | 0 of 36 groups miss | 0 of 36 groups miss | `signoff-4`, `signoff-3` |
-| Slice sign-off power at the workload | at most 58 mW (job) | 54.4 mW | 54.6 mW | 63.4 mW | `signoff-4`, `signoff-3` |
-| Block sign-off power at the workload | at most 236 mW (job) | 219.3 mW | 219.9 mW | 257.4 mW | `signoff-4`, `signoff-3` |
+| Slice sign-off power at the workload | at most 58 mW (release 1.2) | 54.4 mW | 54.6 mW | 63.4 mW | `signoff-4`, `signoff-3` |
+| Block sign-off power at the workload | at most 236 mW (release 1.2) | 219.3 mW | 219.9 mW | 257.4 mW | `signoff-4`, `signoff-3` |
 | Slice logic power without macros, first 240 capture cycles of the workload | at most 15.82 mW (3% above 1.1) | 14.299 mW | not measured | 15.364 mW | `power-2`, `power-1` |
 | Slice logic power without macros, idle with the sources valid | at most 7.05 mW (half of 1.1) | 3.373 mW | not measured | 14.102 mW | `power-2`, `power-1` |
-| Hold-repair cells per slice | at most 1,600 (job) | 2,061 (listed miss) | 2,067 | 3,245 | `slice-route-4`, `eco-3` |
+| Hold-repair cells per slice | at most 1,600 (release 1.2) | 2,061 (listed miss) | 2,067 | 3,245 | `slice-route-4`, `eco-3` |
 | Flops behind a clock gate, slice and top | | 70.6% and 74.4% | the same, and 72 new ungated | none | `gates-1`, `top-route-4` |
 | Slice size | about 25,000 cells (plan, corrected) | 24,874 placed, 8 macros | 25,271 placed | 26,461 placed | `signoff-4` |
 | Block size | about 109,000 cells (plan, corrected) | 108,572 cells, 32 macros | 110,160 cells | 117,167 cells | `signoff-4` |
@@ -52,7 +52,7 @@ The figures below come from `signoff-4`, recorded in `runs/signoff.csv`, its own
 | Channel between stacked slices | at most 10 um | 3.504 um | 3.504 um | 3.504 um | `signoff-4` |
 | SLVT share | at most 25% of cells | 1.2% of the block | 1.3% of the block | 1.4% | `signoff-4` |
 | Exclude filter ECO, slice cells touched | at most 3% (746 of 24,874) |  | 401 | 383 of 793 | `eco-3`, `signoff-4` |
-| Exclude filter ECO, setup at SS before any threshold swap | at least +10 ps (job) |  | +109.0 ps, no swap | +85.7 ps | `eco-3` |
+| Exclude filter ECO, setup at SS before any threshold swap | at least +10 ps (release 1.2) |  | +109.0 ps, no swap | +85.7 ps | `eco-3` |
 | Exclude filter ECO, outline, pins, pin order, macros | unchanged |  | unchanged (frozen check) | unchanged | `signoff-4` |
 | DRC | no class beyond a stock block's | clean on 36 of 156 (slice) and 141 of 702 (top) windows | the same | the same | `signoff-4` |
 | LVS | clean | clean at both levels | clean at both levels | clean | `signoff-4` |
