@@ -66,11 +66,27 @@ endef
 POWER_INPUTS = $(POWER_NETLIST) $(POWER_SPEF) $(POWER_SDC) $(CHECK_CELLS) checks/power_windows.py checks/power_groups.py \
   checks/power_window.tcl
 
-$(POWER)/workload/table.tsv: $(POWER_INPUTS) $(POWER_BENCH_FILES)
-	$(call measure_window,$(@D),tcu_tb,$(POWER_BENCH_FILES),+test=workload +period_ns=$(POWER_PERIOD_NS),tcu_tb.dut.u_slice_0,workload_capture_start_ns,BENCH PASS,workload)
+# Each window's recipe, expanded, is hashed with its inputs, so that a change of the macro,
+# of the simulator's commands or of a variable such as POWER_CYCLES measures it again.
+workload_window = $(call measure_window,$(POWER)/workload,tcu_tb,$(POWER_BENCH_FILES),+test=workload +period_ns=$(POWER_PERIOD_NS),tcu_tb.dut.u_slice_0,workload_capture_start_ns,BENCH PASS,workload)
+idle_window     = $(call measure_window,$(POWER)/idle,tcu_slice_idle_tb,$(POWER_IDLE_FILES),,tcu_slice_idle_tb.dut,idle_window_start_ns,IDLE PASS,idle)
 
-$(POWER)/idle/table.tsv: $(POWER_INPUTS) $(POWER_IDLE_FILES)
-	$(call measure_window,$(@D),tcu_slice_idle_tb,$(POWER_IDLE_FILES),,tcu_slice_idle_tb.dut,idle_window_start_ns,IDLE PASS,idle)
+define newline
+
+
+endef
+
+$(POWER)/workload.sha256: $(POWER_INPUTS) $(POWER_BENCH_FILES) FORCE
+	$(call stamp,$(POWER_INPUTS) $(POWER_BENCH_FILES),$(subst $(newline), ,$(workload_window)))
+
+$(POWER)/idle.sha256: $(POWER_INPUTS) $(POWER_IDLE_FILES) FORCE
+	$(call stamp,$(POWER_INPUTS) $(POWER_IDLE_FILES),$(subst $(newline), ,$(idle_window)))
+
+$(POWER)/workload/table.tsv: $(POWER)/workload.sha256
+	$(workload_window)
+
+$(POWER)/idle/table.tsv: $(POWER)/idle.sha256
+	$(idle_window)
 
 power-windows: $(POWER)/workload/table.tsv $(POWER)/idle/table.tsv
 	@cat $(POWER)/workload/table.txt $(POWER)/idle/table.txt
