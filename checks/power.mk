@@ -104,3 +104,58 @@ power-windows-bad:
 	    --scope tcu_tb/dut/u_slice_0 --clock core_clk --cycles $(POWER_CYCLES) --out $(CHECKS)/bad/power/activity.tsv \
 	  >> $(CHECKS)/bad/power_windows.log 2>&1 || status=$$?; \
 	  $(call expect_fail,the power window script,$(CHECKS)/bad/power_windows.log,tests/cases/power_window_bad.expect)
+
+# IR DROP AT CAPTURE
+# Sign-off's workload is mostly capture stopped, so both levels' power and drop are taken
+# again by sign-off in the capture window of the workload run (the first 240 cycles, as
+# above), from configurations equal to the levels' own but for the window. The top counts
+# each slice at the slice's power in the same window, which its [[macro]] takes from the
+# slice's run. Both runs start afresh on every call, as the sign-off targets do.
+IR_CAPTURE     = $(POWER)/ir_capture
+SIGNOFF_JOBS  ?= $(NUM_CORES)
+CAPTURE_WINDOW = $(POWER)/workload/window.txt
+
+.PHONY: power-ir-capture power-ir-capture-slice power-ir-capture-top check-ir-capture check-ir-capture-bad
+
+# $(call capture_config,LEVEL,BLOCKS)
+capture_config = mkdir -p $(IR_CAPTURE); $(PYTHON) -B checks/power_capture.py --config signoff/$(1).toml \
+  --window $(CAPTURE_WINDOW) --build $(POWER_BUILD) $(foreach block,$(2),--block $(block)) \
+  --out $(IR_CAPTURE)/$(1)-capture.toml
+
+# $(call capture_run,LEVEL)
+capture_run = signoff run -j $(SIGNOFF_JOBS) $(IR_CAPTURE)/$(1)-capture.toml --only power,ir --out $(IR_CAPTURE)/$(1) \
+  > $(IR_CAPTURE)/$(1).log 2>&1 || { tail -5 $(IR_CAPTURE)/$(1).log; exit 1; }; tail -1 $(IR_CAPTURE)/$(1).log
+
+power-ir-capture-slice: $(POWER)/workload/table.tsv
+	$(call capture_config,$(CHECK_SLICE_NAME),)
+	$(call capture_run,$(CHECK_SLICE_NAME))
+
+power-ir-capture-top: $(POWER)/workload/table.tsv
+	$(call capture_config,$(CHECK_TOP_NAME),tcu_slice=$(IR_CAPTURE)/$(CHECK_SLICE_NAME)/report.json)
+	$(call capture_run,$(CHECK_TOP_NAME))
+
+# The top's run follows the slice's, whose power it reads. The sum is judged whatever
+# the runs gave, so that a drop over its share still shows beside the others.
+power-ir-capture: $(POWER)/workload/table.tsv
+	@status=0; \
+	$(MAKE) --no-print-directory power-ir-capture-slice || status=1; \
+	$(MAKE) --no-print-directory power-ir-capture-top || status=1; \
+	$(MAKE) --no-print-directory check-ir-capture || status=1; \
+	exit $$status
+
+CAPTURE_RAILS := VDD VSS
+
+check-ir-capture:
+	$(PYTHON) -B checks/ir_capture.py --window $(CAPTURE_WINDOW) $(foreach rail,$(CAPTURE_RAILS),--rail $(rail)) \
+	  --slice $(IR_CAPTURE)/$(CHECK_SLICE_NAME)/report.json --top $(IR_CAPTURE)/$(CHECK_TOP_NAME)/report.json \
+	  | tee $(IR_CAPTURE)/sum.txt
+
+# A slice report without its VSS drop, and a top report whose VSS drop can't be read, whose
+# VDD drop is over its share and over the sum, and which counts the slice at another power.
+check-ir-capture-bad:
+	@mkdir -p $(CHECKS)/bad
+	@status=0; $(PYTHON) -B checks/ir_capture.py --window tests/cases/ir_capture_bad.window \
+	    $(foreach rail,$(CAPTURE_RAILS),--rail $(rail)) \
+	    --slice tests/cases/ir_capture_bad_slice.json --top tests/cases/ir_capture_bad_top.json \
+	  > $(CHECKS)/bad/ir_capture.log 2>&1 || status=$$?; \
+	  $(call expect_fail,the IR drop check at capture,$(CHECKS)/bad/ir_capture.log,tests/cases/ir_capture_bad.expect)
