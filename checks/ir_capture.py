@@ -3,12 +3,13 @@ import argparse
 import json
 import re
 import sys
+import tomllib
 
+import power_groups
 import power_windows
 from ir_share import MAX_TOTAL_PCT
 
 DROP = re.compile(r"^(\d+(?:\.\d+)?) % \(at most (\d+(?:\.\d+)?)\), (\d+(?:\.\d+)?) mV at (.+)$")
-BLOCK_POWER = re.compile(r"^each (\S+) counts with the (\d+(?:\.\d+)?) mW of its own run$")
 COUNTED = re.compile(r"^activity is counted from (\d+(?:\.\d+)?) to (\d+(?:\.\d+)?) ns of the run's")
 
 
@@ -19,6 +20,7 @@ class Level:
         self.misses = []
         self.rails = {}
         self.power_mw = None
+        self.macro_mw = None
         self.window_ns = None
         self.counted = None
         self.notes = []
@@ -41,9 +43,10 @@ class Level:
                 self.miss(f"{self.path}: the {check} check did not run ({status or 'missing'})")
         try:
             self.power_mw = float(figures["power_mw"])
+            self.macro_mw = float(figures["macro_power_mw"])
             self.window_ns = float(figures["workload_ns"])
         except (KeyError, TypeError, ValueError):
-            self.miss(f"{self.path}: no power_mw or workload_ns figure")
+            self.miss(f"{self.path}: no power_mw, macro_power_mw or workload_ns figure")
         self.notes = checks.get("power", {}).get("notes", [])
         counted = [COUNTED.match(note) for note in self.notes]
         counted = [(float(match.group(1)), float(match.group(2))) for match in counted if match]
@@ -61,10 +64,27 @@ class Level:
                 continue
             self.rails[name[len("drop/"):]] = (float(match.group(1)), float(match.group(2)), match.group(4))
 
-    def block_power(self, block):
-        found = [BLOCK_POWER.match(note) for note in self.notes]
-        found = [float(match.group(2)) for match in found if match and match.group(1) == block]
-        return found[0] if len(found) == 1 else None
+
+
+# The top's configuration states each slice's power as its macro_mw, and the top's macro
+# power must be that many slices at it.
+def block_power(args, slice_level, top_level):
+    try:
+        stated = tomllib.load(open(args.top_config, "rb"))["power"]["macro_mw"][args.block]
+    except (OSError, ValueError, KeyError) as error:
+        return [f"MISS tcu_top: {args.top_config} states no power.macro_mw.{args.block} ({error})"]
+    misses = []
+    if slice_level.power_mw is not None and abs(stated - slice_level.power_mw) > 1e-6 * slice_level.power_mw:
+        misses.append(f"MISS tcu_top: each {args.block} counts with {stated:.3f} mW, not the "
+                      f"{slice_level.power_mw:.3f} mW of the slice's capture run")
+    copies = sum(1 for instance, cell, _ in power_groups.read_instances(args.top_instances) if cell == args.block)
+    if copies == 0:
+        misses.append(f"MISS tcu_top: {args.top_instances} holds no {args.block}")
+    elif top_level.macro_mw is not None and abs(top_level.macro_mw - copies * stated) > 0.001 * copies:
+        misses.append(f"MISS tcu_top: the macros draw {top_level.macro_mw:.3f} mW, not {copies} x {stated:.3f} mW")
+    else:
+        print(f"     tcu_top   counts {copies} x {args.block} at {stated:.3f} mW")
+    return misses
 
 
 def main():
@@ -72,6 +92,8 @@ def main():
     parser.add_argument("--window", required=True, help="the capture window as power_windows.py writes it")
     parser.add_argument("--slice", required=True, help="the slice's report.json of the capture window")
     parser.add_argument("--top", required=True, help="the top's report.json of the capture window")
+    parser.add_argument("--top-config", required=True, help="the top's configuration of the capture window")
+    parser.add_argument("--top-instances", required=True, help="the top's power/instances.tsv of the capture window")
     parser.add_argument("--block", default="tcu_slice", help="the slice's cell name at the top")
     parser.add_argument("--rail", action="append", default=[], help="a supply net that both levels must report")
     args = parser.parse_args()
@@ -93,12 +115,7 @@ def main():
                               or abs(level.counted[1] - end_ps / 1000.0) > 0.001):
             misses.append(f"MISS {level.name}: the activity is counted from {level.counted[0]:.3f} to "
                           f"{level.counted[1]:.3f} ns, not over the capture window")
-    counted = top_level.block_power(args.block)
-    if counted is None:
-        misses.append(f"MISS tcu_top: the power check does not say once at what power each {args.block} counts")
-    elif slice_level.power_mw is not None and abs(counted - slice_level.power_mw) > 0.005:
-        misses.append(f"MISS tcu_top: each {args.block} counts with {counted:.2f} mW, not the "
-                      f"{slice_level.power_mw:.2f} mW of the slice's capture run")
+    misses += block_power(args, slice_level, top_level)
 
     print(f"capture window {start_ps / 1000.0:.3f} to {end_ps / 1000.0:.3f} ns ({window_ns:.3f} ns)")
     for level in levels:

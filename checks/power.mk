@@ -109,8 +109,8 @@ power-windows-bad:
 # Sign-off's workload is mostly capture stopped, so both levels' power and drop are taken
 # again by sign-off in the capture window of the workload run (the first 240 cycles, as
 # above), from configurations equal to the levels' own but for the window. The top counts
-# each slice at the slice's power in the same window, which its [[macro]] takes from the
-# slice's run. Both runs start afresh on every call, as the sign-off targets do.
+# each slice at the slice's power in the same window, stated as the slice's macro_mw.
+# Both runs start afresh on every call, as the sign-off targets do.
 IR_CAPTURE     = $(POWER)/ir_capture
 SIGNOFF_JOBS  ?= $(NUM_CORES)
 CAPTURE_WINDOW = $(POWER)/workload/window.txt
@@ -148,14 +148,17 @@ CAPTURE_RAILS := VDD VSS
 check-ir-capture:
 	$(PYTHON) -B checks/ir_capture.py --window $(CAPTURE_WINDOW) $(foreach rail,$(CAPTURE_RAILS),--rail $(rail)) \
 	  --slice $(IR_CAPTURE)/$(CHECK_SLICE_NAME)/report.json --top $(IR_CAPTURE)/$(CHECK_TOP_NAME)/report.json \
+	  --top-config $(IR_CAPTURE)/$(CHECK_TOP_NAME)-capture.toml --top-instances $(IR_CAPTURE)/$(CHECK_TOP_NAME)/power/instances.tsv \
 	  | tee $(IR_CAPTURE)/sum.txt
 
 # A slice report without its VSS drop, and a top report whose VSS drop can't be read, whose
-# VDD drop is over its share and over the sum, and which counts the slice at another power.
+# VDD drop is over its share and over the sum, whose activity spans the whole run, and whose
+# configuration and macro power count the slice at other powers.
 check-ir-capture-bad:
 	@mkdir -p $(CHECKS)/bad
 	@status=0; $(PYTHON) -B checks/ir_capture.py --window tests/cases/ir_capture_bad.window \
 	    $(foreach rail,$(CAPTURE_RAILS),--rail $(rail)) \
 	    --slice tests/cases/ir_capture_bad_slice.json --top tests/cases/ir_capture_bad_top.json \
+	    --top-config tests/cases/ir_capture_bad_top.toml --top-instances tests/cases/ir_capture_bad_top.tsv \
 	  > $(CHECKS)/bad/ir_capture.log 2>&1 || status=$$?; \
 	  $(call expect_fail,the IR drop check at capture,$(CHECKS)/bad/ir_capture.log,tests/cases/ir_capture_bad.expect)

@@ -3,10 +3,10 @@ import argparse
 import re
 import tomllib
 
+import power_groups
 import power_windows
 
 POWER_TABLE = re.compile(r"^\[power\]\s*(#.*)?$")
-TABLE = re.compile(r"^\[\[?([^\]]+)\]\]?\s*(#.*)?$")
 
 
 def fail(text):
@@ -37,23 +37,25 @@ def set_window(path, lines, config, start_ns, end_ns):
     lines[rows[0] + 1:rows[0] + 1] = [f"from_ns = {start_ns:.3f}", f"to_ns = {end_ns:.3f}"]
 
 
-# A hardened block counts with the power of the run that its [[macro]] names, here the
-# block's own run in the same window.
-def set_block_report(path, lines, config, block, report):
-    macros = [macro for macro in config.get("macro", []) if macro.get("name") == block]
-    if len(macros) != 1:
-        fail(f"{path} has {len(macros)} [[macro]] tables named {block}, not one")
-    if "report" in macros[0]:
-        fail(f"{path} already names a report for {block}")
-    table = None
-    for number, line in enumerate(lines):
-        match = TABLE.match(line)
-        if match:
-            table = match.group(1).strip()
-        elif table == "macro" and re.match(rf'^name\s*=\s*"{re.escape(block)}"\s*$', line):
-            lines.insert(number + 1, f'report = "{report}"')
-            return
-    fail(f"{path}: no line name = \"{block}\" in a [[macro]] table")
+# A hardened block counts at the top with its own whole run's power. A run of power and ir
+# alone, named as the block's report, was not taken, and the top then counted the block's
+# Liberty alone, which holds no power. The block's power in the window is stated as its
+# macro_mw instead.
+def set_block_power(path, lines, config, block, report):
+    if block not in [macro.get("name") for macro in config.get("macro", [])]:
+        fail(f"{path} has no [[macro]] named {block}")
+    for source in [config] + [read_config(name)[1] for name in includes(config)]:
+        if block in source.get("power", {}).get("macro_mw", {}):
+            fail(f"{path} or a file that it includes already sets power.macro_mw.{block}")
+    power_mw = power_groups.signoff_power(report)
+    row = [number for number, line in enumerate(lines) if POWER_TABLE.match(line)][0]
+    lines.insert(row + 1, f"macro_mw.{block} = {power_mw!r}")
+    return power_mw
+
+
+def includes(config):
+    names = config.get("include", [])
+    return [names] if isinstance(names, str) else names
 
 
 def main():
@@ -70,11 +72,12 @@ def main():
         fail(f"{args.window}: the window ends at {end_ps} ps, not after its start at {start_ps} ps")
     lines, config = read_config(args.config)
     set_window(args.config, lines, config, start_ps / 1000.0, end_ps / 1000.0)
+    blocks = []
     for argument in args.block:
         block, _, report = argument.partition("=")
         if not report:
             fail(f"--block {argument}: give BLOCK=REPORT")
-        set_block_report(args.config, lines, config, block, report)
+        blocks.append(f", {block} at {set_block_power(args.config, lines, config, block, report):.3f} mW of {report}")
 
     # Paths into the build folder follow --build, so that another build is measured in place.
     build = args.build.rstrip("/")
@@ -90,8 +93,7 @@ def main():
     with open(args.out, "w") as out:
         out.write(header + body)
     print(f"{args.out}: {args.config} with power.from_ns {start_ps / 1000.0:.3f} and to_ns {end_ps / 1000.0:.3f} "
-          f"({(end_ps - start_ps) / period_ps:g} periods of {period_ps} ps)"
-          + "".join(f", {argument.partition('=')[0]} at {argument.partition('=')[2]}" for argument in args.block))
+          f"({(end_ps - start_ps) / period_ps:g} periods of {period_ps} ps)" + "".join(blocks))
 
 
 if __name__ == "__main__":

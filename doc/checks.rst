@@ -174,9 +174,9 @@ Each window is measured again only when the hash of its inputs and of its recipe
 IR drop in the capture window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off's power and drop are taken over the whole workload run, which is mostly capture stopped (``power-1``). ``make power-ir-capture`` has sign-off take them again at both levels over the workload's capture window, the first 240 cycles of the capture as the workload window above defines it. ``power_capture.py`` writes each level's configuration into ``build/power/NAME/ir_capture/`` from ``signoff/tcu_slice.toml`` and ``signoff/tcu_top.toml``, equal to them but for ``from_ns`` and ``to_ns`` in the ``[power]`` table, taken from the workload window's ``window.txt``. The top's configuration also names the slice's run in that window as the report of its ``tcu_slice`` macro, so that each slice counts at its power in the window. Both levels run the same bench run, so the window is the same span of simulated time at both. Sign-off then runs ``power`` and ``ir`` alone at each level, the slice first (``--only power,ir``), and judges each level's drop against its share.
+Sign-off's power and drop are taken over the whole workload run, which is mostly capture stopped (``power-1``). ``make power-ir-capture`` has sign-off take them again at both levels over the workload's capture window, the first 240 cycles of the capture as the workload window above defines it. ``power_capture.py`` writes each level's configuration into ``build/power/NAME/ir_capture/`` from ``signoff/tcu_slice.toml`` and ``signoff/tcu_top.toml``, equal to them but for ``from_ns`` and ``to_ns`` in the ``[power]`` table, taken from the workload window's ``window.txt``. A hardened block counts at the top with the power of its own whole sign-off run. Named as the report of the ``tcu_slice`` macro, the slice's run in the window, which runs power and ir alone, was not taken, and the top counted only the block's Liberty, which holds no power. The top's configuration therefore states the slice's ``power_mw`` in the window as ``macro_mw.tcu_slice``, which sign-off adds to each instance. Both levels run the same bench run, so the window is the same span of simulated time at both. Sign-off then runs ``power`` and ``ir`` alone at each level, the slice first (``--only power,ir``), and judges each level's drop against its share.
 
-``ir_capture.py`` reads both reports. It requires that both checks ran, that each level's activity was counted over exactly the window, that the top counted each slice at the slice's power in the window, and that both levels report a drop on ``VDD`` and ``VSS``. For each rail it prints the drop of each level against its share, which the item states, and holds their sum to 3%. A missing report, check, figure or rail, an item that it can't read and a drop over a share or over the sum fail the check. ``make check-ir-capture`` runs it alone on existing reports. ``POWER_BUILD`` measures another build, whose paths replace ``build/`` in the generated configurations.
+``ir_capture.py`` reads both reports. It requires that both checks ran, that each level's activity was counted over exactly the window, that the top's configuration states the slice's power in the window and that the top's macro power is that power times the slices in its instance table, and that both levels report a drop on ``VDD`` and ``VSS``. For each rail it prints the drop of each level against its share, which the item states, and holds their sum to 3%. A missing report, check, figure or rail, an item that it can't read and a drop over a share or over the sum fail the check. ``make check-ir-capture`` runs it alone on existing reports. ``POWER_BUILD`` measures another build, whose paths replace ``build/`` in the generated configurations.
 
 Bad inputs
 ----------
@@ -204,10 +204,11 @@ Make target                         Bad input (``tests/cases/``)                
 ``power-windows-bad``               ``power_window_bad.log``: a capture start 78 ns before the run's      the window past the end, and
                                     end, and ``power_window_bad.saif``: a window whose clock toggled      240 toggles of 480
                                     240 times
-``check-ir-capture-bad``            ``ir_capture_bad_*.json``: a slice without its VSS drop, and a top    each fault
-                                    whose VSS drop can't be read, whose VDD drop is 2.61% (3.23% in
-                                    all), whose activity spans the whole run and which counts the slice
-                                    at 54.41 mW against the slice's 55.20 mW
+``check-ir-capture-bad``            ``ir_capture_bad_*``: a slice without its VSS drop, and a top whose   each fault
+                                    VSS drop can't be read, whose VDD drop is 2.61% (3.23% in all),
+                                    whose activity spans the whole run, whose configuration counts the
+                                    slice at 54.41 mW against the slice's 55.20 mW and whose macros
+                                    draw 230 mW
 ==================================  ====================================================================  ======================================
 
 The cut report of the placed slice (``flow/scripts/report_cuts.tcl``) stops on six conditions. ``make check-cuts-bad``, which CI runs with the slice, runs it on the placed slice six times with an edit from ``tests/cases/`` sourced after the database is read, and passes only when each run fails with its message. Four of them guard the reading of the router's reports, and no edit of the layout that we tried brought them on (other layer adjustments, M1 opened for signals, a turned macro), so those edits damage the router's output instead.
