@@ -115,12 +115,13 @@ def main():
                               or abs(level.counted[1] - end_ps / 1000.0) > 0.001):
             misses.append(f"MISS {level.name}: the activity is counted from {level.counted[0]:.3f} to "
                           f"{level.counted[1]:.3f} ns, not over the capture window")
-    misses += block_power(args, slice_level, top_level)
 
     print(f"capture window {start_ps / 1000.0:.3f} to {end_ps / 1000.0:.3f} ns ({window_ns:.3f} ns)")
     for level in levels:
         if level.power_mw is not None:
             print(f"     {level.name:<9} {level.power_mw:8.3f} mW ({level.path})")
+
+    misses += block_power(args, slice_level, top_level)
 
     rails = sorted(set(args.rail) | set(slice_level.rails) | set(top_level.rails))
     if not rails:
