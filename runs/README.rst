@@ -37,6 +37,7 @@ and macros.
    ``signoff-4``, "closing run of release 1.2: all four databases from a clean checkout, four whole sign-off runs, own checks on both pairs", "+116.5 (slice), +73.8 (top)", 0, "+8.3 (slice), +13.0 (top)", none, "no marker on 36 of 156 and 141 of 702 windows", "3805 (24,874 cells), 1453"
    ``release-3``, "release runs of the four configurations on the build of signoff-4, all SIGNOFF PASS, and the hand-off views", "as signoff-4", 0, "as signoff-4", none, "as signoff-4", "as signoff-4"
    ``mutants-3``, "two more mutant draws of the slice on the patched sources of release 1.2 (seeds 2 and 3), whose four frozen-logic survivors design review rows 37 to 40 argue", not run, not run, not run, not run, not run, not read
+   ``power-3``, "power and static IR drop of both levels by sign-off in the capture window of release 1.2: 2.283% on VDD and 1.787% on VSS in all, and the power windows remade by content", not run, not run, not run, not run, not run, "24,874 cells, 9,076 at the top"
 
 The synthesis slack is the synthesis tool's own, with ideal clocks and wires by fan-out.
 Placement slack comes from placement parasitics, and routed slack from the flow's own
