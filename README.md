@@ -75,6 +75,7 @@ Figures that involve an SRAM rest on its typical-only view and are estimates. Th
 | `make test` | the CI run (below) |
 | `make check-all`, `make check-all-eco`, `make check-bad` | the project's own checks on each pair of databases, and each on the bad input it must reject |
 | `make power-groups`, `make power-windows` | power by group from the sign-off reports of both levels, and the slice's logic power in the capture window and an idle window, in `build/power/`; `POWER_BUILD=DIR` measures another build (`runs/power-1.rst`, `runs/power-2.rst`) |
+| `make power-ir-capture` | both levels' power and static IR drop taken by sign-off in the capture window, and their sum per rail against 3%, in `build/power/`, after the capture window itself (`runs/power-3.rst`) |
 | `make eco-sources`, `make eco-bench-slice`, `make eco-bench-top` | the patched sources, and the bench, coverage and mutants on them |
 
 CI runs `.ci/run`, which calls `make test` (22 minutes on a clean checkout beside the closing run, three targets side by side). That runs the sign-off command's lock, design, bench, coverage and mutant checks at both levels on the frozen and on the patched sources, the slice through placement with the placement gate, the bad inputs of the gate and of the cut report, the floorplan and scan check, the equivalence of the placed netlist with the RTL and the early sign-off run, the top through placement with its early sign-off run and the bump feed check, the bad inputs of the own checks, the proofs and the four-state simulation.
