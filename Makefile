@@ -81,6 +81,14 @@ define save_stage
 	gzip -f -k $(3)/$(4).def
 endef
 
+# $(call spare_report,ODB,CONFIG,OUT_DIR) checks the spare groups and writes spares.rpt
+SPARE_SETTINGS := flow/spares.mk
+define spare_report
+	IN_ODB=$(1) FLOW_CONFIG="$(SPARE_SETTINGS) $(2)" OUT_REPORT=$(3)/spares.rpt $(call pnr_script,flow/scripts/report_spares.tcl) \
+	  > $(3)/spares.log 2>&1 || { cat $(3)/spares.rpt; tail -5 $(3)/spares.log; exit 1; }
+	@head -5 $(3)/spares.rpt
+endef
+
 .PHONY: tcu_slice-synth tcu_slice-floorplan tcu_slice-place tcu_slice-cts tcu_slice-grt tcu_slice-route tcu_slice-final
 tcu_slice-synth: $(SLICE)/synth/synth.v
 tcu_slice-floorplan: $(SLICE)/floorplan/floorplan.odb
@@ -114,7 +122,7 @@ $(SLICE)/floorplan/floorplan.odb: $(SLICE)/floorplan/inputs.sha256
 # repair and detailed placement, then the reports with a global route and the vertical
 # use at four cuts.
 $(SLICE)/place/inputs.sha256: $(SLICE)/floorplan/floorplan.odb FORCE
-	$(call stamp,$(SLICE)/floorplan/floorplan.def $(SLICE_SDC) $(SLICE_CONFIG) $(SLICE_EARLY_SCRIPTS),$(TOOL_VERSIONS) $(SLICE_FLOW_VARS))
+	$(call stamp,$(SLICE)/floorplan/floorplan.def $(SLICE_SDC) $(SLICE_CONFIG) $(SPARE_SETTINGS) $(SLICE_EARLY_SCRIPTS),$(TOOL_VERSIONS) $(SLICE_FLOW_VARS))
 
 $(SLICE)/place/place.odb: $(SLICE)/place/inputs.sha256
 	mkdir -p $(SLICE_RESULTS)
@@ -125,6 +133,7 @@ $(SLICE)/place/place.odb: $(SLICE)/place/inputs.sha256
 	cp $(SLICE_REPORTS)/3_regions.rpt $(@D)/regions.rpt
 	IN_ODB=$@ SDC=$(SLICE_SDC) OUT_DIR=$(@D) \
 	  $(call pnr_script,flow/scripts/check_place.tcl) > $(@D)/gate.log 2>&1 || { cat $(@D)/gate.rpt; exit 1; }
+	$(call spare_report,$@,$(SLICE_CONFIG),$(@D))
 	IN_ODB=$@ SDC=$(@D)/place.sdc OUT_DIR=$(@D) OUT_REPORT=$(@D)/cuts.rpt \
 	  $(call pnr_script,flow/scripts/report_cuts.tcl) > $(@D)/report.log 2>&1 || { tail -20 $(@D)/report.log; exit 1; }
 	@cat $(@D)/regions.rpt $(@D)/timing.rpt $(@D)/cells.rpt
@@ -178,7 +187,7 @@ $(SLICE)/route/route.odb: $(SLICE)/route/inputs.sha256
 # Metal fill, the final report with extraction, and the GDS with the macros as black
 # boxes, because the kit has no layout for them.
 $(SLICE)/final/inputs.sha256: $(SLICE)/route/route.odb FORCE
-	$(call stamp,$(SLICE)/route/route.def $(SLICE)/route/route.sdc $(SLICE_CONFIG) $(FLOW_SCRIPTS),$(TOOL_VERSIONS) $(SLICE_FLOW_VARS))
+	$(call stamp,$(SLICE)/route/route.def $(SLICE)/route/route.sdc $(SLICE_CONFIG) $(SPARE_SETTINGS) $(FLOW_SCRIPTS),$(TOOL_VERSIONS) $(SLICE_FLOW_VARS))
 
 $(SLICE)/final/final.odb: $(SLICE)/final/inputs.sha256
 	mkdir -p $(SLICE_RESULTS)
@@ -191,6 +200,7 @@ $(SLICE)/final/final.odb: $(SLICE)/final/inputs.sha256
 	cp $(SLICE_RESULTS)/6_final.v $(@D)/final.v
 	cp $(SLICE_RESULTS)/6_final.spef $(@D)/final.spef
 	$(call slice_clock_report,$@,$(@D)/final.spef,$(@D))
+	$(call spare_report,$@,$(SLICE_CONFIG),$(@D))
 
 # TIMING AND CLOCK REPORTS
 # Each corner is timed in a session of its own, as at sign-off, with the flow
@@ -238,8 +248,8 @@ runs/tcu_slice_place.png: $(SLICE)/place/place.odb
 # CHECKS
 # ci-slice runs the slice through placement, the floorplan and scan check, the
 # equivalence of the placed netlist with the RTL, and the early sign-off run.
-.PHONY: ci-slice check-floorplan check-floorplan-bad check-place-gate-bad check-cuts-bad equivalence-slice early-slice
-ci-slice: tcu_slice-place check-place-gate-bad check-cuts-bad check-floorplan check-floorplan-bad equivalence-slice early-slice
+.PHONY: ci-slice check-floorplan check-floorplan-bad check-place-gate-bad check-cuts-bad check-spares-bad equivalence-slice early-slice
+ci-slice: tcu_slice-place check-place-gate-bad check-cuts-bad check-spares-bad check-floorplan check-floorplan-bad equivalence-slice early-slice
 
 # The placement gate must stop a placed slice with a constraint that matches nothing, an
 # unconstrained endpoint, overlapping macros and an open supply pin.
@@ -253,6 +263,15 @@ check-place-gate-bad: $(SLICE)/place/place.odb
 	  while read -r miss; do \
 	    grep -q "$$miss" $(SLICE)/gate_bad/gate.rpt || { echo "the placement gate did not report: $$miss"; exit 1; }; \
 	  done < tests/cases/place_gate_bad.expect; echo "the placement gate stops the bad slice as expected"
+
+# The spare report must stop a placed slice with a group moved off its registers, a spare
+# gate that drives a net, one resized and free of dont_touch, a tie net free of dont_touch,
+# a spare flop behind a clock gate and a spare at the die edge.
+check-spares-bad: $(SLICE)/place/place.odb
+	@rm -rf $(SLICE)/spares_bad; mkdir -p $(SLICE)/spares_bad; status=0; \
+	  SPARE_EDITS=tests/cases/spares_bad.tcl IN_ODB=$< FLOW_CONFIG="$(SPARE_SETTINGS) $(SLICE_CONFIG)" OUT_REPORT=$(SLICE)/spares_bad/spares.rpt \
+	    $(call pnr_script,flow/scripts/report_spares.tcl) > $(SLICE)/spares_bad/spares.log 2>&1 || status=$$?; \
+	  $(call expect_fail,the spare report,$(SLICE)/spares_bad/spares.rpt,tests/cases/spares_bad.expect) | tail -2
 
 # The cut report must stop on a macro turned a quarter, on a route log without the final
 # congestion table or with a row it cannot read, and on a congestion report with an entry

@@ -14,7 +14,7 @@ report_worst_slack -min -digits 1 >> $::env(OUT_DIR)/timing.rpt
 
 # CELLS
 set block [ord::get_db_block]
-set counts [dict create cell 0 tap 0 macro 0]
+set counts [dict create cell 0 spare 0 tap 0 macro 0]
 set vt_counts [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -24,11 +24,14 @@ foreach inst [$block getInsts] {
     dict incr counts tap
   } else {
     dict incr counts cell
+    if { [string match spare_g* [$inst getName]] } {
+      dict incr counts spare
+    }
     dict incr vt_counts [regsub {.*_ASAP7_75t_} [$master getName] ""]
   }
 }
 set report [open $::env(OUT_DIR)/cells.rpt w]
-puts $report "cells [dict get $counts cell] taps [dict get $counts tap] macros [dict get $counts macro]"
+puts $report "cells [dict get $counts cell] function [expr {[dict get $counts cell] - [dict get $counts spare]}] spares [dict get $counts spare] taps [dict get $counts tap] macros [dict get $counts macro]"
 dict for {vt count} $vt_counts {
   puts $report [format "threshold %-2s %6d %5.1f%%" $vt $count [expr {100.0 * $count / [dict get $counts cell]}]]
 }

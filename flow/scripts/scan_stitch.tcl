@@ -6,6 +6,9 @@ source [file dirname [info script]]/scan_procs.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# SPARES
+source [file dirname [info script]]/spare_cells.tcl
+
 # FLOPS BY DOMAIN
 set flops [::scan::flops_by_domain $block {core_clk ring_clk}]
 dict for {root insts} $flops {

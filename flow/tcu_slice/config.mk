@@ -44,6 +44,13 @@ export POST_DETAIL_PLACE_TCL = $(TCU_SCRIPTS)/report_regions.tcl
 export PLACE_DENSITY        = 0.60
 export BUFFER_PORTS_ARGS    = -buffer_cell BUFx2_ASAP7_75t_L
 
+# SPARE CELLS
+# The reach is Manhattan in the slice, as the metal change's wires run, which costs 22
+# groups against 13 Euclidean ones (0.3 points of utilization). In the top's 23 um spine
+# it would take 16 groups against 9, so the top counts it Euclidean.
+include $(TCU_ROOT)/flow/spares.mk
+export SPARE_METRIC         = manhattan
+
 # CORNERS
 # Repair sees the slow and the fast corner together, with the macros' typical views in both.
 export CORNERS              = slow fast

@@ -51,6 +51,12 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/place_ports.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/place_repair.tcl
 export PLACE_DENSITY        = 0.50
 
+# SPARE CELLS
+# The reach is Euclidean here: in the 23 um spine a Manhattan reach of 20 um took 16
+# groups (3.8% of the placed cells) against about 9.
+include $(TCU_ROOT)/flow/spares.mk
+export SPARE_METRIC         = euclidean
+
 # CLOCK TREE
 # Repair waits until the constraints are read again on the built tree, because the port
 # delays count from the registers' mean clock arrival. The hold margin covers the gap

@@ -39,7 +39,7 @@ foreach row [$block getRows] {
 }
 
 set cell_area 0.0
-set counts [dict create cell 0 tap 0 slice 0]
+set counts [dict create cell 0 spare 0 tap 0 slice 0]
 set vt_counts [dict create]
 set groups [dict create]
 foreach inst [$block getInsts] {
@@ -53,6 +53,9 @@ foreach inst [$block getInsts] {
     continue
   }
   dict incr counts cell
+  if { [string match spare_g* [$inst getName]] } {
+    dict incr counts spare
+  }
   dict incr vt_counts [regsub {.*_ASAP7_75t_} [$master getName] ""]
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
   if { [regexp {^(u_drain_engine|u_regs)\.} [$inst getName] -> group] } {
@@ -84,7 +87,7 @@ dict for {group ys} $groups {
 close $report
 
 set report [open $::env(OUT_DIR)/cells.rpt w]
-puts $report "cells [dict get $counts cell] taps [dict get $counts tap] slices [dict get $counts slice]"
+puts $report "cells [dict get $counts cell] function [expr {[dict get $counts cell] - [dict get $counts spare]}] spares [dict get $counts spare] taps [dict get $counts tap] slices [dict get $counts slice]"
 dict for {vt count} $vt_counts {
   puts $report [format "threshold %-2s %6d %5.1f%%" $vt $count [expr {100.0 * $count / [dict get $counts cell]}]]
 }

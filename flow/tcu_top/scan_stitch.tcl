@@ -17,6 +17,9 @@ if { $unplaced > 0 } {
   global_placement -skip_io -density $::env(PLACE_DENSITY)
 }
 
+# SPARES
+source [file dirname [info script]]/../scripts/spare_cells.tcl
+
 # FLOPS BY DOMAIN
 set flops [::scan::flops_by_domain $block {core_clk ring_clk}]
 dict for {root insts} $flops {

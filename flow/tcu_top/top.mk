@@ -8,7 +8,9 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/tcu_top/base
 TOP_REPORTS := $(TOP_WORK)/reports/asap7/tcu_top/base
 TOP_FLOORPLAN_SCRIPTS := $(addprefix flow/tcu_top/,slice_place.tcl tapcell.tcl pdn.tcl pins.tcl) \
                          flow/scripts/scan_swap.tcl
-TOP_PLACE_SCRIPTS     := $(addprefix flow/tcu_top/,scan_stitch.tcl place_ports.tcl place_repair.tcl report_place.tcl)
+TOP_PLACE_SCRIPTS     := $(addprefix flow/tcu_top/,scan_stitch.tcl place_ports.tcl place_repair.tcl report_place.tcl) \
+                         flow/scripts/scan_procs.tcl flow/scripts/spare_procs.tcl flow/scripts/spare_cells.tcl flow/scripts/report_spares.tcl \
+                         $(SPARE_SETTINGS)
 
 # The slice views are copied from the routed slice's LEF and Liberty views. With
 # SLICE_ROUTED_VIEWS empty they are written here from the slice's database after its
@@ -107,6 +109,7 @@ $(TOP)/place/place.odb: $(TOP)/place/inputs.sha256
 	$(call save_stage,$(TOP_RESULTS)/3_place.odb,$(TOP_RESULTS)/3_place.sdc,$(@D),place)
 	IN_ODB=$@ SDC=$(@D)/place.sdc SLICE_LIB=$(SLICE_VIEWS)/tcu_slice_SS.lib OUT_DIR=$(@D) \
 	  $(call pnr_script,flow/tcu_top/report_place.tcl) > $(@D)/report.log 2>&1 || { tail -20 $(@D)/report.log; exit 1; }
+	$(call spare_report,$@,$(TOP_CONFIG),$(@D))
 	@cat $(@D)/timing.rpt $(@D)/floorplan.rpt $(@D)/cells.rpt
 
 # CLOCK TREE
@@ -151,7 +154,7 @@ $(TOP)/route/route.odb: $(TOP)/route/inputs.sha256
 # The final database, DEF, netlist and parasitics, and the GDS with the slice's own GDS
 # merged in.
 $(TOP)/final/inputs.sha256: $(TOP)/route/route.odb FORCE
-	$(call stamp,$(TOP)/route/route.def $(TOP)/route/route.sdc $(TOP_CONFIG) flow/tcu_top/layer_rc.tcl $(SLICE_GDS),$(TOOL_VERSIONS))
+	$(call stamp,$(TOP)/route/route.def $(TOP)/route/route.sdc $(TOP_CONFIG) flow/tcu_top/layer_rc.tcl flow/scripts/spare_procs.tcl flow/scripts/report_spares.tcl $(SPARE_SETTINGS) $(SLICE_GDS),$(TOOL_VERSIONS))
 
 $(TOP)/final/final.gds: $(TOP)/final/inputs.sha256
 	mkdir -p $(TOP_RESULTS)
@@ -161,6 +164,7 @@ $(TOP)/final/final.gds: $(TOP)/final/inputs.sha256
 	$(call save_stage,$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.sdc,$(@D),final)
 	cp $(TOP_RESULTS)/6_final.v $(@D)/final.v
 	cp $(TOP_RESULTS)/6_final.spef $(@D)/final.spef
+	$(call spare_report,$(@D)/final.odb,$(TOP_CONFIG),$(@D))
 	cp $(TOP_RESULTS)/6_final.gds $@
 
 # $(call report_stage,ODB,SDC,PARASITICS,OUT_DIR) times a stage at both corners
