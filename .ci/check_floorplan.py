@@ -15,6 +15,7 @@ MACRO_ORIENT = {0: "FN", 1: "N", 2: "FN", 3: "N"}
 CORE_CHAINS = 4
 DETAIL_MACRO = "fakeram_256x128"
 SUMMARY_MACRO = "fakeram_256x64"
+SPARE_NAME = re.compile(r"spare_g(\d+)_")
 
 misses = []
 
@@ -169,7 +170,13 @@ def is_tap(master, masters):
 
 # UTILIZATION
 
-def check_utilization(floorplan, masters):
+def is_spare(name):
+    return SPARE_NAME.match(plain(name)) is not None
+
+
+# The spares are inserted at placement, so their area comes from the placed layout and
+# counts in the starting utilization beside the floorplan's cells.
+def check_utilization(floorplan, placed, masters):
     llx, lly, urx, ury = floorplan["die"]
     macro_area = 0.0
     cell_area = 0.0
@@ -181,9 +188,24 @@ def check_utilization(floorplan, masters):
             macro_area += width * height
         elif not is_tap(component["master"], masters):
             cell_area += width * height
+    spare_area = 0.0
+    groups = set()
+    spares = 0
+    for name, component in placed["components"].items():
+        if is_spare(name):
+            if component["master"] not in masters:
+                raise SystemExit(f"check_floorplan: no LEF for {component['master']}")
+            width, height = masters[component["master"]]["size"]
+            spare_area += width * height
+            spares += 1
+            groups.add(SPARE_NAME.match(plain(name)).group(1))
     free = (urx - llx) * (ury - lly) - macro_area
-    utilization = 100.0 * cell_area / free
-    note(f"starting utilization {utilization:.2f}% ({cell_area:.1f} um2 of cells over {free:.1f} um2)")
+    utilization = 100.0 * (cell_area + spare_area) / free
+    note(f"spares {spares} cells in {len(groups)} groups, {spare_area:.1f} um2")
+    note(f"starting utilization {utilization:.2f}% ({cell_area:.1f} um2 of function cells and "
+         f"{spare_area:.1f} um2 of spares over {free:.1f} um2), {100.0 * cell_area / free:.2f}% without the spares")
+    if not spares:
+        miss("spares", "the placed layout holds no spare cells")
     if abs(utilization - TARGET_UTILIZATION) > UTILIZATION_TOLERANCE:
         miss("utilization", f"{utilization:.2f}% against {TARGET_UTILIZATION}% +- {UTILIZATION_TOLERANCE}")
 
@@ -396,8 +418,8 @@ def main():
     check_settings(settings)
     halo = float(settings.get("MACRO_ROWS_HALO_X", "0"))
 
-    check_utilization(read_def(args.floorplan), masters)
     placed = read_def(args.placed)
+    check_utilization(read_def(args.floorplan), placed, masters)
     unplaced = [plain(n) for n, c in placed["components"].items() if not c["placed"]]
     if unplaced:
         miss("placement", f"{len(unplaced)} cells are not placed, such as {unplaced[0]}")

@@ -14,6 +14,7 @@ KIT_CELL = re.compile(r"_ASAP7_75t_(SL|L|R)$")
 TREE_BUFFER = re.compile(r"^(clkbuf|clkload)_")
 OWN_CLOCK_BUFFER = re.compile(r"^(sram_clock_buffer|clock_delay)_")
 HOLD_BUFFER = re.compile(r"^hold\d+$")
+SPARE = re.compile(r"^spare_g\d+_")
 
 # FLOP UNITS
 # The first pattern that matches an instance name decides its unit.
@@ -92,6 +93,8 @@ def classify(level, instance, cell, blocks):
              f"give its power with --block {cell}=REPORT")
     if PHYSICAL.match(cell):
         return "fill, tap and decap", None
+    if SPARE.match(instance):
+        return "spare cells", None
     if CLOCK_GATE.match(cell):
         return "clock gates", None
     if FLOP.match(cell):
@@ -113,12 +116,12 @@ def group_order(level):
     rows += [("clock gates", None), ("clock tree buffers", None),
              ("clock tree buffers", "tree builder (clkbuf, clkload)"),
              ("clock tree buffers", "own buffers (sram_clock_buffer, clock_delay)"),
-             ("hold buffers", None), ("other logic", None), ("logic", None), ("macros", None),
+             ("hold buffers", None), ("other logic", None), ("spare cells", None), ("logic", None), ("macros", None),
              ("fill, tap and decap", None), ("all", None)]
     return rows
 
 
-LOGIC = {"flops", "clock gates", "clock tree buffers", "hold buffers", "other logic"}
+LOGIC = {"flops", "clock gates", "clock tree buffers", "hold buffers", "other logic", "spare cells"}
 
 
 def sum_groups(level, rows, blocks):

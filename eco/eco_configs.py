@@ -122,8 +122,11 @@ def swept(masters, nets, outputs, pins):
 def slice_frozen():
     classes, outputs = library()
     masters, nets = frozen_netlist(f"{BUILD}/tcu_slice/final/final.def")
+    # The share is taken of the function cells, so the spares stay out of the count.
     counted = [name for name, master in masters.items()
-               if classes.get(master, "CORE") not in ("CORE WELLTAP", "CORE SPACER") and not master.startswith("fakeram")]
+               if classes.get(master, "CORE") not in ("CORE WELLTAP", "CORE SPACER") and not master.startswith("fakeram")
+               and not re.match(r"spare_g\d+_", name.replace("\\", ""))]
+    spares = sum(1 for name in masters if re.match(r"spare_g\d+_", name.replace("\\", "")))
     limit = math.floor(TOUCH_SHARE * len(counted))
 
     # The edit drives the D pins of the ring node's response data bits 31 and 30 anew.
@@ -150,7 +153,7 @@ def slice_frozen():
             first = touched.readline()
         if not first.endswith(f": {len(counted)}\n"):
             sys.exit(f"the touched cell report counts '{first.strip()}', the frozen netlist {len(counted)} cells")
-    return removed, len(counted), limit
+    return removed, len(counted), spares, limit
 
 
 # FROZEN DATABASE
@@ -163,7 +166,7 @@ def frozen_table(name):
 start = "build/tcu_top/final/final.def"
 keep = ["outline", "pins", "pin_order", "placement", "netlist"]
 """
-    removed, count, limit = slice_frozen()
+    removed, count, spares, limit = slice_frozen()
     names = ", ".join(f'"{cell}"' for cell in removed)
     return f"""
 # FROZEN
@@ -176,8 +179,8 @@ keep = ["outline", "pins", "pin_order", "placement"]
 except = [{names}]
 reason = "the cells that held response data bits 31 and 30 at zero give way to the read data"
 
-# The specification's share of the frozen slice's {count} cells without taps and fill that
-# the change may touch.
+# The specification's share of the frozen slice's {count} function cells, without taps,
+# fill and its {spares} spares, that the change may touch.
 [[goal]]
 figure = "eco_touched_cells"
 value = "cells_added + cells_removed + cells_resized + cells_moved"

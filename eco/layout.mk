@@ -99,7 +99,7 @@ $(SLICE_ECO)/route/route.odb: $(SLICE_ECO)/route/inputs.sha256
 # the clock leaves of the new registers and the frozen leaves beside them are compared
 # with the frozen slice.
 $(SLICE_ECO)/final/inputs.sha256: $(SLICE_ECO)/route/route.odb FORCE
-	$(call stamp,$(SLICE_ECO)/route/route.def $(SLICE_CONFIG) $(FLOW_SCRIPTS) flow/eco/clock_leaves.tcl,$(TOOL_VERSIONS) $(SLICE_FLOW_VARS))
+	$(call stamp,$(SLICE_ECO)/route/route.def $(SLICE_CONFIG) $(SPARE_SETTINGS) $(FLOW_SCRIPTS) flow/eco/clock_leaves.tcl,$(TOOL_VERSIONS) $(SLICE_FLOW_VARS))
 
 $(SLICE_ECO)/final/final.odb: $(SLICE_ECO)/final/inputs.sha256
 	rm -rf $(SLICE_ECO_WORK)
@@ -110,6 +110,7 @@ $(SLICE_ECO)/final/final.odb: $(SLICE_ECO)/final/inputs.sha256
 	$(call save_stage,$(SLICE_ECO_RESULTS)/6_final.odb,$(SLICE_ECO_RESULTS)/6_final.sdc,$(@D),final)
 	for view in def gds v spef; do cp $(SLICE_ECO_RESULTS)/6_final.$$view $(@D)/final.$$view; done
 	$(call slice_clock_report,$@,$(@D)/final.spef,$(@D))
+	$(call spare_report,$@,$(SLICE_CONFIG),$(@D))
 	for corner in SS FF; do \
 	  for side in frozen eco; do \
 	    if [ $$side = frozen ]; then odb=$(SLICE)/final/final.odb; spef=$(SLICE)/final/final.spef; \
@@ -210,7 +211,7 @@ $(TOP_ECO)/route/route.odb: $(TOP_ECO)/route/inputs.sha256
 # FINISH
 # The top flow's finish, with the ECO slice's GDS merged, then timing at SS and FF.
 $(TOP_ECO)/final/inputs.sha256: $(TOP_ECO)/route/route.odb FORCE
-	$(call stamp,$(TOP_ECO)/route/route.def $(TOP_CONFIG) flow/tcu_top/layer_rc.tcl $(TOP_ECO_VIEWS)/tcu_slice.gds,$(TOOL_VERSIONS))
+	$(call stamp,$(TOP_ECO)/route/route.def $(TOP_CONFIG) flow/tcu_top/layer_rc.tcl flow/scripts/spare_procs.tcl flow/scripts/report_spares.tcl $(SPARE_SETTINGS) $(TOP_ECO_VIEWS)/tcu_slice.gds,$(TOOL_VERSIONS))
 
 $(TOP_ECO)/final/final.odb: $(TOP_ECO)/final/inputs.sha256
 	rm -rf $(TOP_ECO_WORK)
@@ -221,6 +222,7 @@ $(TOP_ECO)/final/final.odb: $(TOP_ECO)/final/inputs.sha256
 	$(call save_stage,$(TOP_ECO_RESULTS)/6_final.odb,$(TOP_ECO_RESULTS)/6_final.sdc,$(@D),final)
 	for view in def gds v spef; do cp $(TOP_ECO_RESULTS)/6_final.$$view $(@D)/final.$$view; done
 	$(call top_eco_timing,$@,$(@D)/final.spef,$(@D))
+	$(call spare_report,$@,$(TOP_CONFIG),$(@D))
 
 # ROOM FOR THE CHANGE
 # The free sites of the frozen slice within 15 um of each source's context port registers,

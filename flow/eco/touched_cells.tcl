@@ -1,7 +1,8 @@
 # TOUCHED CELLS
 # Every cell that differs from the frozen database counts: added, removed, resized (a new
 # master under the same name) and moved. Taps and fillers stay out of the count, as they
-# do in the frozen cell count, and the fillers are listed on their own. Each counted cell
+# do in the frozen cell count, and the fillers are listed on their own. The limit is a
+# share of the function cells, without the spares, and a touched spare stops the ECO. Each counted cell
 # must be traced to a line of the edit's change lists.
 read_db $::env(IN_ODB)
 set block [ord::get_db_block]
@@ -12,6 +13,7 @@ proc counted { type master_name } {
 
 set frozen [dict create]
 set frozen_count 0
+set spare_count 0
 set list [open $::env(FROZEN_CELLS)]
 foreach line [split [read $list] "\n"] {
   if { $line == "" } {
@@ -19,7 +21,9 @@ foreach line [split [read $list] "\n"] {
   }
   lassign $line name master type x y orient status
   dict set frozen $name [list $master $type $x $y $orient]
-  if { [counted $type $master] } {
+  if { [string match spare_g* $name] } {
+    incr spare_count
+  } elseif { [counted $type $master] } {
     incr frozen_count
   }
 }
@@ -87,7 +91,8 @@ dict for {name record} $frozen {
 
 set total [expr {[llength $found(added)] + [llength $found(removed)] + [llength $found(resized)] + [llength $found(moved)]}]
 set report [open $::env(OUT_REPORT) w]
-puts $report "frozen cells without taps and fill: $frozen_count"
+puts $report "frozen function cells without taps, fill and spares: $frozen_count"
+puts $report "frozen spares: $spare_count"
 puts $report "limit ($::env(ECO_TOUCH_SHARE) of them): $limit"
 foreach kind {added removed resized moved} {
   puts $report "$kind: [llength $found($kind)]"
@@ -111,6 +116,18 @@ foreach kind {added removed resized moved} {
 }
 close $report
 
+# The change must leave every spare as it was, for the metal changes to come.
+set spares_touched {}
+foreach kind {added removed resized moved} {
+  foreach item $found($kind) {
+    if { [string match spare_g* [lindex $item 0]] } {
+      lappend spares_touched [lindex $item 0]
+    }
+  }
+}
+if { $spares_touched != {} } {
+  utl::error ECO 404 "[llength $spares_touched] spares touched, the first: [lindex $spares_touched 0]"
+}
 if { $untraced > 0 } {
   utl::error ECO 401 "$untraced touched cells are not traced to the edit, see $::env(OUT_REPORT)"
 }
