@@ -73,9 +73,10 @@ proc register_key { name } {
   return [string map {\\ ""} [regsub {\$.*$} $name ""]]
 }
 
+# The spare flops hold no register of the function, so they stay out of the set.
 set registers [dict create]
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] } {
+  if { [[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] && ![string match spare_g* [$inst getName]] } {
     dict set registers [register_key [$inst getName]] $inst
   }
 }
@@ -644,11 +645,13 @@ utl::info ECO 27 "$siblings sibling leaves for the new registers"
 
 # SCAN CHAINS
 # The new registers of each leaf are stitched in ahead of the nearest frozen scan flop
-# of their clock, which keeps every chain inside one clock.
+# of their clock, which keeps every chain inside one clock. A spare flop is never that
+# flop, because its scan input would change.
 set frozen_scan(core_clk) {}
 set frozen_scan(ring_clk) {}
 foreach inst [$block getInsts] {
-  if { [string match SDF* [[$inst getMaster] getName]] && ![dict exists $is_new [$inst getName]] } {
+  if { [string match SDF* [[$inst getMaster] getName]] && ![dict exists $is_new [$inst getName]] \
+         && ![string match spare_g* [$inst getName]] } {
     set domain [flop_domain $inst]
     if { [info exists frozen_scan($domain)] } {
       lappend frozen_scan($domain) $inst

@@ -273,7 +273,8 @@ for { set bit 0 } { $bit < 30 } { incr bit } {
 set ungated {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if { [$master isSequential] && ![$master isBlock] && ![clock_gate $master] && [flop_domain $inst] == "core_clk" } {
+  if { [$master isSequential] && ![$master isBlock] && ![clock_gate $master] && [flop_domain $inst] == "core_clk" \
+         && ![string match spare_g* [$inst getName]] } {
     lappend ungated [list [centre $inst] $inst]
   }
 }
