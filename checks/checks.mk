@@ -6,13 +6,13 @@ CHECK_STAGES := final route grt cts place
 .PHONY: check-all check-bad check-scan-slice check-scan-top check-vt check-clock check-flat-timing \
         check-budgets check-channel check-ir check-bump check-scan-bad check-vt-bad check-clock-bad \
         check-flat-timing-bad check-budgets-bad check-channel-bad check-ir-bad check-bump-bad \
-        check-handoff-sdc-bad
+        check-handoff-sdc-bad check-spare-links check-spare-links-bad
 
 OWN_CHECKS := check-scan-slice check-scan-top check-vt check-clock check-flat-timing check-budgets \
-              check-channel check-ir check-bump check-floorplan
+              check-channel check-ir check-bump check-floorplan check-spare-links
 BAD_CHECKS := check-scan-bad check-vt-bad check-clock-bad check-flat-timing-bad check-budgets-bad \
               check-channel-bad check-ir-bad check-bump-bad check-handoff-sdc-bad check-floorplan-bad \
-              power-groups-bad power-windows-bad
+              power-groups-bad power-windows-bad check-spare-links-bad
 
 # ALL CHECKS
 # Every check runs, whatever the ones before it gave, and the summary lists each verdict.
@@ -324,3 +324,23 @@ proofs:
 
 # POWER
 include checks/power.mk
+
+# SPARE FLOP CHAIN LINKS
+# Shift-mode hold at FF on the links into and out of every spare flop, each level on its
+# own final extraction, the top with the slice views it was built on.
+# $(call spare_links,LEVEL,ODB,SPEF,SDC,MACROS,OUT_DIR,EDITS)
+spare_links = mkdir -p $(6); CORNER=FF IN_ODB=$(2) SPEF=$(3) SDC=$(4) LIBERTY_MACROS='$(5)' $(7) \
+  OUT_REPORT=$(6)/spare_links_$(1).rpt $(call pnr_script,checks/spare_links.tcl) > $(6)/spare_links_$(1).log 2>&1
+
+check-spare-links: $(CHECK_SLICE)/final/final.odb $(CHECK_TOP)/final/final.odb
+	@status=0; \
+	$(call spare_links,tcu_slice,$(CHECK_SLICE)/final/final.odb,$(CHECK_SLICE)/final/final.spef,constraints/tcu_slice_shift.sdc,srams,$(CHECKS)/spare_links,) \
+	  || status=1; tail -2 $(CHECKS)/spare_links/spare_links_tcu_slice.rpt; \
+	$(call spare_links,tcu_top,$(CHECK_TOP)/final/final.odb,$(CHECK_TOP)/final/final.spef,constraints/tcu_top_shift.sdc,$(abspath $(CHECK_SLICE_VIEWS))/tcu_slice_CORNER.lib,$(CHECKS)/spare_links,) \
+	  || status=1; tail -2 $(CHECKS)/spare_links/spare_links_tcu_top.rpt; exit $$status
+
+# The check must stop the slice's links under 300 ps more hold uncertainty.
+check-spare-links-bad: $(CHECK_SLICE)/final/final.odb
+	@status=0; $(call spare_links,tcu_slice,$(CHECK_SLICE)/final/final.odb,$(CHECK_SLICE)/final/final.spef,constraints/tcu_slice_shift.sdc,srams,$(CHECKS)/spare_links_bad,LINK_EDITS=tests/cases/spare_links_bad.tcl) \
+	  || status=$$?; \
+	  $(call expect_fail,the spare link check,$(CHECKS)/spare_links_bad/spare_links_tcu_slice.rpt,tests/cases/spare_links_bad.expect) | tail -2

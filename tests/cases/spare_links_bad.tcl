@@ -1,0 +1,2 @@
+# Hold uncertainty far beyond the constraints, so that every link misses.
+set_clock_uncertainty -hold 300 [all_clocks]
