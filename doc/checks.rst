@@ -34,6 +34,7 @@ stacked-slice channel     ``check-channel``                    top DEF, cell and
 IR drop of both levels    ``check-ir``                         both sign-off reports                    3% together
 bump feed points          ``check-bump``                       top DEF, top configurations              on a strap of their net
 floorplan and scan        ``check-floorplan``                  slice floorplan and placed DEF           see the check
+spare flop chain links    ``check-spare-links``                final database and SPEF of each level    no negative hold slack
 ========================  ===================================  =======================================  ===============================
 
 Scan shift
@@ -169,6 +170,16 @@ For each window the whole run goes first in four states, from the kit's cell mod
 
 ``power_window.tcl`` reads the SS Liberty of all three threshold voltages and the SRAM views, the final netlist, its SPEF and the functional constraints, and then removes the clocks, because the timer would otherwise give every clock pin the clock's own activity and a gated clock would count as running. Every pin takes its net's activity. The power of each instance is grouped as above. The report fails when a net of the activity is not in the netlist, when more than 1% of the logic's pins have no activity from the window, and when the instances do not add up to the timer's own total and macro rows within 1%. Every net is in the activity, so a pin without it points at a net left unknown or a name that did not match, and the bound is a fifth of the share that sign-off allows.
 
+Spare flop chain links
+~~~~~~~~~~~~~~~~~~~~~~
+
+``spare_links.tcl`` times each level on its own final extraction at FF with the level's shift constraints, and lists the hold slack of the link into each spare flop's scan input and of the link that its QN launches. A link below zero, a spare flop without both links and a level without spare flops fail the check. The top is timed with the slice views that it was built on.
+
+Spare cells in the flow
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The placement and final stages of both levels, and the final stages of both ECO databases, run ``flow/scripts/report_spares.tcl``, which writes ``spares.rpt`` in the stage folder and stops the stage on a miss. It holds every group to the level's settings (``flow/spares.mk`` and the level's ``config.mk``), every spare gate and tie cell to dont_touch with its output open and each input on its group's tie net, each tie net to dont_touch, each spare flop to D on its group's zero net, a clock from ``core_clk`` through buffers alone, and scan enable, scan input and output on nets without dont_touch, and every function register to 20 um of the centre of its nearest group. No spare may lie within 2 um of the die edge or in a macro keep-out. The floorplan check adds the spares' area to the starting utilization and fails a placed layout without spares.
+
 Bad inputs
 ----------
 
@@ -192,6 +203,11 @@ Make target                         Bad input (``tests/cases/``)                
                                     with a reference pin that matches nothing, with an input delay
                                     10 ps longer
 ``power-groups-bad``                ``power_groups_bad.tsv``: a power table with one line cut short       the unparsed line
+``check-spare-links-bad``           ``spare_links_bad.tcl``: 300 ps more hold uncertainty                 every link in and out
+``check-spares-bad``                ``spares_bad.tcl`` on the placed slice: a group moved 60 um,          each fault, and the
+                                    a spare gate that drives a net, one resized and free of               registers out of reach
+                                    dont_touch, a tie net free of dont_touch, a spare flop behind
+                                    a clock gate, a spare at the die edge
 ``power-windows-bad``               ``power_window_bad.log``: a capture start 78 ns before the run's      the window past the end, and
                                     end, and ``power_window_bad.saif``: a window whose clock toggled      240 toggles of 480
                                     240 times

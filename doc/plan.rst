@@ -162,7 +162,7 @@ Part           Cells as placed                 Basis
 block          about 109,000 and 32 macros     four slices and the top
 =============  ==============================  ==============================================
 
-Release 1.1 placed 26,461 cells in each slice and 11,323 in the top, 117,167 in the block. The clock gates of release 1.2 took out the hold multiplexers of the configuration words and of the drain FIFO entries, and the delay cells replaced the chains of hold buffers, so the slice came to 24,874 cells and the top to 9,076, 108,572 in the block (run ``signoff-4``). Nothing was added to reach the earlier count.
+Release 1.1 placed 26,461 cells in each slice and 11,323 in the top, 117,167 in the block. The clock gates of release 1.2 took out the hold multiplexers of the configuration words and of the drain FIFO entries, and the delay cells replaced the chains of hold buffers, so the slice came to 24,874 cells and the top to 9,076, 108,572 in the block (run ``signoff-4``). Nothing was added to reach the earlier count. The spare cells of release 1.3 (section Spare cells) are counted apart from these figures.
 
 The bit filter moves the size most. At 24 summary bits its 96 selections are about a fifth of the slice. Each summary bit costs about 230 cells per slice (68 flops and 36 eight-to-one selections), so the accepted range of 16 to 24 bits spans about 1,800 cells (estimate). ``SUMMARY_BITS`` is set after the first synthesis to come nearest 26,000 placed cells. Throughput does not depend on it. Hold buffers that remain after the clock tree count in the totals.
 
@@ -347,3 +347,49 @@ After sign-off the slice gets an exclude filter as an ECO. It is a masked compar
 - Each source's summary valid passes through one gating point before stage 3, where the filter will act. An excluded record then takes no summary queue slot, counts no summary drop and leaves the delta count running.
 - A mask field of zero turns that source's filter off. The reset value then excludes nothing, and software written for the frozen design runs unchanged.
 - The change needs about 200 to 400 cells per slice (estimate, from 64 register flops, four 8-bit compares and the register decode), against the 780 cells that 3% of 26,000 allows. The space near the ring node and the summarizers takes them without moving the outline, the pins or the macros.
+
+Spare cells
+-----------
+
+From release 1.3 both levels hold groups of spare cells, so that a later change of function can be made in metal alone. A flow script inserts them after the first global placement, before the scan chains are stitched, from the list ``SPARE_GROUP`` in each level's flow settings. The RTL holds none of them, and every size figure counts them apart from the function's cells.
+
+Group mix
+~~~~~~~~~
+
+Each group holds 16 cells and one tie pair. We took the mix from the cells that the exclude filter edit added to the frozen slice of release 1.2 (393 cells, from the edit's change list of run ``eco-3``) and from the cells of the drop status change, which is expected to be a metal change of about 13 gates and one flop.
+
+=========================  =====  ======================================  ===========================================
+Cell                       Group  Exclude filter edit                     Drop status change (estimate)
+=========================  =====  ======================================  ===========================================
+``SDFHx1_ASAP7_75t_L``     2      78 scan flops (20% of its cells)        the status flop
+``NAND2x1_ASAP7_75t_R``    2      8 NAND2, 2 NAND3, 15 AND2 to AND5       the AND-OR with the clear, the read join
+``NOR2x1_ASAP7_75t_R``     2      15 NOR2, 42 OR2                         the OR of the eight drop marks, the clear
+``AOI21x1_ASAP7_75t_R``    2      118 OAI22, 1 AO31                       the AND-OR with the status flop
+``OAI21x1_ASAP7_75t_R``    2      as above                                as above
+``XOR2x1_ASAP7_75t_R``     1      32 XNOR2 in the context compare         none
+``INVx1_ASAP7_75t_R``      3      14 inverters                            polarity of the OR tree and the read join
+``BUFx4_ASAP7_75t_R``      1      68 buffers on loads far from a driver   a long changed net
+``HB1xp67_ASAP7_75t_R``    1      none                                    hold on a changed net
+``TIEHIx1``, ``TIELOx1``   1, 1   none                                    the tie nets of the group
+=========================  =====  ======================================  ===========================================
+
+- The flops are the design's own scan flop. Their D is tied low through the group's zero net, their clock joins ``core_clk`` ahead of the clock tree, so the tree builder takes them as ordinary sinks on ungated leaves, and the stitch puts them on the chains like any flop. Their nets carry no dont_touch of their own, so their shift links take hold repair, and a flop that repair resizes still serves.
+- Every other spare is dont_touch, with its output open and each input tied through its group's tie pair. NAND2, AOI21, XOR2, the inverters, the buffer and the delay cell are tied low, and NOR2 and OAI21 high, so every output rests at a steady level. With its third input at that tie, an AOI21 already acts as a NAND2 and an OAI21 as a NOR2, which gives a group eight two-input gates for an OR or AND tree.
+- The delay cell stays barred to repair everywhere else. A group holds one because a metal change can mend hold on a changed net only with a delay cell that is already placed.
+- The drop status change joins registers across the slice, so it is expected to take three to five groups and about 20 spares. The trial of its queries on each frozen build gives the real count.
+
+Placement
+~~~~~~~~~
+
+Each span of rows forms a region, and spans narrower than 5 um (the margin rows of the top's source port buffers) take no group. A region gets the fewest grid points whose reach, 2 um short of 20 um for the group's extent and legalization, covers all of it, and a point with no function register within 30 um at the first placement is dropped. The groups are legalized and then fixed, so the later placements work round them. The stage fails when a function register lies more than 20 um from the centre of the nearest group after detailed placement, and the final layout is measured again (``spares.rpt`` in each stage folder).
+
+=============  ===========  ========================================  ======  ===========
+Level          Reach        Regions                                   Groups  Spare cells
+=============  ===========  ========================================  ======  ===========
+``tcu_slice``  Manhattan    main logic (2 x 6), channels A and B (5)  22      396
+``tcu_top``    Euclidean    spine (1 x 10, two dropped)               8       144
+=============  ===========  ========================================  ======  ===========
+
+The reach is Manhattan in the slice, as the metal change's wires run. There it costs 22 groups against 13 Euclidean ones, or 0.3 points of utilization. In the top's 23 um spine a Manhattan reach leaves each group about 13 um of height, and it took 16 groups, 3.8% of the top's placed cells, so the top counts the reach as Euclidean.
+
+On the frozen build of release 1.3 the worst register lies 16.8 um from its group in the slice (Manhattan) and 16.2 um in the top (Euclidean). The spares are 1.5% of the slice's cells and 1.6% of the top's, and their 46.2 um2 take the slice's starting utilization from 52.52% to 53.24% in the same outline (run ``spares-1``).

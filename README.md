@@ -19,7 +19,7 @@ Release 1.2 is a power and area release on the frozen design. Both levels gain c
 
 What is open or weak, listed in `signoff/pending`: the slice's 2,061 hold-repair cells miss release 1.2's goal of 1,600, since each of the 356 source pins needs about 55 ps of delay at FF and takes two delay cells, and four of the eight SRAM clock pins lie outside the planned 30 to 40 ps lead at SS (19.8 to 40.9 ps), while every SRAM pin meets hold. The slice's sign-off hold is +8.3 ps, just over release 1.2's +8 ps. The source paths keep 9 ps of their 480 ps budget at SS, where the balanced top runs 23.5 ps late. DRC ran on a sample of each die's windows, as sign-off draws them. The locked bench cannot run the gates' assertions in sign-off's mutant check, which simulates without them (design review row 35).
 
-The figures below come from `signoff-4`, recorded in `runs/signoff.csv`, its own checks and `power-2`. Release 1.1's figures come from `signoff-3` and `power-1`.
+The figures below come from `signoff-4`, recorded in `runs/signoff.csv`, its own checks and `power-2`. Release 1.1's figures come from `signoff-3` and `power-1`. Release 1.2 holds no spare cells, so every cell count below is of function cells. The new frozen layout of release 1.3 holds 22 groups of spare cells in each slice (396 cells) and 8 in the top (144), counted apart from the 25,197 and 9,040 function cells (`runs/spares-1.rst`).
 
 | Target | Limit | Release 1.2 frozen | Release 1.2 with the exclude filter | Release 1.1 frozen | Run |
 |---|---|---|---|---|---|
