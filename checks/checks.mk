@@ -12,7 +12,7 @@ OWN_CHECKS := check-scan-slice check-scan-top check-vt check-clock check-flat-ti
               check-channel check-ir check-bump check-floorplan check-spare-links
 BAD_CHECKS := check-scan-bad check-vt-bad check-clock-bad check-flat-timing-bad check-budgets-bad \
               check-channel-bad check-ir-bad check-bump-bad check-handoff-sdc-bad check-floorplan-bad \
-              power-groups-bad power-windows-bad check-spare-links-bad
+              power-groups-bad power-windows-bad check-spare-links-bad check-spare-pins-bad
 
 # ALL CHECKS
 # Every check runs, whatever the ones before it gave, and the summary lists each verdict.

@@ -180,6 +180,8 @@ Spare cells in the flow
 
 The placement and final stages of both levels, and the final stages of both ECO databases, run ``flow/scripts/report_spares.tcl``, which writes ``spares.rpt`` in the stage folder and stops the stage on a miss. It holds every group to the level's settings (``flow/spares.mk`` and the level's ``config.mk``), every spare gate and tie cell to dont_touch with its output open and each input on its group's tie net, each tie net to dont_touch, each spare flop to D on its group's zero net, a clock from ``core_clk`` through buffers alone, and scan enable, scan input and output on nets without dont_touch, and every function register to 20 um of the centre of its nearest group. No spare may lie within 2 um of the die edge or in a macro keep-out. The floorplan check adds the spares' area to the starting utilization and fails a placed layout without spares.
 
+The final stage of each ECO database also compares its spares with the frozen database's (``eco/spare_pins.py``, ``spare_pins.txt`` in the stage folder), and stops on a spare whose master or place changed and on a spare pin on another net, so that the exclude filter ECO is seen to leave every spare as it was.
+
 Bad inputs
 ----------
 
@@ -208,6 +210,8 @@ Make target                         Bad input (``tests/cases/``)                
                                     a spare gate that drives a net, one resized and free of               registers out of reach
                                     dont_touch, a tie net free of dont_touch, a spare flop behind
                                     a clock gate, a spare at the die edge
+``check-spare-pins-bad``            ``spare_pins`` of the frozen slice against its own DEF with           both faults
+                                    one spare NAND2 resized and an inverter input off its tie net
 ``power-windows-bad``               ``power_window_bad.log``: a capture start 78 ns before the run's      the window past the end, and
                                     end, and ``power_window_bad.saif``: a window whose clock toggled      240 toggles of 480
                                     240 times

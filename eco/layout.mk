@@ -99,7 +99,7 @@ $(SLICE_ECO)/route/route.odb: $(SLICE_ECO)/route/inputs.sha256
 # the clock leaves of the new registers and the frozen leaves beside them are compared
 # with the frozen slice.
 $(SLICE_ECO)/final/inputs.sha256: $(SLICE_ECO)/route/route.odb FORCE
-	$(call stamp,$(SLICE_ECO)/route/route.def $(SLICE_CONFIG) $(SPARE_SETTINGS) $(FLOW_SCRIPTS) flow/eco/clock_leaves.tcl,$(TOOL_VERSIONS) $(SLICE_FLOW_VARS))
+	$(call stamp,$(SLICE_ECO)/route/route.def $(SLICE_CONFIG) $(SPARE_SETTINGS) $(FLOW_SCRIPTS) flow/eco/clock_leaves.tcl eco/spare_pins.py,$(TOOL_VERSIONS) $(SLICE_FLOW_VARS))
 
 $(SLICE_ECO)/final/final.odb: $(SLICE_ECO)/final/inputs.sha256
 	rm -rf $(SLICE_ECO_WORK)
@@ -111,6 +111,9 @@ $(SLICE_ECO)/final/final.odb: $(SLICE_ECO)/final/inputs.sha256
 	for view in def gds v spef; do cp $(SLICE_ECO_RESULTS)/6_final.$$view $(@D)/final.$$view; done
 	$(call slice_clock_report,$@,$(@D)/final.spef,$(@D))
 	$(call spare_report,$@,$(SLICE_CONFIG),$(@D))
+	$(PYTHON) eco/spare_pins.py $(SLICE)/final/final.def $(@D)/final.def > $(@D)/spare_pins.txt \
+	  || { cat $(@D)/spare_pins.txt; exit 1; }
+	@tail -1 $(@D)/spare_pins.txt
 	for corner in SS FF; do \
 	  for side in frozen eco; do \
 	    if [ $$side = frozen ]; then odb=$(SLICE)/final/final.odb; spef=$(SLICE)/final/final.spef; \
@@ -211,7 +214,7 @@ $(TOP_ECO)/route/route.odb: $(TOP_ECO)/route/inputs.sha256
 # FINISH
 # The top flow's finish, with the ECO slice's GDS merged, then timing at SS and FF.
 $(TOP_ECO)/final/inputs.sha256: $(TOP_ECO)/route/route.odb FORCE
-	$(call stamp,$(TOP_ECO)/route/route.def $(TOP_CONFIG) flow/tcu_top/layer_rc.tcl flow/scripts/spare_procs.tcl flow/scripts/report_spares.tcl $(SPARE_SETTINGS) $(TOP_ECO_VIEWS)/tcu_slice.gds,$(TOOL_VERSIONS))
+	$(call stamp,$(TOP_ECO)/route/route.def $(TOP_CONFIG) flow/tcu_top/layer_rc.tcl flow/scripts/spare_procs.tcl flow/scripts/report_spares.tcl eco/spare_pins.py $(SPARE_SETTINGS) $(TOP_ECO_VIEWS)/tcu_slice.gds,$(TOOL_VERSIONS))
 
 $(TOP_ECO)/final/final.odb: $(TOP_ECO)/final/inputs.sha256
 	rm -rf $(TOP_ECO_WORK)
@@ -223,6 +226,21 @@ $(TOP_ECO)/final/final.odb: $(TOP_ECO)/final/inputs.sha256
 	for view in def gds v spef; do cp $(TOP_ECO_RESULTS)/6_final.$$view $(@D)/final.$$view; done
 	$(call top_eco_timing,$@,$(@D)/final.spef,$(@D))
 	$(call spare_report,$@,$(TOP_CONFIG),$(@D))
+	$(PYTHON) eco/spare_pins.py $(TOP)/final/final.def $(@D)/final.def > $(@D)/spare_pins.txt \
+	  || { cat $(@D)/spare_pins.txt; exit 1; }
+	@tail -1 $(@D)/spare_pins.txt
+
+# SPARES LEFT AS THEY WERE
+# The comparison of the spares between the frozen and the ECO database must stop a spare
+# gate resized and an inverter's input taken off its tie net.
+.PHONY: check-spare-pins-bad
+check-spare-pins-bad: $(SLICE)/final/final.odb
+	@mkdir -p $(BUILD)/checks/spare_pins_bad
+	@sed -e 's/- spare_g0_nand2_0 NAND2x1_ASAP7_75t_R /- spare_g0_nand2_0 NAND2x2_ASAP7_75t_R /' \
+	  -e 's/ ( spare_g1_inv_0 A ) / /' $(SLICE)/final/final.def > $(BUILD)/checks/spare_pins_bad/eco.def
+	@status=0; $(PYTHON) eco/spare_pins.py $(SLICE)/final/final.def $(BUILD)/checks/spare_pins_bad/eco.def \
+	  > $(BUILD)/checks/spare_pins_bad/spare_pins.txt || status=$$?; \
+	  $(call expect_fail,the spare comparison,$(BUILD)/checks/spare_pins_bad/spare_pins.txt,tests/cases/spare_pins_bad.expect)
 
 # ROOM FOR THE CHANGE
 # The free sites of the frozen slice within 15 um of each source's context port registers,

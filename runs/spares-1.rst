@@ -9,6 +9,7 @@ What was built
 - The slice from its floorplan to the final layout and abstract, and the top from synthesis (on the new slice views) to its final layout, with ``make NUM_CORES=7 tcu_slice-final tcu_top-final``.
 - The exclude filter ECO of both levels, with ``make NUM_CORES=7 tcu_slice-eco tcu_top-eco``, and the ECO configurations derived again with ``make eco-configs``.
 - The equivalence of the placed slice with the RTL (``make equivalence-slice``), which passed with the spares in and needed no declaration.
+- Sign-off's structure, equiv and rtl checks of ``tcu_slice`` and ``tcu_top``, which passed with the spares as the netlist states them, so no configuration declares them.
 - The own checks on both pairs (``check-all`` and ``check-all-eco``) without ``check-ir``, which reads the whole sign-off reports.
 - Sign-off's timing, size, placement and clock groups of ``tcu_slice`` and ``tcu_top`` (``signoff run -j 4 ... --only timing,size,placement,clocks``, in ``build/so-slice-spares`` and ``build/so-top-spares``).
 
@@ -43,7 +44,7 @@ The exclude filter ECO and the spares
 
 The ECO's first attempt stopped on ``register spare_g0_flop_0 is not in the reference``, since the edit held the database's registers to the reference netlist's. The edit now leaves the spare flops out of that set, and a spare flop is never the flop that a new register is stitched ahead of or placed beside. Made again, it touched 411 of the 25,197 function cells against a limit of 755 (3%), with setup at +100.6 ps before any threshold swap. The top ECO added no cell.
 
-The edit took no spare, which was checked three ways. The touched-cell count names no spare and stops the ECO on one. The spare report of both ECO final databases passed, so every spare gate is still dont_touch with its output open and its inputs on the tie nets, and every master is the settings' one. A comparison of the frozen and the ECO final DEFs found every spare's master, place and pin nets unchanged (396 spares and 858 pins in the slice, 144 and 312 in the top). The last comparison was a one-off script and is not part of the flow.
+The edit took no spare, which was checked three ways. The touched-cell count names no spare and stops the ECO on one. The spare report of both ECO final databases passed, so every spare gate is still dont_touch with its output open and its inputs on the tie nets, and every master is the settings' one. A comparison of the frozen and the ECO final DEFs (``eco/spare_pins.py``, now run in the ECO's final stage) found every spare's master, place and pin nets unchanged, 396 spares and 858 pins in the slice and 144 and 312 in the top. Sign-off's frozen check of ``tcu_slice-eco`` passed, and its touched-cell goal read 411 against 755. The run's other goals failed only because the groups that measure them were left out.
 
 Before and after
 ----------------
