@@ -10,6 +10,7 @@ What was built
 - The exclude filter ECO of both levels, with ``make NUM_CORES=7 tcu_slice-eco tcu_top-eco``, and the ECO configurations derived again with ``make eco-configs``.
 - The equivalence of the placed slice with the RTL (``make equivalence-slice``), which passed with the spares in and needed no declaration.
 - Sign-off's structure, equiv and rtl checks of ``tcu_slice`` and ``tcu_top``, which passed with the spares as the netlist states them, so no configuration declares them.
+- Sign-off's power and IR checks of ``tcu_slice`` (``build/so-slice-power``).
 - The own checks on both pairs (``check-all`` and ``check-all-eco``) without ``check-ir``, which reads the whole sign-off reports.
 - Sign-off's timing, size, placement and clock groups of ``tcu_slice`` and ``tcu_top`` (``signoff run -j 4 ... --only timing,size,placement,clocks``, in ``build/so-slice-spares`` and ``build/so-top-spares``).
 
@@ -77,6 +78,8 @@ flat core_clk insertion at SS, skew at SS and FF       431.5, 60.2, 38.1   417.2
 slice port budgets, four contexts                      0 of 36 miss        0 of 36 miss
 source paths before the slice pin, budget 480 ps       471 ps              439.7 ps
 SLVT share of the block                                1.2%                2.2%
+slice sign-off power at the workload (at most 58 mW)   54.4 mW             54.8 mW
+slice static IR drop (1.0% share)                      0.60%               0.42%
 ECO cells touched (limit)                              401 (746)           411 (755)
 ECO setup at SS before any swap                        +109.0 ps           +100.6 ps
 =====================================================  ==================  ==================
@@ -140,4 +143,4 @@ What failed or was not run
 - The slice takes 2,380 hold-repair cells against 2,061 in release 1.2, 1,587 of them on flop data against 1,260, and misses release 1.2's goal of 1,600 by more. The spares moved every placement, and the hold cells went with it. The SRAM clock lead is being worked elsewhere, and this run did not try to recover the count.
 - ``report_clock.tcl`` counts the spares among its ``cells`` and the 22 spare HB1 among its ``delay_cells``. That script belongs to the SRAM clock work and was not changed, so its cell figures include the spares, while ``spares.rpt`` gives them apart.
 - The ECO's touched-cell report counts the top's function cells as 9,044, since it counts the four slice instances, and the spare report 9,040.
-- Not run: the whole sign-off of any configuration (power, IR, DRC, LVS, equivalence, the frozen check of the ECO configurations and the rest), ``check-ir``, the power windows, the hand-off views, the CI run and the early sign-off runs.
+- Not run: the whole sign-off of any configuration, and of its groups DRC, LVS, routing, antenna, crossings, the bench and mutants, and power and IR at the top, ``check-ir`` (which reads whole sign-off reports), the power windows, the hand-off views and the CI run. The early sign-off runs of both placed levels passed.

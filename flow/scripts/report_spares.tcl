@@ -114,7 +114,7 @@ set spare_ties 0
 set own_leaves 0
 dict for {group insts} $groups {
   set found [dict create]
-  set x1 [$die xMax]; set y1 [$die yMax]; set x2 [$die xMin]; set y2 [$die yMin]
+  lassign [list [$die xMax] [$die yMax] [$die xMin] [$die yMin]] x1 y1 x2 y2
   set one [$block findNet spare_g${group}_one]
   set zero [$block findNet spare_g${group}_zero]
   foreach net [list $one $zero] suffix {one zero} {
@@ -129,8 +129,10 @@ dict for {group insts} $groups {
     set name [$inst getName]
     set master_name [[$inst getMaster] getName]
     set box [$inst getBBox]
-    set x1 [expr {min($x1, [$box xMin])}]; set y1 [expr {min($y1, [$box yMin])}]
-    set x2 [expr {max($x2, [$box xMax])}]; set y2 [expr {max($y2, [$box yMax])}]
+    set x1 [expr {min($x1, [$box xMin])}]
+    set y1 [expr {min($y1, [$box yMin])}]
+    set x2 [expr {max($x2, [$box xMax])}]
+    set y2 [expr {max($y2, [$box yMax])}]
     if { [$box xMin] < [$die xMin] + $margin || [$box xMax] > [$die xMax] - $margin \
            || [$box yMin] < [$die yMin] + $margin || [$box yMax] > [$die yMax] - $margin } {
       fail "$name lies within 2 um of the die edge"

@@ -64,8 +64,8 @@ dict for {key heights} $spans {
 
 # GRID
 # Each region takes the fewest points whose reach in SPARE_METRIC, 2 um short of
-# SPARE_REACH for the group's own extent and legalization, covers all of it. A point with no
-# function register within 10 um beyond its reach is dropped, because the later
+# SPARE_REACH for the group's own extent and legalization, covers all of it. A point
+# with no function register within 10 um beyond its reach is dropped, because the later
 # placements move registers only locally.
 set plan_reach [expr {$reach - 2 * $dbu}]
 set registers {}
@@ -119,8 +119,8 @@ foreach region $regions {
 
 # CELLS
 # Each group is packed in rows of about 3 um around its point, ties first.
-set row_height [[lindex [$block getRows] 0] getBBox]
-set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+set row_box [[lindex [$block getRows] 0] getBBox]
+set row_height [expr {[$row_box yMax] - [$row_box yMin]}]
 set packed_width [expr {3 * $dbu}]
 set spare_insts {}
 set tie_nets {}
@@ -158,7 +158,6 @@ foreach point $points {
     }
   }
 
-  set rows_needed 0
   set width 0
   foreach inst $members {
     set width [expr {$width + [[$inst getMaster] getWidth]}]
@@ -182,8 +181,8 @@ foreach point $points {
 global_connect
 
 # LEGALIZATION
-# The legalizer is run for the spares alone: every other cell goes back to its place of
-# the first global placement, which the stitch reads, and the spares are fixed, so that
+# The legalizer is run for the spares alone. Every other cell goes back to its place of
+# the first global placement, which the stitch reads. The spares are then fixed, so that
 # the timing-driven placement works round them and nothing moves them later.
 set others {}
 foreach inst [$block getInsts] {
