@@ -99,11 +99,13 @@ In ``shift`` both clocks run at 10 ns, ``test_mode`` is high and holds the synch
 ==============================  ================  ============================
 Chains                          Frozen            With the exclude filter
 ==============================  ================  ============================
-slice ``core_clk`` (4 a slice)  1,262 to 1,263    see the ECO's run record
-slice ``ring_clk`` (1 a slice)  113               see the ECO's run record
-top ``core_clk`` (20 to 22)     699               699
-top ``ring_clk`` (23)           155               155
+slice ``core_clk`` (4 a slice)  1,273 to 1,274    see the ECO's run record
+slice ``ring_clk`` (1 a slice)  146               see the ECO's run record
+top ``core_clk`` (20 to 22)     704 to 705        704 to 705
+top ``ring_clk`` (23)           188               188
 ==============================  ================  ============================
+
+The ``core_clk`` chains hold the spare flops like any other flop, 44 in each slice and 16 in the top, with their data input tied low, so a spare flop shifts as any chain flop does and captures a zero. The lengths are those of the frozen build with spares (run ``spares-1``).
 
 Power
 -----
