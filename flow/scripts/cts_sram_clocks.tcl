@@ -1,9 +1,9 @@
 # SRAM CLOCKS ON THE REGISTER TREE
 # Each SRAM clock pin is hung on a net of the register tree above the stage 4 flops of
-# its bank, so that it arrives about SRAM_CLOCK_LEAD ahead of them. The macros need 50 ps
-# of hold, which their input flops alone cannot give at the fast corner.
+# its bank, so that at FF it arrives about SRAM_CLOCK_LEAD ahead of them, where the
+# macros' 50 ps of hold binds. The lead at SS, the larger one, stays within
+# SRAM_CLOCK_LEAD_MAX_SS for the slice's skew.
 set block [ord::get_db_block]
-set lead $::env(SRAM_CLOCK_LEAD)
 
 proc driver_of { net } {
   foreach iterm [$net getITerms] {
@@ -20,6 +20,27 @@ proc pin_name { iterm } {
 
 proc rise_arrival { iterm } {
   return [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
+}
+
+# The session holds both corners, and a pin's arrival property is the worse of the two,
+# so the arrival of one corner is read from its arrival report. The latency is taken
+# midway between early and late, as the clock report counts it.
+proc scene_latency { iterm scene } {
+  sta::redirect_string_begin
+  report_arrival -scene $scene -digits 3 [get_pins [pin_name $iterm]]
+  set text [sta::redirect_string_end]
+  if { ![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late] } {
+    utl::error FLW 809 "no rising core_clk arrival at [pin_name $iterm] in scene $scene"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc scene_lead { flops clock_pin scene } {
+  set sum 0.0
+  foreach flop $flops {
+    set sum [expr {$sum + [scene_latency [$flop findITerm CLK] $scene]}]
+  }
+  return [expr {$sum / [llength $flops] - [scene_latency $clock_pin $scene]}]
 }
 
 # Flops that drive the macro's inputs, through buffers, inverters and delay cells.
@@ -79,14 +100,6 @@ proc tree_nets { flops } {
   return $nets
 }
 
-proc mean_arrival { flops } {
-  set sum 0.0
-  foreach flop $flops {
-    set sum [expr {$sum + [rise_arrival [$flop findITerm CLK]]}]
-  }
-  return [expr {$sum / [llength $flops]}]
-}
-
 proc register_spread { clock_pins } {
   set earliest 1e9
   set latest -1e9
@@ -98,20 +111,19 @@ proc register_spread { clock_pins } {
   return [expr {$latest - $earliest}]
 }
 
-estimate_parasitics -placement
-set register_clock_pins [all_registers -clock core_clk -clock_pins]
-utl::info FLW 805 [format "register spread %.1f ps before the macros join" [register_spread $register_clock_pins]]
-
 # The macro clock pin is a heavy load (25 fF), so it gets a buffer of its own beside it
 # unless it can sit on a tree net directly. Every net above the leaves of its input
-# flops is tried, with each buffer size, and the choice that comes nearest the lead,
-# less four times what it widens the spread of the registers, is kept. With the clock
-# gates, four macros share the net ahead of the summary banks' gates, and at twice the
-# widening they took the register spread from 16.3 to 31.4 ps and the slice's skew over
-# all sinks to 60.2 ps after extraction. At four times it was 28.2 and 44.5 ps.
-set index 0
-foreach entry $::sram_clock_pins {
-  lassign $entry name clock_name
+# flops is tried, with each buffer size, and the choice that comes nearest the lead at
+# FF, less four times what it widens the spread of the registers at SS, is kept. A lead
+# outside the band costs ten times its excess. With the clock gates, four macros share
+# the net ahead of the summary banks' gates, and at twice the widening they took the
+# register spread from 16.3 to 31.4 ps and the slice's skew over all sinks to 60.2 ps
+# after extraction. At four times it was 28.2 and 44.5 ps.
+proc hang_sram_clock { index name } {
+  set block [ord::get_db_block]
+  set lead $::env(SRAM_CLOCK_LEAD)
+  set lead_min_ff $::env(SRAM_CLOCK_LEAD_MIN_FF)
+  set lead_max_ss $::env(SRAM_CLOCK_LEAD_MAX_SS)
   set inst [$block findInst $name]
   set clock_pin [$inst findITerm clk]
   set flops [input_flops $inst]
@@ -122,7 +134,7 @@ foreach entry $::sram_clock_pins {
   foreach flop $flops {
     lappend leaves [[$flop findITerm CLK] getNet]
   }
-  set spread_before [register_spread $register_clock_pins]
+  set spread_before [register_spread $::register_clock_pins]
 
   lassign [$clock_pin getAvgXY] found pin_x pin_y
   set buffer_net [odb::dbNet_create $block sram_clock_$index]
@@ -149,11 +161,13 @@ foreach entry $::sram_clock_pins {
         [$buffer findITerm A] connect $net
         $clock_pin connect $buffer_net
       }
-      set offset [expr {[mean_arrival $flops] - [rise_arrival $clock_pin]}]
-      set widening [expr {max(0.0, [register_spread $register_clock_pins] - $spread_before)}]
-      set score [expr {abs($offset - $lead) + 4 * $widening}]
+      set lead_fast [scene_lead $flops $clock_pin fast]
+      set lead_slow [scene_lead $flops $clock_pin slow]
+      set widening [expr {max(0.0, [register_spread $::register_clock_pins] - $spread_before)}]
+      set score [expr {abs($lead_fast - $lead) + 4 * $widening + 10 * max(0.0, $lead_slow - $lead_max_ss) \
+        + 10 * max(0.0, $lead_min_ff - $lead_fast)}]
       if { $score < $best_score } {
-        set best [list $net $way $offset $widening]
+        set best [list $net $way $lead_fast $lead_slow $widening]
         set best_score $score
       }
       $clock_pin disconnect
@@ -163,7 +177,7 @@ foreach entry $::sram_clock_pins {
     }
   }
 
-  lassign $best net way offset widening
+  lassign $best net way lead_fast lead_slow widening
   if { $way == "direct" } {
     $clock_pin connect $net
     odb::dbNet_destroy $buffer_net
@@ -177,12 +191,36 @@ foreach entry $::sram_clock_pins {
     $clock_pin connect $buffer_net
     set_dont_touch [get_cells [$buffer getName]]
     set through " through $way"
-    incr index
   }
-  utl::info FLW 804 [format "%s on %s%s, %.1f ps ahead of its %d input flops, register spread +%.1f ps" \
-    $name [$net getName] $through $offset [llength $flops] $widening]
+  utl::info FLW 804 [format "%s on %s%s, %.1f ps at FF and %.1f ps at SS ahead of its %d input flops, register spread +%.1f ps" \
+    $name [$net getName] $through $lead_fast $lead_slow [llength $flops] $widening]
 }
-utl::info FLW 806 [format "register spread %.1f ps with the macros" [register_spread $register_clock_pins]]
+
+# The macro leaves its net again, and its own buffer goes.
+proc unhang_sram_clock { index name } {
+  set block [ord::get_db_block]
+  set clock_pin [[$block findInst $name] findITerm clk]
+  $clock_pin disconnect
+  set buffer [$block findInst sram_clock_buffer_$index]
+  if { $buffer != "NULL" } {
+    unset_dont_touch [get_cells [$buffer getName]]
+    odb::dbInst_destroy $buffer
+  }
+  set buffer_net [$block findNet sram_clock_$index]
+  if { $buffer_net != "NULL" } {
+    odb::dbNet_destroy $buffer_net
+  }
+}
+
+estimate_parasitics -placement
+set ::register_clock_pins [all_registers -clock core_clk -clock_pins]
+utl::info FLW 805 [format "register spread %.1f ps before the macros join" [register_spread $::register_clock_pins]]
+set index 0
+foreach entry $::sram_clock_pins {
+  hang_sram_clock $index [lindex $entry 0]
+  incr index
+}
+utl::info FLW 806 [format "register spread %.1f ps with the macros" [register_spread $::register_clock_pins]]
 global_connect
 
 # CONSTRAINTS AFTER THE TREE
@@ -217,8 +255,21 @@ set_dont_touch [get_nets $tree_nets]
 utl::info FLW 808 "[llength $tree_nets] clock nets kept through repair"
 
 # REPAIR
+# Setup repair resizes and swaps the flops, and in a first trial it took one bank's lead
+# at FF from 23.7 to 18.6 ps. The macros are therefore hung again before hold is repaired.
 source [file dirname [info script]]/delay_cells.tcl
 repair_timing_helper -setup
+estimate_parasitics -placement
+unset_dont_touch [get_nets $tree_nets]
+set index 0
+foreach entry $::sram_clock_pins {
+  unhang_sram_clock $index [lindex $entry 0]
+  hang_sram_clock $index [lindex $entry 0]
+  incr index
+}
+set_dont_touch [get_nets $tree_nets]
+global_connect
+estimate_parasitics -placement
 with_delay_cells { repair_timing_helper -hold }
 detailed_placement
 check_placement
@@ -229,6 +280,6 @@ estimate_parasitics -placement
 # constraints are read once more, so that the saved SDC counts from the repaired tree.
 read_sdc $::env(SLICE_FLOW_SDC)
 set_propagated_clock [all_clocks]
-utl::info FLW 807 [format "register spread %.1f ps after repair" [register_spread $register_clock_pins]]
+utl::info FLW 807 [format "register spread %.1f ps after repair" [register_spread $::register_clock_pins]]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

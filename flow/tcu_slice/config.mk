@@ -57,11 +57,17 @@ export HOLD_SLACK_MARGIN    = 10
 # the constraints again once the tree stands. The SRAM clock pins leave the net before the
 # tree is built and join it again afterwards, ahead of their stage 4 flops. The tree's
 # LVT buffers and its skew bound are given with CTS_ARGS on the command line.
+# The lead's band is at least 24 ps at FF (TAMPERE-TCU timing plan, section Clocks). The
+# tree aims 2 ps above it, and holds the lead at SS to 41 ps, because the routed tree
+# adds up to 6 ps at SS and the slice's skew leaves a bank 44 to 52 ps.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL          = $(TCU_SCRIPTS)/cts_detach_srams.tcl
 export POST_CTS_TCL         = $(TCU_SCRIPTS)/cts_sram_clocks.tcl
-export SRAM_CLOCK_LEAD      = 35
-export SRAM_CLOCK_BUFFERS   = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export SRAM_CLOCK_LEAD      = 26
+export SRAM_CLOCK_LEAD_MIN_FF = 24
+export SRAM_CLOCK_LEAD_MAX_SS = 41
+export SRAM_CLOCK_BUFFERS   = BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+                              BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 
 # GLOBAL ROUTE
 # The repair at this step runs in POST_GLOBAL_ROUTE_TCL, which keeps the delay cells to hold
