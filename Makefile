@@ -62,7 +62,7 @@ SLICE_FLOW_VARS = DESIGN_CONFIG=$(abspath $(SLICE_CONFIG)) WORK_HOME=$(abspath $
 SLICE_FLOW = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile $(SLICE_FLOW_VARS)
 
 # The register sinks are held within 20 ps, so that the SRAM clock pins can lead the
-# stage 4 flops by 30 to 40 ps inside the slice's 60 ps of skew.
+# stage 4 flops by at least 24 ps at FF inside the slice's 60 ps of skew at SS.
 SLICE_TREE_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 SLICE_TREE_SKEW    := 20
 SLICE_TREE_ROOT    := BUFx12f_ASAP7_75t_L
@@ -194,11 +194,16 @@ $(SLICE)/final/final.odb: $(SLICE)/final/inputs.sha256
 
 # TIMING AND CLOCK REPORTS
 # Each corner is timed in a session of its own, as at sign-off, with the flow
-# constraints read on the built tree.
+# constraints read on the built tree. The SRAM clock lead's band is the tree step's own
+# FF limit and the slice's 60 ps of skew at SS.
+SRAM_LEAD_MIN_FF := $(shell sed -n 's/^export SRAM_CLOCK_LEAD_MIN_FF *= *//p' $(SLICE_CONFIG))
+SLICE_SKEW_LIMIT := 60
+LEAD_BAND         = SRAM_CLOCK_LEAD_MIN_FF=$(SRAM_LEAD_MIN_FF) SLICE_SKEW_LIMIT=$(SLICE_SKEW_LIMIT)
+
 # $(call slice_clock_report,ODB,PARASITICS,OUT_DIR)
 define slice_clock_report
 	for corner in SS FF; do \
-	  CORNER=$$corner IN_ODB=$(1) SDC=$(SLICE_SDC) PARASITICS=$(2) OUT_DIR=$(3) \
+	  CORNER=$$corner IN_ODB=$(1) SDC=$(SLICE_SDC) PARASITICS=$(2) OUT_DIR=$(3) $(LEAD_BAND) \
 	    $(call pnr_script,flow/scripts/report_clock.tcl) > $(3)/report_$$corner.log 2>&1 \
 	    || { tail -20 $(3)/report_$$corner.log; exit 1; }; \
 	done

@@ -5,12 +5,13 @@ CHECK_STAGES := final route grt cts place
 
 .PHONY: check-all check-bad check-scan-slice check-scan-top check-vt check-clock check-flat-timing \
         check-budgets check-channel check-ir check-bump check-scan-bad check-vt-bad check-clock-bad \
+        check-lead check-lead-bad \
         check-flat-timing-bad check-budgets-bad check-channel-bad check-ir-bad check-bump-bad \
         check-handoff-sdc-bad
 
-OWN_CHECKS := check-scan-slice check-scan-top check-vt check-clock check-flat-timing check-budgets \
+OWN_CHECKS := check-scan-slice check-scan-top check-vt check-clock check-lead check-flat-timing check-budgets \
               check-channel check-ir check-bump check-floorplan
-BAD_CHECKS := check-scan-bad check-vt-bad check-clock-bad check-flat-timing-bad check-budgets-bad \
+BAD_CHECKS := check-scan-bad check-vt-bad check-clock-bad check-lead-bad check-flat-timing-bad check-budgets-bad \
               check-channel-bad check-ir-bad check-bump-bad check-handoff-sdc-bad check-floorplan-bad \
               power-groups-bad power-windows-bad
 
@@ -145,6 +146,30 @@ check-vt-bad:
 	@status=0; $(PYTHON) checks/vt_share.py --slice tests/cases/check_vt_bad.def --top tests/cases/check_vt_bad.def \
 	  > $(CHECKS)/bad/vt.log 2>&1 || status=$$?; \
 	  $(call expect_fail,the SLVT check,$(CHECKS)/bad/vt.log,tests/cases/check_vt_bad.expect)
+
+# SRAM CLOCK LEAD
+# Each bank's lead on the slice's final layout, with its extraction, against the band at
+# FF and at SS (TAMPERE-TCU timing plan, section Clocks).
+# $(call lead_check,ODB,PARASITICS,OUT_DIR,EDITS)
+lead_check = mkdir -p $(3); status=0; for corner in SS FF; do \
+    CORNER=$$corner IN_ODB=$(1) SDC=$(SLICE_SDC) PARASITICS=$(2) OUT_DIR=$(3) LEAD_CHECK=1 $(LEAD_BAND) \
+      $(if $(4),CLOCK_EDITS=$(4)) $(call pnr_script,flow/scripts/report_clock.tcl) > $(3)/report_$$corner.log 2>&1 \
+      || status=1; \
+    grep -h " sram " $(3)/clock_$$corner.rpt 2>/dev/null || tail -5 $(3)/report_$$corner.log; \
+    grep -h "hold-repair cells" $(3)/clock_$$corner.rpt 2>/dev/null || status=1; \
+  done
+
+check-lead: $(CHECK_SLICE)/final/final.odb
+	@echo "$(CHECK_SLICE_NAME) at final, extracted"
+	@$(call lead_check,$(CHECK_SLICE)/final/final.odb,$(CHECK_SLICE)/final/final.spef,$(CHECKS)/lead); exit $$status
+
+# One macro's clock pin moves onto a leaf of its own input flops, and another onto the
+# root buffer's net. The bad case runs on the clock tree stage, which CI builds.
+check-lead-bad: $(SLICE)/cts/cts.odb
+	@mkdir -p $(CHECKS)/bad
+	@status=0; ( $(call lead_check,$(SLICE)/cts/cts.odb,placement,$(CHECKS)/bad/lead,tests/cases/check_lead_bad.tcl); \
+	  exit $$status ) > $(CHECKS)/bad/lead.log 2>&1 || status=$$?; \
+	  $(call expect_fail,the SRAM clock lead check,$(CHECKS)/bad/lead.log,tests/cases/check_lead_bad.expect)
 
 # FLAT TIMING
 # Each mode and corner is timed in a session of its own. The top's constraints drive the

@@ -5,6 +5,10 @@ set ::liberty_macros srams
 source [file dirname [info script]]/read_libraries.tcl
 read_db $::env(IN_ODB)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+if { [info exists ::env(CLOCK_EDITS)] } {
+  set block [ord::get_db_block]
+  source $::env(CLOCK_EDITS)
+}
 
 # PARASITICS
 # They come before the constraints, whose port delays count from the mean register
@@ -58,6 +62,9 @@ proc driver_of { net } {
   return ""
 }
 
+set lead_min_ff $::env(SRAM_CLOCK_LEAD_MIN_FF)
+set skew_limit $::env(SLICE_SKEW_LIMIT)
+set lead_misses 0
 set report [open $out/clock_$corner.rpt w]
 foreach clock {core_clk ring_clk} {
   set flops {}
@@ -84,7 +91,12 @@ foreach clock {core_clk ring_clk} {
   set sinks_earliest $earliest
 
   # SRAMs and their input flops
+  # The lead is the mean latency of a bank's input flops less its macro's. Its band is
+  # set at FF, where the macro's hold binds, and at SS, where the macro is the earliest
+  # sink, the lead plus the latest register's distance after the bank's mean must stay
+  # within the slice's skew.
   if { $clock == "core_clk" } {
+    set banks {}
     foreach inst [$block getInsts] {
       if { ![[$inst getMaster] isBlock] } {
         continue
@@ -122,16 +134,45 @@ foreach clock {core_clk ring_clk} {
         set sum [expr {$sum + [latency [get_pins $name/CLK]]}]
         incr count
       }
+      if { $count == 0 } {
+        puts $report "$corner sram [$inst getName] MISS no input flops found"
+        incr lead_misses
+        continue
+      }
       set worst_hold 1e9
+      set worst_setup 1e9
       foreach pin [get_pins "[$inst getName]/*" -filter "direction==input"] {
         set slack [get_property $pin slack_min]
         if { $slack != "" && $slack != "INF" && abs($slack) < 1e20 } {
           set worst_hold [expr {min($worst_hold, $slack)}]
         }
+        set slack [get_property $pin slack_max]
+        if { $slack != "" && $slack != "INF" && abs($slack) < 1e20 } {
+          set worst_setup [expr {min($worst_setup, $slack)}]
+        }
       }
-      puts $report [format "%s sram %-40s latency %6.1f input flops %4d mean %6.1f lead %5.1f worst input hold %6.1f" \
-        $corner [$inst getName] $sram_time $count [expr {$count ? $sum / $count : 0}] \
-        [expr {$count ? $sum / $count - $sram_time : 0}] $worst_hold]
+      lappend banks [list [$inst getName] $sram_time $count [expr {$sum / $count}] $worst_hold $worst_setup]
+    }
+    if { [llength $banks] != 8 } {
+      puts $report "$corner sram MISS [llength $banks] banks found, 8 expected"
+      incr lead_misses
+    }
+    foreach bank $banks {
+      lassign $bank name sram_time count mean worst_hold worst_setup
+      set bank_lead [expr {$mean - $sram_time}]
+      if { $corner == "FF" } {
+        set limit [format "min %.1f" $lead_min_ff]
+        set pass [expr {$bank_lead >= $lead_min_ff}]
+      } else {
+        set lead_max [expr {$skew_limit - ($latest - $mean)}]
+        set limit [format "max %.1f" $lead_max]
+        set pass [expr {$bank_lead <= $lead_max}]
+      }
+      if { !$pass } {
+        incr lead_misses
+      }
+      puts $report [format "%s sram %s %-40s latency %6.1f input flops %4d mean %6.1f lead %5.1f %s worst input hold %6.1f setup %6.1f" \
+        $corner [expr {$pass ? "pass" : "MISS"}] $name $sram_time $count $mean $bank_lead $limit $worst_hold $worst_setup]
     }
   }
   puts $report [format "%s %s registers %d latency min %.1f mean %.1f max %.1f skew %.1f" $corner $clock \
@@ -262,4 +303,19 @@ foreach inst [$block getInsts] {
 dict for {key count} $counts {
   puts $report "$corner $key $count"
 }
+puts $report [format "%s hold-repair cells %d, at macro inputs %d" $corner \
+  [expr {[dict exists $counts hold_buffers] ? [dict get $counts hold_buffers] : 0}] \
+  [expr {[dict exists $counts hold_buffers_to_sram_input] ? [dict get $counts hold_buffers_to_sram_input] : 0}]]
+if { $corner == "FF" } {
+  set band [format "at least %.1f ps" $lead_min_ff]
+} else {
+  set band [format "at most %.0f ps less the latest register's distance after the bank's mean" $skew_limit]
+}
+puts $report "$corner sram lead [expr {$lead_misses ? "MISS" : "pass"}] $lead_misses banks outside the band, $band"
 close $report
+
+# Where LEAD_CHECK is set, a bank outside the band fails the report.
+if { [info exists ::env(LEAD_CHECK)] && $lead_misses } {
+  puts "MISS $lead_misses SRAM banks outside the lead band at $corner"
+  exit 1
+}
