@@ -28,6 +28,7 @@ scan shift                ``check-scan-slice``,                level netlists, k
                           ``check-scan-top``                   SRAM pin models
 SLVT share                ``check-vt``                         DEF of each level                        25% of cells
 clock insertion and skew  ``check-clock``                      flat netlist and parasitics              595 ps, 100 ps
+SRAM clock lead           ``check-lead``                       final slice and its extraction           the lead's band
 flat timing               ``check-flat-timing``                flat netlist and parasitics              no negative slack
 slice port budgets        ``check-budgets``                    flat netlist, slice sign-off budgets     the budget window
 stacked-slice channel     ``check-channel``                    top DEF, cell and slice LEF              10 um, no cells
@@ -62,6 +63,13 @@ Clock insertion and skew
 - The constraints of both levels set no clock-path slew limit, so no clock-path slew is measured. If a ``set_max_transition -clock_path`` appears in them, the check fails until it measures that limit.
 
 Before both levels have a clock tree the check fails, because insertion and skew can't be measured on ideal clocks.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+``check-lead`` runs the slice's clock report (``flow/scripts/report_clock.tcl``) on the final slice with its extraction, at SS and at FF in a session each. A bank's lead is the mean latency of its macro's input flops, traced back from the macro's inputs through buffers, inverters and delay cells, less the macro's latency, both midway between early and late. At FF it must be at least the band's lower end (24 ps, TAMPERE-TCU timing plan, section Clocks). At SS it must be at most 60 ps less the distance by which the latest register follows the bank's mean, so that the macro keeps the slice's skew. A bank outside the band fails, and so do a missing bank and a macro without input flops. Each line gives the bank's latency, lead, limit, and the worst hold and setup at its macro's inputs, and the report ends with the hold-repair cells of the slice and those at macro inputs. On the ECO pair the check reads the ECO slice.
+
+The flow writes the same report at the tree, the global route and the final stage, without failing, so that a lead can be judged before routing.
 
 Flat timing
 ~~~~~~~~~~~
@@ -182,6 +190,9 @@ Make target                         Bad input (``tests/cases/``)                
 ``check-vt-bad``                    ``check_vt_bad.def``: 3 SLVT cells of 8                                37.5% SLVT at each level
 ``check-clock-bad``                 ``check_flat_bad_*``: a slice clock branch of twelve delay cells       insertion and skew of ``core_clk``
                                     ``check_flat_bad_*``: a clock gate on a 0.2 pF net                     the gate's output slew
+``check-lead-bad``                  ``check_lead_bad.tcl`` on the slice's tree stage: bank 1's detailed   FF lead of bank 1's detailed macro,
+                                    macro moved onto a leaf of its own input flops, and bank 2's summary  SS lead of bank 2's summary macro
+                                    macro onto the root buffer's net
 ``check-flat-timing-bad``           ``check_flat_bad_*``: a top path of twenty delay cells into a slice    setup and hold in ``func`` at SS
 ``check-budgets-bad``               ``check_flat_bad_*``: the same path at ``src_valid``                   ``src_*`` budget of every slice
 ``check-channel-bad``               ``check_channel_bad.def``: a 12.6 um channel and a cell in the other   both stacks

@@ -316,7 +316,7 @@ The split of the insertion and the skew between the levels, and the SRAM clock o
 - Flops and clock buffers are LVT, except the stage 4 flops that drive the SRAM pins, which are RVT for their longer clock to output at FF.
 - The top's flops are balanced to the slices' mean over SS and FF together, since the slices' gated trees scale otherwise between the corners than the top's.
 
-The macros need 50 ps of hold at all corners. A stage 4 flop beside the pins gives about 42 ps of clock to output at FF after derate, against 50 ps plus 8 ps of hold uncertainty. Each of the 848 SRAM input pins of a slice would miss by about 16 ps, which would take 1,700 to 4,200 hold buffers. The SRAM clock pins therefore arrive 30 to 40 ps ahead of the stage 4 flops of their bank, which turns the miss into 14 to 24 ps of slack (estimate, typical-only SRAM model). To keep the slice within its 60 ps, the register sinks stay within 40 ps and the stage 4 flops of each bank sit at the late end of that band. Hold at FF after the clock tree, with the count of hold buffers, is recorded in the runs.
+The macros need 50 ps of hold at all corners. A stage 4 flop beside the pins gives about 42 ps of clock to output at FF after derate, against 50 ps plus 8 ps of hold uncertainty. Each of the 848 SRAM input pins of a slice would miss by about 16 ps, which would take 1,700 to 4,200 hold buffers. The SRAM clock pins therefore arrive ahead of the stage 4 flops of their bank, at least 24 ps at FF, where the hold binds, and at SS no more than the slice's 60 ps of skew allows (estimate, typical-only SRAM model). The band is derived in TAMPERE-TCU timing plan, section Clocks. Hold at FF after the clock tree, with the count of hold buffers, is recorded in the runs.
 
 Clock gates
 -----------

@@ -34,7 +34,28 @@ skew                                         90 ps     10 ps under 100 ps
 - Registers at either end of a boundary path stay within 30 ps of their own level's mean arrival, which is inside the spread that sign-off allows for port registers. The port budgets below rely on it.
 - ``ring_clk`` has the same limits and small trees. The ``shift`` mode uses the functional trees at 10 ns.
 
-The macros need 50 ps of hold. A stage 4 scan flop beside the SRAM pins gives about 42 ps of clock to output at FF after derate (OpenSTA on the kit's FF Liberty, LVT, 6 fF load, 25 ps clock slew), against 50 ps plus 8 ps of uncertainty. The SRAM clock pins therefore join the register tree 30 to 40 ps ahead of the stage 4 flops of their bank, which turns a miss of about 16 ps into 14 to 24 ps of slack. This costs 30 to 40 ps of setup on the short paths from stage 4 into the SRAM, and the SRAM read paths gain as much. The register sinks stay within a 40 ps band with the stage 4 flops at its late end, so that the SRAM clock pins fall inside the slice's 60 ps.
+The macros need 50 ps of hold at every corner, which binds at FF. The SRAM clock pins therefore join the register tree ahead of the stage 4 flops of their bank, and the lead, the mean latency of a bank's input flops less its macro's, is set at FF. A macro input's hold slack at FF is the lead, plus the clock to output of its stage 4 flop and the inverter ahead of the pin, less the macro's hold and the uncertainty, less the derate on the clock branches that the flop and the macro do not share, and less the distance by which the input flop lies ahead of its bank's mean. The figures below are those of the frozen slice of release 1.2 at FF after extraction, on the pins that carry no hold cell (run ``lead-1``).
+
+=========================================================  ================
+Term of a macro input's hold slack at FF                   Release 1.2
+=========================================================  ================
+RVT ``SDFHx1`` clock to QN and ``INVx1`` into the pin      55.7 to 66 ps
+macro hold                                                 50 ps
+hold uncertainty                                           8 ps
+5% derate on the unshared branches, after CRPR             2.5 to 13.1 ps
+input flop ahead of its bank's mean                        up to 3 ps
+=========================================================  ================
+
+The stage 4 flops drive the pins through an inverter, because the scan flop has only QN, and the inverter into the macro's 6 fF gives 18 to 20 ps on top of the flop's 38 ps. The plan's 42 ps was that of an LVT flop without it. With the worst of every term at once, +8 ps would take 26 ps of lead, but the terms do not meet on one pin. On the first trial's tree with its hold cells taken out, the worst input of each bank needed 17.6 to 23.3 ps of lead at FF for +8 ps. The band's lower end is therefore 24 ps at FF.
+
+At SS the macro is the slice's earliest sink. Its lead plus the distance by which the latest register follows the bank's mean must stay within the slice's 60 ps of skew. In release 1.2 that distance was 8.1 to 18.8 ps at SS, which leaves a bank 41.2 to 51.9 ps, and the band's upper end is this limit, taken for each bank on the layout at hand. The lead costs the short paths from stage 4 into the macros as much setup, and the macros' read paths gain it. Those paths keep several hundred picoseconds at SS, so the macros' setup does not bind.
+
+The lead is a difference of tree delays, and it shrinks from SS to FF by a factor of 1.45 to 1.75, the more the larger the share of cells in it (release 1.2 and the candidates of the tree step). 24 ps at FF is therefore 35 to 42 ps at SS, which fits inside the skew limit. The band of 30 to 40 ps at SS that releases 1.1 and 1.2 used gave 11.8 to 26.0 ps at FF, and the macro inputs took 571 hold cells.
+
+- The tree step times each place where a macro can join, on a tree net above its input flops, directly or through one of six LVT buffers, at both corners, and keeps the one nearest 26 ps at FF, with at most 41 ps at SS. The routed tree adds up to 6 ps at SS.
+- Setup repair moves the flops' arrivals, so the macros are hung again after it, before hold is repaired.
+- The flow's hold repair also pads ends that already meet its 10 ps margin. With the hold cells of the first trial's tree taken out, it put a cell on 309 macro inputs whose slack lay between 10 and 20 ps. The 2 ps that the tree aims above the band keep most inputs out of that range.
+- The register sinks stay within a 20 ps band, which leaves the macros their place inside the slice's 60 ps.
 
 Modes
 -----
