@@ -176,11 +176,14 @@ proc ::scan::stripe_chains { insts count band } {
 }
 
 # STITCH
-# A chain must not end on a synchronizer's first stage, so the last flop that is none
-# moves to the end.
-proc ::scan::end_off_first_stage { chain first_stages } {
+# A chain must not end on a synchronizer's first stage, nor on a spare flop, so the last
+# flop that is neither moves to the end. A spare flop stands at its group's grid point, not
+# along the chain, and where it ended the top's chain 21 beside the foot, the link to
+# scan_out kept only 2 ps of hold at FF in flat timing.
+proc ::scan::end_on_plain_flop { chain first_stages } {
   set tail [expr {[llength $chain] - 1}]
-  while { $tail > 0 && [dict exists $first_stages [[lindex $chain $tail] getName]] } {
+  while { $tail > 0 && ([dict exists $first_stages [[lindex $chain $tail] getName]]
+                        || [string match spare_* [[lindex $chain $tail] getName]]) } {
     incr tail -1
   }
   if { $tail != [llength $chain] - 1 } {

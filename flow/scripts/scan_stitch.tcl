@@ -40,7 +40,7 @@ for { set k 0 } { $k < 5 } { incr k } {
   if { [llength $chain] < 2 } {
     utl::error FLW 724 "chain $k has [llength $chain] flops"
   }
-  set chain [::scan::end_off_first_stage $chain $first_stages]
+  set chain [::scan::end_on_plain_flop $chain $first_stages]
   set previous [::scan::thread $block [port_net $block scan_in\[$k\]] $chain]
   ::scan::take_port [port_net $block scan_out\[$k\]] $previous
   utl::info FLW 725 "chain $k: [llength $chain] flops, [[lindex $chain 0] getName] to [[lindex $chain end] getName]"

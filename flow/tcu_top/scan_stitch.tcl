@@ -68,7 +68,7 @@ foreach chain $chains port $chain_ports {
     utl::error FLW 844 "chain $port has [llength $chain] flops"
   }
 
-  set chain [::scan::end_off_first_stage $chain $first_stages]
+  set chain [::scan::end_on_plain_flop $chain $first_stages]
   set previous [::scan::thread $block [$block findBTerm scan_in\[$port\]] $chain]
   ::scan::take_port [$block findBTerm scan_out\[$port\]] $previous
   utl::info FLW 845 "chain $port: [llength $chain] flops, [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
