@@ -13,22 +13,34 @@ eco-sources: $(ECO)/sources.done
 $(ECO)/inputs.sha256: FORCE
 	$(call stamp,$(ECO_FROZEN) $(ECO_PATCH) eco/eco.mk,$(ECO_SRC))
 
-# A hunk may move to other lines, but it must apply without fuzz.
+# $(call patch_sources,PATCHES,SOURCES,LOG) copies the frozen sources to SOURCES and applies
+# the patches in order. A hunk may move to other lines, but it must apply without fuzz.
+define patch_sources
+	rm -rf $(2) $(3)
+	mkdir -p $(2)
+	cp -r rtl tb doc $(2)/
+	for file in $(1); do \
+	  echo "$$file:" >> $(3); \
+	  patch -d $(2) -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch -i $(CURDIR)/$$file >> $(3) 2>&1 \
+	    || { cat $(3); echo "$$file does not apply to the frozen sources"; exit 1; }; \
+	done
+	@if find $(2) -name '*.rej' | grep -q .; then cat $(3); echo "$(1) left rejects"; exit 1; fi
+	@cat $(3)
+endef
+
 $(ECO)/sources.done: $(ECO)/inputs.sha256
-	rm -rf $(ECO_SRC) $@
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb doc $(ECO_SRC)/
-	patch -d $(ECO_SRC) -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch -i $(abspath $(ECO_PATCH)) \
-	  > $(ECO)/patch.log 2>&1 || { cat $(ECO)/patch.log; echo "$(ECO_PATCH) does not apply to the frozen sources"; exit 1; }
-	@if find $(ECO_SRC) -name '*.rej' | grep -q .; then cat $(ECO)/patch.log; echo "$(ECO_PATCH) left rejects"; exit 1; fi
-	@cat $(ECO)/patch.log
+	rm -f $@
+	$(call patch_sources,$(ECO_PATCH),$(ECO_SRC),$(ECO)/patch.log)
 	touch $@
 
+# $(call source_checks,NAME,OUT_DIR) runs the sign-off checks that need only the sources
+source_checks = signoff run -j $(NUM_CORES) signoff/$(1).toml --only lock,design,bench,coverage,mutants --out $(2)
+
 eco-bench-slice: $(ECO)/sources.done
-	signoff run -j $(NUM_CORES) signoff/tcu_slice-eco.toml --only lock,design,bench,coverage,mutants --out $(ECO)/ci/tcu_slice
+	$(call source_checks,tcu_slice-eco,$(ECO)/ci/tcu_slice)
 
 eco-bench-top: $(ECO)/sources.done
-	signoff run -j $(NUM_CORES) signoff/tcu_top-eco.toml --only lock,design,bench,coverage,mutants --out $(ECO)/ci/tcu_top
+	$(call source_checks,tcu_top-eco,$(ECO)/ci/tcu_top)
 
 # The ECO's design and sign-off files follow the frozen ones, and the slice's [frozen]
 # exceptions and touched-cell goal follow its frozen final database.

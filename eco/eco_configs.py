@@ -1,33 +1,16 @@
 import glob
-import json
 import math
 import os
 import re
 import sys
 
+from config_files import design, signoff
+
 SOURCES = "build/eco/src/"
-RUNS = 12                                  # the most that a bench may have
 TESTS = "exclude,exclude_pending"
 BUILD = sys.argv[1] if len(sys.argv) > 1 else "build"
 TOUCH_SHARE = float(sys.argv[2]) if len(sys.argv) > 2 else 0.03
 LEF_FILES = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef/*.lef")
-
-
-def design(name):
-    with open(f"designs/{name}.json") as frozen:
-        data = json.load(frozen)
-    data["files"] = [SOURCES + path for path in data["files"]]
-    data["bench"]["files"] = [SOURCES + path for path in data["bench"]["files"]]
-    runs = data["bench"]["plusargs"]
-    # With every run taken, the exclude tests join the list of tests of the last one.
-    if len(runs) < RUNS:
-        runs.append(f"+test={TESTS} +seed=1")
-    else:
-        runs[-1] = re.sub(r"\+test=(\S+)", rf"+test=\1,{TESTS}", runs[-1], count=1)
-    data["spec"] = SOURCES + data["spec"]
-    data["model"] = SOURCES + data["model"]
-    with open(f"designs/{name}-eco.json", "w") as copy:
-        copy.write(json.dumps(data, indent=2) + "\n")
 
 
 # CELL LIBRARY
@@ -185,26 +168,10 @@ max = {limit}
 """
 
 
-def signoff(name, table):
-    with open(f"signoff/{name}.toml") as frozen:
-        text = frozen.read()
-    head = f'include = "signoff/{name}.limits.toml"\ndesign = "designs/{name}.json"\n'
-    if not text.startswith(head):
-        sys.exit(f"signoff/{name}.toml does not start with its include and design lines")
-    text = text.replace(head, f'include = "signoff/{name}.limits.toml"\nname = "{name}-eco"\n'
-                              f'design = "designs/{name}-eco.json"\n', 1)
-    text = text.replace(f"build/{name}/", f"build/{name}-eco/")
-    # The top keeps its own netlist, so its synthesis stays the frozen one.
-    if name == "tcu_top":
-        text = text.replace('synth = "build/tcu_top-eco/synth/synth.v"', 'synth = "build/tcu_top/synth/synth.v"')
-    note = f"# Made by eco/eco_configs.py from signoff/{name}.toml, which is the one to edit.\n"
-    if name == "tcu_slice":
-        note += "# The [frozen] table is derived from the frozen slice's final DEF.\n"
-    with open(f"signoff/{name}-eco.toml", "w") as copy:
-        copy.write(note + text + table)
-
-
 tables = {level: frozen_table(level) for level in ("tcu_slice", "tcu_top")}
 for level, table in tables.items():
-    design(level)
-    signoff(level, table)
+    note = f"# Made by eco/eco_configs.py from signoff/{level}.toml, which is the one to edit.\n"
+    if level == "tcu_slice":
+        note += "# The [frozen] table is derived from the frozen slice's final DEF.\n"
+    design(level, "eco", SOURCES, TESTS)
+    signoff(level, "eco", note, table)

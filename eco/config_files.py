@@ -1,0 +1,40 @@
+import json
+import re
+import sys
+
+RUNS = 12                                  # the most that a bench may have
+
+
+def design(name, variant, sources, tests):
+    """Writes designs/NAME-VARIANT.json from the frozen one, with the sources under SOURCES."""
+    with open(f"designs/{name}.json") as frozen:
+        data = json.load(frozen)
+    data["files"] = [sources + path for path in data["files"]]
+    data["bench"]["files"] = [sources + path for path in data["bench"]["files"]]
+    runs = data["bench"]["plusargs"]
+    # With every run taken, the ECO tests join the list of tests of the last one.
+    if len(runs) < RUNS:
+        runs.append(f"+test={tests} +seed=1")
+    else:
+        runs[-1] = re.sub(r"\+test=(\S+)", rf"+test=\1,{tests}", runs[-1], count=1)
+    data["spec"] = sources + data["spec"]
+    data["model"] = sources + data["model"]
+    with open(f"designs/{name}-{variant}.json", "w") as copy:
+        copy.write(json.dumps(data, indent=2) + "\n")
+
+
+def signoff(name, variant, note, table):
+    """Writes signoff/NAME-VARIANT.toml from the frozen one, with its files under build/NAME-VARIANT/."""
+    with open(f"signoff/{name}.toml") as frozen:
+        text = frozen.read()
+    head = f'include = "signoff/{name}.limits.toml"\ndesign = "designs/{name}.json"\n'
+    if not text.startswith(head):
+        sys.exit(f"signoff/{name}.toml does not start with its include and design lines")
+    text = text.replace(head, f'include = "signoff/{name}.limits.toml"\nname = "{name}-{variant}"\n'
+                              f'design = "designs/{name}-{variant}.json"\n', 1)
+    text = text.replace(f"build/{name}/", f"build/{name}-{variant}/")
+    # The top keeps its own netlist, so its synthesis stays the frozen one.
+    if name == "tcu_top":
+        text = text.replace(f'synth = "build/tcu_top-{variant}/synth/synth.v"', 'synth = "build/tcu_top/synth/synth.v"')
+    with open(f"signoff/{name}-{variant}.toml", "w") as copy:
+        copy.write(note + text + table)
