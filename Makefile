@@ -321,6 +321,10 @@ include flow/tcu_top/top.mk
 include eco/eco.mk
 include eco/layout.mk
 
+# DROP STATUS METAL ECO
+# The twice-patched sources and their bench, and the bench on the exclude filter ECO's RTL.
+include eco/metal.mk
+
 # OWN CHECKS
 # The targets that the sign-off command does not measure.
 include checks/checks.mk
