@@ -489,7 +489,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 +A read sees the bit at these edges:
 +
 +- The loss of a message of a record sampled at edge E is counted at edge E+3. A DROP read that executes at E+3 does not show it yet, and one at E+4 does.
-+- The bit is set at edge E+4. A STATUS read that executes at E+4 or earlier returns bit 1 as zero, and one at E+5 or later returns one.
++- For the first such loss since the start, with E the sampling edge of its record, the bit is set at edge E+4. A STATUS read that executes at E+4 or earlier returns bit 1 as zero, and one at E+5 or later returns one.
 +- A START accepted at edge S clears the bit and the drop counters at edge S+3. A STATUS read at S+3 returns the value from before the start, and one at S+4 returns zero. The first records of the capture are sampled at S+4, so the bit can be set again at edge S+8 at the earliest.
 +- While ``core_rst_n`` is asserted the bit is cleared, and the first access that the slice answers after the reset returns zero.
 +

@@ -38,7 +38,8 @@ metal-bench-old: $(ECO)/sources.done $(METAL)/sources.done
 	sed 's#designs/tcu_slice-metal.json#$(METAL_OLD)/tcu_slice-metal.json#' signoff/tcu_slice-metal.toml > $(METAL_OLD)/tcu_slice-metal.toml
 	@status=0; signoff run -j $(NUM_CORES) $(METAL_OLD)/tcu_slice-metal.toml --only design,bench --out $(METAL_OLD)/signoff \
 	  > $(METAL_OLD)/signoff.log 2>&1 || status=$$?; \
-	  $(call expect_fail,the bench on the exclude filter ECO's RTL,$(METAL_OLD)/signoff.log,tests/cases/metal_bench_old.expect)
+	  cat $(METAL_OLD)/signoff.log $(METAL_OLD)/signoff/bench/run.test=*drop_status*.log > $(METAL_OLD)/bench.log; \
+	  $(call expect_fail,the bench on the exclude filter ECO's RTL,$(METAL_OLD)/bench.log,tests/cases/metal_bench_old.expect)
 
 # The metal ECO's design and sign-off files follow the frozen ones. The slice's goal on
 # rerouted nets counts the edit's list of changed nets.
