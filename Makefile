@@ -402,10 +402,10 @@ signoff: $(SIGNOFF_DATABASES)
 
 # CI
 # The bench, coverage and mutants at both levels, the slice through placement with its
-# checks and equivalence, the top through placement with its early sign-off run, and the
-# bad inputs of the own checks.
+# checks and equivalence, the top through placement with its early sign-off run, the bad
+# inputs of the own checks, and the drop status runs on the exclude filter ECO's RTL.
 .PHONY: ci-bench-slice ci-bench-top ci-top
-test: ci-slice ci-bench-slice ci-bench-top ci-top check-bad xcheck eco-bench-slice eco-bench-top
+test: ci-slice ci-bench-slice ci-bench-top ci-top check-bad xcheck eco-bench-slice eco-bench-top metal-bench-old
 
 # The top is placed on the placed slice's views, in a build folder of its own, so that CI
 # needs no routed slice and leaves the routed top alone.
