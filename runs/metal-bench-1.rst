@@ -35,7 +35,11 @@ verdict                     SIGNOFF PARTIAL, 5 passed        SIGNOFF PARTIAL, 5 
 
 The last run, which holds the exclude and drop status tests, took 7.8 s of the slice's 22.4 s. The slice's three survivors are those of ``eco-3``: the ring reset synchronizer stuck released (design review row 18), the inverted clock of a configuration word's gate (row 36) and ``drn_last`` without its reset (row 19). The default draw took no mutant of the new logic at either level.
 
-The new logic was therefore also changed by hand in a copy of the patched RTL, one change a run of ``drop_status`` and ``drop_saturated`` in the simulator. Each change below failed the run, except the last:
+A second draw of the slice (``--only mutants --seed 2``) gave 28 of 30 (3 equivalent, 1 set aside) and 20 of 20 in control logic (1 set aside). It took one mutant of the new logic, bit 0 of source 2's summary counter stuck at 1 in ``drop_seen``, which ``test=resets,seed=1`` caught. Its two survivors lie in frozen logic and were among those of ``eco-3``'s extra draws: ``u_core_reset_sync.first_stage`` stuck at 1, and bit 0 of the start value of ``since_written`` inverted.
+
+The four-state check on the twice-patched RTL (``make xcheck`` with the RTL of ``designs/tcu_top-metal.json``, ``XCHECK=build/xcheck-metal``) passed: ``XCHECK PASS: 992 beats and 5 ring frames with every control output known``.
+
+The new logic was also changed by hand in a copy of the patched RTL, one change a run of ``drop_status`` and ``drop_saturated`` in the simulator. Each change below failed the run, except the last:
 
 ====================================================================  =================================================
 Change                                                                First failure
@@ -95,5 +99,4 @@ What was not run
 ----------------
 
 - Every layout item of both configurations (gatesim, equiv, frozen, routing, timing, goals and the rest), and the own checks on the metal pair.
-- The four-state check on the twice-patched RTL.
 - Gate-level runs of the new tests.
