@@ -23,6 +23,11 @@ metal-bench-slice: $(METAL)/sources.done
 metal-bench-top: $(METAL)/sources.done
 	$(call source_checks,tcu_top-metal,$(METAL)/ci/tcu_top)
 
+# The four-state check on the twice-patched RTL.
+.PHONY: xcheck-metal
+xcheck-metal: $(METAL)/sources.done
+	$(MAKE) --no-print-directory xcheck XCHECK=$(BUILD)/xcheck-metal XCHECK_RTL="$(call design_files,tcu_top-metal)"
+
 # BENCH ON THE EXCLUDE FILTER ECO'S RTL
 # The patched bench, model and specification with the RTL of the exclude filter ECO alone,
 # in a tree of their own, judged by a copy of the slice configuration that names it. The

@@ -37,7 +37,7 @@ The last run, which holds the exclude and drop status tests, took 7.8 s of the s
 
 A second draw of the slice (``--only mutants --seed 2``) gave 28 of 30 (3 equivalent, 1 set aside) and 20 of 20 in control logic (1 set aside). It took one mutant of the new logic, bit 0 of source 2's summary counter stuck at 1 in ``drop_seen``, which ``test=resets,seed=1`` caught. Its two survivors lie in frozen logic and were among those of ``eco-3``'s extra draws: ``u_core_reset_sync.first_stage`` stuck at 1, and bit 0 of the start value of ``since_written`` inverted.
 
-The four-state check on the twice-patched RTL (``make xcheck`` with the RTL of ``designs/tcu_top-metal.json``, ``XCHECK=build/xcheck-metal``) passed: ``XCHECK PASS: 992 beats and 5 ring frames with every control output known``.
+The four-state check on the twice-patched RTL (``make xcheck-metal``) passed: ``XCHECK PASS: 992 beats and 5 ring frames with every control output known``.
 
 The new logic was also changed by hand in a copy of the patched RTL, one change a run of ``drop_status`` and ``drop_saturated`` in the simulator. Each change below failed the run, except the last:
 
