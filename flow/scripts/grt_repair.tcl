@@ -21,10 +21,22 @@ if { [info exists ::env(GRT_REFERENCE_SDC)] } {
 }
 report_worst_slack -min -digits 1
 
+# RING INPUTS
+# Where RING_INPUT_HOLD_SIDE is set, the ring inputs' hold is repaired here against that
+# side in place of the constraints' own, which is set back after the repair.
+set ring_in [get_ports -quiet {ring_in_data[*] ring_in_valid ring_in_sof}]
+if { [info exists ::env(RING_INPUT_HOLD_SIDE)] } {
+  set ring_reference [at_mean_arrival ring_clk]
+  set_input_delay {*}$ring_reference -min $::env(RING_INPUT_HOLD_SIDE) $ring_in
+}
+
 # SETUP, THEN HOLD
 global_route -start_incremental
 repair_timing_helper -setup
 with_delay_cells { repair_timing_helper -hold }
+if { [info exists ::env(RING_INPUT_HOLD_SIDE)] } {
+  set_input_delay {*}$ring_reference -min 0 $ring_in
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 estimate_parasitics -global_routing

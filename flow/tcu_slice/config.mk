@@ -58,14 +58,14 @@ export HOLD_SLACK_MARGIN    = 10
 # tree is built and join it again afterwards, ahead of their stage 4 flops. The tree's
 # LVT buffers and its skew bound are given with CTS_ARGS on the command line.
 # The lead's band is at least 24 ps at FF (TAMPERE-TCU timing plan, section Clocks). The
-# tree aims 2 ps above it, and holds the lead at SS to 41 ps, because the routed tree
-# adds up to 6 ps at SS and the slice's skew leaves a bank 44 to 52 ps.
+# tree aims 2 ps above it, and holds the lead at SS to 40 ps, because the routed tree
+# adds up to 6.6 ps at SS and the slice's skew left a bank 41 to 54 ps in the trials.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL          = $(TCU_SCRIPTS)/cts_detach_srams.tcl
 export POST_CTS_TCL         = $(TCU_SCRIPTS)/cts_sram_clocks.tcl
 export SRAM_CLOCK_LEAD      = 26
 export SRAM_CLOCK_LEAD_MIN_FF = 24
-export SRAM_CLOCK_LEAD_MAX_SS = 41
+export SRAM_CLOCK_LEAD_MAX_SS = 40
 export SRAM_CLOCK_BUFFERS   = BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
                               BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 
@@ -75,6 +75,11 @@ export SRAM_CLOCK_BUFFERS   = BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_7
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TCU_SCRIPTS)/grt_repair.tcl
 export GRT_REFERENCE_SDC    = $(SLICE_FLOW_SDC)
+# The ring inputs lose about 3 ps of hold from global route to the final extraction, and
+# sign-off, which can take another register at the mean as their reference, read them
+# 1.6 ps under the flow's final report, at +7.7 ps in one build. Their hold is repaired
+# at global route against a side 5 ps earlier than the constraints' 0 ps.
+export RING_INPUT_HOLD_SIDE = -5
 
 # ROUTING
 export MIN_ROUTING_LAYER    = M2
