@@ -18,13 +18,9 @@ proc pin_name { iterm } {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-proc rise_arrival { iterm } {
-  return [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
-}
-
-# The session holds both corners, and a pin's arrival property is the worse of the two,
-# so the arrival of one corner is read from its arrival report. The latency is taken
-# midway between early and late, as the clock report counts it.
+# The session holds both corners (CORNERS, scenes slow and fast), and a pin's arrival
+# property is the worse of the two, so the arrival of one corner is read from its arrival
+# report. The latency is taken midway between early and late, as the clock report counts it.
 proc scene_latency { iterm scene } {
   sta::redirect_string_begin
   report_arrival -scene $scene -digits 3 [get_pins [pin_name $iterm]]
