@@ -8,9 +8,9 @@ Cause
 
 Releases 1.1 and 1.2 set the lead at SS, 30 to 40 ps. The lead is a difference of tree delays and shrinks by a factor of 1.45 to 1.75 at FF, so the frozen slice of release 1.2 read 11.8 to 26.0 ps at FF, and its macro inputs took 571 hold cells by the clock report's count (``slice-route-4`` counted 567 in another way). On that slice at FF, a macro input without a hold cell sees 55.7 to 66 ps from its stage 4 flop (the RVT ``SDFHx1`` to QN, 38 ps, and the inverter into the macro pin), against 50 ps of hold and 8 ps of uncertainty, and loses 2.5 to 13.1 ps to the derate on the clock branches that the flop and the macro do not share.
 
-Two more causes were read from the paths of the first trial's tree, with its hold cells taken out:
+Three more causes were read from the paths of the first trials' trees:
 
-- The worst input of each bank needed 17.6 to 23.3 ps of lead for +8 ps. The band's lower end of 24 ps at FF comes from this (TAMPERE-TCU timing plan, section Clocks).
+- On the first trial's tree with its hold cells taken out, the worst input of each bank needed 17.6 to 23.3 ps of lead for +8 ps. The band's lower end of 24 ps at FF comes from this (TAMPERE-TCU timing plan, section Clocks).
 - The flow's hold repair pads ends that already meet its 10 ps margin. Of the 378 macro inputs that it gave a cell, 309 had 10 to 20 ps of slack, and only 69 lay under 10 ps.
 - Setup repair after the tree moves the flops' arrivals. It took one bank's lead at FF from 23.7 to 18.6 ps before hold was repaired.
 
@@ -84,10 +84,15 @@ slice port budgets, all four contexts      0 of 36 groups miss                  
 
 The slice's worst sign-off hold is now a scan input (``timestamp_message[16]``), and every ring_clk path reads +11.7 ps or more. The flat setup falls on the top's ``axis_tvalid`` output from its reset synchronizer, and the top's on ``axis_tready``, both top paths whose budgets count from a mean that now lies 4.4 ps nearer the slices' at SS (the top's registers run 19.1 ps after the slices' mean at SS and 8.8 ps before it at FF, against 23.5 and 14.5 ps). The source paths take 438.5 to 441.1 ps of their 480 ps budget, against 471 ps in release 1.2.
 
+Power
+-----
+
+The tree change and the hold cells move the slice's power little. ``make power-windows`` on the final slice gives 14.221 mW of logic power in the workload's 240 capture cycles (release 1.2: 14.299 mW, goal 15.82 mW) and 3.374 mW in the idle window (3.373 mW, goal 7.05 mW), with the hold cells at 0.248 mW and 0.129 mW. ``signoff run --only power`` on the slice reads 54.403 mW at the workload (54.4 mW, goal 58 mW).
+
 What failed or was not run
 --------------------------
 
 - Three banks of trial 6 lead by 23.5 to 23.8 ps at FF, under the band's 24 ps, so ``check-lead`` fails on this build. Their macro inputs hold at +15.9 ps or more, and 164 macro inputs keep a hold cell.
 - The 1,584 hold-repair cells meet release 1.2's goal of 1,600 by 16 cells, and the trials spread from 1,556 to 1,681, so the goal has no margin.
-- The whole sign-off was not run, and neither were the ECO databases, the own checks other than ``check-lead``, ``check-lead-bad``, ``check-budgets``, ``check-flat-timing`` and ``check-clock``, the scan shift check and the equivalence of the new netlist. The netlist's function is unchanged, since only clock buffers at the macros and hold cells differ.
+- The whole sign-off was not run, and neither were the ECO databases, the top's and the block's power, the own checks other than ``check-lead``, ``check-lead-bad``, ``check-budgets``, ``check-flat-timing`` and ``check-clock``, the scan shift check and the equivalence of the new netlist. Only the macros' clock buffers and the hold cells differ from release 1.2's netlist, and that was not proven.
 - The tree step now takes about five minutes, against 13 s, because it times every candidate at both corners and runs twice.
