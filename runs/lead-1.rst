@@ -96,3 +96,5 @@ What failed or was not run
 - The 1,584 hold-repair cells meet release 1.2's goal of 1,600 by 16 cells, and the trials spread from 1,556 to 1,681, so the goal has no margin.
 - The whole sign-off was not run, and neither were the ECO databases, the top's and the block's power, the own checks other than ``check-lead``, ``check-lead-bad``, ``check-budgets``, ``check-flat-timing`` and ``check-clock``, the scan shift check and the equivalence of the new netlist. Only the macros' clock buffers and the hold cells differ from release 1.2's netlist, and that was not proven.
 - The tree step now takes about five minutes, against 13 s, because it times every candidate at both corners and runs twice.
+- The own checks, the power windows and sign-off's power check were first made with ``NUM_CORES=4``, which rebuilt the slice at four threads from its floorplan. Its final DEF equalled the seven-thread build's byte for byte, and both levels were made again at seven threads afterwards.
+- ``make test`` now builds the slice's tree stage for ``check-lead-bad``, about five minutes more than placement alone.
