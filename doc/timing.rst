@@ -48,9 +48,9 @@ input flop ahead of its bank's mean                        up to 3 ps
 
 The stage 4 flops drive the pins through an inverter, because the scan flop has only QN, and the inverter into the macro's 6 fF gives 18 to 20 ps on top of the flop's 38 ps. The plan's 42 ps was that of an LVT flop without it. With the worst of every term at once, +8 ps would take 26 ps of lead, but the terms do not meet on one pin. On the first trial's tree with its hold cells taken out, the worst input of each bank needed 17.6 to 23.3 ps of lead at FF for +8 ps. The band's lower end is therefore 24 ps at FF.
 
-At SS the macro is the slice's earliest sink. Its lead plus the distance by which the latest register follows the bank's mean must stay within the slice's 60 ps of skew. In release 1.2 that distance was 8.1 to 18.8 ps at SS, which leaves a bank 41.2 to 51.9 ps, and the band's upper end is this limit, taken for each bank on the layout at hand. The lead costs the short paths from stage 4 into the macros as much setup, and the macros' read paths gain it. Those paths keep several hundred picoseconds at SS, so the macros' setup does not bind.
+At SS the macro is the slice's earliest sink. Its lead plus the distance by which the latest register follows the bank's mean must stay within the slice's 60 ps of skew. In release 1.2 that distance was 8.1 to 18.8 ps at SS, which leaves a bank 41.2 to 51.9 ps, and the band's upper end is this limit, taken for each bank on the layout at hand. The lead costs the short paths from stage 4 into the macros as much setup, and the macros' read paths gain it. Those paths keep at least 295 ps at SS (run ``lead-1``), so the macros' setup does not bind.
 
-The lead is a difference of tree delays, and it shrinks from SS to FF by a factor of 1.45 to 1.75, the more the larger the share of cells in it (release 1.2 and the candidates of the tree step). 24 ps at FF is therefore 35 to 42 ps at SS, which fits inside the skew limit. The band of 30 to 40 ps at SS that releases 1.1 and 1.2 used gave 11.8 to 26.0 ps at FF, and the macro inputs took 571 hold cells.
+The lead is a difference of tree delays, and it shrinks from SS to FF by a factor of 1.45 to 1.75, the more the larger the share of cells in it (release 1.2 and the candidates of the tree step). 24 ps at FF is therefore 35 to 42 ps at SS, which the tightest bank's 41.2 ps only just holds, so the band is narrow. The band of 30 to 40 ps at SS that releases 1.1 and 1.2 used gave 11.8 to 26.0 ps at FF, and the macro inputs took 571 hold cells.
 
 - The tree step times each place where a macro can join, on a tree net above its input flops, directly or through one of six LVT buffers, at both corners, and keeps the one nearest 26 ps at FF, with at most 40 ps at SS. From the tree to the final extraction the lead moved by -0.5 to +4 ps at FF and by -0.3 to +6.6 ps at SS in the trials, and the latest register's latency at SS varied by 9 ps between trials, so the band leaves the tree about 1 ps at each end (run ``lead-1``).
 - Setup repair moves the flops' arrivals, so the macros are hung again after it, before hold is repaired.
