@@ -40,6 +40,7 @@ and macros.
    ``power-3``, "power and static IR drop of both levels by sign-off in the capture window of release 1.2: 2.283% on VDD and 1.787% on VSS in all, and the power windows remade by content", not run, not run, not run, not run, not run, "24,874 cells, 9,076 at the top"
    ``spares-1``, "frozen slice and top of release 1.3 with spare cells, exclude filter ECO made again, own checks on both pairs, sign-off timing and clocks", "+138.6 (slice), +71.6 (top)", 0, "+9.3 (slice), +9.1 (top)", not read, not run, "25,197 and 396 spares, 9,040 and 144 spares"
    ``metal-bench-1``, "drop status patch on its sources: lock, design, bench, coverage and mutants at both levels, and the bench on the exclude filter ECO's RTL", not run, not run, not run, not run, not run, "20,301 cells, 5,280 registers (synthesis)"
+   ``lead-1``, "slice tree step with the SRAM clock lead set at FF, seven trials, slice and top final, sign-off timing and clocks on both", "+137.4 (slice), +69.3 (top, sign-off)", 0, "+9.8 (FF), +9.6 (slice sign-off), +10.7 (top sign-off)", not read, "0 router markers", "24,388 cells, 1,584 hold cells"
 
 The synthesis slack is the synthesis tool's own, with ideal clocks and wires by fan-out.
 Placement slack comes from placement parasitics, and routed slack from the flow's own
