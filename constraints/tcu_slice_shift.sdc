@@ -31,8 +31,9 @@ set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]
 
 # CORE_CLK: SCAN CHAINS 0 TO 3
-# The top's scan flops may be clocked up to 12 ps before this slice's mean at FF, so the
-# scan inputs take a hold side of -10 ps.
+# The top's scan flops are clocked 16 ps before the slices' mean at FF in the frozen build,
+# and their clock to output and wire to the slice cover most of it, so the scan inputs take
+# a hold side of -10 ps.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_input_delay {*}$core -max 5500 $core_scan_in
 set_input_delay {*}$core -min -10 $core_scan_in
