@@ -325,6 +325,11 @@ include eco/layout.mk
 # The targets that the sign-off command does not measure.
 include checks/checks.mk
 
+# METAL-ONLY ECO
+# The drop status change on the exclude filter ECO's slice, in spare cells and metal alone,
+# and the top with the metal slice. It follows the checks, whose lists its trial joins.
+include eco/metal_layout.mk
+
 # HAND-OFF VIEWS
 include flow/handoff.mk
 
@@ -351,10 +356,12 @@ runs/tcu_top_final.png: $(TOP)/final/final.gds
 # the release bars.
 SIGNOFF_ARGS ?=
 SIGNOFF_DATABASES = $(SLICE)/final/final.odb $(SLICE)/abstract/tcu_slice.lef $(TOP)/final/final.gds \
-  $(SLICE_ECO)/final/final.odb $(SLICE_ECO)/abstract/tcu_slice.lef $(TOP_ECO)/final/final.odb
+  $(SLICE_ECO)/final/final.odb $(SLICE_ECO)/abstract/tcu_slice.lef $(TOP_ECO)/final/final.odb \
+  $(SLICE_METAL)/final/final.odb $(SLICE_METAL)/abstract/tcu_slice.lef $(TOP_METAL)/final/final.odb
 SIGNOFF_HELD      = $(foreach file,$(SIGNOFF_DATABASES),-o $(file))
 
-.PHONY: signoff signoff-top signoff-slice-eco signoff-top-eco signoff-frozen signoff-eco check-all-eco xcheck-eco
+.PHONY: signoff signoff-top signoff-slice-eco signoff-top-eco signoff-frozen signoff-eco check-all-eco xcheck-eco \
+  signoff-slice-metal signoff-top-metal signoff-metal check-all-metal
 signoff-top: $(TOP)/final/final.gds
 	signoff run -j $(NUM_CORES) $(SIGNOFF_ARGS) signoff/tcu_top.toml
 
@@ -364,25 +371,43 @@ signoff-slice-eco: $(SLICE_ECO)/final/final.odb
 signoff-top-eco: $(TOP_ECO)/final/final.odb
 	signoff run -j $(NUM_CORES) $(SIGNOFF_ARGS) signoff/tcu_top-eco.toml
 
+signoff-slice-metal: $(SLICE_METAL)/final/final.odb
+	signoff run -j $(NUM_CORES) $(SIGNOFF_ARGS) signoff/tcu_slice-metal.toml
+
+signoff-top-metal: $(TOP_METAL)/final/final.odb
+	signoff run -j $(NUM_CORES) $(SIGNOFF_ARGS) signoff/tcu_top-metal.toml
+
 signoff-frozen:
 	@status=0; \
 	$(MAKE) --no-print-directory $(SIGNOFF_HELD) signoff-slice || status=1; \
 	$(MAKE) --no-print-directory $(SIGNOFF_HELD) signoff-top || status=1; \
 	exit $$status
 
+# $(call signoff_pair,NAME) signs off the slice and then the top of the eco or metal pair
+signoff_pair = status=0; \
+  $(MAKE) --no-print-directory $(SIGNOFF_HELD) signoff-slice-$(1) || status=1; \
+  $(MAKE) --no-print-directory $(SIGNOFF_HELD) signoff-top-$(1) || status=1; \
+  exit $$status
+
 signoff-eco:
-	@status=0; \
-	$(MAKE) --no-print-directory $(SIGNOFF_HELD) signoff-slice-eco || status=1; \
-	$(MAKE) --no-print-directory $(SIGNOFF_HELD) signoff-top-eco || status=1; \
-	exit $$status
+	@$(call signoff_pair,eco)
+
+signoff-metal:
+	@$(call signoff_pair,metal)
 
 # The own checks on the ECO databases, with the ECO configurations' budgets and drops.
+# $(call check_pair,SLICE_DIR,TOP_DIR,SLICE_VIEWS,NAME) with NAME eco or metal
+check_pair = $(MAKE) --no-print-directory check-all CHECK_SLICE=$(1) CHECK_TOP=$(2) CHECK_SLICE_VIEWS=$(3) \
+  CHECKS=$(BUILD)/checks-$(4) CHECK_SLICE_NAME=tcu_slice-$(4) CHECK_TOP_NAME=tcu_top-$(4) \
+  CHECK_FLOORPLAN=$(BUILD)/tcu_slice/floorplan/floorplan.def CHECK_PLACED=$(1)/final/final \
+  CHECK_KEEP="$(1)/final/final.odb $(2)/final/final.odb"
+
 check-all-eco:
-	$(MAKE) --no-print-directory check-all CHECK_SLICE=$(SLICE_ECO) CHECK_TOP=$(TOP_ECO) CHECK_SLICE_VIEWS=$(TOP_ECO_VIEWS) \
-	  CHECKS=$(BUILD)/checks-eco \
-	  CHECK_SLICE_NAME=tcu_slice-eco CHECK_TOP_NAME=tcu_top-eco \
-	  CHECK_FLOORPLAN=$(BUILD)/tcu_slice/floorplan/floorplan.def CHECK_PLACED=$(SLICE_ECO)/final/final \
-	  CHECK_KEEP="$(SLICE_ECO)/final/final.odb $(TOP_ECO)/final/final.odb"
+	$(call check_pair,$(SLICE_ECO),$(TOP_ECO),$(TOP_ECO_VIEWS),eco)
+
+# The own checks on the metal ECO databases, against the frozen floorplan as for the ECO.
+check-all-metal:
+	$(call check_pair,$(SLICE_METAL),$(TOP_METAL),$(TOP_METAL_VIEWS),metal)
 
 # The four-state check on the patched RTL.
 xcheck-eco: $(ECO)/sources.done
@@ -391,8 +416,10 @@ xcheck-eco: $(ECO)/sources.done
 signoff: $(SIGNOFF_DATABASES)
 	@status=0; \
 	$(MAKE) --no-print-directory -j 2 -k signoff-frozen signoff-eco || status=1; \
+	$(MAKE) --no-print-directory $(SIGNOFF_HELD) signoff-metal || status=1; \
 	$(MAKE) --no-print-directory $(SIGNOFF_HELD) check-all || status=1; \
 	$(MAKE) --no-print-directory $(SIGNOFF_HELD) check-all-eco || status=1; \
+	$(MAKE) --no-print-directory $(SIGNOFF_HELD) check-all-metal || status=1; \
 	$(MAKE) --no-print-directory $(SIGNOFF_HELD) xcheck xcheck-eco || status=1; \
 	exit $$status
 

@@ -177,12 +177,17 @@ endef
 $(TOP_ECO_VIEWS)/inputs.sha256: $(SLICE_ECO)/abstract/tcu_slice.lef FORCE
 	$(call stamp,$(addprefix $(SLICE_ECO)/abstract/,tcu_slice.lef tcu_slice_SS.lib tcu_slice_TT.lib tcu_slice_FF.lib) $(SLICE_ECO)/final/final.gds,)
 
+# $(call take_slice_views,SLICE_DIR,WHAT) copies a changed slice's views for the top
+define take_slice_views
+	cmp $(1)/abstract/tcu_slice.lef $(SLICE_VIEWS)/tcu_slice.lef \
+	  || { echo "the $(2) slice's LEF differs from the one the top was built on"; exit 1; }
+	cp $(addprefix $(1)/abstract/,tcu_slice_SS.lib tcu_slice_TT.lib tcu_slice_FF.lib) $(@D)/
+	cp $(1)/final/final.gds $(@D)/tcu_slice.gds
+	cp $(1)/abstract/tcu_slice.lef $@
+endef
+
 $(TOP_ECO_VIEWS)/tcu_slice.lef: $(TOP_ECO_VIEWS)/inputs.sha256
-	cmp $(SLICE_ECO)/abstract/tcu_slice.lef $(SLICE_VIEWS)/tcu_slice.lef \
-	  || { echo "the ECO slice's LEF differs from the one the top was built on"; exit 1; }
-	cp $(addprefix $(SLICE_ECO)/abstract/,tcu_slice_SS.lib tcu_slice_TT.lib tcu_slice_FF.lib) $(@D)/
-	cp $(SLICE_ECO)/final/final.gds $(@D)/tcu_slice.gds
-	cp $(SLICE_ECO)/abstract/tcu_slice.lef $@
+	$(call take_slice_views,$(SLICE_ECO),ECO)
 
 # HOLD REPAIR
 $(TOP_ECO)/route/inputs.sha256: $(TOP)/final/final.gds $(TOP_ECO_VIEWS)/tcu_slice.lef FORCE

@@ -142,10 +142,19 @@ for { set round 0 } { $round < 2 } { incr round } {
 }
 
 # CONNECTIONS
-# Nets of the clock tree and of the spares are dont_touch in the database, so the flag is
-# lifted while a pin moves.
+# The spares and the nets of the clock tree are dont_touch in the database, so the flag
+# is lifted while a pin moves and set again after.
 set changed_nets [dict create]
 set changes [open $out/changes.txt w]
+set held_spares {}
+foreach item $gates {
+  set inst [dict get $spare_of [lindex $item 0]]
+  if { [$inst isDoNotTouch] } {
+    $inst setDoNotTouch 0
+    lappend held_spares $inst
+  }
+}
+
 proc reconnect { iterm net } {
   set old [$iterm getNet]
   if { $old != "NULL" } {
@@ -220,6 +229,10 @@ set data_pin [$response findITerm D]
 set old_net [[$data_pin getNet] getName]
 reconnect $data_pin [lindex [dict get $signals read_data_new] 0]
 puts $changes [join [list pin "[$response getName]/D" $old_net [[$data_pin getNet] getName]] "\t"]
+
+foreach inst $held_spares {
+  $inst setDoNotTouch 1
+}
 
 # The clock query holds the flop to an ungated leaf of core_clk.
 set flop [dict get $spare_of drop_status]

@@ -1,0 +1,185 @@
+# METAL-ONLY ECO
+# The drop status change on the exclude filter ECO's routed slice, made of its spare cells
+# alone: only metal and via layers change. METAL_START names the database it starts from.
+include tools/metal.mk
+
+METAL_START         ?= $(SLICE_ECO)/final
+SLICE_METAL         := $(BUILD)/tcu_slice-metal
+SLICE_METAL_REPORTS := $(SLICE_METAL)/reports
+SLICE_METAL_WORK    := $(SLICE_METAL)/flow
+SLICE_METAL_RESULTS := $(SLICE_METAL_WORK)/results/asap7/tcu_slice/base
+METAL_SCRIPTS       := $(sort $(wildcard flow/metal/*.tcl flow/metal/*.py)) flow/scripts/read_libraries.tcl \
+  flow/scripts/scan_procs.tcl flow/eco/clock_gates.tcl
+METAL_SPLICE         = $(PYTHON) flow/metal/splice_nets.py
+
+# The clock wires are held, so a sink moves only by the coupling of a new wire that runs
+# beside its tree, which the extraction counts. 1 ps is under 2% of the slice's 60 ps skew
+# budget.
+METAL_CLOCK_TOLERANCE := 1.0
+
+SLICE_METAL_FLOW = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile $(SLICE_FLOW_VARS) \
+  WORK_HOME=$(abspath $(SLICE_METAL_WORK))
+
+.PHONY: tcu_slice-metal tcu_slice-metal-edit tcu_slice-metal-route tcu_slice-metal-final metal-trial check-metal-trial-bad
+tcu_slice-metal: $(SLICE_METAL)/abstract/tcu_slice.lef
+tcu_slice-metal-edit: $(SLICE_METAL)/edit/patched.def
+tcu_slice-metal-route: $(SLICE_METAL)/route/route.odb
+tcu_slice-metal-final: $(SLICE_METAL)/final/final.odb
+
+# TRIAL
+# The change's queries on the latest stage of a slice: every net that it joins must be
+# found, and the spares that it would take must be free there.
+OWN_CHECKS += metal-trial
+BAD_CHECKS += check-metal-trial-bad
+
+metal-trial: $(SLICE_CHECK_ODB)
+	@mkdir -p $(CHECKS)
+	IN_ODB=$(SLICE_CHECK_ODB) OUT_REPORT=$(CHECKS)/metal_trial.rpt $(call pnr_script,flow/metal/trial.tcl) \
+	  > $(CHECKS)/metal_trial.log 2>&1 || { grep MISS $(CHECKS)/metal_trial.rpt; tail -5 $(CHECKS)/metal_trial.log; exit 1; }
+	@grep '^spares' $(CHECKS)/metal_trial.rpt
+
+# The trial must stop on a slice in which a register of the change is missing.
+check-metal-trial-bad: $(SLICE)/place/place.odb
+	@mkdir -p $(CHECKS)/bad
+	@status=0; IN_ODB=$< TRIAL_EDITS=tests/cases/metal_trial_bad.tcl OUT_REPORT=$(CHECKS)/bad/metal_trial.rpt \
+	  $(call pnr_script,flow/metal/trial.tcl) > $(CHECKS)/bad/metal_trial.log 2>&1 || status=$$?; \
+	  $(call expect_fail,the change's trial,$(CHECKS)/bad/metal_trial.rpt,tests/cases/metal_trial_bad.expect)
+
+# EDIT
+# The spares nearest to the pins that they join take the change, and the flop must lie on
+# an ungated core_clk leaf, which the clock query holds and must hold on a flop moved
+# behind a clock gate. Every net that gained or lost a pin loses its wires.
+$(SLICE_METAL)/inputs.sha256: $(METAL_START)/final.odb FORCE
+	$(call stamp,$(METAL_START)/final.def $(METAL_SCRIPTS) tests/cases/eco_clock_gate_bad.tcl tests/cases/eco_clock_gate_bad.expect,$(TOOL_VERSIONS) $(METAL_ROUTE_ARGS))
+
+$(SLICE_METAL)/edit/patched.def: $(SLICE_METAL)/inputs.sha256
+	mkdir -p $(@D) $(SLICE_METAL_REPORTS)
+	IN_ODB=$(METAL_START)/final.odb OUT_DIR=$(@D) OUT_ODB=$(@D)/edit.odb OUT_DEF=$@.new \
+	  $(call pnr_script,flow/metal/metal_edit.tcl) > $(@D)/edit.log 2>&1 || { tail -20 $(@D)/edit.log; exit 1; }
+	cp $(@D)/changes.txt $(@D)/spares_used.txt $(SLICE_METAL_REPORTS)/
+	grep '^pin' $(@D)/changes.txt | cut -f2- > $(SLICE_METAL_REPORTS)/changed_pins.txt
+	IN_ODB=$(@D)/edit.odb CHANGES=$(@D)/changes.txt OUT_REPORT=$(SLICE_METAL_REPORTS)/clock_gates.rpt \
+	  $(call pnr_script,flow/eco/clock_gates.tcl) > $(@D)/clock_gates.log 2>&1 \
+	  || { grep MISS $(SLICE_METAL_REPORTS)/clock_gates.rpt; tail -5 $(@D)/clock_gates.log; exit 1; }
+	@tail -1 $(SLICE_METAL_REPORTS)/clock_gates.rpt
+	@status=0; IN_ODB=$(@D)/edit.odb CHANGES=$(@D)/changes.txt CLOCK_EDITS=tests/cases/eco_clock_gate_bad.tcl \
+	  OUT_REPORT=$(SLICE_METAL_REPORTS)/clock_gates_bad.rpt $(call pnr_script,flow/eco/clock_gates.tcl) \
+	  > $(@D)/clock_gates_bad.log 2>&1 || status=$$?; \
+	  $(call expect_fail,the ECO clock query,$(SLICE_METAL_REPORTS)/clock_gates_bad.rpt,tests/cases/eco_clock_gate_bad.expect) | tail -2
+	mv $@.new $@
+	@tail -1 $(@D)/edit.log
+
+# ROUTE OF THE CHANGED NETS
+# In a scratch session every other net is held, the changed nets are routed, and their
+# wiring is spliced into the patched layout. Every other net must then read as in the
+# start, and the router's check must find nothing in the whole layout.
+$(SLICE_METAL)/route/route.odb: $(SLICE_METAL)/edit/patched.def
+	mkdir -p $(@D)
+	IN_DEF=$< CHANGED_NETS=$(SLICE_METAL)/edit/changed_nets.txt OUT_DIR=$(@D) OUT_DEF=$(@D)/scratch.def \
+	  METAL_ROUTE_ARGS='$(METAL_ROUTE_ARGS)' $(call pnr_script,flow/metal/route_held.tcl) > $(@D)/route.log 2>&1 \
+	  || { tail -20 $(@D)/route.log; exit 1; }
+	$(METAL_SPLICE) splice $< $(@D)/scratch.def $(SLICE_METAL)/edit/changed_nets.txt $(@D)/route.def
+	$(METAL_SPLICE) compare $(METAL_START)/final.def $(@D)/route.def $(SLICE_METAL)/edit/changed_nets.txt \
+	  $(SLICE_METAL_REPORTS)/held_nets_route.rpt
+	IN_DEF=$(@D)/route.def OUT_REPORT=$(@D)/check_drc.rpt MAX_VIOLATIONS=0 $(call pnr_script,flow/metal/check_route.tcl) \
+	  > $(@D)/check.log 2>&1 || { tail -5 $(@D)/check.log; exit 1; }
+	IN_DEF=$(@D)/route.def OUT_ODB=$@.new $(call pnr_script,flow/metal/def_to_db.tcl) > $(@D)/read_def.log 2>&1 \
+	  || { tail -5 $(@D)/read_def.log; exit 1; }
+	cp $(SLICE_METAL)/edit/changed_nets.txt $(SLICE_METAL_REPORTS)/changed_nets.txt
+	mv $@.new $@
+	@cat $(@D)/route.rpt; head -2 $(SLICE_METAL_REPORTS)/held_nets_route.rpt
+
+# FINAL
+# The flow's own finish, as for the exclude filter ECO: the final report with extraction,
+# the netlist, the SPEF and the GDS. The finish must leave every other net as it was. Each
+# corner is then timed in a session of its own, every clock sink is compared with the
+# start, and the paths through the spares are reported.
+$(SLICE_METAL)/final/inputs.sha256: $(SLICE_METAL)/route/route.odb FORCE
+	$(call stamp,$(SLICE_METAL)/route/route.def $(METAL_START)/final.sdc $(SLICE_CONFIG) $(FLOW_SCRIPTS) $(METAL_SCRIPTS),$(TOOL_VERSIONS) $(SLICE_FLOW_VARS))
+
+$(SLICE_METAL)/final/final.odb: $(SLICE_METAL)/final/inputs.sha256
+	rm -rf $(SLICE_METAL_WORK)
+	mkdir -p $(SLICE_METAL_RESULTS)
+	cp $(SLICE_METAL)/route/route.odb $(SLICE_METAL_RESULTS)/5_route.odb
+	cp $(METAL_START)/final.sdc $(SLICE_METAL_RESULTS)/5_route.sdc
+	$(SLICE_METAL_FLOW) do-finish do-gds > $(@D)/flow.log 2>&1 || { tail -30 $(@D)/flow.log; exit 1; }
+	$(call save_stage,$(SLICE_METAL_RESULTS)/6_final.odb,$(SLICE_METAL_RESULTS)/6_final.sdc,$(@D),final)
+	for view in def gds v spef; do cp $(SLICE_METAL_RESULTS)/6_final.$$view $(@D)/final.$$view; done
+	$(METAL_SPLICE) compare $(METAL_START)/final.def $(@D)/final.def $(SLICE_METAL_REPORTS)/changed_nets.txt \
+	  $(SLICE_METAL_REPORTS)/held_nets_final.rpt
+	$(call slice_clock_report,$@,$(@D)/final.spef,$(@D))
+	for corner in SS FF; do \
+	  for side in start metal; do \
+	    if [ $$side = start ]; then odb=$(METAL_START)/final.odb; spef=$(METAL_START)/final.spef; spares=; \
+	    else odb=$@; spef=$(@D)/final.spef; \
+	      spares="SPARES=$(SLICE_METAL_REPORTS)/spares_used.txt OUT_SPARES=$(SLICE_METAL_REPORTS)/spares_timing_$$corner.rpt"; fi; \
+	    env $$spares CORNER=$$corner IN_ODB=$$odb SPEF=$$spef SDC=$(SLICE_SDC) \
+	      OUT_ARRIVALS=$(SLICE_METAL_REPORTS)/arrivals_$${side}_$$corner.txt $(call pnr_script,flow/metal/corner_reports.tcl) \
+	      > $(SLICE_METAL_REPORTS)/corner_$${side}_$$corner.log 2>&1 \
+	      || { tail -20 $(SLICE_METAL_REPORTS)/corner_$${side}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	status=0; for corner in SS FF; do \
+	  $(PYTHON) flow/metal/compare_arrivals.py $$corner $(SLICE_METAL_REPORTS)/arrivals_start_$$corner.txt \
+	    $(SLICE_METAL_REPORTS)/arrivals_metal_$$corner.txt $(METAL_CLOCK_TOLERANCE) || status=1; \
+	done > $(SLICE_METAL_REPORTS)/clock_arrivals.rpt; cat $(SLICE_METAL_REPORTS)/clock_arrivals.rpt; exit $$status
+	@tail -q -n 1 $(SLICE_METAL_REPORTS)/spares_timing_SS.rpt $(SLICE_METAL_REPORTS)/spares_timing_FF.rpt
+
+# ABSTRACT
+# The LEF and a Liberty view for each corner, each in a session of its own, from the flow
+# constraints without their driving cells, as for the frozen slice.
+$(SLICE_METAL)/abstract/inputs.sha256: $(SLICE_METAL)/final/final.odb FORCE
+	$(call stamp,$(SLICE_METAL)/final/final.def $(SLICE_METAL)/final/final.spef $(SLICE_SDC) flow/scripts/write_views.tcl,$(TOOL_VERSIONS))
+
+$(SLICE_METAL)/abstract/tcu_slice.lef: $(SLICE_METAL)/abstract/inputs.sha256
+	grep -v set_driving_cell $(SLICE_SDC) > $(@D)/views.sdc
+	for view in SS TT FF lef; do \
+	  if [ $$view = lef ]; then outputs="OUT_LEF=$@.new"; else outputs="CORNER=$$view OUT_LIB=$(@D)/tcu_slice_$$view.lib"; fi; \
+	  env $$outputs IN_ODB=$(SLICE_METAL)/final/final.odb SPEF=$(SLICE_METAL)/final/final.spef SDC=$(@D)/views.sdc \
+	    $(call pnr_script,flow/scripts/write_views.tcl) > $(@D)/views_$$view.log 2>&1 || { tail -20 $(@D)/views_$$view.log; exit 1; }; \
+	done
+	mv $@.new $@
+
+# TCU_TOP WITH THE METAL SLICE
+# The exclude filter ECO's top with the metal slice's views in all four instances and its
+# GDS in the merge. The top keeps every cell, so a slice input that misses hold would need
+# the top's own spares, and the stage stops there.
+TOP_METAL         := $(BUILD)/tcu_top-metal
+TOP_METAL_VIEWS   := $(TOP_METAL)/abstract
+TOP_METAL_REPORTS := $(TOP_METAL)/reports
+TOP_METAL_WORK    := $(TOP_METAL)/flow
+TOP_METAL_RESULTS := $(TOP_METAL_WORK)/results/asap7/tcu_top/base
+
+.PHONY: tcu_top-metal
+tcu_top-metal: $(TOP_METAL)/final/final.odb
+
+# The top was placed and routed on the frozen slice's abstract, so the metal slice must
+# bring the same one.
+$(TOP_METAL_VIEWS)/inputs.sha256: $(SLICE_METAL)/abstract/tcu_slice.lef FORCE
+	$(call stamp,$(addprefix $(SLICE_METAL)/abstract/,tcu_slice.lef tcu_slice_SS.lib tcu_slice_TT.lib tcu_slice_FF.lib) $(SLICE_METAL)/final/final.gds,)
+
+$(TOP_METAL_VIEWS)/tcu_slice.lef: $(TOP_METAL_VIEWS)/inputs.sha256
+	$(call take_slice_views,$(SLICE_METAL),metal)
+
+# The ECO top's own timing and flow, on the metal slice's views and in the metal top's
+# folder.
+$(TOP_METAL)/final/final.odb: private TOP_ECO_VIEWS = $(TOP_METAL_VIEWS)
+$(TOP_METAL)/final/final.odb: private TOP_ECO_WORK = $(TOP_METAL_WORK)
+
+$(TOP_METAL)/final/inputs.sha256: $(TOP_ECO)/final/final.odb $(TOP_METAL_VIEWS)/tcu_slice.lef FORCE
+	$(call stamp,$(TOP_ECO)/route/route.def $(TOP_ECO)/final/final.def $(TOP_CONFIG) flow/tcu_top/layer_rc.tcl $(TOP_METAL_VIEWS)/tcu_slice.gds $(TOP_METAL_VIEWS)/tcu_slice_SS.lib $(TOP_METAL_VIEWS)/tcu_slice_FF.lib $(TOP_ECO_SCRIPTS),$(TOOL_VERSIONS) $(TOP_ECO_VARS))
+
+$(TOP_METAL)/final/final.odb: $(TOP_METAL)/final/inputs.sha256
+	$(call top_eco_timing,$(TOP_ECO)/final/final.odb,$(TOP_ECO)/final/final.spef,$(TOP_METAL_REPORTS)/before)
+	@if [ -s $(TOP_METAL_REPORTS)/before/slice_hold_FF.txt ]; then cat $(TOP_METAL_REPORTS)/before/slice_hold_FF.txt; \
+	  echo "slice inputs miss hold at FF on the metal slice's views, and the top's spares are not mapped"; exit 1; fi
+	rm -rf $(TOP_METAL_WORK)
+	mkdir -p $(TOP_METAL_RESULTS)
+	cp $(TOP_ECO)/route/route.odb $(TOP_METAL_RESULTS)/5_route.odb
+	cp $(TOP_ECO)/route/route.sdc $(TOP_METAL_RESULTS)/5_route.sdc
+	$(TOP_ECO_FLOW) do-finish do-gds > $(@D)/flow.log 2>&1 || { tail -30 $(@D)/flow.log; exit 1; }
+	$(call save_stage,$(TOP_METAL_RESULTS)/6_final.odb,$(TOP_METAL_RESULTS)/6_final.sdc,$(@D),final)
+	for view in def gds v spef; do cp $(TOP_METAL_RESULTS)/6_final.$$view $(@D)/final.$$view; done
+	cmp <(grep -v '^#' $(TOP_ECO)/final/final.def) <(grep -v '^#' $(@D)/final.def) \
+	  || { echo "the metal top's layout differs from the ECO top's"; exit 1; }
+	$(call top_eco_timing,$@,$(@D)/final.spef,$(@D))
