@@ -357,7 +357,7 @@ runs/tcu_top_final.png: $(TOP)/final/final.gds
 SIGNOFF_ARGS ?=
 SIGNOFF_DATABASES = $(SLICE)/final/final.odb $(SLICE)/abstract/tcu_slice.lef $(TOP)/final/final.gds \
   $(SLICE_ECO)/final/final.odb $(SLICE_ECO)/abstract/tcu_slice.lef $(TOP_ECO)/final/final.odb \
-  $(SLICE_METAL)/final/final.odb $(SLICE_METAL)/abstract/tcu_slice.lef $(TOP_METAL)/final/final.odb
+  $(SLICE_METAL)/final/final.odb $(SLICE_METAL)/abstract/tcu_slice.lef $(SLICE_METAL)/synth/synth.v $(TOP_METAL)/final/final.odb
 SIGNOFF_HELD      = $(foreach file,$(SIGNOFF_DATABASES),-o $(file))
 
 .PHONY: signoff signoff-top signoff-slice-eco signoff-top-eco signoff-frozen signoff-eco check-all-eco xcheck-eco \
@@ -371,7 +371,7 @@ signoff-slice-eco: $(SLICE_ECO)/final/final.odb
 signoff-top-eco: $(TOP_ECO)/final/final.odb
 	signoff run -j $(NUM_CORES) $(SIGNOFF_ARGS) signoff/tcu_top-eco.toml
 
-signoff-slice-metal: $(SLICE_METAL)/final/final.odb
+signoff-slice-metal: $(SLICE_METAL)/final/final.odb $(SLICE_METAL)/synth/synth.v
 	signoff run -j $(NUM_CORES) $(SIGNOFF_ARGS) signoff/tcu_slice-metal.toml
 
 signoff-top-metal: $(TOP_METAL)/final/final.odb

@@ -20,11 +20,27 @@ METAL_CLOCK_TOLERANCE := 1.0
 SLICE_METAL_FLOW = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile $(SLICE_FLOW_VARS) \
   WORK_HOME=$(abspath $(SLICE_METAL_WORK))
 
-.PHONY: tcu_slice-metal tcu_slice-metal-edit tcu_slice-metal-route tcu_slice-metal-final metal-trial check-metal-trial-bad
-tcu_slice-metal: $(SLICE_METAL)/abstract/tcu_slice.lef
+.PHONY: tcu_slice-metal tcu_slice-metal-synth tcu_slice-metal-edit tcu_slice-metal-route tcu_slice-metal-final metal-trial \
+  check-metal-trial-bad equivalence-slice-metal
+tcu_slice-metal: $(SLICE_METAL)/abstract/tcu_slice.lef $(SLICE_METAL)/synth/synth.v
+tcu_slice-metal-synth: $(SLICE_METAL)/synth/synth.v
 tcu_slice-metal-edit: $(SLICE_METAL)/edit/patched.def
 tcu_slice-metal-route: $(SLICE_METAL)/route/route.odb
 tcu_slice-metal-final: $(SLICE_METAL)/final/final.odb
+
+# REFERENCE SYNTHESIS
+# The RTL with both patches, which designs/tcu_slice-metal.json names, for the equivalence
+# of the metal ECO's netlist.
+SLICE_METAL_SOURCES = $(if $(wildcard designs/tcu_slice-metal.json),$(call design_files,tcu_slice-metal))
+
+$(SLICE_METAL)/synth/inputs.sha256: FORCE
+	@test -n "$(SLICE_METAL_SOURCES)" || { echo "designs/tcu_slice-metal.json is missing"; exit 1; }
+	$(call stamp,$(SLICE_METAL_SOURCES) $(SLICE_SDC) tools/synth.tcl tools/tools.mk,$(TOOL_VERSIONS))
+
+$(SLICE_METAL)/synth/synth.v: $(SLICE_METAL)/synth/inputs.sha256
+	rm -rf $(@D)/stages $(@D)/ref
+	$(call synthesize,tcu_slice,$(SLICE_SDC),$(@D),$(SLICE_METAL_SOURCES))
+	@grep -E '^(cells|registers|area)' $(@D)/results.txt
 
 # TRIAL
 # The change's queries on the latest stage of a slice: every net that it joins must be
@@ -83,7 +99,7 @@ $(SLICE_METAL)/route/route.odb: $(SLICE_METAL)/edit/patched.def
 	  $(SLICE_METAL_REPORTS)/held_nets_route.rpt
 	IN_DEF=$(@D)/route.def OUT_REPORT=$(@D)/check_drc.rpt MAX_VIOLATIONS=0 $(call pnr_script,flow/metal/check_route.tcl) \
 	  > $(@D)/check.log 2>&1 || { tail -5 $(@D)/check.log; exit 1; }
-	IN_DEF=$(@D)/route.def OUT_ODB=$@.new $(call pnr_script,flow/metal/def_to_db.tcl) > $(@D)/read_def.log 2>&1 \
+	IN_DEF=$(@D)/route.def DONT_TOUCH=$(SLICE_METAL)/edit/dont_touch.txt OUT_ODB=$@.new $(call pnr_script,flow/metal/def_to_db.tcl) > $(@D)/read_def.log 2>&1 \
 	  || { tail -5 $(@D)/read_def.log; exit 1; }
 	cp $(SLICE_METAL)/edit/changed_nets.txt $(SLICE_METAL_REPORTS)/changed_nets.txt
 	mv $@.new $@
@@ -139,6 +155,11 @@ $(SLICE_METAL)/abstract/tcu_slice.lef: $(SLICE_METAL)/abstract/inputs.sha256
 	    $(call pnr_script,flow/scripts/write_views.tcl) > $(@D)/views_$$view.log 2>&1 || { tail -20 $(@D)/views_$$view.log; exit 1; }; \
 	done
 	mv $@.new $@
+
+# EQUIVALENCE
+# The metal ECO's netlist against the RTL with both patches, as for the placed slice.
+equivalence-slice-metal: $(SLICE_METAL)/final/final.odb $(SLICE_METAL)/synth/synth.v
+	@$(call prove_equal,tcu_slice,$(SLICE_METAL_SOURCES),$(SLICE_METAL)/final/final.v,$(SLICE_METAL)/synth/stages,$(SLICE_METAL)/equivalence,core_clk ring_clk,$(SLICE_LIBS))
 
 # TCU_TOP WITH THE METAL SLICE
 # The exclude filter ECO's top with the metal slice's views in all four instances and its

@@ -261,5 +261,20 @@ foreach item $gates {
 close $spares
 utl::info ECO 835 "[llength $gates] spares used, [dict size $changed_nets] nets changed"
 
+# A DEF holds no dont_touch, so the flags are listed for the database that the route
+# reads back.
+set held [open $out/dont_touch.txt w]
+foreach inst [$block getInsts] {
+  if { [$inst isDoNotTouch] } {
+    puts $held "inst [$inst getName]"
+  }
+}
+foreach net [$block getNets] {
+  if { [$net isDoNotTouch] } {
+    puts $held "net [$net getName]"
+  }
+}
+close $held
+
 write_db $::env(OUT_ODB)
 write_def $::env(OUT_DEF)
