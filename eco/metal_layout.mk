@@ -29,11 +29,11 @@ tcu_slice-metal-route: $(SLICE_METAL)/route/route.odb
 tcu_slice-metal-final: $(SLICE_METAL)/final/final.odb
 
 # REFERENCE SYNTHESIS
-# The RTL with both patches, which designs/tcu_slice-metal.json names, for the equivalence
-# of the metal ECO's netlist.
+# The RTL with both patches, which eco/metal.mk writes and designs/tcu_slice-metal.json
+# names, for the equivalence of the metal ECO's netlist.
 SLICE_METAL_SOURCES = $(if $(wildcard designs/tcu_slice-metal.json),$(call design_files,tcu_slice-metal))
 
-$(SLICE_METAL)/synth/inputs.sha256: FORCE
+$(SLICE_METAL)/synth/inputs.sha256: $(BUILD)/eco-metal/sources.done FORCE
 	@test -n "$(SLICE_METAL_SOURCES)" || { echo "designs/tcu_slice-metal.json is missing"; exit 1; }
 	$(call stamp,$(SLICE_METAL_SOURCES) $(SLICE_SDC) tools/synth.tcl tools/tools.mk,$(TOOL_VERSIONS))
 
