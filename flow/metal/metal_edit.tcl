@@ -86,7 +86,11 @@ proc take { name inst } {
 take drop_status [nearest_spare flop [mean_point $anchor_points]]
 dict set points read_data_new $response_point
 
+# The join stands beside the read data register, since it lies on the frozen read path.
 proc wanted_point { name inputs } {
+  if { $name == "read_data_new" } {
+    return $::response_point
+  }
   set around {}
   foreach input $inputs {
     if { [dict exists $::points [lindex $input 0]] || [lindex [dict get $::signals [lindex $input 0]] 0] != "" } {
@@ -102,9 +106,6 @@ proc wanted_point { name inputs } {
   }
   if { $name == "drop_next" } {
     lappend around [dict get $::points drop_status]
-  }
-  if { $name == "read_data_new" } {
-    lappend around $::response_point
   }
   return [mean_point $around]
 }
@@ -207,6 +208,7 @@ set input_pins(nand2) {A B}
 set input_pins(nor2) {A B}
 set input_pins(aoi21) {A1 A2 B}
 set input_pins(oai21) {A1 A2 B}
+set input_pins(xor2) {A B}
 set input_pins(inv) {A}
 set input_pins(flop) {D}
 foreach item $gates {

@@ -337,6 +337,8 @@ gate drop_next aoi21 {{drop_status low} {drop_any low} {drop_clear high}}
 
 # Read data bit 1 of STATUS: the flag on a read of STATUS, joined to the frozen data. With
 # no net for the STATUS select, the decode of address 0x01 takes the flag in with bit 0.
+# The join is an XOR2, one stage on the frozen read path: on a read of STATUS the frozen
+# data bit 1 is zero, so the XOR2 gives the OR.
 if { [dict exists $signals hit_status] && [dict get $signals hit_status] == {} } {
   gate status_bit_0 nor2 {{{address 0} low} {drop_status low}}
   gate status_76 nand2 {{{address 7} low} {{address 6} low}}
@@ -346,11 +348,12 @@ if { [dict exists $signals hit_status] && [dict get $signals hit_status] == {} }
   gate status_upper nor2 {{status_76 high} {status_54 high}}
   gate status_lower nor2 {{status_32 high} {status_10 high}}
   gate status_flag nand2 {{status_upper high} {status_lower high}} low
-  gate read_data_new oai21 {{status_flag low} {read_request low} {read_data low}}
+  gate status_read nor2 {{status_flag low} {read_request low}}
 } else {
-  gate status_read nand2 {{read_request high} {hit_status high}} low
-  gate read_data_new oai21 {{status_read low} {drop_status low} {read_data low}}
+  gate status_select nand2 {{read_request high} {hit_status high}} low
+  gate status_read nor2 {{status_select low} {drop_status low}}
 }
+gate read_data_new xor2 {{read_data high} {status_read high}}
 
 foreach {name what} {capture_start "capture start (run_port and not run_delay)" released "the released core reset" \
   read_request "the read request" hit_status "the STATUS select" read_data "read data bit 1"} {

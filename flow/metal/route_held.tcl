@@ -23,7 +23,11 @@ close $list
 
 # HELD NETS
 # Every other net becomes special, with each shape of its wire as a special wire of the
-# same layer and box, so that the router neither rips it up nor moves it aside.
+# same layer and box, so that the router neither rips it up nor moves it aside. A clock
+# wire on M4 and above is held one pitch wider on each side, so that no new wire takes
+# the track beside it and the tree's coupling stays as it was. Only the changed nets'
+# wiring leaves this session, so the wider shapes go with it.
+set halo_layers {M4 M5 M6 M7}
 set held 0
 set shapes 0
 set start [clock milliseconds]
@@ -46,7 +50,13 @@ foreach net [$block getNets] {
           odb::dbSBox_create $swire [$shape getVia] $x $y NONE
         }
       } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        set layer [$shape getTechLayer]
+        set halo 0
+        if { [$net getSigType] == "CLOCK" && [$layer getName] in $halo_layers } {
+          set halo [$layer getPitch]
+        }
+        odb::dbSBox_create $swire $layer [expr {[$shape xMin] - $halo}] [expr {[$shape yMin] - $halo}] \
+          [expr {[$shape xMax] + $halo}] [expr {[$shape yMax] + $halo}] NONE
       }
       incr shapes
     }
@@ -78,7 +88,24 @@ set start [clock milliseconds]
 detailed_route -output_drc $out/route_drc.rpt -droute_end_iter 64 -verbose 1 {*}$::env(METAL_ROUTE_ARGS)
 set detail_time [expr {([clock milliseconds] - $start) / 1000.0}]
 
-set violations [report_violations $out/route_drc.rpt]
+# The wider clock shapes meet their neighbours, which the report lists too. Only a
+# violation that involves a routed net counts here, and the router's check of the spliced
+# layout sees every net with its own shapes.
+set violations 0
+if { [file exists $out/route_drc.rpt] } {
+  set report [open $out/route_drc.rpt]
+  foreach line [split [read $report] "\n"] {
+    if { [regexp {^\s*srcs:(.*)$} $line -> sources] } {
+      foreach source $sources {
+        if { [regexp {^net:(.+)$} $source -> name] && [dict exists $routed $name] } {
+          incr violations
+          break
+        }
+      }
+    }
+  }
+  close $report
+}
 set antennas [check_antennas -report_file $out/antenna.rpt]
 
 set open_nets {}
