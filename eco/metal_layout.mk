@@ -156,6 +156,15 @@ $(SLICE_METAL)/abstract/tcu_slice.lef: $(SLICE_METAL)/abstract/inputs.sha256
 	done
 	mv $@.new $@
 
+# The LEF compare must stop on a view in which one pin's first shape has moved.
+BAD_CHECKS += check-same-lef-bad
+.PHONY: check-same-lef-bad
+check-same-lef-bad: $(SLICE)/abstract/tcu_slice.lef
+	@mkdir -p $(CHECKS)/bad
+	@awk '!done && /^ *RECT/ { sub(/RECT +[0-9.]+/, "RECT 0.001"); done = 1 } { print }' $< > $(CHECKS)/bad/moved_pin.lef
+	@status=0; $(PYTHON) flow/metal/same_lef.py $(CHECKS)/bad/moved_pin.lef $< > $(CHECKS)/bad/same_lef.log 2>&1 || status=$$?; \
+	  $(call expect_fail,the LEF compare,$(CHECKS)/bad/same_lef.log,tests/cases/same_lef_bad.expect)
+
 # EQUIVALENCE
 # The metal ECO's netlist against the RTL with both patches, as for the placed slice.
 equivalence-slice-metal: $(SLICE_METAL)/final/final.odb $(SLICE_METAL)/synth/synth.v
@@ -175,12 +184,17 @@ TOP_METAL_RESULTS := $(TOP_METAL_WORK)/results/asap7/tcu_top/base
 tcu_top-metal: $(TOP_METAL)/final/final.odb
 
 # The top was placed and routed on the frozen slice's abstract, so the metal slice must
-# bring the same one.
+# bring the same one. Its database is read back from the DEF, which puts the supply pins
+# first, so the pins are compared one by one and the top keeps its own copy.
 $(TOP_METAL_VIEWS)/inputs.sha256: $(SLICE_METAL)/abstract/tcu_slice.lef FORCE
 	$(call stamp,$(addprefix $(SLICE_METAL)/abstract/,tcu_slice.lef tcu_slice_SS.lib tcu_slice_TT.lib tcu_slice_FF.lib) $(SLICE_METAL)/final/final.gds,)
 
 $(TOP_METAL_VIEWS)/tcu_slice.lef: $(TOP_METAL_VIEWS)/inputs.sha256
-	$(call take_slice_views,$(SLICE_METAL),metal)
+	$(PYTHON) flow/metal/same_lef.py $(SLICE_METAL)/abstract/tcu_slice.lef $(SLICE_VIEWS)/tcu_slice.lef \
+	  || { echo "the metal slice's LEF differs from the one the top was built on"; exit 1; }
+	cp $(addprefix $(SLICE_METAL)/abstract/,tcu_slice_SS.lib tcu_slice_TT.lib tcu_slice_FF.lib) $(@D)/
+	cp $(SLICE_METAL)/final/final.gds $(@D)/tcu_slice.gds
+	cp $(SLICE_VIEWS)/tcu_slice.lef $@
 
 # The ECO top's own timing and flow, on the metal slice's views and in the metal top's
 # folder.
