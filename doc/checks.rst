@@ -34,6 +34,7 @@ stacked-slice channel     ``check-channel``                    top DEF, cell and
 IR drop of both levels    ``check-ir``                         both sign-off reports                    3% together
 bump feed points          ``check-bump``                       top DEF, top configurations              on a strap of their net
 floorplan and scan        ``check-floorplan``                  slice floorplan and placed DEF           see the check
+drop status trial         ``metal-trial``                      latest slice database, Liberty           every net found, spares free
 ========================  ===================================  =======================================  ===============================
 
 Scan shift
@@ -191,6 +192,8 @@ Make target                         Bad input (``tests/cases/``)                
 ``check-handoff-sdc-bad``           ``check_handoff_sdc.*``: the resolved SDC with a ``source`` line,      each fault
                                     with a reference pin that matches nothing, with an input delay
                                     10 ps longer
+``check-metal-trial-bad``           ``metal_trial_bad.tcl``: the placed slice with ``run_delay`` renamed  ``no register run_delay``
+``check-same-lef-bad``              the frozen slice's LEF with the first shape of a pin moved           the pin that differs
 ``power-groups-bad``                ``power_groups_bad.tsv``: a power table with one line cut short       the unparsed line
 ``power-windows-bad``               ``power_window_bad.log``: a capture start 78 ns before the run's      the window past the end, and
                                     end, and ``power_window_bad.saif``: a window whose clock toggled      240 toggles of 480
@@ -230,3 +233,17 @@ ECO clocks
 ~~~~~~~~~~
 
 ``flow/eco/clock_gates.tcl`` runs in the ECO's edit stage, not from ``checks/checks.mk``. For each register that the ECO adds (the ``clock`` lines of the edit's changes) it walks from the clock pin to a clock port and fails on a clock gate or any cell but a buffer or an inverter on the way, on a port of the wrong clock and on a change list without a new register. A new register behind a frozen gate would lose a write while that gate's group is idle, and neither the clock checks nor the scan shift simulation would show it. The stage then runs the query again with ``tests/cases/eco_clock_gate_bad.tcl``, which moves the first new ``core_clk`` register onto a gated leaf, and requires it to fail with the message in ``tests/cases/eco_clock_gate_bad.expect``.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+The trial (``flow/metal/trial.tcl``) runs the drop status change's queries on a slice and lists the spares that the change would take. Every net is found from register names, ports and truth tables of the gates between them: the drop counters' bit 0, ``run_port`` and ``run_delay``, the released core reset, the clear of the drop counters, the read request, the STATUS select and read data bit 1 ahead of its register. A register that is missing or a kind of spare with too few free cells fails it.
+
+The metal ECO's stage (``eco/metal_layout.mk``) holds itself with four checks of its own, each of which stops the stage:
+
+- Every net outside the edit's list of changed nets must read in the spliced DEF, and again in the finished DEF, as in the start, and so must every section outside NETS (``flow/metal/splice_nets.py compare``).
+- The router's check (``flow/metal/check_route.tcl``) must find no violation in the whole spliced slice. On a copy of a slice in which one net took another's wires it found 31 cut shorts.
+- Each clock sink's early and late arrival at SS and at FF must stay within 1 ps of the start (``flow/metal/compare_arrivals.py``).
+- The metal slice's LEF must equal the one that the top was built on, pin by pin (``flow/metal/same_lef.py``).
+
+The clock query of the ECO clocks above runs on the spare flop that the change takes, and again on the bad case.

@@ -1,20 +1,20 @@
-metal-1: the drop status change in spare cells and metal alone, first runs
-===========================================================================
+metal-1: the drop status change in spare cells and metal alone
+===============================================================
 
-This run makes the drop status change (slice STATUS bit 1) as a metal-only ECO with
-``make tcu_slice-metal NUM_CORES=4``. The exclude filter ECO on the frozen slice with spares
-was not yet built, so the stage started from the frozen slice with spares instead
-(``METAL_START=build/spares-frozen/final``, a copy of that build's final DEF, database,
-SDC and SPEF, held with ``make -o``). The figures below are those of that start. The run
-on the exclude filter ECO's slice, which is the change's real start, is still to be made.
+This run makes the drop status change (slice STATUS bit 1) as a metal-only ECO on the
+exclude filter ECO's routed slice of the frozen build with spares, with
+``make tcu_slice-metal tcu_top-metal metal-trial NUM_CORES=4``. It ran in a tree that
+joins this branch with the spare cells and the drop status patch, on copies of that
+build's frozen and ECO databases of both levels, which were held with ``make -o``. The
+configurations came from ``make metal-configs`` on the edit's list of changed nets.
 
 Holding every other net
 -----------------------
 
 The router rips up and moves neighbours and clock trunks, whatever their wire type or
-dont_touch. The edit therefore removes only the changed nets' wires, and a scratch session
-reads the patched DEF, turns every other net into a special net whose wires become special
-wires of the same shapes, and routes the changed nets alone. Their entries are spliced
+dont_touch. The edit therefore takes the wires of the changed nets alone, and a scratch
+session reads the patched DEF, turns every other net into a special net whose wires become
+special wires of the same shapes, and routes the changed nets. Their entries are spliced
 into the patched DEF, which must then equal the start in every other net and in every
 section outside NETS.
 
@@ -34,80 +34,101 @@ router's check on the whole spliced slice   0 violations
 ==========================================  =============================================
 
 One of the eight nets came back with the same wires. The router's check found 31
-violations (cut shorts) on a copy in which one net took another's wires, so it does see
-a fault in a spliced layout.
+violations (cut shorts) on a copy in which one net took another's wires.
+
+On the slice with spares, new wires beside a held clock wire first moved 1,588 sinks by
+more than 1 ps at SS (up to +1.64 ps at ``u_ring_node.reg_wdata[5]``), by the coupling
+in the extraction. The scratch session now holds each clock wire on M4 and above one
+pitch wider on each side, which keeps new wires a track away. The wider shapes meet their
+neighbours in the scratch session, so there only violations that involve a routed net
+count, and the router's check of the spliced slice sees the real shapes.
 
 Trial and the STATUS select
 ---------------------------
 
-The trial (``make metal-trial``) finds every net of the change from register names, ports
-and the function of the gates between them. No net of either database holds the STATUS
-select (address 0x01), so the change decodes the eight address registers itself. A keep
-on ``hit_status`` in the frozen RTL was tried and not kept: synthesis gave 20,032 cells
-against 19,985 without it (``results.txt`` of two syntheses of the frozen RTL, four
-threads each), so the name would cost 47 cells.
+The trial finds every net of the change from register names, ports and the truth tables
+of the gates between them. No net of either database holds the STATUS select (address
+0x01), so the change decodes the eight address registers itself, with the flag taken in
+beside bit 0. A keep on ``hit_status`` in the frozen RTL was tried and not kept:
+synthesis of the release 1.2 RTL gave 20,032 cells against 19,985 without it
+(``results.txt`` of two syntheses, four threads each), so the name would cost 47 cells.
 
 =======================================  ===============================  ==============================
-Item                                     release 1.2 ECO slice (no spare)  frozen slice with spares
+Item                                     frozen slice with spares          exclude filter ECO's slice
 =======================================  ===============================  ==============================
-spares needed                            21                                24
-read request                             ``eco_read_request_out``          built (NOR2 and INV)
-clear of the drop counters               found                             found, complement
-capture start, released core reset       found                             found
+spares needed                            24                                22
+read request                             built (NOR2, INV)                 ``eco_read_request_out``
+clear of the drop counters               found, complement                 found, complement
 STATUS select                            built from the address registers  built from the address registers
-free spares                              none                              44 of each gate, 66 INV, 44 flops
-verdict                                  fails, no spare                   passes
+free spares                              44 of each gate, 22 XOR2, 66 INV  the same
+verdict                                  passes                            passes
 =======================================  ===============================  ==============================
 
-The bad case (``make check-metal-trial-bad``) renames the ``run_delay`` register, and the
-trial must report ``no register run_delay``. On the placed slice of release 1.2 it did,
-beside the spares that slice lacks (``the change's trial rejects the bad input as
-expected``).
+The bad case (``make check-metal-trial-bad``) renames the ``run_delay`` register. On the
+placed slice of release 1.2 the trial reported ``no register run_delay`` and failed, as
+it must. The LEF compare's bad case (``make check-same-lef-bad``) moved the first shape
+of ``cap_run`` and was rejected (``MISS pin cap_run differs``).
 
-Results
--------
+The change
+----------
+
+The flag is the spare flop ``spare_g9_flop_1`` on ``clknet_leaf_61_core_clk``, whose data input took the next
+state: released, not capture start, and the flag or bit 0 of any of the eight drop
+counters. Read data bit 1 takes the flag on a read of STATUS through one XOR2 beside the
+register. On such a read the frozen data bit 1 is zero, so the XOR2 gives the OR, in one
+stage on the frozen read path. A first version joined it by an INV and an OAI21, which
+left that path at +14.2 ps at SS, against +66.0 ps with the XOR2.
 
 =================================================  ===========================================
-Figure                                             metal ECO on the frozen slice with spares
+Figure                                             metal ECO
 =================================================  ===========================================
-spares used, against the trial                     24 of 24 (10 NAND2, 6 NOR2, 5 INV, 1 AOI21, 1 OAI21, 1 flop)
+spares used, against the trial                     22 of 22 (10 NAND2, 6 NOR2, 3 INV, 1 AOI21, 1 XOR2, 1 scan flop)
 frozen cells with a changed pin                    1 (``u_regs.response_data[1]`` D)
-changed nets                                       60 (23 of them new)
-nets that differ from the start, finish included   60, all listed, 0 misses
-routing and antenna violations                     0 and 0
+changed nets                                       56 (21 of them new)
+nets that differ from the start, finish included   56, all listed, 0 misses
+scratch route                                      0.1 s global, 2.3 s detailed, 0 violations, 0 antenna violations
 router's check on the whole slice                  0 violations
-setup at SS through the spares                     +135.4 ps
-hold at FF through the spares                      +25.9 ps (``spare_g9_flop_0`` QN)
-flow report, setup SS and hold FF                  +131.9 ps and +8.7 ps (start +132.0 and +8.7)
-largest clock sink shift, SS and FF                +0.49 ps and +0.28 ps, over 5,253 sinks
+setup at SS through the spares                     +66.0 ps (read data bit 1)
+hold at FF through the spares                      +24.4 ps
+flow report, setup SS and hold FF                  +66.0 ps and +8.7 ps (start +100.6 and +8.7)
+largest clock sink shift, SS and FF                +0.215 ps and +0.123 ps, over 5,331 sinks
+top, setup SS and hold FF, own session             +66.9 ps and +10.1 ps (ECO top the same)
+top, worst slice input hold at FF                  +17.1 ps (ECO top the same)
 =================================================  ===========================================
 
 The figures come from ``build/tcu_slice-metal/reports`` (``spares_used.txt``,
 ``changed_pins.txt``, ``changed_nets.txt``, ``held_nets_final.rpt``,
-``spares_timing_SS.rpt``, ``spares_timing_FF.rpt``, ``clock_arrivals.rpt``) and the route
-and final folders. The clock wires are held, and every sink moved by less than 0.5 ps,
-which is the coupling of the new wires beside the tree in the extraction. 634 sinks moved
-by more than 0.05 ps at SS. The stage allows 1 ps.
+``spares_timing_SS.rpt``, ``spares_timing_FF.rpt``, ``clock_arrivals.rpt``), the route and
+final folders of both levels and ``build/tcu_top-metal/final/timing_*.rpt``. The top's final
+DEF is byte for byte the ECO top's. The clock query passed the spare flop
+(``new registers 1, misses 0``), and moved behind a clock gate it failed, as it must::
 
-The spare flop ``spare_g9_flop_0`` takes ``clknet_leaf_61_core_clk``, and the clock query
-passes it (``new registers 1, misses 0``). Moved behind a clock gate, it fails, as it must::
-
-    MISS spare_g9_flop_0 is clocked through the clock gate g_source\[0\].u_summarizer.u_stage0_gate.u_cell
+    MISS spare_g9_flop_1 is clocked through the clock gate g_source\[0\].u_summarizer.u_stage0_gate.u_cell
     new registers 1, misses 1
+
+The reference synthesis of the RTL with both patches gave 20,301 cells and 5,280
+registers.
+
+Sign-off items
+--------------
+
+``signoff run -j 4 signoff/tcu_slice-metal.toml --only frozen,equiv,timing,routing --out
+build/so-metal`` gave PASS for frozen, routing, equiv, parasitics, electrical, corners,
+slack, exceptions, clocks, constrained and sdc (SIGNOFF PARTIAL, 11 passed). Its figures:
+cells_added, cells_removed, cells_resized and cells_moved 0, nets_rerouted 56, setup
++78.0 ps and hold +9.3 ps.
+
+``signoff run -j 4 signoff/tcu_top-metal.toml --only frozen,timing,routing`` stopped on
+frozen with ``error run: frozen.start is the final layout itself``, because the top's
+final DEF equals the ECO top's. With ``--only timing,routing`` (``build/so-top-metal-2``)
+all nine items passed (parasitics, electrical, slack, corners, routing, exceptions,
+clocks, constrained, sdc; SIGNOFF PARTIAL), with setup +71.6 ps and hold +9.1 ps.
 
 What failed or was not run
 --------------------------
 
-- The stage on the exclude filter ECO's slice with spares, which did not exist during
-  this run, and so the top with the metal slice (``make tcu_top-metal``).
-- The sign-off items ran only in part. ``signoff run -j 4 signoff/tcu_slice-metal.toml
-  --only frozen,routing,timing --out build/so-metal``, on a configuration written by hand
-  for this start (not committed: [frozen] start at the frozen slice with spares, keep
-  ``outline``, ``pins``, ``pin_order``, ``base_layers`` and ``clock_tree``, a goal of at most
-  60 rerouted nets), gave PASS for frozen (5 of 5), routing (5 of 5), electrical (13 of
-  13), parasitics (3 of 3), corners (11 of 11) and slack (42 of 42). The run had not ended
-  when this record was written, and its figures (nets_rerouted among them) and verdict are
-  not read here.
-- Equivalence, since the twice-patched RTL and its synthesis were not yet available.
-- The bench on the metal ECO's netlists and the own checks of ``make check-all-metal``.
-- ``make check-bad`` as a whole, and the trial's bad case on a placed slice with spares.
+- The top's frozen check, as above. Its figures of cells touched are not measured.
+- The rest of the sign-off of both configurations, the goals (nets_rerouted among them),
+  the bench on the metal ECO's netlists, ``make check-all-metal`` and ``make check-bad``
+  as a whole.
+- ``make equivalence-slice-metal``, the project's own proof.
