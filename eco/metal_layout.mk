@@ -166,9 +166,13 @@ check-same-lef-bad: $(SLICE)/abstract/tcu_slice.lef
 	  $(call expect_fail,the LEF compare,$(CHECKS)/bad/same_lef.log,tests/cases/same_lef_bad.expect)
 
 # EQUIVALENCE
-# The metal ECO's netlist against the RTL with both patches, as for the placed slice.
+# The metal ECO's netlist against the RTL with both patches, as for the placed slice. The
+# spare flop of the flag keeps its own name in the layout, so a copy of the netlist gives
+# it the RTL register's name, without which the proof did not pair it and ended undecided.
 equivalence-slice-metal: $(SLICE_METAL)/final/final.odb $(SLICE_METAL)/synth/synth.v
-	@$(call prove_equal,tcu_slice,$(SLICE_METAL_SOURCES),$(SLICE_METAL)/final/final.v,$(SLICE_METAL)/synth/stages,$(SLICE_METAL)/equivalence,core_clk ring_clk,$(SLICE_LIBS))
+	$(PYTHON) flow/metal/name_flop.py $(SLICE_METAL)/final/final.v $(SLICE_METAL)/synth/synth.v \
+	  $(SLICE_METAL_REPORTS)/changes.txt $(SLICE_METAL)/final/final_named.v
+	@$(call prove_equal,tcu_slice,$(SLICE_METAL_SOURCES),$(SLICE_METAL)/final/final_named.v,$(SLICE_METAL)/synth/stages,$(SLICE_METAL)/equivalence,core_clk ring_clk,$(SLICE_LIBS))
 
 # TCU_TOP WITH THE METAL SLICE
 # The exclude filter ECO's top with the metal slice's views in all four instances and its
