@@ -49,9 +49,10 @@ Trial and the STATUS select
 The trial finds every net of the change from register names, ports and the truth tables
 of the gates between them. No net of either database holds the STATUS select (address
 0x01), so the change decodes the eight address registers itself, with the flag taken in
-beside bit 0. A keep on ``hit_status`` in the frozen RTL was tried and not kept:
-synthesis of the release 1.2 RTL gave 20,032 cells against 19,985 without it
-(``results.txt`` of two syntheses, four threads each), so the name would cost 47 cells.
+beside bit 0. A keep on ``hit_status`` was tried and not kept: synthesis of the release
+1.2 RTL gave 20,032 cells against 19,985 without it, with the keep as an attribute in the
+RTL and as a setting of the synthesis script alike (``results.txt`` of three syntheses,
+four threads each), so the name would cost 47 cells.
 
 =======================================  ===============================  ==============================
 Item                                     frozen slice with spares          exclude filter ECO's slice
