@@ -156,13 +156,19 @@ $(SLICE_METAL)/abstract/tcu_slice.lef: $(SLICE_METAL)/abstract/inputs.sha256
 	done
 	mv $@.new $@
 
-# The LEF compare must stop on a view in which one pin's first shape has moved.
+# The LEF compare must pass a view with its supply pin moved to the end, and stop on one
+# in which the first shape of a signal pin has moved.
 BAD_CHECKS += check-same-lef-bad
 .PHONY: check-same-lef-bad
-check-same-lef-bad: $(SLICE)/abstract/tcu_slice.lef
+check-same-lef-bad:
 	@mkdir -p $(CHECKS)/bad
-	@awk '!done && /^ *RECT/ { sub(/RECT +[0-9.]+/, "RECT 0.001"); done = 1 } { print }' $< > $(CHECKS)/bad/moved_pin.lef
-	@status=0; $(PYTHON) flow/metal/same_lef.py $(CHECKS)/bad/moved_pin.lef $< > $(CHECKS)/bad/same_lef.log 2>&1 || status=$$?; \
+	@awk '/PIN VDD/ { held = 1 } held { supply = supply $$0 "\n" } /^  OBS/ { printf "%s", supply } \
+	  !held { print } /END VDD/ { held = 0 }' tests/cases/same_lef_bad.lef > $(CHECKS)/bad/reordered.lef
+	$(PYTHON) flow/metal/same_lef.py $(CHECKS)/bad/reordered.lef tests/cases/same_lef_bad.lef
+	@awk '/PIN cap_run/ { pin = 1 } pin && /^ *RECT/ && !done { sub(/RECT +[0-9.]+/, "RECT 4.3"); done = 1 } { print }' \
+	  tests/cases/same_lef_bad.lef > $(CHECKS)/bad/moved_pin.lef
+	@status=0; $(PYTHON) flow/metal/same_lef.py $(CHECKS)/bad/moved_pin.lef tests/cases/same_lef_bad.lef \
+	  > $(CHECKS)/bad/same_lef.log 2>&1 || status=$$?; \
 	  $(call expect_fail,the LEF compare,$(CHECKS)/bad/same_lef.log,tests/cases/same_lef_bad.expect)
 
 # EQUIVALENCE
