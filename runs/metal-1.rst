@@ -67,8 +67,9 @@ verdict                                  passes                            passe
 
 The bad case (``make check-metal-trial-bad``) renames the ``run_delay`` register. On the
 placed slice of release 1.2 the trial reported ``no register run_delay`` and failed, as
-it must. The LEF compare's bad case (``make check-same-lef-bad``) moved the first shape
-of ``cap_run`` and was rejected (``MISS pin cap_run differs``).
+it must. The LEF compare's bad case (``make check-same-lef-bad``) passed a small view
+with its supply pin moved to the end and rejected it with the first shape of ``cap_run``
+moved (``MISS pin cap_run differs``).
 
 The change
 ----------
