@@ -193,8 +193,8 @@ Make target                         Bad input (``tests/cases/``)                
                                     with a reference pin that matches nothing, with an input delay
                                     10 ps longer
 ``check-metal-trial-bad``           ``metal_trial_bad.tcl``: the placed slice with ``run_delay`` renamed  ``no register run_delay``
-``check-same-lef-bad``              ``same_lef_bad.lef`` with the first shape of ``cap_run`` moved, and   the pin that differs, and no
-                                    with the supply pin last, which must pass                            miss on the reordered copy
+``check-same-lef-bad``              ``same_lef_bad.lef`` with the first shape of ``cap_run`` moved,       the pin that differs, and no
+                                    and with the supply pin last, which must pass                         miss on the reordered copy
 ``power-groups-bad``                ``power_groups_bad.tsv``: a power table with one line cut short       the unparsed line
 ``power-windows-bad``               ``power_window_bad.log``: a capture start 78 ns before the run's      the window past the end, and
                                     end, and ``power_window_bad.saif``: a window whose clock toggled      240 toggles of 480

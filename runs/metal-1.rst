@@ -54,16 +54,16 @@ beside bit 0. A keep on ``hit_status`` was tried and not kept: synthesis of the 
 RTL and as a setting of the synthesis script alike (``results.txt`` of three syntheses,
 four threads each), so the name would cost 47 cells.
 
-=======================================  ===============================  ==============================
-Item                                     frozen slice with spares          exclude filter ECO's slice
-=======================================  ===============================  ==============================
-spares needed                            24                                22
-read request                             built (NOR2, INV)                 ``eco_read_request_out``
-clear of the drop counters               found, complement                 found, complement
-STATUS select                            built from the address registers  built from the address registers
-free spares                              44 of each gate, 22 XOR2, 66 INV  the same
-verdict                                  passes                            passes
-=======================================  ===============================  ==============================
+==========================  ================================  ================================
+Item                        frozen slice with spares          exclude filter ECO's slice
+==========================  ================================  ================================
+spares needed               24                                22
+read request                built (NOR2, INV)                 ``eco_read_request_out``
+clear of the drop counters  found, complement                 found, complement
+STATUS select               built from the address registers  built from the address registers
+free spares                 44 of each gate, 22 XOR2, 66 INV  the same
+verdict                     passes                            passes
+==========================  ================================  ================================
 
 The bad case (``make check-metal-trial-bad``) renames the ``run_delay`` register. On the
 placed slice of release 1.2 the trial reported ``no register run_delay`` and failed, as
