@@ -143,10 +143,19 @@ the RTL's register in a copy of the netlist (``flow/metal/name_flop.py``), it pr
 netlist equal to the RTL with both patches (exit 0). The exclude filter ECO's own proof on
 the same build passed as it stands.
 
+Bench on the metal ECO's netlists
+---------------------------------
+
+``signoff run -j 4 signoff/tcu_slice-metal.toml --only gatesim --out
+build/so-metal-gatesim`` passed all 24 items in 453 s: the twelve bench runs of the
+configuration, the last of them with ``drop_status`` and ``drop_saturated`` beside the
+exclude runs, on the synthesized netlist of the RTL with both patches and on the metal
+ECO's final netlist.
+
 What failed or was not run
 --------------------------
 
 - The top's frozen check, as above. Its figures of cells touched are not measured.
-- The rest of the sign-off of both configurations, the goals (nets_rerouted among them),
-  the bench on the metal ECO's netlists and ``make check-bad`` as a whole.
+- The rest of the sign-off of both configurations, among it the goals (nets_rerouted),
+  DRC, LVS, antenna, power and IR, and ``make check-bad`` as a whole.
 - The IR check of ``make check-all-metal``, as above.
