@@ -36,7 +36,7 @@ and macros.
    ``power-2``, "power of release 1.2 by group at both levels, and the slice's logic power in the capture window (14.299 mW) and the idle window (3.373 mW)", not run, not run, not run, not run, not run, "24,874 cells, 9,076 at the top"
    ``signoff-4``, "closing run of release 1.2: all four databases from a clean checkout, four whole sign-off runs, own checks on both pairs", "+116.5 (slice), +73.8 (top)", 0, "+8.3 (slice), +13.0 (top)", none, "no marker on 36 of 156 and 141 of 702 windows", "3805 (24,874 cells), 1453"
    ``release-3``, "release runs of the four configurations on the build of signoff-4, all SIGNOFF PASS, and the hand-off views", "as signoff-4", 0, "as signoff-4", none, "as signoff-4", "as signoff-4"
-   ``metal-1``, "drop status change as a metal-only ECO on the exclude filter ECO's slice with spares, the top with the metal slice, sign-off items in part", "+66.0 (flow), +78.0 (sign-off)", 0, "+8.7 (FF), +9.3 (sign-off)", not read, "0 router markers", "22 spares used, 0 cells touched"
+   ``metal-1``, "drop status change as a metal-only ECO on the exclude filter ECO's slice with spares, the top with the metal slice, whole slice sign-off with every item but the record passing", "+66.0 (flow), +78.0 (sign-off)", 0, "+8.7 (FF), +9.3 (sign-off)", not read, "0 router markers", "22 spares used, 0 cells touched"
 
 The synthesis slack is the synthesis tool's own, with ideal clocks and wires by fan-out.
 Placement slack comes from placement parasitics, and routed slack from the flow's own

@@ -143,6 +143,28 @@ the RTL's register in a copy of the netlist (``flow/metal/name_flop.py``), it pr
 netlist equal to the RTL with both patches (exit 0). The exclude filter ECO's own proof on
 the same build passed as it stands.
 
+Whole sign-off of the slice
+---------------------------
+
+``signoff run -j 4 signoff/tcu_slice-metal.toml --out build/so-metal-all`` then ran every
+item in 24 minutes: 28 passed, among them frozen, equiv, rtl, structure, crossings,
+routing, DRC, LVS, IR, power, bench, coverage, mutants and the goals, with nets_rerouted
+56 against the goal of exactly 56. ``record`` failed, because ``runs/signoff.csv`` has no
+row for ``tcu_slice-metal`` yet, and ``lock`` did not apply, since the joined tree stood
+where no locked bench lies beside it. The verdict was therefore SIGNOFF FAIL.
+
+=========================================  ================
+Figure                                     ``tcu_slice-metal``
+=========================================  ================
+setup, hold                                +78.0 ps, +9.3 ps
+power at the workload                      54.9 mW
+static IR drop                             0.44%
+mutants killed, all and control            28 of 30, 19 of 20
+=========================================  ================
+
+The survivors are those of release 1.2: ``u_ring_reset_sync.second_stage`` stuck at 1,
+the inverted clock of a configuration word's gate, and ``drn_last`` without its reset.
+
 Bench on the metal ECO's netlists
 ---------------------------------
 
@@ -156,6 +178,6 @@ What failed or was not run
 --------------------------
 
 - The top's frozen check, as above. Its figures of cells touched are not measured.
-- The rest of the sign-off of both configurations, among it the goals (nets_rerouted),
-  DRC, LVS, antenna, power and IR, and ``make check-bad`` as a whole.
+- The sign-off record and lock of ``tcu_slice-metal``, as above, the whole sign-off of
+  ``tcu_top-metal`` and ``make check-bad`` as a whole.
 - The IR check of ``make check-all-metal``, as above.
