@@ -122,7 +122,8 @@ cells_added, cells_removed, cells_resized and cells_moved 0, nets_rerouted 56, s
 
 ``signoff run -j 4 signoff/tcu_top-metal.toml --only frozen,timing,routing`` stopped on
 frozen with ``error run: frozen.start is the final layout itself``, because the top's
-final DEF equals the ECO top's. With ``--only timing,routing`` (``build/so-top-metal-2``)
+final DEF equals the ECO top's byte for byte. The ECO top's own DEF differs from the frozen
+top's by its first line alone, a comment, which is what lets its frozen check run. With ``--only timing,routing`` (``build/so-top-metal-2``)
 all nine items passed (parasitics, electrical, slack, corners, routing, exceptions,
 clocks, constrained, sdc; SIGNOFF PARTIAL), with setup +71.6 ps and hold +9.1 ps.
 
