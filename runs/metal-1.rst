@@ -166,6 +166,12 @@ mutants killed, all and control            28 of 30, 19 of 20
 The survivors are those of release 1.2: ``u_ring_reset_sync.second_stage`` stuck at 1,
 the inverted clock of a configuration word's gate, and ``drn_last`` without its reset.
 
+The whole sign-off of ``tcu_top-metal`` (``build/so-top-metal-all``, 35 minutes) passed 27
+items, among them equiv, rtl, crossings, routing, DRC, LVS, IR (1.29%), power (221.4 mW
+for the block), bench, gatesim, mutants (30 of 30) and its goals, with setup +71.6 ps and
+hold +9.1 ps. It failed frozen, as above, levels, because the slice's report says FAIL on
+its record, and record, which has no row for ``tcu_top-metal`` either (SIGNOFF FAIL).
+
 Bench on the metal ECO's netlists
 ---------------------------------
 
@@ -178,7 +184,8 @@ ECO's final netlist.
 What failed or was not run
 --------------------------
 
-- The top's frozen check, as above. Its figures of cells touched are not measured.
-- The sign-off record and lock of ``tcu_slice-metal``, as above, the whole sign-off of
-  ``tcu_top-metal`` and ``make check-bad`` as a whole.
+- The top's frozen check, as above. Its figures of cells touched are not measured by
+  sign-off. The top's final DEF is the ECO top's, byte for byte.
+- The sign-off records and locks of both configurations, as above, and ``make check-bad``
+  as a whole.
 - The IR check of ``make check-all-metal``, as above.
