@@ -137,5 +137,5 @@ keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
 # Only the nets that the edit lists are routed again.
 [[goal]]
 figure = "nets_rerouted"
-min = 32
-max = 32
+min = 54
+max = 54
