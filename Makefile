@@ -448,15 +448,17 @@ signoff: $(SIGNOFF_DATABASES)
 	$(MAKE) --no-print-directory $(SIGNOFF_HELD) check-all || status=1; \
 	$(MAKE) --no-print-directory $(SIGNOFF_HELD) check-all-eco || status=1; \
 	$(MAKE) --no-print-directory $(SIGNOFF_HELD) check-all-metal || status=1; \
+	$(MAKE) --no-print-directory $(SIGNOFF_HELD) check-top-metal-frozen || status=1; \
 	$(MAKE) --no-print-directory $(SIGNOFF_HELD) xcheck xcheck-eco || status=1; \
 	exit $$status
 
 # CI
 # The bench, coverage and mutants at both levels, the slice through placement with its
 # checks and equivalence, the top through placement with its early sign-off run, the bad
-# inputs of the own checks, and the drop status runs on the exclude filter ECO's RTL.
+# inputs of the own checks, the bench on the drop status patch's sources at the slice, and
+# the drop status runs on the exclude filter ECO's RTL.
 .PHONY: ci-bench-slice ci-bench-top ci-top
-test: ci-slice ci-bench-slice ci-bench-top ci-top check-bad xcheck eco-bench-slice eco-bench-top metal-bench-old
+test: ci-slice ci-bench-slice ci-bench-top ci-top check-bad xcheck eco-bench-slice eco-bench-top ci-metal-slice metal-bench-old
 
 # The top is placed on the placed slice's views, in a build folder of its own, so that CI
 # needs no routed slice and leaves the routed top alone.

@@ -6,7 +6,7 @@ METAL         := $(BUILD)/eco-metal
 METAL_SRC     := $(METAL)/src
 METAL_PATCHES := eco/exclude_filter.patch eco/drop_status.patch
 
-.PHONY: metal-sources metal-bench-slice metal-bench-top metal-bench-old
+.PHONY: metal-sources ci-metal-slice metal-bench-slice metal-bench-top metal-bench-old
 metal-sources: $(METAL)/sources.done
 
 $(METAL)/inputs.sha256: FORCE
@@ -16,6 +16,10 @@ $(METAL)/sources.done: $(METAL)/inputs.sha256
 	rm -f $@
 	$(call patch_sources,$(METAL_PATCHES),$(METAL_SRC),$(METAL)/patch.log)
 	touch $@
+
+# CI runs the bench alone on the slice's patched sources.
+ci-metal-slice: $(METAL)/sources.done
+	signoff run -j $(NUM_CORES) signoff/tcu_slice-metal.toml --only lock,design,bench --out $(METAL)/ci/tcu_slice_bench
 
 metal-bench-slice: $(METAL)/sources.done
 	$(call source_checks,tcu_slice-metal,$(METAL)/ci/tcu_slice)

@@ -228,3 +228,20 @@ $(TOP_METAL)/final/final.odb: $(TOP_METAL)/final/inputs.sha256
 	cmp <(grep -v '^#' $(TOP_ECO)/final/final.def) <(grep -v '^#' $(@D)/final.def) \
 	  || { echo "the metal top's layout differs from the ECO top's"; exit 1; }
 	$(call top_eco_timing,$@,$(@D)/final.spef,$(@D))
+
+# TOP FROZEN CHECK
+# The metal top's layout against the exclude filter ECO's top, in place of sign-off's frozen
+# check, which refuses this start because the two DEFs are the same byte for byte.
+.PHONY: check-top-metal-frozen check-frozen-layout-bad
+check-top-metal-frozen: $(TOP_METAL)/final/final.odb
+	@mkdir -p $(BUILD)/checks-metal
+	$(PYTHON) checks/frozen_layout.py --start $(TOP_ECO)/final/final.def --final $(TOP_METAL)/final/final.def \
+	  | tee $(BUILD)/checks-metal/top_frozen.txt
+
+# A layout with a cell added, one resized, one moved and a net routed again.
+BAD_CHECKS += check-frozen-layout-bad
+check-frozen-layout-bad:
+	@mkdir -p $(CHECKS)/bad
+	@status=0; $(PYTHON) checks/frozen_layout.py --start tests/cases/frozen_layout_start.def \
+	  --final tests/cases/frozen_layout_bad.def > $(CHECKS)/bad/frozen_layout.log 2>&1 || status=$$?; \
+	  $(call expect_fail,the frozen layout compare,$(CHECKS)/bad/frozen_layout.log,tests/cases/frozen_layout_bad.expect)
