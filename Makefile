@@ -375,11 +375,12 @@ runs/tcu_top_final.png: $(TOP)/final/final.gds
 	  openroad -exit -no_init flow/tcu_top/save_image.tcl > $(TOP)/final/image.log 2>&1
 
 # SIGNOFF
-# Both levels from a clean checkout to GDS, frozen and with the ECO, the whole sign-off
-# run of all four configurations, and the own checks on both pairs of databases. Each
-# slice is judged before its top, since the top's levels and power checks read the
-# slice's verdict and power. The two pairs run side by side, with the databases held as
-# built. The own checks run whatever the verdicts, so that every miss is seen.
+# Both levels from a clean checkout to GDS, frozen, with the exclude filter ECO and with
+# the metal-only ECO, the whole sign-off run of all six configurations, and the own checks
+# on all three pairs of databases. Each slice is judged before its top, since the top's
+# levels and power checks read the slice's verdict and power. The three pairs run side by
+# side, with the databases held as built. The own checks run whatever the verdicts, so
+# that every miss is seen.
 # SIGNOFF_ARGS=--record renews the runs' record (runs/signoff.csv), and --release applies
 # the release bars.
 SIGNOFF_ARGS ?=
@@ -443,13 +444,12 @@ xcheck-eco: $(ECO)/sources.done
 
 signoff: $(SIGNOFF_DATABASES)
 	@status=0; \
-	$(MAKE) --no-print-directory -j 2 -k signoff-frozen signoff-eco || status=1; \
-	$(MAKE) --no-print-directory $(SIGNOFF_HELD) signoff-metal || status=1; \
+	$(MAKE) --no-print-directory -j 3 -k signoff-frozen signoff-eco signoff-metal || status=1; \
 	$(MAKE) --no-print-directory $(SIGNOFF_HELD) check-all || status=1; \
 	$(MAKE) --no-print-directory $(SIGNOFF_HELD) check-all-eco || status=1; \
 	$(MAKE) --no-print-directory $(SIGNOFF_HELD) check-all-metal || status=1; \
 	$(MAKE) --no-print-directory $(SIGNOFF_HELD) check-top-metal-frozen || status=1; \
-	$(MAKE) --no-print-directory $(SIGNOFF_HELD) xcheck xcheck-eco || status=1; \
+	$(MAKE) --no-print-directory $(SIGNOFF_HELD) xcheck xcheck-eco xcheck-metal || status=1; \
 	exit $$status
 
 # CI
