@@ -1,10 +1,13 @@
 # HAND-OFF VIEWS
 # Each set of databases gets a folder with one folder a level. An ECO level is handed off
-# once eco/layout.mk names its database folder (SLICE_ECO, TOP_ECO). The list is read
-# after every makefile, so the includes may come in any order.
+# once eco/layout.mk or eco/metal_layout.mk names its database folder (SLICE_ECO, TOP_ECO,
+# SLICE_METAL, TOP_METAL). The list is read after every makefile, so the includes may
+# come in any order. The metal slice's LEF is written from its database read back from the
+# DEF, with the supply pins first, so the top's copy is compared with it pin by pin.
 HANDOFF         := $(BUILD)/handoff
 HANDOFF_WORK    := $(BUILD)/handoff-work
-HANDOFF_LEVELS   = frozen/tcu_slice frozen/tcu_top $(if $(SLICE_ECO),eco/tcu_slice) $(if $(TOP_ECO),eco/tcu_top)
+HANDOFF_LEVELS   = frozen/tcu_slice frozen/tcu_top $(if $(SLICE_ECO),eco/tcu_slice) $(if $(TOP_ECO),eco/tcu_top) \
+  $(if $(SLICE_METAL),metal/tcu_slice) $(if $(TOP_METAL),metal/tcu_top)
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_SDC     ?= $(TOP_SDC)
 
@@ -28,7 +31,16 @@ eco_top_final     ?= $(BUILD)/tcu_top-eco/final
 eco_top_views     ?= $(eco_slice_views)
 eco_top_stages    ?= $(eco_top_final)/final.odb
 
-HANDOFF_CHECKS  = flow/handoff/pin_order.py flow/handoff/check_views.tcl $(HANDOFF_SDC_SCRIPTS)
+# METAL ECO DATABASES
+metal_slice_final   ?= $(BUILD)/tcu_slice-metal/final
+metal_slice_views   ?= $(BUILD)/tcu_slice-metal/abstract
+metal_slice_stages  ?= $(metal_slice_final)/final.odb $(metal_slice_views)/tcu_slice.lef
+metal_slice_budgets ?= signoff/tcu_slice-metal.toml
+metal_top_final     ?= $(BUILD)/tcu_top-metal/final
+metal_top_views     ?= $(BUILD)/tcu_top-metal/abstract
+metal_top_stages    ?= $(metal_top_final)/final.odb
+
+HANDOFF_CHECKS  = flow/metal/same_lef.py flow/handoff/pin_order.py flow/handoff/check_views.tcl $(HANDOFF_SDC_SCRIPTS)
 
 # $(call check_level_views,CELL,OUT_DIR,LEF,WORK_DIR) reads the LEF and Liberty views back
 check_level_views = CELL=$(1) LEF=$(3) PINS=$(2)/$(1)_pins.txt LIBS='$(HANDOFF_CORNERS:%=$(2)/$(1)_%.lib)' \
@@ -140,10 +152,12 @@ $(HANDOFF_WORK)/$(1)/tcu_top/inputs.sha256: $($(1)_top_stages) $($(1)_slice_stag
 	  flow/handoff/top_views.tcl $(HANDOFF_CHECKS),$$(TOOL_VERSIONS))
 
 $(HANDOFF)/$(1)/tcu_top/tcu_top.lef: $(HANDOFF_WORK)/$(1)/tcu_top/inputs.sha256
-	for view in tcu_slice.lef $(HANDOFF_CORNERS:%=tcu_slice_%.lib); do \
+	for view in $(HANDOFF_CORNERS:%=tcu_slice_%.lib); do \
 	  cmp -s $($(1)_top_views)/$$$$view $($(1)_slice_views)/$$$$view \
 	    || { echo "the top was built on another $$$$view than $($(1)_slice_views) holds"; exit 1; }; \
 	done
+	$$(PYTHON) flow/metal/same_lef.py $($(1)_top_views)/tcu_slice.lef $($(1)_slice_views)/tcu_slice.lef \
+	  || { echo "the top was built on another tcu_slice.lef than $($(1)_slice_views) holds"; exit 1; }
 	rm -rf $$(@D)
 	mkdir -p $$(@D)
 	for view in gds v def spef; do cp $($(1)_top_final)/final.$$$$view $$(@D)/tcu_top.$$$$view; done
@@ -164,17 +178,17 @@ $(HANDOFF)/$(1)/tcu_top/tcu_top.lef: $(HANDOFF_WORK)/$(1)/tcu_top/inputs.sha256
 	mv $$(<D)/tcu_top.lef $$@
 endef
 
-$(foreach set,frozen eco,$(eval $(call handoff_slice,$(set)))$(eval $(call handoff_top,$(set))))
+$(foreach set,frozen eco metal,$(eval $(call handoff_slice,$(set)))$(eval $(call handoff_top,$(set))))
 
 # README AND CHECKSUMS
-# An ECO level keeps the frozen pins, so its pin order must match the frozen one line for
-# line after the first. Folders of levels no longer handed off are removed.
+# An ECO level, of either ECO, keeps the frozen pins, so its pin order must match the
+# frozen one line for line after the first. Folders of levels no longer handed off are removed.
 .PHONY: handoff
 handoff: $(HANDOFF)/SHA256SUMS
 
 .SECONDEXPANSION:
 $(HANDOFF)/SHA256SUMS: $$(foreach level,$$(HANDOFF_LEVELS),$(HANDOFF)/$$(level)/$$(notdir $$(level)).lef) flow/handoff/README.rst
-	@for level in $(filter eco/%,$(HANDOFF_LEVELS)); do \
+	@for level in $(filter eco/% metal/%,$(HANDOFF_LEVELS)); do \
 	  name=$$(basename $$level); \
 	  diff -q <(tail -n +2 $(HANDOFF)/frozen/$$name/$${name}_pins.txt) <(tail -n +2 $(HANDOFF)/$$level/$${name}_pins.txt) \
 	    > /dev/null || { echo "the ECO $$name has other pins than the frozen one"; exit 1; }; \
