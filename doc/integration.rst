@@ -142,7 +142,7 @@ The grid script and the feed point list both derive the array from the die's cen
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the frozen databases to ``frozen/`` and those of the databases with the exclude filter to ``eco/``, a folder for each level, with a README of its own and a checksum for every file.
+``make handoff`` writes the views of the frozen databases to ``frozen/``, those of the databases with the exclude filter to ``eco/`` and those with the drop status change on top of it to ``metal/``, a folder for each level, with a README of its own and a checksum for every file.
 
 ==============================  ==================================================================
 View                            Content
@@ -163,7 +163,8 @@ slice port budgets              the budgets of TAMPERE-TCU timing plan as a tabl
 - The extraction rules of the kit have one corner, so one SPEF serves SS, TT and FF.
 - The Liberty views were written one corner a session from the final layouts, with the clock trees propagated. They leave out exceptions given with ``-through`` or ``-to``, so they can be a little tighter than the SDC.
 - The SRAMs have a typical view only, and both levels take it at every corner with a 10% derate. Every timing figure that passes an SRAM, and the SRAMs' share of the power and of the drop, rests on that view.
-- The ECO databases keep the frozen outline, pins, pin order and macro placement, and their LEFs are the same as the frozen ones.
+- The ECO databases keep the frozen outline, pins, pin order and macro placement, and their LEFs are the same as the frozen ones, pin for pin. The metal slice's LEF lists the supply pins first.
+- Both levels hold spare cells (instances ``spare_g*``), counted apart from the function's cells. Their gates are tied through a tie pair of their group with open outputs, and their flops are on ungated ``core_clk`` leaves and in the scan chains with the data input tied low.
 
 Exclude filter change
 ---------------------
@@ -178,3 +179,8 @@ Index       Name            Reset        Function
 ==========  ==============  ===========  ===============================================================
 
 A record of source i is excluded when mask field i is nonzero and its context ID (record bits 15 to 8) equals value field i in every bit that the mask sets. An excluded record writes no summary message, takes no summary queue slot, counts no summary drop and does not move the source's delta. Its detailed message is written as before. In the frozen databases both indices read zero and a write to them returns OK and has no effect, so software written for the frozen design runs unchanged on either. The ports, the outline, the pins and the macro placement are the same in both.
+
+Drop status change
+------------------
+
+The databases in ``metal/`` carry the exclude filter and, on top of it, slice STATUS bit 1, "drop since start". The bit is read-only. It is set at the edge after any source of the slice loses a detailed or a summary message that counts in DROP_DET or DROP_SUM, and it is cleared by an accepted START, at the same edge as the drop counters, and by a core reset. In the frozen and the exclude filter databases it reads zero. The change was made in metal and spare cells alone, so the slice's base layers, its clock tree, ports, pins and outline are those of the exclude filter databases, and the top's layout is the exclude filter top's.
