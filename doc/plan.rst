@@ -393,3 +393,14 @@ Level          Reach        Regions                                   Groups  Sp
 The reach is Manhattan in the slice, as the metal change's wires run. There it costs 22 groups against 13 Euclidean ones, or 0.3 points of utilization. In the top's 23 um spine a Manhattan reach leaves each group about 13 um of height, and it took 16 groups, 3.8% of the top's placed cells, so the top counts the reach as Euclidean.
 
 On the frozen build of release 1.3 the worst register lies 16.8 um from its group in the slice (Manhattan) and 16.2 um in the top (Euclidean). The spares are 1.5% of the slice's cells and 1.6% of the top's, and their 46.2 um2 take the slice's starting utilization from 52.52% to 53.24% in the same outline (run ``spares-1``).
+
+Drop status change
+------------------
+
+After release 1.3's sign-off the slice takes one small change of function, STATUS bit 1 "drop since start", as a metal-only ECO on top of the exclude filter ECO. Only spare cells are used and only metal and via layers change. The bit's edges are specified with the change, in the patch ``eco/drop_status.patch``.
+
+- The bit is set at the edge after a loss, so that the change starts from registers. Bit 0 of each of the eight drop counters (four sources, detailed and summary) leaves zero only at the first counted loss after a clear, and the counters and the bit are cleared at the same edges, so the bit's next state is the OR of those eight bits and its own value, cleared by ``capture_start`` (``run_port`` and not ``run_delay``) and by the synchronized core reset.
+- The STATUS select has no net of its own after synthesis, and keeping its name would cost 47 cells, so the change decodes the address from the ring node's address registers. The new term joins read data bit 1 ahead of ``u_regs.response_data[1]`` through an XOR2, since that bit is zero on every STATUS read of the exclude filter design.
+- The edit finds every net from register names, ports and the gates between them, and maps the change onto the nearest free spares. The same queries run as a trial on every frozen build (``make metal-trial``), fail on a net that they cannot find, and list the spares that the change would take.
+- Only the changed nets are routed again. A scratch session reads the patched DEF, holds every other net as a special net with its wires, routes the changed nets and splices their wiring back, so that neighbours and clock trunks stay as they are.
+- The top keeps its layout. A slice input that missed hold at the top would be mended with the top's own spares, and the top stage stops if one does.
