@@ -70,14 +70,15 @@ proc input_flops { inst } {
 }
 
 # Clock nets from each flop up to the clock port, through buffers, inverters and gates.
+# The macro's clock is not gated, so a net below a clock gate is dropped: the stage 4
+# flops sit behind their bank's gate, and a macro hung there once took the gated clock.
 proc tree_nets { flops } {
   set nets {}
   foreach flop $flops {
     set net [[$flop findITerm CLK] getNet]
+    set path {}
     for { set depth 0 } { $net != "NULL" && $depth < 16 } { incr depth } {
-      if { [lsearch -exact $nets $net] < 0 } {
-        lappend nets $net
-      }
+      lappend path $net
       set driver [driver_of $net]
       if { $driver == "" } {
         break
@@ -86,11 +87,17 @@ proc tree_nets { flops } {
       set net [$driver_inst findITerm A]
       if { $net == "NULL" } {
         set net [$driver_inst findITerm CLK]
+        set path {}
       }
       if { $net == "NULL" } {
         break
       }
       set net [$net getNet]
+    }
+    foreach net $path {
+      if { [lsearch -exact $nets $net] < 0 } {
+        lappend nets $net
+      }
     }
   }
   return $nets
