@@ -86,10 +86,11 @@ foreach slice [$block getInsts] {
     if { ![regexp {^(ts_value|cap_run|drn_cmd_|drn_credit)} $pin] || [$iterm getNet] eq "NULL" } {
       continue
     }
-    # The register's QN reaches the pin through an inverter, which moves with it.
+    # The register's QN reaches the pin through an inverter, which moves with it, and
+    # through any buffers that repair put in between during timing-driven placement.
     set cells {}
     set net [$iterm getNet]
-    while { [llength $cells] < 3 } {
+    while { [llength $cells] < 6 } {
       set driver ""
       foreach other [$net getITerms] {
         if { [$other isOutputSignal] } {
@@ -110,7 +111,7 @@ foreach slice [$block getInsts] {
       set net [[lindex $inputs 0] getNet]
     }
     if { $cells eq {} || ![[[lindex $cells end] getMaster] isSequential] } {
-      utl::error FLW 894 "[$slice getName]/$pin is not driven by a register of its own"
+      utl::error FLW 894 "[$slice getName]/$pin is not driven by a register of its own, but through [lmap cell $cells {$cell getName}]"
     }
     set pin_box [$iterm getBBox]
     set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
