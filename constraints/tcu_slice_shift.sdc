@@ -31,7 +31,7 @@ set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]
 
 # CORE_CLK: SCAN CHAINS 0 TO 3
-# The top's scan flops are clocked 16 ps before the slices' mean at FF in the frozen build,
+# The top's scan flops are clocked 13 ps before the slices' mean at FF in the frozen build,
 # and their clock to output and wire to the slice cover most of it, so the scan inputs take
 # a hold side of -10 ps.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]

@@ -100,7 +100,7 @@ We keep the margin at the top, where four 128-bit drain buses converge at the fo
 - The source ports have no register in the top. The top's need is the specification's 380 ps at the block port, about 30 ps for the port's ``BUFx2`` at SS, 5 ps of wire to the slice pin beside it, and up to 30 ps by which the top's reference, the mean of its own registers, may lie after the slice's mean. That makes 445 ps, and the first routed layouts read 26 ps of such offset (run ``checks-final-1``). The budget is therefore 480 ps. It leaves the slice 943 - 28 - 480 = 435 ps for its port buffer, the hold buffers and the port register's setup, which take about 150 ps at SS.
 - The ring is registered in the top between every two nodes, so each ring hop runs from one ``ring_clk`` register to another. Its budget at the slice pin is 5 ns each way, the same split as at the block ports, and the top needs 252 ps of it.
 - The scan ports pass from the block port to the slice pin without a register. Their budget in ``shift`` is the block's 5 ns, plus 150 ps of top wire and 15 ps of clock offset, rounded up to 5.5 ns.
-- The hold side of every ``core_clk`` input budget is -15 ps, that of the drain outputs -15 ps and that of the scan inputs -10 ps. The top adds no delay cell ahead of a slice input, so the slice repairs hold at its inputs, beside its port registers, for data that may change before its own mean arrival. In release 1.1 the top's registers were balanced to the slices' mean at SS and ran 21 ps before it at FF, and the earliest input change seen at a slice pin was 5.6 ps before the slice's mean, on a source pin, which has only the top's port buffer and wire behind the block port (run ``signoff-3``, ``check-budgets``). With the clock gates of release 1.2 the slices' trees scale otherwise between the corners than the top's, so the top balances its registers to the mean of both corners: in the frozen build they run 23.5 ps after the slices' mean at SS and 14.5 ps before it at FF (run ``top-route-4``). The earliest source change then comes 6.6 ps before the slices' mean at FF, so -15 ps keeps 8.4 ps of margin, and the scan inputs' earliest change comes 1.6 ps before it, so -10 ps keeps 8.4 ps. The drain outputs' side was set on an earlier build of release 1.2 whose top needed them held until 5.4 ps after the slice's mean at SS. The frozen build needs them held at least 44 ps less long, and the -15 ps side stays for the margin. Releases 1.0 and 1.1 used -40 ps on the inputs and -20 ps on the drain outputs, from a top whose receive registers were clocked up to 30 ps after the slices' mean. In a trial on release 1.1's netlist, -15 ps in place of -25 ps on the inputs took the slice's hold cells at global route from 1,891 to 1,717 (run ``slice-route-4``). With a zero hold side on the inputs, the first routed top of release 1.0 put a delay cell on each of its 1,424 source ports, which broke the source budgets (run ``checks-final-1``).
+- The hold side of every ``core_clk`` input budget is -15 ps, that of the drain outputs -15 ps and that of the scan inputs -10 ps. The top adds no delay cell ahead of a slice input, so the slice repairs hold at its inputs, beside its port registers, for data that may change before its own mean arrival. In release 1.1 the top's registers were balanced to the slices' mean at SS and ran 21 ps before it at FF, and the earliest input change seen at a slice pin was 5.6 ps before the slice's mean, on a source pin, which has only the top's port buffer and wire behind the block port (run ``signoff-3``, ``check-budgets``). With the clock gates of release 1.2 the slices' trees scale otherwise between the corners than the top's, so the top balances its registers to the mean of both corners: in the frozen build of release 1.3 they run 24.5 ps after the slices' mean at SS and 12.9 ps before it at FF (run ``signoff-5``, 23.5 and 14.5 ps in release 1.2). The earliest source change then comes 6.7 ps before the slices' mean at FF, so -15 ps keeps 8.3 ps of margin, and the scan inputs' earliest change comes 1.1 ps before it, so -10 ps keeps 8.9 ps. The drain outputs' side was set on an earlier build of release 1.2 whose top needed them held until 5.4 ps after the slice's mean at SS. The frozen build needs them held at least 44 ps less long, and the -15 ps side stays for the margin. Releases 1.0 and 1.1 used -40 ps on the inputs and -20 ps on the drain outputs, from a top whose receive registers were clocked up to 30 ps after the slices' mean. In a trial on release 1.1's netlist, -15 ps in place of -25 ps on the inputs took the slice's hold cells at global route from 1,891 to 1,717 (run ``slice-route-4``). With a zero hold side on the inputs, the first routed top of release 1.0 put a delay cell on each of its 1,424 source ports, which broke the source budgets (run ``checks-final-1``).
 
 =================================================  ============  =========  ========  ========
 Slice ports                                        Clock         Mode       Input     Output
