@@ -41,12 +41,12 @@ The figures below come from `signoff-5`, recorded in `runs/signoff.csv`, its own
 | Slew at every clock gate's input and output, flat, both modes and corners | 60 ps | 47.5 ps at SS, 31.6 ps at FF | the same | the same | 47.8, 32.9 ps | `signoff-5` |
 | SRAM clock lead over the bank's stage 4 flops | at least 24 ps at FF, within 60 ps of skew at SS | 22.7 to 32.3 ps at FF (three banks under 24, listed miss), 37.4 to 50.0 ps at SS | the same | 22.8 to 32.3 ps at FF | 11.8 to 26.0 ps at FF | flow report, `check-lead` |
 | Static IR drop per rail at the workload, slice and top (1.0% and 2.0%) | 3% in all | 0.42% and 1.28%, 1.70% in all | 0.44% and 1.28%, 1.72% in all | 0.44% and 1.28%, 1.72% in all | 0.60% and 1.27%, 1.87% | `signoff-5`, `signoff-4` |
-| Static IR drop at the capture window's power, slice and top, worse rail | 1%, 2%, 3% in all | CAPIR | not measured | not measured | 0.82% and 1.49%, 2.28% (VDD) | `power-4`, `power-3` |
+| Static IR drop at the capture window's power, slice and top, worse rail | 1%, 2%, 3% in all | 0.92% and 1.50%, 2.33% (VDD) and 1.90% (VSS) in all | not measured | not measured | 0.82% and 1.49%, 2.28% (VDD) | `power-4`, `power-3` |
 | One set of slice port budgets in all four contexts | met | 0 of 36 groups miss | 0 of 36 groups miss | 0 of 36 groups miss | 0 of 36 groups miss | `signoff-5`, `signoff-4` |
 | Slice sign-off power at the workload | at most 58 mW (release 1.2) | 54.7 mW | 54.9 mW | 54.9 mW | 54.4 mW | `signoff-5`, `signoff-4` |
 | Block sign-off power at the workload | at most 236 mW (release 1.2) | 220.6 mW | 221.2 mW | 221.2 mW | 219.3 mW | `signoff-5`, `signoff-4` |
-| Slice logic power without macros, first 240 capture cycles of the workload | at most 15.82 mW (release 1.2) | WINCAP | not measured | not measured | 14.299 mW | `power-4`, `power-2` |
-| Slice logic power without macros, idle with the sources valid | at most 7.05 mW (release 1.2) | WINIDLE | not measured | not measured | 3.373 mW | `power-4`, `power-2` |
+| Slice logic power without macros, first 240 capture cycles of the workload | at most 15.82 mW (release 1.2) | 14.843 mW | not measured | not measured | 14.299 mW | `power-4`, `power-2` |
+| Slice logic power without macros, idle with the sources valid | at most 7.05 mW (release 1.2) | 3.682 mW | not measured | not measured | 3.373 mW | `power-4`, `power-2` |
 | Hold-repair cells per slice | at most 1,600 (release 1.2) | 2,070 (listed miss), 213 at macro inputs | 2,079, 213 at macro inputs | the same | 2,061, 571 at macro inputs | flow report, `signoff-5` |
 | Slice cells: function and spares | about 25,000 function cells (plan) | 24,874 and 396 spares, 8 macros | 25,327 and 396 spares | the same, 21 spares in use | 24,874, no spares | `signoff-5` |
 | Top cells: function and spares | | 9,054 and 144 spares | the same | the same | 9,076, no spares | `signoff-5` |
