@@ -147,11 +147,11 @@ def moved_gap(path, misses):
     gaps = []
     for line in lines:
         if line.startswith("# Reference moved out of the clock gates"):
-            found = re.search(r"within ([0-9.]+) ps", line)
+            found = re.search(r"within ([0-9.]+) ps at every corner, and ([0-9.]+) ps of clock pessimism", line)
             if found is None:
                 misses.append(f"{path}: cannot parse '{line}'")
                 continue
-            gaps.append(float(found.group(1)))
+            gaps.append(float(found.group(1)) + float(found.group(2)))
     return max(gaps, default=0.0)
 
 
@@ -187,7 +187,8 @@ def main():
     for first, second in args.same_but_reference:
         compare_written(first, second, False, misses, any_reference=True)
     # A reference pin that the resolution moved out of the clock gates shifts the slack by
-    # up to the gap that the resolved SDC states for it.
+    # up to the gap that the resolved SDC states for it, and by the clock pessimism below
+    # the gate, which a port register behind that gate no longer shares with it.
     moved = moved_gap(args.sdc, misses)
     ports = [compare_figures(original, resolved, misses) for original, resolved in args.figures]
     ports += [compare_figures(original, resolved, misses, float(tolerance) + moved)

@@ -43,13 +43,38 @@ proc edge_arrivals { clock pin } {
   return $found
 }
 
+# The tree cells from a clock pin up to the port
+proc clock_path { pin } {
+  set cells {}
+  for { set depth 0 } { $depth < 32 } { incr depth } {
+    set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if { [llength $drivers] == 0 } {
+      break
+    }
+    set cell [get_cells -of_objects [lindex $drivers 0]]
+    lappend cells [get_full_name $cell]
+    set pin [get_pins -quiet [get_full_name $cell]/A]
+    if { $pin eq "" } {
+      set pin [get_pins -quiet [get_full_name $cell]/CLK]
+    }
+    if { $pin eq "" } {
+      break
+    }
+  }
+  return $cells
+}
+
+# The moved reference shares as much of the original's clock path as a register within
+# 2 ps of the nearest arrival can, because the timer's pessimism removal between a port's
+# register and the reference follows the path that the two share. The nearest arrival
+# alone left up to 5.9 ps between the slacks of one scan output.
 proc ungated_reference { clock pin } {
   set target [edge_arrivals $clock $pin]
   if { $target eq {} } {
     utl::error FLW 981 "no arrival at the reference pin [get_full_name $pin]"
   }
-  set best ""
-  set best_gap 1e9
+  set path [clock_path $pin]
+  set found {}
   foreach candidate [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
     if { [get_property [$candidate instance] is_macro] || [behind_gate $candidate] } {
       continue
@@ -64,19 +89,56 @@ proc ungated_reference { clock pin } {
         set gap [expr {max($gap, abs($time - $reference))}]
       }
     }
-    if { $gap < $best_gap } {
+    lappend found [list $candidate $gap]
+  }
+  if { $found eq {} } {
+    utl::error FLW 979 "no register of $clock lies outside the clock gates"
+  }
+  set nearest [lindex [lsort -real -index 1 $found] 0 1]
+  set best ""
+  set best_shared -1
+  set best_gap 1e9
+  foreach entry [lsort -real -index 1 $found] {
+    lassign $entry candidate gap
+    if { $gap > $nearest + 2.0 } {
+      break
+    }
+    set shared [llength [lmap cell [clock_path $candidate] { expr {$cell in $path ? $cell : [continue]} }]]
+    if { $shared > $best_shared } {
       set best $candidate
+      set best_shared $shared
       set best_gap $gap
     }
   }
-  if { $best eq "" } {
-    utl::error FLW 979 "no register of $clock lies outside the clock gates"
+
+  # No register outside the gate shares the path below it, so a port register behind the
+  # same gate loses the pessimism removal on that part: its late less early arrival.
+  set gate_pin [gate_clock_pin $pin]
+  set below [edge_arrivals $clock $gate_pin]
+  set pessimism 0.0
+  dict for {scene times} $target {
+    lassign $times early late
+    lassign [dict get $below $scene] gate_early gate_late
+    set pessimism [expr {max($pessimism, ($late - $early) - ($gate_late - $gate_early))}]
   }
-  utl::info FLW 980 [format "%s lies behind a clock gate, %s arrives within %.3f ps of it at every corner" \
-    [get_full_name $pin] [get_full_name $best] $best_gap]
-  lappend ::moved [format "# Reference moved out of the clock gates, from %s to %s, within %.3f ps at every corner." \
-    [get_full_name $pin] [get_full_name $best] $best_gap]
+  utl::info FLW 980 [format "%s lies behind a clock gate, %s arrives within %.3f ps of it at every corner, %.3f ps of pessimism below the gate" \
+    [get_full_name $pin] [get_full_name $best] $best_gap $pessimism]
+  lappend ::moved [format "# Reference moved out of the clock gates, from %s to %s, within %.3f ps at every corner, and %.3f ps of clock pessimism below the gate." \
+    [get_full_name $pin] [get_full_name $best] $best_gap $pessimism]
   return $best
+}
+
+# The clock pin of the gate ahead of a register's clock pin
+proc gate_clock_pin { pin } {
+  for { set depth 0 } { $depth < 32 } { incr depth } {
+    set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    set cell [get_cells -of_objects [lindex $drivers 0]]
+    if { [string match ICG* [get_property $cell ref_name]] } {
+      return [get_pins [get_full_name $cell]/CLK]
+    }
+    set pin [get_pins [get_full_name $cell]/A]
+  }
+  utl::error FLW 982 "no clock gate ahead of [get_full_name $pin]"
 }
 
 set channel [open $::env(SDC)]
