@@ -44,6 +44,7 @@ and macros.
    ``metal-1``, "drop status change as a metal-only ECO on the exclude filter ECO's slice with spares, the top with the metal slice, whole slice sign-off with every item but the record passing", "+66.0 (flow), +78.0 (sign-off)", 0, "+8.7 (FF), +9.3 (sign-off)", not read, "0 router markers", "22 spares used, 0 cells touched"
    ``signoff-5``, "closing run of release 1.3: all six databases from a clean checkout, six whole sign-off runs (five PASS, tcu_top-metal OPEN on the frozen check that sign-off refuses), own checks on all three pairs with check-lead failing", "+78.1 (slice), +67.6 (top)", 0, "+9.4 (slice), +11.2 (top)", none, "no marker outside the stock classes on sign-off's windows", "3868 (24,874 cells and 396 spares)"
    ``power-4``, "power windows and the capture window's IR drop on the build of signoff-5: 14.843 mW and 3.682 mW, 2.334% on VDD and 1.895% on VSS in all", not run, not run, not run, not run, not run, "24,874 cells and 396 spares"
+   ``release-4``, "release runs of the six configurations on the build of signoff-5 (five SIGNOFF PASS, tcu_top-metal failing on the frozen check that sign-off refuses), and the hand-off views of all three pairs", "as signoff-5", 0, "as signoff-5", none, "as signoff-5", "as signoff-5"
 
 The synthesis slack is the synthesis tool's own, with ideal clocks and wires by fan-out.
 Placement slack comes from placement parasitics, and routed slack from the flow's own

@@ -8,7 +8,7 @@ The picture is the routed top of the closing run of release 1.3 (`signoff-5`): t
 
 ## Status
 
-Release 1.3 puts spare cells into both levels on a new frozen layout, sets the SRAM clock lead at FF, and makes one small change of function, slice STATUS bit 1 "drop since start", as a metal-only ECO on top of the exclude filter ECO. The frozen function is that of release 1.2, checked by the locked bench. The closing run `signoff-5` built all three pairs of databases (frozen, exclude filter ECO, metal ECO) from a clean checkout of commit `34a2bf9` and gave SIGNOFF PASS for `tcu_slice`, `tcu_top`, `tcu_slice-eco`, `tcu_top-eco` and `tcu_slice-metal`, and SIGNOFF OPEN for `tcu_top-metal`, whose only open item is sign-off's frozen check, which refuses to run (below). The release runs are in `runs/release-4.rst`. This release is therefore not signed off at `tcu_top-metal`.
+Release 1.3 puts spare cells into both levels on a new frozen layout, sets the SRAM clock lead at FF, and makes one small change of function, slice STATUS bit 1 "drop since start", as a metal-only ECO on top of the exclude filter ECO. The frozen function is that of release 1.2, checked by the locked bench. The closing run `signoff-5` built all three pairs of databases (frozen, exclude filter ECO, metal ECO) from a clean checkout of commit `34a2bf9` and gave SIGNOFF PASS for `tcu_slice`, `tcu_top`, `tcu_slice-eco`, `tcu_top-eco` and `tcu_slice-metal`, and SIGNOFF OPEN for `tcu_top-metal`, whose only open item is sign-off's frozen check, which refuses to run (below). The release runs (`signoff run --release`) gave SIGNOFF PASS for the first five and failed `tcu_top-metal` on that item alone (`runs/release-4.rst`). This release is therefore not signed off at `tcu_top-metal`. `make handoff` wrote the views of all three pairs on that build with the hand-off scripts of commit `82a10cf`, which move a shift reference pin out of the clock gates along the clock path that it shares. Later commits change only records and documents.
 
 - Spares: 22 groups a slice (396 cells: 44 scan flops, 308 gates, 44 tie cells) and 8 in the top (144 cells), 1.57% of each level's cells, counted apart from the function's 24,874 and 9,054 cells. Every function register lies within 20 um of a group (worst 16.8 um in the slice, Manhattan, and 16.3 um in the top, Euclidean). The spare gates are tied and dont_touch. The spare flops are on ungated `core_clk` leaves and in the scan chains, with only their data input tied, and no chain ends on one (`runs/spares-1.rst`, TAMPERE-TCU plan, section Spare cells).
 - The exclude filter ECO was made again by make on the frozen slice with spares, and uses none of them: 457 of its 3% goal of 746 function cells touched.
@@ -84,7 +84,7 @@ Figures that involve an SRAM rest on its typical-only view and are estimates. Th
 | `make power-ir-capture` | both levels' power and static IR drop taken by sign-off in the capture window, and their sum per rail against 3%, in `build/power/`, after the capture window itself (`runs/power-3.rst`) |
 | `make eco-sources`, `make eco-bench-slice`, `make eco-bench-top`, `make metal-bench-slice`, `make metal-bench-top` | the patched sources of each ECO, and the bench, coverage and mutants on them; `make metal-bench-old` shows the drop status runs failing on the exclude filter ECO's RTL |
 
-CI runs `.ci/run`, which calls `make test` (16 minutes on a clean checkout of `fec398e` beside the closing run, three targets side by side). That runs the sign-off command's lock, design, bench, coverage and mutant checks at both levels on the frozen and on the exclude filter's patched sources, and lock, design and bench at the slice on the drop status patch's sources, the drop status runs on the exclude filter ECO's RTL, which must fail, the slice through placement with the placement gate, the bad inputs of the gate and of the cut report, the spare check, the floorplan and scan check, the equivalence of the placed netlist with the RTL and the early sign-off run, the top through placement with its early sign-off run and the bump feed check, the bad inputs of the own checks, the proofs and the four-state simulation.
+CI runs `.ci/run`, which calls `make test` (three targets side by side: 16 minutes on a clean checkout of `fec398e` beside the closing run, and 45 minutes on one of `87e534b` beside the six release runs and the hand-off). That runs the sign-off command's lock, design, bench, coverage and mutant checks at both levels on the frozen and on the exclude filter's patched sources, and lock, design and bench at the slice on the drop status patch's sources, the drop status runs on the exclude filter ECO's RTL, which must fail, the slice through placement with the placement gate, the bad inputs of the gate and of the cut report, the spare check, the floorplan and scan check, the equivalence of the placed netlist with the RTL and the early sign-off run, the top through placement with its early sign-off run and the bump feed check, the bad inputs of the own checks, the proofs and the four-state simulation.
 
 ## Tools
 
