@@ -20,6 +20,8 @@ What is open or weak:
 - `tcu_top-metal:frozen` (a `tool:` row in `signoff/pending`). The metal-only ECO leaves the top's layout as the exclude filter ECO's, so the metal top's final DEF equals the start DEF byte for byte, and sign-off stops with "frozen.start is the final layout itself". `make check-top-metal-frozen` stands in and reads no cell added, removed, resized or moved and no net rerouted.
 - The slice takes 2,070 hold-repair cells against release 1.2's goal of 1,600 (2,061 in release 1.2). The lead at FF alone brought the slice without spares to 1,584 (`lead-1`), but with the spares the source stages' gated branches at stage 2 come later at FF and their payload registers take several hundred more cells.
 - Three of the eight banks lead by 22.7 to 23.6 ps at FF against the band's 24 ps, so `make check-lead` fails on all three pairs. Every macro input holds at +14.4 ps or more at FF, and 213 keep a hold cell (571 in release 1.2).
+- Setup at SS met with less room than in release 1.2: +78.1 ps at the slice against +116.5 ps, +69.4 ps flat against +82.8 ps, and +53.2 ps flat with the metal ECO. Those paths were not read in this release.
+- The hand-off check of the shift SDCs allows the clock pessimism below the gate of a moved reference pin (17.3 ps at the top), so it is looser there than in the functional mode.
 - The slice's sign-off hold is +9.4 ps and the flat hold +9.3 ps, just over the +8 ps bar. DRC ran on a sample of each die's windows, as sign-off draws them. Sign-off's mutant check simulates without the gates' assertions (design review row 35), and two survivors found by extra draws are real faults that the locked bench cannot see (rows 37 and 39).
 
 The figures below come from `signoff-5`, recorded in `runs/signoff.csv`, its own checks and `power-4`. Release 1.2's figures come from `signoff-4` and `power-2`.
