@@ -7,8 +7,10 @@ SIGNOFF_HOME ?= /opt/signoff
 TOOL_VERSIONS := $(shell $(GATESYN) --version 2>/dev/null | head -1; $(LAYPNR) -version 2>/dev/null | head -1; $(EQCHECK) --version 2>/dev/null | head -1)
 
 # PLACE AND ROUTE
-# The stock flow runs every layout step in the router named here.
-FLOW_TOOL_VARS = OPENROAD_EXE=$(LAYPNR)
+# The stock flow runs every layout step in the router named here. ESTIMATE_TCL makes the
+# router's wire estimates foretell the final extraction, where a stage script sources it.
+FLOW_TOOL_SCRIPTS := tools/estimates.tcl
+FLOW_TOOL_VARS = OPENROAD_EXE=$(LAYPNR) ESTIMATE_TCL=$(CURDIR)/tools/estimates.tcl
 
 # The router's tree builder spends skew on setup unless -max_skew bounds it.
 # $(call tree_args,BUFFERS,SKEW,ROOT)
