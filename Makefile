@@ -45,7 +45,7 @@ SLICE_WORK    := $(SLICE)/flow
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/tcu_slice/base
 SLICE_LOGS    := $(SLICE_WORK)/logs/asap7/tcu_slice/base
 SLICE_REPORTS := $(SLICE_WORK)/reports/asap7/tcu_slice/base
-FLOW_SCRIPTS  := $(sort $(wildcard flow/scripts/*.tcl))
+FLOW_SCRIPTS  := $(sort $(wildcard flow/scripts/*.tcl)) $(FLOW_TOOL_SCRIPTS)
 
 # The platform's list of barred cells is replaced on the command line, because its
 # config.mk sets it after ours. It no longer bars the scan flops or the clock gate of
@@ -70,7 +70,7 @@ SLICE_TREE_VARS     = CTS_ARGS='$(call tree_args,$(SLICE_TREE_BUFFERS),$(SLICE_T
 
 # Scripts of the stages after placement, which the earlier stamps leave out.
 SLICE_LATE_SCRIPTS := $(addprefix flow/scripts/,cts_detach_srams.tcl cts_sram_clocks.tcl delay_cells.tcl grt_repair.tcl \
-  report_clock.tcl write_views.tcl)
+  report_clock.tcl write_views.tcl) $(FLOW_TOOL_SCRIPTS)
 SLICE_EARLY_SCRIPTS = $(filter-out $(SLICE_LATE_SCRIPTS),$(FLOW_SCRIPTS))
 
 # $(call save_stage,ODB,SDC,STAGE_DIR,NAME)

@@ -52,7 +52,7 @@ At SS the macro is the slice's earliest sink. Its lead plus the distance by whic
 
 The lead is a difference of tree delays, and it shrinks from SS to FF by a factor of 1.45 to 1.75, the more the larger the share of cells in it (release 1.2 and the candidates of the tree step). 24 ps at FF is therefore 35 to 42 ps at SS, which the tightest bank's 41.2 ps only just holds, so the band is narrow. The band of 30 to 40 ps at SS that releases 1.1 and 1.2 used gave 11.8 to 26.0 ps at FF, and the macro inputs took 571 hold cells.
 
-- The tree step times each place where a macro can join, on a tree net above its input flops, directly or through one of six LVT buffers, at both corners, and keeps the one nearest 26 ps at FF, with at most 40 ps at SS. From the tree to the final extraction the lead moved by -0.5 to +4 ps at FF and by -0.3 to +6.6 ps at SS in the trials, and the latest register's latency at SS varied by 9 ps between trials, so the band leaves the tree about 1 ps at each end (run ``lead-1``).
+- The tree step times each place where a macro can join, on a tree net above its input flops, directly or through one of six LVT buffers, at both corners, and keeps the one nearest 26 ps at FF, with at most 42 ps at SS (40 ps until the closing build of release 1.3, which left three summary banks at 22.7 to 23.6 ps at FF). From the tree to the final extraction the lead moved by -0.5 to +4 ps at FF and by -0.3 to +6.6 ps at SS in the trials, and the latest register's latency at SS varied by 9 ps between trials, so the band leaves the tree about 1 ps at each end (run ``lead-1``).
 - Setup repair moves the flops' arrivals, so the macros are hung again after it, before hold is repaired.
 - The flow's hold repair also pads ends that already meet its 10 ps margin. With the hold cells of the first trial's tree taken out, it put a cell on 309 macro inputs whose slack lay between 10 and 20 ps, so a lead inside the band still leaves some macro inputs a hold cell (164 of 848 in run ``lead-1``).
 - The register sinks stay within a 20 ps band, which leaves the macros their place inside the slice's 60 ps.

@@ -2,6 +2,15 @@
 # The flow's own repair at this step is skipped (SKIP_INCREMENTAL_REPAIR), so that hold is
 # repaired here with the delay cells and setup without them.
 source [file dirname [info script]]/delay_cells.tcl
+
+# ESTIMATES
+# The platform's per-layer values priced the clock nets' wires 22% above the final
+# extraction, so that the tree's gated branches looked 10 ps further apart at FF than
+# they end, and hold repair here added 893 delay cells of the 2,070 a slice in release 1.3.
+# ESTIMATE_TCL makes the estimates foretell the extraction (clock wires within 1.3%).
+if { [info exists ::env(ESTIMATE_TCL)] } {
+  source $::env(ESTIMATE_TCL)
+}
 global_route -start_incremental
 repair_design_helper
 detailed_placement
