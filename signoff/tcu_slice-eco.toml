@@ -139,9 +139,9 @@ keep = ["outline", "pins", "pin_order", "placement"]
 except = ["_22381_", "_22382_"]
 reason = "the cells that held response data bits 31 and 30 at zero give way to the read data"
 
-# The specification's share of the frozen slice's 24874 function cells, without taps,
+# The specification's share of the frozen slice's 24620 function cells, without taps,
 # fill and its 396 spares, that the change may touch.
 [[goal]]
 figure = "eco_touched_cells"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 746
+max = 738
