@@ -42,12 +42,15 @@ if { [info commands read_lef] ne "" } {
 }
 read_verilog $::env(NETLIST)
 link_design $::env(CELL)
-if { $::env(SPEF) ne "" } {
-  if { [llength $corners] == 1 } {
-    read_spef $::env(SPEF)
-  } else {
-    foreach corner $corners {
-      read_spef -corner $corner $::env(SPEF)
+proc read_parasitics { corners } {
+  if { $::env(SPEF) ne "" } {
+    if { [llength $corners] == 1 } {
+      read_spef $::env(SPEF)
+    } else {
+      foreach corner $corners {
+        read_spef -corner $corner $::env(SPEF)
+      }
     }
   }
 }
+read_parasitics $corners

@@ -4,7 +4,11 @@ source [file dirname [info script]]/level_timing.tcl
 # CONSTRAINTS
 # The checker reads every message between the two marks as a fault of the SDC. The
 # delays are found first, so that the libraries' own warnings come before the marks.
+# The parasitics are then read again: the router times a load or a driving cell that is
+# set after the first delays wrongly until they are, and the mean arrival that the
+# constraints take their reference from moved by up to 1.2 ps at SS.
 sta::find_delays
+read_parasitics $corners
 set ::clock_tree_built 1
 puts "SDC READ BEGIN $::env(SDC)"
 read_sdc $::env(SDC)
