@@ -295,7 +295,9 @@ check-bump-bad:
 # HAND-OFF SDC
 # The SDC of a small design of both clocks is resolved and must pass. Three copies of the
 # resolved SDC then carry one fault each: a line that sources the sign-off procedures, a
-# reference pin that matches nothing, and one input delay 10 ps longer.
+# reference pin that matches nothing, and one input delay 10 ps longer. A fourth case
+# gives OpenROAD's reading of the original a reference register 3 ps later than the
+# resolved one at every corner, which is no neighbour.
 SDC_BAD     := $(CHECKS)/bad/handoff_sdc
 SDC_BAD_ENV  = $(call sdc_env,tcu_slice,tests/cases/check_handoff_sdc.v,,)
 
@@ -313,6 +315,12 @@ check-handoff-sdc-bad:
 	@$(call sdc_bad_case,sourced,'/^set_propagated_clock/a source $(SIGNOFF_HOME)/sdc.tcl')
 	@$(call sdc_bad_case,renamed_pin,'s/capture_reg\[1\]/capture_reg[7]/')
 	@$(call sdc_bad_case,longer_delay,'s/-max 480 /-max 490 /')
+	@rm -rf $(SDC_BAD)/far_neighbour; cp -r $(SDC_BAD)/good $(SDC_BAD)/far_neighbour; \
+	  awk '$$2 == "reference:core_clk" { split($$4, t, "/"); $$4 = sprintf("%.4f/%.4f", t[1] + 3, t[2] + 3) } { print }' \
+	    $(SDC_BAD)/good/open_original.figures > $(SDC_BAD)/far_neighbour/open_original.figures; \
+	  status=0; $(call check_sdc,$(SDC_BAD)/good/resolved.sdc,$(SDC_BAD)/far_neighbour,$(SDC_BAD)/good) \
+	    > $(SDC_BAD)/far_neighbour.log 2>&1 || status=$$?; \
+	  $(call expect_fail,the hand-off SDC check (far_neighbour),$(SDC_BAD)/far_neighbour.log,tests/cases/check_handoff_sdc_far_neighbour.expect)
 
 # PROOFS
 # Every task runs, and each must end as listed: PASS for the design, and FAIL with a

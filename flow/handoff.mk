@@ -82,13 +82,16 @@ read_back_resolved = $(call open_session,$(1),$(2),$(3),resolved) & $(call sta_s
 # same slack unless the resolved SDC moved a reference pin out of the clock gates, which
 # the stand-alone timer does not see through in shift. OpenROAD's delay calculation
 # differs a little, and reading the original it can take a neighbouring register at the
-# mean as the reference. Where the reference may differ the slack must agree within 1 ps.
+# mean as the reference. Where the reference may differ the slack must agree within 1 ps,
+# and in OpenROAD within 1 ps and the distance between its reference and the resolved
+# one, which must lie within 2 ps of each other (1.24 ps at SS on the frozen slice of
+# the second closing build of release 1.3).
 check_sdc = $(PYTHON) flow/handoff/check_sdc.py --sdc $(1) \
   $(foreach timer,open router,--finished $(2)/$(timer)_original.log --clean $(3)/$(timer)_resolved.log) \
   --same-but-reference $(2)/router_original.written.sdc $(3)/router_resolved.written.sdc \
   --figures-within $(2)/router_original.figures $(3)/router_resolved.figures 1.0 \
   --same-but-reference $(2)/open_original.written.sdc $(3)/open_resolved.written.sdc \
-  --figures-within $(2)/open_original.figures $(3)/open_resolved.figures 1.0 \
+  --figures-neighbour $(2)/open_original.figures $(3)/open_resolved.figures 1.0 2.0 \
   --clean $(3)/sta_resolved.log --same $(3)/open_resolved.written.sdc $(3)/sta_resolved.written.sdc
 
 # $(call handoff_sdc,CELL,SDC,NETLIST,SPEF,SLICE_VIEWS,OUT_SDC,WORK_DIR)

@@ -129,6 +129,8 @@ def compare_figures(original, resolved, misses, tolerance=None):
     second = figures(resolved, misses)
     if first is None or second is None:
         return
+    first = {key: value for key, value in first.items() if not key[1].startswith("reference:")}
+    second = {key: value for key, value in second.items() if not key[1].startswith("reference:")}
     timed = [key for key, value in first.items() if key[2] != "worst" and value != "none"]
     if not timed:
         misses.append(f"{original} has no timed port")
@@ -140,6 +142,37 @@ def compare_figures(original, resolved, misses, tolerance=None):
     if len(differ) > 5:
         misses.append(f"slack differs at {len(differ) - 5} more figures")
     return len(timed)
+
+
+def reference_gap(original, resolved, near, misses):
+    """The largest distance, early or late at any corner, between a reference register of
+    the original as one timer read it and a reference register of the resolved SDC of the
+    same clock, as that timer times them both."""
+    arrivals = []
+    for path in (original, resolved):
+        found = {}
+        for key, value in (figures(path, misses) or {}).items():
+            if key[1].startswith("reference:") and value != "none":
+                try:
+                    early, late = (float(part) for part in value.split("/"))
+                except ValueError:
+                    misses.append(f"{path}: cannot parse the reference arrival {value} of {key[2]}")
+                    continue
+                found.setdefault((key[0], key[1]), []).append((key[2], early, late))
+        arrivals.append(found)
+    gap = 0.0
+    for where, pins in arrivals[0].items():
+        if where not in arrivals[1]:
+            misses.append(f"{resolved} has no timed reference of {where[1][10:]} at {where[0]}")
+            continue
+        for pin, early, late in pins:
+            for other, other_early, other_late in arrivals[1][where]:
+                distance = max(abs(early - other_early), abs(late - other_late))
+                if distance > near:
+                    misses.append(f"the reference {pin} of the original lies {distance:.3f} ps from {other} "
+                                  f"at {where[0]}, over the {near} ps of a neighbour")
+                gap = max(gap, distance)
+    return gap
 
 
 def moved_gap(path, misses):
@@ -172,6 +205,10 @@ def main():
                              "but may count from another reference register")
     parser.add_argument("--figures-within", nargs=3, action="append", default=[],
                         metavar=("ORIGINAL", "RESOLVED", "PS"), help="slack figures that must agree within PS")
+    parser.add_argument("--figures-neighbour", nargs=4, action="append", default=[],
+                        metavar=("ORIGINAL", "RESOLVED", "PS", "NEAR"),
+                        help="slack figures that must agree within PS and the distance between the two "
+                             "references, which must lie within NEAR ps of each other")
     args = parser.parse_args()
 
     misses = []
@@ -193,6 +230,14 @@ def main():
     ports = [compare_figures(original, resolved, misses) for original, resolved in args.figures]
     ports += [compare_figures(original, resolved, misses, float(tolerance) + moved)
               for original, resolved, tolerance in args.figures_within]
+    # A timer that reads the original with delays of its own can take a neighbouring
+    # register at the mean as the reference, and the slack then follows the distance
+    # between the two registers, which must stay that of a neighbour.
+    neighbours = []
+    for original, resolved, tolerance, near in args.figures_neighbour:
+        gap = reference_gap(original, resolved, float(near), misses)
+        neighbours.append(gap)
+        ports.append(compare_figures(original, resolved, misses, float(tolerance) + moved + gap))
 
     for miss in misses:
         print(f"MISS {miss}")
@@ -200,7 +245,8 @@ def main():
         sys.exit(f"SDC CHECK FAIL: {args.sdc}, {len(misses)} misses")
     print(f"SDC CHECK PASS: {args.sdc}, {len(args.finished) + len(args.clean)} sessions, "
           f"{len(args.same) + len(args.same_delays) + len(args.same_but_reference)} pairs of constraints, "
-          f"port figures {', '.join(str(count) for count in ports)}")
+          f"port figures {', '.join(str(count) for count in ports)}"
+          + "".join(f", neighbour {gap:.3f} ps" for gap in neighbours))
 
 
 if __name__ == "__main__":

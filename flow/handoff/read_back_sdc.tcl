@@ -71,6 +71,34 @@ proc write_figures { path corners } {
       }
     }
   }
+
+  # REFERENCE REGISTERS
+  # The early and late arrival of each register that the constraints as read count from,
+  # at each corner, so that the check can tell a slack that follows another reference
+  # register from one that follows a changed constraint.
+  set references [dict create]
+  set written [open $::env(OUT_WRITTEN)]
+  foreach line [split [read $written] "\n"] {
+    if { [regexp {^set_(input|output)_delay .*-clock \[get_clocks \{([^\}]+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> kind clock pin] } {
+      dict set references "$clock $pin" [list $clock $pin]
+    }
+  }
+  close $written
+  foreach corner $corners scene $scenes {
+    set where [expr {$scene eq "" ? {} : [list -scene $scene]}]
+    foreach {clock pin} [concat {*}[dict values $references]] {
+      sta::redirect_string_begin
+      report_arrival {*}$where -digits 4 [get_pins $pin]
+      set text [sta::redirect_string_end]
+      # A reference behind a clock gate that scan_en holds open has no arrival in the
+      # open timers, which the resolution answers by moving it.
+      set arrival none
+      if { [regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late] } {
+        set arrival $early/$late
+      }
+      puts $channel [list $corner reference:$clock $pin $arrival]
+    }
+  }
   close $channel
 }
 
