@@ -117,7 +117,7 @@ Bump feed points
 Hand-off SDC
 ~~~~~~~~~~~~
 
-``make handoff`` writes each mode's SDC with the reference pin of every port delay resolved on the level's netlist, so that the SDC sources no file. ``check_sdc.py`` then requires that the router, which resolved the SDC, holds the same constraints and the same slack (overall, and from or to the first and last bit of every port) after reading the resolved SDC as after reading the original, and that OpenSTA reads it without a message and holds the same constraints as OpenROAD. OpenROAD's delay calculation differs a little from the router's, and reading the original it can take a neighbouring register at the mean as its reference, so in OpenROAD the constraints must agree apart from the reference pin, and the slack within 1 ps and the distance between OpenROAD's reference and the resolved one, early or late at any corner, as OpenROAD times them both. That distance must stay under 2 ps, the reach of a neighbour. The frozen slice of release 1.1 showed such a neighbour 0.05 ps away, and that of ``signoff-6`` one 1.24 ps away at SS: ``u_regs.filter_select[313]`` against the resolved ``g_source[2].u_summarizer.summary_bits[4]``, whose midpoints of early and late arrival lie 0.1 ps apart at SS (260.9 and 260.8 ps) but whose late arrivals differ by 1.24 ps. Each read-back writes the early and late arrival of every reference register that its constraints count from, at each corner, beside its slack figures. Each read-back finds the delays once before it reads the SDC, so that the libraries' own warnings come before it, and then reads the parasitics again: without that the router timed the driving cell and the load that the SDC sets afterwards wrongly, and on the build of ``signoff-6`` it took a register 1.2 ps away at SS as the functional reference, where the resolution and OpenROAD took the same one. Where the constraints hold ``scan_en`` at 1, OpenROAD and OpenSTA pass no clock edge through a clock gate, so the resolution moves a reference pin behind a gate to the ungated register whose early and late arrivals lie nearest at every corner, and states the move with its gap in a comment of the SDC. There the router too may read another reference, and the slack of both timers may differ by 1 ps and that gap (2.609 ps at the top in release 1.2, ``release-3``). ``make handoff-sdc SDC_NETLIST=...`` runs the same on any netlist of one level.
+``make handoff`` writes each mode's SDC with the reference pin of every port delay resolved on the level's netlist, so that the SDC sources no file. ``check_sdc.py`` then requires that the router, which resolved the SDC, holds the same constraints and the same slack (overall, and from or to the first and last bit of every port) after reading the resolved SDC as after reading the original, and that OpenSTA reads it without a message and holds the same constraints as OpenROAD. OpenROAD's delay calculation differs a little from the router's, and reading the original it can take a neighbouring register at the mean as its reference, so in OpenROAD the constraints must agree apart from the reference pin, and the slack within 1 ps and the distance between OpenROAD's reference and the resolved one, early or late at any corner, as OpenROAD times them both. That distance must stay under 2 ps, the reach of a neighbour, except in a mode where the resolution moved a reference out of the clock gates: OpenROAD then times no register behind a gate, takes its mean and reference from the ungated registers alone (3.6 to 4.4 ps from the resolved one at the top's shift mode in ``signoff-6``), and the moved reference's allowance below stands instead. The frozen slice of release 1.1 showed such a neighbour 0.05 ps away, and that of ``signoff-6`` one 1.24 ps away at SS: ``u_regs.filter_select[313]`` against the resolved ``g_source[2].u_summarizer.summary_bits[4]``, whose midpoints of early and late arrival lie 0.1 ps apart at SS (260.9 and 260.8 ps) but whose late arrivals differ by 1.24 ps. Each read-back writes the early and late arrival of every reference register that its constraints count from, at each corner, beside its slack figures. Each read-back finds the delays once before it reads the SDC, so that the libraries' own warnings come before it, and then reads the parasitics again: without that the router timed the driving cell and the load that the SDC sets afterwards wrongly, and on the build of ``signoff-6`` it took a register 1.2 ps away at SS as the functional reference, where the resolution and OpenROAD took the same one. Where the constraints hold ``scan_en`` at 1, OpenROAD and OpenSTA pass no clock edge through a clock gate, so the resolution moves a reference pin behind a gate to the ungated register whose early and late arrivals lie nearest at every corner, and states the move with its gap in a comment of the SDC. There the router too may read another reference, and the slack of both timers may differ by 1 ps and that gap (2.609 ps at the top in release 1.2, ``release-3``). ``make handoff-sdc SDC_NETLIST=...`` runs the same on any netlist of one level.
 
 Power measurements
 ------------------

@@ -85,7 +85,7 @@ read_back_resolved = $(call open_session,$(1),$(2),$(3),resolved) & $(call sta_s
 # mean as the reference. Where the reference may differ the slack must agree within 1 ps,
 # and in OpenROAD within 1 ps and the distance between its reference and the resolved
 # one, which must lie within 2 ps of each other (1.24 ps at SS on the frozen slice of
-# the second closing build of release 1.3).
+# the second closing build of release 1.3) unless a reference moved out of the gates.
 check_sdc = $(PYTHON) flow/handoff/check_sdc.py --sdc $(1) \
   $(foreach timer,open router,--finished $(2)/$(timer)_original.log --clean $(3)/$(timer)_resolved.log) \
   --same-but-reference $(2)/router_original.written.sdc $(3)/router_resolved.written.sdc \

@@ -233,8 +233,15 @@ def main():
     # A timer that reads the original with delays of its own can take a neighbouring
     # register at the mean as the reference, and the slack then follows the distance
     # between the two registers, which must stay that of a neighbour.
+    # Where the resolution moved a reference out of the clock gates, that timer times no
+    # register behind a gate, so its mean and its reference come from the ungated
+    # registers alone, and the moved reference's allowance stands in for the neighbour's.
     neighbours = []
     for original, resolved, tolerance, near in args.figures_neighbour:
+        if moved:
+            neighbours.append(None)
+            ports.append(compare_figures(original, resolved, misses, float(tolerance) + moved))
+            continue
         gap = reference_gap(original, resolved, float(near), misses)
         neighbours.append(gap)
         ports.append(compare_figures(original, resolved, misses, float(tolerance) + moved + gap))
@@ -246,7 +253,8 @@ def main():
     print(f"SDC CHECK PASS: {args.sdc}, {len(args.finished) + len(args.clean)} sessions, "
           f"{len(args.same) + len(args.same_delays) + len(args.same_but_reference)} pairs of constraints, "
           f"port figures {', '.join(str(count) for count in ports)}"
-          + "".join(f", neighbour {gap:.3f} ps" for gap in neighbours))
+          + "".join(", neighbour not judged, a reference moved" if gap is None else f", neighbour {gap:.3f} ps"
+                    for gap in neighbours))
 
 
 if __name__ == "__main__":
