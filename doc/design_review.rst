@@ -47,8 +47,8 @@ The plan was reviewed before design work began. The review worked concrete cases
    38, "An accepted START loads a source's summary delta count with 0xFFFE instead of 0xFFFF (bit 0 of the constant in the ``capture_start`` branch of ``since_written``, summary allocator, survivor 19 of the draw with ``--seed 2``).", low, "None needed, equivalent at the block's ports. The count saturates at 0xFFFF, so it reads 0xFFFF again one edge after the load, and only a granted summary write reads it. The first record of a capture is sampled one edge after the load and passes stages 0 to 2 first, so the earliest grant reads the count four edges after the load. A grant in the first edge needs a record of the previous capture still in the pipeline, that is ``cap_run`` low for one to three edges. The top raises ``cap_run`` only from IDLE or FROZEN, at least eight edges after a stop and only on a ring write. At the slice's own ports such a pulse gives that message a delta of 0xFFFE, so sign-off's proof over the slice's free inputs cannot replace the mutant.", "Argument in run ``mutants-3``"
    39, "The slice's ring reset synchronizer loses its ``test_mode`` term (``u_core_reset_sync.test_mode``, the shared net, stuck at 0 in the logic of ``u_ring_reset_sync.rst_n_sync``, survivor 0 of the draw with ``--seed 3``). With ``test_mode`` high, a low ``ring_rst_n`` then resets the slice's ``ring_clk`` domain, which the specification holds released (TAMPERE-TCU interface, section Resets), for example in the capture cycles of a scan test. In functional mode ``test_mode`` is low and nothing changes.", low, "None in the design. The fault is real in test mode, and the locked bench cannot see it. The bench raises ``test_mode`` once, in ``+test=resets``, and holds both resets low for 8 ring cycles with the ring idle. A node's ring side holds nothing across frames that the next frame does not load again (row 18), and its alive synchronizer recovers in the two ring cycles before the bench's next frame. Listed as an open weakness.", "Open (run ``mutants-3``). A run that sends a frame to a slice with ``test_mode`` high and ``ring_rst_n`` low would catch it, since the design's node answers. The project's scan shift simulation holds both raw resets high, so it does not test the ``test_mode`` term of either synchronizer on the netlist."
    40, "The drain's ``queue`` register takes the command port's queue at every edge instead of at an accepted command (``u_drain.accept`` stuck at 1 in the logic of ``u_drain.queue``, control survivor 106 of the draw with ``--seed 3``).", low, "None needed, equivalent at the block's ports. ``queue`` is read only while the drain is active, by the bank selection and the banks' drain flags, which ``active`` qualifies. The top loads every slice's ``drn_cmd_queue`` from its command register, which moves on only when the top has received the draining slice's last beat, and by then that slice's drain is idle and no other slice drains. From an accepted command to the end of its drain the port register therefore holds the accepted queue, and the register loads the same value again. At the slice's own ports a queue changed in mid-drain reads other banks, so sign-off's proof over the slice's free inputs cannot replace the mutant.", "Argument in run ``mutants-3``"
-   41, "The metal edit removes the changed nets' wires and routes them incrementally. The router also moves neighbouring nets and clock trunks, whatever their wire type or dont_touch, and the change's nets cross the channel that holds the stage 4 clock leaves and the SRAM clock pins of two banks. The SRAM lead, the slice's clock delay and its timing views would move, while ``base_layers`` and ``clock_tree`` still pass and nothing bounds the rerouted nets.", high, "Every other net is held. A scratch session reads the patched DEF, makes every net but the changed ones special with its wires as special wires (clock wires one pitch wider, so that new wires keep a track away), routes the changed nets alone and splices their wiring back. A goal in ``tcu_slice-metal`` holds ``nets_rerouted`` to the count of the edit's list.", "``tcu_slice-metal``: ``nets_rerouted`` 54, equal to the edit's list, and every one of 5,331 clock sinks within 0.32 ps of ``tcu_slice-eco`` at SS and FF (runs ``metal-1``, ``signoff-5``)"
-   42, "Register names match between two syntheses, but gate and net names do not, so the eight loss events, the STATUS select and read data bit 1 ahead of its register have no name in the exclude filter ECO's database. Built from register pins alone with a bit set at the edge of the loss, the change needs about 29 spares, eight of them in one channel, behind a path that already crosses the slice in one cycle.", high, "The bit is set at the edge after the loss, from bit 0 of the eight drop counters, which leaves zero only at the first counted loss after a clear. The edit finds every net from register names, ports and the gates between them, and decodes the STATUS address from the ring node's address registers, because keeping the select's name would cost 47 cells. The same queries run as a trial on every frozen build, fail on a net that they cannot find and list the spares that the change would take.", "``make metal-trial`` on each final slice and ``check-metal-trial-bad``, 21 spares used, equivalence and setup at SS in ``tcu_slice-metal`` (runs ``metal-1``, ``signoff-5``)"
-   43, "Only the slice's metal configuration keeps ``base_layers``. If a slice boundary hold path fell below +8 ps in flat timing, a hold repair at the top would place new buffers, ``tcu_top-metal`` would still pass, and the chip would need new base masks.", medium, "``tcu_top-metal`` has a [frozen] table against the exclude filter ECO's final top that keeps ``base_layers``, ``clock_tree``, ``pins``, ``pin_order`` and ``outline``. A fix at the top would use the top's own spares, and the top's stage stops where a slice input misses hold.", "The metal top's layout equals the exclude filter ECO's top byte for byte, so sign-off refuses that start, which stays listed in ``signoff/pending``. ``make check-top-metal-frozen`` stands in and reads no cell added, removed, resized or moved (run ``signoff-5``)"
-   44, "The SRAM clock lead is set at SS, 30 to 40 ps, but the hold that it serves is at FF. The lead is a difference of tree delays and shrinks by a factor of 1.45 to 1.75 at FF, so 30 ps at SS leaves too little there, and the macro inputs took hold cells (571 of the slice's 2,061 in release 1.2) that a metal-only change could no longer add.", medium, "The band is set at FF: at least 24 ps, the lead that gives +8 ps at every macro input without a hold cell, and at SS at most 60 ps less the latest register's distance after the bank's mean. The tree step times each place for a macro's clock at both corners, on ungated tree nets alone.", "``make check-lead``: three banks lead by 22.7 to 23.6 ps at FF, a miss listed in ``signoff/pending``, every macro input holds at +14.4 ps or more at FF, and 213 macro inputs keep a hold cell (runs ``lead-1``, ``signoff-5``)"
-   45, "Each spare flop adds two chain links, and about one link in four needs a hold cell in shift mode at FF. dont_touch on the spare flops' nets would block those cells, and tying every spare input would tie scan enable and scan input and break the chain.", medium, "Only a spare flop's data input is tied. Its clock, scan enable, scan input and output join the tree and the chain like any flop's, their nets carry no dont_touch, and no chain ends on a spare flop.", "The scan shift simulation through every chain of both levels, ``make check-spare-links`` and sign-off hold in shift mode at FF (runs ``spares-1``, ``signoff-5``)"
+   41, "The metal edit removes the changed nets' wires and routes them incrementally. The router also moves neighbouring nets and clock trunks, whatever their wire type or dont_touch, and the change's nets cross the channel that holds the stage 4 clock leaves and the SRAM clock pins of two banks. The SRAM lead, the slice's clock delay and its timing views would move, while ``base_layers`` and ``clock_tree`` still pass and nothing bounds the rerouted nets.", high, "Every other net is held. A scratch session reads the patched DEF, makes every net but the changed ones special with its wires as special wires (clock wires one pitch wider, so that new wires keep a track away), routes the changed nets alone and splices their wiring back. A goal in ``tcu_slice-metal`` holds ``nets_rerouted`` to the count of the edit's list.", "``tcu_slice-metal``: ``nets_rerouted`` 54, equal to the edit's list, and every one of 5,331 clock sinks within 0.32 ps of ``tcu_slice-eco`` at SS and FF in ``signoff-5`` and within 0.46 ps in ``signoff-6`` (runs ``metal-1``, ``signoff-5``, ``signoff-6``)"
+   42, "Register names match between two syntheses, but gate and net names do not, so the eight loss events, the STATUS select and read data bit 1 ahead of its register have no name in the exclude filter ECO's database. Built from register pins alone with a bit set at the edge of the loss, the change needs about 29 spares, eight of them in one channel, behind a path that already crosses the slice in one cycle.", high, "The bit is set at the edge after the loss, from bit 0 of the eight drop counters, which leaves zero only at the first counted loss after a clear. The edit finds every net from register names, ports and the gates between them, and decodes the STATUS address from the ring node's address registers, because keeping the select's name would cost 47 cells. The same queries run as a trial on every frozen build, fail on a net that they cannot find and list the spares that the change would take.", "``make metal-trial`` on each final slice and ``check-metal-trial-bad``, 21 spares used, equivalence and setup at SS in ``tcu_slice-metal`` (runs ``metal-1``, ``signoff-5``, ``signoff-6``)"
+   43, "Only the slice's metal configuration keeps ``base_layers``. If a slice boundary hold path fell below +8 ps in flat timing, a hold repair at the top would place new buffers, ``tcu_top-metal`` would still pass, and the chip would need new base masks.", medium, "``tcu_top-metal`` has a [frozen] table against the exclude filter ECO's final top that keeps ``base_layers``, ``clock_tree``, ``pins``, ``pin_order`` and ``outline``. A fix at the top would use the top's own spares, and the top's stage stops where a slice input misses hold.", "The metal top's layout equals the exclude filter ECO's top byte for byte, so sign-off refuses that start, which stays listed in ``signoff/pending``. ``make check-top-metal-frozen`` stands in and reads no cell added, removed, resized or moved (runs ``signoff-5``, ``signoff-6``)"
+   44, "The SRAM clock lead is set at SS, 30 to 40 ps, but the hold that it serves is at FF. The lead is a difference of tree delays and shrinks by a factor of 1.45 to 1.75 at FF, so 30 ps at SS leaves too little there, and the macro inputs took hold cells (571 of the slice's 2,061 in release 1.2) that a metal-only change could no longer add.", medium, "The band is set at FF: at least 24 ps, the lead that gives +8 ps at every macro input without a hold cell, and at SS at most 60 ps less the latest register's distance after the bank's mean. The tree step times each place for a macro's clock at both corners, on ungated tree nets alone.", "``make check-lead``: one bank leads by 23.3 ps at FF (three by 22.7 to 23.6 ps in ``signoff-5``, before the tree step's SS cap rose from 40 to 42 ps), a miss listed in ``signoff/pending``, every macro input holds at +15.4 ps or more at FF, and 160 macro inputs keep a hold cell (runs ``lead-1``, ``signoff-5``, ``signoff-6``)"
+   45, "Each spare flop adds two chain links, and about one link in four needs a hold cell in shift mode at FF. dont_touch on the spare flops' nets would block those cells, and tying every spare input would tie scan enable and scan input and break the chain.", medium, "Only a spare flop's data input is tied. Its clock, scan enable, scan input and output join the tree and the chain like any flop's, their nets carry no dont_touch, and no chain ends on a spare flop.", "The scan shift simulation through every chain of both levels, ``make check-spare-links`` and sign-off hold in shift mode at FF (runs ``spares-1``, ``signoff-5``, ``signoff-6``)"
