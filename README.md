@@ -8,7 +8,7 @@ The picture is the routed top of the closing run of release 1.3 (`signoff-6`): t
 
 ## Status
 
-Release 1.3 puts spare cells into both levels on a new frozen layout, sets the SRAM clock lead at FF, and makes one small change of function, slice STATUS bit 1 "drop since start", as a metal-only ECO on top of the exclude filter ECO. The frozen function is that of release 1.2, checked by the locked bench. The closing run `signoff-6` built all three pairs of databases (frozen, exclude filter ECO, metal ECO) from a clean checkout of commit `2dcee7c` and gave SIGNOFF PASS for `tcu_slice`, `tcu_top`, `tcu_slice-eco`, `tcu_top-eco` and `tcu_slice-metal`, and SIGNOFF OPEN for `tcu_top-metal`, whose only open item is sign-off's frozen check, which refuses to run (below). The release runs (`signoff run --release`) gave SIGNOFF PASS for the first five and failed `tcu_top-metal` on that item alone (`runs/release-5.rst`). This release is therefore not signed off at `tcu_top-metal`. `make handoff` wrote the views of all three pairs on that build. Later commits change only records and documents.
+Release 1.3 puts spare cells into both levels on a new frozen layout, sets the SRAM clock lead at FF, and makes one small change of function, slice STATUS bit 1 "drop since start", as a metal-only ECO on top of the exclude filter ECO. The frozen function is that of release 1.2, checked by the locked bench. The closing run `signoff-6` built all three pairs of databases (frozen, exclude filter ECO, metal ECO) from a clean checkout of commit `2dcee7c` and gave SIGNOFF PASS for `tcu_slice`, `tcu_top`, `tcu_slice-eco`, `tcu_top-eco` and `tcu_slice-metal`, and SIGNOFF OPEN for `tcu_top-metal`, whose only open item is sign-off's frozen check, which refuses to run (below). The release runs (`signoff run --release`) gave SIGNOFF PASS for the first five and failed `tcu_top-metal` on that item alone (`runs/release-5.rst`). This release is therefore not signed off at `tcu_top-metal`. `make handoff` wrote the views of all three pairs on that build with the hand-off scripts of commit `99ebfa3`, which read the parasitics again before the SDC in their read-back and let OpenROAD's reading take a neighbouring reference register; the flow, the RTL and the constraints are those of `2dcee7c`. Later commits change only records and documents.
 
 `signoff-6` replaces the first closing run of release 1.3 (`signoff-5`, commit `34a2bf9`). Its slice repairs on the global routes with estimates that foretell the final extraction, where the platform's values had priced the clock wires 22% high, and its tree step lets an SRAM's clock lead reach 42 ps at SS in place of 40 ps (`runs/hold-1.rst`). That took the slice from 2,070 to 1,793 hold-repair cells and its sign-off setup from +78.1 to +99.9 ps, and left one bank under the lead band at FF in place of three.
 
@@ -88,7 +88,7 @@ Figures that involve an SRAM rest on its typical-only view and are estimates. Th
 | `make power-ir-capture` | both levels' power and static IR drop taken by sign-off in the capture window, and their sum per rail against 3%, in `build/power/`, after the capture window itself (`runs/power-3.rst`) |
 | `make eco-sources`, `make eco-bench-slice`, `make eco-bench-top`, `make metal-bench-slice`, `make metal-bench-top` | the patched sources of each ECO, and the bench, coverage and mutants on them; `make metal-bench-old` shows the drop status runs failing on the exclude filter ECO's RTL |
 
-CI runs `.ci/run`, which calls `make test` (three targets side by side: 16 minutes on a clean checkout of `fec398e` beside the closing run, and 45 minutes on one of `87e534b` beside the six release runs and the hand-off). That runs the sign-off command's lock, design, bench, coverage and mutant checks at both levels on the frozen and on the exclude filter's patched sources, and lock, design and bench at the slice on the drop status patch's sources, the drop status runs on the exclude filter ECO's RTL, which must fail, the slice through placement with the placement gate, the bad inputs of the gate and of the cut report, the spare check, the floorplan and scan check, the equivalence of the placed netlist with the RTL and the early sign-off run, the top through placement with its early sign-off run and the bump feed check, the bad inputs of the own checks, the proofs and the four-state simulation.
+CI runs `.ci/run`, which calls `make test` (three targets side by side: 17 minutes on a clean checkout of `58b2671` with an empty HOME on a quiet machine, 16 minutes on one of `fec398e` beside a closing run, and 45 minutes on one of `87e534b` beside six release runs and the hand-off). That runs the sign-off command's lock, design, bench, coverage and mutant checks at both levels on the frozen and on the exclude filter's patched sources, and lock, design and bench at the slice on the drop status patch's sources, the drop status runs on the exclude filter ECO's RTL, which must fail, the slice through placement with the placement gate, the bad inputs of the gate and of the cut report, the spare check, the floorplan and scan check, the equivalence of the placed netlist with the RTL and the early sign-off run, the top through placement with its early sign-off run and the bump feed check, the bad inputs of the own checks, the proofs and the four-state simulation.
 
 ## Tools
 
