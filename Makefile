@@ -8,6 +8,13 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON    ?= python3
 export FLOW_HOME
 
+# SPEED GRADE
+# Every layout closes at the 1.2 GHz grade's period. The constraints read it from
+# CORE_CLK_PERIOD, each sign-off configuration sets it in its modes, and a check at the
+# 1.06 GHz grade sets 943.
+FLOW_PERIOD := 833
+export CORE_CLK_PERIOD := $(FLOW_PERIOD)
+
 # The included files hold rules of their own, so the default goal is named here.
 .DEFAULT_GOAL := all
 

@@ -1,5 +1,7 @@
 # CLOCKS
-create_clock -name core_clk -period 943 [get_ports core_clk]
+# The grade's core_clk period in ps, 833 for the 1.2 GHz grade
+set core_clk_period [expr {[info exists ::env(CORE_CLK_PERIOD)] ? $::env(CORE_CLK_PERIOD) : 943}]
+create_clock -name core_clk -period $core_clk_period [get_ports core_clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -56,15 +58,15 @@ set_output_delay {*}$ring -min 0 $ring_out
 # one core_clk period holds from the block port to every synchronizer, and removal is
 # left to the synchronizers.
 set resets [get_ports {core_rst_n ring_rst_n}]
-set_max_delay 943 -ignore_clock_latency -from $resets
+set_max_delay $core_clk_period -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # SCAN PORTS
 # The chains carry no data in functional mode, so the scan ports get a bound of one
 # core_clk period in place of a budget, and no hold check.
-set_max_delay 943 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay $core_clk_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
-set_max_delay 943 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_max_delay $core_clk_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # CLOCK DOMAIN CROSSINGS
@@ -72,7 +74,7 @@ set_false_path -hold -to [get_ports {scan_out[*]}]
 # synchronizer or carries held data that a synchronized request or acknowledge enables,
 # at least two destination cycles later. One core_clk period bounds the skew between them,
 # and hold across the crossing has no meaning.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
-set_max_delay 943 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $core_clk_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $core_clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]

@@ -1,4 +1,6 @@
 # CLOCKS
+# The grade's core_clk period in ps, 833 for the 1.2 GHz grade
+set core_clk_period [expr {[info exists ::env(CORE_CLK_PERIOD)] ? $::env(CORE_CLK_PERIOD) : 943}]
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 28 [all_clocks]
@@ -64,13 +66,13 @@ set_false_path -hold -to $functional_out
 # synchronizers, whose outputs test_mode overrides in this mode. The bound is the one of
 # functional mode, and removal is left to the synchronizers.
 set resets [get_ports {core_rst_n ring_rst_n}]
-set_max_delay 943 -ignore_clock_latency -from $resets
+set_max_delay $core_clk_period -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # CLOCK DOMAIN CROSSINGS
 # Each chain stays in one clock domain, so no shift path crosses. The functional
 # crossings keep the bound of functional mode and no hold check.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
-set_max_delay 943 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $core_clk_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $core_clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]

@@ -36,5 +36,7 @@ def signoff(name, variant, note, table):
     # The top keeps its own netlist, so its synthesis stays the frozen one.
     if name == "tcu_top":
         text = text.replace(f'synth = "build/tcu_top-{variant}/synth/synth.v"', 'synth = "build/tcu_top/synth/synth.v"')
+        text = text.replace('report = "build/signoff/tcu_slice/report.json"',
+                            f'report = "build/signoff/tcu_slice-{variant}/report.json"')
     with open(f"signoff/{name}-{variant}.toml", "w") as copy:
         copy.write(note + text + table)

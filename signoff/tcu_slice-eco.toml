@@ -20,10 +20,12 @@ model = ["tb/models/fakeram_256x64.sv"]
 [[mode]]
 name = "func"
 sdc = ["constraints/tcu_slice_func.sdc"]
+vars = { CORE_CLK_PERIOD = "943" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/tcu_slice_shift.sdc"]
+vars = { CORE_CLK_PERIOD = "943" }
 
 # PORT BUDGETS
 # One set for all four placed slices, counted from the slice's mean clock arrival. The
