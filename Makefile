@@ -61,7 +61,7 @@ FLOW_SCRIPTS  := $(sort $(wildcard flow/scripts/*.tcl)) $(FLOW_TOOL_SCRIPTS)
 BARRED_CLOCK_GATES := ICGx1_* ICGx2_ASAP7_75t_R ICGx2_ASAP7_75t_SL ICGx2p67DC_* ICGx3_* ICGx4* ICGx5* \
   ICGx6p67DC_* ICGx8DC_*
 SLICE_FLOW_VARS = DESIGN_CONFIG=$(abspath $(SLICE_CONFIG)) WORK_HOME=$(abspath $(SLICE_WORK)) \
-  NUM_CORES=$(NUM_CORES) SDC_FILE=$(abspath $(SLICE_SDC)) \
+  NUM_CORES=$(NUM_CORES) CORE_CLK_PERIOD=$(FLOW_PERIOD) SDC_FILE=$(abspath $(SLICE_SDC)) \
   SYNTH_NETLIST_FILES=$(abspath $(SLICE)/synth/synth.v) SLICE_FLOW_SDC=$(abspath $(SLICE_SDC)) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* $(BARRED_CLOCK_GATES) DFFHQx4_* DFFLQx4_* SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL' \
   $(FLOW_TOOL_VARS)
@@ -107,7 +107,7 @@ tcu_slice-final: $(SLICE)/final/final.odb
 
 # SYNTHESIS
 $(SLICE)/synth/inputs.sha256: FORCE
-	$(call stamp,$(SLICE_SOURCES) $(SLICE_SDC) tools/synth.tcl tools/tools.mk,$(TOOL_VERSIONS))
+	$(call stamp,$(SLICE_SOURCES) $(SLICE_SDC) tools/synth.tcl tools/tools.mk,$(TOOL_VERSIONS) CORE_CLK_PERIOD=$(FLOW_PERIOD))
 
 $(SLICE)/synth/synth.v: $(SLICE)/synth/inputs.sha256
 	rm -rf $(@D)/stages $(@D)/ref
@@ -260,8 +260,10 @@ runs/tcu_slice_place.png: $(SLICE)/place/place.odb
 # CHECKS
 # ci-slice runs the slice through placement, the floorplan and scan check, the
 # equivalence of the placed netlist with the RTL, and the early sign-off run.
-.PHONY: ci-slice check-floorplan check-floorplan-bad check-place-gate-bad check-cuts-bad check-spares-bad equivalence-slice early-slice
-ci-slice: tcu_slice-place check-place-gate-bad check-cuts-bad check-spares-bad check-floorplan check-floorplan-bad equivalence-slice early-slice
+.PHONY: ci-slice check-floorplan check-floorplan-bad check-place-gate-bad check-cuts-bad check-spares-bad equivalence-slice early-slice \
+  early-slice-1200
+ci-slice: tcu_slice-place check-place-gate-bad check-cuts-bad check-spares-bad check-floorplan check-floorplan-bad equivalence-slice early-slice \
+  early-slice-1200
 
 # The placement gate must stop a placed slice with a constraint that matches nothing, an
 # unconstrained endpoint, overlapping macros and an open supply pin.
@@ -338,6 +340,9 @@ SLICE_LIBS = $(SLOW_LIBS) $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x
 early-slice: $(SLICE)/place/place.odb
 	signoff run -j $(NUM_CORES) signoff/tcu_slice.toml --early $(SLICE)/place/place.def --out $(BUILD)/signoff/tcu_slice.early
 
+early-slice-1200: $(SLICE)/place/place.odb
+	signoff run -j $(NUM_CORES) signoff/tcu_slice-1200.toml --early $(SLICE)/place/place.def --out $(BUILD)/signoff/tcu_slice-1200.early
+
 # The whole sign-off run on the final layout, outside CI.
 .PHONY: signoff-slice
 signoff-slice: $(SLICE)/final/final.odb
@@ -397,7 +402,8 @@ SIGNOFF_DATABASES = $(SLICE)/final/final.odb $(SLICE)/abstract/tcu_slice.lef $(T
 SIGNOFF_HELD      = $(foreach file,$(SIGNOFF_DATABASES),-o $(file))
 
 .PHONY: signoff signoff-top signoff-slice-eco signoff-top-eco signoff-frozen signoff-eco check-all-eco xcheck-eco \
-  signoff-slice-metal signoff-top-metal signoff-metal check-all-metal
+  signoff-slice-metal signoff-top-metal signoff-metal check-all-metal signoff-slice-1200 signoff-top-1200 \
+  signoff-slice-metal-1200 signoff-top-metal-1200 signoff-frozen-1200 signoff-metal-1200 check-all-1200 check-all-metal-1200
 signoff-top: $(TOP)/final/final.gds
 	signoff run -j $(NUM_CORES) $(SIGNOFF_ARGS) signoff/tcu_top.toml
 
@@ -412,6 +418,21 @@ signoff-slice-metal: $(SLICE_METAL)/final/final.odb $(SLICE_METAL)/synth/synth.v
 
 signoff-top-metal: $(TOP_METAL)/final/final.odb
 	signoff run -j $(NUM_CORES) $(SIGNOFF_ARGS) signoff/tcu_top-metal.toml
+
+# THE 1.2 GHZ GRADE
+# The frozen pair and the metal ECO's pair are signed off again at 833 ps, each top after
+# the slice run of its own grade, whose verdict and power it reads.
+signoff-slice-1200: $(SLICE)/final/final.odb
+	signoff run -j $(NUM_CORES) $(SIGNOFF_ARGS) signoff/tcu_slice-1200.toml
+
+signoff-top-1200: $(TOP)/final/final.gds
+	signoff run -j $(NUM_CORES) $(SIGNOFF_ARGS) signoff/tcu_top-1200.toml
+
+signoff-slice-metal-1200: $(SLICE_METAL)/final/final.odb $(SLICE_METAL)/synth/synth.v
+	signoff run -j $(NUM_CORES) $(SIGNOFF_ARGS) signoff/tcu_slice-metal-1200.toml
+
+signoff-top-metal-1200: $(TOP_METAL)/final/final.odb
+	signoff run -j $(NUM_CORES) $(SIGNOFF_ARGS) signoff/tcu_top-metal-1200.toml
 
 signoff-frozen:
 	@status=0; \
@@ -428,6 +449,12 @@ signoff_pair = status=0; \
 signoff-eco:
 	@$(call signoff_pair,eco)
 
+signoff-frozen-1200:
+	@$(call signoff_pair,1200)
+
+signoff-metal-1200:
+	@$(call signoff_pair,metal-1200)
+
 signoff-metal:
 	@$(call signoff_pair,metal)
 
@@ -436,7 +463,7 @@ signoff-metal:
 check_pair = $(MAKE) --no-print-directory check-all CHECK_SLICE=$(1) CHECK_TOP=$(2) CHECK_SLICE_VIEWS=$(3) \
   CHECKS=$(BUILD)/checks-$(4) CHECK_SLICE_NAME=tcu_slice-$(4) CHECK_TOP_NAME=tcu_top-$(4) \
   CHECK_FLOORPLAN=$(BUILD)/tcu_slice/floorplan/floorplan.def CHECK_PLACED=$(1)/final/final \
-  CHECK_KEEP="$(1)/final/final.odb $(2)/final/final.odb"
+  CHECK_KEEP="$(1)/final/final.odb $(2)/final/final.odb" $(5)
 
 check-all-eco:
 	$(call check_pair,$(SLICE_ECO),$(TOP_ECO),$(TOP_ECO_VIEWS),eco)
@@ -445,16 +472,29 @@ check-all-eco:
 check-all-metal:
 	$(call check_pair,$(SLICE_METAL),$(TOP_METAL),$(TOP_METAL_VIEWS),metal)
 
+# The checks that depend on the period, at 833 ps on the frozen and the metal pairs.
+GRADE_CHECK_ARGS = CHECK_PERIOD=$(FLOW_PERIOD) OWN_CHECKS="$(GRADE_CHECKS)"
+
+check-all-1200:
+	$(MAKE) --no-print-directory check-all CHECKS=$(BUILD)/checks-1200 CHECK_SLICE_NAME=tcu_slice-1200 \
+	  CHECK_TOP_NAME=tcu_top-1200 $(GRADE_CHECK_ARGS)
+
+check-all-metal-1200:
+	$(call check_pair,$(SLICE_METAL),$(TOP_METAL),$(TOP_METAL_VIEWS),metal-1200,$(GRADE_CHECK_ARGS))
+
 # The four-state check on the patched RTL.
 xcheck-eco: $(ECO)/sources.done
 	$(MAKE) --no-print-directory xcheck XCHECK=$(BUILD)/xcheck-eco XCHECK_RTL="$(call design_files,tcu_top-eco)"
 
 signoff: $(SIGNOFF_DATABASES)
 	@status=0; \
-	$(MAKE) --no-print-directory -j 3 -k signoff-frozen signoff-eco signoff-metal || status=1; \
+	$(MAKE) --no-print-directory -j 3 -k signoff-frozen signoff-frozen-1200 signoff-eco signoff-metal signoff-metal-1200 \
+	  || status=1; \
 	$(MAKE) --no-print-directory $(SIGNOFF_HELD) check-all || status=1; \
+	$(MAKE) --no-print-directory $(SIGNOFF_HELD) check-all-1200 || status=1; \
 	$(MAKE) --no-print-directory $(SIGNOFF_HELD) check-all-eco || status=1; \
 	$(MAKE) --no-print-directory $(SIGNOFF_HELD) check-all-metal || status=1; \
+	$(MAKE) --no-print-directory $(SIGNOFF_HELD) check-all-metal-1200 || status=1; \
 	$(MAKE) --no-print-directory $(SIGNOFF_HELD) check-top-metal-frozen || status=1; \
 	$(MAKE) --no-print-directory $(SIGNOFF_HELD) xcheck xcheck-eco xcheck-metal || status=1; \
 	exit $$status
@@ -470,8 +510,12 @@ test: ci-slice ci-bench-slice ci-bench-top ci-top check-bad xcheck eco-bench-sli
 # The top is placed on the placed slice's views, in a build folder of its own, so that CI
 # needs no routed slice and leaves the routed top alone.
 ci-top: $(SLICE)/place/place.odb
-	$(MAKE) --no-print-directory -o $(SLICE)/place/place.odb early-top TOP=$(BUILD)/ci/tcu_top SLICE_ROUTED_VIEWS= \
+	$(MAKE) --no-print-directory -o $(SLICE)/place/place.odb early-top early-top-1200 TOP=$(BUILD)/ci/tcu_top SLICE_ROUTED_VIEWS= \
 	  SLICE_ABSTRACT_ODB=$(SLICE)/place/place.odb SLICE_ABSTRACT_DEF=$(SLICE)/place/place.def
+
+early-top-1200: $(TOP)/place/place.odb
+	signoff run -j $(NUM_CORES) signoff/tcu_top-1200.toml -D slice_views=$(SLICE_VIEWS) --early $(TOP)/place/place.def \
+	  --out $(BUILD)/signoff/tcu_top-1200.early
 
 ci-bench-slice:
 	signoff run signoff/tcu_slice.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/tcu_slice

@@ -5,14 +5,15 @@ CHECK_STAGES := final route grt cts place
 
 .PHONY: check-all check-bad check-scan-slice check-scan-top check-vt check-clock check-flat-timing \
         check-budgets check-channel check-ir check-bump check-scan-bad check-vt-bad check-clock-bad \
-        check-lead check-lead-bad \
+        check-lead check-lead-bad check-scan-test-mode-bad \
         check-flat-timing-bad check-budgets-bad check-channel-bad check-ir-bad check-bump-bad \
         check-handoff-sdc-bad check-spare-links check-spare-links-bad
 
-OWN_CHECKS := check-scan-slice check-scan-top check-vt check-clock check-lead check-flat-timing check-budgets \
+OWN_CHECKS ?= check-scan-slice check-scan-top check-vt check-clock check-lead check-flat-timing check-budgets \
               check-channel check-ir check-bump check-floorplan check-spare-links
-BAD_CHECKS := check-scan-bad check-vt-bad check-clock-bad check-lead-bad check-flat-timing-bad check-budgets-bad \
-              check-channel-bad check-ir-bad check-bump-bad check-handoff-sdc-bad check-floorplan-bad \
+GRADE_CHECKS := check-flat-timing check-budgets check-ir
+BAD_CHECKS := check-scan-bad check-vt-bad check-clock-bad check-lead-bad check-scan-test-mode-bad check-flat-timing-bad \
+              check-budgets-bad check-channel-bad check-ir-bad check-bump-bad check-handoff-sdc-bad check-floorplan-bad \
               power-groups-bad power-windows-bad check-ir-capture-bad check-spare-links-bad check-spare-pins-bad
 
 # ALL CHECKS
@@ -41,6 +42,9 @@ check-bad:
 # ECO databases are checked with their own (make check-all-eco).
 CHECK_SLICE_NAME ?= tcu_slice
 CHECK_TOP_NAME   ?= tcu_top
+
+# The period of the configurations' grade, which the constraints read in the checks
+CHECK_PERIOD ?= 943
 
 # LEVELS UNDER CHECK
 # The build folders of both levels and the slice views that the top was built on. They
@@ -103,11 +107,15 @@ $(CHECK_CELLS): $(CELL_MODELS)
 	for vt in L SL; do sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" -e '/^primitive/,/^endprimitive/d' $(CELL_MODELS) >> $@.new; done
 	mv $@.new $@
 
+# Raw resets held low on the device under test
+SCAN_RESETS  := core_rst_n ring_rst_n
+
 # $(call scan_check,TOP,CHAINS,WORK_DIR,NETLISTS,BLOCKS)
 define scan_check
 	@mkdir -p $(3)
 	$(PYTHON) checks/scan_shift.py $(foreach netlist,$(4),--netlist $(netlist)) $(foreach block,$(5),--block $(block)) \
-	  --top $(1) --chains $(2) --testbench $(3)/scan_shift_tb.sv --lengths $(3)/chains.txt > $(3)/trace.log \
+	  --top $(1) --chains $(2) $(foreach reset,$(SCAN_RESETS),--reset $(reset)) \
+	  --testbench $(3)/scan_shift_tb.sv --lengths $(3)/chains.txt > $(3)/trace.log \
 	  || { cat $(3)/trace.log; exit 1; }
 	$(call scan_simulate,$(3),$(CHECK_CELLS) $(SRAM_MODELS) $(4))
 	@grep -E "^(chain|SCAN)" $(3)/sim.log
@@ -136,6 +144,25 @@ check-scan-bad: $(CHECK_CELLS)
 	    --chains 1 --testbench $(CHECKS)/bad/scan_orphan/scan_shift_tb.sv --lengths $(CHECKS)/bad/scan_orphan/chains.txt \
 	  > $(CHECKS)/bad/scan_orphan.log 2>&1 || status=$$?; \
 	  $(call expect_fail,the scan chain trace,$(CHECKS)/bad/scan_orphan.log,tests/cases/check_scan_orphan_bad.expect)
+
+# Every pin on test_mode is tied low in a copy of the slice under check, which cuts the
+# test_mode term of both reset synchronizers and of nothing else. The uncut netlist must
+# pass, and the copy must still shift but fail at the capture.
+SCAN_CUT := $(CHECKS)/bad/scan_test_mode
+
+check-scan-test-mode-bad: $(CHECKS)/tcu_slice/netlist.v $(CHECK_CELLS)
+	@echo "tcu_slice at $(SLICE_CHECK_STAGE)"
+	$(call scan_check,tcu_slice,5,$(SCAN_CUT)/uncut,$<)
+	@rm -rf $(SCAN_CUT)/cut; mkdir -p $(SCAN_CUT)/cut
+	sed "s/\.\([A-Za-z0-9_]*\)(test_mode)/.\1(1'b0)/g" $< > $(SCAN_CUT)/cut/netlist.v
+	@! cmp -s $< $(SCAN_CUT)/cut/netlist.v || { echo "no pin on test_mode in $<"; exit 1; }
+	@status=0; ( $(PYTHON) checks/scan_shift.py --netlist $(SCAN_CUT)/cut/netlist.v --top tcu_slice --chains 5 \
+	    $(foreach reset,$(SCAN_RESETS),--reset $(reset)) --testbench $(SCAN_CUT)/cut/scan_shift_tb.sv \
+	    --lengths $(SCAN_CUT)/cut/chains.txt \
+	  && $(call scan_simulate,$(SCAN_CUT)/cut,$(CHECK_CELLS) $(SRAM_MODELS) $(SCAN_CUT)/cut/netlist.v) ) \
+	  > $(SCAN_CUT)/cut.log 2>&1 || status=$$?; \
+	  grep -E "^(MISS|ERROR)" $(SCAN_CUT)/cut/sim.log >> $(SCAN_CUT)/cut.log; \
+	  $(call expect_fail,the scan shift check,$(SCAN_CUT)/cut.log,tests/cases/check_scan_test_mode_bad.expect)
 
 # THRESHOLD VOLTAGE
 check-vt: $(SLICE_CHECK_ODB) $(TOP_CHECK_ODB)
@@ -175,7 +202,7 @@ check-lead-bad: $(SLICE)/cts/cts.odb
 # Each mode and corner is timed in a session of its own. The top's constraints drive the
 # flat design, and the other files are searched for a clock-path slew limit.
 FLAT_INPUTS = $(CHECKS)/tcu_slice/netlist.v $(CHECKS)/tcu_top/netlist.v $(SLICE_CHECK_SPEF) $(TOP_CHECK_SPEF)
-FLAT_ENV    = SLICE_NETLIST=$(CHECKS)/tcu_slice/netlist.v TOP_NETLIST=$(CHECKS)/tcu_top/netlist.v \
+FLAT_ENV    = CORE_CLK_PERIOD=$(CHECK_PERIOD) SLICE_NETLIST=$(CHECKS)/tcu_slice/netlist.v TOP_NETLIST=$(CHECKS)/tcu_top/netlist.v \
   SLICE_SPEF=$(SLICE_CHECK_SPEF) TOP_SPEF=$(TOP_CHECK_SPEF) CLOCK_TREE=$(CHECK_TREE) PARASITICS=$(CHECK_PARASITICS) \
   LEVEL_SDCS='constraints/tcu_top_shift.sdc constraints/tcu_slice_func.sdc constraints/tcu_slice_shift.sdc'
 BAD_FLAT_ENV = SLICE_NETLIST=tests/cases/check_flat_bad_slice.v TOP_NETLIST=tests/cases/check_flat_bad_top.v \
@@ -266,7 +293,7 @@ check-ir-bad:
 # lie on an M9 strap of its own net in the top's layout. In CI the layout is the placed
 # top of ci-top.
 BUMP_CONFIG := flow/tcu_top/config.mk
-BUMP_TOMLS  := signoff/tcu_top.toml signoff/tcu_top-eco.toml
+BUMP_TOMLS  := signoff/tcu_top.toml signoff/tcu_top-eco.toml signoff/tcu_top-1200.toml
 
 # $(call bump_check,CONFIG,DEF,WORK_DIR)
 bump_check = mkdir -p $(3); status=0; \
@@ -362,7 +389,7 @@ include checks/power.mk
 # Shift-mode hold at FF on the links into and out of every spare flop, each level on its
 # own final extraction, the top with the slice views it was built on.
 # $(call spare_links,LEVEL,ODB,SPEF,SDC,MACROS,OUT_DIR,EDITS)
-spare_links = mkdir -p $(6); CORNER=FF IN_ODB=$(2) SPEF=$(3) SDC=$(4) LIBERTY_MACROS='$(5)' $(7) \
+spare_links = mkdir -p $(6); CORE_CLK_PERIOD=$(CHECK_PERIOD) CORNER=FF IN_ODB=$(2) SPEF=$(3) SDC=$(4) LIBERTY_MACROS='$(5)' $(7) \
   OUT_REPORT=$(6)/spare_links_$(1).rpt $(call pnr_script,checks/spare_links.tcl) > $(6)/spare_links_$(1).log 2>&1
 
 check-spare-links: $(CHECK_SLICE)/final/final.odb $(CHECK_TOP)/final/final.odb

@@ -3,7 +3,13 @@
 # windows of activity. Both read the build named by POWER_BUILD, so that another
 # release's build can be measured in place (make power-windows POWER_BUILD=/var/cache/rel-build).
 POWER_BUILD ?= $(BUILD)
-POWER       ?= $(BUILD)/power/$(notdir $(abspath $(POWER_BUILD)))
+POWER       ?= $(BUILD)/power/$(notdir $(abspath $(POWER_BUILD)))$(POWER_GRADE)
+
+# GRADE
+# The windows and the capture drop are measured at the period of the slice design file
+# that POWER_DESIGN names, from the workload run at that period.
+POWER_DESIGN ?= tcu_slice
+POWER_GRADE  ?=
 
 .PHONY: power-groups power-windows power-groups-bad power-windows-bad
 
@@ -35,7 +41,8 @@ power-groups-bad:
 # left unknown or a name that did not match. Such pins may be at most 1% of the logic's.
 POWER_CYCLES    := 240
 POWER_BOUND_PCT := 1
-POWER_PERIOD_NS := $(shell $(PYTHON) -c "import json; print(json.load(open('designs/tcu_slice.json'))['clocks'][0]['period_ns'])")
+POWER_PERIOD_NS := $(shell $(PYTHON) -c "import json; print(json.load(open('designs/$(POWER_DESIGN).json'))['clocks'][0]['period_ns'])")
+POWER_PERIOD_PS := $(shell $(PYTHON) -c "print(round($(POWER_PERIOD_NS) * 1000))")
 POWER_NETLIST    = $(POWER_BUILD)/tcu_slice/final/final.v
 POWER_SPEF       = $(POWER_BUILD)/tcu_slice/final/final.spef
 POWER_SDC       := constraints/tcu_slice_func.sdc
@@ -56,7 +63,7 @@ define measure_window
 	$(call power_window_run,$(1),$(3),$(2),$(4),$(5),tcu_slice)
 	$(PYTHON) -B checks/power_windows.py activity --saif $(1)/window.saif --end $(1)/window.end --window $(1)/window.txt \
 	  --scope $(subst .,/,$(5)) --clock core_clk --cycles $(POWER_CYCLES) --out $(1)/activity.tsv
-	NETLIST=$(POWER_NETLIST) DESIGN=tcu_slice SPEF=$(POWER_SPEF) SDC=$(POWER_SDC) ACTIVITY=$(1)/activity.tsv \
+	CORE_CLK_PERIOD=$(POWER_PERIOD_PS) NETLIST=$(POWER_NETLIST) DESIGN=tcu_slice SPEF=$(POWER_SPEF) SDC=$(POWER_SDC) ACTIVITY=$(1)/activity.tsv \
 	  OUT_DIR=$(1) $(call pnr_script,checks/power_window.tcl) > $(1)/power.log 2>&1 || { tail -20 $(1)/power.log; exit 1; }
 	$(PYTHON) -B checks/power_windows.py report --level tcu_slice --name $(8) --window $(1)/window.txt --end $(1)/window.end \
 	  --instances $(1)/instances.tsv --annotation $(1)/annotation.txt --power-report $(1)/power.rpt \
@@ -69,7 +76,7 @@ POWER_INPUTS = $(POWER_NETLIST) $(POWER_SPEF) $(POWER_SDC) $(CHECK_CELLS) checks
 # Each window's recipe, expanded, is hashed with its inputs, so that a change of the macro,
 # of the simulator's commands or of a variable such as POWER_CYCLES measures it again.
 workload_window = $(call measure_window,$(POWER)/workload,tcu_tb,$(POWER_BENCH_FILES),+test=workload +period_ns=$(POWER_PERIOD_NS),tcu_tb.dut.u_slice_0,workload_capture_start_ns,BENCH PASS,workload)
-idle_window     = $(call measure_window,$(POWER)/idle,tcu_slice_idle_tb,$(POWER_IDLE_FILES),,tcu_slice_idle_tb.dut,idle_window_start_ns,IDLE PASS,idle)
+idle_window     = $(call measure_window,$(POWER)/idle,tcu_slice_idle_tb,$(POWER_IDLE_FILES),+period_ns=$(POWER_PERIOD_NS),tcu_slice_idle_tb.dut,idle_window_start_ns,IDLE PASS,idle)
 
 define newline
 
@@ -142,6 +149,18 @@ power-ir-capture: $(POWER)/workload/table.tsv
 	$(MAKE) --no-print-directory power-ir-capture-top || status=1; \
 	$(MAKE) --no-print-directory check-ir-capture || status=1; \
 	exit $$status
+
+# THE 1.2 GHZ GRADE
+# Both windows and the capture drop again at 833 ps, with the grade's configurations.
+POWER_1200 = POWER_DESIGN=tcu_slice-1200 POWER_GRADE=-1200 CHECK_SLICE_NAME=$(CHECK_SLICE_NAME)-1200 \
+  CHECK_TOP_NAME=$(CHECK_TOP_NAME)-1200
+
+.PHONY: power-windows-1200 power-ir-capture-1200
+power-windows-1200:
+	$(MAKE) --no-print-directory power-windows $(POWER_1200)
+
+power-ir-capture-1200:
+	$(MAKE) --no-print-directory power-ir-capture $(POWER_1200)
 
 CAPTURE_RAILS := VDD VSS
 

@@ -187,31 +187,48 @@ def trace_chains(module, chain_count, blocks):
 
 # TESTBENCH
 
-def write_testbench(path, top, chains, ports):
+def write_testbench(path, top, chains, ports, resets):
     count = len(chains)
     longest = max(length for length, _ in chains)
     cycles = longest + PATTERN_BITS
     clocks = [name for name in ("core_clk", "ring_clk") if name in ports]
-    held_high = [name for name in ("scan_en", "test_mode", "core_rst_n", "ring_rst_n") if name in ports]
+    driven = set(clocks) | set(resets) | {"scan_en", "test_mode"}
+    tied_low = sorted({re.sub(r"\[\d+\]$", "", port) for port, direction in ports.items() if direction == "input"}
+                      - driven - {"scan_in"})
+
+    def instance(name, reset_level, scan_out):
+        connections = [f".{clock}(clock)" for clock in clocks]
+        if "scan_en" in ports:
+            connections.append(".scan_en(scan_enable)")
+        if "test_mode" in ports:
+            connections.append(".test_mode(1'b1)")
+        connections += [f".{reset}({reset_level})" for reset in resets]
+        connections += [f".{port}('0)" for port in tied_low]
+        connections += [".scan_in(scan_in)", f".scan_out({scan_out})"]
+        return [f"  {top} {name} (", "    " + ",\n    ".join(connections), "  );"]
+
     lines = []
     lines.append("`timescale 1ns/1ps")
     lines.append("module scan_shift_tb;")
     lines.append("  logic clock = 1'b0;")
+    lines.append("  logic scan_enable = 1'b1;")
     lines.append(f"  logic [{count - 1}:0] scan_in = '0;")
     lines.append(f"  wire  [{count - 1}:0] scan_out;")
+    lines.append(f"  wire  [{count - 1}:0] reference_out;")
     lines.append(f"  int lengths [{count}] = '{{{', '.join(str(length) for length, _ in chains)}}};")
     lines.append(f"  bit inverts [{count}] = '{{{', '.join(str(inversions % 2) for _, inversions in chains)}}};")
     lines.append(f"  bit pattern [{count}][{cycles}];")
+    lines.append(f"  int unknown [{count}] = '{{default: 0}};")
     lines.append("  int misses = 0;")
+    lines.append("  int capture_misses = 0;")
     lines.append("")
     lines.append("  always #5 clock = ~clock;")
     lines.append("")
-    connections = [f".{name}(clock)" for name in clocks]
-    connections += [f".{name}(1'b1)" for name in held_high]
-    connections += [".scan_in(scan_in)", ".scan_out(scan_out)"]
-    lines.append(f"  {top} dut (")
-    lines.append("    " + ",\n    ".join(connections))
-    lines.append("  );")
+    lines.append("  // The raw resets of dut stay asserted, so that test_mode alone must hold its synchronized")
+    lines.append("  // resets released. The reference has them released and must capture the same state.")
+    lines += instance("dut", "1'b0", "scan_out")
+    lines.append("")
+    lines += instance("reference", "1'b1", "reference_out")
     lines.append("")
     lines.append("  initial begin")
     lines.append("    int unsigned state;")
@@ -225,6 +242,7 @@ def write_testbench(path, top, chains, ports):
     lines.append("      end")
     lines.append("    end")
     lines.append("")
+    lines.append("    // SHIFT")
     lines.append(f"    for (int cycle = 0; cycle < {cycles}; cycle++) begin")
     lines.append("      @(negedge clock);")
     lines.append(f"      for (int chain = 0; chain < {count}; chain++) begin")
@@ -238,10 +256,34 @@ def write_testbench(path, top, chains, ports):
     lines.append("      end")
     lines.append("    end")
     lines.append("")
+    lines.append("    // CAPTURE")
+    lines.append("    @(negedge clock);")
+    lines.append("    scan_enable = 1'b0;")
+    lines.append("    @(negedge clock);")
+    lines.append("    scan_enable = 1'b1;")
+    lines.append("")
+    lines.append("    // UNLOAD AGAINST THE REFERENCE")
+    lines.append(f"    for (int cycle = 0; cycle < {longest}; cycle++) begin")
+    lines.append(f"      for (int chain = 0; chain < {count}; chain++) begin")
+    lines.append("        if (cycle < lengths[chain]) begin")
+    lines.append("          if ($isunknown(reference_out[chain]))")
+    lines.append("            unknown[chain]++;")
+    lines.append("          if (scan_out[chain] !== reference_out[chain]) begin")
+    lines.append("            if (capture_misses < 20)")
+    lines.append("              $display(\"MISS chain %0d bit %0d after capture: scan_out %b, reference %b\", chain, cycle,")
+    lines.append("                       scan_out[chain], reference_out[chain]);")
+    lines.append("            capture_misses++;")
+    lines.append("          end")
+    lines.append("        end")
+    lines.append("      end")
+    lines.append("      @(negedge clock);")
+    lines.append("    end")
+    lines.append("")
     lines.append(f"    for (int chain = 0; chain < {count}; chain++)")
-    lines.append(f"      $display(\"chain %0d: %0d flops, %0d bits checked at scan_out\", chain, lengths[chain], {cycles} - lengths[chain]);")
-    lines.append("    if (misses != 0)")
-    lines.append("      $error(\"SCAN SHIFT FAIL: %0d misses\", misses);")
+    lines.append(f"      $display(\"chain %0d: %0d flops, %0d bits checked at scan_out, %0d captured bits compared, %0d unknown\",")
+    lines.append(f"               chain, lengths[chain], {cycles} - lengths[chain], lengths[chain], unknown[chain]);")
+    lines.append("    if (misses != 0 || capture_misses != 0)")
+    lines.append("      $error(\"SCAN SHIFT FAIL: %0d shift misses, %0d capture misses\", misses, capture_misses);")
     lines.append("    else")
     lines.append(f"      $display(\"SCAN SHIFT PASS: {count} chains\");")
     lines.append("    $finish;")
@@ -260,6 +302,7 @@ def main():
     parser.add_argument("--block", action="append", default=[], help="MODULE:CHAINS, a level that the top instantiates")
     parser.add_argument("--testbench", required=True)
     parser.add_argument("--lengths", required=True)
+    parser.add_argument("--reset", action="append", default=[], help="a raw reset port, held low on the device under test")
     args = parser.parse_args()
 
     modules = read_modules(args.netlist)
@@ -272,6 +315,10 @@ def main():
     if args.top not in modules:
         raise SystemExit(f"no module {args.top} in the netlists")
     chains = trace_chains(modules[args.top], args.chains, blocks)
+    ports = modules[args.top]["ports"]
+    for port in args.reset + (["test_mode"] if args.reset else []):
+        if port not in ports:
+            fail(f"{args.top}: no port {port}")
 
     with open(args.lengths, "w") as out:
         for name, block_chains in list(blocks.items()) + [(args.top, chains)]:
@@ -282,7 +329,7 @@ def main():
     if errors or None in chains:
         print(f"scan chains of {args.top}: {len(errors)} misses in the netlist")
         sys.exit(1)
-    write_testbench(args.testbench, args.top, chains, modules[args.top]["ports"])
+    write_testbench(args.testbench, args.top, chains, ports, args.reset)
 
 
 if __name__ == "__main__":

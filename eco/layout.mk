@@ -29,7 +29,7 @@ tcu_slice-eco-final: $(SLICE_ECO)/final/final.odb
 
 # REFERENCE SYNTHESIS
 $(SLICE_ECO)/synth/inputs.sha256: $(ECO)/sources.done FORCE
-	$(call stamp,$(SLICE_ECO_SOURCES) $(SLICE_SDC) tools/synth.tcl tools/tools.mk,$(TOOL_VERSIONS))
+	$(call stamp,$(SLICE_ECO_SOURCES) $(SLICE_SDC) tools/synth.tcl tools/tools.mk,$(TOOL_VERSIONS) CORE_CLK_PERIOD=$(FLOW_PERIOD))
 
 $(SLICE_ECO)/synth/synth.v: $(SLICE_ECO)/synth/inputs.sha256
 	rm -rf $(@D)/stages $(@D)/ref

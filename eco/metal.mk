@@ -51,7 +51,12 @@ metal-bench-old: $(ECO)/sources.done $(METAL)/sources.done
 	  $(call expect_fail,the bench on the exclude filter ECO's RTL,$(METAL_OLD)/bench.log,tests/cases/metal_bench_old.expect)
 
 # The metal ECO's design and sign-off files follow the frozen ones. The slice's goal on
-# rerouted nets counts the edit's list of changed nets.
-.PHONY: metal-configs
+# rerouted nets counts the edit's list of changed nets. The 1.2 GHz grade's files follow
+# both pairs' 943 ps ones.
+.PHONY: metal-configs grade-configs
 metal-configs:
 	$(PYTHON) eco/metal_configs.py $(BUILD)
+	$(PYTHON) flow/grade_configs.py
+
+grade-configs:
+	$(PYTHON) flow/grade_configs.py

@@ -35,7 +35,7 @@ SLICE_METAL_SOURCES = $(if $(wildcard designs/tcu_slice-metal.json),$(call desig
 
 $(SLICE_METAL)/synth/inputs.sha256: $(BUILD)/eco-metal/sources.done FORCE
 	@test -n "$(SLICE_METAL_SOURCES)" || { echo "designs/tcu_slice-metal.json is missing"; exit 1; }
-	$(call stamp,$(SLICE_METAL_SOURCES) $(SLICE_SDC) tools/synth.tcl tools/tools.mk,$(TOOL_VERSIONS))
+	$(call stamp,$(SLICE_METAL_SOURCES) $(SLICE_SDC) tools/synth.tcl tools/tools.mk,$(TOOL_VERSIONS) CORE_CLK_PERIOD=$(FLOW_PERIOD))
 
 $(SLICE_METAL)/synth/synth.v: $(SLICE_METAL)/synth/inputs.sha256
 	rm -rf $(@D)/stages $(@D)/ref

@@ -118,6 +118,10 @@ handoff-sdc: $(SDC_NETLIST)
 	  $(call handoff_sdc,$(SDC_CELL),constraints/$(SDC_CELL)_$$mode.sdc,$(SDC_NETLIST),$(SDC_SPEF),$(SDC_VIEWS),$(HANDOFF_WORK)/sdc/$(SDC_CELL)_$$mode.sdc,$(HANDOFF_WORK)/sdc/$(SDC_CELL)_$$mode); \
 	done
 
+# GRADES
+# Each mode's SDC goes out at both grades, as PERIOD:SUFFIX of the file name.
+HANDOFF_GRADES := 943: 833:_1200
+
 # SLICE
 # $(call handoff_slice,SET)
 define handoff_slice
@@ -131,9 +135,10 @@ $(HANDOFF)/$(1)/tcu_slice/tcu_slice.lef: $(HANDOFF_WORK)/$(1)/tcu_slice/inputs.s
 	rm -rf $$(@D)
 	mkdir -p $$(@D)
 	for view in gds v def spef; do cp $($(1)_slice_final)/final.$$$$view $$(@D)/tcu_slice.$$$$view; done
-	for mode in func shift; do \
-	  $$(call handoff_sdc,tcu_slice,constraints/tcu_slice_$$$$mode.sdc,$($(1)_slice_final)/final.v,$($(1)_slice_final)/final.spef,,$$(@D)/tcu_slice_$$$$mode.sdc,$$(<D)/sdc_$$$$mode); \
-	done
+	for grade in $(HANDOFF_GRADES); do for mode in func shift; do \
+	  export CORE_CLK_PERIOD=$$$${grade%%:*}; name=$$$$mode$$$${grade#*:}; \
+	  $$(call handoff_sdc,tcu_slice,constraints/tcu_slice_$$$$mode.sdc,$($(1)_slice_final)/final.v,$($(1)_slice_final)/final.spef,,$$(@D)/tcu_slice_$$$$name.sdc,$$(<D)/sdc_$$$$name); \
+	done; done
 	cp $(HANDOFF_CORNERS:%=$($(1)_slice_views)/tcu_slice_%.lib) $$(@D)/
 	$$(PYTHON) flow/handoff/budgets.py --config $($(1)_slice_budgets) --out $$(@D)/tcu_slice_budgets.txt
 	$$(PYTHON) flow/handoff/pin_order.py --def $($(1)_slice_final)/final.def --netlist $($(1)_slice_final)/final.v \
@@ -164,9 +169,10 @@ $(HANDOFF)/$(1)/tcu_top/tcu_top.lef: $(HANDOFF_WORK)/$(1)/tcu_top/inputs.sha256
 	rm -rf $$(@D)
 	mkdir -p $$(@D)
 	for view in gds v def spef; do cp $($(1)_top_final)/final.$$$$view $$(@D)/tcu_top.$$$$view; done
-	for mode in func shift; do \
-	  $$(call handoff_sdc,tcu_top,constraints/tcu_top_$$$$mode.sdc,$($(1)_top_final)/final.v,$($(1)_top_final)/final.spef,$($(1)_top_views),$$(@D)/tcu_top_$$$$mode.sdc,$$(<D)/sdc_$$$$mode); \
-	done
+	for grade in $(HANDOFF_GRADES); do for mode in func shift; do \
+	  export CORE_CLK_PERIOD=$$$${grade%%:*}; name=$$$$mode$$$${grade#*:}; \
+	  $$(call handoff_sdc,tcu_top,constraints/tcu_top_$$$$mode.sdc,$($(1)_top_final)/final.v,$($(1)_top_final)/final.spef,$($(1)_top_views),$$(@D)/tcu_top_$$$$name.sdc,$$(<D)/sdc_$$$$name); \
+	done; done
 	grep -v set_driving_cell $(HANDOFF_SDC) > $$(<D)/views.sdc
 	for corner in $(HANDOFF_CORNERS); do \
 	  CORNER=$$$$corner IN_ODB=$($(1)_top_final)/final.odb SPEF=$($(1)_top_final)/final.spef SDC=$$(<D)/views.sdc \

@@ -28,7 +28,7 @@ TOP_TREE_ARGS := $(call top_tree_args,30)
 
 TOP_FLOW = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(abspath $(TOP_WORK)) \
-  NUM_CORES=$(NUM_CORES) SDC_FILE=$(abspath $(TOP_SDC)) \
+  NUM_CORES=$(NUM_CORES) CORE_CLK_PERIOD=$(FLOW_PERIOD) SDC_FILE=$(abspath $(TOP_SDC)) \
   SYNTH_NETLIST_FILES=$(abspath $(TOP)/synth/synth.v) SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) \
   TOP_SDC_FILE=$(abspath $(TOP_SDC)) CTS_ARGS='$(TOP_TREE_ARGS)' \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* $(BARRED_CLOCK_GATES) DFFHQx4_* DFFLQx4_*' \
@@ -78,7 +78,7 @@ endif
 # SYNTHESIS
 # The slices stay black boxes, timed by their slow-corner view.
 $(TOP)/synth/inputs.sha256: $(SLICE_VIEWS)/tcu_slice.lef FORCE
-	$(call stamp,$(TOP_SOURCES) $(TOP_SDC) tools/synth_top.tcl $(SLICE_VIEWS)/tcu_slice_SS.lib,$(TOOL_VERSIONS))
+	$(call stamp,$(TOP_SOURCES) $(TOP_SDC) tools/synth_top.tcl $(SLICE_VIEWS)/tcu_slice_SS.lib,$(TOOL_VERSIONS) CORE_CLK_PERIOD=$(FLOW_PERIOD))
 
 $(TOP)/synth/synth.v: $(TOP)/synth/inputs.sha256
 	rm -rf $(@D)/stages $(@D)/ref

@@ -13,9 +13,19 @@ module tcu_slice_idle_tb;
   logic core_rst_n = 1'b0;
   logic ring_rst_n = 1'b0;
 
+  // The grade's period comes as +period_ns, as for the bench
+  real core_period_ns = 0.943;
+  int  core_period_ps;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+  end
+
+  assign core_period_ps = $rtoi(core_period_ns * 1000.0 + 0.5);
+
   always begin
-    #0.471 core_clk = 1'b1;
-    #0.472 core_clk = 1'b0;
+    #((core_period_ps / 2) * 0.001) core_clk = 1'b1;
+    #((core_period_ps - core_period_ps / 2) * 0.001) core_clk = 1'b0;
   end
 
   always #5.0 ring_clk = ~ring_clk;
