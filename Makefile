@@ -507,6 +507,10 @@ signoff: $(SIGNOFF_DATABASES)
 .PHONY: ci-bench-slice ci-bench-top ci-top
 test: ci-slice ci-bench-slice ci-bench-top ci-top check-bad xcheck eco-bench-slice eco-bench-top ci-metal-slice metal-bench-old
 
+# The bad cases read the placed slice and the CI top, so they wait for both rather than
+# build the same stages beside them.
+check-bad: ci-slice ci-top
+
 # The top is placed on the placed slice's views, in a build folder of its own, so that CI
 # needs no routed slice and leaves the routed top alone.
 ci-top: $(SLICE)/place/place.odb

@@ -46,13 +46,43 @@ $(SLICE_METAL)/synth/synth.v: $(SLICE_METAL)/synth/inputs.sha256
 # The change's queries on the latest stage of a slice: every net that it joins must be
 # found, and the spares that it would take must be free there.
 OWN_CHECKS += metal-trial
-BAD_CHECKS += check-metal-trial-bad
+BAD_CHECKS += check-metal-trial-bad check-metal-trial-timing-bad
 
-metal-trial: $(SLICE_CHECK_ODB)
+# A metal change can resize no cell, so the read data path through its XOR2 is timed before
+# the change is made, on the database that the change starts from and the exclude filter
+# ECO's top. The change is made in a scratch copy, and the changed nets take the edited
+# slice's placement estimate. The trial times the 1.2 GHz grade whatever grade the checks
+# run at, since both grades share the metal slice.
+METAL_TRIAL_PERIOD := 833
+METAL_TRIAL        := $(CHECKS)/metal_trial
+
+# $(call trial_views,SLICE_ODB,TOP_ODB,TOP_ESTIMATE,OUT_DIR) edits a copy of the slice and
+# writes the netlists of both levels and the edited slice's placement estimate
+define trial_views
+	rm -rf $(4); mkdir -p $(4)/edit $(4)/tcu_slice $(4)/tcu_top
+	IN_ODB=$(1) OUT_DIR=$(4)/edit OUT_ODB=$(4)/edit/edit.odb OUT_DEF=$(4)/edit/patched.def \
+	  $(call pnr_script,flow/metal/metal_edit.tcl) > $(4)/edit/edit.log 2>&1 || { tail -20 $(4)/edit/edit.log; exit 1; }
+	IN_ODB=$(4)/edit/edit.odb OUT_DIR=$(4)/tcu_slice ESTIMATE=1 $(call pnr_script,checks/level_views.tcl) \
+	  > $(4)/tcu_slice/views.log 2>&1 || { tail -20 $(4)/tcu_slice/views.log; exit 1; }
+	IN_ODB=$(2) OUT_DIR=$(4)/tcu_top ESTIMATE=$(3) $(call pnr_script,checks/level_views.tcl) \
+	  > $(4)/tcu_top/views.log 2>&1 || { tail -20 $(4)/tcu_top/views.log; exit 1; }
+endef
+
+# $(call trial_timing,SLICE_SPEF,TOP_SPEF,CLOCK_TREE,PARASITICS,OUT_DIR,ENV)
+trial_timing = $(6) CORE_CLK_PERIOD=$(METAL_TRIAL_PERIOD) CORNER=SS MODE=func SDC=constraints/tcu_top_func.sdc \
+  SLICE_NETLIST=$(5)/tcu_slice/netlist.v TOP_NETLIST=$(5)/tcu_top/netlist.v START_SPEF=$(1) TOP_SPEF=$(2) \
+  ESTIMATE_SPEF=$(5)/tcu_slice/estimate.spef CHANGED_NETS=$(5)/edit/changed_nets.txt CLOCK_TREE=$(3) \
+  PARASITICS='$(4)' OUT_REPORT=$(5)/timing.rpt $(call pnr_script,flow/metal/trial_timing.tcl) > $(5)/timing.log 2>&1
+
+metal-trial: $(SLICE_CHECK_ODB) $(METAL_START)/final.odb $(TOP_ECO)/final/final.odb
 	@mkdir -p $(CHECKS)
 	IN_ODB=$(SLICE_CHECK_ODB) OUT_REPORT=$(CHECKS)/metal_trial.rpt $(call pnr_script,flow/metal/trial.tcl) \
 	  > $(CHECKS)/metal_trial.log 2>&1 || { grep MISS $(CHECKS)/metal_trial.rpt; tail -5 $(CHECKS)/metal_trial.log; exit 1; }
 	@grep '^spares' $(CHECKS)/metal_trial.rpt
+	$(call trial_views,$(METAL_START)/final.odb,$(TOP_ECO)/final/final.odb,0,$(METAL_TRIAL))
+	$(call trial_timing,$(METAL_START)/final.spef,$(TOP_ECO)/final/final.spef,1,extracted with the changed nets estimated,$(METAL_TRIAL)) \
+	  || { grep -s '^MISS' $(METAL_TRIAL)/timing.rpt || tail -20 $(METAL_TRIAL)/timing.log; exit 1; }
+	@grep '^pass read data' $(METAL_TRIAL)/timing.rpt
 
 # The trial must stop on a slice in which a register of the change is missing.
 check-metal-trial-bad: $(SLICE)/place/place.odb
@@ -60,6 +90,18 @@ check-metal-trial-bad: $(SLICE)/place/place.odb
 	@status=0; IN_ODB=$< TRIAL_EDITS=tests/cases/metal_trial_bad.tcl OUT_REPORT=$(CHECKS)/bad/metal_trial.rpt \
 	  $(call pnr_script,flow/metal/trial.tcl) > $(CHECKS)/bad/metal_trial.log 2>&1 || status=$$?; \
 	  $(call expect_fail,the change's trial,$(CHECKS)/bad/metal_trial.rpt,tests/cases/metal_trial_bad.expect)
+
+# The timing trial must stop where a read data register is missing and where the joined
+# bit misses the period. CI routes no slice, so the case runs on the placed slice and the
+# top that CI places on its views, with placement estimates and ideal clocks.
+CI_TOP_ODB := $(BUILD)/ci/tcu_top/place/place.odb
+
+check-metal-trial-timing-bad: $(SLICE)/place/place.odb
+	@test -s $(CI_TOP_ODB) || { echo "$(CI_TOP_ODB) is missing, which make ci-top places"; exit 1; }
+	@$(call trial_views,$<,$(CI_TOP_ODB),1,$(CHECKS)/bad/metal_trial_timing)
+	@status=0; $(call trial_timing,$(CHECKS)/bad/metal_trial_timing/tcu_slice/estimate.spef,$(CHECKS)/bad/metal_trial_timing/tcu_top/estimate.spef,0,placement,$(CHECKS)/bad/metal_trial_timing,TIMING_EDITS=tests/cases/metal_trial_timing_bad.tcl) \
+	  || status=$$?; \
+	  $(call expect_fail,the timing trial,$(CHECKS)/bad/metal_trial_timing/timing.rpt,tests/cases/metal_trial_timing_bad.expect)
 
 # EDIT
 # The spares nearest to the pins that they join take the change, and the flop must lie on
