@@ -14,7 +14,7 @@ module tcu_capture_ctrl (
   output logic [31:0] trigger_time,
   output logic  [3:0] cap_run,           // one register per slice
   output logic        drain_start,       // one cycle, after the DRAIN edge
-  input  logic        drain_done         // last beat accepted at this edge
+  input  logic        drain_done         // last beat accepted at the edge before
 );
 
   // STATE CODES
@@ -56,25 +56,30 @@ module tcu_capture_ctrl (
                            || (command_drain && state != FROZEN);
 
   // STATE
+  // The state register still holds DRAINING in the cycle after the last beat, and state
+  // reads FROZEN from it then, so every decision sees the drain end as the stream did.
+  logic [2:0] state_register;
   logic [2:0] stop_count;            // edges since the stop, back at zero when FROZEN
+
+  assign state = state_register == DRAINING && drain_done ? FROZEN : state_register;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      state      <= IDLE;
-      stop_count <= 3'd0;
+      state_register <= IDLE;
+      stop_count     <= 3'd0;
     end else if (start_accepted) begin
-      state <= RUNNING;
+      state_register <= RUNNING;
     end else if (stop_now) begin
-      state <= STOPPING;
+      state_register <= STOPPING;
     end else if (state == STOPPING) begin
       stop_count <= stop_count + 3'd1;
       if (stop_count == 3'd7) begin
-        state <= FROZEN;
+        state_register <= FROZEN;
       end
     end else if (drain_accepted) begin
-      state <= DRAINING;
-    end else if (state == DRAINING && drain_done) begin
-      state <= FROZEN;
+      state_register <= DRAINING;
+    end else begin
+      state_register <= state;
     end
   end
 

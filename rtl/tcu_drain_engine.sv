@@ -2,6 +2,7 @@
 module tcu_drain_engine (
   input  logic                  core_clk,
   input  logic                  core_rst_n,
+  input  logic                  stream_reset_n,
   input  logic                  scan_en,
   input  logic                  drain_start,
   output logic                  drain_done,
@@ -236,12 +237,10 @@ module tcu_drain_engine (
   logic [POINTER_BITS-1:0] read_pointer;
   logic   [COUNT_BITS-1:0] fifo_count;
   logic          [129:0] head;
-  logic                  out_valid;
-  logic                  advance;              // the output register may take a new beat
+  logic                  stream_full;
 
-  assign advance = !out_valid || axis_tready;
-  assign pop     = advance && fifo_count != '0;
-  assign head    = fifo_entry[read_pointer];
+  assign pop  = fifo_count != '0 && !stream_full;
+  assign head = fifo_entry[read_pointer];
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     logic         entry_clock;
@@ -283,70 +282,115 @@ module tcu_drain_engine (
     end
   end
 
-  // STREAM OUTPUT
-  logic stream_enable;
-  logic stream_clock;
-
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      out_valid <= 1'b0;
-    end else if (pop) begin
-      out_valid <= 1'b1;
-    end else if (axis_tready) begin
-      out_valid <= 1'b0;
-    end
-  end
-
-  // The output registers load only from a FIFO that holds a beat. The gate also opens in
-  // reset, because tlast and tkeep take their reset through it.
-  assign stream_enable = fifo_count != '0 || !core_rst_n;
-
-  tcu_clock_gate u_stream_gate (
-    .clock       (core_clk),
-    .enable      (stream_enable),
-    .test_enable (scan_en),
-    .gated_clock (stream_clock)
-  );
-
-  always_ff @(posedge stream_clock) begin
-    if (!core_rst_n) begin
-      axis_tlast <= 1'b0;
-      axis_tkeep <= 16'h0;
-    end else if (pop) begin
-      axis_tlast <= head[129];
-      axis_tkeep <= head[128] ? 16'h00FF : 16'hFFFF;
-    end
-  end
-
-  // The data bits load on advance, which is a pop while the gate is open, so that
-  // axis_tready drives only their enable. They matter only while out_valid is high.
-  always_ff @(posedge stream_clock) begin
-    if (advance) begin
-      axis_tdata <= head[127:0];
-    end
-  end
-
-  // Stream gate closed on an empty FIFO, and open for every pop and in reset. The release
-  // edge samples the reset still asserted, so the first check names it too.
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    fifo_count != '0 || !core_rst_n || !stream_enable);
-
-  assert property (@(posedge core_clk) disable iff (!core_rst_n) !pop || stream_enable);
-
-  assert property (@(posedge core_clk) core_rst_n || stream_enable);
-
-  // A valid beat holds the head taken at its pop
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    !(out_valid && $past(pop)) || axis_tdata == $past(head[127:0]));
-
-  // The synchronized reset asserts at once, so tvalid drops without waiting for an edge.
-  assign axis_tvalid = out_valid && core_rst_n;
-
-  assign drain_done = sequence_done && fifo_count == '0 && (!out_valid || axis_tready);
-
   // The pointers wrap at DEPTH, so no read or write index passes the last entry.
   assert property (@(posedge core_clk) disable iff (!core_rst_n)
     read_pointer < POINTER_BITS'(DEPTH) && write_pointer < POINTER_BITS'(DEPTH)
     && fifo_count <= COUNT_BITS'(DEPTH));
+
+  // STREAM REGISTER SLICE
+  // Two entries at the spine's foot drive the stream ports through one mux on the read
+  // side. A pop loads an entry only while the slice is not full, and full is a register,
+  // so axis_tready reaches only the occupancy, the read side and drain_done.
+  localparam int LANES = 9;                  // eight of tdata, one of tkeep and tlast
+
+  logic         [1:0] side_load;
+  logic [1:0][144:0] side_entry;             // {last, keep, data}
+  logic               load_side;
+  logic   [LANES-1:0] read_side;             // one copy per lane, all equal
+  logic               out_valid;
+  logic               accept;
+
+  assign accept = out_valid && axis_tready;
+
+  // Occupancy as a thermometer: out_valid holds one beat or more, stream_full two.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      out_valid   <= 1'b0;
+      stream_full <= 1'b0;
+      load_side   <= 1'b0;
+      read_side   <= '0;
+    end else begin
+      if (pop && !accept) begin
+        out_valid   <= 1'b1;
+        stream_full <= out_valid;
+      end else if (accept && !pop) begin
+        out_valid   <= stream_full;
+        stream_full <= 1'b0;
+      end
+      if (pop) begin
+        load_side <= !load_side;
+      end
+      if (accept) begin
+        read_side <= ~read_side;
+      end
+    end
+  end
+
+  // The entry gates open in reset too, because tlast and tkeep take their reset through them.
+  for (genvar side = 0; side < 2; side++) begin : g_side
+    logic         side_clock;
+    logic [144:0] side_data;
+
+    assign side_load[side] = pop && load_side == 1'(side);
+
+    tcu_clock_gate u_side_gate (
+      .clock       (core_clk),
+      .enable      (side_load[side] || !core_rst_n),
+      .test_enable (scan_en),
+      .gated_clock (side_clock)
+    );
+
+    always_ff @(posedge side_clock) begin
+      if (!core_rst_n) begin
+        side_data[144:128] <= '0;
+      end else begin
+        side_data[144]     <= head[129];
+        side_data[143:128] <= head[128] ? 16'h00FF : 16'hFFFF;
+      end
+    end
+
+    // The data bits matter only while their entry is valid, so they take no reset.
+    always_ff @(posedge side_clock) begin
+      side_data[127:0] <= head[127:0];
+    end
+
+    assign side_entry[side] = side_data;
+  end
+
+  // Each lane's mux takes its select from a copy of its own, so that no select net spans
+  // the foot.
+  for (genvar lane = 0; lane < LANES - 1; lane++) begin : g_lane
+    assign axis_tdata[16 * lane +: 16] = side_entry[read_side[lane]][16 * lane +: 16];
+  end
+
+  assign {axis_tlast, axis_tkeep} = side_entry[read_side[LANES - 1]][144:128];
+
+  // The valid's reset term is a stage at the foot that the raw reset clears at once.
+  assign axis_tvalid = out_valid && stream_reset_n;
+
+  // Only the side at the load pointer is clocked, and only for a pop
+  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    side_load == (pop ? 2'(1) << load_side : 2'(0)));
+
+  // The pointers part exactly when one beat is held
+  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    (load_side != read_side[0]) == (out_valid && !stream_full) && (out_valid || !stream_full)
+    && (read_side == '0 || read_side == '1));
+
+  // A beat not taken stays as it was
+  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    out_valid && !axis_tready |=> out_valid && $stable({axis_tlast, axis_tkeep, axis_tdata}));
+
+  // DRAIN END
+  // drain_done is a register set by the edge that takes the last beat, so that axis_tready
+  // stays at the foot. The capture state reads it as FROZEN in the cycle behind that edge.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      drain_done <= 1'b0;
+    end else begin
+      drain_done <= !drain_done && sequence_done && fifo_count == '0 && !stream_full
+                    && (!out_valid || axis_tready);
+    end
+  end
 
 endmodule

@@ -35,6 +35,19 @@ module tcu_top (
     .rst_n_sync (core_reset_n)
   );
 
+  // A stage behind the synchronizer drives only the reset term of axis_tvalid, from the
+  // spine's foot. The raw reset clears it like the synchronizer's own stages, so the valid
+  // drops at once, and it releases a cycle after core_reset_n.
+  logic stream_reset_n;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      stream_reset_n <= 1'b0;
+    end else begin
+      stream_reset_n <= core_reset_n;
+    end
+  end
+
   tcu_reset_sync u_ring_reset_sync (
     .clk        (ring_clk),
     .rst_n      (ring_rst_n),
@@ -130,6 +143,7 @@ module tcu_top (
   tcu_drain_engine u_drain_engine (
     .core_clk       (core_clk),
     .core_rst_n     (core_reset_n),
+    .stream_reset_n (stream_reset_n),
     .scan_en        (scan_en),
     .drain_start    (drain_start),
     .drain_done     (drain_done),

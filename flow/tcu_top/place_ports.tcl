@@ -129,3 +129,104 @@ foreach slice [$block getInsts] {
   }
 }
 utl::info FLW 895 "$registers spine port registers placed beside their slice pins"
+
+# STREAM PORT REGISTERS
+# The stream outputs leave the register slice at the spine's foot. Each output's cone is
+# moved beside its pin: the port buffer, and the gates and registers that drive only this
+# output (a scan input does not count as a load). A select register shared by several
+# outputs goes to the middle of their pins, with the buffers and inverters between. Detailed
+# placement legalizes them.
+proc output_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc drives_only { net cone } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"
+         && [lsearch -exact $cone [$iterm getInst]] < 0 } {
+      return 0
+    }
+  }
+  return 1
+}
+
+set foot_y [$die yMin]
+set stream_cells 0
+set select_x [dict create]
+foreach bterm [$block getBTerms] {
+  if { ![regexp {^axis_t(data|keep|last|valid)} [$bterm getName]] } {
+    continue
+  }
+  set pin_box [$bterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set cone {}
+  set shared {}
+  set nets [list [$bterm getNet]]
+  while { $nets ne {} && [llength $cone] < 12 } {
+    set nets [lassign $nets net]
+    set driver [output_driver $net]
+    if { $driver eq "" || [[$driver getMaster] isBlock] || [lsearch -exact $cone $driver] >= 0 } {
+      continue
+    }
+    if { ![drives_only $net $cone] } {
+      lappend shared $net
+      continue
+    }
+    lappend cone $driver
+    if { [[$driver getMaster] isSequential] } {
+      continue
+    }
+    foreach iterm [$driver getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+
+  # A shared net counts when buffers and inverters lead back from it to a register.
+  foreach net $shared {
+    set chain {}
+    while { [llength $chain] < 6 } {
+      set driver [output_driver $net]
+      if { $driver eq "" || [[$driver getMaster] isBlock] } {
+        break
+      }
+      lappend chain $driver
+      if { [[$driver getMaster] isSequential] } {
+        foreach cell $chain {
+          dict lappend select_x $cell $pin_x
+        }
+        break
+      }
+      set inputs [lmap iterm [$driver getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+      if { [llength $inputs] != 1 } {
+        break
+      }
+      set net [[lindex $inputs 0] getNet]
+    }
+  }
+
+  if { [lmap cell $cone { expr {[[$cell getMaster] isSequential] ? $cell : [continue]} }] eq {}
+       && $shared eq {} } {
+    utl::error FLW 896 "[$bterm getName] reaches no register, only [lmap cell $cone {$cell getName}]"
+  }
+  foreach cell $cone {
+    $cell setLocation [expr {$pin_x - [[$cell getMaster] getWidth] / 2}] $foot_y
+    $cell setPlacementStatus PLACED
+    incr stream_cells
+  }
+}
+
+set select_cells 0
+dict for {cell xs} $select_x {
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  $cell setLocation [expr {$x - [[$cell getMaster] getWidth] / 2}] $foot_y
+  $cell setPlacementStatus PLACED
+  incr select_cells
+}
+utl::info FLW 897 "$stream_cells stream port cells beside their pins and $select_cells shared select cells at the spine's foot"
