@@ -52,7 +52,7 @@ SLICE_WORK    := $(SLICE)/flow
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/tcu_slice/base
 SLICE_LOGS    := $(SLICE_WORK)/logs/asap7/tcu_slice/base
 SLICE_REPORTS := $(SLICE_WORK)/reports/asap7/tcu_slice/base
-FLOW_SCRIPTS  := $(sort $(wildcard flow/scripts/*.tcl)) $(FLOW_TOOL_SCRIPTS)
+FLOW_SCRIPTS  := $(sort $(filter-out flow/scripts/ir_place.tcl,$(wildcard flow/scripts/*.tcl))) $(FLOW_TOOL_SCRIPTS)
 
 # The platform's list of barred cells is replaced on the command line, because its
 # config.mk sets it after ours. It no longer bars the scan flops or the clock gate of
@@ -364,6 +364,9 @@ include eco/metal.mk
 # OWN CHECKS
 # The targets that the sign-off command does not measure.
 include checks/checks.mk
+
+# IR DROP OF THE PLACED SLICE
+include flow/ir.mk
 
 # METAL-ONLY ECO
 # The drop status change on the exclude filter ECO's slice, in spare cells and metal alone,

@@ -30,6 +30,7 @@ export MACRO_ROWS_HALO_Y    = 1
 export MACRO_PLACE_HALO     = 1 1
 export TAPCELL_TCL          = $(TCU_SCRIPTS)/tapcell.tcl
 export PDN_TCL              = $(TCU_SCRIPTS)/pdn.tcl
+export STRAP_END_REACH      = 2.0 # um of rail a row end beside a macro may keep beyond its last M5 pair
 export POST_PDN_TCL         = $(TCU_SCRIPTS)/spine_pins.tcl
 export POST_FLOORPLAN_TCL   = $(TCU_SCRIPTS)/scan_swap.tcl
 
