@@ -51,14 +51,14 @@ diff -ruN a/rtl/tcu_slice_regs.sv b/rtl/tcu_slice_regs.sv
    // FILTER SELECTS
    for (genvar s = 0; s < SOURCES; s++) begin : g_filter
      for (genvar w = 0; w < FILTER_WORDS; w++) begin : g_word
-@@ -246,6 +271,7 @@
-     read_word = '0;
+@@ -273,6 +298,7 @@
+     read_term = '0;
      if (hit_status) begin
-       read_word[0] = capturing;
-+      read_word[1] = drop_status;
+       read_term[0][0] = capturing;
++      read_term[0][1] = drop_status;
      end
      if (hit_match_value) begin
-       read_word[ID_BITS-1:0] = match_value[low_index];
+       read_term[1][ID_BITS-1:0] = match_value[low_index];
 diff -ruN a/tb/tcu_agent.sv b/tb/tcu_agent.sv
 --- a/tb/tcu_agent.sv
 +++ b/tb/tcu_agent.sv

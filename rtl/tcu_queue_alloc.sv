@@ -244,17 +244,23 @@ module tcu_queue_alloc
     alloc_field   <= field;
   end
 
+  logic [BANKS-1:0][SOURCES-1:0]        select_next;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (write_position[bank_queue[b]][POSITION_BITS-1:ADDRESS_BITS] == bank_rank[b]) begin
+        select_next[b] = grant[bank_queue[b]];
+      end else begin
+        select_next[b] = '0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       alloc_select <= '0;
     end else begin
-      for (int b = 0; b < BANKS; b++) begin
-        if (write_position[bank_queue[b]][POSITION_BITS-1:ADDRESS_BITS] == bank_rank[b]) begin
-          alloc_select[b] <= grant[bank_queue[b]];
-        end else begin
-          alloc_select[b] <= '0;
-        end
-      end
+      alloc_select <= select_next;
     end
   end
 
@@ -270,17 +276,50 @@ module tcu_queue_alloc
     end
   end
 
+  // WORD SELECT COPIES
+  // The detailed bank word takes a copy of its bank select for each quarter of its bits,
+  // because one select bit would drive about 80 crossbar cells across the slice. The copies
+  // are equal registers, which synthesis keeps apart only because it keeps every register.
+  localparam int WORD_GROUPS = SUMMARY ? 1 : 4;
+  localparam int GROUP_WIDTH = MSG_BITS / WORD_GROUPS;
+
+  logic [WORD_GROUPS-1:0][BANKS-1:0][SOURCES-1:0] word_select;
+
+  if (SUMMARY) begin : g_shared_select
+    assign word_select[0] = alloc_select;
+  end else begin : g_select_copies
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        word_select <= '0;
+      end else begin
+        for (int g = 0; g < WORD_GROUPS; g++) begin
+          word_select[g] <= select_next;
+        end
+      end
+    end
+
+    for (genvar g = 0; g < WORD_GROUPS; g++) begin : g_copy_check
+      assert property (@(posedge clk) disable iff (!rst_n) word_select[g] == alloc_select);
+    end
+  end
+
   // CROSSBAR
-  logic [BANKS-1:0][MSG_BITS-1:0] crossbar;
+  // Each word group builds the whole crossbar from its own select copy, and keeps its bits.
+  logic [WORD_GROUPS-1:0][BANKS-1:0][MSG_BITS-1:0] group_crossbar;
+  logic [BANKS-1:0][MSG_BITS-1:0]                  crossbar;
 
   if (SUMMARY) begin : g_summary_word
     always_comb begin
-      for (int b = 0; b < BANKS; b++) begin
-        crossbar[b] = '0;
-        for (int s = 0; s < SOURCES; s++) begin
-          if (alloc_select[b][s]) begin
-            crossbar[b][PAYLOAD_BITS-1:0]               = crossbar[b][PAYLOAD_BITS-1:0] | alloc_payload[s];
-            crossbar[b][SUMMARY_DELTA_LSB +: DELTA_BITS] = crossbar[b][SUMMARY_DELTA_LSB +: DELTA_BITS] | alloc_field[s];
+      for (int g = 0; g < WORD_GROUPS; g++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          group_crossbar[g][b] = '0;
+          for (int s = 0; s < SOURCES; s++) begin
+            if (word_select[g][b][s]) begin
+              group_crossbar[g][b][PAYLOAD_BITS-1:0] =
+                group_crossbar[g][b][PAYLOAD_BITS-1:0] | alloc_payload[s];
+              group_crossbar[g][b][SUMMARY_DELTA_LSB +: DELTA_BITS] =
+                group_crossbar[g][b][SUMMARY_DELTA_LSB +: DELTA_BITS] | alloc_field[s];
+            end
           end
         end
       end
@@ -293,18 +332,31 @@ module tcu_queue_alloc
     end
 
     always_comb begin
-      for (int b = 0; b < BANKS; b++) begin
-        crossbar[b] = '0;
-        for (int s = 0; s < SOURCES; s++) begin
-          if (alloc_select[b][s]) begin
-            crossbar[b][PAYLOAD_BITS-1:0]                 = crossbar[b][PAYLOAD_BITS-1:0] | alloc_payload[s];
-            crossbar[b][DETAIL_SOURCE_LSB +: 2]           = crossbar[b][DETAIL_SOURCE_LSB +: 2] | 2'(s);
-            crossbar[b][DETAIL_FIRST_BIT:DETAIL_DROP_BIT] = crossbar[b][DETAIL_FIRST_BIT:DETAIL_DROP_BIT] | alloc_field[s];
+      for (int g = 0; g < WORD_GROUPS; g++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          group_crossbar[g][b] = '0;
+          for (int s = 0; s < SOURCES; s++) begin
+            if (word_select[g][b][s]) begin
+              group_crossbar[g][b][PAYLOAD_BITS-1:0] =
+                group_crossbar[g][b][PAYLOAD_BITS-1:0] | alloc_payload[s];
+              group_crossbar[g][b][DETAIL_SOURCE_LSB +: 2] =
+                group_crossbar[g][b][DETAIL_SOURCE_LSB +: 2] | 2'(s);
+              group_crossbar[g][b][DETAIL_FIRST_BIT:DETAIL_DROP_BIT] =
+                group_crossbar[g][b][DETAIL_FIRST_BIT:DETAIL_DROP_BIT] | alloc_field[s];
+            end
+          end
+          if (|word_select[g][b]) begin
+            group_crossbar[g][b][DETAIL_STAMP_LSB +: TIMESTAMP_BITS] = alloc_timestamp;
           end
         end
-        if (alloc_write[b]) begin
-          crossbar[b][DETAIL_STAMP_LSB +: TIMESTAMP_BITS] = alloc_timestamp;
-        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int i = 0; i < MSG_BITS; i++) begin
+        crossbar[b][i] = group_crossbar[i / GROUP_WIDTH][b][i];
       end
     end
   end

@@ -213,49 +213,80 @@ module tcu_slice_regs
 
   // READ DATA
   // Only the bits that some register can return are built. The widest word is a filter word.
-  localparam int READ_BITS = SELECT_BITS * SELECTS_PER_WORD;
+  // The address decodes never overlap, so each register's word is masked by its own hit and
+  // the words are ORed in one tree. Assignments that overrode each other in turn left the
+  // read path a dozen cells deep ahead of the response register.
+  localparam int READ_BITS  = SELECT_BITS * SELECTS_PER_WORD;
+  localparam int READ_TERMS = 10;
 
-  logic [READ_BITS-1:0] read_word;
+  logic                                     hit_drop_detail;
+  logic                                     hit_drop_summary;
+  logic                                     hit_position_detail;
+  logic                                     hit_position_summary;
+  logic [SUMMARY_BITS-1:0][SELECT_BITS-1:0] source_selects;
+  logic [READ_BITS-1:0]                     filter_data;
+  logic [READ_TERMS-1:0][READ_BITS-1:0]     read_term;
+  logic [READ_BITS-1:0]                     read_word;
+
+  assign hit_drop_detail      = reg_addr[7:2] == ADDR_DROP_DET[7:2];
+  assign hit_drop_summary     = reg_addr[7:2] == ADDR_DROP_SUM[7:2];
+  assign hit_position_detail  = reg_addr[7:2] == ADDR_WPTR_DET[7:2];
+  assign hit_position_summary = reg_addr[7:2] == ADDR_WPTR_SUM[7:2];
+  assign source_selects       = filter_select[filter_source];
 
   always_comb begin
-    read_word = '0;
-    if (hit_status) begin
-      read_word[0] = capturing;
-    end
-    if (hit_match_value) begin
-      read_word[ID_BITS-1:0] = match_value[low_index];
-    end
-    if (hit_match_mask) begin
-      read_word[ID_BITS-1:0] = match_mask[low_index];
-    end
-    if (hit_filter) begin
-      for (int i = 0; i < SUMMARY_BITS; i++) begin
-        if (i / SELECTS_PER_WORD == int'(filter_word)) begin
-          read_word[SELECT_BITS * (i % SELECTS_PER_WORD) +: SELECT_BITS] = filter_select[filter_source][i];
-        end
+    filter_data = '0;
+    for (int i = 0; i < SUMMARY_BITS; i++) begin
+      if (i / SELECTS_PER_WORD == int'(filter_word)) begin
+        filter_data[SELECT_BITS * (i % SELECTS_PER_WORD) +: SELECT_BITS] =
+          filter_data[SELECT_BITS * (i % SELECTS_PER_WORD) +: SELECT_BITS] | source_selects[i];
       end
     end
+  end
+
+  always_comb begin
+    read_term = '0;
+    if (hit_status) begin
+      read_term[0][0] = capturing;
+    end
+    if (hit_match_value) begin
+      read_term[1][ID_BITS-1:0] = match_value[low_index];
+    end
+    if (hit_match_mask) begin
+      read_term[2][ID_BITS-1:0] = match_mask[low_index];
+    end
+    if (hit_filter) begin
+      read_term[3] = filter_data;
+    end
     if (hit_detail_map) begin
-      read_word[SOURCE_MAP_BITS-1:0]  = detail_source_map;
-      read_word[16 +: BANK_MAP_BITS]  = detail_bank_map;
+      read_term[4][SOURCE_MAP_BITS-1:0] = detail_source_map;
+      read_term[4][16 +: BANK_MAP_BITS] = detail_bank_map;
     end
     if (hit_summary_map) begin
-      read_word[SOURCE_MAP_BITS-1:0]  = summary_source_map;
-      read_word[16 +: BANK_MAP_BITS]  = summary_bank_map;
+      read_term[5][SOURCE_MAP_BITS-1:0] = summary_source_map;
+      read_term[5][16 +: BANK_MAP_BITS] = summary_bank_map;
     end
-    if (reg_addr[7:2] == ADDR_DROP_DET[7:2]) begin
-      read_word[DROP_BITS-1:0] = detail_drops[low_index];
+    if (hit_drop_detail) begin
+      read_term[6][DROP_BITS-1:0] = detail_drops[low_index];
     end
-    if (reg_addr[7:2] == ADDR_DROP_SUM[7:2]) begin
-      read_word[DROP_BITS-1:0] = summary_drops[low_index];
+    if (hit_drop_summary) begin
+      read_term[7][DROP_BITS-1:0] = summary_drops[low_index];
     end
-    if (reg_addr[7:2] == ADDR_WPTR_DET[7:2]) begin
-      read_word[POSITION_BITS-1:0] = detail_write_position[low_index];
-      read_word[POSITION_BITS]     = detail_wrapped[low_index];
+    if (hit_position_detail) begin
+      read_term[8][POSITION_BITS:0] = {detail_wrapped[low_index], detail_write_position[low_index]};
     end
-    if (reg_addr[7:2] == ADDR_WPTR_SUM[7:2]) begin
-      read_word[POSITION_BITS-1:0] = summary_write_position[low_index];
-      read_word[POSITION_BITS]     = summary_wrapped[low_index];
+    if (hit_position_summary) begin
+      read_term[9][POSITION_BITS:0] = {summary_wrapped[low_index], summary_write_position[low_index]};
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < READ_BITS; j++) begin
+      logic [READ_TERMS-1:0] column;
+      for (int t = 0; t < READ_TERMS; t++) begin
+        column[t] = read_term[t][j];
+      end
+      read_word[j] = |column;
     end
   end
 
