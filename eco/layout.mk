@@ -13,9 +13,15 @@ ECO_SCRIPTS       := $(sort $(wildcard flow/eco/*.tcl))
 # the frozen cells.
 ECO_TOUCH_SHARE := 0.03
 ECO_DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* $(BARRED_CLOCK_GATES) DFFHQx4_* DFFLQx4_* SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
+
+# The metal change's XOR2 and wires took about 56 ps of read data bit 1 in release 1.3,
+# and flat timing reads that path about 12 ps worse than the slice, so the exclude filter
+# ECO holds the read data inputs 70 ps inside the period, 80 ps with repair's margin.
+READ_DATA_RESERVE := 70
+
 SLICE_ECO_VARS   = ECO_LOGIC=$(abspath flow/eco/exclude_filter.tcl) DONT_USE_CELLS='$(ECO_DONT_USE)' \
   ECO_MAX_DISPLACEMENT=30 ECO_LEAF_SINKS=6 ECO_SIBLING_SINKS=3 ECO_LEAF_REACH=10 ECO_TAP_DISTANCE=15 ECO_SWAP_ROUNDS=200 ECO_TOUCH_SHARE=$(ECO_TOUCH_SHARE) \
-  SETUP_SLACK_MARGIN=10 HOLD_SLACK_MARGIN=10
+  SETUP_SLACK_MARGIN=10 HOLD_SLACK_MARGIN=10 READ_DATA_RESERVE=$(READ_DATA_RESERVE)
 
 SLICE_ECO_FLOW = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile $(SLICE_FLOW_VARS) \
   WORK_HOME=$(abspath $(SLICE_ECO_WORK))
