@@ -38,33 +38,20 @@ module tcu_summarizer
 
   // Each gate asserts when it must stay closed. A gate held open changes no port, so only
   // these assertions show it. The stage 0 enable comes straight from the src_valid pin, so
-  // the source input budget is timed against the gate's early clock as well. The capture
-  // window closes a gate of its own ahead of the stage 0 gate, which leaves src_valid alone
-  // on the stage 0 enable and puts that gate's clock pin one gate later in the tree.
-  logic window_enable;
-  logic window_clock;
+  // the source input budget is timed against the gate's early clock as well.
   logic port_enable;
   logic port_clock;
 
-  assign window_enable = capture_incoming;
-  assign port_enable   = src_valid;
-
-  tcu_clock_gate u_window_gate (
-    .clock       (clk),
-    .enable      (window_enable),
-    .test_enable (scan_en),
-    .gated_clock (window_clock)
-  );
+  assign port_enable = src_valid & capture_incoming;
 
   tcu_clock_gate u_stage0_gate (
-    .clock       (window_clock),
+    .clock       (clk),
     .enable      (port_enable),
     .test_enable (scan_en),
     .gated_clock (port_clock)
   );
 
-  assert property (@(posedge clk) disable iff (!rst_n) !window_enable || capture_incoming);
-  assert property (@(posedge clk) disable iff (!rst_n) !port_enable || src_valid);
+  assert property (@(posedge clk) disable iff (!rst_n) !port_enable || (src_valid && capture_incoming));
 
   always_ff @(posedge port_clock) begin
     port_record <= src_record;
