@@ -18,6 +18,8 @@ The checks depend on the stage files, so make remakes a stage whose inputs have 
 
 ``make check-bad`` runs every check on its bad input and passes only when each check fails with the expected message.
 
+The checks that depend on the period run again at 833 ps for the 1.2 GHz grade: ``make check-all-1200`` and ``make check-all-metal-1200`` run flat timing, the port budgets and the IR sum on the frozen and the metal pairs with the grade's configurations, into ``build/checks-1200`` and ``build/checks-metal-1200``. ``CHECK_PERIOD`` sets the period that the constraints read in every check (943 ps by default).
+
 Checks
 ------
 
@@ -36,17 +38,18 @@ IR drop of both levels    ``check-ir``                         both sign-off rep
 bump feed points          ``check-bump``                       top DEF, top configurations              on a strap of their net
 floorplan and scan        ``check-floorplan``                  slice floorplan and placed DEF           see the check
 spare flop chain links    ``check-spare-links``                final database and SPEF of each level    no negative hold slack
-drop status trial         ``metal-trial``                      latest slice database, Liberty           every net found, spares free
+drop status trial         ``metal-trial``                      latest slice database, Liberty; the      every net found, spares free,
+                                                               exclude filter ECO's databases           read data at +10 ps flat
 ========================  ===================================  =======================================  ===============================
 
 Scan shift
 ~~~~~~~~~~
 
-``scan_shift.py`` follows each chain in the netlist from ``scan_in[k]`` to ``scan_out[k]``, through buffers and inverters, and counts its flops and inversions. At the top, a chain that enters a slice continues through that slice's chain of the same index. The trace fails if a chain branches, stops, meets a flop twice, or if a scan flop lies on no chain. It then writes a testbench that holds ``scan_en``, ``test_mode`` and both resets high and clocks ``core_clk`` and ``ring_clk`` together at 10 ns. Each chain gets its own pseudo-random pattern, and after the chain length every bit at ``scan_out`` must equal the bit shifted in, inverted once per inversion (every ASAP7 scan flop has QN only).
+``scan_shift.py`` follows each chain in the netlist from ``scan_in[k]`` to ``scan_out[k]``, through buffers and inverters, and counts its flops and inversions. At the top, a chain that enters a slice continues through that slice's chain of the same index. The trace fails if a chain branches, stops, meets a flop twice, or if a scan flop lies on no chain. It then writes a testbench with two copies of the level, both with ``test_mode`` high and clocked together at 10 ns on ``core_clk`` and ``ring_clk``. The copy under test holds both raw resets low, and the reference holds them high. Each chain gets its own pseudo-random pattern, and after the chain length every bit at ``scan_out`` must equal the bit shifted in, inverted once per inversion (every ASAP7 scan flop has QN only). One capture cycle with ``scan_en`` low follows, and both copies shift out again: every captured bit of the copy under test must equal the reference's, unknowns included. No scan flop has an asynchronous reset, so a shift alone never sees a synchronized reset, and the capture is what shows that ``test_mode`` alone keeps every synchronized reset released.
 
 The netlist runs in four states from an unknown start, with the kit's cell models and their specify blocks off. The kit ships RVT models only, so the LVT and SLVT names are made from them at run time. The slice takes five chains, and the top 24 with the slice netlist read in.
 
-Note that this is a shift test only. Capture, the functional inputs (left unknown) and cell delays are not simulated.
+Note that this is a shift test with one capture from one pseudo-random state. The functional inputs are tied low and cell delays are not simulated. A register whose next value equals its reset value in that state would hide a cut ``test_mode`` term, and bits that are unknown in the reference after the capture (33 in the slice and 161 at the top on release 1.3's netlists, not traced) are compared only as unknown.
 
 SLVT share
 ~~~~~~~~~~
@@ -107,7 +110,7 @@ The top's routing layers are not checked here, because sign-off's routing check 
 IR drop of both levels
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off judges the static drop of each level against its own share (1.0% in the slice, 2.0% at the top). A slice cell sees the top's drop at the slice's supply pins on top of its own, so ``ir_share.py`` adds the two ``ir_drop_pct`` figures from the whole sign-off reports (``build/signoff/tcu_slice/report.json`` and ``build/signoff/tcu_top/report.json``) and holds the sum to 3%. An early report, a missing report or a missing figure fails the check. The target does not start sign-off.
+Sign-off judges the static drop of each level against its own share (1.0% in the slice, 2.0% at the top). A slice cell sees the top's drop at the slice's supply pins on top of its own, so ``ir_share.py`` adds the two ``ir_drop_pct`` figures from the whole sign-off reports (``build/signoff/tcu_slice/report.json`` and ``build/signoff/tcu_top/report.json``) and holds the sum to 3%. The top's drop is that of the slices' power, so the check also fails where the two reports' ``core_clk`` periods differ or where the top's macro power is not four times the slice's sign-off power within 0.1%. An early report, a missing report or a missing figure fails the check. The target does not start sign-off.
 
 Bump feed points
 ~~~~~~~~~~~~~~~~
@@ -219,7 +222,10 @@ Make target                         Bad input (``tests/cases/``)                
 ``check-flat-timing-bad``           ``check_flat_bad_*``: a top path of twenty delay cells into a slice    setup and hold in ``func`` at SS
 ``check-budgets-bad``               ``check_flat_bad_*``: the same path at ``src_valid``                   ``src_*`` budget of every slice
 ``check-channel-bad``               ``check_channel_bad.def``: a 12.6 um channel and a cell in the other   both stacks
-``check-ir-bad``                    ``check_ir_bad_*.json``: 1.9% and 1.3%                                 3.20% against 3%
+``check-ir-bad``                    ``check_ir_bad_*.json``: 1.9% and 1.3%, a top at 943 ps on a slice     3.20% against 3%, the period and
+                                    at 833 ps, and a top that counts 208 mW for four slices of 55 mW       the slice power counted
+``check-scan-test-mode-bad``        the slice netlist under check with every pin on ``test_mode`` tied     ``SCAN SHIFT FAIL``, 0 shift misses,
+                                    low, which cuts both synchronizers' term                               misses after the capture
 ``check-bump-bad``                  ``check_bump_bad.mk``: a die 10 um wider than the M9 straps of         0 of 440 points, both configurations
                                     ``check_bump_bad.def``
 ``check-handoff-sdc-bad``           ``check_handoff_sdc.*``: the resolved SDC with a ``source`` line,      each fault
@@ -227,6 +233,8 @@ Make target                         Bad input (``tests/cases/``)                
                                     10 ps longer; OpenROAD's reading of the original with a reference
                                     3 ps from the resolved one (``over the 2.0 ps of a neighbour``)
 ``check-metal-trial-bad``           ``metal_trial_bad.tcl``: the placed slice with ``run_delay`` renamed  ``no register run_delay``
+``check-metal-trial-timing-bad``    ``metal_trial_timing_bad.tcl`` on the placed slice and the CI top:    the missing register, and bit 1
+                                    one read data register removed, and 1 ns on bit 1's joined net        under +10 ps
 ``check-same-lef-bad``              ``same_lef_bad.lef`` with the first shape of ``cap_run`` moved,       the pin that differs, and no
                                     and with the supply pin last, which must pass                         miss on the reordered copy
 ``power-groups-bad``                ``power_groups_bad.tsv``: a power table with one line cut short       the unparsed line
@@ -285,6 +293,8 @@ Metal-only ECO
 ~~~~~~~~~~~~~~
 
 The trial (``flow/metal/trial.tcl``) runs the drop status change's queries on a slice and lists the spares that the change would take. Every net is found from register names, ports and truth tables of the gates between them: the drop counters' bit 0, ``run_port`` and ``run_delay``, the released core reset, the clear of the drop counters, the read request, the STATUS select and read data bit 1 ahead of its register. A register that is missing or a kind of spare with too few free cells fails it.
+
+A metal change can resize no cell, so the trial then times the read data path through the change at 833 ps, whatever the grade of the checks. It makes the change in a copy of the exclude filter ECO's slice with ``flow/metal/metal_edit.tcl``, writes the edited slice's netlist and placement estimate, cuts the changed nets out of the start's extraction and reads their estimate in their place (the platform's signal wire values, 32.3 ohm/um and 0.173 fF/um). ``flow/metal/trial_timing.tcl`` then builds the flat design with the exclude filter ECO's top, reads the top's functional constraints at SS, and reports the setup slack at every ``u_regs.response_data`` bit of the four slices. A bit under +10 ps, a missing register, a path without timing and a changed net without an estimate fail it. On release 1.3's ECO slice it reads -91.5 ps at 833 ps, and +18.5 ps at 943 ps against +14.2 ps after the real metal route, so the estimate ran 4.3 ps high on that one sample.
 
 The metal ECO's stage (``eco/metal_layout.mk``) holds itself with four checks of its own, each of which stops the stage:
 

@@ -1,7 +1,7 @@
 TAMPERE-TCU plan
 ================
 
-TAMPERE-TCU is the trace capture unit in the debug subsystem of a 16-core networking SoC. It has one capture slice for each four-core cluster and a top that sits on a vertical spine between the slices. A slice takes the trace of its four cores, filters and summarizes each record, and writes a detailed and a summary message for each accepted record into its own SRAM buffers. Capture runs until a cross-trigger freezes the buffers. The top then drains them onto a 128-bit AXI4-Stream towards the trace funnel. Software configures the unit over an 8-bit register ring at 100 MHz. The kit is ASAP7 and the core clock runs at 1.06 GHz.
+TAMPERE-TCU is the trace capture unit in the debug subsystem of a 16-core networking SoC. It has one capture slice for each four-core cluster and a top that sits on a vertical spine between the slices. A slice takes the trace of its four cores, filters and summarizes each record, and writes a detailed and a summary message for each accepted record into its own SRAM buffers. Capture runs until a cross-trigger freezes the buffers. The top then drains them onto a 128-bit AXI4-Stream towards the trace funnel. Software configures the unit over an 8-bit register ring at 100 MHz. The kit is ASAP7 and the core clock runs at 1.06 GHz. From release 1.4 the same layout is also signed off at a 1.2 GHz speed grade (section Speed grades).
 
 What is seen at the ports and registers, cycle by cycle, is specified in TAMPERE-TCU interface. The slice port budgets and the timing exceptions are derived in TAMPERE-TCU timing plan.
 
@@ -14,7 +14,7 @@ Item                Name
 hardened partition  ``tcu_slice``, placed as ``u_slice_0`` (south-west), ``u_slice_1`` (north-west),
                     ``u_slice_2`` (north-east) and ``u_slice_3`` (south-east)
 top level           ``tcu_top``
-clocks              ``core_clk`` (943 ps), ``ring_clk`` (10 ns, asynchronous to ``core_clk``)
+clocks              ``core_clk`` (943 ps, 833 ps at 1.2 GHz), ``ring_clk`` (10 ns, asynchronous)
 resets              ``core_rst_n``, ``ring_rst_n``, active low
 modes               ``func``, and ``shift`` with both clocks at 10 ns
 sizing parameter    ``SUMMARY_BITS`` in ``tcu_slice_pkg``, planned at 24, accepted from 16 to 24
@@ -31,6 +31,7 @@ These are the specification's targets. Timing is taken at SS, 0.63 V, 100 C with
 Target                           Value
 ===============================  ============================================================================
 ``core_clk``                     943 ps, setup uncertainty 28 ps, hold uncertainty 8 ps
+``core_clk``, 1.2 GHz grade      833 ps, every other target the same (release 1.4)
 ``ring_clk``                     10 ns, asynchronous to ``core_clk``
 ``shift`` mode                   both clocks at 10 ns
 source inputs                    380 ps input delay
@@ -71,7 +72,7 @@ Edge   Stage     Region           Work
 5      write     macro columns    SRAM samples address, data and write enable
 =====  ========  ===============  ==========================================================================
 
-A record sampled at edge 0 is written at edge 5. The specification allows 7 cycles because the cross-trigger freeze lands a fixed 8 cycles after the event, and each record sampled up to the trigger's sampling edge must be written before it. We keep the two spare cycles for a repeater stage on the source or bank buses if placement asks for one. The write pointer update in stage 3 is a one-cycle loop and stays one.
+A record sampled at edge 0 is written at edge 5. The specification allows 7 cycles, but its stop rule captures records sampled up to three edges after the trigger's, and their writes land at the freeze edge, 8 cycles after the trigger. The record path therefore keeps exactly five edges and has no spare stage. No register is added on it, on ``trig_in`` to ``cap_run`` or on ``ts_value``, because each would move what the bench checks. A long path there is fixed inside its stage (more of the preselection in stage 1, copies of a select, placement). A register may be added only where the specification leaves the timing free, as on the drain buses, which run under credits, and on the AXI4-Stream output. The write pointer update in stage 3 is a one-cycle loop and stays one.
 
 Bit filter and messages
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -244,7 +245,7 @@ source 3   ``src_valid[3]``  ``src_record[351]``  94.736 to 125.776 um
 - Each pin stands on an M6 track (0.064 um pitch) whose centre is at least two tracks from the nearest M6 strap, because the pin placer moves a pin off a track one pitch from a strap. The two tracks nearest each corner stay empty.
 - A quarter has 404 to 406 free tracks, and its 89 pins are spread evenly over them. The step is 0.256 or 0.32 um, and about 1.2 um where a strap pair passes, which gives a mean pitch of 0.343 to 0.355 um and a span of about 31 um for each group.
 - The transposition from the four source groups to the bit order of the bank pins is made inside the slice. Every source's messages reach the detailed banks' write data pins (39 to 76 um) and the summary banks' (103 to 121 um), whichever quarter its pins take.
-- We keep the groups rather than interleave the sources bit by bit. An interleaved order would not keep a record bit at the height of its bank pins either, would spread each source's 64 filter inputs over about 89 um and would hand every core's bus the whole cluster edge. If placement shows overflow or setup loss, a register stage for the transposition (from the two spare cycles) or a new split of the region widths is used. The order stays, and the outline does not grow.
+- We keep the groups rather than interleave the sources bit by bit. An interleaved order would not keep a record bit at the height of its bank pins either, would spread each source's 64 filter inputs over about 89 um and would hand every core's bus the whole cluster edge. If placement shows overflow or setup loss, a new split of the region widths is used, since the record path has no stage to spare (section Pipeline). The order stays, and the outline does not grow.
 - MY keeps the pin heights, so ``u_slice_2`` and ``u_slice_3`` present the same order from south to north as ``u_slice_0`` and ``u_slice_1``.
 - Each source pin's port buffer stands beside its pin, and the wire to the port register in the main region (up to about 80 um) starts behind it. The cluster's driver and the top's port buffer then see one buffer input (under 1 fF) instead of that wire (15 fF).
 - The other 204 signal pins are on the spine edge on M6 above column 3, grouped towards the south end. On alternate M6 tracks, with gaps for the M6 straps, they take about 29 um. The south end is nearer the foot for the upper and the lower slices alike, and MY keeps the pin heights.
@@ -402,5 +403,29 @@ After release 1.3's sign-off the slice takes one small change of function, STATU
 - The bit is set at the edge after a loss, so that the change starts from registers. Bit 0 of each of the eight drop counters (four sources, detailed and summary) leaves zero only at the first counted loss after a clear, and the counters and the bit are cleared at the same edges, so the bit's next state is the OR of those eight bits and its own value, cleared by ``capture_start`` (``run_port`` and not ``run_delay``) and by the synchronized core reset.
 - The STATUS select has no net of its own after synthesis, and keeping its name would cost 47 cells, so the change decodes the address from the ring node's address registers. The new term joins read data bit 1 ahead of ``u_regs.response_data[1]`` through an XOR2, since that bit is zero on every STATUS read of the exclude filter design.
 - The edit finds every net from register names, ports and the gates between them, and maps the change onto the nearest free spares. The same queries run as a trial on every frozen build (``make metal-trial``), fail on a net that they cannot find, and list the spares that the change would take.
+- A metal change can resize no cell, so the trial also makes the change in a copy of the exclude filter ECO's slice and times every read data bit in flat timing at 833 ps, the changed nets priced by their placement estimate, and fails below +10 ps.
 - Only the changed nets are routed again. A scratch session reads the patched DEF, holds every other net as a special net with its wires, routes the changed nets and splices their wiring back, so that neighbours and clock trunks stay as they are.
 - The top keeps its layout. A slice input that missed hold at the top would be mended with the top's own spares, and the top stage stops if one does.
+
+Speed grades
+------------
+
+From release 1.4 the block has a second speed grade at 1.2 GHz (833 ps), with the same function on the same outline. Each database is closed at 833 ps and signed off at both grades: at 943 ps by the configurations of release 1.3 against the specification's limits, and at 833 ps against the locked limits ``tcu_slice-1200`` and ``tcu_top-1200``, which differ only in the ``core_clk`` period. The frozen pair and the metal ECO's pair, which ships, are judged at both grades. The exclude filter ECO's pair is judged at 943 ps, and its logic at 833 ps inside the metal pair.
+
+- The constraints read the period from ``CORE_CLK_PERIOD`` (943 ps by default), each sign-off configuration sets it in its modes, and the layout flow sets 833 ps. Nothing else in the constraints differs.
+- The port delays are the neighbours' own path delays and stay in ps (TAMPERE-TCU timing plan, section Speed grades). The slice port budgets hold at both grades.
+- Each 833 ps configuration names a design file with the period and target at 0.833 ns, so that the bench, the gate-level runs and the power workload run at the period of the constraints. ``flow/grade_configs.py`` makes both from the 943 ps files.
+- Each top configuration names the slice run of its own grade and pair, and ``make signoff`` runs it after that run.
+- The frozen tables stay in the 943 ps configurations, because that check does not depend on the period.
+
+The power goals at 833 ps keep release 1.2's energy a cycle for everything except the specification's fixed macro power (26 mW a slice, 104 mW for the block).
+
+=========  ========================  =================================
+Level      Goal at 943 ps            Goal at 833 ps
+=========  ========================  =================================
+slice      58 mW                     26 + 32 x 943/833 = 62.2 mW
+block      236 mW                    104 + 132 x 943/833 = 253.4 mW
+=========  ========================  =================================
+
+The static IR drop is judged at both grades against the same shares (1% slice, 2% top, 3% in all), at the workload and at the capture window's power. The SRAM clock pins and the clock leaf buffers are ungated, so the slice's drop at the capture window grows by about 13% at 833 ps.
+

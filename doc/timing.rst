@@ -3,7 +3,7 @@ TAMPERE-TCU timing plan
 
 TAMPERE-TCU is timed at two levels. The hardened slice ``tcu_slice`` is closed on its own against one set of port budgets, and the top ``tcu_top`` is closed with the four slices as blocks. Both levels have two clocks, ``core_clk`` and ``ring_clk``, which are asynchronous to each other, and two modes, ``func`` and ``shift``. Every boundary path between the levels runs from one register to another, because the slice registers each data port and the top registers its side of every slice port. The exceptions are the clocks, the resets, ``scan_en`` and ``test_mode``, and the source and scan ports, which the top passes from the block edge straight to the slice pins.
 
-We derive the clock budgets, the slice port budgets and the exceptions here. The targets themselves are listed in TAMPERE-TCU plan, section Targets.
+Both levels are closed at 833 ps and signed off at 943 ps and at 833 ps (section Speed grades). We derive the clock budgets, the slice port budgets and the exceptions here. The targets themselves are listed in TAMPERE-TCU plan, section Targets.
 
 Corners and derates
 -------------------
@@ -63,7 +63,7 @@ Modes
 =========  ============  ============  ==========================================  ==========================
 Mode       ``core_clk``  ``ring_clk``  Case analysis                               Ports timed to a budget
 =========  ============  ============  ==========================================  ==========================
-``func``   943 ps        10 ns         ``scan_en`` and ``test_mode`` held at 0     functional ports
+``func``   943, 833 ps   10 ns         ``scan_en`` and ``test_mode`` held at 0     functional ports
 ``shift``  10 ns         10 ns         ``scan_en`` and ``test_mode`` held at 1     scan ports
 =========  ============  ============  ==========================================  ==========================
 
@@ -119,10 +119,29 @@ All slice inputs are driven by a ``BUFx2_ASAP7_75t_L`` and all outputs carry 5 f
 
 The routed layouts of release 1.1 hold these budgets in all four contexts (run ``top-route-3``, ``check-budgets``). The source paths take 436 to 438 ps before the slice pin, the spine inputs 153 to 186 ps, the ring inputs up to 441 ps of their 5 ns, and the drain outputs 299 to 411 ps of their 440 ps. Release 1.0 first read 530 ps on the source paths, when the top still gave each source port a delay cell for hold, and widened the source budget to 480 ps once the slice repaired its inputs' hold itself (run ``slice-route-2``).
 
+Speed grades
+------------
+
+The constraints take the ``core_clk`` period from ``CORE_CLK_PERIOD``, 943 ps unless it is set. Each sign-off configuration sets it in its modes, 943 ps for the specification's grade and 833 ps for the 1.2 GHz grade, and the layout flow closes at 833 ps. The bounds of one period (crossings, resets and scan ports in ``func``) follow the same variable, and nothing else differs between the grades.
+
+The port delays are the neighbours' own path delays, so they stay in ps at both grades: 380 ps on the source inputs, 420 ps on ``trig_in``, 470 ps on the AXI4-Stream ports and 5 ns on the ring, counted from the mean clock arrival. At 833 ps an AXI4-Stream output and ``axis_tready`` keep 833 - 470 - 28 = 335 ps inside the block. The stream outputs therefore come from flops beside their pins at the spine's foot, ``axis_tready`` loads only the flops of a register slice there, and the term that holds ``axis_tvalid`` low in reset comes from a flop at the foot through one gate.
+
+The slice port budgets are derived again at 833 ps. The top's need at each slice pin is made of wire, buffers and clock offsets and does not change with the period, so the budgets above serve both grades, and only the slice's part shrinks.
+
+===================================================  ========  ===========  ==============  ==============
+Slice ports                                          Budget    Top's need   Slice at 943    Slice at 833
+===================================================  ========  ===========  ==============  ==============
+``src_valid``, ``src_record``                        480 ps    445 ps       435 ps          325 ps
+``ts_value``, ``cap_run``, drain commands            400 ps    112 ps       515 ps          405 ps
+``drn_data``, ``drn_valid``, ``drn_last``            440 ps    278 ps       475 ps          365 ps
+===================================================  ========  ===========  ==============  ==============
+
+The slice's own part of a source path is its port buffer, the hold cells and the port register's setup, about 150 ps at SS, and that of a drain output is also about 150 ps, so each keeps more than 150 ps at 833 ps. The reset bound of one period leaves the top 833 - 400 = 433 ps for the 150 ps of spine wire and the buffer tree to the four slices.
+
 Resets and static inputs
 ------------------------
 
-``core_rst_n`` and ``ring_rst_n`` are asserted asynchronously and reach only the clear pins of the two-stage reset synchronizers, one for each clock domain in each level. The synchronizer retimes the release, so the raw reset needs a bound and no removal check. The bound is one ``core_clk`` period (943 ps) from the block port to every synchronizer, of which the slice takes 400 ps from its pin. The top's 543 ps covers the 150 ps of spine wire and the buffer tree to the four slices.
+``core_rst_n`` and ``ring_rst_n`` are asserted asynchronously and reach only the clear pins of the two-stage reset synchronizers, one for each clock domain in each level. The synchronizer retimes the release, so the raw reset needs a bound and no removal check. The bound is one ``core_clk`` period (943 ps, or 833 ps in the 1.2 GHz grade) from the block port to every synchronizer, of which the slice takes 400 ps from its pin. The top's 543 ps (433 ps) covers the 150 ps of spine wire and the buffer tree to the four slices.
 
 Note that the reset's assertion also reaches ``ring_out_valid`` and ``axis_tvalid`` through a synchronizer's clear pin. The timer does not trace through clear pins, so these paths are not timed, which suits an assertion that is asynchronous by definition.
 
@@ -160,10 +179,10 @@ Exception                                        Modes      Reason
 ===============================================  =========  ===============================================================
 case analysis on ``scan_en`` and ``test_mode``   both       selects the mode (both at 0 in ``func``, both at 1 in ``shift``)
 10% derate on the SRAM macros                    both       typical-only views
-943 ps bound and no hold check between           both       asynchronous clocks, see Clock domain crossings
+one-period bound and no hold check between       both       asynchronous clocks, see Clock domain crossings
 ``core_clk`` and ``ring_clk``
 bound and no hold check from the resets          both       asynchronous assertion, with the release retimed
-943 ps bound and no hold check on the scan       ``func``   the chains carry no data in functional mode
+one-period bound and no hold check on the scan   ``func``   the chains carry no data in functional mode
 ports
 10 ns bound and no hold check on the             ``shift``  the functional ports carry no data in shift
 functional ports
