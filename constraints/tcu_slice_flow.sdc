@@ -53,6 +53,15 @@ set control [get_ports {ts_value[*] cap_run}]
 set_input_delay {*}$core -max 400 $control
 set_input_delay {*}$core -min -15 $control
 
+# CORE_CLK: READ DATA
+# Both ECOs add logic ahead of the read data registers, and the metal one can resize no
+# cell, so the layout keeps them READ_DATA_RESERVE (150 ps unless set) inside the period.
+set read_data_reserve [expr {[info exists ::env(READ_DATA_RESERVE)] ? $::env(READ_DATA_RESERVE) : 150}]
+set read_data_pins [get_pins -quiet u_regs.response_data*/D]
+if {$read_data_reserve > 0 && [llength $read_data_pins] > 0} {
+  set_max_delay [expr {$core_clk_period - $read_data_reserve}] -to $read_data_pins
+}
+
 # CORE_CLK: DRAIN
 set drain_in [get_ports {drn_cmd_valid drn_cmd_buffer drn_cmd_queue[*] drn_credit}]
 set_input_delay {*}$core -max 400 $drain_in

@@ -14,9 +14,10 @@ ECO_SCRIPTS       := $(sort $(wildcard flow/eco/*.tcl))
 ECO_TOUCH_SHARE := 0.03
 ECO_DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* $(BARRED_CLOCK_GATES) DFFHQx4_* DFFLQx4_* SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
 
-# The metal change's XOR2 and wires took about 56 ps of read data bit 1 in release 1.3,
-# and flat timing reads that path about 12 ps worse than the slice, so the exclude filter
-# ECO holds the read data inputs 70 ps inside the period, 80 ps with repair's margin.
+# The flow's constraints keep the read data inputs 150 ps inside the period. The exclude
+# filter ECO's repair holds them 70 ps inside it, 80 ps with repair's margin, because the
+# metal change's XOR2 and wires took about 56 ps of read data bit 1 in release 1.3 and
+# flat timing reads that path about 12 ps worse than the slice.
 READ_DATA_RESERVE := 70
 
 SLICE_ECO_VARS   = ECO_LOGIC=$(abspath flow/eco/exclude_filter.tcl) DONT_USE_CELLS='$(ECO_DONT_USE)' \

@@ -171,7 +171,7 @@ $(SLICE_METAL)/final/final.odb: $(SLICE_METAL)/final/inputs.sha256
 	    if [ $$side = start ]; then odb=$(METAL_START)/final.odb; spef=$(METAL_START)/final.spef; spares=; \
 	    else odb=$@; spef=$(@D)/final.spef; \
 	      spares="SPARES=$(SLICE_METAL_REPORTS)/spares_used.txt OUT_SPARES=$(SLICE_METAL_REPORTS)/spares_timing_$$corner.rpt"; fi; \
-	    env $$spares CORNER=$$corner IN_ODB=$$odb SPEF=$$spef SDC=$(SLICE_SDC) \
+	    env $$spares READ_DATA_RESERVE=0 CORNER=$$corner IN_ODB=$$odb SPEF=$$spef SDC=$(SLICE_SDC) \
 	      OUT_ARRIVALS=$(SLICE_METAL_REPORTS)/arrivals_$${side}_$$corner.txt $(call pnr_script,flow/metal/corner_reports.tcl) \
 	      > $(SLICE_METAL_REPORTS)/corner_$${side}_$$corner.log 2>&1 \
 	      || { tail -20 $(SLICE_METAL_REPORTS)/corner_$${side}_$$corner.log; exit 1; }; \

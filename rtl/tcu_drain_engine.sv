@@ -379,7 +379,8 @@ module tcu_drain_engine (
 
   // A beat not taken stays as it was
   assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    out_valid && !axis_tready |=> out_valid && $stable({axis_tlast, axis_tkeep, axis_tdata}));
+    !$past(out_valid && !axis_tready) || out_valid && {axis_tlast, axis_tkeep, axis_tdata}
+    == $past({axis_tlast, axis_tkeep, axis_tdata}));
 
   // DRAIN END
   // drain_done is a register set by the edge that takes the last beat, so that axis_tready

@@ -814,11 +814,6 @@ foreach inst [$block getInsts] {
   }
 }
 repair_design
-
-# The metal change adds a spare XOR2 and its wires ahead of the read data registers and can
-# resize no cell, so repair keeps those inputs READ_DATA_RESERVE inside the period.
-set read_period [get_property [get_clocks core_clk] period]
-set_max_delay [expr {$read_period - $::env(READ_DATA_RESERVE)}] -to [get_pins u_regs.response_data*/D]
 repair_timing -setup -skip_pin_swap -max_buffer_percent 100 -setup_margin $::env(SETUP_SLACK_MARGIN)
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -23,7 +23,7 @@ module invariant (
     .control_unknown, .control_refused(refused), .state(state), .stop_cause(cause),
     .start_refused(srefused), .trigger_time(ttime), .cap_run(run), .drain_start(start),
     .drain_done(done));
-  tcu_drain_engine u_drain (.core_clk, .core_rst_n, .scan_en(1'b0), .drain_start(start), .drain_done(done),
+  tcu_drain_engine u_drain (.core_clk, .core_rst_n, .stream_reset_n(core_rst_n), .scan_en(1'b0), .drain_start(start), .drain_done(done),
     .drn_cmd_valid(cmd_valid), .drn_cmd_buffer(cmd_buffer_copies), .drn_cmd_queue(cmd_queue),
     .drn_credit(credit), .drn_data, .drn_valid, .drn_last, .axis_tdata(tdata), .axis_tkeep(tkeep),
     .axis_tlast(tlast), .axis_tvalid(tvalid), .axis_tready);
@@ -38,6 +38,6 @@ module invariant (
   end
 
   always_comb begin
-    if (started && core_rst_n) assert (!done || state == 3'd3);
+    if (started && core_rst_n) assert (!done || u_ctrl.state_register == 3'd3);
   end
 endmodule
