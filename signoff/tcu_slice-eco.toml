@@ -138,12 +138,12 @@ keep = ["outline", "pins", "pin_order", "placement"]
 # The frozen slice holds bits 31 and 30 of the ring node's response data at zero, because
 # no register uses those bits. The exclude words use them, so the ECO takes out the cells
 # that held them, found in the frozen netlist, and drives the bits from the read data.
-except = ["_22381_", "_22382_"]
+except = ["_22476_", "_22477_"]
 reason = "the cells that held response data bits 31 and 30 at zero give way to the read data"
 
-# The specification's share of the frozen slice's 24620 function cells, without taps,
+# The specification's share of the frozen slice's 25020 function cells, without taps,
 # fill and its 396 spares, that the change may touch.
 [[goal]]
 figure = "eco_touched_cells"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 738
+max = 750

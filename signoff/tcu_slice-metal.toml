@@ -139,5 +139,5 @@ keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
 # Only the nets that the edit lists are routed again.
 [[goal]]
 figure = "nets_rerouted"
-min = 54
-max = 54
+min = 51
+max = 51
