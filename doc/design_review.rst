@@ -1,7 +1,7 @@
 TAMPERE-TCU design review
 =========================
 
-The plan was reviewed before design work began. The review worked concrete cases through it step by step and recomputed its budgets, and each row below is a fault that it could show with a failing case. Rows 10 to 12 come from a second reading of the plan, and rows 13 to 17 from a reading of its revised sections Power, Timing and The exclude filter after the first routed layouts. TAMPERE-TCU plan carries those seventeen fixes. Rows 18 to 21 list the logic that the surviving mutants touch, and row 22 a fault of the release 1.0 ring node, which release 1.1 fixes. Rows 23 to 29 come from a reading of the plan for release 1.1 (the source pin plan, the ring node's frame fields and the exclude filter ECO on the new frozen database), and row 30 gives what the proof of the ring node's fields shows outside the specification's conditions. Rows 31 to 35 come from a reading of the plan for release 1.2 (clock gating and hold recovery), and row 36 lists the logic that the clock gates' surviving mutant touches. Rows 37 to 40 argue the four survivors in frozen logic of two more mutant draws of the slice on the patched sources of release 1.2 (``--seed 2`` and ``--seed 3``, runs ``eco-3`` and ``mutants-3``). Two are equivalent at the block's ports, and two are real faults that the locked bench cannot see and stay open. Rows 41 to 45 come from a reading of the plan for release 1.3 (spare cells and the drop status change as a metal-only ECO). The last column names the bench run (``+test=NAME``) or the layout run that must show the fix, and the results are kept with the runs.
+The plan was reviewed before design work began. The review worked concrete cases through it step by step and recomputed its budgets, and each row below is a fault that it could show with a failing case. Rows 10 to 12 come from a second reading of the plan, and rows 13 to 17 from a reading of its revised sections Power, Timing and The exclude filter after the first routed layouts. TAMPERE-TCU plan carries those seventeen fixes. Rows 18 to 21 list the logic that the surviving mutants touch, and row 22 a fault of the release 1.0 ring node, which release 1.1 fixes. Rows 23 to 29 come from a reading of the plan for release 1.1 (the source pin plan, the ring node's frame fields and the exclude filter ECO on the new frozen database), and row 30 gives what the proof of the ring node's fields shows outside the specification's conditions. Rows 31 to 35 come from a reading of the plan for release 1.2 (clock gating and hold recovery), and row 36 lists the logic that the clock gates' surviving mutant touches. Rows 37 to 40 argue the four survivors in frozen logic of two more mutant draws of the slice on the patched sources of release 1.2 (``--seed 2`` and ``--seed 3``, runs ``eco-3`` and ``mutants-3``). Two are equivalent at the block's ports, and two are real faults that the locked bench cannot see and stay open. Rows 41 to 45 come from a reading of the plan for release 1.3 (spare cells and the drop status change as a metal-only ECO), and rows 46 to 50 from a reading of the plan for release 1.4 (the 1.2 GHz grade). The last column names the bench run (``+test=NAME``) or the layout run that must show the fix, and the results are kept with the runs.
 
 .. csv-table::
    :header: "No.", "Failing case", "Severity", "Fix, or the reason for none", "Covered by"
@@ -45,10 +45,15 @@ The plan was reviewed before design work began. The review worked concrete cases
    36, "The clock of one configuration word's gate is inverted (slice mutant 7 of run ``gates-1``, the gate of source 1's match mask). The word then loads at the falling edge in the middle of its write cycle, and of each reset cycle, instead of at the next rising edge.", low, "None needed. The strobe and the write data come from flops and hold through the whole cycle, so the word takes the same value half a cycle early. Nothing reads it in that half cycle. A write is accepted only while the slice is not capturing, and ``capturing`` holds until every captured record is written, so no stage that reads a configuration word takes a record at the next edge. The response register takes read data only for a request, and a write's own response is zero. While the reset is asserted, the match valid and the ring request are held low, so nothing reads the word then either. The same holds for every configuration word.", "Argument in run ``gates-1``"
    37, "The first stage of the slice's core reset synchronizer is stuck at 1 (``u_core_reset_sync.first_stage``, survivor 8 of the draw with ``--seed 2``). The second stage then releases the ``core_clk`` domain at the first edge after ``core_rst_n`` rises, one to two cycles after it against two to three in the specification, and it takes the asynchronous release straight from the pin, so a release near an edge can leave it metastable.", medium, "None in the design, whose synchronizer has both stages. The fault is real, and the locked bench cannot see it at the block's ports. The top comes out of the same reset through its own two-stage synchronizer and holds ``cap_run`` and the drain command low, so at the extra edge the capture and drain registers load their reset values again. What differs is the ring node's alive flag, which rises one edge early. The bench releases the reset at a falling ``ring_clk`` edge, so the ring side sees the flag at the same rising edge, and every ring request reaches the slice's core side several ``core_clk`` edges after either release. Listed as an open weakness.", "Open (run ``mutants-3``). A slice bench that releases ``core_rst_n`` with ``cap_run`` high would see the first captured record one edge early at every release. At the block, a run that sweeps the release over the ``core_clk`` edges before a ring access's decision, as ``+test=handshake`` sweeps the assertion, could show it at one phase."
    38, "An accepted START loads a source's summary delta count with 0xFFFE instead of 0xFFFF (bit 0 of the constant in the ``capture_start`` branch of ``since_written``, summary allocator, survivor 19 of the draw with ``--seed 2``).", low, "None needed, equivalent at the block's ports. The count saturates at 0xFFFF, so it reads 0xFFFF again one edge after the load, and only a granted summary write reads it. The first record of a capture is sampled one edge after the load and passes stages 0 to 2 first, so the earliest grant reads the count four edges after the load. A grant in the first edge needs a record of the previous capture still in the pipeline, that is ``cap_run`` low for one to three edges. The top raises ``cap_run`` only from IDLE or FROZEN, at least eight edges after a stop and only on a ring write. At the slice's own ports such a pulse gives that message a delta of 0xFFFE, so sign-off's proof over the slice's free inputs cannot replace the mutant.", "Argument in run ``mutants-3``"
-   39, "The slice's ring reset synchronizer loses its ``test_mode`` term (``u_core_reset_sync.test_mode``, the shared net, stuck at 0 in the logic of ``u_ring_reset_sync.rst_n_sync``, survivor 0 of the draw with ``--seed 3``). With ``test_mode`` high, a low ``ring_rst_n`` then resets the slice's ``ring_clk`` domain, which the specification holds released (TAMPERE-TCU interface, section Resets), for example in the capture cycles of a scan test. In functional mode ``test_mode`` is low and nothing changes.", low, "None in the design. The fault is real in test mode, and the locked bench cannot see it. The bench raises ``test_mode`` once, in ``+test=resets``, and holds both resets low for 8 ring cycles with the ring idle. A node's ring side holds nothing across frames that the next frame does not load again (row 18), and its alive synchronizer recovers in the two ring cycles before the bench's next frame. Listed as an open weakness.", "Open (run ``mutants-3``). A run that sends a frame to a slice with ``test_mode`` high and ``ring_rst_n`` low would catch it, since the design's node answers. The project's scan shift simulation holds both raw resets high, so it does not test the ``test_mode`` term of either synchronizer on the netlist."
+   39, "The slice's ring reset synchronizer loses its ``test_mode`` term (``u_core_reset_sync.test_mode``, the shared net, stuck at 0 in the logic of ``u_ring_reset_sync.rst_n_sync``, survivor 0 of the draw with ``--seed 3``). With ``test_mode`` high, a low ``ring_rst_n`` then resets the slice's ``ring_clk`` domain, which the specification holds released (TAMPERE-TCU interface, section Resets), for example in the capture cycles of a scan test. In functional mode ``test_mode`` is low and nothing changes.", low, "None in the design. The fault is real in test mode, and the locked bench cannot see it. The bench raises ``test_mode`` once, in ``+test=resets``, and holds both resets low for 8 ring cycles with the ring idle. A node's ring side holds nothing across frames that the next frame does not load again (row 18), and its alive synchronizer recovers in the two ring cycles before the bench's next frame. Listed as an open weakness.", "Open in the RTL bench (run ``mutants-3``). A run that sends a frame to a slice with ``test_mode`` high and ``ring_rst_n`` low would catch it, since the design's node answers. On the netlist, from release 1.4, the scan shift simulation holds both raw resets low and compares one capture with a copy held out of reset, so a cut ``test_mode`` term fails it (``check-scan-test-mode-bad``: 623 capture misses with the slice's term cut)."
    40, "The drain's ``queue`` register takes the command port's queue at every edge instead of at an accepted command (``u_drain.accept`` stuck at 1 in the logic of ``u_drain.queue``, control survivor 106 of the draw with ``--seed 3``).", low, "None needed, equivalent at the block's ports. ``queue`` is read only while the drain is active, by the bank selection and the banks' drain flags, which ``active`` qualifies. The top loads every slice's ``drn_cmd_queue`` from its command register, which moves on only when the top has received the draining slice's last beat, and by then that slice's drain is idle and no other slice drains. From an accepted command to the end of its drain the port register therefore holds the accepted queue, and the register loads the same value again. At the slice's own ports a queue changed in mid-drain reads other banks, so sign-off's proof over the slice's free inputs cannot replace the mutant.", "Argument in run ``mutants-3``"
    41, "The metal edit removes the changed nets' wires and routes them incrementally. The router also moves neighbouring nets and clock trunks, whatever their wire type or dont_touch, and the change's nets cross the channel that holds the stage 4 clock leaves and the SRAM clock pins of two banks. The SRAM lead, the slice's clock delay and its timing views would move, while ``base_layers`` and ``clock_tree`` still pass and nothing bounds the rerouted nets.", high, "Every other net is held. A scratch session reads the patched DEF, makes every net but the changed ones special with its wires as special wires (clock wires one pitch wider, so that new wires keep a track away), routes the changed nets alone and splices their wiring back. A goal in ``tcu_slice-metal`` holds ``nets_rerouted`` to the count of the edit's list.", "``tcu_slice-metal``: ``nets_rerouted`` 54, equal to the edit's list, and every one of 5,331 clock sinks within 0.32 ps of ``tcu_slice-eco`` at SS and FF in ``signoff-5`` and within 0.46 ps in ``signoff-6`` (runs ``metal-1``, ``signoff-5``, ``signoff-6``)"
    42, "Register names match between two syntheses, but gate and net names do not, so the eight loss events, the STATUS select and read data bit 1 ahead of its register have no name in the exclude filter ECO's database. Built from register pins alone with a bit set at the edge of the loss, the change needs about 29 spares, eight of them in one channel, behind a path that already crosses the slice in one cycle.", high, "The bit is set at the edge after the loss, from bit 0 of the eight drop counters, which leaves zero only at the first counted loss after a clear. The edit finds every net from register names, ports and the gates between them, and decodes the STATUS address from the ring node's address registers, because keeping the select's name would cost 47 cells. The same queries run as a trial on every frozen build, fail on a net that they cannot find and list the spares that the change would take.", "``make metal-trial`` on each final slice and ``check-metal-trial-bad``, 21 spares used, equivalence and setup at SS in ``tcu_slice-metal`` (runs ``metal-1``, ``signoff-5``, ``signoff-6``)"
    43, "Only the slice's metal configuration keeps ``base_layers``. If a slice boundary hold path fell below +8 ps in flat timing, a hold repair at the top would place new buffers, ``tcu_top-metal`` would still pass, and the chip would need new base masks.", medium, "``tcu_top-metal`` has a [frozen] table against the exclude filter ECO's final top that keeps ``base_layers``, ``clock_tree``, ``pins``, ``pin_order`` and ``outline``. A fix at the top would use the top's own spares, and the top's stage stops where a slice input misses hold.", "The metal top's layout equals the exclude filter ECO's top byte for byte, so sign-off refuses that start, which stays listed in ``signoff/pending``. ``make check-top-metal-frozen`` stands in and reads no cell added, removed, resized or moved (runs ``signoff-5``, ``signoff-6``)"
    44, "The SRAM clock lead is set at SS, 30 to 40 ps, but the hold that it serves is at FF. The lead is a difference of tree delays and shrinks by a factor of 1.45 to 1.75 at FF, so 30 ps at SS leaves too little there, and the macro inputs took hold cells (571 of the slice's 2,061 in release 1.2) that a metal-only change could no longer add.", medium, "The band is set at FF: at least 24 ps, the lead that gives +8 ps at every macro input without a hold cell, and at SS at most 60 ps less the latest register's distance after the bank's mean. The tree step times each place for a macro's clock at both corners, on ungated tree nets alone.", "``make check-lead``: one bank leads by 23.3 ps at FF (three by 22.7 to 23.6 ps in ``signoff-5``, before the tree step's SS cap rose from 40 to 42 ps), a miss listed in ``signoff/pending``, every macro input holds at +15.4 ps or more at FF, and 160 macro inputs keep a hold cell (runs ``lead-1``, ``signoff-5``, ``signoff-6``)"
    45, "Each spare flop adds two chain links, and about one link in four needs a hold cell in shift mode at FF. dont_touch on the spare flops' nets would block those cells, and tying every spare input would tie scan enable and scan input and break the chain.", medium, "Only a spare flop's data input is tied. Its clock, scan enable, scan input and output join the tree and the chain like any flop's, their nets carry no dont_touch, and no chain ends on a spare flop.", "The scan shift simulation through every chain of both levels, ``make check-spare-links`` and sign-off hold in shift mode at FF (runs ``spares-1``, ``signoff-5``, ``signoff-6``)"
+   46, "A record sampled at edge E is captured if the state was RUNNING after E-4, so records sampled at T+1 to T+3 are captured, and the one at T+3 is written at T+8, the edge at which the state becomes FROZEN. One more pipeline stage writes it at T+9, where a drain accepted at once reads a bank in the cycle that it is written (row 1), and moving FROZEN, shortening capture or moving T each changes what the bench checks. A register on ``ts_value`` or ``cap_run`` is visible too.", high, "The record path keeps exactly five edges, with no register on it, on ``trig_in`` to ``cap_run`` or on ``ts_value``. Misses there are fixed inside the stages (the detailed bank select copied by quarter word). Registers were added only on the AXI4-Stream output, where the specification leaves the timing free. The plan's Pipeline section no longer calls two stages spare.", "``+test=trigger`` with the first and last captured records and the RTL assertion of the five-edge latency, on the release 1.4 RTL (run ``signoff-7``)"
+   47, "The metal change starts from the exclude filter ECO, whose read join already sits ahead of ``u_regs.response_data[1]``, and flat timing reads that path about 12 ps worse than the slice's sign-off. With +60 ps on the frozen layout at 833 ps, the join and the spare XOR2 leave nothing, and a metal-only change cannot resize a cell to recover it. The 17 ps taken for the exclude ECO's cost also compared two different paths.", high, "The metal trial runs at 833 ps on the exclude filter ECO's database, makes the change in a copy, times every read data bit in flat timing with the changed nets at their placement estimate, and fails below +10 ps. The read mux of the frozen RTL is flattened, the flow keeps the read data inputs 150 ps inside the period, and the exclude filter ECO's repair 70 ps.", "``make metal-trial`` on each pair and ``check-metal-trial-timing-bad``; on release 1.3's ECO slice the trial reads -91.5 ps at 833 ps. Setup at SS in ``tcu_slice-metal-1200`` and in flat timing of the metal pair at 833 ps (run ``signoff-7``)"
+   48, "The slice reads 0.930% on VSS at the capture window's 64.3 mW in release 1.3, worst at a clock leaf buffer. About 36.7 mW of that power is dynamic, mostly the ungated SRAM clock pins and the leaf buffers, and it grows by 13.2% at 833 ps, so the drop reaches 1.00 to 1.05% before any cell that the faster close adds.", medium, "The worst point was a row end beside a macro column, fed from one side with up to 5 um of rail beyond the last M5 pair. Every such row end gets a pair of its own. The drop is measured on the placed slice after the clock tree at 833 ps (``make tcu_slice-ir-place``): 1.119% / 1.173% on the old grid and 0.431% / 0.444% on the new one, on one netlist.", "The capture window's drop of each level and their sum at both grades (run ``power-6``)"
+   49, "The top counts each slice at the power of the slice's own sign-off run on the same GDS and RTL, and needs that run to pass. With one layout and two periods, ``tcu_slice`` and ``tcu_slice-1200`` share both, so ``tcu_top-1200`` can take the 943 ps run: the block then reads about 221 mW in place of about 235 mW, its IR low by the same factor, and levels passes on a slice run of the other grade.", medium, "Each top configuration names the slice run of its own grade and pair under the slice's [[macro]] (``report``), and ``make signoff`` runs each top after that run. The own IR sum fails where the top's slice power is not four times the slice's or its period is not the slice's.", "``check-ir-bad`` and ``make check-ir`` at both grades, and the levels check and power of all five top configurations, with the slice power that each counts listed in the closing record (run ``signoff-7``)"
+   50, "The bench, the gate-level runs, the mutants and the power workload take the period from the design file's first clock (0.943 ns), while power must run at the SDC's period. With the period set only in the modes' variables, ``tcu_slice-1200`` fails its power check, or measures power at 943 ps. The power-window scripts also fix their windows in ns.", medium, "Each 833 ps configuration names its own design file with the period and target at 0.833 ns, made by ``flow/grade_configs.py``. The locked bench takes the period as a plusarg. The windows take their start from the workload run of their grade and their length in cycles of its period, and the idle bench takes the period as a plusarg too.", "The power check of the four 833 ps configurations and the power windows at 833 ps (runs ``signoff-7``, ``power-6``)"

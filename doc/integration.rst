@@ -57,8 +57,8 @@ Clocks and resets
 ==============  ===============================  ==================================================
 Signal          Value                            Note
 ==============  ===============================  ==================================================
-``core_clk``    943 ps (1.06 GHz), 10 ns in      capture, drain and the trace funnel interface
-                ``shift``
+``core_clk``    943 ps (1.06 GHz) or 833 ps      capture, drain and the trace funnel interface;
+                (1.2 GHz), 10 ns in ``shift``    both grades run on the same layout
 ``ring_clk``    10 ns in both modes              asynchronous to ``core_clk``
 ``core_rst_n``  active low, at least 80 ns       8 ``ring_clk`` cycles, with both clocks running
 ``ring_rst_n``  active low, at least 80 ns       8 ``ring_clk`` cycles, with both clocks running
@@ -73,6 +73,8 @@ Trace funnel
 ------------
 
 The funnel sees one packet for each queue that owns a bank, with a header beat first, and may hold ``axis_tready`` low for any length of time. ``axis_tdata``, ``axis_tkeep`` and ``axis_tlast`` carry meaning only while ``axis_tvalid`` is high. From release 1.2 they hold their last beat while the drain FIFO is empty, where release 1.1 showed the FIFO's head. A core reset drops ``axis_tvalid``, and a packet in progress ends without ``axis_tlast``. The funnel must therefore be reset with the block, by ``core_rst_n`` or by a reset that covers it, and must discard the partial packet. A ring reset alone leaves a drain running.
+
+From release 1.4 the stream ports come from a two-entry register slice at the spine's foot, and ``axis_tready`` loads only its few flops. The latency from the drain FIFO to the port and the throughput of one beat a cycle are those of release 1.3, and the drain ends when the last beat has been accepted at the port.
 
 Scan
 ----
@@ -154,7 +156,8 @@ SPEF                            extracted parasitics of each level, one file for
 LEF                             the abstract of ``tcu_top`` and of ``tcu_slice``
 Liberty                         timing models of ``tcu_top`` and ``tcu_slice`` at SS, TT and FF
 SDC                             the sign-off constraints of each level in ``func`` and ``shift``,
-                                with the port delays' reference pins resolved
+                                at 943 ps and, as ``LEVEL_MODE_1200.sdc``, at 833 ps, with the
+                                port delays' reference pins resolved
 pin order                       every pin of each level with its edge, layer and place
 slice port budgets              the budgets of TAMPERE-TCU timing plan as a table
 ==============================  ==================================================================
