@@ -1,73 +1,89 @@
 # TAMPERE-TCU
 
-TAMPERE-TCU is the trace capture unit of a 16-core networking SoC's debug subsystem. Four hardened capture slices (`tcu_slice`), one for each four-core cluster, take four trace sources each, filter and summarize every record, and write a 128-bit detailed and a 64-bit summary message for each accepted record into eight SRAM banks of their own. The top (`tcu_top`) sits on a vertical spine between two mirrored pairs of slices. It holds the global timestamp, the trigger and capture control, the master of the 8-bit configuration ring, and the drain engine that sends the frozen buffers onto a 128-bit AXI4-Stream. The kit is ASAP7, the core clock runs at 1.06 GHz (943 ps) and the ring clock at 100 MHz. After sign-off the slices take an exclude filter as an ECO, and both the frozen and the ECO databases are handed over.
+TAMPERE-TCU is the trace capture unit of a 16-core networking SoC's debug subsystem. Four hardened capture slices (`tcu_slice`), one for each four-core cluster, take four trace sources each, filter and summarize every record, and write a 128-bit detailed and a 64-bit summary message for each accepted record into eight SRAM banks of their own. The top (`tcu_top`) sits on a vertical spine between two mirrored pairs of slices. It holds the global timestamp, the trigger and capture control, the master of the 8-bit configuration ring, and the drain engine that sends the frozen buffers onto a 128-bit AXI4-Stream. The kit is ASAP7, the core clock runs at 1.06 GHz (943 ps), with a 1.2 GHz grade (833 ps) on the same layout from release 1.4, and the ring clock at 100 MHz. After sign-off the slices take an exclude filter as an ECO, and both the frozen and the ECO databases are handed over.
 
 <img src="runs/tcu_top_final.png" width="420" alt="Routed top with the four slices around the spine">
 
-The picture is the routed top of the closing run of release 1.3 (`signoff-6`): the four slices (R0 on the west, MY on the east) around the spine, the source port buffers in the margin rows, and the block's stream, ring, trigger and clock pins at the south edge. The routed slice is in `runs/tcu_slice_final.png`.
+The picture is the routed top of the closing run of release 1.4 (`signoff-7`): the four slices (R0 on the west, MY on the east) around the spine, the source port buffers in the margin rows, and the block's stream, ring, trigger and clock pins at the south edge. The routed slice is in `runs/tcu_slice_final.png`.
 
 ## Status
 
-Release 1.3 puts spare cells into both levels on a new frozen layout, sets the SRAM clock lead at FF, and makes one small change of function, slice STATUS bit 1 "drop since start", as a metal-only ECO on top of the exclude filter ECO. The frozen function is that of release 1.2, checked by the locked bench. The closing run `signoff-6` built all three pairs of databases (frozen, exclude filter ECO, metal ECO) from a clean checkout of commit `2dcee7c` and gave SIGNOFF PASS for `tcu_slice`, `tcu_top`, `tcu_slice-eco`, `tcu_top-eco` and `tcu_slice-metal`, and SIGNOFF OPEN for `tcu_top-metal`, whose only open item is sign-off's frozen check, which refuses to run (below). The release runs (`signoff run --release`) gave SIGNOFF PASS for the first five and failed `tcu_top-metal` on that item alone (`runs/release-5.rst`). This release is therefore not signed off at `tcu_top-metal`. `make handoff` wrote the views of all three pairs on that build with the hand-off scripts of commit `99ebfa3`, which read the parasitics again before the SDC in their read-back and let OpenROAD's reading take a neighbouring reference register; the flow, the RTL and the constraints are those of `2dcee7c`. Later commits change only records and documents.
+Release 1.4 adds a 1.2 GHz speed grade (833 ps) with the same function on the same outline, on a new frozen layout closed at 833 ps. Each database is signed off at both grades: at 943 ps by the six configurations of release 1.3 against the specification's limits, and at 833 ps by `tcu_slice-1200` and `tcu_top-1200` (the frozen pair) and `tcu_slice-metal-1200` and `tcu_top-metal-1200` (the metal ECO's pair, which ships), against the locked limits of that grade. The RTL changes for the grade are listed in `runs/speed-1.rst`: the detailed bank select copied by quarter word, a flat read data mux, and the AXI4-Stream outputs from a two-entry register slice at the spine's foot, whose `axis_tvalid` reset term comes from a stage behind the synchronizer. The record path keeps its five edges. The layout flow keeps the read data inputs 150 ps inside the period for the two ECOs, and the slice grid feeds the rail ends beside the macro columns with M5 pairs of their own (TAMPERE-TCU plan, section Speed grades; TAMPERE-TCU timing plan, section Speed grades).
 
-`signoff-6` replaces the first closing run of release 1.3 (`signoff-5`, commit `34a2bf9`). Its slice repairs on the global routes with estimates that foretell the final extraction, where the platform's values had priced the clock wires 22% high, and its tree step lets an SRAM's clock lead reach 42 ps at SS in place of 40 ps (`runs/hold-1.rst`). That took the slice from 2,070 to 1,793 hold-repair cells and its sign-off setup from +78.1 to +99.9 ps, and left one bank under the lead band at FF in place of three.
+**The 1.2 GHz grade is not signed off.** The locked bench's `+test=trigger` fails at 833 ps, on the release 1.4 RTL and on release 1.3's alike: it sets its second traffic window 290 `core_clk` edges after the START's execution, after waiting for the START frame's answer, and the ring answers 26.2 ring cycles after the execution, which is 278 edges at 943 ps and 314 at 833 ps. The bench is locked, so the bench, coverage, mutant and gate-level checks of the four 833 ps configurations stay open in `signoff/pending` (`tcu_*-1200:*`). With three of the top's four ring hop registers taken out, `+test=trigger` passed but `+test=drain` stopped on "no launch phase with a known execution edge", since at 833 ps ten ring cycles are 12.005 `core_clk` cycles; that change was not kept. Every other check of the four configurations passes, timing among them.
 
-- Spares: 22 groups a slice (396 cells: 44 scan flops, 308 gates, 44 tie cells) and 8 in the top (144 cells), 1.58% and 1.57% of the levels' cells, counted apart from the function's 24,620 and 9,029 cells. Every function register lies within 20 um of a group (worst 16.8 um in the slice, Manhattan, and 16.1 um in the top, Euclidean). The spare gates are tied and dont_touch. The spare flops are on ungated `core_clk` leaves and in the scan chains, with only their data input tied, and no chain ends on one (`runs/spares-1.rst`, TAMPERE-TCU plan, section Spare cells).
-- The exclude filter ECO was made again by make on the frozen slice with spares, and uses none of them: 440 of its 3% goal of 738 function cells touched.
-- The drop status change uses 21 spares and changes one pin of a frozen cell (`u_regs.response_data[1]`). Only its 54 nets were routed again, with every other net held as it was, and no instance was added, removed, moved or resized at either level. Every clock sink of the slice lies within 0.46 ps of the exclude filter ECO's at SS and FF (`runs/metal-1.rst`, `runs/signoff-6.rst`, TAMPERE-TCU plan, section Drop status change). The bit is specified in the patch `eco/drop_status.patch`, whose bench runs fail on the exclude filter ECO's RTL and pass with full coverage on the patched sources (`runs/metal-bench-1.rst`).
-- The SRAM clock lead is set at FF, at least 24 ps, and the tree step hangs each macro's clock on ungated tree nets alone (`runs/lead-1.rst`, TAMPERE-TCU timing plan, section Clocks).
+The closing run `signoff-7` built all three pairs of databases (frozen, exclude filter ECO, metal ECO) from a clean checkout of commit `33aea00`, closed at 833 ps, with the ECO configurations of commit `35ecf97` (`runs/signoff-7.rst`). The machine ran out of memory about 90 minutes in, with nine sign-off runs side by side, and the runs in progress were made again one by one on the same build with the databases held. Verdicts:
+
+    SIGNOFF PASS tcu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tcu_slice-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tcu_slice-metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tcu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS tcu_top-eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF OPEN tcu_top-metal (not signed off): 29 passed; open: frozen; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF OPEN tcu_slice-1200 (not signed off): 24 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN tcu_top-1200 (not signed off): 24 passed; open: bench, coverage, mutants, gatesim, levels; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF OPEN tcu_slice-metal-1200 (not signed off): 24 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN tcu_top-metal-1200 (not signed off): 24 passed; open: bench, coverage, mutants, gatesim, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The release runs (`signoff run --release`, `runs/release-6.rst`): 4 of the ten ran in this session, each with SIGNOFF PASS (`tcu_slice`, `tcu_slice-eco`, `tcu_slice-metal`, `tcu_top`). `tcu_top-eco`, `tcu_top-metal`, `tcu_slice-1200`, `tcu_top-1200`, `tcu_slice-metal-1200`, `tcu_top-metal-1200` were not run before the session's end, so release 1.4 has no release verdict for them. The 833 ps configurations cannot pass a release run while their bench items are open, and `tcu_top-metal` fails one on its frozen check, as in release 1.3.
+
+`make signoff` ends with an error (exit 2) while a listed miss fails, and in this release `make check-lead` fails on all three pairs. It still runs every check and writes every figure. An OPEN verdict alone does not make it fail.
 
 What is open or weak:
 
-- `tcu_top-metal:frozen` (a `tool:` row in `signoff/pending`). The metal-only ECO leaves the top's layout as the exclude filter ECO's, so the metal top's final DEF equals the start DEF byte for byte, and sign-off stops with "frozen.start is the final layout itself"; from the .odb it stops on the database's schema. Both were tried again with sign-off 1.6d on the build of `signoff-6`. `make check-top-metal-frozen` stands in and reads no cell added, removed, resized or moved and no net rerouted.
-- The slice takes 1,793 hold-repair cells against release 1.2's goal of 1,600 (2,061 in release 1.2, 2,070 in `signoff-5`). Three attempts missed it (`slice-route-4`, `lead-1`, `hold-1`). Of the rest, 718 serve the source port registers, whose inputs hold 15 ps before the slice's mean arrival against the port register's late clock, and 399 the stage 2 payload, a plain copy between two gated branches that part at the tree's first level.
-- One of the eight banks (`g_bank[0].u_summary_bank`) leads by 23.3 ps at FF against the band's 24 ps, so `make check-lead` fails on all three pairs. The tree step finds no place for it between 22.6 and 25.1 ps at FF, and the latter takes 47.8 ps at SS. Every macro input holds at +15.4 ps or more at FF, and 160 keep a hold cell (571 in release 1.2).
-- Setup at SS with the metal ECO is thin: +26.2 ps at sign-off and +14.2 ps flat, on read data bit 1 through the spare XOR2, whose frozen path came out 39 ps slower in this build than in `signoff-5`. Flat setup of the frozen block is +58.8 ps (+82.8 ps in release 1.2), on the top's path from its reset synchronizer to `axis_tvalid`.
-- The hand-off check of the shift SDCs allows the clock pessimism below the gate of a moved reference pin (up to 22.2 ps at the slice and 18.3 ps at the top), so it is looser there than in the functional mode. In the functional mode it lets OpenROAD's reading of the original constraints take a neighbouring reference register within 2 ps, and counts the distance into the slack it allows (1.24 ps on the frozen slice, `runs/release-5.rst`).
-- The slice's sign-off hold is +9.1 ps and the flat hold +9.5 ps, just over the +8 ps bar. DRC ran on a sample of each die's windows, as sign-off draws them. Sign-off's mutant check simulates without the gates' assertions (design review row 35), and two survivors found by extra draws are real faults that the locked bench cannot see (rows 37 and 39).
+- The 1.2 GHz grade's bench, coverage, mutant and gate-level checks (above), so none of the four 833 ps configurations is signed off. Setup at 833 ps is met at both levels and flat, where it is thin: +10.7 ps (frozen) and +10.6 ps (metal ECO).
+- The release runs of `tcu_top-eco`, `tcu_top-metal`, `tcu_slice-1200`, `tcu_top-1200`, `tcu_slice-metal-1200`, `tcu_top-metal-1200` were not run in this session.
+- `make handoff` stopped on the functional SDC of both ECO slices, where OpenROAD's reading of the original takes a reference register 2.07 ps from the resolved one, over the check's 2.0 ps (`release-1.4:handoff_sdc` in `signoff/pending`). The frozen pair and both ECO tops were handed off, with the SDC at both grades.
+- `tcu_top-metal:frozen` (a `tool:` row in `signoff/pending`). The metal-only ECO leaves the top's layout as the exclude filter ECO's, so sign-off refuses that start (its final DEF equals the start DEF byte for byte, and sign-off stops with "frozen.start is the final layout itself", again with sign-off 1.6d on the build of `signoff-7`). `make check-top-metal-frozen` stands in and reads no cell added, removed, resized or moved and no net rerouted at the top.
+- The slice takes 1,705 hold-repair cells against release 1.2's goal of 1,600 (1,793 in release 1.3), 175 of them at macro inputs. The cause stands in `signoff/pending`.
+- Two of the eight banks lead their stage 4 flops by 23.5 and 23.2 ps at FF against the band's 24 ps, so `make check-lead` fails on all three pairs. Every macro input holds at +15.1 ps or more at FF.
+- The slice's sign-off hold with either ECO is +8.4 ps, just over the +8 ps bar (+9.4 ps frozen).
+- The metal trial's estimate of the read data path ran high: +65.5 ps flat before the change, where the routed change reads +51.0 ps on bit 1 on the slice alone at 833 ps. The 10 ps bar held, but the estimate's wires are optimistic.
+- The hand-off SDC check of the shift modes allows the clock pessimism below the gate of a moved reference pin, and in the functional modes it lets OpenROAD take a neighbouring reference register within 2 ps.
+- The project's drop measure on the placed slice (`make tcu_slice-ir-place`) read 24 to 34% above sign-off on release 1.3, so it serves as a relative measure.
+- Sign-off's mutant check simulates without the gates' assertions (design review row 35), and two survivors found by extra draws are real faults that the locked bench cannot see (rows 37 and 39). The scan shift simulation now exercises the synchronizers' `test_mode` term on the netlist (row 39).
+- The new stream slice's RTL assertions and its placement script's stop on an output without a register were not seen to fail on a bad input.
+- `check-ir-place-bad` needs a slice with a clock tree, so CI does not run it; it was seen to reject both bad inputs on a development build.
 
-The figures below come from `signoff-6`, recorded in `runs/signoff.csv`, its own checks and `power-5`. Release 1.2's figures come from `signoff-4` and `power-2`.
+The figures below come from `signoff-7` (recorded in `runs/signoff.csv`), its own checks and `power-6`. Release 1.3's come from `signoff-6` and `power-5`. Timing is at SS with 5% OCV and hold at FF, both modes.
 
-| Target | Limit | Release 1.3 frozen | With the exclude filter | With the drop status change in metal | Release 1.2 frozen | Run |
-|---|---|---|---|---|---|---|
-| Slice throughput, each source owning its queue | 4 records per cycle | 4.000 | 4.000 | 4.000 | 4.000 | bench `test=workload` |
-| Source port to SRAM write | at most 7 cycles | 5 by design | the same | the same | the same | bench `test=trigger`, RTL assertion |
-| Setup at SS, 5% OCV, slice sign-off | 943 ps | +99.9 ps | +82.5 ps | +26.2 ps | +116.5 ps | `signoff-6`, `signoff-4` |
-| Hold, slice sign-off, both modes | at least +8 ps | +9.1 ps | +9.3 ps | +9.3 ps | +8.3 ps | `signoff-6`, `signoff-4` |
-| Setup at SS, top on slice views, sign-off | 943 ps | +73.9 ps | +73.9 ps | +73.9 ps | +73.8 ps | `signoff-6`, `signoff-4` |
-| Hold, top on slice views, sign-off | at least +8 ps | +11.6 ps | +11.6 ps | +11.6 ps | +13.0 ps | `signoff-6`, `signoff-4` |
-| Flat setup at SS and hold at FF (func, and shift at FF), both levels, extracted | met, hold at least +8 ps | +58.8, +9.5, +9.5 ps | +58.8, +9.3, +9.3 ps | +14.2, +9.3, +9.3 ps | +82.8, +9.0 ps | `signoff-6`, `signoff-4` |
-| Timer's clock gating checks, flat, worst setup at SS and hold at FF | met | +126.8, +47.9 ps | +112.9, +48.8 ps | +112.8, +48.6 ps | +198.4, +53.5 ps | `signoff-6`, `signoff-4` |
-| Clock insertion inside the slice at SS, latest sink | at most 330 ps | 294.1 ps | 294.4 ps | 294.4 ps | 304.8 ps | flow report, `signoff-6` |
-| Clock skew inside the slice at SS, all sinks | at most 60 ps | 55.2 ps | 55.4 ps | 55.4 ps | 56.4 ps | flow report, `signoff-6` |
-| Clock insertion, flat, block port to any sink, at SS | at most 595 ps | 410.3 ps | 410.6 ps | 410.7 ps | 431.5 ps | `signoff-6`, `signoff-4` |
-| Clock skew, flat, at SS and FF | at most 100 ps | 64.4, 46.7 ps | 64.7, 46.9 ps | 64.6, 46.9 ps | 60.2, 38.1 ps | `signoff-6`, `signoff-4` |
-| Slew at every clock gate's input and output, flat, both modes and corners | 60 ps | 47.0 ps at SS, 31.5 ps at FF | 47.4, 31.7 ps | the same | 47.8, 32.9 ps | `signoff-6` |
-| SRAM clock lead over the bank's stage 4 flops | at least 24 ps at FF, within 60 ps of skew at SS | 23.3 to 33.3 ps at FF (one bank under 24, listed miss), 38.0 to 51.3 ps at SS | 23.2 to 33.3 ps at FF, 37.8 to 51.3 ps at SS | the same | 11.8 to 26.0 ps at FF | flow report, `check-lead` |
-| Static IR drop per rail at the workload, slice and top (1.0% and 2.0%) | 3% in all | 0.42% and 1.28%, 1.70% in all | 0.44% and 1.28%, 1.72% in all | 0.44% and 1.28%, 1.72% in all | 0.60% and 1.27%, 1.87% | `signoff-6`, `signoff-4` |
-| Static IR drop at the capture window's power, slice and top, worse rail | 1%, 2%, 3% in all | 0.93% and 1.50%, 2.32% (VDD) and 1.90% (VSS) in all | not measured | not measured | 0.82% and 1.49%, 2.28% (VDD) | `power-5`, `power-3` |
-| One set of slice port budgets in all four contexts | met | 0 of 36 groups miss | 0 of 36 groups miss | 0 of 36 groups miss | 0 of 36 groups miss | `signoff-6`, `signoff-4` |
-| Slice sign-off power at the workload | at most 58 mW (release 1.2) | 54.7 mW | 54.9 mW | 54.9 mW | 54.4 mW | `signoff-6`, `signoff-4` |
-| Block sign-off power at the workload | at most 236 mW (release 1.2) | 220.6 mW | 221.2 mW | 221.2 mW | 219.3 mW | `signoff-6`, `signoff-4` |
-| Slice logic power without macros, first 240 capture cycles of the workload | at most 15.82 mW (release 1.2) | 14.793 mW | not measured | not measured | 14.299 mW | `power-5`, `power-2` |
-| Slice logic power without macros, idle with the sources valid | at most 7.05 mW (release 1.2) | 3.680 mW | not measured | not measured | 3.373 mW | `power-5`, `power-2` |
-| Hold-repair cells per slice | at most 1,600 (release 1.2) | 1,793 (listed miss), 160 at macro inputs | 1,802, 160 at macro inputs | the same | 2,061, 571 at macro inputs | flow report, `signoff-6` |
-| Slice cells: function and spares | about 25,000 function cells (plan) | 24,620 and 396 spares, 8 macros | 25,056 and 396 spares | the same, 21 spares in use | 24,874, no spares | `signoff-6` |
-| Top cells: function and spares | | 9,029 and 144 spares | the same | the same | 9,076, no spares | `signoff-6` |
-| Block cells: function and spares | about 109,000 (plan) | 107,509 and 1,728 spares | 109,253 and 1,728 spares | the same | 108,572 | `check-vt`, `signoff-6` |
-| Die area, slice and top | 14,900 and 68,000 um2 | 14,844 and 67,686 um2 | the same | the same | the same | `signoff-6` |
-| Slice starting utilization with the spares | 53% +- 1 | 53.24% (52.52% without) | the same outline | the same outline | 52.52% | `check-floorplan` |
-| Channel between stacked slices | at most 10 um | 3.504 um | 3.504 um | 3.504 um | 3.504 um | `check-channel` |
-| SLVT share | at most 25% of cells | 0.7% of the block | 0.7% of the block | 0.7% of the block | 1.2% | `check-vt` |
-| Exclude filter ECO, slice function cells touched | at most 3% (738 of 24,620) | | 440, no spare | | 401 of 746 | `signoff-6` |
-| Metal ECO: cells added, removed, resized, moved, slice and top | 0 | | | 0 at the slice; the top's layout unchanged (own check) | | `signoff-6` |
-| Metal ECO: nets routed again | the edit's list | | | 54 of 54 listed | | `signoff-6` |
-| Metal ECO: spares used against the trial | about 20 (plan) | trial 23 | trial 21 | 21 used | | `metal-trial`, `signoff-6` |
-| DRC | no class beyond a stock block's | clean on sign-off's windows | the same | the same | the same | `signoff-6` |
-| LVS | clean | clean at both levels | clean at both levels | clean at both levels | clean | `signoff-6` |
-| Mutants killed, slice and top | sign-off's bars | 28 and 30 of 30 | 28 and 30 of 30 | 28 and 30 of 30 | 28 and 30 of 30 | `signoff-6` |
+| Target | Limit | 943 ps frozen | 943 ps exclude filter ECO | 943 ps metal ECO | 833 ps frozen | 833 ps metal ECO | Release 1.3 frozen, 943 ps | Run |
+|---|---|---|---|---|---|---|---|---|
+| Slice throughput, each source owning its queue | 4 records per cycle | 4.000 | 4.000 | 4.000 | 4.000 | 4.000 | 4.000 | bench `test=workload` |
+| Source port to SRAM write | at most 7 cycles | 5 by design | the same | the same | the same | the same | 5 | bench `test=trigger` (open at 833 ps), RTL assertion |
+| Setup, slice sign-off | met | +157.3 ps | +154.2 ps | +153.4 ps | +47.3 ps | +43.4 ps | +99.9 ps | `signoff-7` |
+| Hold, slice sign-off | at least +8 ps | +9.4 ps | +8.4 ps | +8.4 ps | +9.4 ps | +8.4 ps | +9.1 ps | `signoff-7` |
+| Setup, top on slice views, sign-off | met | +144.8 ps | +144.8 ps | +144.8 ps | +34.8 ps | +34.8 ps | +73.9 ps | `signoff-7` |
+| Hold, top on slice views, sign-off | at least +8 ps | +11.7 ps | +11.7 ps | +11.7 ps | +11.7 ps | +11.7 ps | +11.6 ps | `signoff-7` |
+| Flat setup (func), hold (func, shift), both levels, extracted | met, hold at least +8 ps | +120.7, +9.5, +9.5 ps | +121.3, +8.2, +8.2 ps | +120.6, +8.2, +8.2 ps | +10.7, +9.5, +9.5 ps | +10.6, +8.2, +8.2 ps | +58.8, +9.5, +9.5 ps | `check-flat-timing`, `signoff-7` |
+| Read data through the metal change, flat at 833 ps, estimated wires | at least +10 ps | | +65.5 ps (trial) | | | | -91.5 ps on release 1.3's ECO | `metal-trial` |
+| Read data inputs of `u_regs.response_data`, slice at 833 ps, the slice's constraints | at least 90 ps (frozen) | +182.1 ps | +145.8 ps | +51.0 ps on bit 1 | | | | the closing build of `signoff-7`, own timing session |
+| Clock insertion and skew inside the slice, latest sink at SS | 330 ps, 60 ps | 288.0 ps, 57.6 ps | the same tree | the same tree | the same | the same | 294.1 ps, 55.2 ps | flow report |
+| Clock insertion, flat, at SS; skew at SS and FF | 595 ps; 100 ps | 403.7 ps; 65.8, 47.4 ps | 403.7 ps; 65.8, 47.4 ps | 403.7 ps; 65.8, 47.4 ps | the same | the same | 410.3 ps; 64.4, 46.7 ps | `check-clock` |
+| Slew at the clock gates, flat | 60 ps | 48.3 ps (SS), 29.7 ps (FF) | | | | | 47.0, 31.5 ps | `check-clock` |
+| SRAM clock lead over the bank's stage 4 flops | at least 24 ps at FF, SS within the skew | 23.2 to 29.8 ps at FF (two banks under 24, listed miss), 34.0 to 46.7 ps at SS | two banks under 24 | the same | the same | the same | 23.3 to 33.3 ps at FF (one under 24) | `check-lead` |
+| Hold-repair cells per slice | at most 1,600 (release 1.2) | 1,705 (listed miss), 175 at macro inputs | 1,717 | the same | the same | the same | 1,793, 160 at macro inputs | flow report |
+| Static IR drop at the workload, slice and top | 1.0%, 2.0%, 3% in all | 0.39% and 1.28%, 1.67% | 0.39% and 1.28%, 1.67% | 0.39% and 1.28%, 1.67% | 0.42% and 1.36%, 1.78% | 0.42% and 1.36%, 1.78% | 0.42% and 1.28%, 1.70% | `check-ir` |
+| Static IR drop at the capture window's power, slice and top | 1.0%, 2.0%, 3% in all | slice 0.725% / 0.694%, top 1.491% / 0.967%, sums 2.216% / 1.660% (VDD / VSS) | not measured | not measured | slice 0.823% / 0.794%, top 1.603% / 1.039%, sums 2.426% / 1.833% (VDD / VSS) | not measured | slice 0.818% / 0.930%, top 1.502% / 0.974% (VDD / VSS) | `power-6` |
+| Slice port budgets in all four contexts | met | 0 misses | 0 misses | 0 misses | 0 misses | 0 misses | 0 misses | `check-budgets` |
+| Slice sign-off power at the workload | 58 mW at 943 ps, 62.2 mW at 833 ps | 54.6 mW | 54.8 mW | 54.8 mW | 58.1 mW | 58.3 mW | 54.7 mW | `signoff-7` |
+| Block sign-off power at the workload | 236 mW at 943 ps, 253.4 mW at 833 ps | 220.2 mW | 220.8 mW | 220.8 mW | 234.4 mW | 235.1 mW | 220.6 mW | `signoff-7` |
+| Slice logic power without macros, first 240 capture cycles | 15.82 mW at 943 ps | 14.321 mW | | | 16.129 mW | | 14.793 mW | `power-6` |
+| Slice logic power without macros, idle with the sources valid | 7.05 mW at 943 ps | 3.600 mW | | | 4.044 mW | | 3.680 mW | `power-6` |
+| Slice cells: function and spares | about 25,000 (plan) | 25,020 and 396 (+1.6%) | 25,812 placed, 400 touched | the same, 22 spares in use | the same layout | the same layout | 24,620 and 396 | `check-vt`, flow report |
+| Top cells: function and spares | | 9,142 and 144 (+1.3%) | | | | | 9,029 and 144 | `check-vt` |
+| Block cells: function and spares | about 109,000 (plan) | 109,222 and 1,728 (+1.6%) | | | | | 107,509 and 1,728 | `check-vt` |
+| SLVT share of cells, slice, top, block | at most 25% | 1.4%, 3.1%, 1.6% | | | | | 0.7% of the block | `check-vt` |
+| Slice starting utilization with the spares | 53% +- 1 | 53.66% (52.94% without) | the same outline | the same outline | | | 53.24% | `check-floorplan` |
+| Spares: worst register to its group | at most 20 um | 16.96 um (slice), 16.85 um (top) | | | | | 16.8, 16.1 um | spare report |
+| Channel between stacked slices | at most 10 um | 3.504 um | | | | | 3.504 um | `check-channel` |
+| Exclude filter ECO, slice function cells touched | at most 3% (750 of 25,020) | | 400, no spare | | | | 440 of 738 | `signoff-7` |
+| Metal ECO: cells added, removed, resized, moved; nets routed again | 0; the edit's list | | | 0 at the slice, the top unchanged; 51 of 51 | | the same databases | 0; 54 of 54 | `signoff-7`, `check-top-metal-frozen` |
+| Metal ECO: spares used, clock sinks moved | about 20 (plan); 1 ps | | trial 24 on the frozen slice | 22 used; within 0.63 ps at SS | | | 21 used; within 0.46 ps | flow report |
+| DRC, LVS | no class beyond a stock block's; clean | clean on sign-off's windows, clean | the same | the same | the same | the same | the same | `signoff-7` |
+| Mutants killed, slice and top | sign-off's bars | 28 and 30 of 30 | 28 and 30 of 30 | 28 and 30 of 30 | open (bench) | open (bench) | 28 and 30 of 30 | `signoff-7` |
 
-Figures that involve an SRAM rest on its typical-only view and are estimates. The flow report's figures are those of the routed slice's own extraction, and the window figures are the project's own script's (`make power-windows`). Release 1.2 is commit `2af57d5`, release 1.1 commit `229d87f` and release 1.0 commit `d46e372`, and their records stay in `runs/`. The first closing run of release 1.3, `signoff-5` at commit `34a2bf9`, and its release runs (`release-4`) and power record (`power-4`) stay in `runs/` too.
+Figures that involve an SRAM rest on its typical-only view and are estimates. The flow report's figures are those of the routed slice's own extraction, and the window figures are the project's own script's (`make power-windows`, `make power-windows-1200`). Release 1.3 is commit `cb22cc0`, release 1.2 commit `2af57d5`, release 1.1 commit `229d87f` and release 1.0 commit `d46e372`, and their records stay in `runs/`.
 
 ## Building
 
@@ -76,19 +92,20 @@ Figures that involve an SRAM rest on its typical-only view and are estimates. Th
 | Target | Result |
 |---|---|
 | `make` | every result: both levels to GDS, frozen, with the exclude filter ECO and with the metal ECO, the hand-off views and the pictures |
-| `make handoff` | GDS, netlist, DEF, SPEF, SDC by mode, LEF and Liberty by corner of both levels, the pin orders and the slice port budgets, for all three pairs of databases, in `build/handoff/` |
+| `make handoff` | GDS, netlist, DEF, SPEF, SDC by mode and grade, LEF and Liberty by corner of both levels, the pin orders and the slice port budgets, for all three pairs of databases, in `build/handoff/` |
 | `make tcu_slice-final`, `make tcu_top-final` | the frozen layouts and GDS |
 | `make tcu_slice-eco`, `make tcu_top-eco` | the exclude filter ECO of the routed slice, and the top with the ECO slice |
 | `make tcu_slice-metal`, `make tcu_top-metal`, `make metal-trial` | the drop status change in spares and metal on the exclude filter ECO's slice, the top with it, and the change's queries as a trial on a slice |
-| `make signoff` | all six databases, the whole sign-off run of all six configurations, the own checks on all three pairs, the stand-in for the metal top's frozen check and the four-state checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | all six databases, the whole sign-off run of the six configurations at 943 ps and the four at 833 ps, each top after its own grade's slice run, the own checks on all three pairs and again at 833 ps on the frozen and metal pairs, the stand-in for the metal top's frozen check and the four-state checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. It ends with an error (exit 2) while a listed miss such as `check-lead` fails, after every check has run |
 | `make pictures` | the pictures of the final layouts in `runs/` |
 | `make test` | the CI run (below) |
-| `make check-all`, `make check-all-eco`, `make check-all-metal`, `make check-bad` | the project's own checks on each pair of databases, and each on the bad input it must reject |
+| `make check-all`, `make check-all-eco`, `make check-all-metal`, `make check-all-1200`, `make check-all-metal-1200`, `make check-bad` | the project's own checks on each pair of databases, the period's checks at 833 ps, and each check on the bad input it must reject |
 | `make power-groups`, `make power-windows` | power by group from the sign-off reports of both levels, and the slice's logic power in the capture window and an idle window, in `build/power/`; `POWER_BUILD=DIR` measures another build (`runs/power-1.rst`, `runs/power-2.rst`) |
-| `make power-ir-capture` | both levels' power and static IR drop taken by sign-off in the capture window, and their sum per rail against 3%, in `build/power/`, after the capture window itself (`runs/power-3.rst`) |
+| `make power-ir-capture` | both levels' power and static IR drop taken by sign-off in the capture window, and their sum per rail against 3%, in `build/power/`, after the capture window itself (`runs/power-3.rst`); `make power-windows-1200` and `make power-ir-capture-1200` measure both at 833 ps |
+| `make tcu_slice-ir-place` | the slice's static drop at the capture window's activity on the placed slice after the clock tree, as a relative measure before routing |
 | `make eco-sources`, `make eco-bench-slice`, `make eco-bench-top`, `make metal-bench-slice`, `make metal-bench-top` | the patched sources of each ECO, and the bench, coverage and mutants on them; `make metal-bench-old` shows the drop status runs failing on the exclude filter ECO's RTL |
 
-CI runs `.ci/run`, which calls `make test` (three targets side by side: 17 minutes on a clean checkout of `58b2671` with an empty HOME on a quiet machine, 16 minutes on one of `fec398e` beside a closing run, and 45 minutes on one of `87e534b` beside six release runs and the hand-off). That runs the sign-off command's lock, design, bench, coverage and mutant checks at both levels on the frozen and on the exclude filter's patched sources, and lock, design and bench at the slice on the drop status patch's sources, the drop status runs on the exclude filter ECO's RTL, which must fail, the slice through placement with the placement gate, the bad inputs of the gate and of the cut report, the spare check, the floorplan and scan check, the equivalence of the placed netlist with the RTL and the early sign-off run, the top through placement with its early sign-off run and the bump feed check, the bad inputs of the own checks, the proofs and the four-state simulation.
+CI runs `.ci/run`, which calls `make test` (three targets side by side: 53 minutes on a clean checkout of `35ecf97` with an empty HOME beside the closing run's sign-off runs, and 17 minutes on one of `58b2671` on a quiet machine in release 1.3). That runs the sign-off command's lock, design, bench, coverage and mutant checks at both levels on the frozen and on the exclude filter's patched sources, and lock, design and bench at the slice on the drop status patch's sources, the drop status runs on the exclude filter ECO's RTL, which must fail, the slice through placement with the placement gate, the bad inputs of the gate and of the cut report, the spare check, the floorplan and scan check, the equivalence of the placed netlist with the RTL and the early sign-off runs at both grades, the top through placement with its early sign-off runs at both grades and the bump feed check, the bad inputs of the own checks (the scan check with `test_mode` cut and the metal trial's timing among them), the proofs and the four-state simulation. The bench runs at 943 ps there, since the 833 ps bench is open.
 
 ## Tools
 
@@ -98,7 +115,7 @@ The project needs `signoff`, the sign-off command, which judges what the project
 
 - `doc/plan.rst`, the plan: the specification of the design with its floorplan, power and clocking, and the derived sizes.
 - `doc/interface.rst`, what is seen at the ports and registers of both levels. The exclude filter's registers stand in the patch `eco/exclude_filter.patch`, and slice STATUS bit 1 in `eco/drop_status.patch`.
-- `doc/timing.rst`, the clock split, the slice port budgets and the timing exceptions.
+- `doc/timing.rst`, the clock split, the slice port budgets at both grades and the timing exceptions.
 - `doc/design_review.rst`, the faults found in the plan, the logic that surviving mutants touch, and the test or run that covers each.
 - `doc/integration.rst`, notes for chip integration: ports, clocks, resets, scan chains, the bump array and power feed, the hand-off views, the spare cells and both ECOs' register changes.
 - `doc/checks.rst`, the project's own checks.
