@@ -3,13 +3,14 @@
 POPPY       ?= poppy
 XCHECK      := $(BUILD)/xcheck
 XCHECK_RTL  ?= $(call design_files,tcu_top)
+XCHECK_PERIOD ?= 0.943
 # The simulator reads no cell library, so the clock gate's cell comes from its model.
 XCHECK_BENCH = rtl/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/tcu_xcheck_tb.sv
 
 .PHONY: xcheck
 xcheck:
 	@mkdir -p $(XCHECK)
-	$(POPPY) sim $(XCHECK_RTL) $(XCHECK_BENCH) --top tcu_xcheck_tb --timescale 1ns/1ps --seed 1 --threads $(NUM_CORES) \
+	$(POPPY) sim $(XCHECK_RTL) $(XCHECK_BENCH) --top tcu_xcheck_tb +period_ns=$(XCHECK_PERIOD) --timescale 1ns/1ps --seed 1 --threads $(NUM_CORES) \
 	  > $(XCHECK)/xcheck.log 2>&1 || { tail -20 $(XCHECK)/xcheck.log; exit 1; }
 	@grep "XCHECK PASS" $(XCHECK)/xcheck.log || { tail -20 $(XCHECK)/xcheck.log; exit 1; }
 
@@ -36,3 +37,11 @@ power_window_run = read start end period < $(1)/window.txt; \
 # its error count, from the simulator's two lines of status.
 run_end = awk 'NR == 1 { errors = $$2 } NR == 2 { how = ($$1 == "finish") ? "finished" : ($$1 == "timeout") ? "stopped" : $$1; \
   at = $$2 } END { if (NR != 2) exit 1; print how, at, errors }' $(1) > $(2) || { echo "no status in $(1)"; exit 1; }
+
+# BENCH WITH ASSERTIONS
+# $(call assert_run,WORK_DIR,FILES,BENCH_DIR,PLUSARGS) runs tcu_tb in four states with every
+# assertion on, sets status to the simulator's exit code, and lists each failed concurrent
+# assertion once in WORK_DIR/asserts.txt as FILE:LINE.
+assert_run = status=0; $(POPPY) sim $(2) +incdir+$(3) --top tcu_tb $(4) --timescale 1ns/1ps --seed 1 --threads $(NUM_CORES) \
+    > $(1)/run.log 2>&1 || status=$$?; \
+  sed -n 's/^ERROR: \([^ ]*:[0-9]*\): \[ProcAssertFail\] .*/\1/p' $(1)/run.log | sort -u > $(1)/asserts.txt
