@@ -444,7 +444,7 @@ diff -ruN a/tb/tcu_ref_model.sv b/tb/tcu_ref_model.sv
 diff -ruN a/tb/tcu_tb.sv b/tb/tcu_tb.sv
 --- a/tb/tcu_tb.sv
 +++ b/tb/tcu_tb.sv
-@@ -1933,6 +1933,8 @@
+@@ -2062,6 +2062,8 @@
        case (tests[i])
          "exclude":     test_exclude();
          "exclude_pending": test_exclude_pending();
@@ -453,7 +453,7 @@ diff -ruN a/tb/tcu_tb.sv b/tb/tcu_tb.sv
          "workload":    test_workload();
          "queues":      test_queues();
          "delta":       test_delta();
-@@ -1971,5 +1973,6 @@
+@@ -2103,5 +2105,6 @@
    end
  
  `include "tcu_exclude_tests.sv"

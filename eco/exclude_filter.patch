@@ -107,7 +107,7 @@ diff -ruN a/rtl/tcu_slice_regs.sv b/rtl/tcu_slice_regs.sv
    // FILTER SELECTS
    for (genvar s = 0; s < SOURCES; s++) begin : g_filter
      for (genvar w = 0; w < FILTER_WORDS; w++) begin : g_word
-@@ -259,10 +284,26 @@
+@@ -290,10 +315,26 @@
      end
    end
  
@@ -137,7 +137,7 @@ diff -ruN a/rtl/tcu_slice_regs.sv b/rtl/tcu_slice_regs.sv
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -279,14 +320,14 @@
+@@ -310,14 +351,14 @@
        if (reg_write || !mapped) begin
          response_data <= '0;
        end else begin
@@ -916,16 +916,16 @@ diff -ruN a/tb/tcu_ref_model.sv b/tb/tcu_ref_model.sv
 diff -ruN a/tb/tcu_tb.sv b/tb/tcu_tb.sv
 --- a/tb/tcu_tb.sv
 +++ b/tb/tcu_tb.sv
-@@ -1931,6 +1931,8 @@
-     end
-     foreach (tests[i]) begin
+@@ -2060,6 +2060,8 @@
+       first_edge = core_edges;
+       first_ring = ring_edges;
        case (tests[i])
 +        "exclude":     test_exclude();
 +        "exclude_pending": test_exclude_pending();
          "workload":    test_workload();
          "queues":      test_queues();
          "delta":       test_delta();
-@@ -1968,4 +1970,6 @@
+@@ -2100,4 +2102,6 @@
      $finish;
    end
  

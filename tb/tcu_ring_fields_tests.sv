@@ -557,7 +557,7 @@
   endtask
 
   task automatic test_ring_fields();
-    watchdog_ns = $realtime + 1000000.0;
+    set_watchdog(1800, 0);
     bring_up();
     calibrate_timestamp();
 

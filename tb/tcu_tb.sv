@@ -6,6 +6,8 @@ module tcu_tb;
   import tcu_agent_pkg::*;
 
   localparam real RESET_NS = 80.0;          // minimum reset length, 8 ring cycles
+  localparam real RING_START_NS = 5.25;     // first rising ring edge
+  localparam int  FRAME_RING_CYCLES = 40;   // watchdog time of one frame, its 20 cycles and its answer
 
   // CLOCKS AND RESETS
   real  core_period = 0.943;
@@ -85,6 +87,7 @@ module tcu_tb;
   string     tests [$];
   int        seed = 1;
   realtime   watchdog_ns = 100000.0;
+  realtime   test_start = 0.0;
   bit [63:0] main_rng = 64'h1;
   bit [63:0] traffic_rng = 64'h2;
 
@@ -174,7 +177,7 @@ module tcu_tb;
   end
 
   initial begin : ring_clock_gen
-    #5.25;
+    #(RING_START_NS);
     forever begin
       ring_clk = 1'b1;
       #(RING_PERIOD / 2.0);
@@ -183,15 +186,90 @@ module tcu_tb;
     end
   end
 
+  // CORE PHASE
+  // The core clock is stepped against the ring clock before each calibration STOP and each phased
+  // launch, as a pair of asynchronous clocks moves in a system. The launches then cover the core
+  // phase at any ratio of the two periods, an exact one among them.
+  bit [63:0] phase_rng = 64'h3;
+  real       launch_target [FRAMES];
+  bit        launch_aimed [FRAMES];
+
+  // Stretches the low time before the next core edge so that the next rising ring edge comes the
+  // fraction target of a period after a core edge. Only at the rated clock, from a falling ring edge.
+  function automatic void aim_phase(real target);
+    longint period_ps;
+    longint now_ps;
+    longint next_ps;
+    longint start_ps;
+    longint ring_ps;
+    longint shift_ps;
+    if (core_pause || core_stop || core_rate_ps > 0) begin
+      return;
+    end
+    period_ps = longint'(rated_ps);
+    now_ps = longint'($realtime * 1000.0);
+    next_ps = longint'(agent.core_edge_time * 1000.0) + period_ps;
+    start_ps = longint'(RING_START_NS * 1000.0);
+    ring_ps = start_ps + longint'(RING_PERIOD * 1000.0) * ((now_ps - start_ps) / longint'(RING_PERIOD * 1000.0) + 1);
+    shift_ps = (ring_ps - longint'(target * real'(period_ps)) - next_ps) % period_ps;
+    if (shift_ps < 0) begin
+      shift_ps += period_ps;
+    end
+    core_shift_ps = int'(shift_ps);
+  endfunction
+
+  // The middle of two neighbouring calibration phases that give the same execution edge, or -1
+  function automatic real launch_phase();
+    int  order [$];
+    real middles [$];
+    int  pick;
+    for (int i = 0; i < agent.cal_x.size(); i++) begin
+      order.push_back(i);
+    end
+    order.sort() with (agent.cal_x[item]);
+    for (int i = 0; i + 1 < order.size(); i++) begin
+      real lo;
+      real hi;
+      lo = agent.cal_x[order[i]];
+      hi = agent.cal_x[order[i + 1]];
+      if (hi - lo >= 0.07 && agent.cal_d[order[i]] == agent.cal_d[order[i + 1]] && (lo + hi) / 2.0 >= 0.03
+          && (lo + hi) / 2.0 <= 0.97) begin
+        middles.push_back((lo + hi) / 2.0);
+      end
+    end
+    if (middles.size() == 0) begin
+      return -1.0;
+    end
+    phase_rng = xorshift(phase_rng);
+    pick = int'(phase_rng[63:32] % 32'(middles.size()));
+    return middles[pick];
+  endfunction
+
+  always @(negedge ring_clk) begin
+    if (agent != null && agent.tx_tag < 0 && agent.tx_queue.size() > 0 && agent.fr_phased[agent.tx_queue[0]]) begin
+      int tag;
+      tag = agent.tx_queue[0];
+      if (!launch_aimed[tag]) begin
+        launch_target[tag] = launch_phase();
+        launch_aimed[tag] = 1'b1;
+      end
+      if (launch_target[tag] >= 0.0) begin
+        aim_phase(launch_target[tag]);
+      end
+    end
+  end
+
   // RING
 
+  // The ring is reset where ring_rst_n is low outside test mode, since test_mode holds the
+  // synchronized resets released
   always @(posedge ring_clk) begin
     bit       valid;
     bit       sof;
     bit [7:0] data;
     ring_edges = ring_edges + 1;
     tcu_agent::stamp = $realtime;
-    agent.ring_edge(ring_rst_n === 1'b1, checks_on, ring_noise, $realtime, ring_out_valid, ring_out_sof,
+    agent.ring_edge(ring_rst_n === 1'b1 || test_mode === 1'b1, checks_on, ring_noise, $realtime, ring_out_valid, ring_out_sof,
                     ring_out_data, valid, sof, data);
     ring_in_valid <= valid;
     ring_in_sof <= sof;
@@ -350,6 +428,19 @@ module tcu_tb;
   end
 
   // SEQUENCING
+
+  // Core edges in a time, rounded up
+  function automatic longint edges_in(realtime ns);
+    longint edges;
+    edges = longint'(ns / core_period);
+    return (real'(edges) * core_period < ns) ? edges + 1 : edges;
+  endfunction
+
+  // A watchdog counts from its test's start: frames at FRAME_RING_CYCLES each and edges at the
+  // core period
+  function automatic void set_watchdog(longint frames, longint edges);
+    watchdog_ns = test_start + real'(frames * FRAME_RING_CYCLES) * RING_PERIOD + real'(edges) * core_period;
+  endfunction
 
   task automatic core_cycles(int n);
     repeat (n) @(negedge core_clk);
@@ -524,7 +615,8 @@ module tcu_tb;
       int read_tag;
       ring_cycles(main_below(10));
       start_capture();
-      ring_cycles(main_below(5));
+      ring_cycles(1 + main_below(5));
+      aim_phase((real'(i) + 0.5) / real'(samples));
       stop_tag = write_frame(0, 8'h01, 32'd2);
       wait_frame(stop_tag);
       read_tag = read_frame(0, 8'h04);
@@ -586,7 +678,7 @@ module tcu_tb;
     bit     buffer;
     int     left;
 
-    watchdog_ns = 100000.0;
+    set_watchdog(100, 25000);
     bring_up();
     calibrate_timestamp();
     set_density(100);
@@ -652,7 +744,7 @@ module tcu_tb;
     int parts [4][4] = '{'{4, 0, 0, 0}, '{3, 1, 0, 0}, '{2, 1, 1, 0}, '{1, 1, 1, 1}};
     int parts_alt [4][4] = '{'{4, 0, 0, 0}, '{2, 2, 0, 0}, '{1, 2, 1, 0}, '{1, 1, 1, 1}};
 
-    watchdog_ns = 300000.0;
+    set_watchdog(700, 60000);
     bring_up();
     calibrate_timestamp();
     foreach (wrapped_size[i]) begin
@@ -827,9 +919,9 @@ module tcu_tb;
     int     source_queue [4];
     longint gaps [4] = '{65534, 65535, 65536, 88000};
 
+    set_watchdog(120, 110000);
     bring_up();
     calibrate_timestamp();
-    watchdog_ns = 200000.0;
 
     // slice 1: one queue of four banks for all sources, so drops saturate
     bank_queue = '{0, 0, 0, 0};
@@ -893,8 +985,9 @@ module tcu_tb;
     int     tags [$];
     longint s;
     longint e;
+    longint t;
 
-    watchdog_ns = 150000.0;
+    set_watchdog(120, 20000);
     bring_up();
 
     // Triggers in IDLE are ignored
@@ -914,20 +1007,23 @@ module tcu_tb;
     set_density(100);
     traffic_gate = 1'b0;
 
-    // Start and trigger edges under traffic in every cycle
+    // Start and trigger edges under traffic in every cycle. The second window opens once the
+    // START has answered, so the trigger goes 300 edges after the start or 20 edges after the
+    // answer, whichever is later.
     set_window(core_edges, core_edges + 100000);
     tag = agent.phased(32'd1);
     wait_launch(tag);
     s = agent.fr_pred[tag];
-    schedule_trigger(s + 300);
     set_window(s - 30, s + 20);
     wait_frame(tag);
-    until_edge(s + 250);
-    set_window(s + 290, s + 320);
+    t = (core_edges + 20 > s + 300) ? core_edges + 20 : s + 300;
+    schedule_trigger(t);
+    set_window(t - 10, t + 20);
     wait_frozen();
     drain_all(60, 20000);
-    if (model.stop_at != s + 300 || model.captured_cycles != 17 + 14) begin
-      fail($sformatf("bench: capture from %0d to %0d took %0d cycles", s, model.stop_at, model.captured_cycles));
+    if (model.stop_at != t || model.captured_cycles != 17 + 14) begin
+      fail($sformatf("bench: capture from %0d to %0d took %0d cycles, trigger at %0d", s, model.stop_at,
+                     model.captured_cycles, t));
     end
 
     // A START and a trigger at one edge: the START acts, and a trigger one edge later stops it
@@ -1045,7 +1141,7 @@ module tcu_tb;
     int     bank_queue [4];
     int     source_queue [4];
 
-    watchdog_ns = 150000.0;
+    set_watchdog(90, 40000);
     bring_up();
     calibrate_timestamp();
     calibrate_control(8);
@@ -1080,14 +1176,21 @@ module tcu_tb;
     tags.push_back(read_frame(2, 8'h30));
     ring_flush();
 
-    // A drain under random back-pressure with long stalls
+    // A drain under random back-pressure with long stalls. The first starts 400 edges after the
+    // DRAIN is sent and at least 20 after its answer. It lasts 3000 edges and at least 280 ring
+    // cycles, so that the eight frames sent into it (about 190 ring cycles) are back before it ends.
     ready_pct = 50;
-    stall_from.push_back(core_edges + 400);
-    stall_to.push_back(core_edges + 3400);
-    stall_from.push_back(core_edges + 5000);
-    stall_to.push_back(core_edges + 5400);
+    t = core_edges + 400;
     tag = write_frame(0, 8'h01, 32'd4);
     wait_frame(tag);
+    if (t < core_edges + 20) begin
+      t = core_edges + 20;
+    end
+    d = edges_in(280.0 * RING_PERIOD);
+    stall_from.push_back(t);
+    stall_to.push_back(t + ((d > 3000) ? d : 3000));
+    stall_from.push_back(t + 4600);
+    stall_to.push_back(t + 5000);
     until_edge(stall_from[0] + 10);
     tags.delete();
     tags.push_back(write_frame(0, 8'h01, 32'd1));
@@ -1154,7 +1257,7 @@ module tcu_tb;
     bit [31:0] value_a;
     bit [31:0] value_b;
 
-    watchdog_ns = 150000.0;
+    set_watchdog(800, 5000);
     bring_up();
     calibrate_timestamp();
     k = main_below(4);
@@ -1328,8 +1431,8 @@ module tcu_tb;
     int bank_queue [4];
     int source_queue [4];
 
+    set_watchdog(150, 30000);
     bring_up();
-    watchdog_ns = 200000.0;
     calibrate_timestamp();
 
     // CORE RESET DURING A DRAIN
@@ -1500,6 +1603,7 @@ module tcu_tb;
     drain_all(100, 20000);
 
     // TEST MODE HOLDS BOTH RESETS RELEASED
+    // Frames to a slice and to the top while both resets are low get their normal answers
     void'(write_frame(3, 8'h30, main_random()));
     void'(write_frame(1, 8'h09, main_random()));
     ring_flush();
@@ -1508,6 +1612,14 @@ module tcu_tb;
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
     ring_cycles(8);
+    tags.delete();
+    tags.push_back(read_frame(3, 8'h30));
+    tags.push_back(write_frame(2, 8'h31, main_random()));
+    tags.push_back(read_frame(0, 8'h02));
+    foreach (tags[i]) begin
+      wait_frame(tags[i]);
+    end
+    ring_cycles(2);
     core_rst_n = 1'b1;
     ring_rst_n = 1'b1;
     ring_cycles(2);
@@ -1619,9 +1731,18 @@ module tcu_tb;
   task automatic test_handshake();
     realtime span;
     int      trials;
+    int      core_trials;
+    int      ring_trials;
+    int      both_trials;
+    set_watchdog(20, 0);
     bring_up();
-    watchdog_ns = 500000.0;
     span = (round_trip + 22) * RING_PERIOD;
+
+    // Each trial's wait and reset count as one more frame
+    core_trials = int'($ceil((span - 35.0) / core_period));
+    ring_trials = int'($ceil((span - 2.5) / (RING_PERIOD / 2.0)));
+    both_trials = int'($ceil((span - 2.5) / RING_PERIOD));
+    set_watchdog(20 + 3 * core_trials + 4 * ring_trials + 7 * both_trials, 0);
 
     trials = 0;
     for (realtime offset = 35.0; offset < span; offset += core_period) begin
@@ -1650,7 +1771,7 @@ module tcu_tb;
   // The bench requires a frame with one idle cycle to get the answer of the whole frame, with the
   // idle cycle forwarded in its place.
   task automatic test_gaps();
-    watchdog_ns = $realtime + 60000.0;
+    set_watchdog(100, 0);
     bring_up();
     for (int gap = 1; gap < 20; gap++) begin
       int       node;
@@ -1722,7 +1843,7 @@ module tcu_tb;
   // be reached. The trigger places the stop end at any edge.
   task automatic test_window();
     int offsets [] = '{0, 1, 2, 5, 6, 7, 8};
-    watchdog_ns = $realtime + 150000.0;
+    set_watchdog(200, 10000);
     bring_up();
     for (int k = 0; k < 4; k++) begin
       foreach (offsets[i]) begin
@@ -1827,7 +1948,7 @@ module tcu_tb;
 
   task automatic test_acknowledge();
     bit [31:0] frozen;
-    watchdog_ns = $realtime + 150000.0;
+    set_watchdog(220, 5000);
     bring_up();
     calibrate_timestamp();
     wait_frozen();
@@ -1846,7 +1967,7 @@ module tcu_tb;
     int     period;
     int     tag;
     longint limit;
-    watchdog_ns = $realtime + 100000.0;
+    set_watchdog(40, 10000);
     bring_up();
     period = 1;
     ready_pct = 100;
@@ -1908,6 +2029,7 @@ module tcu_tb;
     void'($value$plusargs("seed=%d", seed));
     main_rng = xorshift(64'h9E37_79B9_7F4A_7C15 ^ 64'(seed));
     traffic_rng = xorshift(64'hD1B5_4A32_D192_ED03 ^ 64'(seed));
+    phase_rng = xorshift(64'hBF58_476D_1CE4_E5B9 ^ 64'(seed));
     model = new();
     agent = new(model, seed);
     agent.core_period = core_period;
@@ -1930,6 +2052,13 @@ module tcu_tb;
       end
     end
     foreach (tests[i]) begin
+      int     first_frame;
+      longint first_edge;
+      longint first_ring;
+      test_start = $realtime;
+      first_frame = agent.frame_count;
+      first_edge = core_edges;
+      first_ring = ring_edges;
       case (tests[i])
         "workload":    test_workload();
         "queues":      test_queues();
@@ -1946,6 +2075,9 @@ module tcu_tb;
         "ring_fields": test_ring_fields();
         default:       fail($sformatf("unknown test %s", tests[i]));
       endcase
+      note($sformatf("test %s: %0d frames, %0d ring cycles, %0d edges, %0.0f ns of its watchdog's %0.0f", tests[i],
+                     agent.frame_count - first_frame, ring_edges - first_ring, core_edges - first_edge,
+                     $realtime - test_start, watchdog_ns - test_start));
     end
 
     ring_flush();

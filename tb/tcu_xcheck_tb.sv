@@ -8,9 +8,18 @@ module tcu_xcheck_tb;
   logic core_rst_n = 1'b1;
   logic ring_rst_n = 1'b1;
 
-  always begin
-    #0.471 core_clk = 1'b1;
-    #0.472 core_clk = 1'b0;
+  // The core period comes from +period_ns in whole picoseconds, as in the main bench
+  real core_period = 0.943;
+  int  half_ps;
+
+  initial begin : core_clock_gen
+    void'($value$plusargs("period_ns=%f", core_period));
+    core_period = real'(int'(core_period * 1000.0)) / 1000.0;
+    half_ps = int'(core_period * 1000.0) / 2;
+    forever begin
+      #(real'(half_ps) / 1000.0) core_clk = 1'b1;
+      #(core_period - real'(half_ps) / 1000.0) core_clk = 1'b0;
+    end
   end
 
   always #5.0 ring_clk = ~ring_clk;
