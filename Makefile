@@ -406,7 +406,8 @@ SIGNOFF_HELD      = $(foreach file,$(SIGNOFF_DATABASES),-o $(file))
 
 .PHONY: signoff signoff-top signoff-slice-eco signoff-top-eco signoff-frozen signoff-eco check-all-eco xcheck-eco \
   signoff-slice-metal signoff-top-metal signoff-metal check-all-metal signoff-slice-1200 signoff-top-1200 \
-  signoff-slice-metal-1200 signoff-top-metal-1200 signoff-frozen-1200 signoff-metal-1200 check-all-1200 check-all-metal-1200
+  signoff-slice-metal-1200 signoff-top-metal-1200 signoff-frozen-1200 signoff-metal-1200 check-all-1200 check-all-metal-1200 \
+  xcheck-1200 xcheck-metal-1200
 signoff-top: $(TOP)/final/final.gds
 	signoff run -j $(NUM_CORES) $(SIGNOFF_ARGS) signoff/tcu_top.toml
 
@@ -485,9 +486,16 @@ check-all-1200:
 check-all-metal-1200:
 	$(call check_pair,$(SLICE_METAL),$(TOP_METAL),$(TOP_METAL_VIEWS),metal-1200,$(GRADE_CHECK_ARGS))
 
-# The four-state check on the patched RTL.
+# The four-state check on the patched RTL, and on the frozen and the twice-patched RTL at 833 ps.
 xcheck-eco: $(ECO)/sources.done
 	$(MAKE) --no-print-directory xcheck XCHECK=$(BUILD)/xcheck-eco XCHECK_RTL="$(call design_files,tcu_top-eco)"
+
+xcheck-1200:
+	$(MAKE) --no-print-directory xcheck XCHECK=$(BUILD)/xcheck-1200 XCHECK_PERIOD=0.$(FLOW_PERIOD)
+
+xcheck-metal-1200: $(METAL)/sources.done
+	$(MAKE) --no-print-directory xcheck XCHECK=$(BUILD)/xcheck-metal-1200 XCHECK_PERIOD=0.$(FLOW_PERIOD) \
+	  XCHECK_RTL="$(call design_files,tcu_top-metal)"
 
 signoff: $(SIGNOFF_DATABASES)
 	@status=0; \
@@ -499,7 +507,7 @@ signoff: $(SIGNOFF_DATABASES)
 	$(MAKE) --no-print-directory $(SIGNOFF_HELD) check-all-metal || status=1; \
 	$(MAKE) --no-print-directory $(SIGNOFF_HELD) check-all-metal-1200 || status=1; \
 	$(MAKE) --no-print-directory $(SIGNOFF_HELD) check-top-metal-frozen || status=1; \
-	$(MAKE) --no-print-directory $(SIGNOFF_HELD) xcheck xcheck-eco xcheck-metal || status=1; \
+	$(MAKE) --no-print-directory $(SIGNOFF_HELD) xcheck xcheck-eco xcheck-metal xcheck-1200 xcheck-metal-1200 || status=1; \
 	exit $$status
 
 # CI
@@ -507,8 +515,9 @@ signoff: $(SIGNOFF_DATABASES)
 # checks and equivalence, the top through placement with its early sign-off run, the bad
 # inputs of the own checks, the bench on the drop status patch's sources at the slice, and
 # the drop status runs on the exclude filter ECO's RTL.
-.PHONY: ci-bench-slice ci-bench-top ci-top
-test: ci-slice ci-bench-slice ci-bench-top ci-top check-bad xcheck eco-bench-slice eco-bench-top ci-metal-slice metal-bench-old
+.PHONY: ci-bench-slice ci-bench-top ci-bench-slice-1200 ci-bench-top-1200 ci-top
+test: ci-slice ci-bench-slice ci-bench-top ci-bench-slice-1200 ci-bench-top-1200 ci-top check-bad xcheck xcheck-1200 \
+  eco-bench-slice eco-bench-top ci-metal-slice metal-bench-old
 
 # The bad cases read the placed slice and the CI top, so they wait for both rather than
 # build the same stages beside them.
@@ -529,6 +538,13 @@ ci-bench-slice:
 
 ci-bench-top:
 	signoff run signoff/tcu_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/tcu_top
+
+# The bench alone at 833 ps at both levels.
+ci-bench-slice-1200:
+	signoff run signoff/tcu_slice-1200.toml --only lock,design,bench --out $(BUILD)/ci/tcu_slice-1200
+
+ci-bench-top-1200:
+	signoff run signoff/tcu_top-1200.toml --only lock,design,bench --out $(BUILD)/ci/tcu_top-1200
 
 FORCE:
 

@@ -42,6 +42,23 @@ eco-bench-slice: $(ECO)/sources.done
 eco-bench-top: $(ECO)/sources.done
 	$(call source_checks,tcu_top-eco,$(ECO)/ci/tcu_top)
 
+# The exclude filter ECO's pair is signed off at 943 ps only, so its bench runs at 833 ps from
+# copies of its configurations with the core period of the 1.2 GHz grade.
+# $(call grade_copy,NAME,DIR) writes DIR/NAME-1200.json and DIR/NAME-1200.toml
+grade_copy = mkdir -p $(2); \
+  sed 's/"period_ns": 0.943,/"period_ns": 0.$(FLOW_PERIOD),/; s/"target_ns": 0.943$$/"target_ns": 0.$(FLOW_PERIOD)/' \
+    designs/$(1).json > $(2)/$(1)-1200.json; \
+  sed 's\#^design = "designs/$(1).json"$$\#design = "$(2)/$(1)-1200.json"\#; s/^name = "$(1)"$$/name = "$(1)-1200"/; \
+    s/CORE_CLK_PERIOD = "943"/CORE_CLK_PERIOD = "$(FLOW_PERIOD)"/' signoff/$(1).toml > $(2)/$(1)-1200.toml; \
+  grep -q '"period_ns": 0.$(FLOW_PERIOD),' $(2)/$(1)-1200.json && grep -q '^design = "$(2)/' $(2)/$(1)-1200.toml \
+    || { echo "designs/$(1).json or signoff/$(1).toml did not take the 833 ps period"; exit 1; }
+
+.PHONY: eco-bench-slice-1200 eco-bench-top-1200
+eco-bench-slice-1200 eco-bench-top-1200: eco-bench-%-1200: $(ECO)/sources.done
+	@$(call grade_copy,tcu_$*-eco,$(ECO)/grade)
+	signoff run -j $(NUM_CORES) $(ECO)/grade/tcu_$*-eco-1200.toml --only lock,design,bench,coverage,mutants \
+	  --out $(ECO)/ci/tcu_$*-1200
+
 # The ECO's design and sign-off files follow the frozen ones, and the slice's [frozen]
 # exceptions and touched-cell goal follow its frozen final database.
 .PHONY: eco-configs

@@ -27,6 +27,10 @@ metal-bench-slice: $(METAL)/sources.done
 metal-bench-top: $(METAL)/sources.done
 	$(call source_checks,tcu_top-metal,$(METAL)/ci/tcu_top)
 
+.PHONY: metal-bench-slice-1200 metal-bench-top-1200
+metal-bench-slice-1200 metal-bench-top-1200: metal-bench-%-1200: $(METAL)/sources.done
+	$(call source_checks,tcu_$*-metal-1200,$(METAL)/ci/tcu_$*-1200)
+
 # The four-state check on the twice-patched RTL.
 .PHONY: xcheck-metal
 xcheck-metal: $(METAL)/sources.done
