@@ -12,9 +12,11 @@ CHECK_STAGES := final route grt cts place
 OWN_CHECKS ?= check-scan-slice check-scan-top check-vt check-clock check-lead check-flat-timing check-budgets \
               check-channel check-ir check-bump check-floorplan check-spare-links
 GRADE_CHECKS := check-flat-timing check-budgets check-ir
-BAD_CHECKS := check-scan-bad check-vt-bad check-clock-bad check-lead-bad check-scan-test-mode-bad check-flat-timing-bad \
-              check-budgets-bad check-channel-bad check-ir-bad check-bump-bad check-handoff-sdc-bad check-floorplan-bad \
-              power-groups-bad power-windows-bad check-ir-capture-bad check-spare-links-bad check-spare-pins-bad
+BAD_CHECKS := check-scan-bad check-vt-bad check-clock-bad check-lead-bad check-ir-place-bad check-scan-test-mode-bad \
+              check-flat-timing-bad check-budgets-bad check-channel-bad check-ir-bad check-bump-bad check-handoff-sdc-bad \
+              check-floorplan-bad power-groups-bad power-windows-bad check-ir-capture-bad check-spare-links-bad \
+              check-spare-pins-bad check-stream-slice-bad check-place-ports-bad check-bench-faults-bad \
+              check-mutant-kills-bad
 
 # ALL CHECKS
 # Every check runs, whatever the ones before it gave, and the summary lists each verdict.
@@ -348,6 +350,79 @@ check-handoff-sdc-bad:
 	  status=0; $(call check_sdc,$(SDC_BAD)/good/resolved.sdc,$(SDC_BAD)/far_neighbour,$(SDC_BAD)/good) \
 	    > $(SDC_BAD)/far_neighbour.log 2>&1 || status=$$?; \
 	  $(call expect_fail,the hand-off SDC check (far_neighbour),$(SDC_BAD)/far_neighbour.log,tests/cases/check_handoff_sdc_far_neighbour.expect)
+
+# STREAM REGISTER SLICE
+# The top's RTL runs the bench's drain test, whose stalls fill the register slice, from a
+# copy of rtl/. Each bad copy plants one fault in the slice with a sed script from
+# tests/cases/ and must fail on the slice's own assertions, and the unmodified copy must
+# pass with none failing. A failed assertion is named by the comment line above it.
+STREAM_BAD   := $(CHECKS)/bad/stream_slice
+STREAM_TB    ?= tb
+STREAM_ARGS  := +test=drain +seed=1 +period_ns=0.943
+STREAM_RTL    = $(call design_files,tcu_top) rtl/models/ICGx2_ASAP7_75t_L.sv
+STREAM_BENCH  = $(patsubst tb/%,$(STREAM_TB)/%,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/tcu_top.json'))['bench']['files']))"))
+
+# $(call stream_case,CASE,SED_SCRIPT) runs the copy of CASE and writes CASE.log
+stream_case = rm -rf $(STREAM_BAD)/$(1); mkdir -p $(STREAM_BAD)/$(1); cp -r rtl $(STREAM_BAD)/$(1)/; \
+  $(if $(2),sed -f $(2) rtl/tcu_drain_engine.sv > $(STREAM_BAD)/$(1)/rtl/tcu_drain_engine.sv; \
+    ! cmp -s rtl/tcu_drain_engine.sv $(STREAM_BAD)/$(1)/rtl/tcu_drain_engine.sv || { echo "$(2) plants nothing"; exit 1; };) \
+  $(call assert_run,$(STREAM_BAD)/$(1),$(patsubst rtl/%,$(STREAM_BAD)/$(1)/rtl/%,$(STREAM_RTL)) $(STREAM_BENCH),$(STREAM_TB),$(STREAM_ARGS)); \
+  { { diff rtl/tcu_drain_engine.sv $(STREAM_BAD)/$(1)/rtl/tcu_drain_engine.sv || true; } | sed -n 's/^> */planted: /p'; \
+    echo "simulator exit $$status, see $(STREAM_BAD)/$(1)/run.log"; \
+    while IFS=: read -r file line; do \
+      echo "assertion failed in $$(basename $$file): $$(sed -n "$$((line - 1))s/^ *\/\/ *//p" $$file) (line $$line)"; \
+    done < $(STREAM_BAD)/$(1)/asserts.txt; } > $(STREAM_BAD)/$(1).log
+
+.PHONY: check-stream-slice-bad
+check-stream-slice-bad:
+	@$(call stream_case,good,); cat $(STREAM_BAD)/good.log; \
+	  if [ $$status -ne 0 ] || [ -s $(STREAM_BAD)/good/asserts.txt ]; then echo "the unmodified copy fails"; exit 1; fi; \
+	  echo "the unmodified copy passes with no assertion failing"
+	@$(call stream_case,full,tests/cases/stream_slice_full.sed); \
+	  $(call expect_fail,the stream slice's assertion run (full),$(STREAM_BAD)/full.log,tests/cases/stream_slice_full.expect)
+	@$(call stream_case,valid,tests/cases/stream_slice_valid.sed); \
+	  $(call expect_fail,the stream slice's assertion run (valid),$(STREAM_BAD)/valid.log,tests/cases/stream_slice_valid.expect)
+	@$(call stream_case,order,tests/cases/stream_slice_order.sed); \
+	  $(call expect_fail,the stream slice's assertion run (order),$(STREAM_BAD)/order.log,tests/cases/stream_slice_order.expect)
+
+# MUTANT KILLS
+# checks/mutant_kills.py holds a run's mutant tables against a baseline's, mutant by mutant.
+# It must fail where a mutant caught in the baseline survives.
+.PHONY: check-mutant-kills-bad
+check-mutant-kills-bad:
+	@mkdir -p $(CHECKS)/bad
+	@status=0; $(PYTHON) checks/mutant_kills.py tests/cases/mutant_kills_baseline.csv lost=tests/cases/mutant_kills_lost.csv \
+	  > $(CHECKS)/bad/mutant_kills.log 2>&1 || status=$$?; \
+	  $(call expect_fail,the mutant kill comparison,$(CHECKS)/bad/mutant_kills.log,tests/cases/mutant_kills_lost.expect)
+
+# BENCH FAULTS
+# The bench must catch two planted faults in a copy of rtl/ at both grades: a trigger that
+# acts one edge late, which moves the stop and the freeze (+test=trigger), and the slice's
+# ring reset synchronizer without its test_mode term (+test=resets). The unmodified copy
+# must pass each test at both grades.
+FAULT_BAD    := $(CHECKS)/bad/bench
+FAULT_GRADES := 0.943 0.833
+
+# $(call fault_case,CASE,FILE,SED_SCRIPT,TEST,PERIOD) runs CASE's copy and writes CASE/run.log
+fault_case = rm -rf $(FAULT_BAD)/$(1); mkdir -p $(FAULT_BAD)/$(1); cp -r rtl $(FAULT_BAD)/$(1)/; \
+  $(if $(3),sed -f $(3) $(2) > $(FAULT_BAD)/$(1)/$(2); \
+    ! cmp -s $(2) $(FAULT_BAD)/$(1)/$(2) || { echo "$(3) plants nothing"; exit 1; };) \
+  $(call assert_run,$(FAULT_BAD)/$(1),$(patsubst rtl/%,$(FAULT_BAD)/$(1)/rtl/%,$(STREAM_RTL)) $(STREAM_BENCH),$(STREAM_TB),+test=$(4) +seed=1 +period_ns=$(5))
+
+.PHONY: check-bench-faults-bad
+check-bench-faults-bad:
+	@for period in $(FAULT_GRADES); do \
+	  for test in trigger resets; do \
+	    $(call fault_case,good_$${test}_$$period,,,$$test,$$period); \
+	    if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(FAULT_BAD)/good_$${test}_$$period/run.log; then \
+	      tail -5 $(FAULT_BAD)/good_$${test}_$$period/run.log; echo "+test=$$test fails at $$period ns on the unmodified copy"; exit 1; \
+	    fi; \
+	  done; \
+	  $(call fault_case,trigger_late_$$period,rtl/tcu_capture_ctrl.sv,tests/cases/bench_trigger_late.sed,trigger,$$period); \
+	  $(call expect_fail,the bench at $$period ns (trigger late),$(FAULT_BAD)/trigger_late_$$period/run.log,tests/cases/bench_trigger_late.expect); \
+	  $(call fault_case,ring_test_mode_$$period,rtl/tcu_slice.sv,tests/cases/bench_ring_test_mode.sed,resets,$$period); \
+	  $(call expect_fail,the bench at $$period ns (ring reset in test mode),$(FAULT_BAD)/ring_test_mode_$$period/run.log,tests/cases/bench_ring_test_mode.expect); \
+	done
 
 # PROOFS
 # Every task runs, and each must end as listed: PASS for the design, and FAIL with a

@@ -33,7 +33,8 @@ tcu_slice-ir-place: $(IR_ODB)
 	$(call ir_place,$(IR_ODB),$(IR_WORKLOAD),$(IR_NAMES),$(IR_OUT))
 
 # The drop report must stop on an activity line that it cannot read and on a window
-# without its period.
+# without its period. check-bad runs it on the slice's clock tree stage, which it builds
+# for check-lead-bad.
 IR_BAD := $(SLICE)/ir_bad
 
 check-ir-place-bad: $(IR_ODB)

@@ -112,6 +112,24 @@ $(TOP)/place/place.odb: $(TOP)/place/inputs.sha256
 	$(call spare_report,$@,$(TOP_CONFIG),$(@D))
 	@cat $(@D)/timing.rpt $(@D)/floorplan.rpt $(@D)/cells.rpt
 
+# The port placement must stop on a stream output that reaches no register. It runs alone
+# on the placed top of CI, which must pass, and again after tests/cases/place_ports_bad.tcl
+# has cut axis_tdata[5] off from the register slice. TAP_CELL_NAME is the platform's tap
+# cell at the top's first threshold voltage.
+PORTS_ODB     ?= $(BUILD)/ci/tcu_top/place/place.odb
+PORTS_BAD     := $(BUILD)/ci/place_ports_bad
+PORTS_ENV      = IN_ODB=$(PORTS_ODB) TAP_CELL_NAME=TAPCELL_ASAP7_75t_L
+
+.PHONY: check-place-ports-bad
+check-place-ports-bad: $(PORTS_ODB)
+	@rm -rf $(PORTS_BAD); mkdir -p $(PORTS_BAD)
+	@$(PORTS_ENV) $(call pnr_script,flow/tcu_top/run_place_ports.tcl) > $(PORTS_BAD)/good.log 2>&1 \
+	  || { tail -5 $(PORTS_BAD)/good.log; echo "the port placement stopped on $(PORTS_ODB)"; exit 1; }
+	@grep -F '[INFO FLW-0897]' $(PORTS_BAD)/good.log || { echo "the port placement did not reach the stream ports"; exit 1; }
+	@status=0; $(PORTS_ENV) PORT_EDITS=tests/cases/place_ports_bad.tcl $(call pnr_script,flow/tcu_top/run_place_ports.tcl) \
+	  > $(PORTS_BAD)/bad.log 2>&1 || status=$$?; \
+	  $(call expect_fail,the port placement,$(PORTS_BAD)/bad.log,tests/cases/place_ports_bad.expect)
+
 # CLOCK TREE
 # The tree, the constraints read again on it, setup and hold repair at both corners, and
 # the clock arrivals at the slice pins and the top's registers.
