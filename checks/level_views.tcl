@@ -1,6 +1,7 @@
 # NETLIST AND PARASITICS OF ONE LEVEL
 # The netlist leaves out taps, fill and decap. A level that has no extracted parasitics
 # yet gets the placement estimate, with clock wires on M5 as the flow estimates them.
+# SIGNAL_WIRE_RC, in kohm and fF per um, replaces the platform's signal wire values.
 set ::liberty_corners SS
 set ::liberty_macros srams
 source [file dirname [info script]]/../flow/scripts/read_libraries.tcl
@@ -19,5 +20,9 @@ write_verilog -remove_cells $physical $::env(OUT_DIR)/netlist.v
 if { $::env(ESTIMATE) } {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   set_wire_rc -clock -layer M5
+  if { [info exists ::env(SIGNAL_WIRE_RC)] } {
+    lassign $::env(SIGNAL_WIRE_RC) resistance capacitance
+    set_wire_rc -signal -resistance $resistance -capacitance $capacitance
+  }
   estimate_parasitics -placement -spef_file $::env(OUT_DIR)/estimate.spef
 }

@@ -403,7 +403,7 @@ After release 1.3's sign-off the slice takes one small change of function, STATU
 - The bit is set at the edge after a loss, so that the change starts from registers. Bit 0 of each of the eight drop counters (four sources, detailed and summary) leaves zero only at the first counted loss after a clear, and the counters and the bit are cleared at the same edges, so the bit's next state is the OR of those eight bits and its own value, cleared by ``capture_start`` (``run_port`` and not ``run_delay``) and by the synchronized core reset.
 - The STATUS select has no net of its own after synthesis, and keeping its name would cost 47 cells, so the change decodes the address from the ring node's address registers. The new term joins read data bit 1 ahead of ``u_regs.response_data[1]`` through an XOR2, since that bit is zero on every STATUS read of the exclude filter design.
 - The edit finds every net from register names, ports and the gates between them, and maps the change onto the nearest free spares. The same queries run as a trial on every frozen build (``make metal-trial``), fail on a net that they cannot find, and list the spares that the change would take.
-- A metal change can resize no cell, so the trial also makes the change in a copy of the exclude filter ECO's slice and times every read data bit in flat timing at 833 ps, the changed nets priced by their placement estimate, and fails below +10 ps.
+- A metal change can resize no cell, so the trial also makes the change in a copy of the exclude filter ECO's slice and times every read data bit in flat timing at 833 ps, the changed nets priced by their placement estimate at the wire values of the routed metal changes, and fails below +10 ps.
 - Only the changed nets are routed again. A scratch session reads the patched DEF, holds every other net as a special net with its wires, routes the changed nets and splices their wiring back, so that neighbours and clock trunks stay as they are.
 - The top keeps its layout. A slice input that missed hold at the top would be mended with the top's own spares, and the top stage stops if one does.
 

@@ -8,8 +8,11 @@ SLICE_METAL         := $(BUILD)/tcu_slice-metal
 SLICE_METAL_REPORTS := $(SLICE_METAL)/reports
 SLICE_METAL_WORK    := $(SLICE_METAL)/flow
 SLICE_METAL_RESULTS := $(SLICE_METAL_WORK)/results/asap7/tcu_slice/base
-METAL_SCRIPTS       := $(sort $(wildcard flow/metal/*.tcl flow/metal/*.py)) flow/scripts/read_libraries.tcl \
-  flow/scripts/scan_procs.tcl flow/eco/clock_gates.tcl
+
+# The trial's own scripts build no layout, so the layout's stamps leave them out.
+METAL_TRIAL_SCRIPTS := $(addprefix flow/metal/,trial.tcl trial_timing.tcl compare_trial.py wire_ratios.py)
+METAL_SCRIPTS       := $(sort $(filter-out $(METAL_TRIAL_SCRIPTS),$(wildcard flow/metal/*.tcl flow/metal/*.py))) \
+  flow/scripts/read_libraries.tcl flow/scripts/scan_procs.tcl flow/eco/clock_gates.tcl
 METAL_SPLICE         = $(PYTHON) flow/metal/splice_nets.py
 
 # The clock wires are held, so a sink moves only by the coupling of a new wire that runs
@@ -21,7 +24,7 @@ SLICE_METAL_FLOW = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile $(
   WORK_HOME=$(abspath $(SLICE_METAL_WORK))
 
 .PHONY: tcu_slice-metal tcu_slice-metal-synth tcu_slice-metal-edit tcu_slice-metal-route tcu_slice-metal-final metal-trial \
-  check-metal-trial-bad equivalence-slice-metal
+  metal-trial-routed check-metal-trial-bad check-metal-trial-routed-bad equivalence-slice-metal
 tcu_slice-metal: $(SLICE_METAL)/abstract/tcu_slice.lef $(SLICE_METAL)/synth/synth.v
 tcu_slice-metal-synth: $(SLICE_METAL)/synth/synth.v
 tcu_slice-metal-edit: $(SLICE_METAL)/edit/patched.def
@@ -46,7 +49,7 @@ $(SLICE_METAL)/synth/synth.v: $(SLICE_METAL)/synth/inputs.sha256
 # The change's queries on the latest stage of a slice: every net that it joins must be
 # found, and the spares that it would take must be free there.
 OWN_CHECKS += metal-trial
-BAD_CHECKS += check-metal-trial-bad check-metal-trial-timing-bad
+BAD_CHECKS += check-metal-trial-bad check-metal-trial-timing-bad check-metal-trial-routed-bad
 
 # A metal change can resize no cell, so the read data path through its XOR2 is timed before
 # the change is made, on the database that the change starts from and the exclude filter
@@ -56,14 +59,23 @@ BAD_CHECKS += check-metal-trial-bad check-metal-trial-timing-bad
 METAL_TRIAL_PERIOD := 833
 METAL_TRIAL        := $(CHECKS)/metal_trial
 
+# The metal route runs among held wires, so its nets come out longer and more coupled than
+# a Steiner tree at the platform's values (32.3 ohm and 0.173 fF per um), which read the
+# worst read data bit 14.5 ps above the routed change of release 1.4. The changed nets are
+# priced at the upper quartile of the extracted over estimated ratios of the routed changes
+# of releases 1.3 and 1.4 (flow/metal/wire_ratios.py, run metal-trial-1), in kohm and fF
+# per um.
+METAL_TRIAL_WIRE_RC := 0.05322 0.2371
+METAL_TRIAL_WIRES    = $(word 1,$(METAL_TRIAL_WIRE_RC)) kohm and $(word 2,$(METAL_TRIAL_WIRE_RC)) fF per um
+
 # $(call trial_views,SLICE_ODB,TOP_ODB,TOP_ESTIMATE,OUT_DIR) edits a copy of the slice and
 # writes the netlists of both levels and the edited slice's placement estimate
 define trial_views
 	rm -rf $(4); mkdir -p $(4)/edit $(4)/tcu_slice $(4)/tcu_top
 	IN_ODB=$(1) OUT_DIR=$(4)/edit OUT_ODB=$(4)/edit/edit.odb OUT_DEF=$(4)/edit/patched.def \
 	  $(call pnr_script,flow/metal/metal_edit.tcl) > $(4)/edit/edit.log 2>&1 || { tail -20 $(4)/edit/edit.log; exit 1; }
-	IN_ODB=$(4)/edit/edit.odb OUT_DIR=$(4)/tcu_slice ESTIMATE=1 $(call pnr_script,checks/level_views.tcl) \
-	  > $(4)/tcu_slice/views.log 2>&1 || { tail -20 $(4)/tcu_slice/views.log; exit 1; }
+	IN_ODB=$(4)/edit/edit.odb OUT_DIR=$(4)/tcu_slice ESTIMATE=1 SIGNAL_WIRE_RC='$(METAL_TRIAL_WIRE_RC)' \
+	  $(call pnr_script,checks/level_views.tcl) > $(4)/tcu_slice/views.log 2>&1 || { tail -20 $(4)/tcu_slice/views.log; exit 1; }
 	IN_ODB=$(2) OUT_DIR=$(4)/tcu_top ESTIMATE=$(3) $(call pnr_script,checks/level_views.tcl) \
 	  > $(4)/tcu_top/views.log 2>&1 || { tail -20 $(4)/tcu_top/views.log; exit 1; }
 endef
@@ -80,7 +92,7 @@ metal-trial: $(SLICE_CHECK_ODB) $(METAL_START)/final.odb $(TOP_ECO)/final/final.
 	  > $(CHECKS)/metal_trial.log 2>&1 || { grep MISS $(CHECKS)/metal_trial.rpt; tail -5 $(CHECKS)/metal_trial.log; exit 1; }
 	@grep '^spares' $(CHECKS)/metal_trial.rpt
 	$(call trial_views,$(METAL_START)/final.odb,$(TOP_ECO)/final/final.odb,0,$(METAL_TRIAL))
-	$(call trial_timing,$(METAL_START)/final.spef,$(TOP_ECO)/final/final.spef,1,extracted with the changed nets estimated,$(METAL_TRIAL)) \
+	$(call trial_timing,$(METAL_START)/final.spef,$(TOP_ECO)/final/final.spef,1,extracted with the changed nets estimated at $(METAL_TRIAL_WIRES),$(METAL_TRIAL)) \
 	  || { grep -s '^MISS' $(METAL_TRIAL)/timing.rpt || tail -20 $(METAL_TRIAL)/timing.log; exit 1; }
 	@grep '^pass read data' $(METAL_TRIAL)/timing.rpt
 
@@ -270,6 +282,44 @@ $(TOP_METAL)/final/final.odb: $(TOP_METAL)/final/inputs.sha256
 	cmp <(grep -v '^#' $(TOP_ECO)/final/final.def) <(grep -v '^#' $(@D)/final.def) \
 	  || { echo "the metal top's layout differs from the ECO top's"; exit 1; }
 	$(call top_eco_timing,$@,$(@D)/final.spef,$(@D))
+
+# ROUTED READ DATA
+# Once the metal pair is built, the same bits are timed flat on its routed slice and top,
+# and the trial must read no higher on its worst bit. The changed nets' estimate is then
+# compared with their extraction, as the trial's wire values were derived. The trial's
+# report must come first (make metal-trial), and it may have missed its bar. Bits of the
+# routed pair under that bar are left to sign-off, so only a timing run that writes no
+# summary stops here.
+METAL_TRIAL_ROUTED := $(CHECKS)/metal_trial_routed
+
+metal-trial-routed: $(SLICE_METAL)/final/final.odb $(TOP_METAL)/final/final.odb
+	@test -s $(METAL_TRIAL)/timing.rpt || { echo "$(METAL_TRIAL)/timing.rpt is missing, which make metal-trial writes"; exit 1; }
+	rm -rf $(METAL_TRIAL_ROUTED); mkdir -p $(METAL_TRIAL_ROUTED)/tcu_slice $(METAL_TRIAL_ROUTED)/tcu_top
+	for level in slice top; do \
+	  if [ $$level = slice ]; then odb=$(SLICE_METAL)/final/final.odb; else odb=$(TOP_METAL)/final/final.odb; fi; \
+	  IN_ODB=$$odb OUT_DIR=$(METAL_TRIAL_ROUTED)/tcu_$$level ESTIMATE=0 $(call pnr_script,checks/level_views.tcl) \
+	    > $(METAL_TRIAL_ROUTED)/tcu_$$level/views.log 2>&1 || { tail -20 $(METAL_TRIAL_ROUTED)/tcu_$$level/views.log; exit 1; }; \
+	done
+	CORE_CLK_PERIOD=$(METAL_TRIAL_PERIOD) CORNER=SS MODE=func SDC=constraints/tcu_top_func.sdc \
+	  SLICE_NETLIST=$(METAL_TRIAL_ROUTED)/tcu_slice/netlist.v TOP_NETLIST=$(METAL_TRIAL_ROUTED)/tcu_top/netlist.v \
+	  SLICE_SPEF=$(SLICE_METAL)/final/final.spef TOP_SPEF=$(TOP_METAL)/final/final.spef CLOCK_TREE=1 PARASITICS=extracted \
+	  OUT_REPORT=$(METAL_TRIAL_ROUTED)/timing.rpt $(call pnr_script,flow/metal/trial_timing.tcl) \
+	  > $(METAL_TRIAL_ROUTED)/timing.log 2>&1 || grep -q 'read data at' $(METAL_TRIAL_ROUTED)/timing.rpt \
+	  || { tail -20 $(METAL_TRIAL_ROUTED)/timing.log; exit 1; }
+	$(PYTHON) flow/metal/wire_ratios.py --resistance $(word 1,$(METAL_TRIAL_WIRE_RC)) --capacitance $(word 2,$(METAL_TRIAL_WIRE_RC)) \
+	  --change metal $(METAL_TRIAL)/edit/changed_nets.txt $(METAL_TRIAL)/tcu_slice/estimate.spef $(SLICE_METAL)/final/final.spef \
+	  > $(METAL_TRIAL_ROUTED)/wire_ratios.txt
+	@tail -3 $(METAL_TRIAL_ROUTED)/wire_ratios.txt
+	$(PYTHON) flow/metal/compare_trial.py $(METAL_TRIAL)/timing.rpt $(METAL_TRIAL_ROUTED)/timing.rpt \
+	  | tee $(METAL_TRIAL_ROUTED)/compare.rpt
+
+# The compare must stop where the trial reads above the routed pair on its worst bit and
+# where a bit is timed on one side only.
+check-metal-trial-routed-bad:
+	@mkdir -p $(CHECKS)/bad
+	@status=0; $(PYTHON) flow/metal/compare_trial.py tests/cases/metal_trial_routed_bad_trial.rpt \
+	  tests/cases/metal_trial_routed_bad_routed.rpt > $(CHECKS)/bad/metal_trial_routed.log 2>&1 || status=$$?; \
+	  $(call expect_fail,the trial's compare with the routed pair,$(CHECKS)/bad/metal_trial_routed.log,tests/cases/metal_trial_routed_bad.expect)
 
 # TOP FROZEN CHECK
 # The metal top's layout against the exclude filter ECO's top, in place of sign-off's frozen

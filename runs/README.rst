@@ -53,6 +53,7 @@ and macros.
    ``signoff-7``, "closing run of release 1.4: all six databases from a clean checkout, closed at 833 ps, ten sign-off runs at both grades (the 833 ps ones open on the locked bench), own checks on all pairs at each grade; runs stopped by the machine's memory made again one by one", "+157.3 / +47.3 (slice), +144.8 / +34.8 (top) at 943 / 833 ps", 0, "+9.4 (slice), +11.7 (top)", none, "no marker outside the stock classes on sign-off's windows", "25,020 cells and 396 spares"
    ``release-6``, "release runs on the build of signoff-7, and the hand-off views of all three pairs with the SDC at both grades", "as signoff-7", 0, "as signoff-7", none, "as signoff-7", "as signoff-7"
    ``power-6``, "power windows and the capture window's IR drop at both grades on the build of signoff-7", not run, not run, not run, not run, not run, "25,020 cells and 396 spares"
+   ``metal-trial-1``, "the metal trial's read data timing against the routed metal pairs of releases 1.3 and 1.4, flat at 833 ps, and its wire values taken from their extraction", "+45.2 (trial), +51.0 (routed), read data at 833 ps", not read, not run, not run, not run, "41 and 40 changed nets compared"
 
 The synthesis slack is the synthesis tool's own, with ideal clocks and wires by fan-out.
 Placement slack comes from placement parasitics, and routed slack from the flow's own

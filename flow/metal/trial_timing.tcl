@@ -2,16 +2,19 @@
 # The metal route takes the wires of every net that gained or lost a pin, so their
 # extracted parasitics no longer hold. They are cut from the start's SPEF, and the edited
 # slice's placement estimate of exactly those nets is read in their place. That estimate
-# lays Steiner trees over the placed pins and prices them at the platform's signal wire
-# values (setRC.tcl, 32.3 ohm and 0.173 fF per um).
-set file [open $::env(CHANGED_NETS)]
+# lays Steiner trees over the placed pins and prices them at the wire values that the make
+# rule gives. Without CHANGED_NETS the slice is timed on SLICE_SPEF as it stands, which
+# times the routed metal pair on the same bits.
 set changed [dict create]
-foreach name [split [string trim [read $file]] "\n"] {
-  dict set changed [string map {\\ ""} $name] 1
-}
-close $file
-if { [dict size $changed] == 0 } {
-  error "no changed nets in $::env(CHANGED_NETS)"
+if { [info exists ::env(CHANGED_NETS)] } {
+  set file [open $::env(CHANGED_NETS)]
+  foreach name [split [string trim [read $file]] "\n"] {
+    dict set changed [string map {\\ ""} $name] 1
+  }
+  close $file
+  if { [dict size $changed] == 0 } {
+    error "no changed nets in $::env(CHANGED_NETS)"
+  }
 }
 
 # Copies a SPEF with the sections of the changed nets alone (keep 1) or without them
@@ -51,17 +54,21 @@ proc copy_sections { from to keep } {
 }
 
 set work [file dirname $::env(OUT_REPORT)]
-set held_spef $work/held_nets.spef
-set estimate_spef $work/changed_nets.spef
-set cut [copy_sections $::env(START_SPEF) $held_spef 0]
-set estimated [copy_sections $::env(ESTIMATE_SPEF) $estimate_spef 1]
+if { [dict size $changed] > 0 } {
+  set held_spef $work/held_nets.spef
+  set estimate_spef $work/changed_nets.spef
+  set cut [copy_sections $::env(START_SPEF) $held_spef 0]
+  set estimated [copy_sections $::env(ESTIMATE_SPEF) $estimate_spef 1]
+  set ::env(SLICE_SPEF) $held_spef
+}
 
 # FLAT DESIGN
 # flat_design.tcl reads the slice's parasitics from SLICE_SPEF.
-set ::env(SLICE_SPEF) $held_spef
 source [file dirname [file normalize [info script]]]/../../checks/flat_design.tcl
-foreach slice $slices {
-  read_spef -path $slice $estimate_spef
+if { [dict size $changed] > 0 } {
+  foreach slice $slices {
+    read_spef -path $slice $estimate_spef
+  }
 }
 if { [info exists ::env(TIMING_EDITS)] } {
   source $::env(TIMING_EDITS)
@@ -71,7 +78,9 @@ set report [open $::env(OUT_REPORT) w]
 set misses 0
 set period [get_property [get_clocks core_clk] period]
 puts $report [format "core_clk %.1f ps, %s, %s mode, slice parasitics %s" $period $corner $::env(MODE) $::env(PARASITICS)]
-puts $report "changed nets [dict size $changed], cut from the start's parasitics [llength $cut], estimated [llength $estimated]"
+if { [dict size $changed] > 0 } {
+  puts $report "changed nets [dict size $changed], cut from the start's parasitics [llength $cut], estimated [llength $estimated]"
+}
 
 # The placement estimate leaves out the nets of tie cells, which carry constants and start
 # no timed path. Any other changed net without an estimate stops the trial.
