@@ -7,7 +7,7 @@ CHECK_STAGES := final route grt cts place
         check-budgets check-channel check-ir check-bump check-scan-bad check-vt-bad check-clock-bad \
         check-lead check-lead-bad check-scan-test-mode-bad \
         check-flat-timing-bad check-budgets-bad check-channel-bad check-ir-bad check-bump-bad \
-        check-handoff-sdc-bad check-spare-links check-spare-links-bad
+        check-handoff-sdc-bad check-spare-links check-spare-links-bad check-reset-sync-bad
 
 OWN_CHECKS ?= check-scan-slice check-scan-top check-vt check-clock check-lead check-flat-timing check-budgets \
               check-channel check-ir check-bump check-floorplan check-spare-links
@@ -16,7 +16,7 @@ BAD_CHECKS := check-scan-bad check-vt-bad check-clock-bad check-lead-bad check-i
               check-flat-timing-bad check-budgets-bad check-channel-bad check-ir-bad check-bump-bad check-handoff-sdc-bad \
               check-floorplan-bad power-groups-bad power-windows-bad check-ir-capture-bad check-spare-links-bad \
               check-spare-pins-bad check-stream-slice-bad check-place-ports-bad check-bench-faults-bad \
-              check-mutant-kills-bad
+              check-mutant-kills-bad check-reset-sync-bad
 
 # ALL CHECKS
 # Every check runs, whatever the ones before it gave, and the summary lists each verdict.
@@ -384,6 +384,43 @@ check-stream-slice-bad:
 	  $(call expect_fail,the stream slice's assertion run (valid),$(STREAM_BAD)/valid.log,tests/cases/stream_slice_valid.expect)
 	@$(call stream_case,order,tests/cases/stream_slice_order.sed); \
 	  $(call expect_fail,the stream slice's assertion run (order),$(STREAM_BAD)/order.log,tests/cases/stream_slice_order.expect)
+
+# CORE RESET SYNCHRONIZER
+# The slice reset bench must pass on the design at both grades' periods and two more, and
+# fail in every run on a copy of the slice whose core reset synchronizer has its first
+# stage stuck released. The faulty synchronizer is a module of its own, because the ring
+# synchronizer and both of the top's share the design's.
+RESET_SYNC_BAD     := $(CHECKS)/bad/reset_sync
+RESET_SYNC_PERIODS := 0.943 0.833 1.000 0.800
+RESET_SYNC_SEEDS   := 1 2 3
+RESET_SYNC_BENCH   := rtl/models/ICGx2_ASAP7_75t_L.sv $(SRAM_MODELS) tb/tcu_slice_reset_tb.sv
+RESET_SYNC_FAULTY  := $(filter-out rtl/tcu_slice.sv,$(call design_files,tcu_slice)) \
+  $(RESET_SYNC_BAD)/tcu_reset_sync_stuck.sv $(RESET_SYNC_BAD)/tcu_slice.sv
+
+check-reset-sync-bad:
+	@rm -rf $(RESET_SYNC_BAD); mkdir -p $(RESET_SYNC_BAD)
+	@for period in $(RESET_SYNC_PERIODS); do for seed in $(RESET_SYNC_SEEDS); do \
+	  log=$(RESET_SYNC_BAD)/good_$${period}_$$seed.log; \
+	  $(call bench_simulate,$$log,$(call design_files,tcu_slice) $(RESET_SYNC_BENCH),tcu_slice_reset_tb,+seed=$$seed +period_ns=$$period) \
+	    || { tail -20 $$log; echo "the slice reset bench fails on the design at $$period ns, seed $$seed"; exit 1; }; \
+	  grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log \
+	    || { tail -20 $$log; echo "no BENCH PASS at $$period ns, seed $$seed"; exit 1; }; \
+	  echo "pass on the design at $$period ns, seed $$seed"; \
+	done; done
+	sed -e 's/^module tcu_reset_sync (/module tcu_reset_sync_stuck (/' -e "s/first_stage  <= 1'b0;/first_stage  <= 1'b1;/" \
+	  rtl/tcu_reset_sync.sv > $(RESET_SYNC_BAD)/tcu_reset_sync_stuck.sv
+	sed 's/^  tcu_reset_sync u_core_reset_sync (/  tcu_reset_sync_stuck u_core_reset_sync (/' rtl/tcu_slice.sv \
+	  > $(RESET_SYNC_BAD)/tcu_slice.sv
+	@[ $$(diff rtl/tcu_reset_sync.sv $(RESET_SYNC_BAD)/tcu_reset_sync_stuck.sv | grep -c '^>') -eq 2 ] \
+	  || { echo "the synchronizer's module line or first stage reset was not found"; exit 1; }
+	@[ $$(diff rtl/tcu_slice.sv $(RESET_SYNC_BAD)/tcu_slice.sv | grep -c '^>') -eq 1 ] \
+	  || { echo "no u_core_reset_sync in rtl/tcu_slice.sv"; exit 1; }
+	@for seed in $(RESET_SYNC_SEEDS); do \
+	  log=$(RESET_SYNC_BAD)/stuck_$$seed.log; status=0; \
+	  $(call bench_simulate,$$log,$(RESET_SYNC_FAULTY) $(RESET_SYNC_BENCH),tcu_slice_reset_tb,+seed=$$seed +period_ns=0.943) \
+	    || status=$$?; \
+	  $(call expect_fail,the slice reset bench (seed $$seed),$$log,tests/cases/check_reset_sync_bad.expect); \
+	done
 
 # MUTANT KILLS
 # checks/mutant_kills.py holds a run's mutant tables against a baseline's, mutant by mutant.

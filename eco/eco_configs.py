@@ -177,4 +177,4 @@ for level, table in tables.items():
     if level == "tcu_slice":
         note += "# The [frozen] table is derived from the frozen slice's final DEF.\n"
     design(level, "eco", SOURCES, TESTS)
-    signoff(level, "eco", note, table)
+    signoff(level, "eco", SOURCES, note, table)

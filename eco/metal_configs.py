@@ -58,4 +58,4 @@ for level in ("tcu_slice", "tcu_top"):
     if level == "tcu_slice":
         note += "# The goal on rerouted nets is the count of the metal edit's list of changed nets.\n"
     design(level, "metal", SOURCES, TESTS)
-    signoff(level, "metal", note, frozen_table(level, count))
+    signoff(level, "metal", SOURCES, note, frozen_table(level, count))

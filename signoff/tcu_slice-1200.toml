@@ -16,6 +16,15 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# SLICE BENCH
+# The core reset is released with cap_run high, which the top never does, so that a
+# synchronizer that releases the capture early shows in the first record captured.
+[[extra_bench]]
+top = "tcu_slice_reset_tb"
+files = ["tb/models/fakeram_256x128.sv", "tb/models/fakeram_256x64.sv", "tb/tcu_slice_reset_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]
+timescale = "1ns/1ps"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tcu_slice_func.sdc"]
