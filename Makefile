@@ -391,11 +391,11 @@ runs/tcu_top_final.png: $(TOP)/final/final.gds
 
 # SIGNOFF
 # Both levels from a clean checkout to GDS, frozen, with the exclude filter ECO and with
-# the metal-only ECO, the whole sign-off run of all six configurations, and the own checks
-# on all three pairs of databases. Each slice is judged before its top, since the top's
-# levels and power checks read the slice's verdict and power. The three pairs run side by
-# side, with the databases held as built. The own checks run whatever the verdicts, so
-# that every miss is seen.
+# the metal-only ECO, the whole sign-off run of all ten configurations, and the own checks
+# on all three pairs of databases and at 833 ps. Each slice is judged before its top, since
+# the top's levels and power checks read the slice's verdict and power. The five pairs run
+# side by side as far as memory allows, with the databases held as built. The own checks
+# run whatever the verdicts, so that every miss is seen.
 # SIGNOFF_ARGS=--record renews the runs' record (runs/signoff.csv), and --release applies
 # the release bars.
 SIGNOFF_ARGS ?=
@@ -404,7 +404,7 @@ SIGNOFF_DATABASES = $(SLICE)/final/final.odb $(SLICE)/abstract/tcu_slice.lef $(T
   $(SLICE_METAL)/final/final.odb $(SLICE_METAL)/abstract/tcu_slice.lef $(SLICE_METAL)/synth/synth.v $(TOP_METAL)/final/final.odb
 SIGNOFF_HELD      = $(foreach file,$(SIGNOFF_DATABASES),-o $(file))
 
-.PHONY: signoff signoff-top signoff-slice-eco signoff-top-eco signoff-frozen signoff-eco check-all-eco xcheck-eco \
+.PHONY: signoff signoff-runs signoff-top signoff-slice-eco signoff-top-eco signoff-frozen signoff-eco check-all-eco xcheck-eco \
   signoff-slice-metal signoff-top-metal signoff-metal check-all-metal signoff-slice-1200 signoff-top-1200 \
   signoff-slice-metal-1200 signoff-top-metal-1200 signoff-frozen-1200 signoff-metal-1200 check-all-1200 check-all-metal-1200 \
   xcheck-1200 xcheck-metal-1200
@@ -451,16 +451,16 @@ signoff_pair = status=0; \
   exit $$status
 
 signoff-eco:
-	@$(call signoff_pair,eco)
+	@+$(call signoff_pair,eco)
 
 signoff-frozen-1200:
-	@$(call signoff_pair,1200)
+	@+$(call signoff_pair,1200)
 
 signoff-metal-1200:
-	@$(call signoff_pair,metal-1200)
+	@+$(call signoff_pair,metal-1200)
 
 signoff-metal:
-	@$(call signoff_pair,metal)
+	@+$(call signoff_pair,metal)
 
 # The own checks on the ECO databases, with the ECO configurations' budgets and drops.
 # $(call check_pair,SLICE_DIR,TOP_DIR,SLICE_VIEWS,NAME) with NAME eco or metal
@@ -497,10 +497,26 @@ xcheck-metal-1200: $(METAL)/sources.done
 	$(MAKE) --no-print-directory xcheck XCHECK=$(BUILD)/xcheck-metal-1200 XCHECK_PERIOD=0.$(FLOW_PERIOD) \
 	  XCHECK_RTL="$(call design_files,tcu_top-metal)"
 
+# SIGNOFF SLOTS
+# The ten runs alone, as make signoff starts them. A pair holds one run at a time, so the
+# job count of the pairs is the number of runs that share the machine. A run is given a
+# quarter more than the peak of one whole run at -j 4, which was the same at both levels.
+# Lower MEMORY_GIB or SIGNOFF_SLOTS where other work shares the machine, because make
+# counts only its own runs.
+MEMORY_GIB      ?= $(shell awk '/^MemTotal:/ { print int($$2 / 1048576) }' /proc/meminfo)
+SIGNOFF_RUN_GIB  = 11
+SIGNOFF_SLOTS   ?= $(shell echo $$(( $(MEMORY_GIB) / $(SIGNOFF_RUN_GIB) )))
+
+signoff-runs:
+	@if ! [ "$(SIGNOFF_SLOTS)" -gt 0 ] 2> /dev/null; then \
+	  echo "signoff: SIGNOFF_SLOTS is '$(SIGNOFF_SLOTS)' for $(MEMORY_GIB) GiB at $(SIGNOFF_RUN_GIB) GiB a run"; exit 1; fi
+	@echo "signoff: at most $(SIGNOFF_SLOTS) runs at a time ($(MEMORY_GIB) GiB, $(SIGNOFF_RUN_GIB) GiB a run)"
+	$(MAKE) --no-print-directory -j $(SIGNOFF_SLOTS) -k signoff-frozen signoff-frozen-1200 signoff-eco signoff-metal \
+	  signoff-metal-1200
+
 signoff: $(SIGNOFF_DATABASES)
 	@status=0; \
-	$(MAKE) --no-print-directory -j 3 -k signoff-frozen signoff-frozen-1200 signoff-eco signoff-metal signoff-metal-1200 \
-	  || status=1; \
+	$(MAKE) --no-print-directory signoff-runs || status=1; \
 	$(MAKE) --no-print-directory $(SIGNOFF_HELD) check-all || status=1; \
 	$(MAKE) --no-print-directory $(SIGNOFF_HELD) check-all-1200 || status=1; \
 	$(MAKE) --no-print-directory $(SIGNOFF_HELD) check-all-eco || status=1; \
