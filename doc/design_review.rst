@@ -1,7 +1,7 @@
 TAMPERE-TCU design review
 =========================
 
-The plan was reviewed before design work began. The review worked concrete cases through it step by step and recomputed its budgets, and each row below is a fault that it could show with a failing case. Rows 10 to 12 come from a second reading of the plan, and rows 13 to 17 from a reading of its revised sections Power, Timing and The exclude filter after the first routed layouts. TAMPERE-TCU plan carries those seventeen fixes. Rows 18 to 21 list the logic that the surviving mutants touch, and row 22 a fault of the release 1.0 ring node, which release 1.1 fixes. Rows 23 to 29 come from a reading of the plan for release 1.1 (the source pin plan, the ring node's frame fields and the exclude filter ECO on the new frozen database), and row 30 gives what the proof of the ring node's fields shows outside the specification's conditions. Rows 31 to 35 come from a reading of the plan for release 1.2 (clock gating and hold recovery), and row 36 lists the logic that the clock gates' surviving mutant touches. Rows 37 to 40 argue the four survivors in frozen logic of two more mutant draws of the slice on the patched sources of release 1.2 (``--seed 2`` and ``--seed 3``, runs ``eco-3`` and ``mutants-3``). Two are equivalent at the block's ports, and two are real faults that the locked bench cannot see and stay open. Rows 41 to 45 come from a reading of the plan for release 1.3 (spare cells and the drop status change as a metal-only ECO), and rows 46 to 50 from a reading of the plan for release 1.4 (the 1.2 GHz grade). The last column names the bench run (``+test=NAME``) or the layout run that must show the fix, and the results are kept with the runs.
+The plan was reviewed before design work began. The review worked concrete cases through it step by step and recomputed its budgets, and each row below is a fault that it could show with a failing case. Rows 10 to 12 come from a second reading of the plan, and rows 13 to 17 from a reading of its revised sections Power, Timing and The exclude filter after the first routed layouts. TAMPERE-TCU plan carries those seventeen fixes. Rows 18 to 21 list the logic that the surviving mutants touch, and row 22 a fault of the release 1.0 ring node, which release 1.1 fixes. Rows 23 to 29 come from a reading of the plan for release 1.1 (the source pin plan, the ring node's frame fields and the exclude filter ECO on the new frozen database), and row 30 gives what the proof of the ring node's fields shows outside the specification's conditions. Rows 31 to 35 come from a reading of the plan for release 1.2 (clock gating and hold recovery), and row 36 lists the logic that the clock gates' surviving mutant touches. Rows 37 to 40 argue the four survivors in frozen logic of two more mutant draws of the slice on the patched sources of release 1.2 (``--seed 2`` and ``--seed 3``, runs ``eco-3`` and ``mutants-3``). Two are equivalent at the block's ports, and two are real faults that the locked bench could not see, which the bench of the job for both grades catches. Rows 41 to 45 come from a reading of the plan for release 1.3 (spare cells and the drop status change as a metal-only ECO), rows 46 to 50 from a reading of the plan for release 1.4 (the 1.2 GHz grade), and rows 51 to 55 from a reading of the plan for the bench at both grades, which unlocked the bench for one job. The last column names the bench run (``+test=NAME``) or the layout run that must show the fix, and the results are kept with the runs.
 
 .. csv-table::
    :header: "No.", "Failing case", "Severity", "Fix, or the reason for none", "Covered by"
@@ -43,9 +43,9 @@ The plan was reviewed before design work began. The review worked concrete cases
    34, "With the source stage gates enabled by the valid alone, a cluster that traces while the unit waits or drains keeps all twelve source-stage gates of a slice open. The idle logic power with the sources valid then stays above half of release 1.1's.", medium, "Stage 0 opens for ``src_valid`` with the capture flag of the record sampled at that edge (``run_delay``, the state after edge E-4), stage 1 for ``port_valid`` with ``capture_enable``, which carries that flag with the record, and stage 2 for ``match_valid``. A record that cannot be written clocks nothing.", "``+test=trigger`` and ``+test=workload`` on the gated RTL, with the first and last captured records checked against the model, run ``gates-1``; a probe that drops the capture flag from stage 1 fails ``+test=trigger`` on the gate's assertion. The power figures of the idle and capture windows are not yet measured."
    35, "A mutant that ties a gate's enable to 1 loads those registers at every edge, as release 1.1 does. Nothing at the ports changes, so the locked bench passes it.", medium, "Each of the 51 gates has an assertion beside it that states when its enable must be low, and the bank, drain and configuration gates one for when it must be high. The bench runs them in every run. The mutant runs simulate the RTL without its assertions, so there a gate held open is proved equivalent or set aside by the sign-off command's own rules and not caught.", "Probes that hold a stage 0, stage 2, configuration, bank or drain gate open fail ``+test=workload`` on that gate's assertion. The mutant runs of ``gates-1``: slice 28 of 30 and 19 of 20 caught, top 30 of 30 and 20 of 20, with the survivors in rows 18, 19 and 36."
    36, "The clock of one configuration word's gate is inverted (slice mutant 7 of run ``gates-1``, the gate of source 1's match mask). The word then loads at the falling edge in the middle of its write cycle, and of each reset cycle, instead of at the next rising edge.", low, "None needed. The strobe and the write data come from flops and hold through the whole cycle, so the word takes the same value half a cycle early. Nothing reads it in that half cycle. A write is accepted only while the slice is not capturing, and ``capturing`` holds until every captured record is written, so no stage that reads a configuration word takes a record at the next edge. The response register takes read data only for a request, and a write's own response is zero. While the reset is asserted, the match valid and the ring request are held low, so nothing reads the word then either. The same holds for every configuration word.", "Argument in run ``gates-1``"
-   37, "The first stage of the slice's core reset synchronizer is stuck at 1 (``u_core_reset_sync.first_stage``, survivor 8 of the draw with ``--seed 2``). The second stage then releases the ``core_clk`` domain at the first edge after ``core_rst_n`` rises, one to two cycles after it against two to three in the specification, and it takes the asynchronous release straight from the pin, so a release near an edge can leave it metastable.", medium, "None in the design, whose synchronizer has both stages. The fault is real, and the locked bench cannot see it at the block's ports. The top comes out of the same reset through its own two-stage synchronizer and holds ``cap_run`` and the drain command low, so at the extra edge the capture and drain registers load their reset values again. What differs is the ring node's alive flag, which rises one edge early. The bench releases the reset at a falling ``ring_clk`` edge, so the ring side sees the flag at the same rising edge, and every ring request reaches the slice's core side several ``core_clk`` edges after either release. Listed as an open weakness.", "Open (run ``mutants-3``). A slice bench that releases ``core_rst_n`` with ``cap_run`` high would see the first captured record one edge early at every release. At the block, a run that sweeps the release over the ``core_clk`` edges before a ring access's decision, as ``+test=handshake`` sweeps the assertion, could show it at one phase."
+   37, "The first stage of the slice's core reset synchronizer is stuck at 1 (``u_core_reset_sync.first_stage``, survivor 8 of the draw with ``--seed 2``). The second stage then releases the ``core_clk`` domain at the first edge after ``core_rst_n`` rises, one to two cycles after it against two to three in the specification, and it takes the asynchronous release straight from the pin, so a release near an edge can leave it metastable.", medium, "None in the design, whose synchronizer has both stages. The fault is real, and the locked bench cannot see it at the block's ports. The top comes out of the same reset through its own two-stage synchronizer and holds ``cap_run`` and the drain command low, so at the extra edge the capture and drain registers load their reset values again. What differs is the ring node's alive flag, which rises one edge early. The bench releases the reset at a falling ``ring_clk`` edge, so the ring side sees the flag at the same rising edge, and every ring request reaches the slice's core side several ``core_clk`` edges after either release. Listed as an open weakness.", "None in the design, whose synchronizer has both stages. The fault is real, and it cannot be seen at the block's ports within the specification's allowance for NO_RESPONSE (row 51). The slice reset bench (``tb/tcu_slice_reset_tb.sv``) drives ``tcu_slice`` alone, releases ``core_rst_n`` with ``cap_run`` high at ten phases of the core cycle, and requires the first captured record to be sampled five or six edges after the release (two to three cycles for the release and the capture rule's three edges), exactly as many records up to the ``cap_run`` fall, and none with ``cap_run`` low. It runs as an extra bench of every slice configuration.", "The slice reset bench catches survivor 8 of the draw with ``--seed 2`` (run ``bench-1``), and ``check-reset-sync-bad`` fails it on a copy of the slice with that synchronizer stuck, after the bench passes on the design at 1.000, 0.943, 0.833 and 0.800 ns."
    38, "An accepted START loads a source's summary delta count with 0xFFFE instead of 0xFFFF (bit 0 of the constant in the ``capture_start`` branch of ``since_written``, summary allocator, survivor 19 of the draw with ``--seed 2``).", low, "None needed, equivalent at the block's ports. The count saturates at 0xFFFF, so it reads 0xFFFF again one edge after the load, and only a granted summary write reads it. The first record of a capture is sampled one edge after the load and passes stages 0 to 2 first, so the earliest grant reads the count four edges after the load. A grant in the first edge needs a record of the previous capture still in the pipeline, that is ``cap_run`` low for one to three edges. The top raises ``cap_run`` only from IDLE or FROZEN, at least eight edges after a stop and only on a ring write. At the slice's own ports such a pulse gives that message a delta of 0xFFFE, so sign-off's proof over the slice's free inputs cannot replace the mutant.", "Argument in run ``mutants-3``"
-   39, "The slice's ring reset synchronizer loses its ``test_mode`` term (``u_core_reset_sync.test_mode``, the shared net, stuck at 0 in the logic of ``u_ring_reset_sync.rst_n_sync``, survivor 0 of the draw with ``--seed 3``). With ``test_mode`` high, a low ``ring_rst_n`` then resets the slice's ``ring_clk`` domain, which the specification holds released (TAMPERE-TCU interface, section Resets), for example in the capture cycles of a scan test. In functional mode ``test_mode`` is low and nothing changes.", low, "None in the design. The fault is real in test mode, and the locked bench cannot see it. The bench raises ``test_mode`` once, in ``+test=resets``, and holds both resets low for 8 ring cycles with the ring idle. A node's ring side holds nothing across frames that the next frame does not load again (row 18), and its alive synchronizer recovers in the two ring cycles before the bench's next frame. Listed as an open weakness.", "Open in the RTL bench (run ``mutants-3``). A run that sends a frame to a slice with ``test_mode`` high and ``ring_rst_n`` low would catch it, since the design's node answers. On the netlist, from release 1.4, the scan shift simulation holds both raw resets low and compares one capture with a copy held out of reset, so a cut ``test_mode`` term fails it (``check-scan-test-mode-bad``: 623 capture misses with the slice's term cut)."
+   39, "The slice's ring reset synchronizer loses its ``test_mode`` term (``u_core_reset_sync.test_mode``, the shared net, stuck at 0 in the logic of ``u_ring_reset_sync.rst_n_sync``, survivor 0 of the draw with ``--seed 3``). With ``test_mode`` high, a low ``ring_rst_n`` then resets the slice's ``ring_clk`` domain, which the specification holds released (TAMPERE-TCU interface, section Resets), for example in the capture cycles of a scan test. In functional mode ``test_mode`` is low and nothing changes.", low, "None in the design. The fault is real in test mode, and the locked bench cannot see it. The bench raises ``test_mode`` once, in ``+test=resets``, and holds both resets low for 8 ring cycles with the ring idle. A node's ring side holds nothing across frames that the next frame does not load again (row 18), and its alive synchronizer recovers in the two ring cycles before the bench's next frame. Listed as an open weakness.", "None in the design. The fault is real in test mode. The bench's ring agent now resets its view of the ring only where the ring itself is reset, ``ring_rst_n`` low with ``test_mode`` low (row 52), and ``+test=resets`` sends a slice read, a slice write and a read of the top's STATUS with both resets low in test mode, each of which must get its normal answer.", "``+test=resets``: the frames go unanswered on a copy of the RTL without the slice's term at 943 and 833 ps (``check-bench-faults-bad``), and survivor 0 of the draw with ``--seed 3`` is caught (run ``bench-1``). On the netlist the scan shift simulation compares one capture with a copy held out of reset (``check-scan-test-mode-bad``: 623 capture misses with the slice's term cut)."
    40, "The drain's ``queue`` register takes the command port's queue at every edge instead of at an accepted command (``u_drain.accept`` stuck at 1 in the logic of ``u_drain.queue``, control survivor 106 of the draw with ``--seed 3``).", low, "None needed, equivalent at the block's ports. ``queue`` is read only while the drain is active, by the bank selection and the banks' drain flags, which ``active`` qualifies. The top loads every slice's ``drn_cmd_queue`` from its command register, which moves on only when the top has received the draining slice's last beat, and by then that slice's drain is idle and no other slice drains. From an accepted command to the end of its drain the port register therefore holds the accepted queue, and the register loads the same value again. At the slice's own ports a queue changed in mid-drain reads other banks, so sign-off's proof over the slice's free inputs cannot replace the mutant.", "Argument in run ``mutants-3``"
    41, "The metal edit removes the changed nets' wires and routes them incrementally. The router also moves neighbouring nets and clock trunks, whatever their wire type or dont_touch, and the change's nets cross the channel that holds the stage 4 clock leaves and the SRAM clock pins of two banks. The SRAM lead, the slice's clock delay and its timing views would move, while ``base_layers`` and ``clock_tree`` still pass and nothing bounds the rerouted nets.", high, "Every other net is held. A scratch session reads the patched DEF, makes every net but the changed ones special with its wires as special wires (clock wires one pitch wider, so that new wires keep a track away), routes the changed nets alone and splices their wiring back. A goal in ``tcu_slice-metal`` holds ``nets_rerouted`` to the count of the edit's list.", "``tcu_slice-metal``: ``nets_rerouted`` 54, equal to the edit's list, and every one of 5,331 clock sinks within 0.32 ps of ``tcu_slice-eco`` at SS and FF in ``signoff-5`` and within 0.46 ps in ``signoff-6`` (runs ``metal-1``, ``signoff-5``, ``signoff-6``)"
    42, "Register names match between two syntheses, but gate and net names do not, so the eight loss events, the STATUS select and read data bit 1 ahead of its register have no name in the exclude filter ECO's database. Built from register pins alone with a bit set at the edge of the loss, the change needs about 29 spares, eight of them in one channel, behind a path that already crosses the slice in one cycle.", high, "The bit is set at the edge after the loss, from bit 0 of the eight drop counters, which leaves zero only at the first counted loss after a clear. The edit finds every net from register names, ports and the gates between them, and decodes the STATUS address from the ring node's address registers, because keeping the select's name would cost 47 cells. The same queries run as a trial on every frozen build, fail on a net that they cannot find and list the spares that the change would take.", "``make metal-trial`` on each final slice and ``check-metal-trial-bad``, 21 spares used, equivalence and setup at SS in ``tcu_slice-metal`` (runs ``metal-1``, ``signoff-5``, ``signoff-6``)"
@@ -57,3 +57,8 @@ The plan was reviewed before design work began. The review worked concrete cases
    48, "The slice reads 0.930% on VSS at the capture window's 64.3 mW in release 1.3, worst at a clock leaf buffer. About 36.7 mW of that power is dynamic, mostly the ungated SRAM clock pins and the leaf buffers, and it grows by 13.2% at 833 ps, so the drop reaches 1.00 to 1.05% before any cell that the faster close adds.", medium, "The worst point was a row end beside a macro column, fed from one side with up to 5 um of rail beyond the last M5 pair. Every such row end gets a pair of its own. The drop is measured on the placed slice after the clock tree at 833 ps (``make tcu_slice-ir-place``): 1.119% / 1.173% on the old grid and 0.431% / 0.444% on the new one, on one netlist.", "The capture window's drop of each level and their sum at both grades (run ``power-6``)"
    49, "The top counts each slice at the power of the slice's own sign-off run on the same GDS and RTL, and needs that run to pass. With one layout and two periods, ``tcu_slice`` and ``tcu_slice-1200`` share both, so ``tcu_top-1200`` can take the 943 ps run: the block then reads about 221 mW in place of about 235 mW, its IR low by the same factor, and levels passes on a slice run of the other grade.", medium, "Each top configuration names the slice run of its own grade and pair under the slice's [[macro]] (``report``), and ``make signoff`` runs each top after that run. The own IR sum fails where the top's slice power is not four times the slice's or its period is not the slice's.", "``check-ir-bad`` and ``make check-ir`` at both grades, and the levels check and power of all five top configurations, with the slice power that each counts listed in the closing record (run ``signoff-7``)"
    50, "The bench, the gate-level runs, the mutants and the power workload take the period from the design file's first clock (0.943 ns), while power must run at the SDC's period. With the period set only in the modes' variables, ``tcu_slice-1200`` fails its power check, or measures power at 943 ps. The power-window scripts also fix their windows in ns.", medium, "Each 833 ps configuration names its own design file with the period and target at 0.833 ns, made by ``flow/grade_configs.py``. The locked bench takes the period as a plusarg. The windows take their start from the workload run of their grade and their length in cycles of its period, and the idle bench takes the period as a plusarg too.", "The power check of the four 833 ps configurations and the power windows at 833 ps (runs ``signoff-7``, ``power-6``)"
+   51, "The test planned for row 37 cannot fail at the block's ports. With the first stage stuck released, the slice's core side leaves reset one ``core_clk`` edge early, which the ring side sees only if a rising ``ring_clk`` edge falls between the two core edges, within 1.67 ns at 833 ps or 1.89 ns at 943 ps after the release. Every release in the bench is at a falling ring edge, 5 ns away, and even then the answer comes at most one ring cycle earlier, inside the specification's allowance for NO_RESPONSE.", high, "A slice-level bench drives ``tcu_slice`` at its own ports, releases ``core_rst_n`` with ``cap_run`` high at ten phases of the core cycle and checks the first and last captured records exactly (row 37).", "``check-reset-sync-bad``, and the draw with ``--seed 2`` at the slice (run ``bench-1``)"
+   52, "The frame planned for row 39 is never sent. The agent treated ``ring_rst_n`` low as a ring reset whatever ``test_mode`` was and returned before its driver, so a frame posted with ``test_mode`` high left only after the release and the mutant passed. A frame already in flight was marked lost, and the correct design, which keeps forwarding it, failed on ""ring_out_valid is not low during ring reset"".", high, "The agent's reset follows the reset that the ring sees, ``ring_rst_n`` low with ``test_mode`` low, and the test requires the frames' normal answers.", "``+test=resets`` and ``check-bench-faults-bad`` at 943 and 833 ps (run ``bench-1``)"
+   53, "Exact clock ratios break the calibration. The clock generator rounds the period to whole picoseconds, so 909.09 and 833.33 ps run at 909 and 833 ps. At 1.000 ns (10 to 1) every launch sits at one phase, the eight calibration values are equal and ``predict()`` never finds its bracketing pair, and at 800 ps the phase alternates between two values. A longer wait for a launch does not help.", high, "The ring clock stays at exactly 10 ns. Before each calibration STOP k of 8 the bench stretches one low phase of the core clock so that the STOP launches at phase (k + 0.5)/8, and before each phased launch it stretches one so that the launch falls midway between two neighbouring calibration phases that give the same execution edge.", "The whole bench at 1.000 ns, 943, 909, 834, 833 and 800 ps with four seeds on the release 1.4 RTL, and at 943 ps on release 1.3's (run ``bench-1``)"
+   54, "A mutant count at 833 ps has no baseline and can hide a lost kill. At 833 ps the locked bench failed on the unmutated RTL, so there was no kill figure at that grade, and at 943 ps the figure is only a count (28 of 30 at the slice). A new test that kills one more mutant can hide one that the new bench no longer kills.", medium, "Every mutant that release 1.4's bench kills at 943 ps in the same draws and seeds is named and must be caught at both grades and both levels. ``checks/mutant_kills.py`` compares the tables mutant by mutant.", "The mutant tables of all ten configurations against signoff-7's, and ``check-mutant-kills-bad`` (run ``bench-1``)"
+   55, "Absolute watchdogs fail when the schedule moves. ``+test=ring`` sends 695 frames, about 139 us of ring time, and ended near 141 us against a 150 us watchdog counted from time 0. A phase step between frames or a slower core clock adds time and trips it, and the four-state bench had its core clock written in at 943 ps.", medium, "Each watchdog counts from its test's start, at 40 ring cycles for each frame of the test's budget plus its budget of core edges at the core period, and each test prints the share that it used. The four-state bench takes ``+period_ns``.", "The whole bench at the six periods, at most 74% of any watchdog used, and ``make xcheck`` at the six periods (run ``bench-1``)"

@@ -417,6 +417,7 @@ From release 1.4 the block has a second speed grade at 1.2 GHz (833 ps), with th
 - Each 833 ps configuration names a design file with the period and target at 0.833 ns, so that the bench, the gate-level runs and the power workload run at the period of the constraints. ``flow/grade_configs.py`` makes both from the 943 ps files.
 - Each top configuration names the slice run of its own grade and pair, and ``make signoff`` runs it after that run.
 - The frozen tables stay in the 943 ps configurations, because that check does not depend on the period.
+- The bench holds at both grades. The ring is asynchronous to the core and the specification fixes no ring latency in core cycles, so the bench takes every wait that stands for a ring latency from what it has seen or from both periods, steps the core clock's phase before each calibration and phased launch, and counts each watchdog from its test's start (TAMPERE-TCU testbench). It is run at 1.000 ns, 943, 909, 834, 833 and 800 ps.
 
 The power goals at 833 ps keep release 1.2's energy a cycle for everything except the specification's fixed macro power (26 mW a slice, 104 mW for the block).
 

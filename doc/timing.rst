@@ -138,6 +138,20 @@ Slice ports                                          Budget    Top's need   Slic
 
 The slice's own part of a source path is its port buffer, the hold cells and the port register's setup, about 150 ps at SS, and that of a drain output is also about 150 ps, so each keeps more than 150 ps at 833 ps. The reset bound of one period leaves the top 833 - 400 = 433 ps for the 150 ps of spine wire and the buffer tree to the four slices.
 
+In flat timing at 833 ps the closing build of release 1.4 keeps +10.7 ps of setup at SS on the frozen pair and +10.6 ps on the metal ECO pair. We read the five worst ``core_clk`` endpoints in ``func`` in a flat timing session of its own on that build (run ``signoff-7``), with the netlists, parasitics and constraints of the flat timing check. All five are stream outputs of lane 4, and all start at the lane's copy of ``read_side`` in the register slice at the spine's foot. Of the 335 ps that the port delay and the uncertainty leave inside the block, the clock takes 59.2 ps. The launch flop is among the latest sinks of the flat tree, at 397.6 ps against 403.7 ps for the latest, and it comes 14.9 ps after the register at the mean arrival that the port delay is counted from. On the 308 ps of tree that this register does not share with the launch flop, its early arrival lies another 44.3 ps before its late one. The flop (an SLVT ``SDFHx1``) drives the lane select through an ``INVx2`` with 9 loads and a ``BUFx2`` with 10, at about 80 ps of slew, and the ``OAI22x1`` of the mux and the port buffer (``BUFx2`` into 5 fF) take the rest. The wires are short, and no path crosses a slice edge or starts at an SRAM.
+
+================================  ====================  ============  ===========  =========================================================================
+Start                             End                   Slack frozen  Slack metal  What limits it
+================================  ====================  ============  ===========  =========================================================================
+``u_drain_engine.read_side[4]``   ``axis_tdata[68]``    +10.7 ps      +10.6 ps     clock 59.2 ps, flop and lane select 174.4 ps, mux and port buffer 90.7 ps
+``u_drain_engine.read_side[4]``   ``axis_tdata[65]``    +12.8 ps      +12.6 ps     clock 59.2 ps, flop and lane select 174.4 ps, mux and port buffer 88.7 ps
+``u_drain_engine.read_side[4]``   ``axis_tdata[79]``    +12.8 ps      +12.7 ps     clock 59.2 ps, flop and lane select 174.4 ps, mux and port buffer 88.6 ps
+``u_drain_engine.read_side[4]``   ``axis_tdata[64]``    +14.4 ps      +14.2 ps     clock 59.2 ps, flop and lane select 174.4 ps, mux and port buffer 87.1 ps
+``u_drain_engine.read_side[4]``   ``axis_tdata[69]``    +15.0 ps      +14.8 ps     clock 59.2 ps, flop and lane select 174.4 ps, mux and port buffer 86.5 ps
+================================  ====================  ============  ===========  =========================================================================
+
+The metal ECO leaves the top unchanged, so these paths run through the same cells and wires on both pairs. On the metal pair the clock term is 0.16 ps larger only because another slice register lies at the mean arrival. On the frozen pair every endpoint below +42.7 ps is a stream output. The first other endpoint is a drop counter bit of ``u_detail_alloc`` inside the slices, at +42.7 ps on the frozen pair and +35.8 ps on the metal pair. Every path meets, so no RTL change is planned for the grade.
+
 Resets and static inputs
 ------------------------
 
