@@ -61,8 +61,26 @@ sta_script      = $(STA) -no_init -exit $(1)
 HANDOFF_SDC_SCRIPTS := $(addprefix flow/handoff/,resolve_sdc.tcl level_timing.tcl read_back_sdc.tcl check_sdc.py) \
   flow/scripts/read_libraries.tcl $(SIGNOFF_HOME)/sdc.tcl
 
+# SRAM VIEWS
+# The kit's SRAM views do not mark the SRAMs as macros, so the constraints' procedure in
+# the router counts their clock pins among the tree sinks, where OpenROAD leaves them out
+# by the class of their abstract. On the ECO slices of the closing build of release 1.4
+# the two then took reference registers 2.07 ps apart at SS. The sessions read copies of
+# the views with is_macro_cell set.
+HANDOFF_SRAMS      := $(HANDOFF_WORK)/srams
+HANDOFF_SRAM_VIEWS := $(HANDOFF_SRAMS)/fakeram_256x128.lib $(HANDOFF_SRAMS)/fakeram_256x64.lib
+
+$(HANDOFF_SRAMS)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	sed 's/^cell($*) {$$/&\n  is_macro_cell : true;/' $< > $@.new
+	@[ "$$(grep -c '^  is_macro_cell : true;$$' $@.new)" = 1 ] || { rm $@.new; echo "$<: no single cell($*) group to mark"; exit 1; }
+	mv $@.new $@
+
+# The bad cases of the SDC check read the same views.
+check-handoff-sdc-bad: $(HANDOFF_SRAM_VIEWS)
+
 # $(call sdc_env,CELL,NETLIST,SPEF,SLICE_VIEWS)
-sdc_env = CORNERS='$(HANDOFF_CORNERS)' CELL=$(1) NETLIST=$(2) SPEF=$(3) SLICE_VIEWS=$(4)
+sdc_env = CORNERS='$(HANDOFF_CORNERS)' CELL=$(1) NETLIST=$(2) SPEF=$(3) SLICE_VIEWS=$(4) SRAM_VIEWS=$(HANDOFF_SRAMS)
 
 # $(call read_back,TIMER,ENV,SDC,PREFIX,FIGURES) records the session's exit in its log for the checker
 read_back = { status=0; $(2) SDC=$(3) OUT_WRITTEN=$(4).written.sdc OUT_FIGURES=$(5) \
@@ -112,7 +130,7 @@ SDC_SPEF    ?=
 SDC_VIEWS   ?= $(SLICE_VIEWS)
 
 .PHONY: handoff-sdc
-handoff-sdc: $(SDC_NETLIST)
+handoff-sdc: $(SDC_NETLIST) $(HANDOFF_SRAM_VIEWS)
 	@mkdir -p $(HANDOFF_WORK)/sdc
 	@for mode in func shift; do \
 	  $(call handoff_sdc,$(SDC_CELL),constraints/$(SDC_CELL)_$$mode.sdc,$(SDC_NETLIST),$(SDC_SPEF),$(SDC_VIEWS),$(HANDOFF_WORK)/sdc/$(SDC_CELL)_$$mode.sdc,$(HANDOFF_WORK)/sdc/$(SDC_CELL)_$$mode); \
@@ -125,9 +143,9 @@ HANDOFF_GRADES := 943: 833:_1200
 # SLICE
 # $(call handoff_slice,SET)
 define handoff_slice
-$(HANDOFF_WORK)/$(1)/tcu_slice/inputs.sha256: $($(1)_slice_stages) FORCE
+$(HANDOFF_WORK)/$(1)/tcu_slice/inputs.sha256: $($(1)_slice_stages) $(HANDOFF_SRAM_VIEWS) FORCE
 	$$(call stamp,$(addprefix $($(1)_slice_final)/final.,gds v def spef) \
-	  $(addprefix $($(1)_slice_views)/,tcu_slice.lef $(HANDOFF_CORNERS:%=tcu_slice_%.lib)) \
+	  $(addprefix $($(1)_slice_views)/,tcu_slice.lef $(HANDOFF_CORNERS:%=tcu_slice_%.lib)) $(HANDOFF_SRAM_VIEWS) \
 	  constraints/tcu_slice_func.sdc constraints/tcu_slice_shift.sdc $($(1)_slice_budgets) \
 	  flow/handoff/budgets.py $(HANDOFF_CHECKS),$$(TOOL_VERSIONS))
 
@@ -244,4 +262,7 @@ handoff-bad: $(HANDOFF)/frozen/tcu_slice/tcu_slice.lef
 	expect renamed_pin "FLW-0967" env CELL=tcu_slice LEF=$$good/tcu_slice.lef PINS=$$good/tcu_slice_pins.txt \
 	  LIBS=$$bad/tcu_slice_SS.lib $(call pnr_script,flow/handoff/check_views.tcl); \
 	expect other_cell "FLW-0961" env CELL=tcu_top LEF=$$good/tcu_slice.lef PINS=$$good/tcu_slice_pins.txt \
-	  LIBS=$$good/tcu_slice_SS.lib $(call pnr_script,flow/handoff/check_views.tcl)
+	  LIBS=$$good/tcu_slice_SS.lib $(call pnr_script,flow/handoff/check_views.tcl); \
+	expect unmarked_srams "FLW-0983" env CORNERS=SS CELL=tcu_slice NETLIST=$(frozen_slice_final)/final.v SPEF= SLICE_VIEWS= \
+	  SRAM_VIEWS=$(FLOW_HOME)/platforms/asap7/lib/NLDM SDC=constraints/tcu_slice_func.sdc OUT_SDC=$$bad/resolved.sdc \
+	  $(call pnr_script,flow/handoff/resolve_sdc.tcl)

@@ -24,7 +24,8 @@ if { $::env(CELL) eq "tcu_top" } {
   set ::liberty_macros [list $::env(SLICE_VIEWS)/tcu_slice_CORNER.lib]
   set macro_lefs [list $::env(SLICE_VIEWS)/tcu_slice.lef]
 } else {
-  set ::liberty_macros srams
+  # The kit's SRAM views lack is_macro_cell, so the copies in SRAM_VIEWS that carry it are read.
+  set ::liberty_macros [lmap name {fakeram_256x128 fakeram_256x64} { file join $::env(SRAM_VIEWS) $name.lib }]
   set macro_lefs [list $platform/lef/fakeram_256x128.lef $platform/lef/fakeram_256x64.lef]
 }
 source [file dirname [info script]]/../scripts/read_libraries.tcl

@@ -1,5 +1,24 @@
 # PROJECT CONSTRAINTS
 source [file dirname [info script]]/level_timing.tcl
+
+# MACROS
+# The constraints' procedure leaves the macros out of the mean arrival by their Liberty
+# mark in the router, but by the class of their abstract in OpenROAD, so a block without
+# the mark moves the router's mean and its reference register away from OpenROAD's.
+set blocks {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if { [$master isBlock] } {
+      lappend blocks [$master getName]
+    }
+  }
+}
+foreach cell [get_cells *] {
+  if { [get_property $cell ref_name] in $blocks && ![get_property $cell is_macro] } {
+    utl::error FLW 983 "[get_full_name $cell] is a block, but its Liberty view does not mark [get_property $cell ref_name] as a macro"
+  }
+}
+
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
