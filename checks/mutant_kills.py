@@ -1,5 +1,6 @@
 import argparse
 import csv
+import re
 import sys
 
 
@@ -11,7 +12,8 @@ def read(path):
         sys.exit(f"{path} cannot be read: {error.strerror}")
     if not rows or any(key not in rows[0] for key in ("number", "draw", "verdict", "change")):
         sys.exit(f"{path} is not a mutant table")
-    return {(row["draw"], row["change"]): row for row in rows}
+    # A patched copy's sources sit under its build folder, so the place counts from rtl/
+    return {(row["draw"], re.sub(r"^\S*?(?<![\w.])rtl/", "rtl/", row["change"], count=1)): row for row in rows}
 
 
 parser = argparse.ArgumentParser(description="Every mutant caught in the baseline must be caught in each later run.")
