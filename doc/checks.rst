@@ -219,6 +219,9 @@ Make target                         Bad input (``tests/cases/``)                
 ``check-lead-bad``                  ``check_lead_bad.tcl`` on the slice's tree stage: bank 1's detailed   FF lead of bank 1's detailed macro,
                                     macro moved onto a leaf of its own input flops, and bank 2's summary  SS lead of bank 2's summary macro
                                     macro onto the root buffer's net
+``check-ir-place-bad``              activity and window files written by ``flow/ir.mk``, on the slice's   FLW-0763 and FLW-0761
+                                    tree stage: a density that is a word, and a window without its
+                                    period
 ``check-flat-timing-bad``           ``check_flat_bad_*``: a top path of twenty delay cells into a slice    setup and hold in ``func`` at SS
 ``check-budgets-bad``               ``check_flat_bad_*``: the same path at ``src_valid``                   ``src_*`` budget of every slice
 ``check-channel-bad``               ``check_channel_bad.def``: a 12.6 um channel and a cell in the other   both stacks
@@ -235,6 +238,8 @@ Make target                         Bad input (``tests/cases/``)                
 ``check-metal-trial-bad``           ``metal_trial_bad.tcl``: the placed slice with ``run_delay`` renamed  ``no register run_delay``
 ``check-metal-trial-timing-bad``    ``metal_trial_timing_bad.tcl`` on the placed slice and the CI top:    the missing register, and bit 1
                                     one read data register removed, and 1 ns on bit 1's joined net        under +10 ps
+``check-metal-trial-routed-bad``    ``metal_trial_routed_bad_*.rpt``: a trial at +65.5 ps against a       the bit on one side, and the
+                                    routed pair at +51.0 ps, with a bit that the routed report lacks      trial above the routed pair
 ``check-same-lef-bad``              ``same_lef_bad.lef`` with the first shape of ``cap_run`` moved,       the pin that differs, and no
                                     and with the supply pin last, which must pass                         miss on the reordered copy
 ``power-groups-bad``                ``power_groups_bad.tsv``: a power table with one line cut short       the unparsed line
@@ -253,6 +258,23 @@ Make target                         Bad input (``tests/cases/``)                
                                     whose activity spans the whole run, whose configuration counts the
                                     slice at 54.41 mW against the slice's 55.20 mW and whose macros
                                     draw 230 mW
+``check-stream-slice-bad``          ``stream_slice_*.sed`` on a copy of the top's RTL, run with the       the stream slice's assertions of each
+                                    bench's ``+test=drain``: a pop that overwrites the beat on offer      fault; the unmodified copy passes with
+                                    while both entries are full, a beat taken without ``axis_tready``,    none failing
+                                    and a pop into the entry that the load pointer does not name
+``check-place-ports-bad``           ``place_ports_bad.tcl`` on the placed top of CI: ``axis_tdata[5]``'s  FLW-0896 on ``axis_tdata[5]``; the
+                                    port buffer fed through a second buffer from a NAND2 with open        unedited top passes
+                                    inputs
+``check-reset-sync-bad``            the slice reset bench (``tb/tcu_slice_reset_tb.sv``) on a copy of     the first record captured at edge 4
+                                    the slice's RTL whose core reset synchronizer has its first stage     after the release, in each of the
+                                    stuck released, after passing on the design at 0.943, 0.833, 1.000    three runs
+                                    and 0.800 ns
+``check-bench-faults-bad``          ``bench_trigger_late.sed`` and ``bench_ring_test_mode.sed`` on        the first wrong drain beat, and the
+                                    copies of the top's RTL at 0.943 and 0.833 ns: a trigger that acts    frames sent in test mode unanswered;
+                                    one edge late (``+test=trigger``), and the slice's ring reset         the unmodified copy passes both tests
+                                    synchronizer without its ``test_mode`` term (``+test=resets``)
+``check-mutant-kills-bad``          ``mutant_kills_lost.csv``: a mutant caught in                         the lost kill
+                                    ``mutant_kills_baseline.csv`` that survives
 ==================================  ====================================================================  ======================================
 
 The cut report of the placed slice (``flow/scripts/report_cuts.tcl``) stops on six conditions. ``make check-cuts-bad``, which CI runs with the slice, runs it on the placed slice six times with an edit from ``tests/cases/`` sourced after the database is read, and passes only when each run fails with its message. Four of them guard the reading of the router's reports, and no edit of the layout that we tried brought them on (other layer adjustments, M1 opened for signals, a turned macro), so those edits damage the router's output instead.
@@ -271,6 +293,21 @@ FLW-0786  ``cuts_bad_report.tcl``, fault ``entry``: the first entry       a repo
           removed
 ========  ==============================================================  ===================================================
 
+The stream register slice of the drain engine, at the spine's foot, carries three assertions of its own, each under a comment that names it. ``make check-stream-slice-bad`` copies ``rtl/`` into the build folder, plants one fault in the copy's ``tcu_drain_engine.sv`` with a sed script from ``tests/cases/`` and runs the top's RTL with the bench in four states, at 943 ps with ``+test=drain +seed=1``. That test drains under random back-pressure with long stalls, which fill both entries. ``+test=handshake`` sends no beat, so it is not used. Each bad run must fail and its log must name the assertions below by their comments, and the unmodified copy must pass with no assertion failing. The bench's own data check also fails on every fault. The bench files are taken from the top's design file, so the case depends on the bench only through ``tcu_tb`` and its plusargs. A sed script that no longer changes the file fails the case.
+
+=====================  ==================================================  ==============================================
+Case                   Fault                                               Assertions that must fail
+=====================  ==================================================  ==============================================
+``full``               a pop that no longer waits while both entries are   the pointers part exactly when one beat is
+                       full, and overwrites the beat on offer              held; a beat not taken stays as it was
+``valid``              every beat on offer counted as taken, so the        a beat not taken stays as it was
+                       valid drops while ``axis_tready`` is low
+``order``              a pop into the entry that the load pointer does     only the side at the load pointer is clocked;
+                       not name                                            a beat not taken stays as it was
+=====================  ==================================================  ==============================================
+
+The top's placement stage runs ``flow/tcu_top/place_ports.tcl`` after global placement, and it stops with FLW-0896 on a stream output whose cone reaches no register. ``make check-place-ports-bad`` runs that script alone (``flow/tcu_top/run_place_ports.tcl``) on the placed top of CI, which must pass, and again after ``place_ports_bad.tcl`` has cut ``axis_tdata[5]`` off from the register slice. The placed top is not the database that the stage sees, because repair has changed some cones after global placement: on a development build of CI's top the stage moved 724 stream port cells and the run on the placed top 657.
+
 The bad flat design (``check_flat_bad_top.v``, ``check_flat_bad_slice.v``) has four slice instances of a three-flop slice, hand-written parasitics for one net in each level, and constraints of its own (``check_flat_bad.sdc``). The hand-off SDC case first resolves ``check_handoff_sdc.sdc`` on a five-flop netlist and must pass on it, then puts one fault into each of three copies.
 
 Limits of the checks
@@ -282,6 +319,7 @@ Limits of the checks
 - The uncertainties in the budget comparison (28 ps setup, 8 ps hold) are the specification's, typed into ``port_budgets.py``.
 - The hand-off SDC check compares slack at the first and last bit of each bus only. The other bits are compared through the constraints that each timer holds after reading.
 - The power windows use the slow corner only and a simulation without delays, so glitches are not counted. The workload run stops at its last event before the window's end, half a period early, and its figures average over the 239.5 periods that it covered, which puts them about 0.2% high.
+- The port placement's stop passes a stream output whose cone meets a net that also drives other outputs, whether or not a register lies behind that net. With ``axis_tdata[5]``'s port buffer fed from a NAND2 on the net of ``axis_tready``'s input buffer, a path from an input port alone, it passed on the placed top of CI. The script is an input of the top's placement, so it was left as it is.
 - OpenSTA is not given the original SDC. Without a layout database the sign-off procedures count the macros' clock pins among the registers there, and pick other reference pins.
 
 ECO clocks
@@ -294,7 +332,11 @@ Metal-only ECO
 
 The trial (``flow/metal/trial.tcl``) runs the drop status change's queries on a slice and lists the spares that the change would take. Every net is found from register names, ports and truth tables of the gates between them: the drop counters' bit 0, ``run_port`` and ``run_delay``, the released core reset, the clear of the drop counters, the read request, the STATUS select and read data bit 1 ahead of its register. A register that is missing or a kind of spare with too few free cells fails it.
 
-A metal change can resize no cell, so the trial then times the read data path through the change at 833 ps, whatever the grade of the checks. It makes the change in a copy of the exclude filter ECO's slice with ``flow/metal/metal_edit.tcl``, writes the edited slice's netlist and placement estimate, cuts the changed nets out of the start's extraction and reads their estimate in their place (the platform's signal wire values, 32.3 ohm/um and 0.173 fF/um). ``flow/metal/trial_timing.tcl`` then builds the flat design with the exclude filter ECO's top, reads the top's functional constraints at SS, and reports the setup slack at every ``u_regs.response_data`` bit of the four slices. A bit under +10 ps, a missing register, a path without timing and a changed net without an estimate fail it. On release 1.3's ECO slice it reads -91.5 ps at 833 ps, and +18.5 ps at 943 ps against +14.2 ps after the real metal route, so the estimate ran 4.3 ps high on that one sample.
+A metal change can resize no cell, so the trial then times the read data path through the change at 833 ps, whatever the grade of the checks. It makes the change in a copy of the exclude filter ECO's slice with ``flow/metal/metal_edit.tcl``, writes the edited slice's netlist and placement estimate, cuts the changed nets out of the start's extraction and reads their estimate in their place. ``flow/metal/trial_timing.tcl`` then builds the flat design with the exclude filter ECO's top, reads the top's functional constraints at SS, and reports the setup slack at every ``u_regs.response_data`` bit of the four slices. A bit under +10 ps, a missing register, a path without timing and a changed net without an estimate fail it.
+
+The estimate prices the changed nets at 53.22 ohm/um and 0.2371 fF/um, not at the platform's 32.3 ohm/um and 0.173 fF/um. The metal route runs among held wires, so its nets come out longer than their Steiner trees and lie beside more neighbours. On the routed changes of releases 1.3 and 1.4 their extracted capacitance was 1.26 times the platform estimate in sum, a third of it coupling, and the platform values read the worst read data bit 14.5 ps (release 1.4) and 4.3 ps (release 1.3) above the routed metal pair, flat at 833 ps. The mean ratio still read release 1.4's worst bit 0.5 ps high, because the nets on its path carry more than the average, so the trial takes the upper quartile of the per-net ratios of both changes (``flow/metal/wire_ratios.py``, run ``metal-trial-1``). The change's new wires also add coupling to held neighbours, which keep the start's extraction in the trial, so single bits away from the worst can still read a few ps above the routed pair.
+
+Once the metal pair is built, ``make metal-trial-routed`` times the same bits flat on its routed slice and top with the same script, compares the changed nets' estimate with their extraction, and fails where the trial reads above the routed pair on its worst bit (``flow/metal/compare_trial.py``). It reads the trial's report of the same build, so ``make metal-trial`` runs first. It is not among the own checks of ``make check-all``.
 
 The metal ECO's stage (``eco/metal_layout.mk``) holds itself with four checks of its own, each of which stops the stage:
 

@@ -55,6 +55,8 @@ and macros.
    ``power-6``, "power windows and the capture window's IR drop at both grades on the build of signoff-7", not run, not run, not run, not run, not run, "25,020 cells and 396 spares"
    ``metal-trial-1``, "the metal trial's read data timing against the routed metal pairs of releases 1.3 and 1.4, flat at 833 ps, and its wire values taken from their extraction", "+45.2 (trial), +51.0 (routed), read data at 833 ps", not read, not run, not run, not run, "41 and 40 changed nets compared"
    ``bench-1``, "the bench at both grades: the whole bench at six core periods on the release 1.4 RTL and at 943 ps on release 1.3's, the slice reset bench, and the bench, coverage, mutant and gate-level checks of the ten configurations on the build of signoff-7", not run, not run, not run, not run, not run, not read
+   ``memory-1``, "the resident memory of one whole sign-off run at each level on the databases of signoff-7, 8.6 GiB at either, and the limit of make signoff from it", not run, not run, not run, not run, not run, not read
+   ``handoff-1``, "the hand-off of both ECO slices: the SRAM views marked as macros in the hand-off sessions, and make handoff on the build of signoff-7", not run, not run, not run, not run, not run, not read
 
 The synthesis slack is the synthesis tool's own, with ideal clocks and wires by fan-out.
 Placement slack comes from placement parasitics, and routed slack from the flow's own
