@@ -123,7 +123,7 @@ Target                        Configuration                    Mutants          
 ``metal-bench-old``           the exclude filter ECO's RTL     fails as listed  2 min
 ============================  ===============================  ===============  ======
 
-CI (``.ci/run``) now runs lock, design and bench at 833 ps at both levels beside the 943 ps runs, the four-state check at both grades and the new bad inputs. It passed on clean checkouts with an empty HOME: on commit ``98c9db3`` in 35 minutes beside the sign-off runs above, and on commit ``5e4f0b6`` in 26 minutes beside the hand-off run.
+CI (``.ci/run``) now runs lock, design and bench at 833 ps at both levels beside the 943 ps runs, the four-state check at both grades and the new bad inputs. It passed on clean checkouts with an empty HOME: on commit ``24df97c`` in 23 minutes on a quiet machine, on commit ``5e4f0b6`` in 26 minutes beside the hand-off run, and on commit ``98c9db3`` in 35 minutes beside the sign-off runs above.
 
 Bad inputs
 ----------

@@ -34,7 +34,7 @@ The release runs (`signoff run --release`, `runs/release-6.rst`): 4 of the ten r
 What is open or weak:
 
 - None of the four 833 ps configurations has a SIGNOFF PASS yet: their whole sign-off runs and the release runs follow on the new bench. Setup at 833 ps is met at both levels and flat, where it is thin: +10.7 ps (frozen) and +10.6 ps (metal ECO), on the five worst paths one stream lane's select from the register slice (TAMPERE-TCU timing plan, section Speed grades).
-- The release runs of `tcu_top-eco`, `tcu_top-metal`, `tcu_slice-1200`, `tcu_top-1200`, `tcu_slice-metal-1200`, `tcu_top-metal-1200` were not run in this session.
+- The release runs of `tcu_top-eco`, `tcu_top-metal`, `tcu_slice-1200`, `tcu_top-1200`, `tcu_slice-metal-1200`, `tcu_top-metal-1200` have not been run, and no release run was made on the new bench.
 - `tcu_top-metal:frozen` (a `tool:` row in `signoff/pending`). The metal-only ECO leaves the top's layout as the exclude filter ECO's, so sign-off refuses that start (its final DEF equals the start DEF byte for byte, and sign-off stops with "frozen.start is the final layout itself", again with sign-off 1.6d on the build of `signoff-7`). `make check-top-metal-frozen` stands in and reads no cell added, removed, resized or moved and no net rerouted at the top.
 - The slice takes 1,705 hold-repair cells against release 1.2's goal of 1,600 (1,793 in release 1.3), 175 of them at macro inputs. The cause stands in `signoff/pending`.
 - Two of the eight banks lead their stage 4 flops by 23.5 and 23.2 ps at FF against the band's 24 ps, so `make check-lead` fails on all three pairs. Every macro input holds at +15.1 ps or more at FF.
@@ -109,7 +109,7 @@ Figures that involve an SRAM rest on its typical-only view and are estimates. Th
 
 One whole sign-off run at `-j 4` on the databases of `signoff-7` peaked at 8.6 GiB of resident memory at either level (`tcu_slice` and `tcu_top`, each during its routing check, summed over the run's processes every second, run `memory-1`), so `make signoff` gives each run 11 GiB and runs as many at a time as the machine's memory holds, which is four of 47 GiB (`SIGNOFF_SLOTS`). Runs started by hand beside it are not counted, and `MEMORY_GIB` or `SIGNOFF_SLOTS` can be lowered for them.
 
-CI runs `.ci/run`, which calls `make test` (three targets side by side: 26 minutes on a clean checkout of `5e4f0b6` with an empty HOME beside the hand-off run, and 35 minutes on one of `98c9db3` beside the sign-off runs of `bench-1`). That runs the sign-off command's lock, design, bench, coverage and mutant checks at both levels on the frozen and on the exclude filter's patched sources, lock, design and bench at both levels at 833 ps, and lock, design and bench at the slice on the drop status patch's sources, the drop status runs on the exclude filter ECO's RTL, which must fail, the slice through placement with the placement gate, the bad inputs of the gate and of the cut report, the spare check, the floorplan and scan check, the equivalence of the placed netlist with the RTL and the early sign-off runs at both grades, the top through placement with its early sign-off runs at both grades and the bump feed check, the bad inputs of the own checks (among them the scan check with `test_mode` cut, the metal trial's timing and its comparison with the routed pair, the stream register slice's assertions on three faults in a copy of the RTL, the top's port placement on the placed top of CI, the SRAM clock lead and the drop report on the slice's clock tree stage, which `check-bad` builds, the bench on a trigger one edge late and on the slice's ring reset synchronizer without `test_mode` at both grades, the slice reset bench on a stuck core reset synchronizer, the mutant kill comparison and the hand-off SDC check), the proofs and the four-state simulation at both grades.
+CI runs `.ci/run`, which calls `make test` (three targets side by side: 23 minutes on a clean checkout of `24df97c` with an empty HOME on a quiet machine, 26 minutes on one of `5e4f0b6` beside the hand-off run, and 35 minutes on one of `98c9db3` beside the sign-off runs of `bench-1`). That runs the sign-off command's lock, design, bench, coverage and mutant checks at both levels on the frozen and on the exclude filter's patched sources, lock, design and bench at both levels at 833 ps, and lock, design and bench at the slice on the drop status patch's sources, the drop status runs on the exclude filter ECO's RTL, which must fail, the slice through placement with the placement gate, the bad inputs of the gate and of the cut report, the spare check, the floorplan and scan check, the equivalence of the placed netlist with the RTL and the early sign-off runs at both grades, the top through placement with its early sign-off runs at both grades and the bump feed check, the bad inputs of the own checks (among them the scan check with `test_mode` cut, the metal trial's timing and its comparison with the routed pair, the stream register slice's assertions on three faults in a copy of the RTL, the top's port placement on the placed top of CI, the SRAM clock lead and the drop report on the slice's clock tree stage, which `check-bad` builds, the bench on a trigger one edge late and on the slice's ring reset synchronizer without `test_mode` at both grades, the slice reset bench on a stuck core reset synchronizer, the mutant kill comparison and the hand-off SDC check), the proofs and the four-state simulation at both grades.
 
 ## Tools
 
