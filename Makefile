@@ -392,7 +392,8 @@ runs/tcu_top_final.png: $(TOP)/final/final.gds
 # SIGNOFF
 # Both levels from a clean checkout to GDS, frozen, with the exclude filter ECO and with
 # the metal-only ECO, the whole sign-off run of all ten configurations, and the own checks
-# on all three pairs of databases and at 833 ps. Each slice is judged before its top, since
+# on all three pairs of databases and at 833 ps, with the slice reset bench on RTL and
+# netlists. Each slice is judged before its top, since
 # the top's levels and power checks read the slice's verdict and power. The five pairs run
 # side by side as far as memory allows, with the databases held as built. The own checks
 # run whatever the verdicts, so that every miss is seen.
@@ -523,6 +524,7 @@ signoff: $(SIGNOFF_DATABASES)
 	$(MAKE) --no-print-directory $(SIGNOFF_HELD) check-all-metal || status=1; \
 	$(MAKE) --no-print-directory $(SIGNOFF_HELD) check-all-metal-1200 || status=1; \
 	$(MAKE) --no-print-directory $(SIGNOFF_HELD) check-top-metal-frozen || status=1; \
+	$(MAKE) --no-print-directory $(SIGNOFF_HELD) check-reset-bench || status=1; \
 	$(MAKE) --no-print-directory $(SIGNOFF_HELD) xcheck xcheck-eco xcheck-metal xcheck-1200 xcheck-metal-1200 || status=1; \
 	exit $$status
 

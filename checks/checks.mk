@@ -16,7 +16,7 @@ BAD_CHECKS := check-scan-bad check-vt-bad check-clock-bad check-lead-bad check-i
               check-flat-timing-bad check-budgets-bad check-channel-bad check-ir-bad check-bump-bad check-handoff-sdc-bad \
               check-floorplan-bad power-groups-bad power-windows-bad check-ir-capture-bad check-spare-links-bad \
               check-spare-pins-bad check-stream-slice-bad check-place-ports-bad check-bench-faults-bad \
-              check-mutant-kills-bad check-reset-sync-bad
+              check-mutant-kills-bad check-reset-sync-bad check-reset-bench-bad
 
 # ALL CHECKS
 # Every check runs, whatever the ones before it gave, and the summary lists each verdict.
@@ -421,6 +421,54 @@ check-reset-sync-bad:
 	    || status=$$?; \
 	  $(call expect_fail,the slice reset bench (seed $$seed),$$log,tests/cases/check_reset_sync_bad.expect); \
 	done
+
+# SLICE RESET BENCH ON RTL AND NETLISTS
+# Sign-off runs the slice reset bench (an [[extra_bench]] of each slice configuration) in
+# coverage and mutants only. This check runs it as sign-off's gate-level check runs the
+# main bench: on each slice configuration's RTL from an unknown start and on its routed
+# netlist from an unknown start, from three random two-state starts of the slice and from
+# all ones, with every seed of the configuration's [[extra_bench]], at both grades'
+# periods. The exclude filter ECO, which has no 833 ps configuration, runs at both too.
+RESET_BENCH            := $(BUILD)/reset-bench
+RESET_BENCH_BAD        := $(CHECKS)/bad/reset_bench
+RESET_BENCH_RUNS       := tcu_slice:0.943 tcu_slice-1200:0.833 tcu_slice-eco:0.943 tcu_slice-eco:0.833 \
+                          tcu_slice-metal:0.943 tcu_slice-metal-1200:0.833
+RESET_BENCH_RTL_MODELS := rtl/models/ICGx2_ASAP7_75t_L.sv
+RESET_BENCH_NEEDS       = $(SLICE)/final/final.odb $(SLICE_ECO)/final/final.odb $(SLICE_METAL)/final/final.odb \
+                          $(ECO)/sources.done $(METAL)/sources.done $(CHECK_CELLS)
+
+# $(call reset_bench_runs,DIR,PLAN_ARGS) lists the runs in DIR/runs.txt, makes each, and
+# sums them up in DIR/summary.txt; it sets status, which is 0 only if every run passed.
+reset_bench_runs = rm -rf $(1); mkdir -p $(1); status=0; \
+  if $(PYTHON) -B checks/extra_bench.py plan --bench tcu_slice_reset_tb --cells $(CHECK_CELLS) \
+      $(foreach model,$(RESET_BENCH_RTL_MODELS),--rtl-models $(model)) $(2) > $(1)/runs.txt 2> $(1)/summary.txt; then \
+    while read -r log period start plusarg files; do \
+      code=0; $(call start_simulate,$(1)/$$log,$$files,tcu_slice_reset_tb,$$plusarg +period_ns=$$period,$$start,tcu_slice) \
+        < /dev/null || code=$$?; echo $$code > $(1)/$$log.rc; \
+    done < $(1)/runs.txt; \
+    $(PYTHON) -B checks/extra_bench.py summary --runs $(1)/runs.txt --dir $(1) --name "the slice reset bench" \
+      > $(1)/summary.txt 2>&1 || status=$$?; \
+  else status=1; fi; cat $(1)/summary.txt
+
+# The ECO folders are named by files included after this one, hence the second expansion.
+.PHONY: check-reset-bench check-reset-bench-bad
+.SECONDEXPANSION:
+check-reset-bench: $$(RESET_BENCH_NEEDS)
+	@$(call reset_bench_runs,$(RESET_BENCH),$(RESET_BENCH_RUNS)); exit $$status
+
+# The check must pass on the slice's latest netlist and fail on a copy whose core reset
+# synchronizer's first stage has its reset tied to its set net, and on a netlist that
+# does not exist. Two starts and one seed keep it short.
+RESET_BENCH_BAD_ARGS := --levels gates --starts unknown --starts random:1 --plusargs +seed=1
+check-reset-bench-bad: $(CHECKS)/tcu_slice/netlist.v $(CHECK_CELLS)
+	@$(call reset_bench_runs,$(RESET_BENCH_BAD)/good,$(RESET_BENCH_BAD_ARGS) --netlist tcu_slice=$(CHECKS)/tcu_slice/netlist.v tcu_slice:0.943); \
+	  [ $$status -eq 0 ] || { echo "the slice reset bench fails on the unmodified netlist"; exit 1; }
+	$(PYTHON) -B checks/extra_bench.py unreset --netlist $(CHECKS)/tcu_slice/netlist.v \
+	  --instance u_core_reset_sync.first_stage --out $(RESET_BENCH_BAD)/unreset.v
+	@$(call reset_bench_runs,$(RESET_BENCH_BAD)/unreset,$(RESET_BENCH_BAD_ARGS) --netlist tcu_slice=$(RESET_BENCH_BAD)/unreset.v tcu_slice:0.943); \
+	  $(call expect_fail,the slice reset bench on gates,$(RESET_BENCH_BAD)/unreset/summary.txt,tests/cases/check_reset_bench_bad.expect)
+	@$(call reset_bench_runs,$(RESET_BENCH_BAD)/missing,$(RESET_BENCH_BAD_ARGS) --netlist tcu_slice=$(RESET_BENCH_BAD)/missing.v tcu_slice:0.943); \
+	  $(call expect_fail,the slice reset bench without its netlist,$(RESET_BENCH_BAD)/missing/summary.txt,tests/cases/check_reset_bench_missing.expect)
 
 # MUTANT KILLS
 # checks/mutant_kills.py holds a run's mutant tables against a baseline's, mutant by mutant.

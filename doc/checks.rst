@@ -40,6 +40,8 @@ floorplan and scan        ``check-floorplan``                  slice floorplan a
 spare flop chain links    ``check-spare-links``                final database and SPEF of each level    no negative hold slack
 drop status trial         ``metal-trial``                      latest slice database, Liberty; the      every net found, spares free,
                                                                exclude filter ECO's databases           read data at +10 ps flat
+slice reset bench         ``check-reset-bench``                each slice configuration's RTL and       every run passes
+                                                               final netlist, kit cell models
 ========================  ===================================  =======================================  ===============================
 
 Scan shift
@@ -116,6 +118,13 @@ Bump feed points
 ~~~~~~~~~~~~~~~~
 
 ``flow/tcu_top/bump_sources.py`` derives the feed points of the bump array from the die in the top's flow configuration. Each point must lie on an M9 strap of its own net in the top's DEF, and the ``sources`` lists of ``signoff/tcu_top.toml`` and ``signoff/tcu_top-eco.toml`` must equal the derived lists line for line, so a new die size fails the check until the lists are written again with ``--update``. ``make test`` runs the check on the placed top of CI (``check-bump-ci``).
+
+Slice reset bench
+~~~~~~~~~~~~~~~~~
+
+The slice reset bench (``tb/tcu_slice_reset_tb.sv``, TAMPERE-TCU testbench) releases ``core_rst_n`` with ``cap_run`` high, which the top never does, and checks the first record that the slice captures after the release. Sign-off runs it as an ``[[extra_bench]]`` of each slice configuration in its coverage and mutant checks only, so its bench and gate-level checks do not see it. ``make check-reset-bench``, which ``make signoff`` runs, runs it as the gate-level check runs the main bench: for ``tcu_slice`` and ``tcu_slice-eco`` at 943 ps, ``tcu_slice-1200`` at 833 ps, ``tcu_slice-eco`` at 833 ps too (it has no 833 ps configuration of its own), and ``tcu_slice-metal`` and ``tcu_slice-metal-1200`` at 943 and 833 ps. Each takes the files, the bench files and the plusargs (three seeds) that its sign-off configuration names, and runs the bench on its RTL from an unknown start and on its final netlist (``final.v`` beside the configuration's final DEF) from an unknown start, from three random two-state starts of ``tcu_slice`` and from all ones, with the kit's cell models and their specify blocks off. That is 108 runs, each of which must exit 0 with one ``BENCH PASS`` and no ``BENCH FAIL`` line; ``checks/extra_bench.py`` lists the runs and sums them up in ``build/reset-bench/summary.txt``. A missing file, a configuration without the bench or a log without its exit code fails the check.
+
+Note that the two-state starts are a trial mode of the simulator, and that sign-off's gate-level check compiles its own models of the cells from Liberty, where this check reads the kit's Verilog models. The netlists run with no cell delay, as sign-off's do.
 
 Hand-off SDC
 ~~~~~~~~~~~~
@@ -269,6 +278,10 @@ Make target                         Bad input (``tests/cases/``)                
                                     the slice's RTL whose core reset synchronizer has its first stage     after the release, in each of the
                                     stuck released, after passing on the design at 0.943, 0.833, 1.000    three runs
                                     and 0.800 ns
+``check-reset-bench-bad``           the slice reset bench on the slice's latest netlist with its core     the first record captured at edge 4
+                                    reset synchronizer's first stage reset from its own tie-high, and     in both runs; the missing file
+                                    on a netlist that does not exist, after passing on the unmodified
+                                    netlist (one seed, an unknown and a random two-state start)
 ``check-bench-faults-bad``          ``bench_trigger_late.sed`` and ``bench_ring_test_mode.sed`` on        the first wrong drain beat, and the
                                     copies of the top's RTL at 0.943 and 0.833 ns: a trigger that acts    frames sent in test mode unanswered;
                                     one edge late (``+test=trigger``), and the slice's ring reset         the unmodified copy passes both tests
