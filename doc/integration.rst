@@ -156,11 +156,22 @@ SPEF                            extracted parasitics of each level, one file for
 LEF                             the abstract of ``tcu_top`` and of ``tcu_slice``
 Liberty                         timing models of ``tcu_top`` and ``tcu_slice`` at SS, TT and FF
 SDC                             the sign-off constraints of each level in ``func`` and ``shift``,
-                                at 943 ps and, as ``LEVEL_MODE_1200.sdc``, at 833 ps, with the
-                                port delays' reference pins resolved
+                                at 943 ps and, as ``LEVEL_MODE_1200.sdc``, at 833 ps (not in
+                                ``eco/``), with the port delays' reference pins resolved
 pin order                       every pin of each level with its edge, layer and place
 slice port budgets              the budgets of TAMPERE-TCU timing plan as a table
 ==============================  ==================================================================
+
+Two grades run on the same layout, and the hand-off says which databases are signed off at each and which constraints go with them:
+
+==============  ===========================================  ============================================
+Grade           Signed off                                   Constraints
+==============  ===========================================  ============================================
+1.06 GHz        ``frozen/``, ``eco/`` and ``metal/``         ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+1.2 GHz         ``frozen/`` and ``metal/``                   ``LEVEL_func_1200.sdc``, ``LEVEL_shift_1200.sdc``
+==============  ===========================================  ============================================
+
+``metal/`` ships at either grade, with that grade's SDC of both modes: it holds both changes, the exclude filter and the drop status bit. ``frozen/`` and ``eco/`` are the databases it was derived from, handed over with it. ``eco/`` has no 833 ps sign-off configuration and carries no 1.2 GHz SDC. The LEF and Liberty views are one set for both grades, written with the flow's constraints at 833 ps.
 
 - Each port delay of the SDC counts from the clock pin of one register (``-reference_pin``), the one nearest the mean clock arrival at SS, TT and FF together, so the SDC reads in any timer without the sign-off procedures. Sign-off picks that register again at each corner, so it can count from another register near the mean, and so can another timer with delays of its own: on the frozen slice of the second closing build of release 1.3, OpenROAD reading the project's constraints took a register whose late arrival lies 1.24 ps from the SDC's at SS. In ``shift``, where ``scan_en`` holds every clock gate open, OpenSTA passes no clock edge through a gate, so there the reference is a register outside the gates, and a comment in the SDC names it, its gap to the register at the mean (up to 1.5 ps in that build) and the clock pessimism below the gate that the moved register no longer shares with the port registers (up to 22.2 ps).
 - The extraction rules of the kit have one corner, so one SPEF serves SS, TT and FF.

@@ -137,8 +137,12 @@ handoff-sdc: $(SDC_NETLIST) $(HANDOFF_SRAM_VIEWS)
 	done
 
 # GRADES
-# Each mode's SDC goes out at both grades, as PERIOD:SUFFIX of the file name.
-HANDOFF_GRADES := 943: 833:_1200
+# Each mode's SDC goes out at each grade at which its pair is signed off, as PERIOD:SUFFIX
+# of the file name: the frozen and the metal ECO pairs at both grades, and the exclude
+# filter ECO's pair, which has no 833 ps configuration, at 943 ps alone.
+frozen_grades := 943: 833:_1200
+eco_grades    := 943:
+metal_grades  := 943: 833:_1200
 
 # SLICE
 # $(call handoff_slice,SET)
@@ -147,13 +151,13 @@ $(HANDOFF_WORK)/$(1)/tcu_slice/inputs.sha256: $($(1)_slice_stages) $(HANDOFF_SRA
 	$$(call stamp,$(addprefix $($(1)_slice_final)/final.,gds v def spef) \
 	  $(addprefix $($(1)_slice_views)/,tcu_slice.lef $(HANDOFF_CORNERS:%=tcu_slice_%.lib)) $(HANDOFF_SRAM_VIEWS) \
 	  constraints/tcu_slice_func.sdc constraints/tcu_slice_shift.sdc $($(1)_slice_budgets) \
-	  flow/handoff/budgets.py $(HANDOFF_CHECKS),$$(TOOL_VERSIONS))
+	  flow/handoff/budgets.py $(HANDOFF_CHECKS),$$(TOOL_VERSIONS) $($(1)_grades))
 
 $(HANDOFF)/$(1)/tcu_slice/tcu_slice.lef: $(HANDOFF_WORK)/$(1)/tcu_slice/inputs.sha256
 	rm -rf $$(@D)
 	mkdir -p $$(@D)
 	for view in gds v def spef; do cp $($(1)_slice_final)/final.$$$$view $$(@D)/tcu_slice.$$$$view; done
-	for grade in $(HANDOFF_GRADES); do for mode in func shift; do \
+	for grade in $($(1)_grades); do for mode in func shift; do \
 	  export CORE_CLK_PERIOD=$$$${grade%%:*}; name=$$$$mode$$$${grade#*:}; \
 	  $$(call handoff_sdc,tcu_slice,constraints/tcu_slice_$$$$mode.sdc,$($(1)_slice_final)/final.v,$($(1)_slice_final)/final.spef,,$$(@D)/tcu_slice_$$$$name.sdc,$$(<D)/sdc_$$$$name); \
 	done; done
@@ -175,7 +179,7 @@ $(HANDOFF_WORK)/$(1)/tcu_top/inputs.sha256: $($(1)_top_stages) $($(1)_slice_stag
 	$$(call stamp,$(addprefix $($(1)_top_final)/final.,odb gds v def spef) \
 	  $(foreach views,$($(1)_top_views) $($(1)_slice_views),$(addprefix $(views)/,tcu_slice.lef $(HANDOFF_CORNERS:%=tcu_slice_%.lib))) \
 	  $(HANDOFF_SDC) constraints/tcu_top_func.sdc constraints/tcu_top_shift.sdc \
-	  flow/handoff/top_views.tcl $(HANDOFF_CHECKS),$$(TOOL_VERSIONS))
+	  flow/handoff/top_views.tcl $(HANDOFF_CHECKS),$$(TOOL_VERSIONS) $($(1)_grades))
 
 $(HANDOFF)/$(1)/tcu_top/tcu_top.lef: $(HANDOFF_WORK)/$(1)/tcu_top/inputs.sha256
 	for view in $(HANDOFF_CORNERS:%=tcu_slice_%.lib); do \
@@ -187,7 +191,7 @@ $(HANDOFF)/$(1)/tcu_top/tcu_top.lef: $(HANDOFF_WORK)/$(1)/tcu_top/inputs.sha256
 	rm -rf $$(@D)
 	mkdir -p $$(@D)
 	for view in gds v def spef; do cp $($(1)_top_final)/final.$$$$view $$(@D)/tcu_top.$$$$view; done
-	for grade in $(HANDOFF_GRADES); do for mode in func shift; do \
+	for grade in $($(1)_grades); do for mode in func shift; do \
 	  export CORE_CLK_PERIOD=$$$${grade%%:*}; name=$$$$mode$$$${grade#*:}; \
 	  $$(call handoff_sdc,tcu_top,constraints/tcu_top_$$$$mode.sdc,$($(1)_top_final)/final.v,$($(1)_top_final)/final.spef,$($(1)_top_views),$$(@D)/tcu_top_$$$$name.sdc,$$(<D)/sdc_$$$$name); \
 	done; done
