@@ -501,11 +501,12 @@ xcheck-metal-1200: $(METAL)/sources.done
 # SIGNOFF SLOTS
 # The ten runs alone, as make signoff starts them. A pair holds one run at a time, so the
 # job count of the pairs is the number of runs that share the machine. A run is given a
-# quarter more than the peak of one whole run at -j 4, which was the same at both levels.
+# quarter more than the peak of one whole run: 8.6 GiB at -j 4, the same at both levels,
+# and 11.5 GiB at -j 7 (a top), so 11 GiB up to four cores and 15 GiB above.
 # Lower MEMORY_GIB or SIGNOFF_SLOTS where other work shares the machine, because make
 # counts only its own runs.
 MEMORY_GIB      ?= $(shell awk '/^MemTotal:/ { print int($$2 / 1048576) }' /proc/meminfo)
-SIGNOFF_RUN_GIB  = 11
+SIGNOFF_RUN_GIB  = $(if $(filter-out 1 2 3 4,$(NUM_CORES)),15,11)
 SIGNOFF_SLOTS   ?= $(shell echo $$(( $(MEMORY_GIB) / $(SIGNOFF_RUN_GIB) )))
 
 signoff-runs:
