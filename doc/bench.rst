@@ -46,3 +46,5 @@ Other benches
 -------------
 
 The four-state bench ``tcu_xcheck_tb`` runs one capture and one drain from unknown flops and memories, and fails on any unknown control output after reset. It takes the core period from ``+period_ns`` as well.
+
+The slice reset bench ``tcu_slice_reset_tb`` drives ``tcu_slice`` alone at its ports, with one source valid on every edge and each record numbered by the edge that samples it. It releases ``core_rst_n`` ten times, once in each tenth of the core cycle, with both clocks running and ``cap_run`` high through the release, held low, or raised two to nine edges after it, and drains detailed queue 0 after each trial. With ``cap_run`` high through the release, the first captured record must be the one sampled five or six edges after the release (two to three cycles for the release and the capture rule's three edges), and every record up to three edges after the ``cap_run`` fall must follow in order; with ``cap_run`` low, the queue must be empty; raised later, capture starts three edges after the rise. It takes ``+seed`` and ``+period_ns`` (TAMPERE-TCU design review, row 37). Sign-off runs it as an extra bench of each slice configuration in its coverage and mutant checks, and ``make check-reset-bench`` runs it on the RTL and the routed netlist of each slice configuration at both grades (TAMPERE-TCU implementation checks, section Slice reset bench).

@@ -43,7 +43,7 @@ The plan was reviewed before design work began. The review worked concrete cases
    34, "With the source stage gates enabled by the valid alone, a cluster that traces while the unit waits or drains keeps all twelve source-stage gates of a slice open. The idle logic power with the sources valid then stays above half of release 1.1's.", medium, "Stage 0 opens for ``src_valid`` with the capture flag of the record sampled at that edge (``run_delay``, the state after edge E-4), stage 1 for ``port_valid`` with ``capture_enable``, which carries that flag with the record, and stage 2 for ``match_valid``. A record that cannot be written clocks nothing.", "``+test=trigger`` and ``+test=workload`` on the gated RTL, with the first and last captured records checked against the model, run ``gates-1``; a probe that drops the capture flag from stage 1 fails ``+test=trigger`` on the gate's assertion. The power figures of the idle and capture windows are not yet measured."
    35, "A mutant that ties a gate's enable to 1 loads those registers at every edge, as release 1.1 does. Nothing at the ports changes, so the locked bench passes it.", medium, "Each of the 51 gates has an assertion beside it that states when its enable must be low, and the bank, drain and configuration gates one for when it must be high. The bench runs them in every run. The mutant runs simulate the RTL without its assertions, so there a gate held open is proved equivalent or set aside by the sign-off command's own rules and not caught.", "Probes that hold a stage 0, stage 2, configuration, bank or drain gate open fail ``+test=workload`` on that gate's assertion. The mutant runs of ``gates-1``: slice 28 of 30 and 19 of 20 caught, top 30 of 30 and 20 of 20, with the survivors in rows 18, 19 and 36."
    36, "The clock of one configuration word's gate is inverted (slice mutant 7 of run ``gates-1``, the gate of source 1's match mask). The word then loads at the falling edge in the middle of its write cycle, and of each reset cycle, instead of at the next rising edge.", low, "None needed. The strobe and the write data come from flops and hold through the whole cycle, so the word takes the same value half a cycle early. Nothing reads it in that half cycle. A write is accepted only while the slice is not capturing, and ``capturing`` holds until every captured record is written, so no stage that reads a configuration word takes a record at the next edge. The response register takes read data only for a request, and a write's own response is zero. While the reset is asserted, the match valid and the ring request are held low, so nothing reads the word then either. The same holds for every configuration word.", "Argument in run ``gates-1``"
-   37, "The first stage of the slice's core reset synchronizer is stuck at 1 (``u_core_reset_sync.first_stage``, survivor 8 of the draw with ``--seed 2``). The second stage then releases the ``core_clk`` domain at the first edge after ``core_rst_n`` rises, one to two cycles after it against two to three in the specification, and it takes the asynchronous release straight from the pin, so a release near an edge can leave it metastable.", medium, "None in the design, whose synchronizer has both stages. The fault is real, and it cannot be seen at the block's ports within the specification's allowance for NO_RESPONSE (row 51). The slice reset bench (``tb/tcu_slice_reset_tb.sv``) drives ``tcu_slice`` alone, releases ``core_rst_n`` with ``cap_run`` high at ten phases of the core cycle, and requires the first captured record to be sampled five or six edges after the release (two to three cycles for the release and the capture rule's three edges), exactly as many records up to the ``cap_run`` fall, and none with ``cap_run`` low. It runs as an extra bench of every slice configuration.", "The slice reset bench catches survivor 8 of the draw with ``--seed 2`` (run ``bench-1``), and ``check-reset-sync-bad`` fails it on a copy of the slice with that synchronizer stuck, after the bench passes on the design at 1.000, 0.943, 0.833 and 0.800 ns."
+   37, "The first stage of the slice's core reset synchronizer is stuck at 1 (``u_core_reset_sync.first_stage``, survivor 8 of the draw with ``--seed 2``). The second stage then releases the ``core_clk`` domain at the first edge after ``core_rst_n`` rises, one to two cycles after it against two to three in the specification, and it takes the asynchronous release straight from the pin, so a release near an edge can leave it metastable.", medium, "None in the design, whose synchronizer has both stages. The fault is real, and it cannot be seen at the block's ports within the specification's allowance for NO_RESPONSE (row 51). The slice reset bench (``tb/tcu_slice_reset_tb.sv``) drives ``tcu_slice`` alone, releases ``core_rst_n`` with ``cap_run`` high at ten phases of the core cycle, and requires the first captured record to be sampled five or six edges after the release (two to three cycles for the release and the capture rule's three edges), exactly as many records up to the ``cap_run`` fall, and none with ``cap_run`` low. It runs as an extra bench of every slice configuration.", "The slice reset bench catches survivor 8 of the draw with ``--seed 2`` (run ``bench-1``), and ``check-reset-sync-bad`` fails it on a copy of the slice with that synchronizer stuck, after the bench passes on the design at 1.000, 0.943, 0.833 and 0.800 ns. ``make check-reset-bench`` runs it on the RTL and the routed netlist of every slice configuration at both grades (108 runs, all passing in ``signoff-8``), and ``check-reset-bench-bad`` fails it on a netlist whose first stage is never reset."
    38, "An accepted START loads a source's summary delta count with 0xFFFE instead of 0xFFFF (bit 0 of the constant in the ``capture_start`` branch of ``since_written``, summary allocator, survivor 19 of the draw with ``--seed 2``).", low, "None needed, equivalent at the block's ports. The count saturates at 0xFFFF, so it reads 0xFFFF again one edge after the load, and only a granted summary write reads it. The first record of a capture is sampled one edge after the load and passes stages 0 to 2 first, so the earliest grant reads the count four edges after the load. A grant in the first edge needs a record of the previous capture still in the pipeline, that is ``cap_run`` low for one to three edges. The top raises ``cap_run`` only from IDLE or FROZEN, at least eight edges after a stop and only on a ring write. At the slice's own ports such a pulse gives that message a delta of 0xFFFE, so sign-off's proof over the slice's free inputs cannot replace the mutant.", "Argument in run ``mutants-3``"
    39, "The slice's ring reset synchronizer loses its ``test_mode`` term (``u_core_reset_sync.test_mode``, the shared net, stuck at 0 in the logic of ``u_ring_reset_sync.rst_n_sync``, survivor 0 of the draw with ``--seed 3``). With ``test_mode`` high, a low ``ring_rst_n`` then resets the slice's ``ring_clk`` domain, which the specification holds released (TAMPERE-TCU interface, section Resets), for example in the capture cycles of a scan test. In functional mode ``test_mode`` is low and nothing changes.", low, "None in the design. The fault is real in test mode. The bench's ring agent now resets its view of the ring only where the ring itself is reset, ``ring_rst_n`` low with ``test_mode`` low (row 52), and ``+test=resets`` sends a slice read, a slice write and a read of the top's STATUS with both resets low in test mode, each of which must get its normal answer.", "``+test=resets``: the frames go unanswered on a copy of the RTL without the slice's term at 943 and 833 ps (``check-bench-faults-bad``), and survivor 0 of the draw with ``--seed 3`` is caught (run ``bench-1``). On the netlist the scan shift simulation compares one capture with a copy held out of reset (``check-scan-test-mode-bad``: 623 capture misses with the slice's term cut)."
    40, "The drain's ``queue`` register takes the command port's queue at every edge instead of at an accepted command (``u_drain.accept`` stuck at 1 in the logic of ``u_drain.queue``, control survivor 106 of the draw with ``--seed 3``).", low, "None needed, equivalent at the block's ports. ``queue`` is read only while the drain is active, by the bank selection and the banks' drain flags, which ``active`` qualifies. The top loads every slice's ``drn_cmd_queue`` from its command register, which moves on only when the top has received the draining slice's last beat, and by then that slice's drain is idle and no other slice drains. From an accepted command to the end of its drain the port register therefore holds the accepted queue, and the register loads the same value again. At the slice's own ports a queue changed in mid-drain reads other banks, so sign-off's proof over the slice's free inputs cannot replace the mutant.", "Argument in run ``mutants-3``"
