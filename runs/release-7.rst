@@ -57,3 +57,8 @@ The hand-off
   handed off: frozen/tcu_slice frozen/tcu_top eco/tcu_slice eco/tcu_top metal/tcu_slice metal/tcu_top
 
 (6 of the 20 lines shown.) ``SHA256SUMS`` lists all 78 files of the hand-off, the README among them: 14 files in the slice folders of ``frozen/`` and ``metal/`` and 13 in their top folders, 12 and 11 in ``eco/``'s slice and top, which have no 1.2 GHz SDC. TAMPERE-TCU integration notes, section Hand-off views, and the hand-off README name the databases signed off at each grade and their SDC: ``metal/`` ships at either grade. The pictures in ``runs/`` were drawn again from this build (``make pictures``) and are the same files, byte for byte.
+
+CI
+--
+
+``.ci/run`` passed on a clean checkout of commit ``e8b8958`` with an empty HOME in 47 minutes beside up to five of these runs and the hand-off, and on one of ``13ed986`` (the records of this run, no file that the tests read changed since ``e8b8958`` but ``signoff/pending``'s reasons) in 24 minutes on a quiet machine.

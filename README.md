@@ -121,7 +121,7 @@ Figures that involve an SRAM rest on its typical-only view and are estimates. Th
 
 One whole sign-off run at `-j 4` on the databases of `signoff-7` peaked at 8.6 GiB of resident memory at either level (run `memory-1`), and at `-j 7` in `signoff-8` at 9.8 to 11.5 GiB (the most at the tops), summed over the run's processes every second. `make signoff` therefore gives each run 11 GiB up to four cores and 15 GiB above, and runs as many at a time as the machine's memory holds (`SIGNOFF_SLOTS`): four of 47 GiB at `NUM_CORES=4`, three at `NUM_CORES=7`. `signoff-8` ran four at a time at `-j 7`, under the old figure, and the machine never had more than 34.9 GiB in use. Runs started by hand beside it are not counted, and `MEMORY_GIB` or `SIGNOFF_SLOTS` can be lowered for them.
 
-CI runs `.ci/run`, which calls `make test` (three targets side by side: 23 minutes on a clean checkout of `24df97c` with an empty HOME on a quiet machine, 47 minutes on one of `e8b8958` beside up to five release runs and the hand-off of `release-7`, 26 minutes on one of `5e4f0b6` beside the hand-off run, and 35 minutes on one of `98c9db3` beside the sign-off runs of `bench-1`). That runs the sign-off command's lock, design, bench, coverage and mutant checks at both levels on the frozen and on the exclude filter's patched sources, lock, design and bench at both levels at 833 ps, and lock, design and bench at the slice on the drop status patch's sources, the drop status runs on the exclude filter ECO's RTL, which must fail, the slice through placement with the placement gate, the bad inputs of the gate and of the cut report, the spare check, the floorplan and scan check, the equivalence of the placed netlist with the RTL and the early sign-off runs at both grades, the top through placement with its early sign-off runs at both grades and the bump feed check, the bad inputs of the own checks (among them the scan check with `test_mode` cut, the metal trial's timing and its comparison with the routed pair, the stream register slice's assertions on three faults in a copy of the RTL, the top's port placement on the placed top of CI, the SRAM clock lead and the drop report on the slice's clock tree stage, which `check-bad` builds, the bench on a trigger one edge late and on the slice's ring reset synchronizer without `test_mode` at both grades, the slice reset bench on a stuck core reset synchronizer in the RTL and in the placed netlist, the mutant kill comparison and the hand-off SDC check), the proofs and the four-state simulation at both grades.
+CI runs `.ci/run`, which calls `make test` (three targets side by side: 24 minutes on a clean checkout of `13ed986` with an empty HOME on a quiet machine, 23 minutes on one of `24df97c`, 47 minutes on one of `e8b8958` beside up to five release runs and the hand-off of `release-7`, 26 minutes on one of `5e4f0b6` beside the hand-off run, and 35 minutes on one of `98c9db3` beside the sign-off runs of `bench-1`). That runs the sign-off command's lock, design, bench, coverage and mutant checks at both levels on the frozen and on the exclude filter's patched sources, lock, design and bench at both levels at 833 ps, and lock, design and bench at the slice on the drop status patch's sources, the drop status runs on the exclude filter ECO's RTL, which must fail, the slice through placement with the placement gate, the bad inputs of the gate and of the cut report, the spare check, the floorplan and scan check, the equivalence of the placed netlist with the RTL and the early sign-off runs at both grades, the top through placement with its early sign-off runs at both grades and the bump feed check, the bad inputs of the own checks (among them the scan check with `test_mode` cut, the metal trial's timing and its comparison with the routed pair, the stream register slice's assertions on three faults in a copy of the RTL, the top's port placement on the placed top of CI, the SRAM clock lead and the drop report on the slice's clock tree stage, which `check-bad` builds, the bench on a trigger one edge late and on the slice's ring reset synchronizer without `test_mode` at both grades, the slice reset bench on a stuck core reset synchronizer in the RTL and in the placed netlist, the mutant kill comparison and the hand-off SDC check), the proofs and the four-state simulation at both grades.
 
 ## Tools
 
