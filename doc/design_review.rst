@@ -17,7 +17,7 @@ The plan was reviewed before design work began. The review worked concrete cases
    8, "A stage 4 flop beside the SRAM pins gives about 42 ps of clock to output at FF after derate, against 50 ps of SRAM hold and 8 ps of uncertainty. Each of the 848 input pins of a slice misses by about 16 ps, which would take 1,700 to 4,200 hold buffers.", medium, "The SRAM clock pins arrive 30 to 40 ps ahead of their stage 4 flops, within the slice's 60 ps of skew. Hold buffers that remain count in the size. Release 1.3 sets the band at FF instead (row 44).", "Run ``slice-route-1``: SRAM clock pins lead by 23 to 37 ps at SS, 38 of the 2,054 hold buffers feed SRAM inputs, worst SRAM input hold +13.5 ps at FF"
    9, "``scan_en`` and ``test_mode`` behind a port register would change a cycle late, and shift would fail.", low, "Clocks, resets, ``scan_en`` and ``test_mode`` are exempt from the rule that slice ports are registered.", "The scan shift simulation through all 24 chains"
    10, "QMAP is rewritten after the freeze, before the drain reaches that slice. The drain then reads the queues through the new map, and the trace still to be drained comes out from the wrong banks or in the wrong order.", high, "The slice copies both bank-to-queue maps at capture start, and the write pointers and the drain use the copy.", "``+test=drain``, with QMAP rewritten after the freeze and the drain checked against the model"
-   11, "``core_rst_n`` asserts while a ring access has its four-phase request high. The request stays high, the core side ignores a request raised before its reset ended, and the node stays busy and answers NO_RESPONSE to all later accesses.", high, "The ring side sees the core reset through a synchronized alive flag, withdraws the request and answers NO_RESPONSE. The core side accepts a request only after seeing it low. The minimum reset length of 8 ring cycles covers the exchange.", "``+test=handshake``, with a core reset at each core cycle of the handshake followed by an access that must succeed"
+   11, "``core_rst_n`` asserts while a ring access has its four-phase request high. The request stays high, the core side ignores a request raised before its reset ended, and the node stays busy and answers NO_RESPONSE to all later accesses.", high, "The ring side sees the core reset through a synchronized alive flag, withdraws the request and answers NO_RESPONSE. The core side accepts a request only after seeing it low. The minimum reset length of 8 ring cycles and 8 ``core_clk`` cycles covers the exchange.", "``+test=handshake``, with a core reset at each core cycle of the handshake followed by an access that must succeed"
    12, "A delta formed as a 32-bit timestamp difference wraps after 2^32 cycles (about 4.05 s). A source idle for that long gets a small delta instead of 0xFFFF.", medium, "A saturating count per source, which the slice uses, or a sticky saturation flag. The delta then cannot wrap.", "``+test=delta``, with a delta that saturates after 65,536 idle cycles, and the argument that a count which holds at 0xFFFF cannot wrap"
    13, "Each net's bump columns are 50 um apart and the two nets alternate 25 um apart. On a die 264.4 um wide, both nets within 25 um of both edges would need a column off the die, and the best symmetric array leaves one net 32.2 um from the east and west edges. M8 alone carries that net sideways there, about 1.25% of drop against 0.75% at 25 um. A 50 um column pitch on a 10.8 um strap pitch also lands columns at varying distances from their own straps.", medium, "The grid is budgeted for the real 32 um. The M9 straps follow the array, so that every bump column lands on a strap of its own net, and the M8 straps in the outer strips are widened where needed.", "The top's ``ir`` item on the new array, with the drop under the one-point and the pad feed model in the run record"
    14, "The power behind the top's drop was quoted as 256 mW, four times the average slice. The worst slice draws 65.8 mW, so the slices alone draw 263 mW, and the top's own cells add to it at the foot. A 2.0% reading at the lower power would be over the share at the real one.", medium, "The top's power run already took each slice at 65.78 mW and the top's own cells, 268 mW in all, so the figures stand. Both levels use the same power, each slice at its own sign-off figure in all four places.", "The top's ``ir`` item in the closing run, and ``check-ir`` on the sum of both levels from the same power"

@@ -54,27 +54,27 @@ The heights are pin centres from the die's south edge. Clusters 0 and 1 face the
 Clocks and resets
 -----------------
 
-==============  ===============================  ==================================================
+==============  ===============================  ==========================================================================================
 Signal          Value                            Note
-==============  ===============================  ==================================================
+==============  ===============================  ==========================================================================================
 ``core_clk``    943 ps (1.06 GHz) or 833 ps      capture, drain and the trace funnel interface;
                 (1.2 GHz), 10 ns in ``shift``    both grades run on the same layout
 ``ring_clk``    10 ns in both modes              asynchronous to ``core_clk``
-``core_rst_n``  active low, at least 80 ns       8 ``ring_clk`` cycles, with both clocks running
-``ring_rst_n``  active low, at least 80 ns       8 ``ring_clk`` cycles, with both clocks running
-==============  ===============================  ==================================================
+``core_rst_n``  active low                       at least 8 ``ring_clk`` cycles (80 ns) and at least 8 ``core_clk`` cycles, with both clocks running
+``ring_rst_n``  active low                       at least 8 ``ring_clk`` cycles (80 ns) and at least 8 ``core_clk`` cycles, with both clocks running
+==============  ===============================  ==========================================================================================
 
-Both resets may be asserted asynchronously and are synchronized inside each level. The chip needs no reset synchronizer for the block. A reset shorter than 80 ns, or one held while a clock is stopped, may leave a ring access or a pipeline stage uncleared. The two resets can be asserted alone or together.
+A reset shorter than that, or one held while a clock is stopped, may leave a ring access or a pipeline stage uncleared. Both resets may be asserted asynchronously and are synchronized inside each level, and the chip needs no reset synchronizer for the block. The two resets can be asserted alone or together.
 
-- After ``core_rst_n`` rises, accesses to ``core_clk`` registers may answer NO_RESPONSE for up to 6 ring cycles. The configuration is back at its reset values and must be written again.
-- After ``ring_rst_n`` rises, the ring accepts the first frame whose byte 0 arrives 3 or more ring cycles later. Frames on the ring during the reset are lost and must be sent again.
+- After ``core_rst_n`` rises, an access to a ``core_clk`` register answers normally once its byte 6 reaches its node 6 or more ring cycles, and 4 ``core_clk`` cycles plus 3 ring cycles or more, after the release. An earlier one may answer NO_RESPONSE. The configuration is back at its reset values and must be written again.
+- The ring accepts the first frame whose byte 0 is sampled at the fourth ``ring_clk`` edge after ``ring_rst_n`` rises, or later. Frames on the ring during the reset are lost and must be sent again.
 
 Trace funnel
 ------------
 
-The funnel sees one packet for each queue that owns a bank, with a header beat first, and may hold ``axis_tready`` low for any length of time. ``axis_tdata``, ``axis_tkeep`` and ``axis_tlast`` carry meaning only while ``axis_tvalid`` is high. From release 1.2 they hold their last beat while the drain FIFO is empty, where release 1.1 showed the FIFO's head. A core reset drops ``axis_tvalid``, and a packet in progress ends without ``axis_tlast``. The funnel must therefore be reset with the block, by ``core_rst_n`` or by a reset that covers it, and must discard the partial packet. A ring reset alone leaves a drain running.
+The funnel sees one packet for each queue that owns a bank, with a header beat first, and may hold ``axis_tready`` low for any length of time. ``axis_tdata``, ``axis_tkeep`` and ``axis_tlast`` carry meaning only while ``axis_tvalid`` is high. A core reset drops ``axis_tvalid``, and a packet in progress ends without ``axis_tlast``. The funnel must therefore be reset with the block, by ``core_rst_n`` or by a reset that covers it, and must discard the partial packet. A ring reset alone leaves a drain running.
 
-From release 1.4 the stream ports come from a two-entry register slice at the spine's foot, and ``axis_tready`` loads only its few flops. The latency from the drain FIFO to the port and the throughput of one beat a cycle are those of release 1.3, and the drain ends when the last beat has been accepted at the port.
+From release 1.4 the stream ports come from a two-entry register slice at the spine's foot, and ``axis_tready`` loads only its few flops. The latency from the drain FIFO to the port is that of release 1.3, and so is the drain rate, at which a slice streams one detailed beat, or one summary entry, a cycle. The end of the drain is counted from the last beat accepted at the port, as TAMPERE-TCU interface, section Drain, gives it.
 
 Scan
 ----

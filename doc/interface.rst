@@ -122,7 +122,7 @@ A record is written to its bank at most 5 edges after its sampling edge, within 
 Drain
 ~~~~~
 
-A DRAIN write is accepted only in FROZEN, so at edge T+9 or later. The state is DRAINING until the last beat of the last packet has been accepted by ``axis_tready``, and FROZEN again after it. The buffers stay frozen, and a second DRAIN sends the same data again.
+A DRAIN write is accepted only in FROZEN, so at edge T+9 or later. The state is DRAINING until the last beat of the last packet has been accepted by ``axis_tready``, and FROZEN again after it, or up to 24 cycles after it when the last queues of slice 3 own no bank. The buffers stay frozen, and a second DRAIN sends the same data again.
 
 The drain visits slices 0 to 3 in order. In each slice it sends the detailed buffer's queues 0 to 3 and then the summary buffer's queues 0 to 3. Every queue that owns at least one bank in the copied map becomes one packet, even when it is empty. A queue with no bank sends nothing.
 
@@ -257,9 +257,9 @@ A ``ring_rst_n`` alone:
 
 - clears every ring node; ``ring_out_valid`` is low and ``ring_in_*`` is ignored while it lasts, and frames on the ring are lost;
 - leaves capture and drain running; an access in flight at the reset takes effect once, exactly as it was sent, or not at all, and its response is lost;
-- gives a ring that accepts the first frame whose byte 0 arrives 3 or more ring cycles after ``ring_rst_n`` rises.
+- gives a ring that accepts the first frame whose byte 0 is sampled at the fourth ``ring_clk`` edge after ``ring_rst_n`` rises, or later.
 
-After ``core_rst_n`` rises, an access whose byte 6 reaches its node 6 or more ring cycles after the release answers normally. An earlier one may answer NO_RESPONSE. After both resets the block is IDLE with the reset configuration.
+After ``core_rst_n`` rises, an access whose byte 6 reaches its node 6 or more ring cycles, and 4 ``core_clk`` cycles plus 3 ring cycles or more, after the release answers normally. An earlier one may answer NO_RESPONSE. After both resets the block is IDLE with the reset configuration.
 
 Where requests meet
 -------------------

@@ -125,16 +125,16 @@ Top
 - Timestamp. A 32-bit counter in ``core_clk`` reaches each slice on ``ts_value`` through the same number of registers, and all slices stamp alike.
 - Trigger and capture state. ``trig_in`` is registered at the spine's foot. The capture state machine (IDLE, RUNNING, STOPPING, FROZEN, DRAINING) drives ``cap_run`` and records the trigger time.
 - Ring master. The ring enters at the south edge, passes the top node and then slices 0, 1, 2 and 3, and leaves at the south edge. Each node decrements the node index of a frame, and the node that receives zero executes it. A ``core_clk`` register is reached through a four-phase request and acknowledge across the crossing, within the gap that the 20-byte frame leaves for it. Each frame returns a status.
-- Drain engine. After a freeze and a DRAIN command it visits slices 0 to 3, and in each the detailed queues 0 to 3 and then the summary queues 0 to 3. Each queue becomes one packet with a header beat, and summary entries are packed two to a beat. Each slice streams on a 128-bit ``drn_data`` bus of its own under credit flow control, and the spine may add pipeline registers on any slice's path. The receive buffer holds one credit round trip, which lets a slice stream one beat per cycle.
+- Drain engine. After a freeze and a DRAIN command it visits slices 0 to 3, and in each the detailed queues 0 to 3 and then the summary queues 0 to 3. Each queue becomes one packet with a header beat, and summary entries are packed two to a beat. Each slice streams on a 128-bit ``drn_data`` bus of its own under credit flow control, and the spine may add pipeline registers on any slice's path. The receive buffer holds one credit round trip, which lets a slice stream one detailed beat, or one summary entry, a cycle. Each summary bank is a single-port macro read once a cycle, so a summary beat of two entries takes two cycles.
 
-A full drain of all four slices, with the reset mapping and all queues wrapped, is 6,176 beats (1,024 detailed and 512 summary beats per slice, plus 32 headers). With ``axis_tready`` held high it takes about 6,400 cycles, or 6 us (estimate, including a few cycles of command latency per queue).
+A full drain of all four slices, with the reset mapping and all queues wrapped, is 6,176 beats (1,024 detailed and 512 summary beats per slice, plus 32 headers). With ``axis_tready`` held high it takes about 8,700 cycles, or 8.2 us at 943 ps (estimate). Each slice sends its 1,024 detailed beats and 1,024 summary entries at one a cycle, and the headers and a few cycles of command latency per queue come on top.
 
 Resets
 ------
 
-Both resets are asserted asynchronously and released through a synchronizer in each level. All functional flops outside the synchronizers use synchronous reset, because the ASAP7 scan flops have no asynchronous reset. Each reset must be held low for at least 8 ``ring_clk`` cycles (80 ns) with both clocks running.
+Both resets are asserted asynchronously and released through a synchronizer in each level. All functional flops outside the synchronizers use synchronous reset, because the ASAP7 scan flops have no asynchronous reset. Each reset must be held low for at least 8 ``ring_clk`` cycles (80 ns) and at least 8 ``core_clk`` cycles, with both clocks running.
 
-The ring side of each node learns that its ``core_clk`` side is in reset from an alive flag, which the core side drives and the ring side synchronizes. While the flag is low the node withdraws any raised request and answers NO_RESPONSE. The core side accepts a request only after it has seen the request low since its reset ended. The 8-cycle minimum covers the flag's two to three cycles of synchronization, the withdrawal of the request and the return of the handshake to idle. What each reset does alone is specified in TAMPERE-TCU interface, section Resets.
+The ring side of each node learns that its ``core_clk`` side is in reset from an alive flag, which the core side drives and the ring side synchronizes. While the flag is low the node withdraws any raised request and answers NO_RESPONSE. The core side accepts a request only after it has seen the request low since its reset ended. The minimum of 8 cycles in each clock covers the flag's two to three cycles of synchronization, the withdrawal of the request and the return of the handshake to idle. What each reset does alone is specified in TAMPERE-TCU interface, section Resets.
 
 Scan
 ----
