@@ -106,14 +106,14 @@ The delta is the number of cycles between the sampling edges of this record and 
 Timestamp
 ~~~~~~~~~
 
-The top keeps a 32-bit counter C that increments at every edge and wraps. C(E) is its value after edge E, and the TIMESTAMP register returns it. A record sampled at edge E carries the timestamp C(E) - 2 (modulo 2^32). All slices stamp alike.
+The top keeps a 32-bit counter C that increments at every edge and wraps. C(E) is its value after edge E, and the TIMESTAMP register returns it. C is zero while ``core_rst_n`` is low, and C(E) = 1 at the third or fourth edge E after it rises. A record sampled at edge E carries the timestamp C(E) - 2 (modulo 2^32). All slices stamp alike.
 
 Start, stop and freeze
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A START write that executes at edge S is accepted in IDLE and FROZEN, and the state is RUNNING after S. At the start every slice clears its write positions, wrapped marks, drop counters, round-robin priorities, drop and first marks, and delta history, and copies both bank-to-queue maps (the copy is what the write positions and the drain use). The first records captured are those sampled at edge S+4.
 
-The capture stops at edge T, the first edge after the start at which ``trig_in`` is sampled high or at which a STOP write executes. A trigger and a STOP at the same edge make one stop, recorded as a trigger, and the STOP answers OK. TRIGGER_TIME then holds C(T). STATUS bit 4 and TRIGGER_TIME keep their values until the next stop. The state is STOPPING after T and FROZEN after T+8.
+The capture stops at edge T, the first edge after the start at which ``trig_in`` is sampled high or at which a STOP write executes. A trigger and a STOP at the same edge make one stop, recorded as a trigger, and the STOP answers OK. TRIGGER_TIME holds C(T) from edge T+1, so a read that executes at T+2 or later returns it. STATUS bit 4 and TRIGGER_TIME keep their values until the next stop. The state is STOPPING after T and FROZEN after T+8.
 
 A record sampled at edge E is captured exactly if the state was RUNNING after edge E-4. Every record sampled at or before T is therefore captured, and so are those sampled at T+1, T+2 and T+3. No SRAM write happens after edge T+8. All four slices stop at the same edge.
 
@@ -148,7 +148,7 @@ Register ring
 Frames
 ~~~~~~
 
-A frame is 20 bytes, each with ``ring_in_valid`` high and ``ring_in_sof`` high on byte 0 alone, which the ring's source sends in 20 consecutive ring cycles and which a repeater on the way to the block may stretch with idle cycles between its bytes. Frames may follow each other with no idle cycle between them. A cycle with ``ring_in_valid`` low inside a frame is forwarded as an idle cycle in place, and the next valid byte is taken as the frame's next byte, so a frame that a repeater has stretched is answered as the whole frame would be. ``ring_out_sof`` is high only with ``ring_out_valid``, on byte 0. The ring passes the top node and then the nodes of slices 0, 1, 2 and 3, each of which forwards every byte after a fixed delay.
+A frame is 20 bytes, each with ``ring_in_valid`` high and ``ring_in_sof`` high on byte 0 alone, which the ring's source sends in 20 consecutive ring cycles and which a repeater on the way to the block may stretch with idle cycles between its bytes. Frames may follow each other with no idle cycle between them. A cycle with ``ring_in_valid`` low inside a frame is forwarded as an idle cycle in place, and the next valid byte is taken as the frame's next byte, so a frame that a repeater has stretched is answered as the whole frame would be. ``ring_out_sof`` is high only with ``ring_out_valid``, on byte 0, except up to the first ``ring_clk`` edge after ``ring_rst_n`` falls. The ring passes the top node and then the nodes of slices 0, 1, 2 and 3, each of which forwards every byte after a fixed delay.
 
 ========  ==================  =========================================================================
 Byte      Field               Meaning
@@ -186,7 +186,7 @@ The status NO_RESPONSE therefore has two causes, and the outcome follows the cau
 
 - An access whose acknowledge came late (``core_clk`` stopped, or slower than 150 MHz) executes once, later, exactly as it was sent: the same operation, address and write data, whatever frames pass the node in the meantime. It executes when ``core_clk`` runs again, and a read's data is lost.
 - An access that found its node busy with an earlier access, or its ``core_clk`` side in reset, has no effect.
-- Frames for other nodes, and frames for the same node that answer NO_RESPONSE, never change a pending access. A node decodes every frame from that frame's own bytes, so with an access pending the ID register still answers OK with the ID, a bad opcode answers BAD_OPCODE, and an access to address zero other than a read answers BAD_ADDRESS.
+- Frames for other nodes, and frames for the same node that answer NO_RESPONSE, never change a pending access. A node decodes every frame from that frame's own bytes, so with an access pending the ID register answers, a bad opcode answers BAD_OPCODE, a write to address zero BAD_ADDRESS, and every other access, to an unmapped or read-only address too, NO_RESPONSE.
 
 Software that sees NO_RESPONSE cannot tell the two causes apart. It waits until ``core_clk`` runs and reads the register back.
 
@@ -234,11 +234,11 @@ FILTER_SEL[s][k] holds select 5k+j in bits [6j+5:6j] for j = 0 to 4 (word 4 hold
 
 QMAP bits [3s+2:3s] map source s: bit 3s+2 enables it, bits [3s+1:3s] name its queue. Bits [17+2b:16+2b] give the queue of bank b. The reset value maps source s to queue s and bank b to queue b.
 
-The write position is the entry count of the queue so far, counted over its banks in ascending order (0 to 256 times its bank count minus one). Entry p of a queue lies in its (p / 256)-th bank, at address p mod 256.
+The write position is the entry count of the queue so far, counted over its banks in ascending order (0 to 256 times its bank count minus one). Entry p of a queue lies in its (p / 256)-th bank, at address p mod 256. A message of a record sampled at edge E counts in WPTR and DROP from edge E+3, so a read that executes at E+4 or later shows it, and a START at S clears them at edge S+3.
 
 EXCL_VALUE and EXCL_MASK are reserved. They read zero, and a write returns OK at any time, capture included, and has no effect.
 
-A slice register access executes at the ``core_clk`` edge at which the register takes the new value, or at which a read samples it. Writes to MATCH, FILTER_SEL and QMAP are REFUSED while the slice is capturing, which is from edge S+3 through edge T+9 as the slice sees them. A write that executes within 10 cycles of either end of that window may get either outcome, and the status tells which. A write outside capture takes effect for the next capture. The drain uses the map copied at the start, so a QMAP write after the freeze never changes what is drained.
+A slice register access executes at the ``core_clk`` edge at which the register takes the new value, or at which a read samples it. Writes to MATCH, FILTER_SEL and QMAP are REFUSED while the slice is capturing, which is from edge S+3 through edge T+9 as the slice sees them. A write that executes within 10 cycles of either end of that window may get either outcome, and the status tells which. A write accepted up to edge S+2 applies to every record of the capture started at S, and one accepted later to none of its records. The drain uses the map copied at the start, so a QMAP write after the freeze never changes what is drained.
 
 Resets
 ------
@@ -250,7 +250,7 @@ A ``core_rst_n`` alone:
 - sets the capture state to IDLE, the timestamp to zero and every slice register to its reset value, and ends any drain;
 - drops ``axis_tvalid`` at once; a packet in progress ends without ``axis_tlast``, so the trace funnel must be reset with the block;
 - ignores ``src_valid``, ``trig_in`` and ``axis_tready`` while it lasts;
-- leaves the ring running: frames pass every node, the ID registers answer, and every other access answers NO_RESPONSE. An access whose request was raised before the reset ends with NO_RESPONSE, and the node is ready for the next one once the reset has ended;
+- leaves the ring running: frames pass every node, the ID register answers, a bad opcode answers BAD_OPCODE, a write to address zero BAD_ADDRESS, and every other access, to an unmapped or read-only address too, NO_RESPONSE. An access whose request was raised before the reset ends with NO_RESPONSE, and the node is ready for the next one once the reset has ended;
 - leaves the SRAM contents undefined for the next capture, which rewrites them.
 
 A ``ring_rst_n`` alone:
@@ -275,10 +275,10 @@ A START during DRAINING, RUNNING or STOPPING                 REFUSED, STATUS bit
 A DRAIN before FROZEN or during DRAINING                     REFUSED
 A MATCH, FILTER_SEL or QMAP write while capturing            REFUSED, capture unchanged
 A QMAP write after the freeze, before or during a drain      accepted for the next capture, the drain is unchanged
-A ring access while the ``core_clk`` side is in reset        NO_RESPONSE; the ID register still answers
+A ring access while the ``core_clk`` side is in reset        NO_RESPONSE, except the ID register, a bad opcode and a write to address zero (see Resets)
 A ring access while ``ring_clk`` is in reset                 frame lost
 A drain read and a capture write on one SRAM                 cannot meet: reads start only after the freeze
-A second access to a node whose handshake is not idle        the second answers NO_RESPONSE; frames that follow each other to one node both answer normally with ``core_clk`` at its rated frequency
+A second access to a node whose handshake is not idle        the second answers NO_RESPONSE; frames that follow each other to one node both answer normally with ``core_clk`` at 150 MHz or faster
 ===========================================================  ====================================================================
 
 Slice ports

@@ -472,8 +472,8 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  0x04 + s           MATCH_VALUE[s]     RW      0              [23:0] ID value
  0x08 + s           MATCH_MASK[s]      RW      0              [23:0] ID bits that must match
  0x0C               EXCL_VALUE         RW      0              [8s+7:8s] context ID value of source s
-@@ -290,6 +290,23 @@
- A second access to a node whose handshake is not idle        the second answers NO_RESPONSE; frames that follow each other to one node both answer normally with ``core_clk`` at its rated frequency
+@@ -290,6 +290,22 @@
+ A second access to a node whose handshake is not idle        the second answers NO_RESPONSE; frames that follow each other to one node both answer normally with ``core_clk`` at 150 MHz or faster
  ===========================================================  ====================================================================
  
 +ECO changes
@@ -488,9 +488,8 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 +
 +A read sees the bit at these edges:
 +
-+- The loss of a message of a record sampled at edge E is counted at edge E+3. A DROP read that executes at E+3 does not show it yet, and one at E+4 does.
-+- For the first such loss since the start, with E the sampling edge of its record, the bit is set at edge E+4. A STATUS read that executes at E+4 or earlier returns bit 1 as zero, and one at E+5 or later returns one.
-+- A START accepted at edge S clears the bit and the drop counters at edge S+3. A STATUS read at S+3 returns the value from before the start, and one at S+4 returns zero. The first records of the capture are sampled at S+4, so the bit can be set again at edge S+8 at the earliest.
++- For the first loss since the start, with E the sampling edge of its record, the bit is set at edge E+4, one edge after the loss counts in DROP (section Slice registers). A STATUS read that executes at E+4 or earlier returns bit 1 as zero, and one at E+5 or later returns one.
++- A START accepted at edge S clears the bit at edge S+3, the edge at which it clears the drop counters (section Slice registers). A STATUS read at S+3 returns the value from before the start, and one at S+4 returns zero. The first records of the capture are sampled at S+4, so the bit can be set again at edge S+8 at the earliest.
 +- While ``core_rst_n`` is asserted the bit is cleared, and the first access that the slice answers after the reset returns zero.
 +
  Slice ports

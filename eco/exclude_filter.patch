@@ -982,13 +982,13 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  0x31               QMAP_SUM           RW      0x00E40FAC     summary buffer map
 @@ -236,9 +243,9 @@
  
- The write position is the entry count of the queue so far, counted over its banks in ascending order (0 to 256 times its bank count minus one). Entry p of a queue lies in its (p / 256)-th bank, at address p mod 256.
+ The write position is the entry count of the queue so far, counted over its banks in ascending order (0 to 256 times its bank count minus one). Entry p of a queue lies in its (p / 256)-th bank, at address p mod 256. A message of a record sampled at edge E counts in WPTR and DROP from edge E+3, so a read that executes at E+4 or later shows it, and a START at S clears them at edge S+3.
  
 -EXCL_VALUE and EXCL_MASK are reserved. They read zero, and a write returns OK at any time, capture included, and has no effect.
 +EXCL_VALUE and EXCL_MASK read back as written, all 32 bits. The filter compares against these registers directly, and a capture start makes no copy of them.
  
--A slice register access executes at the ``core_clk`` edge at which the register takes the new value, or at which a read samples it. Writes to MATCH, FILTER_SEL and QMAP are REFUSED while the slice is capturing, which is from edge S+3 through edge T+9 as the slice sees them. A write that executes within 10 cycles of either end of that window may get either outcome, and the status tells which. A write outside capture takes effect for the next capture. The drain uses the map copied at the start, so a QMAP write after the freeze never changes what is drained.
-+A slice register access executes at the ``core_clk`` edge at which the register takes the new value, or at which a read samples it. Writes to MATCH, EXCL, FILTER_SEL and QMAP are REFUSED while the slice is capturing, which is from edge S+3 through edge T+9 as the slice sees them. A write that executes within 10 cycles of either end of that window may get either outcome, and the status tells which. A write outside capture takes effect for the next capture. An EXCL write therefore never lands within a capture. The first record of a capture (sampled at S+4) is judged by the filter at edge S+5 and the last (sampled at T+3) at edge T+4, so an EXCL write accepted up to edge S+2 applies to every record of that capture, and one accepted at T+10 or later applies to none of them. The drain uses the map copied at the start, so a QMAP write after the freeze never changes what is drained.
+-A slice register access executes at the ``core_clk`` edge at which the register takes the new value, or at which a read samples it. Writes to MATCH, FILTER_SEL and QMAP are REFUSED while the slice is capturing, which is from edge S+3 through edge T+9 as the slice sees them. A write that executes within 10 cycles of either end of that window may get either outcome, and the status tells which. A write accepted up to edge S+2 applies to every record of the capture started at S, and one accepted later to none of its records. The drain uses the map copied at the start, so a QMAP write after the freeze never changes what is drained.
++A slice register access executes at the ``core_clk`` edge at which the register takes the new value, or at which a read samples it. Writes to MATCH, EXCL, FILTER_SEL and QMAP are REFUSED while the slice is capturing, which is from edge S+3 through edge T+9 as the slice sees them. A write that executes within 10 cycles of either end of that window may get either outcome, and the status tells which. A write accepted up to edge S+2 applies to every record of the capture started at S, and one accepted later to none of its records. For EXCL this holds because the filter judges the first record of a capture (sampled at S+4) at edge S+5 and the last (sampled at T+3) at edge T+4, so an EXCL write never lands within a capture. The drain uses the map copied at the start, so a QMAP write after the freeze never changes what is drained.
  
  Resets
  ------
@@ -1001,5 +1001,5 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 +An EXCL write accepted just before a capture start           applies to every record of that capture
 +An EXCL write accepted just after the freeze                 applies to the next capture only
  A QMAP write after the freeze, before or during a drain      accepted for the next capture, the drain is unchanged
- A ring access while the ``core_clk`` side is in reset        NO_RESPONSE; the ID register still answers
+ A ring access while the ``core_clk`` side is in reset        NO_RESPONSE, except the ID register, a bad opcode and a write to address zero (see Resets)
  A ring access while ``ring_clk`` is in reset                 frame lost
