@@ -13,10 +13,15 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # MODE
-# Shift mode: every scan flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
 # Shift mode: the synchronized resets are held released.
 set_case_analysis 1 [get_ports test_mode]
+# scan_en is high through the shift, but it is left free here. Held at 1, it would hold the
+# test enable of every clock gate at 1, and the timer then passes no clock edge through a
+# gate and times no register behind one. Free, every register is timed, each scan flop on
+# its scan input and on its functional input, which func times as well. The tester holds
+# it through the shift, so it gets a bound of one shift cycle and no hold check.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
 
 # PORT ENVIRONMENT
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]

@@ -64,8 +64,10 @@ Modes
 Mode       ``core_clk``  ``ring_clk``  Case analysis                               Ports timed to a budget
 =========  ============  ============  ==========================================  ==========================
 ``func``   943, 833 ps   10 ns         ``scan_en`` and ``test_mode`` held at 0     functional ports
-``shift``  10 ns         10 ns         ``scan_en`` and ``test_mode`` held at 1     scan ports
+``shift``  10 ns         10 ns         ``test_mode`` held at 1, ``scan_en`` free   scan ports
 =========  ============  ============  ==========================================  ==========================
+
+In ``shift`` the tester holds ``scan_en`` high, but the constraints leave it free. Held at 1, it would hold the test enable of every clock gate at 1, and OpenSTA and OpenROAD pass no clock edge through such a gate, so in those timers the registers behind the gates (most of the flops, TAMPERE-TCU plan, section Clock gates) and every chain hop into or out of them would go untimed. The router's timer, which the own checks use, passes the clock there, but the constraints must hold in any timer that reads them. Free, the clock passes every gate in every timer, and each scan flop is timed on its scan input and on its functional input, which ``func`` times as well.
 
 In each mode the ports of the other mode get a bound instead of a budget (see Exceptions). The two clocks stay asynchronous in ``shift``. Each chain stays in one clock domain, so no shift path crosses, and the functional crossings keep their ``func`` bounds.
 
@@ -159,7 +161,7 @@ Resets and static inputs
 
 Note that the reset's assertion also reaches ``ring_out_valid`` and ``axis_tvalid`` through a synchronizer's clear pin. The timer does not trace through clear pins, so these paths are not timed, which suits an assertion that is asynchronous by definition.
 
-``scan_en`` and ``test_mode`` are held by case analysis in each sign-off mode and carry no timing there.
+``test_mode`` is held by case analysis in both sign-off modes, and ``scan_en`` in ``func``. In ``shift``, ``scan_en`` gets a bound of one 10 ns shift cycle and no hold check, as in the flow constraints.
 
 Clock domain crossings
 ----------------------
@@ -191,7 +193,8 @@ Every exception has its reason written above it in the SDC. None is a multicycle
 ===============================================  =========  ===============================================================
 Exception                                        Modes      Reason
 ===============================================  =========  ===============================================================
-case analysis on ``scan_en`` and ``test_mode``   both       selects the mode (both at 0 in ``func``, both at 1 in ``shift``)
+case analysis on ``scan_en`` and ``test_mode``   both       selects the mode (both at 0 in ``func``, ``test_mode`` at 1 in ``shift``)
+10 ns bound and no hold check from ``scan_en``   ``shift``  held by the tester through the shift, free so that every clock gate passes the clock
 10% derate on the SRAM macros                    both       typical-only views
 one-period bound and no hold check between       both       asynchronous clocks, see Clock domain crossings
 ``core_clk`` and ``ring_clk``
