@@ -7,16 +7,17 @@ CHECK_STAGES := final route grt cts place
         check-budgets check-channel check-ir check-bump check-scan-bad check-vt-bad check-clock-bad \
         check-lead check-lead-bad check-scan-test-mode-bad \
         check-flat-timing-bad check-budgets-bad check-channel-bad check-ir-bad check-bump-bad \
-        check-handoff-sdc-bad check-spare-links check-spare-links-bad check-reset-sync-bad
+        check-handoff-sdc-bad check-spare-links check-spare-links-bad check-reset-sync-bad check-scan-hops \
+        check-scan-hops-bad
 
 OWN_CHECKS ?= check-scan-slice check-scan-top check-vt check-clock check-lead check-flat-timing check-budgets \
-              check-channel check-ir check-bump check-floorplan check-spare-links
+              check-channel check-ir check-bump check-floorplan check-spare-links check-scan-hops
 GRADE_CHECKS := check-flat-timing check-budgets check-ir
 BAD_CHECKS := check-scan-bad check-vt-bad check-clock-bad check-lead-bad check-ir-place-bad check-scan-test-mode-bad \
               check-flat-timing-bad check-budgets-bad check-channel-bad check-ir-bad check-bump-bad check-handoff-sdc-bad \
               check-floorplan-bad power-groups-bad power-windows-bad check-ir-capture-bad check-spare-links-bad \
               check-spare-pins-bad check-stream-slice-bad check-place-ports-bad check-bench-faults-bad \
-              check-mutant-kills-bad check-reset-sync-bad check-reset-bench-bad
+              check-mutant-kills-bad check-reset-sync-bad check-reset-bench-bad check-scan-hops-bad
 
 # ALL CHECKS
 # Every check runs, whatever the ones before it gave, and the summary lists each verdict.
@@ -234,6 +235,28 @@ check-flat-timing: $(FLAT_INPUTS)
 	  cat $(CHECKS)/flat/timing_$${mode}_$$corner.rpt 2>/dev/null || tail -20 $(CHECKS)/flat/timing_$${mode}_$$corner.log; \
 	done; done; exit $$status
 
+# SCAN PORT HOPS
+# The first and last hop of every chain in shift at SS and FF, each level on its own
+# parasitics, the top with the slice views it was built on.
+# $(call scan_hops,LEVEL,NETLIST,SPEF,SDC,MACROS,CORNER,OUT_DIR)
+scan_hops = mkdir -p $(7); CORE_CLK_PERIOD=$(CHECK_PERIOD) CORNER=$(6) LEVEL=$(1) NETLIST=$(2) SPEF=$(3) SDC=$(4) \
+  LIBERTY_MACROS='$(5)' OUT_REPORT=$(7)/scan_hops_$(1)_$(6).rpt $(call pnr_script,checks/scan_hops.tcl) \
+  > $(7)/scan_hops_$(1)_$(6).log 2>&1
+
+check-scan-hops: $(FLAT_INPUTS)
+	@echo "tcu_top at $(TOP_CHECK_STAGE), tcu_slice at $(SLICE_CHECK_STAGE), parasitics $(CHECK_PARASITICS)"
+	@status=0; for corner in SS FF; do \
+	  $(call scan_hops,tcu_slice,$(CHECKS)/tcu_slice/netlist.v,$(SLICE_CHECK_SPEF),constraints/tcu_slice_shift.sdc,srams,$$corner,$(CHECKS)/scan_hops) \
+	    || status=1; tail -1 $(CHECKS)/scan_hops/scan_hops_tcu_slice_$$corner.rpt 2>/dev/null || tail -20 $(CHECKS)/scan_hops/scan_hops_tcu_slice_$$corner.log; \
+	  $(call scan_hops,tcu_top,$(CHECKS)/tcu_top/netlist.v,$(TOP_CHECK_SPEF),constraints/tcu_top_shift.sdc,$(abspath $(CHECK_SLICE_VIEWS))/tcu_slice_CORNER.lib,$$corner,$(CHECKS)/scan_hops) \
+	    || status=1; tail -1 $(CHECKS)/scan_hops/scan_hops_tcu_top_$$corner.rpt 2>/dev/null || tail -20 $(CHECKS)/scan_hops/scan_hops_tcu_top_$$corner.log; \
+	done; exit $$status
+
+# The bad design's chain with scan_en free: its first register takes scan_in with no buffer.
+check-scan-hops-bad:
+	@status=0; $(call scan_hops,tcu_slice,tests/cases/check_flat_shift_bad_slice.v,tests/cases/check_flat_shift_bad_slice.spef,tests/cases/check_scan_hops_bad.sdc,srams,SS,$(CHECKS)/bad/scan_hops) \
+	  || status=$$?; $(call expect_fail,the scan port hop check,$(CHECKS)/bad/scan_hops/scan_hops_tcu_slice_SS.log,tests/cases/check_scan_hops_bad.expect)
+
 # SLICE PORT BUDGETS
 check-budgets: $(FLAT_INPUTS)
 	@mkdir -p $(CHECKS)/flat
@@ -253,10 +276,18 @@ check-clock-bad:
 	@status=0; $(call flat_session,clock_insertion.tcl,$(BAD_FLAT_ENV),func,SS,$(CHECKS)/bad/flat,$(CHECKS)/bad/clock.log) \
 	  || status=$$?; $(call expect_fail,the clock insertion check,$(CHECKS)/bad/clock.log,tests/cases/check_clock_bad.expect)
 
+# A second bad design in shift: a chain whose first and last registers sit behind a clock
+# gate with its functional enable tied low, and constraints that hold scan_en at 0.
+BAD_SHIFT_ENV = SLICE_NETLIST=tests/cases/check_flat_shift_bad_slice.v TOP_NETLIST=tests/cases/check_flat_shift_bad_top.v \
+  SLICE_SPEF=tests/cases/check_flat_shift_bad_slice.spef TOP_SPEF=tests/cases/check_flat_shift_bad_top.spef CLOCK_TREE=1 \
+  PARASITICS=hand-written SDC=tests/cases/check_flat_shift_bad.sdc LEVEL_SDCS=
+
 check-flat-timing-bad:
-	@mkdir -p $(CHECKS)/bad/flat
+	@mkdir -p $(CHECKS)/bad/flat $(CHECKS)/bad/flat_shift
 	@status=0; $(call flat_session,flat_timing.tcl,$(BAD_FLAT_ENV),func,SS,$(CHECKS)/bad/flat,$(CHECKS)/bad/flat_timing.log) \
 	  || status=$$?; $(call expect_fail,the flat timing check,$(CHECKS)/bad/flat_timing.log,tests/cases/check_flat_timing_bad.expect)
+	@status=0; $(call flat_session,flat_timing.tcl,$(BAD_SHIFT_ENV),shift,SS,$(CHECKS)/bad/flat_shift,$(CHECKS)/bad/flat_timing_shift.log) \
+	  || status=$$?; $(call expect_fail,the flat timing check,$(CHECKS)/bad/flat_timing_shift.log,tests/cases/check_flat_timing_shift_bad.expect)
 
 check-budgets-bad:
 	@mkdir -p $(CHECKS)/bad/flat

@@ -39,12 +39,14 @@ if { [llength $gates] > 0 } {
   foreach {check kind} {max setup min hold} {
     set worst 1e30
     set worst_pin ""
+    set untimed 0
     foreach gate $gates {
       set pin [get_pins [get_full_name $gate]/ENA]
       set slack [get_property $pin slack_$check]
       if { $slack == "" || $slack > 1e20 } {
         puts $report "MISS clock gating $kind: no timed path to [get_full_name $pin]"
         incr misses
+        incr untimed
         continue
       }
       if { $slack < $worst } {
@@ -55,13 +57,53 @@ if { [llength $gates] > 0 } {
     if { $worst < 0 } {
       incr misses
     }
-    puts $report [format "%-4s %s %s clock gating %s: %d gates, worst slack %.1f ps at %s" \
-      [expr {$worst >= 0 ? "pass" : "MISS"}] $mode $corner $kind [llength $gates] $worst $worst_pin]
+    puts $report [format "%-4s %s %s clock gating %s: %d gates, %d untimed, worst slack %s at %s" \
+      [expr {$worst >= 0 && $untimed == 0 ? "pass" : "MISS"}] $mode $corner $kind [llength $gates] $untimed \
+      [expr {$worst < 1e20 ? [format "%.1f ps" $worst] : "none"}] $worst_pin]
   }
 }
-close $report
+
+# SCAN PORT HOPS
+if { $mode == "shift" } {
+  source [file dirname [info script]]/scan_ports.tcl
+  incr misses [scan_port_hops $report "$mode $corner"]
+}
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} > $::env(OUT_DIR)/setup_paths_${mode}_$corner.rpt
 report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} > $::env(OUT_DIR)/hold_paths_${mode}_$corner.rpt
+
+# REGISTERS WITHOUT A CLOCK
+# A register that no clock reaches is in none of the paths above. One that a clock reaches
+# once the mode's case analysis is lifted from every input is a miss. This comes last,
+# because the design stays without its case analysis.
+proc unclocked_registers {} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if { $arrival == "" || $arrival < -1e20 } {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  return $pins
+}
+set registers [llength [all_registers -clock_pins]]
+set in_mode [unclocked_registers]
+foreach port [all_inputs] {
+  unset_case_analysis $port
+}
+set lifted [unclocked_registers]
+set cut [lmap pin $in_mode { expr {$pin in $lifted ? [continue] : $pin} }]
+if { $registers == 0 } {
+  puts $report "MISS $mode $corner registers: none found"
+  incr misses
+} elseif { $cut != {} } {
+  incr misses
+}
+puts $report [format "%-4s %s %s registers: %d, %d without a clock in the mode, %d of them cut off by its case analysis" \
+  [expr {$cut == {} ? "pass" : "MISS"}] $mode $corner $registers [llength $in_mode] [llength $cut]]
+foreach pin [lrange $cut 0 19] {
+  puts $report "     no clock in $mode: $pin"
+}
+close $report
 
 set file [open $::env(OUT_DIR)/timing_${mode}_$corner.rpt]
 puts -nonewline [read $file]

@@ -38,6 +38,8 @@ IR drop of both levels    ``check-ir``                         both sign-off rep
 bump feed points          ``check-bump``                       top DEF, top configurations              on a strap of their net
 floorplan and scan        ``check-floorplan``                  slice floorplan and placed DEF           see the check
 spare flop chain links    ``check-spare-links``                final database and SPEF of each level    no negative hold slack
+scan port hops            ``check-scan-hops``                  level netlists and parasitics, slice     no negative slack, every port
+                                                               views                                    timed
 drop status trial         ``metal-trial``                      latest slice database, Liberty; the      every net found, spares free,
                                                                exclude filter ECO's databases           read data at +10 ps flat
 slice reset bench         ``check-reset-bench``                each slice configuration's RTL and       every run passes
@@ -82,6 +84,8 @@ Flat timing
 ~~~~~~~~~~~
 
 ``flat_timing.tcl`` times the same flat design in ``func`` and ``shift`` at SS and FF, four sessions, with the top's constraints for the mode. The slices' SRAMs get the slice's 10% derate, which the top's constraints do not name. Setup and hold must show no failing endpoint. Each report lists the worst slack, the number of failing endpoints and the first twenty of them. The timer's clock gating checks, each gate's enable against the gate's own clock, are part of these paths and are listed apart with the worst setup and hold slack over all gates.
+
+In ``shift`` the report also lists the first and last hop of every chain (see Scan port hops). Last, each session counts the registers that no clock reaches in the mode, lifts the case analysis from every input and counts again. A register that a clock reaches only without the mode's constants is timed by no path of the mode, and each one is a miss.
 
 Note that the port budgets of the top's constraints (``at_mean_arrival``) count here from the mean arrival over every register of the flat design, the slices' included. The top's own sign-off counts them from the top's registers only, so the two can differ at the top's ports.
 
@@ -205,6 +209,11 @@ Spare flop chain links
 
 ``spare_links.tcl`` times each level on its own final extraction at FF with the level's shift constraints, and lists the hold slack of the link into each spare flop's scan input and of the link that its QN launches. A link below zero, a spare flop without both links and a level without spare flops fail the check. The top is timed with the slice views that it was built on.
 
+Scan port hops
+~~~~~~~~~~~~~~
+
+``scan_hops.tcl`` times each level in ``shift`` at SS and FF with its own constraints, on the netlist and parasitics of the flat check, the top with the slice views that it was built on. For every ``scan_in`` port it lists the worst hold and setup slack of the paths that start there, which end at the chain's first register (at the top, the slice pin), and for every ``scan_out`` port those of the paths that end there, from the chain's last register. A port without a timed path in either check fails, as does a slack below zero. ``flat_timing.tcl`` lists the same on the flat design.
+
 Spare cells in the flow
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -232,6 +241,10 @@ Make target                         Bad input (``tests/cases/``)                
                                     tree stage: a density that is a word, and a window without its
                                     period
 ``check-flat-timing-bad``           ``check_flat_bad_*``: a top path of twenty delay cells into a slice    setup and hold in ``func`` at SS
+                                    ``check_flat_shift_bad*``: a chain whose first and last registers      8 registers cut off, every scan
+                                    sit behind a gate with its enable tied low, ``scan_en`` held at 0      port without a timed path
+``check-scan-hops-bad``             ``check_flat_shift_bad_slice.v`` with ``check_scan_hops_bad.sdc``:     hold at ``scan_in`` (-30.6 ps at SS)
+                                    ``scan_en`` free, ``scan_in`` straight into the first register
 ``check-budgets-bad``               ``check_flat_bad_*``: the same path at ``src_valid``                   ``src_*`` budget of every slice
 ``check-channel-bad``               ``check_channel_bad.def``: a 12.6 um channel and a cell in the other   both stacks
 ``check-ir-bad``                    ``check_ir_bad_*.json``: 1.9% and 1.3%, a top at 943 ps on a slice     3.20% against 3%, the period and
