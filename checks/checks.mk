@@ -357,7 +357,8 @@ check-bump-bad:
 # resolved SDC then carry one fault each: a line that sources the sign-off procedures, a
 # reference pin that matches nothing, and one input delay 10 ps longer. A fourth case
 # gives OpenROAD's reading of the original a reference register 3 ps later than the
-# resolved one at every corner, which is no neighbour.
+# resolved one at every corner, which is no neighbour, and a fifth a reference without
+# an arrival.
 SDC_BAD     := $(CHECKS)/bad/handoff_sdc
 SDC_BAD_ENV  = $(call sdc_env,tcu_slice,tests/cases/check_handoff_sdc.v,,)
 
@@ -368,6 +369,15 @@ sdc_bad_case = mkdir -p $(SDC_BAD)/$(1); sed $(2) $(SDC_BAD)/good.sdc > $(SDC_BA
     > $(SDC_BAD)/$(1).log 2>&1 || status=$$?; \
   $(call expect_fail,the hand-off SDC check ($(1)),$(SDC_BAD)/$(1).log,tests/cases/check_handoff_sdc_$(1).expect)
 
+# $(call sdc_figures_case,CASE,AWK_PROGRAM) rewrites OpenROAD's figures for the original
+sdc_figures_case = rm -rf $(SDC_BAD)/$(1); cp -r $(SDC_BAD)/good $(SDC_BAD)/$(1); \
+  awk $(2) $(SDC_BAD)/good/open_original.figures > $(SDC_BAD)/$(1)/open_original.figures; \
+  status=0; $(call check_sdc,$(SDC_BAD)/good/resolved.sdc,$(SDC_BAD)/$(1),$(SDC_BAD)/good) \
+    > $(SDC_BAD)/$(1).log 2>&1 || status=$$?; \
+  $(call expect_fail,the hand-off SDC check ($(1)),$(SDC_BAD)/$(1).log,tests/cases/check_handoff_sdc_$(1).expect)
+SDC_FAR_NEIGHBOUR = '$$2 == "reference:core_clk" { split($$4, t, "/"); $$4 = sprintf("%.4f/%.4f", t[1] + 3, t[2] + 3) } { print }'
+SDC_NO_ARRIVAL    = '$$2 == "reference:core_clk" { $$4 = "none" } { print }'
+
 check-handoff-sdc-bad:
 	@rm -rf $(SDC_BAD)
 	@mkdir -p $(SDC_BAD)
@@ -375,12 +385,8 @@ check-handoff-sdc-bad:
 	@$(call sdc_bad_case,sourced,'/^set_propagated_clock/a source $(SIGNOFF_HOME)/sdc.tcl')
 	@$(call sdc_bad_case,renamed_pin,'s/capture_reg\[1\]/capture_reg[7]/')
 	@$(call sdc_bad_case,longer_delay,'s/-max 480 /-max 490 /')
-	@rm -rf $(SDC_BAD)/far_neighbour; cp -r $(SDC_BAD)/good $(SDC_BAD)/far_neighbour; \
-	  awk '$$2 == "reference:core_clk" { split($$4, t, "/"); $$4 = sprintf("%.4f/%.4f", t[1] + 3, t[2] + 3) } { print }' \
-	    $(SDC_BAD)/good/open_original.figures > $(SDC_BAD)/far_neighbour/open_original.figures; \
-	  status=0; $(call check_sdc,$(SDC_BAD)/good/resolved.sdc,$(SDC_BAD)/far_neighbour,$(SDC_BAD)/good) \
-	    > $(SDC_BAD)/far_neighbour.log 2>&1 || status=$$?; \
-	  $(call expect_fail,the hand-off SDC check (far_neighbour),$(SDC_BAD)/far_neighbour.log,tests/cases/check_handoff_sdc_far_neighbour.expect)
+	@$(call sdc_figures_case,far_neighbour,$(SDC_FAR_NEIGHBOUR))
+	@$(call sdc_figures_case,no_arrival,$(SDC_NO_ARRIVAL))
 
 # STREAM REGISTER SLICE
 # The top's RTL runs the bench's drain test, whose stalls fill the register slice, from a

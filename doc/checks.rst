@@ -133,7 +133,7 @@ Note that the two-state starts are a trial mode of the simulator, and that sign-
 Hand-off SDC
 ~~~~~~~~~~~~
 
-``make handoff`` writes each mode's SDC with the reference pin of every port delay resolved on the level's netlist, so that the SDC sources no file. ``check_sdc.py`` then requires that the router, which resolved the SDC, holds the same constraints and the same slack (overall, and from or to the first and last bit of every port) after reading the resolved SDC as after reading the original, and that OpenSTA reads it without a message and holds the same constraints as OpenROAD. OpenROAD's delay calculation differs a little from the router's, and reading the original it can take a neighbouring register at the mean as its reference, so in OpenROAD the constraints must agree apart from the reference pin, and the slack within 1 ps and the distance between OpenROAD's reference and the resolved one, early or late at any corner, as OpenROAD times them both. That distance must stay under 2 ps, the reach of a neighbour, except in a mode where the resolution moved a reference out of the clock gates: OpenROAD then times no register behind a gate, takes its mean and reference from the ungated registers alone (3.6 to 4.4 ps from the resolved one at the top's shift mode in ``signoff-6``), and the moved reference's allowance below stands instead. The frozen slice of release 1.1 showed such a neighbour 0.05 ps away, and that of ``signoff-6`` one 1.24 ps away at SS: ``u_regs.filter_select[313]`` against the resolved ``g_source[2].u_summarizer.summary_bits[4]``, whose midpoints of early and late arrival lie 0.1 ps apart at SS (260.9 and 260.8 ps) but whose late arrivals differ by 1.24 ps. Each read-back writes the early and late arrival of every reference register that its constraints count from, at each corner, beside its slack figures. Each read-back finds the delays once before it reads the SDC, so that the libraries' own warnings come before it, and then reads the parasitics again: without that the router timed the driving cell and the load that the SDC sets afterwards wrongly, and on the build of ``signoff-6`` it took a register 1.2 ps away at SS as the functional reference, where the resolution and OpenROAD took the same one. Where the constraints hold ``scan_en`` at 1, OpenROAD and OpenSTA pass no clock edge through a clock gate, so the resolution moves a reference pin behind a gate to the ungated register whose early and late arrivals lie nearest at every corner, and states the move with its gap in a comment of the SDC. There the router too may read another reference, and the slack of both timers may differ by 1 ps and that gap (2.609 ps at the top in release 1.2, ``release-3``). ``make handoff-sdc SDC_NETLIST=...`` runs the same on any netlist of one level.
+``make handoff`` writes each mode's SDC with the reference pin of every port delay resolved on the level's netlist, so that the SDC sources no file. ``check_sdc.py`` then requires that the router, which resolved the SDC, holds the same constraints apart from the reference pins and the same slack within 1 ps (overall, and from or to the first and last bit of every port) after reading the resolved SDC as after reading the original, and that OpenSTA reads it without a message and holds the same constraints as OpenROAD. OpenROAD's delay calculation differs a little from the router's, and reading the original it can take a neighbouring register at the mean as its reference, so in OpenROAD the constraints must agree apart from the reference pin, and the slack within 1 ps and the distance between OpenROAD's reference and the resolved one, early or late at any corner, as OpenROAD times them both. That distance must stay within 2 ps, the reach of a neighbour, in both modes. The frozen slice of release 1.1 showed such a neighbour 0.05 ps away, and that of ``signoff-6`` one 1.24 ps away at SS: ``u_regs.filter_select[313]`` against the resolved ``g_source[2].u_summarizer.summary_bits[4]``, whose midpoints of early and late arrival lie 0.1 ps apart at SS (260.9 and 260.8 ps) but whose late arrivals differ by 1.24 ps. Each read-back writes the early and late arrival of every reference register that its constraints count from, at each corner, beside its slack figures, and a reference register without an arrival fails the check. Each read-back finds the delays once before it reads the SDC, so that the libraries' own warnings come before it, and then reads the parasitics again: without that the router timed the driving cell and the load that the SDC sets afterwards wrongly, and on the build of ``signoff-6`` it took a register 1.2 ps away at SS as the functional reference, where the resolution and OpenROAD took the same one. ``make handoff-sdc SDC_NETLIST=...`` runs the same on any netlist of one level.
 
 Power measurements
 ------------------
@@ -256,7 +256,9 @@ Make target                         Bad input (``tests/cases/``)                
 ``check-handoff-sdc-bad``           ``check_handoff_sdc.*``: the resolved SDC with a ``source`` line,      each fault
                                     with a reference pin that matches nothing, with an input delay
                                     10 ps longer; OpenROAD's reading of the original with a reference
-                                    3 ps from the resolved one (``over the 2.0 ps of a neighbour``)
+                                    3 ps from the resolved one (``over the 2.0 ps of a neighbour``),
+                                    and with a reference without an arrival (``no arrival at the
+                                    reference``)
 ``check-metal-trial-bad``           ``metal_trial_bad.tcl``: the placed slice with ``run_delay`` renamed  ``no register run_delay``
 ``check-metal-trial-timing-bad``    ``metal_trial_timing_bad.tcl`` on the placed slice and the CI top:    the missing register, and bit 1
                                     one read data register removed, and 1 ns on bit 1's joined net        under +10 ps
@@ -334,7 +336,7 @@ Case                   Fault                                               Asser
 
 The top's placement stage runs ``flow/tcu_top/place_ports.tcl`` after global placement, and it stops with FLW-0896 on a stream output whose cone reaches no register. ``make check-place-ports-bad`` runs that script alone (``flow/tcu_top/run_place_ports.tcl``) on the placed top of CI, which must pass, and again after ``place_ports_bad.tcl`` has cut ``axis_tdata[5]`` off from the register slice. The placed top is not the database that the stage sees, because repair has changed some cones after global placement: on a development build of CI's top the stage moved 724 stream port cells and the run on the placed top 657.
 
-The bad flat design (``check_flat_bad_top.v``, ``check_flat_bad_slice.v``) has four slice instances of a three-flop slice, hand-written parasitics for one net in each level, and constraints of its own (``check_flat_bad.sdc``). The hand-off SDC case first resolves ``check_handoff_sdc.sdc`` on a five-flop netlist and must pass on it, then puts one fault into each of three copies.
+The bad flat design (``check_flat_bad_top.v``, ``check_flat_bad_slice.v``) has four slice instances of a three-flop slice, hand-written parasitics for one net in each level, and constraints of its own (``check_flat_bad.sdc``). The hand-off SDC case first resolves ``check_handoff_sdc.sdc`` on a five-flop netlist and must pass on it, then puts one fault into each of three copies of the resolved SDC and into two copies of OpenROAD's figures for the original.
 
 Limits of the checks
 --------------------

@@ -173,7 +173,7 @@ Grade           Signed off                                   Constraints
 
 ``metal/`` ships at either grade, with that grade's SDC of both modes: it holds both changes, the exclude filter and the drop status bit. ``frozen/`` and ``eco/`` are the databases it was derived from, handed over with it. ``eco/`` has no 833 ps sign-off configuration and carries no 1.2 GHz SDC. The LEF and Liberty views are one set for both grades, written with the flow's constraints at 833 ps.
 
-- Each port delay of the SDC counts from the clock pin of one register (``-reference_pin``), the one nearest the mean clock arrival at SS, TT and FF together, so the SDC reads in any timer without the sign-off procedures. Sign-off picks that register again at each corner, so it can count from another register near the mean, and so can another timer with delays of its own: on the frozen slice of the second closing build of release 1.3, OpenROAD reading the project's constraints took a register whose late arrival lies 1.24 ps from the SDC's at SS. In ``shift``, where ``scan_en`` holds every clock gate open, OpenSTA passes no clock edge through a gate, so there the reference is a register outside the gates, and a comment in the SDC names it, its gap to the register at the mean (up to 1.5 ps in that build) and the clock pessimism below the gate that the moved register no longer shares with the port registers (up to 22.2 ps).
+- Each port delay of the SDC counts from the clock pin of one register (``-reference_pin``), the one nearest the mean clock arrival at SS, TT and FF together, so the SDC reads in any timer without the sign-off procedures. Sign-off picks that register again at each corner, so it can count from another register near the mean, and so can another timer with delays of its own: on the frozen slice of the second closing build of release 1.3, OpenROAD reading the project's constraints took a register whose late arrival lies 1.24 ps from the SDC's at SS. The reference can lie behind a clock gate in either mode. OpenSTA and OpenROAD pass no clock edge through a gate whose test enable is held at 1, so ``scan_en`` must stay free wherever the ``shift`` SDC is read, as it is in the SDC itself.
 - The extraction rules of the kit have one corner, so one SPEF serves SS, TT and FF.
 - The Liberty views were written one corner a session from the final layouts, with the clock trees propagated. They leave out exceptions given with ``-through`` or ``-to``, so they can be a little tighter than the SDC.
 - The SRAMs have a typical view only, and both levels take it at every corner with a 10% derate. Every timing figure that passes an SRAM, and the SRAMs' share of the power and of the drop, rests on that view.

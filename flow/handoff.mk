@@ -96,14 +96,12 @@ read_back_resolved = $(call open_session,$(1),$(2),$(3),resolved) & $(call sta_s
   wait; $(call router_session,$(1),$(2),$(3),resolved)
 
 # $(call check_sdc,RESOLVED_SDC,ORIGINAL_DIR,RESOLVED_DIR)
-# The router resolved the SDC, so it must read the same constraints from both, and the
-# same slack unless the resolved SDC moved a reference pin out of the clock gates, which
-# the stand-alone timer does not see through in shift. OpenROAD's delay calculation
+# The router and OpenROAD must each read the same constraints from both SDCs apart from
+# the reference pins, and the same slack within 1 ps. OpenROAD's delay calculation
 # differs a little, and reading the original it can take a neighbouring register at the
-# mean as the reference. Where the reference may differ the slack must agree within 1 ps,
-# and in OpenROAD within 1 ps and the distance between its reference and the resolved
-# one, which must lie within 2 ps of each other (1.24 ps at SS on the frozen slice of
-# the second closing build of release 1.3) unless a reference moved out of the gates.
+# mean as the reference, so its slack may differ by the distance between the two as well,
+# which must stay within 2 ps (1.24 ps at SS on the frozen slice of the second closing
+# build of release 1.3).
 check_sdc = $(PYTHON) flow/handoff/check_sdc.py --sdc $(1) \
   $(foreach timer,open router,--finished $(2)/$(timer)_original.log --clean $(3)/$(timer)_resolved.log) \
   --same-but-reference $(2)/router_original.written.sdc $(3)/router_resolved.written.sdc \

@@ -129,6 +129,12 @@ def compare_figures(original, resolved, misses, tolerance=None):
     second = figures(resolved, misses)
     if first is None or second is None:
         return
+    # The port delays count from their reference register's arrival, so a reference
+    # without one fails.
+    for path, found in ((original, first), (resolved, second)):
+        for key, value in found.items():
+            if key[1].startswith("reference:") and value == "none":
+                misses.append(f"{path}: no arrival at the reference {key[2]} of {key[1][10:]} at {key[0]}")
     first = {key: value for key, value in first.items() if not key[1].startswith("reference:")}
     second = {key: value for key, value in second.items() if not key[1].startswith("reference:")}
     timed = [key for key, value in first.items() if key[2] != "worst" and value != "none"]
@@ -175,19 +181,6 @@ def reference_gap(original, resolved, near, misses):
     return gap
 
 
-def moved_gap(path, misses):
-    lines = read(path, misses) or []
-    gaps = []
-    for line in lines:
-        if line.startswith("# Reference moved out of the clock gates"):
-            found = re.search(r"within ([0-9.]+) ps at every corner, and ([0-9.]+) ps of clock pessimism", line)
-            if found is None:
-                misses.append(f"{path}: cannot parse '{line}'")
-                continue
-            gaps.append(float(found.group(1)) + float(found.group(2)))
-    return max(gaps, default=0.0)
-
-
 def main():
     parser = argparse.ArgumentParser(description="Check a hand-off SDC against the one it was resolved from.")
     parser.add_argument("--sdc", required=True, help="the resolved SDC")
@@ -223,28 +216,17 @@ def main():
         compare_written(first, second, True, misses)
     for first, second in args.same_but_reference:
         compare_written(first, second, False, misses, any_reference=True)
-    # A reference pin that the resolution moved out of the clock gates shifts the slack by
-    # up to the gap that the resolved SDC states for it, and by the clock pessimism below
-    # the gate, which a port register behind that gate no longer shares with it.
-    moved = moved_gap(args.sdc, misses)
     ports = [compare_figures(original, resolved, misses) for original, resolved in args.figures]
-    ports += [compare_figures(original, resolved, misses, float(tolerance) + moved)
+    ports += [compare_figures(original, resolved, misses, float(tolerance))
               for original, resolved, tolerance in args.figures_within]
     # A timer that reads the original with delays of its own can take a neighbouring
     # register at the mean as the reference, and the slack then follows the distance
     # between the two registers, which must stay that of a neighbour.
-    # Where the resolution moved a reference out of the clock gates, that timer times no
-    # register behind a gate, so its mean and its reference come from the ungated
-    # registers alone, and the moved reference's allowance stands in for the neighbour's.
     neighbours = []
     for original, resolved, tolerance, near in args.figures_neighbour:
-        if moved:
-            neighbours.append(None)
-            ports.append(compare_figures(original, resolved, misses, float(tolerance) + moved))
-            continue
         gap = reference_gap(original, resolved, float(near), misses)
         neighbours.append(gap)
-        ports.append(compare_figures(original, resolved, misses, float(tolerance) + moved + gap))
+        ports.append(compare_figures(original, resolved, misses, float(tolerance) + gap))
 
     for miss in misses:
         print(f"MISS {miss}")
@@ -253,8 +235,7 @@ def main():
     print(f"SDC CHECK PASS: {args.sdc}, {len(args.finished) + len(args.clean)} sessions, "
           f"{len(args.same) + len(args.same_delays) + len(args.same_but_reference)} pairs of constraints, "
           f"port figures {', '.join(str(count) for count in ports)}"
-          + "".join(", neighbour not judged, a reference moved" if gap is None else f", neighbour {gap:.3f} ps"
-                    for gap in neighbours))
+          + "".join(f", neighbour {gap:.3f} ps" for gap in neighbours))
 
 
 if __name__ == "__main__":

@@ -90,8 +90,7 @@ proc write_figures { path corners } {
       sta::redirect_string_begin
       report_arrival {*}$where -digits 4 [get_pins $pin]
       set text [sta::redirect_string_end]
-      # A reference behind a clock gate that scan_en holds open has no arrival in the
-      # open timers, which the resolution answers by moving it.
+      # The check fails a reference without an arrival.
       set arrival none
       if { [regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late] } {
         set arrival $early/$late

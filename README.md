@@ -52,7 +52,7 @@ What is open or weak:
 - Setup at 833 ps is met at both levels and flat, where it is thin: +10.7 ps (frozen) and +10.6 ps (metal ECO), on the five worst paths one stream lane's select from the register slice (TAMPERE-TCU timing plan, section Speed grades). The slice's sign-off hold with either ECO is +8.4 ps, just over the +8 ps bar (+9.4 ps frozen), and flat hold with either ECO +8.2 ps.
 - One sign-off run at `-j 7` peaked at up to 11.5 GiB (a top), over the 11 GiB that `make signoff` gave a run from `memory-1`'s figure at `-j 4`; the machine never had more than 34.9 GiB in use with four runs at a time. `make signoff` now gives a run 15 GiB above four cores (three at a time at `-j 7` here), which has not been run.
 - The metal trial prices the changed nets at wire values taken from the routed metal changes of releases 1.3 and 1.4 and was checked on those same two changes only (run `metal-trial-1`). It reads the worst read data bit 5.8 ps (release 1.4) and 2.6 ps (release 1.3) below the routed metal pair, flat at 833 ps, but single bits away from the worst still read up to 6.5 ps above it, because the new wires' coupling onto held neighbours is not estimated.
-- The hand-off SDC check of the shift modes allows the clock pessimism below the gate of a moved reference pin (18 ps on the ECO slices), and in the functional modes it lets OpenROAD take a neighbouring reference register within 2 ps. The hand-off sessions mark the kit's SRAM views as macros, because the constraints' reference procedure leaves macros out of the mean clock arrival by that mark in the router and by the abstract's class in OpenROAD. The layout flow's own sessions still count the eight SRAM clock pins (about 0.05 ps on the mean), and the router's reference leads its runner-up by 0.022 ps on the ECO slices, so a later layout can meet a near tie again, which the check would stop.
+- The hand-off SDC check lets OpenROAD take a neighbouring reference register within 2 ps in both modes. No hand-off has run since the shift constraints left `scan_en` free, so the shift SDCs of `release-7` still hold it at 1, each with a reference register moved out of the clock gates. The hand-off sessions mark the kit's SRAM views as macros, because the constraints' reference procedure leaves macros out of the mean clock arrival by that mark in the router and by the abstract's class in OpenROAD. The layout flow's own sessions still count the eight SRAM clock pins (about 0.05 ps on the mean), and the router's reference leads its runner-up by 0.022 ps on the ECO slices, so a later layout can meet a near tie again, which the check would stop.
 - The project's drop measure on the placed slice (`make tcu_slice-ir-place`) read 24 to 34% above sign-off on release 1.3, so it serves as a relative measure.
 - Sign-off's mutant check simulates without the gates' assertions (design review row 35). The slice reset bench (row 37) counts in sign-off's coverage and mutant checks only, and not in its bench and gate-level checks or at a release; `make check-reset-bench` runs it on RTL and netlists instead. Without cell delays the first record after a release always came at the fifth edge, so the bench's allowance of a sixth is not exercised.
 - The bench's RTL runs took 55 to 67 s in each sign-off run of `signoff-8` under load (46 s in `signoff-7`), over the 40 s that keeps the gate-level and mutant runs quick.
