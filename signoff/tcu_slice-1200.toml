@@ -100,6 +100,13 @@ modes = ["shift"]
 reason = "test_mode holds both synchronized resets released in shift, so the raw resets reach only the clear pins of the synchronizers and no scan flop"
 
 [[crossing]]
+scheme = "other"
+from = ["src_valid", "src_record", "ts_value", "cap_run", "drn_cmd_valid", "drn_cmd_buffer", "drn_cmd_queue",
+        "drn_credit", "ring_in_data", "ring_in_valid", "ring_in_sof"]
+modes = ["shift"]
+reason = "functional inputs, which carry no data in shift: scan_en is high through the shift, so every scan flop takes its scan input, and the constraints leave it free only so that the timer passes the clock through the clock gates"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.request"]
 reason = "ring node request to core_clk, a level of the four-phase handshake"
