@@ -59,6 +59,7 @@ and macros.
    ``handoff-1``, "the hand-off of both ECO slices: the SRAM views marked as macros in the hand-off sessions, and make handoff on the build of signoff-7", not run, not run, not run, not run, not run, not read
    ``signoff-8``, "closing run of release 1.4 on the new bench: all six databases from a clean checkout in one piece (the layouts of signoff-7 byte for byte), ten whole sign-off runs, nine SIGNOFF PASS and the metal top open on its tool row, own checks on all pairs at each grade and the slice reset bench on RTL and netlists", "+157.3 / +47.3 (slice), +144.8 / +34.8 (top) at 943 / 833 ps", 0, "+9.4 (slice), +11.7 (top)", none, "no marker outside the stock classes on sign-off's windows", "25,020 cells and 396 spares"
    ``release-7``, "release runs of all ten configurations on the build of signoff-8, and the hand-off views of all three pairs, the 833 ps SDC with the frozen and metal pairs", "as signoff-8", 0, "as signoff-8", none, "as signoff-8", "as signoff-8"
+   ``signoff-9``, "the shift constraints with scan_en free, so that every register is timed in shift in any timer: all six databases from a clean checkout in one piece (the figures of signoff-8 but the endpoint counts), ten whole sign-off runs, nine SIGNOFF PASS and the metal top open on its tool row, every chain's first and last hop at both levels and flat, own checks on all pairs at each grade, and the hand-off on the new constraints", "+157.3 / +47.3 (slice), +144.8 / +34.8 (top) at 943 / 833 ps", 0, "+9.4 (slice), +11.7 (top), scan hops +12.2 (slice), +13.8 (top), +17.0 (flat)", none, "as signoff-8", "25,020 cells and 396 spares"
 
 The synthesis slack is the synthesis tool's own, with ideal clocks and wires by fan-out.
 Placement slack comes from placement parasitics, and routed slack from the flow's own
