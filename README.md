@@ -53,7 +53,7 @@ What is open or weak:
 - Two of the eight banks lead their stage 4 flops by 23.5 and 23.2 ps at FF against the band's 24 ps, so `make check-lead` fails on all three pairs. Every macro input holds at +15.1 ps or more at FF.
 - Setup at 833 ps is met at both levels and flat, where it is thin: +10.7 ps (frozen) and +10.6 ps (metal ECO), on the five worst paths one stream lane's select from the register slice (TAMPERE-TCU timing plan, section Speed grades). The slice's sign-off hold with either ECO is +8.4 ps, just over the +8 ps bar (+9.4 ps frozen), and flat hold with either ECO +8.2 ps.
 - The metal trial prices the changed nets at wire values taken from the routed metal changes of releases 1.3 and 1.4 and was checked on those same two changes only (run `metal-trial-1`). It reads the worst read data bit 5.8 ps (release 1.4) and 2.6 ps (release 1.3) below the routed metal pair, flat at 833 ps, but single bits away from the worst still read up to 6.5 ps above it, because the new wires' coupling onto held neighbours is not estimated.
-- The hand-off SDC check lets OpenROAD take a neighbouring reference register within 2 ps in both modes. The hand-off sessions mark the kit's SRAM views as macros, because the constraints' reference procedure leaves macros out of the mean clock arrival by that mark in the router and by the abstract's class in OpenROAD. The layout flow's own sessions still count the eight SRAM clock pins (about 0.05 ps on the mean), and the router's reference leads its runner-up by 0.022 ps on the ECO slices, so a later layout can meet a near tie again, which the check would stop.
+- The hand-off SDC check lets OpenROAD take a neighbouring reference register within 2 ps in both modes. It fails a reference register without an arrival, but a figures file that holds no reference line at all would pass its comparison of the router's two readings. The hand-off sessions mark the kit's SRAM views as macros, because the constraints' reference procedure leaves macros out of the mean clock arrival by that mark in the router and by the abstract's class in OpenROAD. The layout flow's own sessions still count the eight SRAM clock pins (about 0.05 ps on the mean), and the router's reference leads its runner-up by 0.022 ps on the ECO slices, so a later layout can meet a near tie again, which the check would stop.
 - The project's drop measure on the placed slice (`make tcu_slice-ir-place`) read 24 to 34% above sign-off on release 1.3, so it serves as a relative measure.
 - Sign-off's mutant check simulates without the gates' assertions (design review row 35). The slice reset bench (row 37) counts in sign-off's coverage and mutant checks only, and not in its bench and gate-level checks or at a release; `make check-reset-bench` runs it on RTL and netlists instead. Without cell delays the first record after a release always came at the fifth edge, so the bench's allowance of a sixth is not exercised.
 - The bench's RTL runs took 88 to 165 s in the sign-off runs of `signoff-9`, three at a time beside the hand-off and a CI run (55 to 67 s in `signoff-8`, 46 s in `signoff-7`), over the 40 s that keeps the gate-level and mutant runs quick.
@@ -125,7 +125,7 @@ Figures that involve an SRAM rest on its typical-only view and are estimates. Th
 
 One whole sign-off run at `-j 4` on the databases of `signoff-7` peaked at 8.6 GiB of resident memory at either level (run `memory-1`), and at `-j 7` in `signoff-8` at 9.8 to 11.5 GiB (the most at the tops), summed over the run's processes every second. `make signoff` therefore gives each run 11 GiB up to four cores and 15 GiB above, and runs as many at a time as the machine's memory holds (`SIGNOFF_SLOTS`): four of 47 GiB at `NUM_CORES=4`, three at `NUM_CORES=7`. `signoff-8` ran four at a time at `-j 7`, under the old figure, and the machine never had more than 34.9 GiB in use; `signoff-9` ran three at a time at `-j 7`, beside the hand-off and a CI run, and the machine had at most 30.0 GiB in use (sampled every 20 s). Runs started by hand beside it are not counted, and `MEMORY_GIB` or `SIGNOFF_SLOTS` can be lowered for them.
 
-CI runs `.ci/run`, which calls `make test` (three targets side by side: 24 minutes on a clean checkout of `13ed986` with an empty HOME on a quiet machine, 23 minutes on one of `24df97c`, 47 minutes on one of `e8b8958` beside up to five release runs and the hand-off of `release-7`, 26 minutes on one of `5e4f0b6` beside the hand-off run, and 35 minutes on one of `98c9db3` beside the sign-off runs of `bench-1`). That runs the sign-off command's lock, design, bench, coverage and mutant checks at both levels on the frozen and on the exclude filter's patched sources, lock, design and bench at both levels at 833 ps, and lock, design and bench at the slice on the drop status patch's sources, the drop status runs on the exclude filter ECO's RTL, which must fail, the slice through placement with the placement gate, the bad inputs of the gate and of the cut report, the spare check, the floorplan and scan check, the equivalence of the placed netlist with the RTL and the early sign-off runs at both grades, the top through placement with its early sign-off runs at both grades and the bump feed check, the bad inputs of the own checks (among them the scan check with `test_mode` cut, the metal trial's timing and its comparison with the routed pair, the stream register slice's assertions on three faults in a copy of the RTL, the top's port placement on the placed top of CI, the SRAM clock lead and the drop report on the slice's clock tree stage, which `check-bad` builds, the bench on a trigger one edge late and on the slice's ring reset synchronizer without `test_mode` at both grades, the slice reset bench on a stuck core reset synchronizer in the RTL and in the placed netlist, the mutant kill comparison and the hand-off SDC check), the proofs and the four-state simulation at both grades.
+CI runs `.ci/run`, which calls `make test` (three targets side by side: 40 minutes on a clean checkout of `9baefaa` with an empty HOME with nothing else running, 55 minutes on one of `ff05f9e` beside the sign-off runs of `signoff-9`, 24 minutes on one of `13ed986` on a quiet machine, 23 minutes on one of `24df97c`, 47 minutes on one of `e8b8958` beside up to five release runs and the hand-off of `release-7`, 26 minutes on one of `5e4f0b6` beside the hand-off run, and 35 minutes on one of `98c9db3` beside the sign-off runs of `bench-1`). That runs the sign-off command's lock, design, bench, coverage and mutant checks at both levels on the frozen and on the exclude filter's patched sources, lock, design and bench at both levels at 833 ps, and lock, design and bench at the slice on the drop status patch's sources, the drop status runs on the exclude filter ECO's RTL, which must fail, the slice through placement with the placement gate, the bad inputs of the gate and of the cut report, the spare check, the floorplan and scan check, the equivalence of the placed netlist with the RTL and the early sign-off runs at both grades, the top through placement with its early sign-off runs at both grades and the bump feed check, the bad inputs of the own checks (among them the scan check with `test_mode` cut, the metal trial's timing and its comparison with the routed pair, the stream register slice's assertions on three faults in a copy of the RTL, the top's port placement on the placed top of CI, the SRAM clock lead and the drop report on the slice's clock tree stage, which `check-bad` builds, the bench on a trigger one edge late and on the slice's ring reset synchronizer without `test_mode` at both grades, the slice reset bench on a stuck core reset synchronizer in the RTL and in the placed netlist, the mutant kill comparison, the hand-off SDC check, the flat timing check on a chain cut off from its clock in `shift` and the scan hop check), the proofs and the four-state simulation at both grades.
 
 ## Tools
 
